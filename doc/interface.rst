@@ -1,0 +1,378 @@
+.. ===========================================================================
+.. interface.rst : ports, operations and registers of pht_top
+.. ===========================================================================
+
+====================================
+Holbeach-PHT interface specification
+====================================
+
+1 Overview
+==========
+
+``pht_top`` maps 40-bit page IDs to 13-bit frame numbers for up to 6,144
+frames and keeps a 9-bit pin count for each mapped page. Requests arrive on a
+64-bit valid/ready port, responses leave on a 40-bit valid/ready port, page
+fetches go to the memory controller and fill credits come back from it. A
+32-bit register ring, clocked by ``ring_clk``, starts memory BIST and reads
+status. Every ``host_`` and ``mem_`` port is synchronous to the rising edge of
+``clk``, and every ``ring_`` port to the rising edge of ``ring_clk``.
+
+2 Ports
+=======
+
+The ports of ``pht_top`` are listed in the following table. ``N`` is the
+number of scan chains, 4 x ``SHARD_SCAN_CHAINS`` + ``HUB_SCAN_CHAINS`` from
+``pht_pkg`` (section 9).
+
+=====================  =====  =====  ==============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==============================================
+``clk``                in     1      core clock, 1.0 GHz
+``ring_clk``           in     1      register ring clock, 200 MHz, asynchronous
+``rst_n``              in     1      core reset, active low
+``ring_rst_n``         in     1      ring reset, active low
+``host_req_valid``     in     1      request valid
+``host_req_ready``     out    1      request ready
+``host_req_data``      in     64     request word (section 3.1)
+``host_rsp_valid``     out    1      response valid
+``host_rsp_ready``     in     1      response ready
+``host_rsp_data``      out    40     response word (section 3.2)
+``mem_fetch_valid``    out    1      fetch valid
+``mem_fetch_ready``    in     1      fetch ready
+``mem_fetch_data``     out    56     fetch word (section 5)
+``mem_fill_valid``     in     1      fill credit valid, always accepted
+``mem_fill_frame``     in     13     frame of the completed fetch
+``mem_fill_epoch``     in     3      epoch of the completed fetch
+``ring_in_valid``      in     1      ring word valid
+``ring_in_data``       in     32     ring word (section 6)
+``ring_out_valid``     out    1      ring word valid
+``ring_out_data``      out    32     ring word
+``scan_en``            in     1      scan shift enable
+``test_mode``          in     1      scan test mode
+``scan_in``            in     N      scan chain inputs
+``scan_out``           out    N      scan chain outputs
+=====================  =====  =====  ==============================================
+
+A transfer takes place on a rising edge of ``clk`` at which both valid and
+ready are high. A valid output stays high with its data unchanged until it is
+taken. ``host_req_ready``, ``host_rsp_valid``, ``host_rsp_data``,
+``mem_fetch_valid`` and ``mem_fetch_data`` come straight from registers.
+
+3 Operations
+============
+
+3.1 Request word
+----------------
+
+The request word is laid out as follows.
+
+=========  ===========  ====================================================
+Bits       Field        Meaning
+=========  ===========  ====================================================
+63:62      op           0 lookup-and-pin, 1 unpin, 2 insert, 3 delete
+61:40      tag          returned unchanged in the response
+39:0       page         page ID
+=========  ===========  ====================================================
+
+3.2 Response word
+-----------------
+
+Every accepted request gets exactly one response, except that requests still
+parked when a core reset or a BIST run begins are discarded (section 7).
+Responses to different requests may return in any order, so the host matches
+them by tag.
+
+=========  ===========  ====================================================
+Bits       Field        Meaning
+=========  ===========  ====================================================
+39:18      tag          tag of the request
+17:16      op           op of the request
+15:13      status       result code (section 3.3)
+12:0       frame        frame of the entry, or 0 where no entry was found
+=========  ===========  ====================================================
+
+3.3 Status codes
+----------------
+
+The status codes are listed in the following table.
+
+======  ============  ==========================================================
+Code    Name          Meaning
+======  ============  ==========================================================
+0       OK            operation done; frame is the entry's frame
+1       NOT_FOUND     unpin or delete of a page that has no entry
+2       PIN_LIMIT     lookup-and-pin of an entry whose pin count is 511
+3       PIN_ZERO      unpin of an entry whose pin count is 0
+4       PINNED        delete of an entry that is pending or has a pin count above 0
+5       EXISTS        insert of a page that already has an entry
+6       FULL          no free word for a new entry within the probe limit
+7       NO_FRAME      no free frame left in the engine
+======  ============  ==========================================================
+
+3.4 Entry states
+----------------
+
+An entry is valid (the page is in memory) or pending (a fetch is
+outstanding). The pin count counts holders: every lookup-and-pin that returns
+OK adds one, and every unpin that returns OK removes one.
+
+3.5 Outcome of each operation
+-----------------------------
+
+The outcome of each operation, by the state of the page's entry when the
+operation takes effect, is given in the following table. "Unchanged" means
+that the operation changes nothing in the engine.
+
+================  ==========================  ==========================================================
+Operation         Entry found                 Outcome
+================  ==========================  ==========================================================
+lookup-and-pin    valid, pin < 511            pin + 1; OK with the frame at once
+lookup-and-pin    pending, pin < 511          pin + 1; the request parks and gets OK with the frame
+                                              when the fill of that frame completes
+lookup-and-pin    valid or pending, pin 511   unchanged; PIN_LIMIT with the frame
+lookup-and-pin    none, free word, frame      miss: a free frame is taken, a pending entry with pin 1
+                                              is written, one fetch is sent and the request parks
+lookup-and-pin    none, no free word          unchanged; FULL
+lookup-and-pin    none, no frame in engine    unchanged; NO_FRAME
+unpin             valid or pending, pin > 0   pin - 1; OK with the frame
+unpin             valid or pending, pin 0     unchanged; PIN_ZERO with the frame
+unpin             none                        unchanged; NOT_FOUND
+insert            none, free word, frame      a free frame is taken and a valid entry with pin 1 is
+                                              written; OK with the new frame; no fetch
+insert            valid or pending            unchanged; EXISTS with the entry's frame
+insert            none, no free word          unchanged; FULL
+insert            none, no frame in engine    unchanged; NO_FRAME
+delete            valid, pin 0                the entry is removed and its frame returns to the free
+                                              pool; OK with the frame
+delete            valid with pin > 0, or      unchanged; PINNED with the frame
+                  pending
+delete            none                        unchanged; NOT_FOUND
+================  ==========================  ==========================================================
+
+A miss or an insert that finds no free frame at that moment, while frames are
+still expected (returned by deletes, freed miss slots or frames held by other
+shards), waits inside the engine and takes effect later, when a frame is
+available. It gets NO_FRAME only when the engine holds no free frame at all.
+
+3.6 Requests that meet
+----------------------
+
+Requests on one page are hashed to one shard and take effect in the order in
+which they were accepted at ``host_req``. The one exception is a miss or an
+insert that waits for a frame (section 3.5): it takes effect when it is
+replayed, and later requests on the same page can take effect before it.
+Its outcome is then the one that the table gives for the entry as it is at
+replay, so a waiting lookup-and-pin that finds an entry made meanwhile parks
+on it or hits it, and a waiting insert gets EXISTS.
+
+The following cases are defined.
+
+- Two lookups of one absent page, in any two cycles: one frame is taken and
+  one fetch is sent. Both requests are answered OK with the same frame after
+  the fill, and the pin count is 2.
+- Lookups of a pending page issued in any cycle before, with or after its
+  fill credit: each is answered exactly once with OK, and the pin count equals
+  the number of OK answers less the OK unpins.
+- Requests on different pages of one bucket: each sees every earlier request
+  completed. Two inserts of different pages into one bucket take different
+  words, whatever their spacing.
+- A fill completion and an update of the same entry in any order: the entry
+  ends valid, and its pin count includes every OK lookup-and-pin.
+- Runs of lookup-and-pin and unpin of one valid page, one request per cycle:
+  the engine accepts one request in every cycle.
+- A frame belongs to at most one entry. It returns to the free pool only by a
+  delete that returns OK, a core reset or a BIST run.
+
+3.7 Capacity, probing and latency
+---------------------------------
+
+Each page has a home pair of buckets, one in each bank of its shard. A page
+is looked for in its home pair and, while the pair has no empty word, in the
+next two pairs (probe limit of three pairs). A new entry goes into the last
+pair searched, into the bucket with more free words. The table holds up to
+8,192 entries. The design specification gives the fill simulation that
+shows how 6,144 distinct pages fit.
+
+The shard and the home pair are fixed XOR folds of the page ID ``p``, where
+``rev`` reverses the order of eight bits.
+
+==========  =================================================================
+Hash        Bits of the page ID
+==========  =================================================================
+shard       ``p[1:0] ^ p[19:18] ^ p[29:28] ^ p[39:38]``
+bucket0     ``p[9:2] ^ p[27:20] ^ p[37:30]``
+bucket1     ``p[17:10] ^ rev(p[9:2])``
+==========  =================================================================
+
+Pair k (k = 0, 1, 2) is bucket ``bucket0 + k`` of bank 0 and bucket
+``bucket1 + k`` of bank 1, modulo 256, and each bucket holds four entries.
+
+A lookup-and-pin that hits in its home pair, with no other traffic, has its
+response valid 8 cycles after the edge on which its request was taken, 10 in
+the second pair and 12 in the third.
+
+3.8 Throughput
+--------------
+
+With requests spread over the shards and ``host_rsp_ready`` high, the engine
+takes one request and returns one response in every cycle. One shard
+completes one operation per cycle when successive operations update the same
+entries, and one operation in two cycles when every operation writes a
+different word.
+
+3.9 Flow control
+----------------
+
+``host_req_ready`` falls when the shard that the next request hashes to has
+no free input-queue place, when its response lane has no reserved place left,
+when a lookup-and-pin cannot reserve a waiter word in each waiter memory,
+during a core reset and its table clear, and during BIST. A response that is
+not taken stays on ``host_rsp_data``, and the engine goes on accepting
+requests until its reserved places are used up.
+
+4 Frames
+========
+
+Frames 0 to 6,143 are free after a core reset. They are handed out in
+increasing order until each has been used once, and afterwards in the order in
+which deletes returned them.
+
+5 Fetch and fill
+================
+
+A miss sends one fetch word.
+
+=========  ===========  ====================================================
+Bits       Field        Meaning
+=========  ===========  ====================================================
+55:43      frame        frame that the page is to be read into
+42:40      epoch        epoch of the engine when the miss happened
+39:0       page         page ID
+=========  ===========  ====================================================
+
+When the page is in memory, the memory controller pulses ``mem_fill_valid``
+for one cycle with the fetch's frame and epoch. The engine then marks the
+entry valid and releases the parked requests, one response per cycle, each OK
+with the frame. At most 32 misses are outstanding. A further miss waits
+inside the engine until a fill frees a miss slot. A fill whose epoch is not
+the current one, or whose frame has no outstanding fetch that has been taken
+on ``mem_fetch``, is dropped and counted in register FILL_DROPS.
+
+The epoch is 1 after both resets have been asserted together, and advances by
+one, modulo 8, at the end of every core reset and of every BIST run.
+
+6 Register ring
+===============
+
+6.1 Ring word
+-------------
+
+The ring carries one word per ``ring_clk`` cycle, laid out as follows.
+
+=========  ===========  ====================================================
+Bits       Field        Meaning
+=========  ===========  ====================================================
+31:26      hop          nodes to pass before the addressed one
+25         reply        0 command, 1 reply
+24         write        1 write, 0 read
+23:16      address      register address (section 6.3)
+15:0       data         write data, or read data in a reply
+=========  ===========  ====================================================
+
+6.2 Nodes
+---------
+
+The engine holds five ring nodes in the order hub, shard 0, shard 1, shard 2,
+shard 3, from ``ring_in`` to ``ring_out``. Each node registers the word once,
+so a word leaves ``ring_out`` 5 ``ring_clk`` cycles after it entered.
+
+- A reply passes unchanged.
+- A command whose hop is not zero passes with its hop decreased by one.
+- A command whose hop is zero is executed, and the node sends its reply in
+  its place: reply set, hop, write and address unchanged, and data as given
+  below.
+
+A read returns the node's copy of the register. The copy is taken from the
+core domain continuously and is at most 3 ``ring_clk`` cycles old. A write
+is accepted only while the node has no other write crossing to the core
+domain, and its reply carries data 1 if it was accepted and 0 if it was
+dropped. An accepted write takes effect in the core domain within
+3 ``ring_clk`` cycles.
+
+6.3 Register map
+----------------
+
+Each node has the registers in the following table. Addresses not listed
+read 0 and ignore writes.
+
+=======  ============  ======  ===================================================
+Addr     Name          Access  Contents
+=======  ============  ======  ===================================================
+0x00     NODE_ID       R       0x0001 for the hub, 0x0002 for a shard
+0x01     BIST_CTRL     W       writing 1 in bit 0 starts BIST at this node
+0x02     BIST_STATUS   R       [15] running, [14] done, [13] test hold, [7:0] fail
+0x03     FILL_DROPS    R/W     hub: dropped fills, saturating at 0xFFFF; a write clears
+0x04     EPOCH         R       hub: epoch in [2:0]
+=======  ============  ======  ===================================================
+
+In BIST_STATUS of a shard, fail bit ``4 x bank + word`` names the table
+memory of that bank and word position. In the hub's, bit 0 names the
+free-frame memory, bit 1 waiter memory A and bit 2 waiter memory B. Test hold
+reads 1 while the hub holds the engine idle for BIST. A shard returns 0 for
+FILL_DROPS and EPOCH.
+
+7 Memory BIST
+=============
+
+BIST runs March C- on every memory and leaves every memory at zero. A run
+erases the table and frees every frame, as a core reset does, so the host must
+treat it like one.
+
+1. Write BIST_CTRL at the hub. ``host_req_ready`` falls, and the hub waits
+   until every request in the shards has been answered or parked. It then
+   sets test hold and starts its own test (20,480 cycles).
+2. While test hold reads 1, write BIST_CTRL at each shard. A shard that is not
+   in test hold drops the start (its reply data is 1, but running stays 0).
+   Each shard tests its eight memories in parallel in 2,560 cycles.
+3. When the hub's test ends, it runs the core reset sequence (section 8) and
+   raises ``host_req_ready``. Done and fail bits stay readable until the next
+   BIST start or a ring reset.
+
+The shard starts must be written within 17,000 cycles of the hub's, so that
+every shard finishes before the hub ends its test. Every memory finishes
+within 30,000 cycles of the first start.
+
+8 Resets
+========
+
+Each clock domain has its own active-low reset, synchronised inside the
+engine and used synchronously. The minimum lengths and effects are given in
+the following table.
+
+==============  ===============================  ==================================================
+Reset           Minimum length                   Effect
+==============  ===============================  ==================================================
+``rst_n``       24 ``clk`` cycles and 4          clears the table (256 cycles after release), frees
+                ``ring_clk`` cycles              every frame and miss slot, discards parked and
+                                                 in-flight requests, advances the epoch; ring
+                                                 writes in flight are dropped
+``ring_rst_n``  4 ``ring_clk`` cycles and 24     clears every ring node and the BIST done and fail
+                ``clk`` cycles                   bits; ring writes in flight are dropped; lookups
+                                                 and fills go on
+==============  ===============================  ==================================================
+
+Both clocks must run during either reset. While ``rst_n`` or the table clear
+after it is active, ``host_req_ready``, ``host_rsp_valid`` and
+``mem_fetch_valid`` are low and ``mem_fill_valid`` is ignored.
+``host_req_ready`` rises within 300 cycles of the release of ``rst_n``.
+While ``ring_rst_n`` is active, ``ring_out_valid`` is low and ring words are
+ignored. A ring word in the first ``ring_clk`` cycle after the release is
+handled normally.
+
+9 Scan
+======
+
+Scan chains are stitched after synthesis. ``scan_en`` selects shift,
+``test_mode`` bypasses the reset synchronisers and forces the BIST
+multiplexers to the functional side. In functional use ``scan_en``,
+``test_mode`` and ``scan_in`` are held low, and ``scan_out`` is to be ignored.
