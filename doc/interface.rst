@@ -293,11 +293,11 @@ so a word leaves ``ring_out`` 5 ``ring_clk`` cycles after it entered.
   below.
 
 A read returns the node's copy of the register. The copy is taken from the
-core domain continuously and is at most 3 ``ring_clk`` cycles old. A write
-is accepted only while the node has no other write crossing to the core
-domain, and its reply carries data 1 if it was accepted and 0 if it was
-dropped. An accepted write takes effect in the core domain within
-3 ``ring_clk`` cycles.
+core domain continuously and is at most 8 ``ring_clk`` cycles old. A write
+is accepted only while the node has no other write waiting or crossing, and
+its reply carries data 1 if it was accepted and 0 if it was dropped. An
+accepted write takes effect in the core domain within 5 ``ring_clk`` cycles,
+and takes effect at most once if either reset meets it on the way.
 
 6.3 Register map
 ----------------
@@ -354,11 +354,9 @@ Reset           Minimum length                   Effect
 ==============  ===============================  ==================================================
 ``rst_n``       24 ``clk`` cycles and 4          clears the table (256 cycles after release), frees
                 ``ring_clk`` cycles              every frame and miss slot, discards parked and
-                                                 in-flight requests, advances the epoch; ring
-                                                 writes in flight are dropped
+                                                 in-flight requests, advances the epoch
 ``ring_rst_n``  4 ``ring_clk`` cycles and 24     clears every ring node and the BIST done and fail
-                ``clk`` cycles                   bits; ring writes in flight are dropped; lookups
-                                                 and fills go on
+                ``clk`` cycles                   bits; lookups and fills go on
 ==============  ===============================  ==================================================
 
 Both clocks must run during either reset. While ``rst_n`` or the table clear

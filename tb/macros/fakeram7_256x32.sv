@@ -1,0 +1,65 @@
+// ===========================================================================
+// fakeram7_256x32.sv : simulation model of the 256 x 32 macro
+// ===========================================================================
+
+// Replaces the kit model, whose write ORs the data into the stored word.
+// A plusarg +bist_fault=TEXT makes bit 0 of word 5 stuck at 1 in every
+// instance whose hierarchical name contains TEXT.
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  localparam int         WORDS         = 256;
+  localparam logic [7:0] FAULT_ADDRESS = 8'd5;
+
+  logic [31:0] mem [WORDS];
+  bit          fault_active;
+  string       fault_text;
+  string       instance_name;
+
+  // Fault injection
+  initial begin
+    fault_active  = 1'b0;
+    instance_name = $sformatf("%m");
+    if ($value$plusargs("bist_fault=%s", fault_text) && fault_text.len() > 0) begin
+      for (int i = 0; i + fault_text.len() <= instance_name.len(); i++) begin
+        if (instance_name.substr(i, i + fault_text.len() - 1) == fault_text) begin
+          fault_active = 1'b1;
+        end
+      end
+    end
+    if (fault_active) begin
+      $display("fakeram7_256x32: bit 0 of word %0d stuck at 1 in %s", FAULT_ADDRESS, instance_name);
+    end
+  end
+
+  // Read and write port
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      // Unknown controls corrupt the whole array, as in the kit model
+      if ((^{we_in, addr_in}) === 1'bx) begin
+        for (int i = 0; i < WORDS; i++) begin
+          mem[i] <= 'x;
+        end
+        rd_out <= 'x;
+      end else begin
+        if (we_in) begin
+          mem[addr_in] <= wd_in;
+        end
+        rd_out <= mem[addr_in];
+        if (fault_active && addr_in == FAULT_ADDRESS) begin
+          rd_out[0] <= 1'b1;
+        end
+      end
+    end else if (ce_in !== 1'b0) begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
