@@ -1,0 +1,141 @@
+// ===========================================================================
+// pht_hub_grants.sv : shard stock counts, grants, recalls, pool state
+// ===========================================================================
+
+module pht_hub_grants
+  import pht_pkg::*;
+(
+  input  logic       clk,
+  input  logic       flush,
+
+  input  logic [3:0] stock_take,
+  input  logic [3:0] starving,
+  input  logic       grant_take,
+  input  logic       recall_take,
+  input  logic       recall_ack_valid,
+  input  logic       recall_ack_returned,
+  input  logic       insert_done,
+  input  logic       slot_freed,
+  input  logic       none_free,
+  input  logic       frame_ready,
+
+  output logic       grant_valid,
+  output logic [1:0] grant_shard,
+  output logic       recall_valid,
+  output logic [1:0] recall_shard,
+  output logic       pool_empty
+);
+
+  localparam int STOCK_W     = $clog2(STOCK_DEPTH + 1);
+  localparam int COMMITTED_W = $clog2(MISS_SLOTS + 1);
+
+  // Frames handed to the shards and not yet back in the pool or in an
+  // entry: the stocks, frames taken for a miss or an insert whose message
+  // has not been handled, and the miss slots. Keeping this under
+  // MISS_SLOTS means a miss always finds a free slot.
+  logic [STOCK_W-1:0]     stock [SHARD_COUNT];
+  logic [COMMITTED_W-1:0] committed;
+  logic                   recall_outstanding;
+  logic                   target_valid;
+  logic [1:0]             target;
+  logic [1:0]             rotation;
+
+  logic [STOCK_W-1:0]     stock_next [SHARD_COUNT];
+  logic [COMMITTED_W-1:0] committed_next;
+  logic                   recall_returned;
+  logic [3:0]             eligible;
+  logic [3:0]             preferred;
+  logic [3:0]             candidates;
+  logic [1:0]             target_next;
+  logic [3:0]             has_stock;
+  logic [3:0]             recall_preferred;
+  logic [3:0]             recall_candidates;
+  logic [1:0]             recall_next;
+  logic                   all_stocks_empty;
+
+  assign recall_returned = recall_ack_valid && recall_ack_returned;
+
+  // Counts after this edge
+  always_comb begin
+    for (int k = 0; k < SHARD_COUNT; k++) begin
+      stock_next[k] = stock[k] + STOCK_W'(grant_take && target == 2'(k)) - STOCK_W'(stock_take[k]);
+    end
+  end
+
+  assign committed_next = committed + COMMITTED_W'(grant_take) - COMMITTED_W'(recall_returned) - COMMITTED_W'(insert_done) - COMMITTED_W'(slot_freed);
+
+  // Grant target: a starving shard first, then round robin
+  always_comb begin
+    for (int k = 0; k < SHARD_COUNT; k++) begin
+      eligible[k] = stock_next[k] < STOCK_W'(STOCK_DEPTH);
+    end
+  end
+
+  assign preferred  = eligible & starving;
+  assign candidates = preferred != '0 ? preferred : eligible;
+
+  always_comb begin
+    target_next = rotation;
+    for (int step = SHARD_COUNT - 1; step >= 0; step--) begin
+      if (candidates[2'(rotation + 2'(step))]) begin
+        target_next = rotation + 2'(step);
+      end
+    end
+  end
+
+  // Recall source: a shard that is not starving, if there is one
+  always_comb begin
+    for (int k = 0; k < SHARD_COUNT; k++) begin
+      has_stock[k] = stock[k] != '0;
+    end
+  end
+
+  assign recall_preferred  = has_stock & ~starving;
+  assign recall_candidates = recall_preferred != '0 ? recall_preferred : has_stock;
+  assign all_stocks_empty  = has_stock == '0;
+
+  always_comb begin
+    recall_next = '0;
+    for (int k = SHARD_COUNT - 1; k >= 0; k--) begin
+      if (recall_candidates[k]) begin
+        recall_next = 2'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      for (int k = 0; k < SHARD_COUNT; k++) begin
+        stock[k] <= '0;
+      end
+      committed          <= '0;
+      recall_outstanding <= 1'b0;
+      recall_valid       <= 1'b0;
+      target_valid       <= 1'b0;
+      rotation           <= '0;
+      pool_empty         <= 1'b0;
+    end else begin
+      for (int k = 0; k < SHARD_COUNT; k++) begin
+        stock[k] <= stock_next[k];
+      end
+      committed    <= committed_next;
+      target_valid <= eligible != '0 && committed_next < COMMITTED_W'(MISS_SLOTS);
+      if (grant_take) begin
+        rotation <= target + 2'd1;
+      end
+      if (recall_take) begin
+        recall_outstanding <= 1'b1;
+      end else if (recall_ack_valid) begin
+        recall_outstanding <= 1'b0;
+      end
+      recall_valid <= none_free && starving != '0 && !recall_outstanding && !recall_take && !all_stocks_empty;
+      pool_empty   <= none_free && all_stocks_empty && !recall_outstanding;
+    end
+    target       <= target_next;
+    recall_shard <= recall_next;
+  end
+
+  assign grant_valid = target_valid && frame_ready;
+  assign grant_shard = target;
+
+endmodule

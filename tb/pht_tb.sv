@@ -1,0 +1,2623 @@
+// ===========================================================================
+// pht_tb.sv : self-checking testbench of pht_top
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module pht_tb;
+
+  import pht_pkg::*;
+  import pht_ref_model::*;
+
+  // ==========================================================================
+  // Limits taken from the interface specification
+  // ==========================================================================
+
+  localparam int  RESET_CLK_CYCLES     = 24;
+  localparam int  RESET_RING_CYCLES    = 4;
+  localparam int  READY_AFTER_RESET    = 300;
+  localparam int  HUB_BIST_CYCLES      = 20480;
+  localparam int  BIST_LIMIT_CYCLES    = 30000;
+  localparam int  SHARD_START_WINDOW   = 17000;
+  localparam int  RING_NODES           = 5;
+  localparam int  HIT_LATENCY_HOME     = 8;
+  localparam int  HIT_LATENCY_LIMIT    = 12;
+  localparam int  WAITER_WORDS         = 512;
+  localparam int  PROGRESS_LIMIT       = 3000;
+
+  // Cycles after a reset is applied before its effect must show at the
+  // ports. The reset passes a synchroniser and a register stage first.
+  localparam int  RESET_GRACE          = 12;
+  localparam int  RING_RESET_GRACE     = 4;
+
+  localparam real RING_HALF_PERIOD_NS  = 2.503;
+  localparam real RING_PHASE_NS        = 1.37;
+
+  localparam int  NODE_HUB             = 0;
+
+  localparam logic [21:0] TAG_STEP     = 22'h2C9277;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic                       clk;
+  logic                       ring_clk;
+  logic                       rst_n;
+  logic                       ring_rst_n;
+  logic                       host_req_valid;
+  logic                       host_req_ready;
+  logic [63:0]                host_req_data;
+  logic                       host_rsp_valid;
+  logic                       host_rsp_ready;
+  logic [39:0]                host_rsp_data;
+  logic                       mem_fetch_valid;
+  logic                       mem_fetch_ready;
+  logic [55:0]                mem_fetch_data;
+  logic                       mem_fill_valid;
+  logic [12:0]                mem_fill_frame;
+  logic [2:0]                 mem_fill_epoch;
+  logic                       ring_in_valid;
+  logic [31:0]                ring_in_data;
+  logic                       ring_out_valid;
+  logic [31:0]                ring_out_data;
+  logic                       scan_en;
+  logic                       test_mode;
+  logic [TOP_SCAN_CHAINS-1:0] scan_in;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out;
+
+  pht_top dut (
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .rst_n           (rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .host_req_valid  (host_req_valid),
+    .host_req_ready  (host_req_ready),
+    .host_req_data   (host_req_data),
+    .host_rsp_valid  (host_rsp_valid),
+    .host_rsp_ready  (host_rsp_ready),
+    .host_rsp_data   (host_rsp_data),
+    .mem_fetch_valid (mem_fetch_valid),
+    .mem_fetch_ready (mem_fetch_ready),
+    .mem_fetch_data  (mem_fetch_data),
+    .mem_fill_valid  (mem_fill_valid),
+    .mem_fill_frame  (mem_fill_frame),
+    .mem_fill_epoch  (mem_fill_epoch),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string           test_name;
+  bit              trace;
+  string           bist_fault;
+  int              seed;
+  real             period_ns;
+  bit              configured = 1'b0;
+  longint unsigned rng_state;
+  longint unsigned page_rng_state;
+  longint          watchdog_cycles;
+
+  engine_model     model;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  function automatic longint unsigned splitmix(ref longint unsigned state);
+    longint unsigned value;
+    state = state + 64'h9E3779B97F4A7C15;
+    value = state;
+    value = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    value = (value ^ (value >> 27)) * 64'h94D049BB133111EB;
+    return value ^ (value >> 31);
+  endfunction
+
+  function automatic int rand_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(splitmix(rng_state) % longint'(limit));
+  endfunction
+
+  function automatic bit chance(int permille);
+    return rand_below(1000) < permille;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + rand_below(high - low + 1);
+  endfunction
+
+  // ==========================================================================
+  // Failure and verdict
+  // ==========================================================================
+
+  longint cycle;
+  longint ring_cycle;
+  bit     finished;
+  string  current_case;
+
+  // Every check is reported under the case that is running
+  function automatic void begin_case(string name);
+    current_case = name;
+    $display("case at cycle %0d: %s", cycle, name);
+  endfunction
+
+  function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("error at cycle %0d (%0t) in case %s: %s", cycle, $realtime, current_case, message);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH FAIL %s [%s]: %s", test_name, current_case, message);
+    $finish;
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    wait (configured);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock runs slightly off 5.0 ns so that its phase against clk
+  // sweeps through every position during a run.
+  initial begin
+    ring_clk = 1'b0;
+    wait (configured);
+    #(RING_PHASE_NS);
+    forever begin
+      #(RING_HALF_PERIOD_NS);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Host, fetch and fill stimulus state
+  // ==========================================================================
+
+  typedef struct {
+    logic [1:0]  op;
+    logic [39:0] page;
+    logic [21:0] tag;
+    longint      not_before;
+  } request_t;
+
+  typedef struct {
+    longint      due;
+    logic [12:0] frame;
+    logic [2:0]  epoch;
+    bit          forced;
+  } fill_t;
+
+  typedef enum int {
+    PROFILE_WORKLOAD,
+    PROFILE_RANDOM
+  } profile_e;
+
+  request_t    request_queue[$];
+  fill_t       fill_queue[$];
+  fill_t       held_fills[$];
+  longint      tag_index;
+
+  // Presented request
+  bit          present_valid;
+  bit          present_from_queue;
+  logic [1:0]  present_op;
+  logic [39:0] present_page;
+  logic [21:0] present_tag;
+
+  // Port policies
+  int          rsp_ready_permille;
+  int          fetch_ready_permille;
+  int          rsp_stall_left;
+  int          fetch_stall_left;
+  int          fill_delay_min;
+  int          fill_delay_max;
+  bit          fill_hold;
+  bit          fill_pause;
+  int          bogus_fill_permille;
+
+  // Background traffic
+  bit          traffic_on;
+  profile_e    traffic_profile;
+  int          offer_permille;
+  int          weight_miss;
+  int          weight_insert;
+  int          weight_lookup;
+  int          weight_unpin;
+  int          weight_delete;
+  bit          shard_allowed[SHARD_COUNT];
+  int          next_shard;
+  logic [39:0] pool[SHARD_COUNT][$];
+
+  // Observations
+  longint      tag_accept_cycle[logic [21:0]];
+  longint      tag_response_cycle[logic [21:0]];
+  logic [2:0]  tag_response_status[logic [21:0]];
+  logic [12:0] tag_response_frame[logic [21:0]];
+  int          tag_latency_limit[logic [21:0]];
+  int          tag_latency_exact[logic [21:0]];
+  longint      response_count;
+  longint      last_response_cycle;
+  longint      accept_count;
+  longint      stall_count;
+  longint      fetch_count;
+  int          status_count[4][8];
+  int          peak_parked;
+  bit          track_parked;
+  logic [55:0] last_fetch_word;
+
+  // Previous edge, for the hold checks
+  bit          previous_rsp_stalled;
+  logic [39:0] previous_rsp_data;
+  bit          previous_fetch_stalled;
+  logic [55:0] previous_fetch_data;
+  longint      current_fetch_id;
+
+  // ==========================================================================
+  // Core reset and BIST windows
+  // ==========================================================================
+
+  typedef enum int {
+    CORE_IDLE,
+    CORE_ASSERTED,
+    CORE_CLEARING
+  } core_state_e;
+
+  typedef enum int {
+    BIST_IDLE,
+    BIST_DRAIN,
+    BIST_HOLD
+  } bist_state_e;
+
+  core_state_e core_state;
+  longint      core_assert_cycle;
+  longint      core_release_cycle;
+  bit          core_reset_request;
+  bit          core_reset_together;
+  longint      core_reset_at;
+  bit          core_reset_driving;
+  longint      core_drive_cycle;
+  longint      core_drive_ring_cycle;
+  longint      core_reset_count;
+  bit          first_access_seen;
+  logic [21:0] first_access_tag;
+
+  bist_state_e bist_state;
+  longint      bist_drain_cycle;
+  longint      bist_hold_cycle;
+  longint      bist_count;
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  function automatic logic [21:0] new_tag();
+    tag_index++;
+    return 22'(tag_index) * TAG_STEP;
+  endfunction
+
+  // Page of a given shard and home pair; the other bits are random
+  function automatic logic [39:0] make_page(int shard, int bucket0, int bucket1);
+    logic [39:0] page;
+    logic [7:0]  low;
+    page = 40'(splitmix(rng_state));
+    low = page[9:2];
+    page[17:10] = 8'(bucket1) ^ reverse8(low);
+    page[37:30] = 8'(bucket0) ^ low ^ page[27:20];
+    page[1:0] = 2'(shard) ^ page[19:18] ^ page[29:28] ^ page[39:38];
+    return page;
+  endfunction
+
+  function automatic logic [39:0] shard_page(int shard);
+    logic [39:0] page;
+    page = 40'(splitmix(rng_state));
+    page[1:0] = 2'(shard) ^ page[19:18] ^ page[29:28] ^ page[39:38];
+    return page;
+  endfunction
+
+  // Page that the engine has never seen in this run
+  bit          page_issued[logic [39:0]];
+
+  function automatic logic [39:0] fresh_page(int shard);
+    logic [39:0] page;
+    do begin
+      page = shard_page(shard);
+    end while (page_issued.exists(page) || model.is_mapped(page) || model.is_busy(page));
+    page_issued[page] = 1'b1;
+    return page;
+  endfunction
+
+  function automatic logic [39:0] fresh_page_with_home(int shard, int bucket0, int bucket1);
+    logic [39:0] page;
+    do begin
+      page = make_page(shard, bucket0, bucket1);
+    end while (page_issued.exists(page) || model.is_mapped(page) || model.is_busy(page));
+    page_issued[page] = 1'b1;
+    return page;
+  endfunction
+
+  // Fixed set of distinct pages used to fill the table. Its seed gives no
+  // FULL under the placement rules, with some pages in the second and
+  // third pairs.
+  logic [39:0] fill_pages[$];
+  bit          fill_page_seen[logic [39:0]];
+
+  function automatic logic [39:0] fill_page(int index);
+    logic [39:0] page;
+    if (fill_pages.size() == 0) begin
+      page_rng_state = 64'h11111;
+    end
+    while (fill_pages.size() <= index) begin
+      page = 40'(splitmix(page_rng_state));
+      if (!fill_page_seen.exists(page)) begin
+        fill_page_seen[page] = 1'b1;
+        fill_pages.push_back(page);
+      end
+    end
+    page_issued[fill_pages[index]] = 1'b1;
+    return fill_pages[index];
+  endfunction
+
+  function automatic int allowed_shard();
+    int shard;
+    do begin
+      shard = rand_below(SHARD_COUNT);
+    end while (!shard_allowed[shard]);
+    return shard;
+  endfunction
+
+  // Live page of a shard that is not waiting on an unknown outcome
+  function automatic bit pick_live(int shard, bit want_unpinned, output logic [39:0] page);
+    int size;
+    size = model.live_pages[shard].size();
+    page = '0;
+    if (size == 0) begin
+      return 1'b0;
+    end
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      page = model.live_pages[shard][rand_below(size)];
+      if (!model.is_busy(page)) begin
+        if (!want_unpinned || (model.pin_of(page) == 0 && model.is_valid(page))) begin
+          return 1'b1;
+        end
+      end
+    end
+    return !model.is_busy(page) && !want_unpinned;
+  endfunction
+
+  function automatic bit generate_request(output logic [1:0] op, output logic [39:0] page);
+    int shard;
+    int draw;
+    logic [39:0] candidate;
+    op = OP_LOOKUP;
+    page = '0;
+
+    if (traffic_profile == PROFILE_WORKLOAD) begin
+      // Round robin over the shards; misses and inserts use new pages
+      shard = next_shard;
+      draw = rand_below(1000);
+      if (draw < weight_miss) begin
+        op = OP_LOOKUP;
+        page = fresh_page(shard);
+        return 1'b1;
+      end
+      draw = draw - weight_miss;
+      if (draw < weight_insert) begin
+        op = OP_INSERT;
+        page = fresh_page(shard);
+        return 1'b1;
+      end
+      draw = draw - weight_insert;
+      if (draw < weight_delete) begin
+        op = OP_DELETE;
+      end else if (draw < weight_delete + weight_unpin) begin
+        op = OP_UNPIN;
+      end else begin
+        op = OP_LOOKUP;
+      end
+      if (pick_live(shard, op == OP_DELETE, candidate)) begin
+        page = candidate;
+        return 1'b1;
+      end
+      op = OP_INSERT;
+      page = fresh_page(shard);
+      return 1'b1;
+    end
+
+    // Random traffic over a small pool of pages per shard
+    shard = allowed_shard();
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      candidate = pool[shard][rand_below(pool[shard].size())];
+      if (!model.is_busy(candidate)) begin
+        page = candidate;
+        draw = rand_below(weight_lookup + weight_unpin + weight_insert + weight_delete);
+        if (draw < weight_lookup) begin
+          op = OP_LOOKUP;
+        end else if (draw < weight_lookup + weight_unpin) begin
+          op = OP_UNPIN;
+        end else if (draw < weight_lookup + weight_unpin + weight_insert) begin
+          op = OP_INSERT;
+        end else begin
+          op = OP_DELETE;
+        end
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Pool with three clusters of eight pages sharing a home pair, and
+  // scattered pages
+  function automatic void build_pool(int scattered);
+    int bucket0;
+    int bucket1;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      pool[shard].delete();
+      if (shard_allowed[shard]) begin
+        for (int cluster = 0; cluster < 3; cluster++) begin
+          bucket0 = 20 + 80 * cluster + 5 * shard;
+          bucket1 = 230 - 70 * cluster - 3 * shard;
+          for (int i = 0; i < 8; i++) begin
+            pool[shard].push_back(fresh_page_with_home(shard, bucket0, bucket1));
+          end
+        end
+        for (int i = 0; i < scattered; i++) begin
+          pool[shard].push_back(fresh_page(shard));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void schedule_fill(logic [12:0] frame, logic [2:0] epoch, longint due, bit forced);
+    fill_t fill;
+    fill.due = due;
+    fill.frame = frame;
+    fill.epoch = epoch;
+    fill.forced = forced;
+    fill_queue.push_back(fill);
+  endfunction
+
+  // ==========================================================================
+  // Core clock process: checks every port transfer against the model and
+  // drives the next inputs
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    bit          request_fire;
+    bit          response_fire;
+    bit          fetch_fire;
+    bit          fetch_new;
+    logic [21:0] tag;
+    logic [1:0]  op;
+    logic [2:0]  status;
+    logic [12:0] frame;
+    string       message;
+    longint      fetch_id;
+    int          pick;
+    int          latency;
+    fill_t       fill;
+    longint      oldest;
+
+    cycle = cycle + 1;
+    request_fire = host_req_valid && host_req_ready;
+    response_fire = host_rsp_valid && host_rsp_ready;
+    fetch_fire = mem_fetch_valid && mem_fetch_ready;
+
+    // ------------------------------------------------------------------------
+    // Windows that end before this edge's transfers
+    // ------------------------------------------------------------------------
+
+    if (core_state == CORE_ASSERTED && rst_n) begin
+      core_state = CORE_CLEARING;
+      core_release_cycle = cycle;
+    end
+    if (core_state == CORE_CLEARING) begin
+      if (host_req_ready) begin
+        core_state = CORE_IDLE;
+        if (host_req_valid) begin
+          first_access_seen = 1'b1;
+          first_access_tag = present_tag;
+        end
+      end else if (cycle - core_release_cycle > READY_AFTER_RESET) begin
+        fail($sformatf("host_req_ready still low %0d cycles after rst_n was released", READY_AFTER_RESET));
+      end
+    end
+    if (core_state != CORE_IDLE && cycle == core_assert_cycle + RESET_GRACE) begin
+      model.discard_outstanding();
+    end
+
+    if (bist_state == BIST_DRAIN) begin
+      if (!host_req_ready) begin
+        bist_state = BIST_HOLD;
+        bist_hold_cycle = cycle;
+      end else if (cycle - bist_drain_cycle > 12) begin
+        fail("host_req_ready did not fall after the BIST start at the hub");
+      end
+    end else if (bist_state == BIST_HOLD && host_req_ready) begin
+      if (cycle - bist_hold_cycle < HUB_BIST_CYCLES) begin
+        fail($sformatf("host_req_ready rose %0d cycles after the BIST start, before the hub's test could end", cycle - bist_hold_cycle));
+      end
+      bist_state = BIST_IDLE;
+      bist_count++;
+      model.core_reset(1'b0);
+      model.discard_outstanding();
+    end
+
+    // ------------------------------------------------------------------------
+    // Outputs held by a reset, and valid outputs held until taken
+    // ------------------------------------------------------------------------
+
+    if (core_state != CORE_IDLE && cycle > core_assert_cycle + RESET_GRACE) begin
+      if (core_state == CORE_ASSERTED && host_req_ready) begin
+        fail("host_req_ready high while rst_n is asserted");
+      end
+      if (host_rsp_valid) begin
+        fail("host_rsp_valid high during the core reset or its table clear");
+      end
+      if (mem_fetch_valid) begin
+        fail("mem_fetch_valid high during the core reset or its table clear");
+      end
+    end
+    if (core_state == CORE_IDLE) begin
+      if (previous_rsp_stalled && (!host_rsp_valid || host_rsp_data != previous_rsp_data)) begin
+        fail($sformatf("host_rsp changed while stalled: 0x%010h became valid %0b 0x%010h", previous_rsp_data, host_rsp_valid, host_rsp_data));
+      end
+      if (previous_fetch_stalled && (!mem_fetch_valid || mem_fetch_data != previous_fetch_data)) begin
+        fail($sformatf("mem_fetch changed while stalled: 0x%014h became valid %0b 0x%014h", previous_fetch_data, mem_fetch_valid, mem_fetch_data));
+      end
+    end
+    if (bist_state == BIST_HOLD && host_req_ready) begin
+      fail("host_req_ready high during BIST");
+    end
+
+    // ------------------------------------------------------------------------
+    // Response
+    // ------------------------------------------------------------------------
+
+    if (response_fire) begin
+      tag = host_rsp_data[39:18];
+      op = host_rsp_data[17:16];
+      status = host_rsp_data[15:13];
+      frame = host_rsp_data[12:0];
+      if (trace) begin
+        $display("%0d response tag 0x%06h op %0d status %0d frame %0d", cycle, tag, op, status, frame);
+      end
+      // Nothing is judged before a reset has acted
+      if (core_state != CORE_IDLE) begin
+        if (model.is_outstanding(tag)) begin
+          void'(model.response(tag, op, status, frame, cycle));
+        end
+      end else begin
+        message = model.response(tag, op, status, frame, cycle);
+        if (message != "") begin
+          fail(message);
+        end
+      end
+      response_count++;
+      last_response_cycle = cycle;
+      tag_response_cycle[tag] = cycle;
+      tag_response_status[tag] = status;
+      tag_response_frame[tag] = frame;
+      status_count[op][status]++;
+      if (tag_accept_cycle.exists(tag)) begin
+        latency = int'(cycle - tag_accept_cycle[tag] - 1);
+        if (tag_latency_limit.exists(tag)) begin
+          if (latency > tag_latency_limit[tag]) begin
+            fail($sformatf("tag 0x%06h: response valid %0d cycles after its request, limit %0d", tag, latency, tag_latency_limit[tag]));
+          end
+        end
+        if (tag_latency_exact.exists(tag)) begin
+          if (latency != tag_latency_exact[tag]) begin
+            fail($sformatf("tag 0x%06h: response valid %0d cycles after its request, specified %0d", tag, latency, tag_latency_exact[tag]));
+          end
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fetch
+    // ------------------------------------------------------------------------
+
+    fetch_new = mem_fetch_valid && !previous_fetch_stalled;
+    if (fetch_new) begin
+      current_fetch_id = 0;
+      fetch_count++;
+      last_fetch_word = mem_fetch_data;
+      if (trace) begin
+        $display("%0d fetch frame %0d epoch %0d page 0x%010h", cycle, mem_fetch_data[55:43], mem_fetch_data[42:40], mem_fetch_data[39:0]);
+      end
+      if (core_state == CORE_IDLE) begin
+        message = model.fetch_seen(mem_fetch_data[55:43], mem_fetch_data[42:40], mem_fetch_data[39:0], cycle, fetch_id);
+        if (message != "") begin
+          fail(message);
+        end
+        current_fetch_id = fetch_id;
+      end
+    end
+    if (fetch_fire && core_state == CORE_IDLE) begin
+      if (current_fetch_id != 0) begin
+        model.fetch_taken(current_fetch_id, cycle);
+      end
+      fill.due = cycle + rand_range(fill_delay_min, fill_delay_max);
+      fill.frame = mem_fetch_data[55:43];
+      fill.epoch = mem_fetch_data[42:40];
+      fill.forced = 1'b0;
+      if (fill_hold) begin
+        held_fills.push_back(fill);
+      end else begin
+        fill_queue.push_back(fill);
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill credit sampled at this edge
+    // ------------------------------------------------------------------------
+
+    if (mem_fill_valid) begin
+      if (trace) begin
+        $display("%0d fill frame %0d epoch %0d", cycle, mem_fill_frame, mem_fill_epoch);
+      end
+      // The engine ignores a fill during a reset, and gets none during BIST
+      if (core_state == CORE_IDLE && bist_state == BIST_IDLE) begin
+        void'(model.fill_sent(mem_fill_frame, mem_fill_epoch, cycle));
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Request
+    // ------------------------------------------------------------------------
+
+    if (host_req_valid && !host_req_ready) begin
+      stall_count++;
+    end
+    if (request_fire) begin
+      accept_count++;
+      tag_accept_cycle[present_tag] = cycle;
+      if (trace) begin
+        $display("%0d request tag 0x%06h op %0d page 0x%010h", cycle, present_tag, present_op, present_page);
+      end
+      if (core_state != CORE_IDLE) begin
+        if (cycle <= core_assert_cycle + RESET_GRACE) begin
+          model.accept_discarded(present_tag, present_op, present_page, cycle);
+        end else begin
+          fail("request accepted while rst_n is asserted");
+        end
+      end else begin
+        message = model.accept(present_tag, present_op, present_page, cycle);
+        if (message != "") begin
+          fail(message);
+        end
+      end
+      if (present_from_queue) begin
+        void'(request_queue.pop_front());
+      end else if (traffic_profile == PROFILE_WORKLOAD) begin
+        next_shard = (next_shard + 1) % SHARD_COUNT;
+      end
+      present_valid = 1'b0;
+    end
+    if (track_parked && model.parked_count() > peak_parked) begin
+      peak_parked = model.parked_count();
+    end
+
+    // ------------------------------------------------------------------------
+    // Core reset requested by the test
+    // ------------------------------------------------------------------------
+
+    if (!rst_n && core_state == CORE_IDLE) begin
+      core_state = CORE_ASSERTED;
+      core_assert_cycle = cycle;
+      core_reset_count++;
+      first_access_seen = 1'b0;
+      model.release_outstanding(1'b0);
+      model.core_reset(core_reset_together);
+      bist_state = BIST_IDLE;
+    end
+
+    if (core_reset_driving) begin
+      if (cycle - core_drive_cycle >= RESET_CLK_CYCLES && ring_cycle - core_drive_ring_cycle >= RESET_RING_CYCLES) begin
+        rst_n <= 1'b1;
+        core_reset_driving = 1'b0;
+      end
+    end else if (core_reset_request && cycle >= core_reset_at) begin
+      rst_n <= 1'b0;
+      core_reset_request = 1'b0;
+      core_reset_driving = 1'b1;
+      core_drive_cycle = cycle;
+      core_drive_ring_cycle = ring_cycle;
+    end
+
+    // ------------------------------------------------------------------------
+    // Next fill credit
+    // ------------------------------------------------------------------------
+
+    mem_fill_valid <= 1'b0;
+    pick = -1;
+    for (int i = 0; i < fill_queue.size(); i++) begin
+      if (fill_queue[i].due <= cycle + 1 && (fill_queue[i].forced || (!fill_pause && core_state == CORE_IDLE && bist_state == BIST_IDLE))) begin
+        if (pick < 0 || fill_queue[i].due < fill_queue[pick].due) begin
+          pick = i;
+        end
+      end
+    end
+    if (pick >= 0) begin
+      mem_fill_valid <= 1'b1;
+      mem_fill_frame <= fill_queue[pick].frame;
+      mem_fill_epoch <= fill_queue[pick].epoch;
+      fill_queue.delete(pick);
+    end else if (bogus_fill_permille > 0 && !fill_pause && core_state == CORE_IDLE && bist_state == BIST_IDLE && chance(bogus_fill_permille)) begin
+      // Fill of an old epoch, or of a frame outside the pool
+      mem_fill_valid <= 1'b1;
+      if (chance(500)) begin
+        mem_fill_frame <= 13'(rand_below(64));
+        mem_fill_epoch <= model.epoch - 3'(rand_range(1, 7));
+      end else begin
+        mem_fill_frame <= 13'(FRAME_COUNT + rand_below(8192 - FRAME_COUNT));
+        mem_fill_epoch <= model.epoch;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Next request
+    // ------------------------------------------------------------------------
+
+    if (present_valid && !present_from_queue) begin
+      present_valid = 1'b0;
+    end
+    if (!present_valid) begin
+      if (request_queue.size() > 0 && request_queue[0].not_before <= cycle + 1) begin
+        present_valid = 1'b1;
+        present_from_queue = 1'b1;
+        present_op = request_queue[0].op;
+        present_page = request_queue[0].page;
+        present_tag = request_queue[0].tag;
+      end else if (request_queue.size() == 0 && traffic_on && chance(offer_permille)) begin
+        if (generate_request(present_op, present_page)) begin
+          present_valid = 1'b1;
+          present_from_queue = 1'b0;
+          present_tag = new_tag();
+        end
+      end
+    end
+    host_req_valid <= present_valid;
+    host_req_data <= {present_op, present_tag, present_page};
+
+    // ------------------------------------------------------------------------
+    // Ready policies
+    // ------------------------------------------------------------------------
+
+    if (rsp_stall_left > 0) begin
+      rsp_stall_left--;
+      host_rsp_ready <= 1'b0;
+    end else begin
+      host_rsp_ready <= chance(rsp_ready_permille);
+    end
+    if (fetch_stall_left > 0) begin
+      fetch_stall_left--;
+      mem_fetch_ready <= 1'b0;
+    end else begin
+      mem_fetch_ready <= chance(fetch_ready_permille);
+    end
+
+    previous_rsp_stalled = host_rsp_valid && !host_rsp_ready;
+    previous_rsp_data = host_rsp_data;
+    previous_fetch_stalled = mem_fetch_valid && !mem_fetch_ready;
+    previous_fetch_data = mem_fetch_data;
+    if (core_state != CORE_IDLE) begin
+      previous_rsp_stalled = 1'b0;
+      previous_fetch_stalled = 1'b0;
+    end
+
+    model.tick(cycle);
+
+    // Progress: a request that does not wait for a fill is answered in time
+    if (cycle % 512 == 0 && core_state == CORE_IDLE) begin
+      oldest = model.oldest_active(tag);
+      if (oldest >= 0 && cycle - oldest > PROGRESS_LIMIT) begin
+        fail($sformatf("tag 0x%06h op %0d page 0x%010h accepted at cycle %0d is not answered after %0d cycles; last response at cycle %0d",
+                       tag, model.outstanding[tag].op, model.outstanding[tag].page, oldest, PROGRESS_LIMIT, last_response_cycle));
+      end
+    end
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+    end
+  end
+
+  // ==========================================================================
+  // Ring clock process: one word in flight at a time
+  // ==========================================================================
+
+  bit          ring_command_pending;
+  logic [31:0] ring_command_word;
+  bit          ring_result_ready;
+  logic [31:0] ring_result_word;
+  bit          ring_result_lost;
+  longint      ring_command_cycle;
+  longint      ring_command_clk_cycle;
+
+  bit          ring_in_flight;
+  longint      ring_due;
+  logic [31:0] ring_flight_word;
+
+  bit          ring_reset_request;
+  longint      ring_reset_at;
+  bit          ring_reset_probe;
+  logic [31:0] ring_reset_probe_word;
+  bit          ring_reset_active;
+  bit          ring_reset_done;
+  longint      ring_assert_cycle;
+  longint      ring_assert_clk_cycle;
+  longint      ring_release_cycle;
+  longint      ring_reset_count;
+
+  function automatic logic [31:0] ring_expected(logic [31:0] word);
+    ring_word_t command;
+    command = word;
+    if (command.reply) begin
+      return word;
+    end
+    if (command.hop >= RING_NODES) begin
+      command.hop = command.hop - 6'(RING_NODES);
+      return command;
+    end
+    command.hop = '0;
+    command.reply = 1'b1;
+    return command;
+  endfunction
+
+  function automatic void ring_present(logic [31:0] word);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= word;
+    ring_in_flight = 1'b1;
+    ring_result_ready = 1'b0;
+    ring_flight_word = word;
+    ring_due = ring_cycle + RING_NODES + 1;
+    ring_command_cycle = ring_cycle;
+    ring_command_clk_cycle = cycle;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_word_t command;
+    logic [31:0] expected;
+    bit in_grace;
+
+    ring_cycle = ring_cycle + 1;
+    in_grace = ring_reset_active && ring_cycle <= ring_assert_cycle + RING_RESET_GRACE;
+
+    // Output word
+    if (ring_reset_active && !in_grace && ring_out_valid) begin
+      fail("ring_out_valid high while ring_rst_n is asserted");
+    end
+    if (ring_out_valid && !ring_reset_active) begin
+      if (ring_in_flight && ring_cycle == ring_due) begin
+        expected = ring_expected(ring_flight_word);
+        command = ring_flight_word;
+        if (command.reply || command.hop >= RING_NODES) begin
+          if (ring_out_data != expected) begin
+            fail($sformatf("ring word 0x%08h left as 0x%08h, expected 0x%08h", ring_flight_word, ring_out_data, expected));
+          end
+        end else begin
+          if (ring_out_data[31:16] != expected[31:16]) begin
+            fail($sformatf("ring reply to 0x%08h is 0x%08h, expected 0x%04hxxxx", ring_flight_word, ring_out_data, expected[31:16]));
+          end
+          if (command.write && ring_out_data[15:0] > 16'd1) begin
+            fail($sformatf("ring write reply carries 0x%04h, expected 0 or 1", ring_out_data[15:0]));
+          end
+        end
+        ring_result_word = ring_out_data;
+        ring_result_lost = 1'b0;
+        ring_result_ready = 1'b1;
+        ring_in_flight = 1'b0;
+      end else begin
+        fail($sformatf("unexpected ring word 0x%08h at ring_out", ring_out_data));
+      end
+    end else if (ring_in_flight && ring_cycle >= ring_due) begin
+      fail($sformatf("ring word 0x%08h did not leave ring_out %0d ring_clk cycles after it entered", ring_flight_word, RING_NODES));
+    end
+
+    ring_in_valid <= 1'b0;
+
+    // Ring reset at its minimum length, optionally followed at once by a word
+    if (ring_reset_active) begin
+      if (ring_cycle - ring_assert_cycle >= RESET_RING_CYCLES && cycle - ring_assert_clk_cycle >= RESET_CLK_CYCLES) begin
+        ring_rst_n <= 1'b1;
+        ring_reset_active = 1'b0;
+        ring_release_cycle = ring_cycle;
+        if (ring_reset_probe) begin
+          ring_present(ring_reset_probe_word);
+          ring_reset_probe = 1'b0;
+        end
+        ring_reset_done = 1'b1;
+      end
+    end else if (ring_reset_request && ring_cycle >= ring_reset_at) begin
+      ring_rst_n <= 1'b0;
+      ring_reset_request = 1'b0;
+      ring_reset_active = 1'b1;
+      ring_assert_cycle = ring_cycle;
+      ring_assert_clk_cycle = cycle;
+      ring_reset_count++;
+      // The reset clears every node, so a word in flight is gone
+      if (ring_in_flight) begin
+        ring_result_word = '0;
+        ring_result_lost = 1'b1;
+        ring_result_ready = 1'b1;
+        ring_in_flight = 1'b0;
+      end
+    end
+
+    // Next command
+    if (!ring_reset_active && !ring_in_flight && ring_command_pending && !(ring_reset_request && ring_cycle + 1 >= ring_reset_at)) begin
+      ring_present(ring_command_word);
+      ring_command_pending = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Test thread helpers
+  // ==========================================================================
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic logic [21:0] send(logic [1:0] op, logic [39:0] page, longint not_before);
+    request_t request;
+    request.op = op;
+    request.page = page;
+    request.tag = new_tag();
+    request.not_before = not_before;
+    request_queue.push_back(request);
+    return request.tag;
+  endfunction
+
+  task automatic wait_answered(logic [21:0] tag, int limit);
+    int waited;
+    waited = 0;
+    while (!tag_response_cycle.exists(tag)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tag 0x%06h not answered within %0d cycles", tag, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_queue_empty(int limit);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests still queued after %0d cycles (host_req_ready held low)", request_queue.size(), limit));
+      end
+    end
+  endtask
+
+  // Every request answered that must be answered
+  task automatic drain(int limit);
+    int waited;
+    logic [21:0] first_tag;
+    waited = 0;
+    traffic_on = 1'b0;
+    wait_queue_empty(limit);
+    @(negedge clk);
+    while (model.unanswered_required(first_tag) > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests unanswered after %0d cycles, first tag 0x%06h page 0x%010h op %0d accepted at cycle %0d",
+                       model.unanswered_required(first_tag), limit, first_tag, model.outstanding[first_tag].page,
+                       model.outstanding[first_tag].op, model.outstanding[first_tag].accept_cycle));
+      end
+    end
+  endtask
+
+  task automatic release_held_fills(int spacing);
+    longint due;
+    int index;
+    fill_t fill;
+    due = cycle + 2;
+    while (held_fills.size() > 0) begin
+      index = rand_below(held_fills.size());
+      fill = held_fills[index];
+      held_fills.delete(index);
+      fill.due = due;
+      fill_queue.push_back(fill);
+      due = due + spacing;
+    end
+  endtask
+
+  // Held fill of one frame, sent at an exact cycle
+  task automatic release_fill_at(logic [12:0] frame, longint due);
+    for (int i = 0; i < held_fills.size(); i++) begin
+      if (held_fills[i].frame == frame) begin
+        held_fills[i].due = due;
+        held_fills[i].forced = 1'b1;
+        fill_queue.push_back(held_fills[i]);
+        held_fills.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("no held fill for frame %0d", frame));
+  endtask
+
+  // Miss on a page, and wait until its fetch has been taken
+  task automatic miss_and_wait(logic [39:0] page, output logic [21:0] tag, output logic [12:0] frame);
+    int waited;
+    tag = send(OP_LOOKUP, page, 0);
+    waited = 0;
+    while (!model.fetch_taken_for(page, frame)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("no fetch taken for the miss on page 0x%010h", page));
+      end
+    end
+  endtask
+
+  function automatic void set_quiet_ports();
+    rsp_ready_permille = 1000;
+    fetch_ready_permille = 1000;
+    fill_delay_min = 64;
+    fill_delay_max = 64;
+    fill_hold = 1'b0;
+    fill_pause = 1'b0;
+    bogus_fill_permille = 0;
+  endfunction
+
+  // ==========================================================================
+  // Ring access
+  // ==========================================================================
+
+  function automatic logic [31:0] ring_command(int node, bit write, logic [7:0] address, logic [15:0] data);
+    ring_word_t command;
+    command.hop = 6'(node);
+    command.reply = 1'b0;
+    command.write = write;
+    command.address = address;
+    command.data = data;
+    return command;
+  endfunction
+
+  task automatic ring_transfer(logic [31:0] word, output logic [31:0] result, output bit lost);
+    int waited;
+    waited = 0;
+    while (ring_command_pending || ring_in_flight || ring_reset_active || ring_reset_request) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("ring busy for 2000 cycles");
+      end
+    end
+    ring_result_ready = 1'b0;
+    ring_command_word = word;
+    ring_command_pending = 1'b1;
+    waited = 0;
+    while (!ring_result_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no ring reply to 0x%08h", word));
+      end
+    end
+    result = ring_result_word;
+    lost = ring_result_lost;
+  endtask
+
+  task automatic ring_read(int node, logic [7:0] address, output logic [15:0] data);
+    logic [31:0] result;
+    bit lost;
+    ring_transfer(ring_command(node, 1'b0, address, '0), result, lost);
+    if (lost) begin
+      fail($sformatf("ring read of node %0d address 0x%02h lost", node, address));
+    end
+    data = result[15:0];
+  endtask
+
+  task automatic ring_write(int node, logic [7:0] address, logic [15:0] data, output bit accepted);
+    logic [31:0] result;
+    bit lost;
+    ring_transfer(ring_command(node, 1'b1, address, data), result, lost);
+    accepted = !lost && result[0];
+  endtask
+
+  // A write is dropped while an earlier one still crosses; try again
+  task automatic ring_write_retry(int node, logic [7:0] address, logic [15:0] data);
+    bit accepted;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      ring_write(node, address, data, accepted);
+      if (accepted) begin
+        return;
+      end
+      idle(40);
+    end
+    fail($sformatf("ring write to node %0d address 0x%02h dropped eight times", node, address));
+  endtask
+
+  task automatic check_register(int node, logic [7:0] address, logic [15:0] expected, string what);
+    logic [15:0] data;
+    ring_read(node, address, data);
+    if (data != expected) begin
+      fail($sformatf("%s: node %0d register 0x%02h reads 0x%04h, expected 0x%04h", what, node, address, data, expected));
+    end
+  endtask
+
+  // Clear FILL_DROPS and the model's count together
+  task automatic clear_fill_drops();
+    ring_write_retry(NODE_HUB, REG_FILL_DROPS, 16'h0000);
+    idle(30);
+    model.fill_drops = 0;
+    check_register(NODE_HUB, REG_FILL_DROPS, 16'h0000, "FILL_DROPS after a clear");
+  endtask
+
+  task automatic check_fill_drops(string what);
+    idle(40);
+    check_register(NODE_HUB, REG_FILL_DROPS, 16'(model.fill_drops), what);
+  endtask
+
+  task automatic check_epoch(string what);
+    check_register(NODE_HUB, REG_EPOCH, 16'(model.epoch), what);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic apply_core_reset(bit with_ring, longint at_cycle);
+    int waited;
+    core_reset_together = with_ring;
+    core_reset_at = at_cycle;
+    core_reset_request = 1'b1;
+    if (with_ring) begin
+      ring_reset_at = 0;
+      ring_reset_done = 1'b0;
+      ring_reset_request = 1'b1;
+    end
+    waited = 0;
+    while (!core_reset_driving) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail("the core reset did not start");
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (core_reset_driving || core_reset_request || core_state != CORE_IDLE) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("core reset did not complete");
+      end
+    end
+  endtask
+
+  task automatic apply_ring_reset(longint at_ring_cycle, bit probe, logic [31:0] probe_word);
+    ring_reset_at = at_ring_cycle;
+    ring_reset_probe = probe;
+    ring_reset_probe_word = probe_word;
+    ring_reset_done = 1'b0;
+    ring_reset_request = 1'b1;
+  endtask
+
+  task automatic wait_ring_reset_done();
+    int waited;
+    waited = 0;
+    while (!ring_reset_done) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("the ring reset did not complete");
+      end
+    end
+  endtask
+
+  // Word sent in the first ring_clk cycle after a ring reset, with its reply
+  task automatic check_ring_probe(string what);
+    int waited;
+    waited = 0;
+    while (ring_in_flight || !ring_result_ready) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: no reply to the ring word sent in the first ring_clk cycle after the reset", what));
+      end
+    end
+    if (ring_result_lost || ring_result_word[15:0] != 16'h0001) begin
+      fail($sformatf("%s: NODE_ID read in the first ring_clk cycle after the reset returned 0x%08h", what, ring_result_word));
+    end
+  endtask
+
+  task automatic check_first_access(string what);
+    if (!first_access_seen) begin
+      fail($sformatf("%s: no request taken in the first cycle host_req_ready was high", what));
+    end
+  endtask
+
+  // ==========================================================================
+  // BIST
+  // ==========================================================================
+
+  function automatic int node_of_shard(int shard);
+    return shard + 1;
+  endfunction
+
+  function automatic int expected_fail_bits(int node);
+    string text;
+    int shard;
+    int bank;
+    int word;
+    text = bist_fault;
+    if (text.len() == 0 || node == NODE_HUB) begin
+      return 0;
+    end
+    // u_shardS.u_table_bBwW names one table memory of one shard
+    for (int i = 0; i + 20 < text.len(); i++) begin
+      if (text.substr(i, i + 6) == "u_shard" && text.substr(i + 8, i + 16) == ".u_table_") begin
+        shard = text.getc(i + 7) - "0";
+        bank = text.getc(i + 18) - "0";
+        word = text.getc(i + 20) - "0";
+        if (node == node_of_shard(shard)) begin
+          return 1 << (4 * bank + word);
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Full BIST of the engine: hub first, shards once test hold reads 1
+  task automatic run_bist(bit with_shards, output longint first_start_cycle);
+    logic [15:0] status;
+    bit accepted;
+    bit done[RING_NODES];
+    longint done_cycle[RING_NODES];
+    longint poll_cycle;
+    int waited;
+    logic [21:0] first_tag;
+
+    fill_pause = 1'b1;
+    first_start_cycle = cycle;
+    ring_write(NODE_HUB, REG_BIST_CTRL, 16'h0001, accepted);
+    first_start_cycle = ring_command_clk_cycle;
+    check(accepted, "BIST start at the hub was dropped");
+    traffic_on = 1'b0;
+    model.release_parked();
+    bist_drain_cycle = cycle;
+    bist_state = BIST_DRAIN;
+
+    // Test hold: every request in the shards answered or parked
+    waited = 0;
+    status = '0;
+    while (!status[13]) begin
+      ring_read(NODE_HUB, REG_BIST_STATUS, status);
+      waited++;
+      if (cycle - first_start_cycle > 8000) begin
+        fail("test hold did not read 1 within 8,000 cycles of the BIST start");
+      end
+    end
+    idle(20);
+    if (model.unanswered_active(first_tag) > 0) begin
+      fail($sformatf("test hold set with %0d requests neither answered nor parked, first tag 0x%06h", model.unanswered_active(first_tag), first_tag));
+    end
+    check(bist_state == BIST_HOLD, "test hold reads 1 while host_req_ready is high");
+
+    if (with_shards) begin
+      check_register(node_of_shard(0), REG_BIST_STATUS, 16'h2000, "shard 0 BIST_STATUS in test hold before its start");
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        ring_write(node_of_shard(shard), REG_BIST_CTRL, 16'h0001, accepted);
+        check(accepted, $sformatf("BIST start at shard %0d was dropped", shard));
+        check(cycle - first_start_cycle < SHARD_START_WINDOW, "shard BIST started too late");
+      end
+    end
+
+    // Poll every node until its test is done
+    for (int node = 0; node < RING_NODES; node++) begin
+      done[node] = 1'b0;
+      done_cycle[node] = 0;
+    end
+    while (!done[0] || (with_shards && (!done[1] || !done[2] || !done[3] || !done[4]))) begin
+      for (int node = 0; node < RING_NODES; node++) begin
+        if (!done[node] && (node == NODE_HUB || with_shards)) begin
+          poll_cycle = cycle;
+          ring_read(node, REG_BIST_STATUS, status);
+          if (status[14] && !status[15]) begin
+            done[node] = 1'b1;
+            done_cycle[node] = poll_cycle;
+            if (status[7:0] != 8'(expected_fail_bits(node))) begin
+              fail($sformatf("node %0d BIST fail bits 0x%02h, expected 0x%02h", node, status[7:0], expected_fail_bits(node)));
+            end
+          end
+        end
+      end
+      if (cycle - first_start_cycle > BIST_LIMIT_CYCLES + 400) begin
+        fail($sformatf("BIST not done at every node within %0d cycles of the first start", BIST_LIMIT_CYCLES));
+      end
+      idle(60);
+    end
+    for (int node = 0; node < RING_NODES; node++) begin
+      if (done[node]) begin
+        $display("BIST node %0d done, seen %0d cycles after the first start", node, done_cycle[node] - first_start_cycle);
+        // A read copy is at most 3 ring_clk cycles old and the read takes
+        // six ring_clk cycles, hence the margin.
+        if (done_cycle[node] - first_start_cycle > BIST_LIMIT_CYCLES + 60) begin
+          fail($sformatf("node %0d BIST done later than %0d cycles after the first start", node, BIST_LIMIT_CYCLES));
+        end
+      end
+    end
+
+    // Ready again after the core reset sequence that ends BIST
+    waited = 0;
+    while (bist_state != BIST_IDLE) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("host_req_ready did not rise after BIST");
+      end
+    end
+    check(cycle - first_start_cycle <= BIST_LIMIT_CYCLES + READY_AFTER_RESET + 400, "host_req_ready rose late after BIST");
+    fill_pause = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Start of every run
+  // ==========================================================================
+
+  task automatic start_engine();
+    int waited;
+    waited = 0;
+    while (core_state != CORE_IDLE || ring_reset_active) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("the engine did not leave the first reset");
+      end
+    end
+    check_register(NODE_HUB, REG_NODE_ID, 16'h0001, "hub NODE_ID");
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      check_register(node_of_shard(shard), REG_NODE_ID, 16'h0002, $sformatf("shard %0d NODE_ID", shard));
+    end
+    check_epoch("EPOCH after both resets");
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_responses;
+    longint window_cycles;
+    longint run_start;
+    longint figure;
+
+    set_quiet_ports();
+    traffic_profile = PROFILE_WORKLOAD;
+    offer_permille = 1000;
+    weight_miss = 100;
+    weight_insert = 50;
+    weight_delete = 100;
+    weight_unpin = 400;
+    weight_lookup = 350;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      shard_allowed[shard] = 1'b1;
+    end
+    clear_fill_drops();
+
+    // Steady state after 2,000 cycles of traffic
+    begin_case("sustained traffic at one request per cycle");
+    run_start = cycle;
+    traffic_on = 1'b1;
+    idle(2000);
+    window_start = response_count;
+    window_cycles = 5000;
+    idle(int'(window_cycles));
+    window_responses = response_count - window_start;
+    traffic_on = 1'b0;
+    drain(3000);
+    check_fill_drops("FILL_DROPS after the workload");
+
+    figure = 1000 * window_responses / window_cycles;
+    $display("workload: %0d requests, %0d responses in a window of %0d cycles, %0d misses, peak %0d fetches outstanding, %0d stall cycles",
+             accept_count, window_responses, window_cycles, fetch_count, model.fetches_open_peak, stall_count);
+    $display("FIGURE ops_per_kcycle %0d", figure);
+    if (figure < 1000) begin
+      fail($sformatf("workload throughput %0d responses per 1,000 cycles, required 1000", figure));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic measure_hit(logic [39:0] page, int pair, string what);
+    logic [21:0] tag;
+    int latency;
+    idle(30);
+    tag = send(OP_LOOKUP, page, 0);
+    if (pair == 0) begin
+      tag_latency_exact[tag] = HIT_LATENCY_HOME;
+    end else begin
+      tag_latency_limit[tag] = HIT_LATENCY_LIMIT;
+    end
+    wait_answered(tag, 200);
+    latency = int'(tag_response_cycle[tag] - tag_accept_cycle[tag] - 1);
+    $display("latency: %s, pair %0d, %0d cycles", what, pair, latency);
+    void'(send(OP_UNPIN, page, 0));
+    idle(30);
+  endtask
+
+  task automatic test_latency();
+    logic [39:0] pages[$];
+    logic [21:0] tag;
+    int bucket0;
+    int bucket1;
+
+    set_quiet_ports();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      bucket0 = 16 + 40 * shard;
+      bucket1 = 200 - 30 * shard;
+      pages.delete();
+
+      // Home pair full, second pair full, one page in the third pair
+      begin_case($sformatf("lone hit latency in shard %0d", shard));
+      for (int i = 0; i < 8 * PROBE_PAIRS - 7; i++) begin
+        pages.push_back(fresh_page_with_home(shard, bucket0, bucket1));
+        tag = send(OP_INSERT, pages[i], 0);
+        wait_answered(tag, 200);
+        check(tag_response_status[tag] == ST_OK, $sformatf("latency setup insert %0d returned status %0d", i, tag_response_status[tag]));
+      end
+      check(model.pair_of(pages[0]) == 0 && model.pair_of(pages[8]) == 1 && model.pair_of(pages[16]) == 2,
+            "latency setup did not reach the third pair");
+
+      measure_hit(pages[0], 0, $sformatf("shard %0d bank 0", shard));
+      measure_hit(pages[1], 0, $sformatf("shard %0d bank 1", shard));
+      measure_hit(pages[8], 1, $sformatf("shard %0d", shard));
+      measure_hit(pages[16], 2, $sformatf("shard %0d", shard));
+    end
+    drain(500);
+  endtask
+
+  // ==========================================================================
+  // Test: random
+  // ==========================================================================
+
+  task automatic final_sweep();
+    logic [39:0] pages[$];
+    int pin;
+    pages.delete();
+    foreach (model.pages[page]) begin
+      pages.push_back(page);
+    end
+    foreach (pages[i]) begin
+      pin = model.pin_of(pages[i]);
+      for (int unpin = 0; unpin < pin; unpin++) begin
+        void'(send(OP_UNPIN, pages[i], 0));
+      end
+      void'(send(OP_UNPIN, pages[i], 0));
+      void'(send(OP_DELETE, pages[i], 0));
+      void'(send(OP_DELETE, pages[i], 0));
+    end
+    drain(20000);
+    check(model.live_count == 0, $sformatf("%0d entries left after the final sweep", model.live_count));
+  endtask
+
+  task automatic test_random();
+    logic [15:0] data;
+    set_quiet_ports();
+    traffic_profile = PROFILE_RANDOM;
+    weight_lookup = 30;
+    weight_unpin = 35;
+    weight_insert = 10;
+    weight_delete = 25;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      shard_allowed[shard] = 1'b1;
+    end
+    build_pool(24);
+    clear_fill_drops();
+    bogus_fill_permille = 3;
+    traffic_on = 1'b1;
+
+    // Phases of offered load and backpressure
+    begin_case("random mixed operations with backpressure");
+    for (int phase = 0; phase < 12; phase++) begin
+      offer_permille = rand_range(300, 1000);
+      rsp_ready_permille = (phase % 3 == 0) ? 1000 : rand_range(300, 1000);
+      fetch_ready_permille = rand_range(200, 1000);
+      fill_delay_min = rand_range(1, 40);
+      fill_delay_max = fill_delay_min + rand_range(0, (phase % 4 == 1) ? 900 : 300);
+      for (int step = 0; step < 10; step++) begin
+        if (chance(150)) begin
+          rsp_stall_left = rand_range(20, 120);
+        end
+        if (chance(150)) begin
+          fetch_stall_left = rand_range(20, 120);
+        end
+        idle(100);
+      end
+      ring_read(NODE_HUB, REG_EPOCH, data);
+      check(data == 16'(model.epoch), "EPOCH changed during traffic");
+    end
+
+    traffic_on = 1'b0;
+    bogus_fill_permille = 0;
+    rsp_ready_permille = 1000;
+    fetch_ready_permille = 1000;
+    drain(5000);
+    check_fill_drops("FILL_DROPS after random traffic with stray fills");
+    $display("random: %0d requests, %0d fetches, peak %0d fetches outstanding, statuses lookup %0d/%0d/%0d/%0d unpin %0d/%0d/%0d insert %0d/%0d delete %0d/%0d/%0d",
+             accept_count, fetch_count, model.fetches_open_peak,
+             status_count[OP_LOOKUP][ST_OK], status_count[OP_LOOKUP][ST_PIN_LIMIT], status_count[OP_LOOKUP][ST_FULL], status_count[OP_LOOKUP][ST_NO_FRAME],
+             status_count[OP_UNPIN][ST_OK], status_count[OP_UNPIN][ST_NOT_FOUND], status_count[OP_UNPIN][ST_PIN_ZERO],
+             status_count[OP_INSERT][ST_OK], status_count[OP_INSERT][ST_EXISTS],
+             status_count[OP_DELETE][ST_OK], status_count[OP_DELETE][ST_NOT_FOUND], status_count[OP_DELETE][ST_PINNED]);
+    final_sweep();
+  endtask
+
+  // ==========================================================================
+  // Test: collide
+  // ==========================================================================
+
+  // Two lookups of one absent page, a given number of cycles apart
+  task automatic double_miss(logic [39:0] page, int spacing);
+    logic [21:0] first;
+    logic [21:0] second;
+    longint start;
+    longint fetches_before;
+    start = cycle + 4;
+    fetches_before = fetch_count;
+    first = send(OP_LOOKUP, page, start);
+    second = send(OP_LOOKUP, page, start + spacing);
+    wait_answered(first, 400);
+    wait_answered(second, 400);
+    check(tag_response_frame[first] == tag_response_frame[second], "two lookups of one absent page got different frames");
+    check(fetch_count - fetches_before == 1, $sformatf("two lookups of one absent page sent %0d fetches", fetch_count - fetches_before));
+    check(model.pin_of(page) == 2, "pin count after two lookups of one absent page");
+  endtask
+
+  task automatic lookup_all(logic [39:0] pages[$]);
+    logic [21:0] tags[$];
+    foreach (pages[i]) begin
+      tags.push_back(send(OP_LOOKUP, pages[i], 0));
+    end
+    foreach (tags[i]) begin
+      wait_answered(tags[i], 400);
+      check(tag_response_status[tags[i]] == ST_OK, $sformatf("entry of page 0x%010h lost", pages[i]));
+    end
+  endtask
+
+  task automatic insert_serial(logic [39:0] page);
+    logic [21:0] tag;
+    tag = send(OP_INSERT, page, 0);
+    wait_answered(tag, 300);
+  endtask
+
+  task automatic test_collide();
+    logic [39:0] pages[$];
+    logic [39:0] home[$];
+    logic [39:0] page;
+    logic [39:0] neighbour;
+    logic [21:0] first;
+    logic [21:0] second;
+    logic [39:0] bucket_pages[3];
+    longint start;
+    longint stalls_before;
+    longint first_accept;
+    longint last_accept;
+    int bucket0;
+    int bucket1;
+    int shard;
+
+    set_quiet_ports();
+
+    // Two lookups of one absent page, one to eight cycles apart
+    begin_case("two lookups of one absent page");
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      page = fresh_page(spacing % SHARD_COUNT);
+      double_miss(page, spacing);
+      pages.push_back(page);
+    end
+    lookup_all(pages);
+
+    // Inserts homed at neighbouring pairs with both candidates full
+    begin_case("inserts homed at neighbouring pairs with full candidates");
+    for (int trial = 0; trial < 2; trial++) begin
+      shard = 1 + 2 * trial;
+      bucket0 = 60 + 30 * trial;
+      bucket1 = 140 - 50 * trial;
+      home.delete();
+      for (int i = 0; i < 8; i++) begin
+        home.push_back(fresh_page_with_home(shard, bucket0, bucket1));
+        insert_serial(home[i]);
+      end
+
+      // Miss that probes into the next pair, twice in adjacent cycles
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      double_miss(page, 1);
+      home.push_back(page);
+      check(model.pair_of(page) == 1, "miss on a full home pair did not reach the next pair");
+
+      // Insert into the next pair next to an insert homed there
+      start = cycle + 4;
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      neighbour = fresh_page_with_home(shard, bucket0 + 1, bucket1 + 1);
+      first = send(OP_INSERT, page, start);
+      second = send(OP_INSERT, neighbour, start + 1);
+      wait_answered(first, 300);
+      wait_answered(second, 300);
+      check(tag_response_status[first] == ST_OK && tag_response_status[second] == ST_OK, "neighbouring inserts failed");
+      check(tag_response_frame[first] != tag_response_frame[second], "neighbouring inserts got one frame");
+      home.push_back(page);
+      home.push_back(neighbour);
+
+      // Same in the other order
+      start = cycle + 4;
+      neighbour = fresh_page_with_home(shard, bucket0 + 1, bucket1 + 1);
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      first = send(OP_INSERT, neighbour, start);
+      second = send(OP_INSERT, page, start + 1);
+      wait_answered(first, 300);
+      wait_answered(second, 300);
+      home.push_back(page);
+      home.push_back(neighbour);
+
+      lookup_all(home);
+    end
+
+    // Pages of one bucket, one to four cycles apart
+    begin_case("pages of one bucket one to four cycles apart");
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      shard = spacing % SHARD_COUNT;
+      bucket0 = 100 + 7 * spacing;
+      bucket1 = 30 + 11 * spacing;
+      for (int i = 0; i < 3; i++) begin
+        // The third page shares only the bank 0 bucket
+        bucket_pages[i] = fresh_page_with_home(shard, bucket0, (i == 2) ? bucket1 + 50 : bucket1);
+      end
+      start = cycle + 4;
+      void'(send(OP_INSERT, bucket_pages[0], start));
+      void'(send(OP_INSERT, bucket_pages[1], start + spacing));
+      void'(send(OP_INSERT, bucket_pages[2], start + 2 * spacing));
+      void'(send(OP_LOOKUP, bucket_pages[0], start + 3 * spacing));
+      void'(send(OP_LOOKUP, bucket_pages[1], start + 4 * spacing));
+      void'(send(OP_LOOKUP, bucket_pages[2], start + 5 * spacing));
+      void'(send(OP_UNPIN, bucket_pages[1], start + 6 * spacing));
+      void'(send(OP_DELETE, bucket_pages[2], start + 7 * spacing));
+      void'(send(OP_UNPIN, bucket_pages[2], start + 8 * spacing));
+      void'(send(OP_UNPIN, bucket_pages[2], start + 9 * spacing));
+      void'(send(OP_DELETE, bucket_pages[2], start + 10 * spacing));
+      void'(send(OP_LOOKUP, bucket_pages[1], start + 11 * spacing));
+      void'(send(OP_INSERT, bucket_pages[2], start + 12 * spacing));
+      void'(send(OP_LOOKUP, bucket_pages[0], start + 13 * spacing));
+      drain(500);
+      home.delete();
+      for (int i = 0; i < 3; i++) begin
+        home.push_back(bucket_pages[i]);
+      end
+      lookup_all(home);
+    end
+
+    // Two inserts into one bucket in adjacent cycles, the last free word
+    // of the home pair taken by the first
+    begin_case("two inserts into one bucket in adjacent cycles");
+    for (int trial = 0; trial < 4; trial++) begin
+      shard = trial;
+      bucket0 = 200 + 9 * trial;
+      bucket1 = 80 + 13 * trial;
+      home.delete();
+      for (int i = 0; i < 7; i++) begin
+        home.push_back(fresh_page_with_home(shard, bucket0, bucket1));
+        insert_serial(home[i]);
+      end
+      start = cycle + 4;
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      neighbour = fresh_page_with_home(shard, bucket0, bucket1);
+      first = send(OP_INSERT, page, start);
+      second = send(OP_INSERT, neighbour, start + 1);
+      wait_answered(first, 300);
+      wait_answered(second, 300);
+      check(tag_response_frame[first] != tag_response_frame[second], "adjacent inserts into one bucket got one frame");
+      home.push_back(page);
+      home.push_back(neighbour);
+      lookup_all(home);
+    end
+
+    // Alternating lookup-and-pin and unpin of one page, one per cycle
+    begin_case("alternating lookup-and-pin and unpin of one page");
+    page = fresh_page(2);
+    insert_serial(page);
+    idle(20);
+    start = cycle + 4;
+    for (int i = 0; i < 1000; i++) begin
+      void'(send((i % 2 == 0) ? OP_LOOKUP : OP_UNPIN, page, start + i));
+    end
+    wait_for_accepts(1000, start, first_accept, last_accept, stalls_before);
+    $display("collide: 1,000 alternating requests taken in %0d cycles, host_req_ready low in %0d of them", last_accept - first_accept + 1, stalls_before);
+    check(stalls_before == 0, "host_req_ready fell during alternating lookup and unpin of one page");
+    check(last_accept - first_accept + 1 <= 1010, "alternating lookup and unpin did not run at one request per cycle");
+    drain(500);
+    check(model.pin_of(page) == 1, "pin count after alternating lookup and unpin");
+    first = send(OP_UNPIN, page, 0);
+    second = send(OP_UNPIN, page, 0);
+    wait_answered(second, 200);
+    check(tag_response_status[first] == ST_OK && tag_response_status[second] == ST_PIN_ZERO, "final pin count after alternating lookup and unpin");
+    drain(500);
+  endtask
+
+  // Requests accepted from the queue: cycles of the first and last, and
+  // cycles in which host_req_ready held one back
+  task automatic wait_for_accepts(int count, longint start, output longint first_accept, output longint last_accept, output longint stalls);
+    longint stalls_at_start;
+    longint accepted_at_start;
+    int waited;
+    accepted_at_start = accept_count;
+    stalls_at_start = stall_count;
+    first_accept = -1;
+    waited = 0;
+    while (accept_count - accepted_at_start < count) begin
+      @(negedge clk);
+      if (first_accept < 0 && accept_count > accepted_at_start) begin
+        first_accept = cycle;
+      end
+      waited++;
+      if (waited > 4 * count + 100) begin
+        fail("requests not accepted");
+      end
+    end
+    last_accept = cycle;
+    stalls = stall_count - stalls_at_start;
+  endtask
+
+  // ==========================================================================
+  // Test: fill race
+  // ==========================================================================
+
+  task automatic test_fill_race();
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [21:0] tags[$];
+    logic [12:0] frame;
+    longint fill_cycle;
+    bit offset_seen[int];
+    int offset;
+
+    set_quiet_ports();
+    fill_hold = 1'b1;
+
+    // One lookup per offset from its fill credit
+    begin_case("lookup of a pending page at each offset from its fill");
+    for (int delta = -8; delta <= 8; delta++) begin
+      page = fresh_page((delta + 8) % SHARD_COUNT);
+      miss_and_wait(page, tag, frame);
+      idle(20);
+      fill_cycle = cycle + 30;
+      release_fill_at(frame, fill_cycle);
+      tag = send(OP_LOOKUP, page, fill_cycle + delta);
+      wait_answered(tag, 400);
+      offset = int'(tag_accept_cycle[tag] - fill_cycle);
+      offset_seen[offset] = 1'b1;
+      drain(400);
+      check(model.pin_of(page) == 2, "pin count after a lookup near the fill");
+      tags.delete();
+      tags.push_back(send(OP_UNPIN, page, 0));
+      tags.push_back(send(OP_UNPIN, page, 0));
+      tags.push_back(send(OP_UNPIN, page, 0));
+      tags.push_back(send(OP_DELETE, page, 0));
+      drain(400);
+    end
+    for (int delta = -8; delta <= 8; delta++) begin
+      check(offset_seen.exists(delta), $sformatf("no lookup was taken %0d cycles from its fill credit", delta));
+    end
+
+    // A lookup in every cycle from 8 before to 8 after the fill credit
+    begin_case("lookups of a pending page in every cycle around its fill");
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      page = fresh_page(shard);
+      miss_and_wait(page, tag, frame);
+      idle(20);
+      fill_cycle = cycle + 30;
+      release_fill_at(frame, fill_cycle);
+      for (int delta = -8; delta <= 8; delta++) begin
+        void'(send(OP_LOOKUP, page, fill_cycle + delta));
+      end
+      drain(400);
+      check(model.pin_of(page) == 18, "pin count after lookups around the fill");
+      for (int i = 0; i < 18; i++) begin
+        void'(send(OP_UNPIN, page, 0));
+      end
+      tag = send(OP_UNPIN, page, 0);
+      drain(400);
+      check(tag_response_status[tag] == ST_PIN_ZERO, "pin count was not 18 after lookups around the fill");
+      tag = send(OP_DELETE, page, 0);
+      drain(400);
+      check(tag_response_status[tag] == ST_OK, "entry not valid after lookups around the fill");
+    end
+
+    // Lookup just before the fill credit, then unpins racing the fill
+    begin_case("lookup just before the fill, then unpins");
+    for (int delta = -4; delta <= 0; delta++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        page = fresh_page((delta + 4 + variant) % SHARD_COUNT);
+        miss_and_wait(page, tag, frame);
+        idle(20);
+        fill_cycle = cycle + 30;
+        release_fill_at(frame, fill_cycle);
+        void'(send(OP_LOOKUP, page, fill_cycle + delta));
+        if (variant == 0) begin
+          void'(send(OP_UNPIN, page, fill_cycle + delta + 1));
+          void'(send(OP_UNPIN, page, fill_cycle + delta + 2));
+          drain(400);
+          check(model.pin_of(page) == 0, "pin count after the unpins");
+          tag = send(OP_UNPIN, page, 0);
+          drain(400);
+          check(tag_response_status[tag] == ST_PIN_ZERO, "pin count not zero after unpins that raced the fill");
+        end else begin
+          drain(400);
+          for (int i = 0; i < 2; i++) begin
+            tag = send(OP_UNPIN, page, 0);
+            drain(400);
+            check(tag_response_status[tag] == ST_OK, "pin lost when a lookup raced the fill");
+          end
+        end
+        tag = send(OP_DELETE, page, 0);
+        drain(400);
+        check(tag_response_status[tag] == ST_OK, $sformatf("entry not valid after a lookup %0d cycles before its fill", -delta));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: cold start
+  // ==========================================================================
+
+  task automatic test_cold_start();
+    logic [39:0] pages[$];
+    logic [39:0] twins[2];
+    logic [21:0] tags[$];
+    logic [21:0] tag;
+    logic [12:0] frames[2];
+    int index;
+    longint start;
+    longint stalls;
+    longint first_accept;
+    longint last_accept;
+
+    set_quiet_ports();
+    fill_hold = 1'b1;
+
+    // Cold start: 48 distinct misses with every fill withheld
+    begin_case("cold start with 48 misses and fills withheld");
+    for (int i = 0; i < 48; i++) begin
+      tags.push_back(send(OP_LOOKUP, fill_page(i), 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      tags.push_back(send(OP_INSERT, fresh_page(i), 0));
+    end
+    idle(600);
+    check(model.fetches_open == MISS_SLOTS, $sformatf("%0d fetches outstanding with fills withheld, expected %0d", model.fetches_open, MISS_SLOTS));
+    for (int i = 0; i < 16; i++) begin
+      tag = send(OP_UNPIN, fresh_page(i % SHARD_COUNT), 0);
+    end
+    wait_answered(tag, 400);
+    check(tag_response_status[tag] == ST_NOT_FOUND, "unpin of an absent page while misses wait");
+    fill_hold = 1'b0;
+    fill_delay_min = 20;
+    fill_delay_max = 200;
+    release_held_fills(3);
+    drain(4000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_OK, "cold start request not answered OK");
+    end
+    check(fetch_count == 48, $sformatf("%0d fetches for 48 distinct misses", fetch_count));
+
+    // 600 lookups of two pending pages with slow fills
+    begin_case("600 lookups of two pending pages with slow fills");
+    fill_hold = 1'b1;
+    twins[0] = fill_page(48);
+    twins[1] = fill_page(49);
+    miss_and_wait(twins[0], tag, frames[0]);
+    miss_and_wait(twins[1], tag, frames[1]);
+    peak_parked = 0;
+    track_parked = 1'b1;
+    start = cycle + 2;
+    for (int i = 0; i < 600; i++) begin
+      void'(send(OP_LOOKUP, twins[i % 2], 0));
+    end
+    release_fill_at(frames[0], start + 900);
+    release_fill_at(frames[1], start + 1500);
+    drain(4000);
+    track_parked = 1'b0;
+    $display("cold start: peak of %0d parked lookups on two pending pages, waiter memories hold %0d", peak_parked, WAITER_WORDS);
+    fill_hold = 1'b0;
+    fill_delay_min = 64;
+    fill_delay_max = 64;
+    for (int twin = 0; twin < 2; twin++) begin
+      check(model.pin_of(twins[twin]) == 301, "pin count after 300 parked lookups");
+      for (int i = 0; i < 301; i++) begin
+        void'(send(OP_UNPIN, twins[twin], 0));
+      end
+      tag = send(OP_UNPIN, twins[twin], 0);
+      drain(2000);
+      check(tag_response_status[tag] == ST_PIN_ZERO, "pin count of a page with 300 parked lookups");
+    end
+
+    // Frame exhaustion
+    begin_case("frame exhaustion");
+    index = 50;
+    while (model.live_count + model.unresolved_count < FRAME_COUNT) begin
+      if (request_queue.size() < 32) begin
+        void'(send(OP_INSERT, fill_page(index), 0));
+        index++;
+      end
+      @(negedge clk);
+      if (index > 9000) begin
+        fail("frame exhaustion needed more than 9,000 pages");
+      end
+    end
+    drain(4000);
+    check(model.live_count == FRAME_COUNT, $sformatf("%0d entries held after exhaustion, expected %0d", model.live_count, FRAME_COUNT));
+    $display("cold start: %0d frames held, %0d inserts FULL", model.live_count, status_count[OP_INSERT][ST_FULL]);
+
+    // Misses with no frame left in the engine
+    tags.delete();
+    for (int i = 0; i < 20; i++) begin
+      tags.push_back(send(OP_LOOKUP, fresh_page(i % SHARD_COUNT), 0));
+    end
+    drain(2000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_NO_FRAME || tag_response_status[tags[i]] == ST_FULL, "miss with no frame left was not refused");
+    end
+
+    // Deletes are not blocked, and freed frames serve new misses
+    pages.delete();
+    for (int i = 60; i < 160; i++) begin
+      pages.push_back(fill_page(i));
+    end
+    foreach (pages[i]) begin
+      if (model.pin_of(pages[i]) == 1) begin
+        void'(send(OP_UNPIN, pages[i], 0));
+        void'(send(OP_DELETE, pages[i], 0));
+      end
+    end
+    drain(2000);
+    check(model.live_count < FRAME_COUNT - 90, "deletes after frame exhaustion did not free frames");
+    tags.delete();
+    for (int i = 0; i < 20; i++) begin
+      tags.push_back(send(OP_LOOKUP, fresh_page(i % SHARD_COUNT), 0));
+    end
+    drain(3000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_OK || tag_response_status[tags[i]] == ST_FULL, "miss after deletes was not served");
+    end
+    $display("cold start: %0d fetches in all", fetch_count);
+  endtask
+
+  // ==========================================================================
+  // Test: pin limit
+  // ==========================================================================
+
+  task automatic test_pin_limit();
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [21:0] tags[$];
+    logic [12:0] frame;
+    longint fill_cycle;
+    longint first_response;
+    longint last_response;
+
+    set_quiet_ports();
+
+    // 511 pins, then PIN_LIMIT
+    begin_case("511 pins, then PIN_LIMIT and PINNED");
+    page = fresh_page(1);
+    insert_serial(page);
+    for (int i = 0; i < 510; i++) begin
+      void'(send(OP_LOOKUP, page, 0));
+    end
+    drain(2000);
+    check(model.pin_of(page) == 511, "pin count after 511 pins");
+    tag = send(OP_LOOKUP, page, 0);
+    wait_answered(tag, 200);
+    check(tag_response_status[tag] == ST_PIN_LIMIT, "lookup-and-pin at pin 511 was not refused");
+    tag = send(OP_DELETE, page, 0);
+    wait_answered(tag, 200);
+    check(tag_response_status[tag] == ST_PINNED, "delete of a pinned page was not refused");
+    for (int i = 0; i < 511; i++) begin
+      void'(send(OP_UNPIN, page, 0));
+    end
+    drain(2000);
+    tag = send(OP_UNPIN, page, 0);
+    wait_answered(tag, 200);
+    check(tag_response_status[tag] == ST_PIN_ZERO, "pin count after 511 unpins");
+    tag = send(OP_DELETE, page, 0);
+    wait_answered(tag, 200);
+    check(tag_response_status[tag] == ST_OK, "delete after all unpins");
+
+    // A miss with 64 parked waiters
+    begin_case("miss with 64 parked waiters");
+    fill_hold = 1'b1;
+    page = fresh_page(3);
+    miss_and_wait(page, tag, frame);
+    tags.delete();
+    tags.push_back(tag);
+    for (int i = 0; i < 64; i++) begin
+      tags.push_back(send(OP_LOOKUP, page, 0));
+    end
+    wait_queue_empty(400);
+    idle(40);
+    foreach (tags[i]) begin
+      check(!tag_response_cycle.exists(tags[i]), "parked lookup answered before the fill");
+    end
+    fill_cycle = cycle + 5;
+    release_fill_at(frame, fill_cycle);
+    drain(400);
+    first_response = tag_response_cycle[tags[0]];
+    last_response = first_response;
+    foreach (tags[i]) begin
+      if (tag_response_cycle[tags[i]] < first_response) begin
+        first_response = tag_response_cycle[tags[i]];
+      end
+      if (tag_response_cycle[tags[i]] > last_response) begin
+        last_response = tag_response_cycle[tags[i]];
+      end
+    end
+    $display("pin limit: 65 parked requests released in %0d cycles, the first %0d cycles after the fill", last_response - first_response + 1, first_response - fill_cycle);
+    check(last_response - first_response == 64, "65 parked requests were not released at one response per cycle");
+
+    // Pin limit on a pending page
+    begin_case("pin limit on a pending page");
+    page = fresh_page(0);
+    miss_and_wait(page, tag, frame);
+    release_fill_at(frame, cycle + 3000);
+    for (int i = 0; i < 511; i++) begin
+      void'(send(OP_LOOKUP, page, 0));
+    end
+    drain(6000);
+    check(model.pin_of(page) == 511, "pin count of a pending page after 511 pins");
+    fill_hold = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Test: fill table
+  // ==========================================================================
+
+  task automatic test_fill_table();
+    logic [39:0] by_shard[SHARD_COUNT][$];
+    logic [39:0] page;
+    logic [21:0] tag;
+    int latency_max[PROBE_PAIRS];
+    int pair_count[PROBE_PAIRS];
+    longint due;
+    int remaining;
+
+    set_quiet_ports();
+
+    // 6,144 distinct pages
+    begin_case("6,144 inserts of distinct pages");
+    for (int i = 0; i < FRAME_COUNT; i++) begin
+      while (request_queue.size() > 64) begin
+        @(negedge clk);
+      end
+      void'(send(OP_INSERT, fill_page(i), 0));
+    end
+    drain(4000);
+    check(status_count[OP_INSERT][ST_OK] == FRAME_COUNT,
+          $sformatf("%0d of %0d inserts OK, %0d FULL, %0d NO_FRAME", status_count[OP_INSERT][ST_OK], FRAME_COUNT,
+                    status_count[OP_INSERT][ST_FULL], status_count[OP_INSERT][ST_NO_FRAME]));
+    tag = send(OP_INSERT, fresh_page(0), 0);
+    wait_answered(tag, 400);
+    check(tag_response_status[tag] == ST_NO_FRAME, "insert beyond 6,144 frames was not refused with NO_FRAME");
+
+    // Every page looked up without contention: requests three cycles apart,
+    // in turn over the shards
+    begin_case("lookup of every page of a full table");
+    for (int i = 0; i < FRAME_COUNT; i++) begin
+      by_shard[hash_shard(fill_page(i))].push_back(fill_page(i));
+    end
+    for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
+      latency_max[pair] = 0;
+      pair_count[pair] = 0;
+    end
+    idle(100);
+    due = cycle + 4;
+    remaining = FRAME_COUNT;
+    while (remaining > 0) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        if (by_shard[shard].size() > 0) begin
+          page = by_shard[shard].pop_front();
+          tag = send(OP_LOOKUP, page, due);
+          tag_latency_limit[tag] = HIT_LATENCY_LIMIT;
+          check(model.pair_of(page) >= 0, $sformatf("page 0x%010h has no entry before its lookup", page));
+          pair_count[model.pair_of(page)]++;
+          due = due + 3;
+          remaining--;
+        end
+      end
+      while (request_queue.size() > 32) begin
+        @(negedge clk);
+      end
+    end
+    drain(2000);
+    $display("fill table: lookups by placement pair %0d / %0d / %0d, all hits within %0d cycles", pair_count[0], pair_count[1], pair_count[2], HIT_LATENCY_LIMIT);
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  function automatic void set_reset_traffic();
+    traffic_profile = PROFILE_RANDOM;
+    weight_lookup = 40;
+    weight_unpin = 30;
+    weight_insert = 10;
+    weight_delete = 20;
+    offer_permille = 1000;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      shard_allowed[shard] = 1'b1;
+    end
+  endfunction
+
+  task automatic test_resets();
+    logic [15:0] data;
+    logic [15:0] drops_before;
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [12:0] frame;
+    logic [2:0] epoch_before;
+    longint responses_before;
+    longint first_start;
+    longint target;
+    bit accepted;
+    int old_fills;
+    int waited;
+    logic [31:0] probe;
+
+    set_quiet_ports();
+    set_reset_traffic();
+    build_pool(40);
+    probe = ring_command(NODE_HUB, 1'b0, REG_NODE_ID, '0);
+
+    // rst_n alone in mid-traffic with fetches outstanding
+    begin_case("rst_n alone in mid-traffic with fetches outstanding");
+    clear_fill_drops();
+    schedule_fill(13'(FRAME_COUNT + 1), model.epoch, cycle + 2, 1'b1);
+    schedule_fill(13'(FRAME_COUNT + 2), model.epoch, cycle + 4, 1'b1);
+    idle(40);
+    ring_read(NODE_HUB, REG_FILL_DROPS, drops_before);
+    check(drops_before == 16'd2, $sformatf("FILL_DROPS reads %0d after two fills of frames outside the pool, expected 2", drops_before));
+    fill_delay_min = 1000;
+    fill_delay_max = 1000;
+    traffic_on = 1'b1;
+    idle(600);
+    check(model.fetches_open >= 4, $sformatf("only %0d fetches outstanding before the core reset", model.fetches_open));
+    fill_pause = 1'b1;
+    epoch_before = model.epoch;
+    apply_core_reset(1'b0, cycle + 1);
+    traffic_on = 1'b0;
+
+    // A fill during the reset is ignored, and a miss waits at the port for
+    // the first cycle host_req_ready is high
+    schedule_fill(13'd0, epoch_before, core_drive_cycle + 16, 1'b1);
+    idle(RESET_GRACE + 2);
+    fill_hold = 1'b1;
+    page = fresh_page(2);
+    tag = send(OP_LOOKUP, page, 0);
+    wait_core_ready();
+    check_first_access("rst_n alone");
+    check(first_access_tag == tag, "first request after rst_n");
+    check(model.epoch == epoch_before + 3'd1, "model epoch");
+    ring_read(NODE_HUB, REG_FILL_DROPS, data);
+    check(data == drops_before || data == 16'd0, $sformatf("FILL_DROPS reads %0d after a fill sent during rst_n, expected it ignored", data));
+    model.fill_drops = int'(data);
+    check_epoch("EPOCH after rst_n alone");
+
+    // The new miss starts again from frame 0 in the next epoch
+    waited = 0;
+    while (!model.fetch_taken_for(page, frame)) begin
+      @(negedge clk);
+      waited++;
+      check(waited < 500, "no fetch for the first miss after rst_n");
+    end
+    check(int'(frame) < SHARD_COUNT * STOCK_DEPTH, $sformatf("first miss after rst_n got frame %0d, frames restart from 0", frame));
+    check(last_fetch_word[42:40] == epoch_before + 3'd1, "fetch epoch after rst_n");
+
+    // Fills of fetches from before the reset, and one of the old epoch for
+    // the new miss's frame, are dropped and counted, and release nothing
+    old_fills = fill_queue.size();
+    schedule_fill(frame, epoch_before, cycle + 2, 1'b1);
+    fill_pause = 1'b0;
+    idle(400);
+    check(!tag_response_cycle.exists(tag), "a fill of the old epoch released a new miss");
+    release_fill_at(frame, cycle + 2);
+    wait_answered(tag, 200);
+    fill_hold = 1'b0;
+    fill_delay_min = 64;
+    fill_delay_max = 64;
+    drain(1000);
+    $display("resets: %0d fills of fetches from before rst_n returned", old_fills);
+    check_fill_drops("FILL_DROPS after fills of the old epoch");
+
+    // ring_rst_n alone in mid-traffic: lookups and fills go on
+    begin_case("ring_rst_n alone in mid-traffic");
+    traffic_on = 1'b1;
+    idle(400);
+    responses_before = response_count;
+    apply_ring_reset(0, 1'b1, probe);
+    wait_ring_reset_done();
+    check(response_count - responses_before >= 10, "responses stopped during ring_rst_n");
+    check_ring_probe("ring_rst_n alone");
+    check_epoch("EPOCH after ring_rst_n alone");
+    check_register(NODE_HUB, REG_BIST_STATUS, 16'h0000, "BIST_STATUS after ring_rst_n");
+    idle(300);
+
+    // Both resets together at their minimum lengths
+    begin_case("both resets together");
+    fill_pause = 1'b1;
+    ring_reset_probe = 1'b1;
+    ring_reset_probe_word = probe;
+    apply_core_reset(1'b1, cycle + 1);
+    wait_ring_reset_done();
+    check_ring_probe("both resets");
+    wait_core_ready();
+    check_first_access("both resets");
+    fill_pause = 1'b0;
+    wait_answered(first_access_tag, 2000);
+    check(model.epoch == 3'd1, "model epoch after both resets");
+    check_epoch("EPOCH after both resets together");
+    idle(300);
+    traffic_on = 1'b0;
+    drain(3000);
+
+    // No second BIST run after either reset alone
+    begin_case("no second BIST start after either reset alone");
+    fill_pause = 1'b1;
+    run_bist(1'b0, first_start);
+    fill_pause = 1'b0;
+    clear_fill_drops();
+    ring_read(NODE_HUB, REG_BIST_STATUS, data);
+    check(data[14] && !data[15], "hub BIST not done");
+    traffic_on = 1'b1;
+    idle(200);
+    fill_pause = 1'b1;
+    apply_core_reset(1'b0, cycle + 1);
+    wait_core_ready();
+    check_first_access("rst_n alone after BIST");
+    fill_pause = 1'b0;
+    wait_answered(first_access_tag, 2000);
+    for (int check_index = 0; check_index < 4; check_index++) begin
+      idle(500);
+      ring_read(NODE_HUB, REG_BIST_STATUS, data);
+      check(!data[15] && data[14], $sformatf("BIST_STATUS 0x%04h after rst_n alone: a second BIST run started or done was lost", data));
+    end
+    apply_ring_reset(0, 1'b1, probe);
+    wait_ring_reset_done();
+    check_ring_probe("ring_rst_n alone after BIST");
+    for (int check_index = 0; check_index < 4; check_index++) begin
+      idle(500);
+      ring_read(NODE_HUB, REG_BIST_STATUS, data);
+      check(data == 16'h0000, $sformatf("BIST_STATUS 0x%04h after ring_rst_n alone: a second BIST run started", data));
+    end
+    check(bist_state == BIST_IDLE && bist_count == 1, "a second BIST run held the engine");
+    traffic_on = 1'b0;
+    drain(3000);
+
+    // A core reset in each cycle of a ring write's crossing
+    begin_case("rst_n in each cycle of a ring write's crossing");
+    for (int offset = 0; offset < 30; offset++) begin
+      schedule_fill(13'(FRAME_COUNT + 3), model.epoch, cycle + 2, 1'b1);
+      schedule_fill(13'(FRAME_COUNT + 4), model.epoch, cycle + 4, 1'b1);
+      idle(40);
+      ring_read(NODE_HUB, REG_FILL_DROPS, drops_before);
+      check(drops_before != 16'd0, "FILL_DROPS did not count fills of frames outside the pool");
+      fork
+        ring_write(NODE_HUB, REG_FILL_DROPS, 16'h0000, accepted);
+        begin
+          wait (ring_command_pending == 1'b0 && ring_in_flight);
+          apply_core_reset(1'b0, ring_command_clk_cycle + offset);
+        end
+      join
+      wait_core_ready();
+      ring_read(NODE_HUB, REG_FILL_DROPS, data);
+      check(data == 16'd0 || data == drops_before, $sformatf("FILL_DROPS 0x%04h after a clear cut by rst_n %0d cycles in, expected 0 or 0x%04h", data, offset, drops_before));
+      clear_fill_drops();
+    end
+
+    // A ring reset in each ring_clk cycle of a ring write's crossing
+    begin_case("ring_rst_n in each cycle of a ring write's crossing");
+    for (int offset = 1; offset <= 8; offset++) begin
+      schedule_fill(13'(FRAME_COUNT + 5), model.epoch, cycle + 2, 1'b1);
+      idle(40);
+      ring_read(NODE_HUB, REG_FILL_DROPS, drops_before);
+      fork
+        ring_write(NODE_HUB, REG_FILL_DROPS, 16'h0000, accepted);
+        begin
+          wait (ring_command_pending == 1'b0 && ring_in_flight);
+          target = ring_command_cycle + offset;
+          apply_ring_reset(target, 1'b1, probe);
+        end
+      join
+      wait_ring_reset_done();
+      check_ring_probe($sformatf("ring_rst_n %0d ring_clk cycles into a write", offset));
+      ring_read(NODE_HUB, REG_FILL_DROPS, data);
+      check(data == 16'd0 || data == drops_before, $sformatf("FILL_DROPS 0x%04h after a clear cut by ring_rst_n %0d cycles in, expected 0 or 0x%04h", data, offset, drops_before));
+      clear_fill_drops();
+    end
+    $display("resets: %0d core resets, %0d ring resets", core_reset_count, ring_reset_count);
+  endtask
+
+  // ==========================================================================
+  // Test: MBIST
+  // ==========================================================================
+
+  task automatic test_mbist();
+    logic [15:0] data;
+    logic [39:0] kept;
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [12:0] frame;
+    logic [2:0] epoch_before;
+    longint first_start;
+    longint responses_before;
+    bit accepted;
+    bit found;
+
+    set_quiet_ports();
+    set_reset_traffic();
+    offer_permille = 700;
+    fill_delay_min = 100;
+    fill_delay_max = 100;
+    // The faulty memory also corrupts functional reads, so its shard gets
+    // no traffic in that run.
+    if (test_name == "mbist_fault") begin
+      check(bist_fault.len() > 0 && expected_fail_bits(node_of_shard(2)) != 0, "the mbist_fault run needs +bist_fault=u_shard2.u_table_bBwW");
+      shard_allowed[2] = 1'b0;
+    end
+    build_pool(40);
+    clear_fill_drops();
+    epoch_before = model.epoch;
+    traffic_on = 1'b1;
+    idle(500);
+
+    // A shard outside test hold drops its start
+    begin_case("shard BIST start outside test hold");
+    responses_before = response_count;
+    ring_write(node_of_shard(1), REG_BIST_CTRL, 16'h0001, accepted);
+    check(accepted, "BIST start at shard 1 outside test hold: reply data not 1");
+    for (int i = 0; i < 3; i++) begin
+      idle(60);
+      ring_read(node_of_shard(1), REG_BIST_STATUS, data);
+      check(!data[15] && !data[14], $sformatf("shard 1 BIST_STATUS 0x%04h: started outside test hold", data));
+    end
+    check(response_count - responses_before > 50, $sformatf("%0d responses during a shard BIST start outside test hold, the last at cycle %0d", response_count - responses_before, last_response_cycle));
+    idle(1000);
+
+    // Page known before BIST, to look up after it
+    begin_case("BIST in mid-traffic");
+    found = 1'b0;
+    kept = '0;
+    for (int shard = 0; shard < SHARD_COUNT && !found; shard++) begin
+      for (int i = 0; i < model.live_pages[shard].size(); i++) begin
+        page = model.live_pages[shard][i];
+        if (!found && model.is_valid(page) && !model.is_busy(page)) begin
+          kept = page;
+          found = 1'b1;
+        end
+      end
+    end
+    check(found, "no valid page before BIST");
+    check(model.fetches_open > 0 || model.parked_count() > 0, "no miss outstanding when BIST starts");
+
+    run_bist(1'b1, first_start);
+    traffic_on = 1'b0;
+    check(model.epoch == epoch_before + 3'd1, "model epoch after BIST");
+    check_epoch("EPOCH after BIST");
+
+    // The engine restarts empty
+    begin_case("engine restarts empty after BIST");
+    fill_hold = 1'b1;
+    miss_and_wait(kept, tag, frame);
+    check(int'(frame) < SHARD_COUNT * STOCK_DEPTH, $sformatf("first miss after BIST got frame %0d, frames restart from 0", frame));
+    check(last_fetch_word[42:40] == model.epoch, "fetch epoch after BIST");
+    release_fill_at(frame, cycle + 10);
+    wait_answered(tag, 300);
+    fill_hold = 1'b0;
+
+    // Fills of fetches sent before BIST are dropped
+    drain(2000);
+    check_fill_drops("FILL_DROPS after fills of fetches from before BIST");
+    ring_read(NODE_HUB, REG_BIST_STATUS, data);
+    check(data[14] && data[7:0] == 8'h00, "hub BIST_STATUS not kept after the run");
+
+    traffic_on = 1'b1;
+    idle(1000);
+    drain(3000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("bist_fault=%s", bist_fault)) begin
+      bist_fault = "";
+    end
+    rng_state = 64'h5EED_0000_0000 + longint'(seed) * 64'h100 + longint'(test_name.len());
+    for (int i = 0; i < test_name.len(); i++) begin
+      rng_state = rng_state * 31 + longint'(test_name.getc(i));
+    end
+
+    case (test_name)
+      "resets":      watchdog_cycles = 120000;
+      "mbist":       watchdog_cycles = 60000;
+      "mbist_fault": watchdog_cycles = 60000;
+      default:       watchdog_cycles = 60000;
+    endcase
+
+    // Every variable is set here, since gate-level runs start them random
+    model = new();
+    cycle = 0;
+    ring_cycle = 0;
+    finished = 1'b0;
+    current_case = "";
+    tag_index = 0;
+    next_shard = 0;
+    present_valid = 1'b0;
+    present_from_queue = 1'b0;
+    present_op = '0;
+    present_page = '0;
+    present_tag = '0;
+    response_count = 0;
+    last_response_cycle = 0;
+    accept_count = 0;
+    stall_count = 0;
+    fetch_count = 0;
+    peak_parked = 0;
+    track_parked = 1'b0;
+    last_fetch_word = '0;
+    previous_rsp_stalled = 1'b0;
+    previous_rsp_data = '0;
+    previous_fetch_stalled = 1'b0;
+    previous_fetch_data = '0;
+    current_fetch_id = 0;
+    first_access_seen = 1'b0;
+    first_access_tag = '0;
+    core_release_cycle = 0;
+    core_reset_at = 0;
+    bist_drain_cycle = 0;
+    bist_hold_cycle = 0;
+    bist_count = 0;
+    ring_command_word = '0;
+    ring_command_cycle = 0;
+    ring_command_clk_cycle = 0;
+    ring_result_ready = 1'b0;
+    ring_result_word = '0;
+    ring_result_lost = 1'b0;
+    ring_due = 0;
+    ring_flight_word = '0;
+    ring_reset_at = 0;
+    ring_reset_probe_word = '0;
+    ring_reset_done = 1'b0;
+    ring_release_cycle = 0;
+    weight_miss = 0;
+    weight_insert = 0;
+    weight_lookup = 0;
+    weight_unpin = 0;
+    weight_delete = 0;
+    for (int op_index = 0; op_index < 4; op_index++) begin
+      for (int status_index = 0; status_index < 8; status_index++) begin
+        status_count[op_index][status_index] = 0;
+      end
+    end
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      shard_allowed[shard] = 1'b1;
+    end
+    set_quiet_ports();
+    traffic_on = 1'b0;
+    traffic_profile = PROFILE_RANDOM;
+    offer_permille = 0;
+    rsp_stall_left = 0;
+    fetch_stall_left = 0;
+
+    // Inputs, with both resets applied from the start
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    host_req_valid = 1'b0;
+    host_req_data = '0;
+    host_rsp_ready = 1'b1;
+    mem_fetch_ready = 1'b1;
+    mem_fill_valid = 1'b0;
+    mem_fill_frame = '0;
+    mem_fill_epoch = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    core_state = CORE_ASSERTED;
+    core_assert_cycle = 0;
+    core_reset_driving = 1'b1;
+    core_drive_cycle = 0;
+    core_drive_ring_cycle = 0;
+    core_reset_together = 1'b1;
+    core_reset_request = 1'b0;
+    core_reset_count = 1;
+    model.core_reset(1'b1);
+    bist_state = BIST_IDLE;
+    ring_reset_active = 1'b1;
+    ring_assert_cycle = 0;
+    ring_assert_clk_cycle = 0;
+    ring_reset_request = 1'b0;
+    ring_reset_probe = 1'b0;
+    ring_reset_count = 1;
+    ring_command_pending = 1'b0;
+    ring_in_flight = 1'b0;
+
+    $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns, 2.0 * RING_HALF_PERIOD_NS);
+    configured = 1'b1;
+
+    begin_case("both resets from the start");
+    start_engine();
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "random":      test_random();
+      "collide":     test_collide();
+      "fill_race":   test_fill_race();
+      "cold_start":  test_cold_start();
+      "pin_limit":   test_pin_limit();
+      "fill_table":  test_fill_table();
+      "resets":      test_resets();
+      "mbist":       test_mbist();
+      "mbist_fault": test_mbist();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    begin_case("every request answered at the end");
+    drain(4000);
+    check(request_queue.size() == 0, "requests left in the queue");
+
+    $display("%s: %0d requests, %0d responses, %0d fetches, %0d cycles", test_name, accept_count, response_count, fetch_count, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    finished = 1'b1;
+    $finish;
+  end
+
+endmodule
