@@ -1,0 +1,91 @@
+{
+  "top": "pht_shard",
+  "files": [
+    "rtl/pht_pkg.sv",
+    "rtl/pht_sync.sv",
+    "rtl/pht_reset_sync.sv",
+    "rtl/pht_clock_gate.sv",
+    "rtl/pht_sram_256x64.sv",
+    "rtl/pht_mbist.sv",
+    "rtl/pht_ring_node.sv",
+    "rtl/pht_shard_*.sv",
+    "rtl/pht_shard.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "pht_tb",
+    "instance": "dut.u_shard0",
+    "files": [
+      "rtl/pht_sram_2048x39.sv",
+      "rtl/pht_sram_256x32.sv",
+      "rtl/pht_hub_*.sv",
+      "rtl/pht_top.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeram7_2048x39.sv",
+      "tb/macros/fakeram7_256x32.sv",
+      "tb/pht_ref_model.sv",
+      "tb/pht_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=collide",
+      "+test=fill_race",
+      "+test=cold_start",
+      "+test=pin_limit",
+      "+test=fill_table",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mbist_fault +bist_fault=u_shard2.u_table_b1w3"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/pht_ref_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pht_shard/config.mk",
+    "sdc": [
+      "flow/sdc/pht_shard.sdc",
+      "flow/sdc/pht_shard_scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
