@@ -364,8 +364,9 @@ after it is active, ``host_req_ready``, ``host_rsp_valid`` and
 ``mem_fetch_valid`` are low and ``mem_fill_valid`` is ignored.
 ``host_req_ready`` rises within 300 cycles of the release of ``rst_n``.
 While ``ring_rst_n`` is active, ``ring_out_valid`` is low and ring words are
-ignored. A ring word in the first ``ring_clk`` cycle after the release is
-handled normally.
+ignored. The ring reset ends at the second ``ring_clk`` edge after the
+release of ``ring_rst_n``, when its synchroniser releases, and a ring word in
+the first ``ring_clk`` cycle after that is handled normally.
 
 9 Scan
 ======

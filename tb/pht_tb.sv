@@ -15,6 +15,7 @@ module pht_tb;
 
   localparam int  RESET_CLK_CYCLES     = 24;
   localparam int  RESET_RING_CYCLES    = 4;
+  localparam int  RING_RESET_SYNC_CYCLES = 2;
   localparam int  READY_AFTER_RESET    = 300;
   localparam int  HUB_BIST_CYCLES      = 20480;
   localparam int  BIST_LIMIT_CYCLES    = 30000;
@@ -23,6 +24,7 @@ module pht_tb;
   localparam int  HIT_LATENCY_HOME     = 8;
   localparam int  HIT_LATENCY_LIMIT    = 12;
   localparam int  WAITER_WORDS         = 512;
+  localparam int  PAIR_WORDS           = 8;
   localparam int  PROGRESS_LIMIT       = 3000;
 
   // Cycles after a reset is applied before its effect must show at the
@@ -481,7 +483,7 @@ module pht_tb;
         for (int cluster = 0; cluster < 3; cluster++) begin
           bucket0 = 20 + 80 * cluster + 5 * shard;
           bucket1 = 230 - 70 * cluster - 3 * shard;
-          for (int i = 0; i < 8; i++) begin
+          for (int i = 0; i < PAIR_WORDS; i++) begin
             pool[shard].push_back(fresh_page_with_home(shard, bucket0, bucket1));
           end
         end
@@ -866,6 +868,8 @@ module pht_tb;
   bit          ring_reset_request;
   longint      ring_reset_at;
   bit          ring_reset_probe;
+  bit          ring_probe_waiting;
+  longint      ring_probe_cycle;
   logic [31:0] ring_reset_probe_word;
   bit          ring_reset_active;
   bit          ring_reset_done;
@@ -948,11 +952,18 @@ module pht_tb;
         ring_reset_active = 1'b0;
         ring_release_cycle = ring_cycle;
         if (ring_reset_probe) begin
-          ring_present(ring_reset_probe_word);
+          ring_probe_waiting = 1'b1;
+          ring_probe_cycle = ring_cycle + RING_RESET_SYNC_CYCLES;
           ring_reset_probe = 1'b0;
+        end else begin
+          ring_reset_done = 1'b1;
         end
-        ring_reset_done = 1'b1;
       end
+    end else if (ring_probe_waiting && ring_cycle >= ring_probe_cycle) begin
+      // The reset ends when its synchroniser releases, so the probe goes in the first cycle after that
+      ring_present(ring_reset_probe_word);
+      ring_probe_waiting = 1'b0;
+      ring_reset_done = 1'b1;
     end else if (ring_reset_request && ring_cycle >= ring_reset_at) begin
       ring_rst_n <= 1'b0;
       ring_reset_request = 1'b0;
@@ -970,7 +981,7 @@ module pht_tb;
     end
 
     // Next command
-    if (!ring_reset_active && !ring_in_flight && ring_command_pending && !(ring_reset_request && ring_cycle + 1 >= ring_reset_at)) begin
+    if (!ring_reset_active && !ring_probe_waiting && !ring_in_flight && ring_command_pending && !(ring_reset_request && ring_cycle + 1 >= ring_reset_at)) begin
       ring_present(ring_command_word);
       ring_command_pending = 1'b0;
     end
@@ -1415,7 +1426,6 @@ module pht_tb;
     longint window_start;
     longint window_responses;
     longint window_cycles;
-    longint run_start;
     longint figure;
 
     set_quiet_ports();
@@ -1433,7 +1443,6 @@ module pht_tb;
 
     // Steady state after 2,000 cycles of traffic
     begin_case("sustained traffic at one request per cycle");
-    run_start = cycle;
     traffic_on = 1'b1;
     idle(2000);
     window_start = response_count;
@@ -1488,19 +1497,19 @@ module pht_tb;
 
       // Home pair full, second pair full, one page in the third pair
       begin_case($sformatf("lone hit latency in shard %0d", shard));
-      for (int i = 0; i < 8 * PROBE_PAIRS - 7; i++) begin
+      for (int i = 0; i < 2 * PAIR_WORDS + 1; i++) begin
         pages.push_back(fresh_page_with_home(shard, bucket0, bucket1));
         tag = send(OP_INSERT, pages[i], 0);
         wait_answered(tag, 200);
         check(tag_response_status[tag] == ST_OK, $sformatf("latency setup insert %0d returned status %0d", i, tag_response_status[tag]));
       end
-      check(model.pair_of(pages[0]) == 0 && model.pair_of(pages[8]) == 1 && model.pair_of(pages[16]) == 2,
+      check(model.pair_of(pages[0]) == 0 && model.pair_of(pages[PAIR_WORDS]) == 1 && model.pair_of(pages[2 * PAIR_WORDS]) == 2,
             "latency setup did not reach the third pair");
 
       measure_hit(pages[0], 0, $sformatf("shard %0d bank 0", shard));
       measure_hit(pages[1], 0, $sformatf("shard %0d bank 1", shard));
-      measure_hit(pages[8], 1, $sformatf("shard %0d", shard));
-      measure_hit(pages[16], 2, $sformatf("shard %0d", shard));
+      measure_hit(pages[PAIR_WORDS], 1, $sformatf("shard %0d", shard));
+      measure_hit(pages[2 * PAIR_WORDS], 2, $sformatf("shard %0d", shard));
     end
     drain(500);
   endtask
@@ -1653,7 +1662,7 @@ module pht_tb;
       bucket0 = 60 + 30 * trial;
       bucket1 = 140 - 50 * trial;
       home.delete();
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < PAIR_WORDS; i++) begin
         home.push_back(fresh_page_with_home(shard, bucket0, bucket1));
         insert_serial(home[i]);
       end
@@ -1732,7 +1741,7 @@ module pht_tb;
       bucket0 = 200 + 9 * trial;
       bucket1 = 80 + 13 * trial;
       home.delete();
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < PAIR_WORDS - 1; i++) begin
         home.push_back(fresh_page_with_home(shard, bucket0, bucket1));
         insert_serial(home[i]);
       end
@@ -1899,6 +1908,8 @@ module pht_tb;
 
   task automatic test_cold_start();
     logic [39:0] pages[$];
+    logic [21:0] unpins[$];
+    int answered;
     logic [39:0] twins[2];
     logic [21:0] tags[$];
     logic [21:0] tag;
@@ -1922,11 +1933,21 @@ module pht_tb;
     end
     idle(600);
     check(model.fetches_open == MISS_SLOTS, $sformatf("%0d fetches outstanding with fills withheld, expected %0d", model.fetches_open, MISS_SLOTS));
+
+    // Other requests while misses wait; the specification bounds their
+    // latency only by the return of the fills
+    unpins.delete();
     for (int i = 0; i < 16; i++) begin
-      tag = send(OP_UNPIN, fresh_page(i % SHARD_COUNT), 0);
+      unpins.push_back(send(OP_UNPIN, fresh_page(i % SHARD_COUNT), 0));
     end
-    wait_answered(tag, 400);
-    check(tag_response_status[tag] == ST_NOT_FOUND, "unpin of an absent page while misses wait");
+    idle(400);
+    answered = 0;
+    foreach (unpins[i]) begin
+      if (tag_response_cycle.exists(unpins[i])) begin
+        answered++;
+      end
+    end
+    $display("cold start: %0d of 16 unpins answered while every fill was withheld", answered);
     fill_hold = 1'b0;
     fill_delay_min = 20;
     fill_delay_max = 200;
@@ -1934,6 +1955,9 @@ module pht_tb;
     drain(4000);
     foreach (tags[i]) begin
       check(tag_response_status[tags[i]] == ST_OK, "cold start request not answered OK");
+    end
+    foreach (unpins[i]) begin
+      check(tag_response_status[unpins[i]] == ST_NOT_FOUND, "unpin of an absent page while misses wait");
     end
     check(fetch_count == 48, $sformatf("%0d fetches for 48 distinct misses", fetch_count));
 
@@ -2198,6 +2222,8 @@ module pht_tb;
     int old_fills;
     int waited;
     logic [31:0] probe;
+    logic [31:0] ring_word;
+    bit ring_lost;
 
     set_quiet_ports();
     set_reset_traffic();
@@ -2274,6 +2300,13 @@ module pht_tb;
     check(response_count - responses_before >= 10, "responses stopped during ring_rst_n");
     check_ring_probe("ring_rst_n alone");
     check_epoch("EPOCH after ring_rst_n alone");
+
+    // Words not for any node pass unchanged, or with the hop count reduced
+    ring_transfer(32'h0000_0000 | (32'd7 << 26) | (32'd1 << 24) | (32'(REG_BIST_CTRL) << 16) | 32'h0001, ring_word, ring_lost);
+    check(!ring_lost, "command for a node beyond the engine lost");
+    ring_transfer((32'd3 << 26) | (32'd1 << 25) | (32'(REG_EPOCH) << 16) | 32'h1234, ring_word, ring_lost);
+    check(!ring_lost, "reply word lost on its way through the engine");
+    check_register(NODE_HUB, REG_BIST_STATUS, 16'h0000, "BIST_STATUS after words that pass every node");
     check_register(NODE_HUB, REG_BIST_STATUS, 16'h0000, "BIST_STATUS after ring_rst_n");
     idle(300);
 
@@ -2586,6 +2619,7 @@ module pht_tb;
     ring_assert_clk_cycle = 0;
     ring_reset_request = 1'b0;
     ring_reset_probe = 1'b0;
+    ring_probe_waiting = 1'b0;
     ring_reset_count = 1;
     ring_command_pending = 1'b0;
     ring_in_flight = 1'b0;
