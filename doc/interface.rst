@@ -77,8 +77,9 @@ Bits       Field        Meaning
 3.2 Response word
 -----------------
 
-Every accepted request gets exactly one response, except that requests still
-parked when a core reset or a BIST run begins are discarded (section 7).
+Every accepted request gets exactly one response, except that requests
+parked or in flight when a core reset or a BIST run begins are discarded
+(sections 7 and 8).
 Responses to different requests may return in any order, so the host matches
 them by tag.
 
@@ -152,7 +153,9 @@ delete            none                        unchanged; NOT_FOUND
 A miss or an insert that finds no free frame at that moment, while frames are
 still expected (returned by deletes, freed miss slots or frames held by other
 shards), waits inside the engine and takes effect later, when a frame is
-available. It gets NO_FRAME only when the engine holds no free frame at all.
+available. It gets NO_FRAME when the engine holds no free frame. The hub's
+report of that state lags a delete by a few cycles, so a request close behind
+the delete that frees the last frame can still get NO_FRAME.
 
 3.6 Requests that meet
 ----------------------
@@ -174,8 +177,10 @@ The following cases are defined.
   fill credit: each is answered exactly once with OK, and the pin count equals
   the number of OK answers less the OK unpins.
 - Requests on different pages of one bucket: each sees every earlier request
-  completed. Two inserts of different pages into one bucket take different
-  words, whatever their spacing.
+  completed, except that a request that needs a further pass can be overtaken
+  between its passes by a later request on another page. Two inserts of
+  different pages into one bucket take different words, whatever their
+  spacing.
 - A fill completion and an update of the same entry in any order: the entry
   ends valid, and its pin count includes every OK lookup-and-pin.
 - Runs of lookup-and-pin and unpin of one valid page, one request per cycle:
@@ -190,8 +195,9 @@ Each page has a home pair of buckets, one in each bank of its shard. A page
 is looked for in its home pair and, while the pair has no empty word, in the
 next two pairs (probe limit of three pairs). A new entry goes into the last
 pair searched, into the bucket with more free words. The table holds up to
-8,192 entries. The design specification gives the fill simulation that
-shows how 6,144 distinct pages fit.
+8,192 entries. The design specification gives the fill simulation: every
+sequential fill of 6,144 pages fits, and about 8% of fills of 6,144 random
+pages leave one or two pages with FULL.
 
 The shard and the home pair are fixed XOR folds of the page ID ``p``, where
 ``rev`` reverses the order of eight bits.
@@ -233,9 +239,9 @@ requests until its reserved places are used up.
 4 Frames
 ========
 
-Frames 0 to 6,143 are free after a core reset. They are handed out in
-increasing order until each has been used once, and afterwards in the order in
-which deletes returned them.
+Frames 0 to 6,143 are free after a core reset. Frames never used since the
+reset are handed out before returned ones. Each shard holds a small stock of
+frames, so the order seen at the ports is not strictly increasing.
 
 5 Fetch and fill
 ================

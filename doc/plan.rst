@@ -99,22 +99,22 @@ through buffers to lanes 1 to 3 of ``rsp_out``. At the hub, lane k is shard
 k. No ready signal returns: the hub reserves a place for every message
 before it causes one. A lane word (99 bits) is laid out as follows.
 
-=========  ===========  ====================================================
-Bits       Field        Meaning
-=========  ===========  ====================================================
-98         valid        a message is present
-97:95      kind         0 RSP, 1 PARK, 2 MISS, 3 FILL_ACK, 4 RECALL_ACK
-94:73      tag          tag of the request (RSP, PARK, MISS)
-72:71      op           op of the request (RSP)
-70:68      status       RSP: status; RECALL_ACK: 0 frame returned, 1 none
-67:55      frame        entry's frame (RSP, PARK, MISS, FILL_ACK, RECALL_ACK)
-54:15      page         MISS: page ID
-14:4       position     MISS: bank [14], bucket [13:6], word [5:4]
-3          queue_credit an input-queue place was freed this cycle
-2          side_credit  a side-queue place was freed this cycle
-1          stock_take   a frame was taken from the stock this cycle
-0          starving     level: an operation waits for a frame
-=========  ===========  ====================================================
+=========  =============  ====================================================
+Bits       Field          Meaning
+=========  =============  ====================================================
+98         valid          a message is present
+97:95      kind           0 RSP, 1 PARK, 2 MISS, 3 FILL_ACK, 4 RECALL_ACK
+94:73      tag            tag of the request (RSP, PARK, MISS)
+72:71      op             op of the request (RSP)
+70:68      status         RSP: status; RECALL_ACK: 0 frame returned, 1 none
+67:55      frame          entry's frame (RSP, PARK, MISS, FILL_ACK, RECALL_ACK)
+54:15      page           MISS: page ID
+14:4       position       MISS: bank [14], bucket [13:6], word [5:4]
+3          queue_credit   an input-queue place was freed this cycle
+2          side_credit    a side-queue place was freed this cycle
+1          stock_take     a frame was taken from the stock this cycle
+0          starving       level: an operation waits for a frame
+=========  =============  ====================================================
 
 The credit bits are valid in every cycle, whatever the message. After the
 core reset sequence a shard returns its ``INPUT_QUEUE_DEPTH`` and
@@ -157,6 +157,12 @@ and searches take three passes. Placement is still correct, and a hit still
 returns within 12 cycles, but misses and inserts then cost three pipeline
 slots each.
 
+An operation on another page can take effect between two passes of an
+operation. Near a full pair, the word that each of two inserts takes, and
+which of them gets FULL, therefore depends on their spacing. Operations on
+one page keep their order (section 4.3), except an operation that waits for a
+frame.
+
 4.3 Pipeline
 ------------
 
@@ -180,8 +186,13 @@ Latch stage sources, in order of priority: an operation making its next pass
 a frame once the stock is not empty or ``pool_empty`` is set, the side queue,
 the input queue. A source from the input queue needs two free latch entries,
 so that one stays free for fill completions and recalls. A write-back cycle
-is taken instead of a read when no source is ready, or when fewer than four
-latch entries are free and a write-back is pending.
+is taken instead of a read from the other sources when none is ready, or
+when fewer than four latch entries are free and a write-back is pending.
+
+A next pass is always taken in the cycle after its read, and a write-back
+cycle never displaces it. An operation on a page therefore reads every pair
+at least one cycle after the operation before it on that page, and sees that
+operation's result. A replayed operation starts again at its home pair.
 
 4.4 Latch table
 ---------------
@@ -221,7 +232,10 @@ its new word replaces the one registered by the read stage. The update
 stage then applies the outcome table of the interface specification, section
 3.5. A miss or an insert that needs a frame takes the head of the stock. If
 the stock is empty, the operation becomes a waiting entry, unless
-``pool_empty`` is set, when it gets NO_FRAME. A fill completion checks that the
+``pool_empty`` is set, when it gets NO_FRAME. For two cycles after one of its
+own deletes has returned a frame, the shard treats ``pool_empty`` as clear and
+lets the operation wait, because the hub counts that frame in ``pool_empty``
+only from the third cycle (section 5.4). A fill completion checks that the
 word at its position is pending with its frame, sets it valid and sends
 FILL_ACK. A recall takes a frame from the stock and sends RECALL_ACK.
 
@@ -275,8 +289,9 @@ alternate between the memories. The release reads the two lists in turn from
 registered next pointers, one response per cycle.
 
 A MISS allocates a free slot and queues its fetch. A fill of the current
-epoch whose frame belongs to a slot that has sent its fetch sends a fill
-completion to the shard. The FILL_ACK starts the release, and the slot is
+epoch whose frame belongs to a slot that has sent its fetch is recorded in
+the slot, which sends the fill completion to the shard as soon as the shard
+has a side-queue credit. The FILL_ACK starts the release, and the slot is
 freed when both lists are empty.
 
 5.4 Free frames and grants
@@ -287,7 +302,9 @@ to a word in the free-frame memory. The hub keeps each shard's stock topped
 up while the miss slots in use plus the frames in all stocks stay under 32.
 When the counter and the memory are empty and a shard reports ``starving``,
 the hub recalls a frame from a shard whose stock is not empty.
-``pool_empty`` is set when no frame is free anywhere, the stocks included.
+``pool_empty`` is set when no frame is free anywhere, the stocks included. A
+frame returned by a delete counts as free from the edge at which its RSP
+enters the lane queue, and ``pool_empty`` is registered from that count.
 
 6 Ring nodes
 ============
@@ -318,3 +335,366 @@ memories. Scan flops replace the flops after floorplan, and chains are
 stitched by location, at most 480 flops each, within one clock domain.
 Synchroniser flops are not scanned. Clock gates are ``ICGx1_ASAP7_75t_R``
 cells behind ``pht_clock_gate``, with the test enable on ``scan_en``.
+
+8 Capacity and probing
+======================
+
+An engine has 8,192 table words (four shards of two banks of 256 buckets of
+four words), so 6,144 pages fill it to 75%. Whether they fit under the probe
+limit of three pairs was measured by ``model/fill_simulation.py``, which
+fills one engine with 6,144 distinct pages using the hashes of ``pht_pkg``
+and the rule of section 4.2, with no deletes. It is run with
+``python3 model/fill_simulation.py`` (also ``make -C model fill``), takes
+about 5 s on four processes, and exits with an error if a sequential fill
+leaves a page unplaced. The random case takes uniformly random 40-bit page
+IDs, with seeds 1 to 1,000. The sequential case takes 6,144 consecutive page
+IDs from each of eight bases (0x0000000000, 0x0000100000, 0x00ABCDE000,
+0x123456789A, 0x7FFFFFF000, 0x8000000000, 0xC0FFEE0000, 0xFFFFFFE800).
+
+The results are given in the following table. Entries are the mean per fill.
+
+==========================  =======  =========  =========  ==========  ===============  ===============  ===============
+Case                        Fills    With FULL  Most FULL  All placed  Pair 0 entries   Pair 1 entries   Pair 2 entries
+==========================  =======  =========  =========  ==========  ===============  ===============  ===============
+random, seeds 1 to 1,000    1,000    80         2          5,656       6,118.6 (99.6%)  24.2 (0.39%)     1.1 (0.02%)
+sequential, each base       1 each   0          0          6,144       6,144 (100%)     0                0
+==========================  =======  =========  =========  ==========  ===============  ===============  ===============
+
+"With FULL" counts the fills in which at least one page got FULL, and "all
+placed" is the smallest number of pages placed in any fill of the case before
+its first FULL.
+
+Consecutive page IDs always fit, all in their home pairs. Random page IDs do
+not always fit: 920 of the 1,000 fills placed all 6,144 pages, the other 80
+left one or two pages FULL, and every fill placed its first 5,656 pages. The
+engine therefore holds 6,144 random pages with a probability of about 92%,
+and at least 5,656 in every fill measured. A fourth pair would cost two more
+cycles and break the 12-cycle bound of section 9.
+
+Page IDs that step by four (or any multiple of four) keep ``p[1:0]`` fixed
+and fall into one shard until bit 18 changes, so such a set fits only 2,048
+to 3,584 pages (``--stride 4`` shows it). The hashes assume that the low bits
+of page IDs vary.
+
+With a full table, 99.6% of the entries sit in their home pair and hit in 8
+cycles, 0.4% in the second pair (10 cycles) and 0.02% in the third
+(12 cycles).
+
+9 Latency
+=========
+
+A lookup-and-pin that hits in its home pair passes the registers in the
+following table. Edge 0 is the edge at which ``host_req`` takes the request.
+
+======  ===================================  ==========================================
+Edge    Register                             Unit
+======  ===================================  ==========================================
+0       input register                       hub host input
+1       hash register                        hub hash
+2       issue register, drives the bus       hub issue
+3       input queue                          shard tap
+4       memory address and enables           shard latch stage
+5       match, free word, read word          shard read stage
+6       latch entry and lane register        shard update stage
+7       lane queue (lane crosses shards)     hub merge
+8       ``host_rsp`` output register         hub merge
+======  ===================================  ==========================================
+
+The response is valid 8 cycles after edge 0. Each further pair adds the
+latch and read stages once more, so a hit takes 10 cycles in the second pair
+and 12 in the third, which is the bound of the Holbeach-PHT requirements,
+section 5. The request bus (edge 2 to 3) and the lanes (edge 6 to 7) cross up
+to four shards in one cycle and are the longest wires of the design.
+
+10 Throughput
+=============
+
+The hub takes one request and returns one response per cycle. A shard reads
+all eight memories in every read cycle, and a memory is single-ported, so a
+write-back needs a cycle of its own. The cost per operation is given in the
+following table.
+
+=====================================================  ===========  ==============
+Traffic in one shard                                   Write-backs  Cycles per op
+=====================================================  ===========  ==============
+lookup-and-pin and unpin of one entry, every cycle     1 per run    1
+operations that each write a different word            1 per op     2
+operations that write nothing (refusals, FULL)         0            1
+=====================================================  ===========  ==============
+
+On a run of updates to one entry, each update cancels the pending write-back
+of the one before, so a single latch entry holds the entry's newest word and
+more than four entries stay free. The latch stage then takes no write-back
+cycle until the run ends. Operations that write different words need one
+write cycle each, so a shard completes one in two cycles. With requests
+spread over the four shards, each shard receives a quarter of the traffic
+and uses half of its capacity. The input queues (8) and lane queues (8)
+absorb the imbalance of the hash. The workload run of the testbench measures
+the engine's figure (``bench_ops_per_kcycle``, at least 1,000).
+
+11 Resets
+=========
+
+Each domain's reset is synchronised in its own domain by two flops and used
+synchronously, and each is also synchronised into the other domain. What a
+reset does when it is asserted alone is given in the following table.
+
+==============  ==================================================================
+Reset           Effect when asserted alone
+==============  ==================================================================
+``rst_n``       Core domain: every queue, stock, latch table, miss slot, waiter
+                list pointer and credit is cleared, and the hub holds
+                ``host_req_ready``, ``host_rsp_valid`` and ``mem_fetch_valid``
+                low and ignores ``mem_fill_valid``. After the release the core
+                reset sequence clears the tables, the shards return their
+                credits and the epoch advances. Ring nodes: both toggles and
+                both synchronisers are cleared, a write that was crossing is
+                dropped, and the ring side goes on passing words and answering
+                reads from its last copy.
+``ring_rst_n``  Ring domain: every node's ring register and read copy are
+                cleared. Through the synchronised copy, both toggles and
+                synchronisers are cleared, and the BIST done and fail bits are
+                cleared. Lookups, fills, grants and a BIST run in progress go on.
+==============  ==================================================================
+
+The minimum lengths of the interface specification, section 8, are derived
+as follows. Either reset must be active in both domains at once for at least
+one cycle of each clock, so that both sides of every handshake are cleared
+together and restart from zero. A domain samples a reset within one cycle of its
+clock, passes it through two synchroniser flops in the next two, and clears
+its toggles in the fourth.
+The ring domain therefore needs 4 ``ring_clk`` cycles, which is 20 ``clk``
+cycles at 5 ns. The 4 ``clk`` cycles that the core domain needs in the same
+way are added, because the two synchronisers start from unrelated edges.
+This gives 24 ``clk`` cycles, and the 4 ``ring_clk`` cycles cover a
+``ring_clk`` slower than 5 ns.
+
+After the release of ``rst_n``, ``host_req_ready`` rises after the following
+steps: the release passes the synchroniser (3 cycles), the hub sends the
+``clear`` pulse (2 cycles), the shards write zero to addresses 0 to 255
+(256 cycles), and the first credits cross the lanes and reach the ready
+register (3 cycles). The total of 264 cycles is within the 300 cycles of the
+interface specification, section 8. The waiter memories and the free-frame
+memory are not cleared, because their pointers are.
+
+12 Memory BIST
+==============
+
+Each controller runs March C-, which takes 10 accesses per word. The
+controllers and their run times are given in the following table.
+
+==========  ====================================  ======  ==============
+Controller  Memories, tested in parallel          Words   Cycles
+==========  ====================================  ======  ==============
+shard       eight table memories                  256     2,560
+hub         free-frame memory                     2,048   20,480
+hub         waiter memories A and B               256     2,560
+==========  ====================================  ======  ==============
+
+The hub's start drops ``host_req_ready`` and waits until every operation in
+the shards has been answered or parked. An operation waiting for a frame is
+neither, so the wait includes the fills of outstanding misses or the grants
+that follow them. The hub then sets test hold and starts its own test, and
+the shards are started over the ring while test hold reads 1. A shard
+started within 17,000 cycles of the hub's test finishes by cycle 19,560,
+before the hub's test ends at cycle 20,480, after which the hub runs the core
+reset sequence. Every memory thus finishes within 20,480 cycles of the hub's
+test start. The 30,000-cycle bound of the Holbeach-PHT requirements (exit
+criteria) holds as long as the drain before test hold takes less than 9,500
+cycles, which the memory controller's fill latency decides.
+
+13 Clocking
+===========
+
+The clocks are given in the following table.
+
+============  ==========  ===========================================================
+Clock         Period      Tree
+============  ==========  ===========================================================
+``clk``       1.0 ns      trunk from the west edge along the strip on M6, drops on M7
+                          to the four shard clock pins and the hub's own tree,
+                          balanced to the shards' insertion delay
+``ring_clk``  5.0 ns      small tree along the strip to the five ring nodes
+both          10 ns       scan shift
+============  ==========  ===========================================================
+
+Inside a shard the memory clock pins hang on the register tree, so the
+memories' clock-to-output is measured from the same tree as the read-stage
+registers. The shards' insertion delay is fed back into the top's tree as a
+latency figure of the shard abstract. The two clocks are asynchronous. The
+only paths between them are in the ring nodes, through the two-flop
+synchronisers of the toggle handshake, with the command and the status held
+stable while they cross. Clock gates are used only through
+``pht_clock_gate``.
+
+14 Floorplan
+============
+
+The outline is a 4:1 strip of 704 x 176 um between the host link controller
+on the north edge and the memory controller on the south edge. From west to
+east it holds the hub and the four shards, in ring order, all in one
+orientation and separated by channels of 12 um. The regions are given in the
+following table.
+
+=========  ===============  ==============================================================
+Region     Size (um)        Contents
+=========  ===============  ==============================================================
+hub        224 x 176        free-frame memory upright at the west edge with its pins
+                            facing east, waiter memories beside the miss table, host
+                            input under the north pins, fetch and fill over the south
+                            pins, issue and merge at the east edge next to shard 0
+channel    12 x 176         bus and lane repeaters, four channels
+shard      108 x 176        bank 0 along the north edge, bank 1 along the south edge,
+                            pipeline and latch table in the middle band
+=========  ===============  ==============================================================
+
+The hub needs about 200 um of width for its memories and 2,900 um2 of cells,
+and takes the rest of the strip's length. Each bank of a shard is a row of
+four memories (16.72 x 42.0 um each) in two facing pairs, one of each pair
+mirrored, so that each pair shares a pin channel for its BIST multiplexers
+and word compares. The middle band (92 um) holds the latch, read and update
+stages and carries all west-east traffic on M4. Every shard signal pin is on
+the west or east edge within the middle band, and a bus that passes through
+leaves at the height at which it entered, so abutting shards connect
+straight across the channel. The ring enters the hub on the west edge and
+leaves shard 3 on the east edge.
+
+15 Power grid
+=============
+
+The grid layers are given in the following table. The pitches are starting
+values for the first power run.
+
+=========  =========  ==========  =================================================
+Level      Layer      Direction   Use
+=========  =========  ==========  =================================================
+shard      M1, M2     horizontal  standard cell rails, 0.54 um pitch
+shard      M3         vertical    straps, 5.4 um pitch
+shard      M5         vertical    straps, 10.8 um pitch, reaching the memories' M4
+                                  supply pins, and the shard's supply pins
+top        M6         horizontal  none over the shards, left to top signal routing
+top        M7         vertical    none over the shards, left to top signal routing
+top        M8         horizontal  straps, stacked vias to the shards' M5 pins
+top        M9         vertical    straps, supply from the bump sites
+=========  =========  ==========  =================================================
+
+The static IR-drop limit of 2.5% per rail is shared between the levels,
+because their drops add: 1.0% inside a shard and 1.5% at the top. The top
+takes its supply at bump sites on M9, with VDD and VSS sites alternating on a
+44 um grid (each net every 88 um along the strip). The drop analysis charges
+2 mW to each 256-word memory and 4 mW to the free-frame memory, 72 mW in
+all, and takes the standard cells' power from the workload run's activity.
+
+16 Sizes and margins
+====================
+
+The cell counts and areas are given in the following table. The cell area
+assumes 0.18 um2 per cell after scan, clock tree and repair.
+
+=====================  ===========  ============  ============  ==============
+Level                  Cells        Cell area     Macro area    Region area
+=====================  ===========  ============  ============  ==============
+shard                  24,000       4,300 um2     5,618 um2     19,008 um2
+top, own logic         16,000       2,900 um2     4,089 um2     39,424 um2
+engine                 112,000      20,100 um2    26,561 um2    123,904 um2
+=====================  ===========  ============  ============  ==============
+
+A shard's 9,918 um2 of cells and memories at 52% utilization need
+19,073 um2, which the 108 x 176 um region gives (52.2%). The ceilings in
+``signoff/`` are twice the cell estimates.
+
+The read path runs from a table memory's clock to the read-stage registers.
+Its budget at the slow corner is given in the following table.
+
+==========================================================  ========
+Item                                                        ps
+==========================================================  ========
+clock period                                                1,000
+setup uncertainty                                           30
+memory clock-to-output, 218 ps typical derated by 10%       240
+required slack (Holbeach-PHT requirements, exit criteria)   40
+left for the logic, wire, setup and 5% OCV                  690
+==========================================================  ========
+
+The logic on the path is one 2:1 overlay multiplexer, the 40-bit page
+compares and the match and free-word select. The overlay selection depends
+only on registers (section 4.5), so the multiplexer adds one gate to the
+read data, and no test cell lies on the path. The memory figures come from
+a typical-only model, so the read-path figures and the macro power are
+estimates. The port budgets between the levels are in doc/constraints.rst.
+
+17 Protocol and pipeline models
+===============================
+
+Two Murphi models check the protocol and the shard pipeline before the RTL.
+``make -C model`` runs both with rumur on four threads, outside CI, then the
+fill simulation, and fails a model that runs longer than five minutes. The models are given in
+the following table.
+
+==================  ========================================  ===========  ======
+Model               Size                                      States       Time
+==================  ========================================  ===========  ======
+``pht_protocol.m``  two shards, one page, one frame, three    165,574      2 s
+                    requesters that pin and unpin, one that
+                    deletes, two core resets
+``pht_pipeline.m``  one shard, two buckets of one word per    1,435,229    80 s
+                    bank, two pairs, three pages, two
+                    frames, three latch entries, three
+                    requests
+==================  ========================================  ===========  ======
+
+The protocol model sends MISS, PARK, RSP, FILL_ACK and RECALL_ACK on an
+in-order lane, grants, fill completions and recalls on the bus side field,
+and fetches and fills through a memory controller that keeps its fetches
+across a core reset. A message that its receiver does not expect stops the
+check. It checks that a page has one miss slot and one fetch, that every frame
+is in exactly one place, that a pending entry has its fetch, that the pin
+count equals the holders, that every request is answered once, and that
+from every state all requests can be answered.
+
+The pipeline model steps the latch, read and update stages cycle by cycle,
+with the latch table, both overlays, forwarding, cancellation, write-back
+cycles, fill completions and recalls through the pipeline, and misses that
+wait for a frame and replay. The hub chooses the request and side words of
+every cycle. A reference table, updated when each operation takes effect,
+checks the outcome of every operation, the order of the operations on each
+page, and that the table holds exactly the reference entries, so a page has
+at most one entry, a fill completion is never undone and no pin update is
+lost. The table starts with a valid page and a deleted word in the first
+pair, so that a page is placed in the next pair, the home pair of another.
+The latch table of three entries forces a write-back when no entry is free,
+which stands for the four of sixteen of section 4.3.
+
+Writing and running the models decided the following points, which
+sections 4 and 5 now state.
+
+- ``pool_empty`` lags a delete's returned frame, so an operation in the update
+  stage one or two cycles after a delete in the same shard got NO_FRAME while
+  that frame was free. The shard now holds NO_FRAME back for two cycles. One
+  cycle still fails in the model.
+- A next pass that a write-back cycle could displace lets a later operation
+  on the same page search the next pair first. The next pass is never
+  displaced. This was found while writing the model, which has no displaced
+  pass to show it.
+- A replay may start at the home pair or at the pair where it stopped, since
+  no pair regains an empty word. It starts at the home pair.
+
+The models leave out the following, which is left to the testbench:
+
+- FULL, because three pages never fill the four words of the pipeline model
+- a latch table filled with waiting misses, which needs more requests than
+  fit in five minutes
+- a third pair, buckets of more than one word and the choice of the lowest
+  free word
+- inserts, PIN_LIMIT and more than one page in the protocol model
+- more than one recall, the hub's queues, merge and waiter memories, BIST
+  and the ring
+- the wrap of the 3-bit epoch after eight core resets, since the protocol
+  model resets at most twice
+
+Each model was also run with one fix undone and then failed. The pipeline
+model failed without the overlay of the update stage's result, without
+cancellation, without forwarding, without the NO_FRAME hold-back, and with
+fill completions written to the memory at the tap. The protocol model failed
+without the hold-back, with the release started by the fill instead of
+FILL_ACK, and with the fill's epoch ignored.
