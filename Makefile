@@ -1,0 +1,157 @@
+# ===========================================================================
+# Makefile : Holbeach-PHT synthesis, flow stages and checks
+# ===========================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT_DIR := $(CURDIR)
+FLOW_HOME   ?= /opt/orfs/flow
+THREADS     ?= 8
+BUILD       := build
+
+OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# save_image draws without a display
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Input hashes
+# ---------------------------------------------------------------------------
+
+# A stage's stamp holds the content hashes of its inputs and its settings,
+# and is rewritten only when they change, so a stage reruns after a change of
+# content and not after a touch.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
+endef
+
+# ===========================================================================
+# pht_shard
+# ===========================================================================
+
+include flow/pht_shard/sources.mk
+
+SHARD_DIR      := $(BUILD)/pht_shard
+SHARD_SDC      ?= flow/sdc/pht_shard.sdc
+SHARD_SCAN_SDC ?= flow/sdc/pht_shard_scan.sdc
+SHARD_ORFS     := $(SHARD_DIR)/results/asap7/pht_shard/base
+SHARD_ENV      := BUILD_DIR=$(SHARD_DIR) SDC_FILE=$(SHARD_SDC) SCAN_SDC_FILE=$(SHARD_SCAN_SDC)
+COMMON_TCL     := flow/common/platform.tcl flow/pht_shard/settings.tcl
+
+$(SHARD_SDC) $(SHARD_SCAN_SDC):
+	@echo "$@ is missing: the shard needs its constraints" >&2
+	@exit 1
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(SHARD_DIR)/synth.hash: $(SHARD_SOURCES) $(SHARD_SDC) flow/pht_shard/config.mk flow/pht_shard/sources.mk FORCE
+	$(call input_hash,$(DONT_USE) $(FLOW_HOME))
+
+$(SHARD_DIR)/synth.v: $(SHARD_DIR)/synth.hash
+	rm -rf $(SHARD_DIR)/results $(SHARD_DIR)/logs $(SHARD_DIR)/reports $(SHARD_DIR)/objects
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/pht_shard/config.mk \
+	  WORK_HOME=$(PROJECT_DIR)/$(SHARD_DIR) \
+	  SDC_FILE=$(PROJECT_DIR)/$(SHARD_SDC) \
+	  NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  $(PROJECT_DIR)/$(SHARD_ORFS)/1_2_yosys.v
+	cp $(SHARD_ORFS)/1_2_yosys.v $@
+	cp $(SHARD_DIR)/reports/asap7/pht_shard/base/synth_stat.txt $(SHARD_DIR)/synth_cells.txt
+
+# ---------------------------------------------------------------------------
+# Own stages
+# ---------------------------------------------------------------------------
+
+$(SHARD_DIR)/floorplan.hash: $(SHARD_DIR)/synth.v flow/pht_shard/floorplan.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/2_floorplan.odb: $(SHARD_DIR)/floorplan.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/floorplan.tcl 2>&1 | tee $(SHARD_DIR)/2_floorplan.log
+
+$(SHARD_DIR)/pdn.hash: $(SHARD_DIR)/2_floorplan.odb flow/pht_shard/pdn.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/3_pdn.odb: $(SHARD_DIR)/pdn.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/pdn.tcl 2>&1 | tee $(SHARD_DIR)/3_pdn.log
+
+$(SHARD_DIR)/scan.hash: $(SHARD_DIR)/3_pdn.odb flow/pht_shard/scan.tcl flow/common/scan.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/4_scan.odb: $(SHARD_DIR)/scan.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/scan.tcl 2>&1 | tee $(SHARD_DIR)/4_scan.log
+
+$(SHARD_DIR)/place.hash: $(SHARD_DIR)/4_scan.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/place.tcl \
+                         flow/common/scan.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+# A constraint that names nothing is only a warning in the timer, so the
+# log is searched for it.
+$(SHARD_DIR)/5_place.odb: $(SHARD_DIR)/place.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/place.tcl 2>&1 | tee $(SHARD_DIR)/5_place.log
+	@if grep -E "WARNING STA-[0-9]+ .*(not found|no match)" $(SHARD_DIR)/5_place.log; then \
+	  rm $@; echo "the constraints name objects that are not in the design" >&2; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+$(SHARD_DIR)/floorplan_check.txt: $(SHARD_DIR)/5_place.odb scripts/check_floorplan.tcl $(COMMON_TCL) FORCE
+	$(SHARD_ENV) ODB_FILE=$(SHARD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@.log
+	mv $@.log $@
+
+.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard check-shard early-shard
+synth-shard: $(SHARD_DIR)/synth.v
+floorplan-shard: $(SHARD_DIR)/2_floorplan.odb
+pdn-shard: $(SHARD_DIR)/3_pdn.odb
+scan-shard: $(SHARD_DIR)/4_scan.odb
+place-shard: $(SHARD_DIR)/5_place.odb
+check-shard: $(SHARD_DIR)/floorplan_check.txt
+
+early-shard: $(SHARD_DIR)/5_place.odb
+	signoff run signoff/pht_shard.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/pht_shard_early
+
+# ===========================================================================
+# pht_top
+# ===========================================================================
+
+ifneq ($(wildcard flow/pht_top/rules.mk),)
+include flow/pht_top/rules.mk
+else
+TOP_DIR := $(BUILD)/pht_top
+
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top
+synth-top floorplan-top pdn-top scan-top place-top:
+	@echo "$@: the flow of pht_top is not written yet" >&2
+	@exit 1
+endif
+
+.PHONY: early-top
+early-top: synth-top
+	signoff run signoff/pht_top.toml -j $(THREADS) --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/pht_top_early
+
+# ===========================================================================
+# Project
+# ===========================================================================
+
+.PHONY: model bench ci signoff
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/pht_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/top_bench
+
+ci: bench place-shard check-shard early-shard early-top
+
+signoff:
+	@echo "signoff: the flow does not reach GDS yet" >&2
+	@exit 1

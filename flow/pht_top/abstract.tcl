@@ -1,0 +1,48 @@
+# ===========================================================================
+# abstract.tcl : pht_shard abstract LEF and timing model, one corner
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/platform.tcl
+source $flow_dir/pht_top/settings.tcl
+set corner $::env(CORNER)
+
+# One corner a session: with both loaded, the fast model would take the
+# slow clock-to-output and hide hold misses at the top.
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_db $::env(SHARD_DB)
+
+# The model is written without the input drivers, which write_timing_model
+# would otherwise count into every arc.
+set source [open $::env(SHARD_SDC_FILE)]
+set kept {}
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    lappend kept $line
+  }
+}
+close $source
+set views_sdc $abstract_dir/pht_shard_views.sdc
+set target [open $views_sdc w]
+puts $target [join $kept "\n"]
+close $target
+
+set ::clock_tree_built 0
+read_sdc $views_sdc
+source $set_rc_tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name pht_shard_$corner -cell_name pht_shard \
+  $abstract_dir/pht_shard_$corner.lib
+
+# The shard routes up to M5, so its abstract blocks M1 to M5 whole and
+# leaves M6 and above to the top. Its power, at the default activity, stands
+# in for the shard in the top's drop estimate.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/pht_shard.lef
+  set power [open $abstract_dir/pht_shard_power.txt w]
+  puts $power [lindex [sta::design_power [sta::cmd_scene]] 3]
+  close $power
+}

@@ -1,0 +1,126 @@
+# ===========================================================================
+# rules.mk : pht_top synthesis and flow stages, included by the Makefile
+# ===========================================================================
+
+include flow/pht_top/sources.mk
+
+TOP_DIR       := $(BUILD)/pht_top
+TOP_SDC       ?= flow/sdc/pht_top.sdc
+TOP_SCAN_SDC  ?= flow/sdc/pht_top_scan.sdc
+TOP_ABSTRACT  := $(TOP_DIR)/shard_abstract
+TOP_ORFS      := $(TOP_DIR)/results/asap7/pht_top/base
+TOP_SHARD_DB  ?= $(BUILD)/pht_shard/5_place.odb
+TOP_SHARD_SDC ?= $(SHARD_SDC)
+TOP_ENV       := BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SCAN_SDC_FILE=$(TOP_SCAN_SDC) \
+                 SHARD_ABSTRACT=$(TOP_ABSTRACT) FLOW_HOME=$(FLOW_HOME)
+TOP_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+TOP_TCL       := flow/common/platform.tcl flow/pht_top/settings.tcl flow/pht_top/views.tcl rtl/pht_pkg.sv
+TOP_VIEWS     := $(TOP_ABSTRACT)/pht_shard.lef $(TOP_ABSTRACT)/pht_shard_slow.lib \
+                 $(TOP_ABSTRACT)/pht_shard_fast.lib
+
+$(TOP_SDC) $(TOP_SCAN_SDC):
+	@echo "$@ is missing: the top needs its constraints" >&2
+	@exit 1
+
+# ---------------------------------------------------------------------------
+# Shard views
+# ---------------------------------------------------------------------------
+
+# One session a corner, from the placed shard and its constraints
+$(TOP_ABSTRACT)/abstract.hash: $(TOP_SHARD_DB) $(TOP_SHARD_SDC) flow/pht_top/abstract.tcl \
+                               flow/common/platform.tcl flow/pht_top/settings.tcl FORCE
+	$(call input_hash)
+
+$(TOP_VIEWS) &: $(TOP_ABSTRACT)/abstract.hash
+	for corner in slow fast; do \
+	  $(TOP_ENV) SHARD_DB=$(TOP_SHARD_DB) SHARD_SDC_FILE=$(TOP_SHARD_SDC) CORNER=$$corner \
+	    $(OPENROAD) flow/pht_top/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/abstract_$$corner.log; \
+	done
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(TOP_DIR)/synth.hash: $(TOP_SOURCES) $(TOP_SDC) $(TOP_VIEWS) flow/pht_top/config.mk \
+                       flow/pht_top/sources.mk FORCE
+	$(call input_hash,$(DONT_USE) $(FLOW_HOME))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
+	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/pht_top/config.mk \
+	  WORK_HOME=$(PROJECT_DIR)/$(TOP_DIR) \
+	  SDC_FILE=$(PROJECT_DIR)/$(TOP_SDC) \
+	  SHARD_ABSTRACT=$(PROJECT_DIR)/$(TOP_ABSTRACT) \
+	  NUM_CORES=$(THREADS) \
+	  DONT_USE_CELLS="$(DONT_USE)" \
+	  $(PROJECT_DIR)/$(TOP_ORFS)/1_2_yosys.v
+	cp $(TOP_ORFS)/1_2_yosys.v $@
+	cp $(TOP_DIR)/reports/asap7/pht_top/base/synth_stat.txt $(TOP_DIR)/synth_cells.txt
+
+# ---------------------------------------------------------------------------
+# Own stages
+# ---------------------------------------------------------------------------
+
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_VIEWS) flow/pht_top/floorplan.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/2_floorplan.log
+
+$(TOP_DIR)/pdn.hash: $(TOP_DIR)/2_floorplan.odb flow/pht_top/pdn.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
+
+$(TOP_DIR)/scan.hash: $(TOP_DIR)/3_pdn.odb flow/pht_top/scan.tcl flow/common/scan.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/scan.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/scan.tcl 2>&1 | tee $(TOP_DIR)/4_scan.log
+
+$(TOP_DIR)/place.hash: $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/place.tcl \
+                       flow/common/scan.tcl flow/common/reports.tcl \
+                       $(TOP_TCL) FORCE
+	$(call input_hash)
+
+# A constraint that names nothing is only a warning in the timer, so the
+# log is searched for it.
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/place.tcl 2>&1 | tee $(TOP_DIR)/5_place.log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no match)" $(TOP_DIR)/5_place.log; then \
+	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
+
+# Functional-mode timing, cell count and drop estimate of the placed top
+$(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb flow/pht_top/timing.tcl
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/timing.tcl 2>&1 | tee $(TOP_DIR)/5_place_func.log
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no match)" $(TOP_DIR)/5_place_func.log; then \
+	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+                    $(PROJECT_DIR)/$(TOP_ABSTRACT)/pht_shard.lef
+
+$(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb flow/pht_top/picture.py
+	$(TOP_PYTHON) flow/pht_top/picture.py --def $(PROJECT_DIR)/$(TOP_DIR)/5_place.def \
+	  $(addprefix --lef ,$(TOP_PICTURE_LEFS)) --width 1000 --png $(PROJECT_DIR)/$@
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top picture-top
+abstract-top: $(TOP_VIEWS)
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+pdn-top: $(TOP_DIR)/3_pdn.odb
+scan-top: $(TOP_DIR)/4_scan.odb
+place-top: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_summary.rpt
+picture-top: $(TOP_DIR)/5_place.png

@@ -1,0 +1,100 @@
+# ===========================================================================
+# settings.tcl : pht_top floorplan, grid, scan and placement settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+set shard_master        pht_shard
+set memory_masters      {fakeram7_2048x39 fakeram7_256x32}
+set abstract_dir        $::env(SHARD_ABSTRACT)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Macros go on a 0.432 um grid in x (sites of 0.054, M5 tracks of 0.048)
+# and a 2.16 um grid in y (rows of 0.27, M4 tracks of 0.048).
+set macro_step_x        0.432
+set macro_step_y        2.16
+
+# The shards stand 10 M4 tracks in from the north and south edges, and the
+# strip is four times as long as it is high.
+set aspect_ratio        4.0
+set shard_margin        0.48
+set channel_width       10.8
+set east_strip_width    10.8
+set row_halo_x          1.08
+set row_halo_y          0.54
+set tap_distance        25
+
+# Free-frame memory 30 steps in from the west edge, waiter memories at
+# three fifths of the hub
+set free_frame_x_steps  30
+set waiter_x_fraction   0.6
+set memory_halo         1.0
+
+# Ports on the north and south edges keep 5 um clear of the free-frame
+# memory and of shard 0.
+set pin_clearance       5.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_strap_width      0.120
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.3
+set mesh_width          1.6
+set mesh_spacing        3.8
+set mesh_pitch          10.8
+set mesh_offset         2.0
+set supply_pin_layer    M9
+set shard_halo          0.5
+
+# Drop estimate of the placement stage: one VDD and one VSS feed point
+# every 50 um on M9, and the extraction rules' resistance on M8 and M9,
+# which the platform leaves at zero
+set bump_pitch          50
+set bump_size           16
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# V6 cuts need 45 nm of spacing in the deck and V8 cuts a wider pitch than
+# pdngen's default arrays.
+set stack_cut_pitch     0.078
+set mesh_cut_pitch      0.114
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The hub's chain count comes from the package, so the two never disagree.
+set package [open [file dirname $flow_dir]/rtl/pht_pkg.sv]
+if {![regexp {HUB_SCAN_CHAINS\s*=\s*(\d+)} [read $package] -> hub_chains]} {
+  error "HUB_SCAN_CHAINS is not in pht_pkg.sv"
+}
+close $package
+
+set scan_chain_target   480
+set scan_clocks         {clk ring_clk}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density       0.6
+
+# The shards' views carry no slew limit on their pins, so nets that cross
+# the strip are cut by length instead, at the shortest length that the
+# resizer finds free of extra delay. Repeaters that land over a shard are
+# legalised into the next channel, at most half a shard away.
+set max_wire_length     160
+set max_displacement    {60 5}
+set place_corner        slow
+set slow_supply         0.63
+set route_layers        {M2 M7}

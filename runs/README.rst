@@ -1,0 +1,55 @@
+.. ===========================================================================
+.. README.rst : runs of the pht_shard and pht_top flows
+.. ===========================================================================
+
+====
+Runs
+====
+
+1 Runs table
+============
+
+Each run is one pass of ``make place-shard`` on 8 threads, from synthesis to
+the placed shard (build/pht_shard/5_place.odb). Timing is the placement
+stage's own report at the slow corner (SS, 0.63 V, 100 C) with ideal clocks,
+estimated placement parasitics and flow/sdc/pht_shard.sdc with
+pht_shard_scan.sdc, in which ``scan_en`` and ``test_mode`` are free. Cells
+exclude the 2,580 tap cells, and utilization counts standard cells, taps and
+memories over the core of 18,403.5 um2. The runs are listed in the following
+table.
+
+===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Util.   Cells   SLVT   Record
+                                             WNS (ps)            (um2)       (%)             (%)
+===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+01   global placement    \-        \-        \-        0.099     \-          \-      \-      \-     shard_01_port_edit_crash.rst
+02   placement           -792.0    -601.2    -5.9      0.100     3,436.7     49.6    25,088  16.3   shard_02_scan_enable.rst
+03   placement           -75.3     -7.56     11.8      0.099     3,455.8     49.7    25,273  16.2   shard_03_port_budgets.rst
+04   placement           -91.5     -11.51    11.8      0.100     3,459.3     49.7    25,302  16.2   \-
+05   placement           -69.5     -6.88     10.2      0.099     3,451.1     49.7    25,287  13.0   \-
+===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+
+Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
+a change of the pin script that moved no pin. Its WNS is 16 ps worse than
+that of run 03, on the same port paths, so a difference of that size
+between two runs says little.
+
+Run 05 followed further RTL edits (25,183 cells from synthesis) and a check
+of the grid over the memories, which found 275 to 330 M4 to M5 vias on each
+supply net of every memory. The same port paths lead, with the own lane to
+``rsp_out`` worst at -69.5 ps. ``signoff run --early`` on its database gave
+SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc
+passed.
+
+No run has reached clock tree synthesis or routing, so no DRC count or
+routed figure exists yet. The memories have a typical view only, so every
+figure that includes a memory path is an estimate.
+
+2 Placed shard
+==============
+
+The placed shard of run 03 is shown below. The eight table memories stand
+in two rows of four along the north and south edges, and the pins lie on the
+west and east edges of the middle band.
+
+.. image:: shard_03_place.png
