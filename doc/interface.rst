@@ -214,8 +214,8 @@ Pair k (k = 0, 1, 2) is bucket ``bucket0 + k`` of bank 0 and bucket
 ``bucket1 + k`` of bank 1, modulo 256, and each bucket holds four entries.
 
 A lookup-and-pin that hits in its home pair, with no other traffic, has its
-response valid 8 cycles after the edge on which its request was taken, 10 in
-the second pair and 12 in the third.
+response valid 9 cycles after the edge on which its request was taken, and
+one that hits in the second or third pair at most 12 cycles after it.
 
 3.8 Throughput
 --------------

@@ -393,18 +393,25 @@ Edge    Register                             Unit
 1       hash register                        hub hash
 2       issue register, drives the bus       hub issue
 3       input queue                          shard tap
-4       memory address and enables           shard latch stage
-5       match, free word, read word          shard read stage
-6       latch entry and lane register        shard update stage
-7       lane queue (lane crosses shards)     hub merge
-8       ``host_rsp`` output register         hub merge
+4       memory address and enables       shard latch stage
+5       memory samples its inputs           fakeram (synchronous read)
+6       match, free word, read word          shard read stage
+7       latch entry and lane register        shard update stage
+8       lane queue (lane crosses shards)     hub merge
+9       ``host_rsp`` output register         hub merge
 ======  ===================================  ==========================================
 
-The response is valid 8 cycles after edge 0. Each further pair adds the
-latch and read stages once more, so a hit takes 10 cycles in the second pair
-and 12 in the third, which is the bound of the Holbeach-PHT requirements,
-section 5. The request bus (edge 2 to 3) and the lanes (edge 6 to 7) cross up
-to four shards in one cycle and are the longest wires of the design.
+The response is valid 9 cycles after edge 0. The memory inputs come from
+registers so that the BIST multiplexers and their hold buffers stay off the
+read path, and the memory's own input registers take the edge after them.
+A further pair repeats the latch and read stages. When the latch stage is
+idle it reads the next pair speculatively in the cycle after the first read,
+so a hit without contention takes 10 cycles in the second pair and 11 in the
+third. Under contention a next pass waits for the registered probe bit and
+costs three cycles. The bound of the Holbeach-PHT requirements, section 5,
+is 12 cycles without contention. The request bus (edge 2 to 3) and the lanes
+(edge 7 to 8) cross up to four shards in one cycle and are the longest wires
+of the design.
 
 10 Throughput
 =============

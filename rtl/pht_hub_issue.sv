@@ -40,6 +40,7 @@ module pht_hub_issue
   input  logic [3:0]            queue_credit_return,
   input  logic [3:0]            side_credit_return,
   input  logic [3:0]            lane_pop,
+  input  logic [3:0]            frame_op_pop,
   input  logic                  lookup_done,
   input  logic                  park_return_a,
   input  logic                  park_return_b,
@@ -66,6 +67,7 @@ module pht_hub_issue
   logic [QUEUE_W-1:0]     queue_credit [SHARD_COUNT];
   logic [SIDE_W-1:0]      side_credit  [SHARD_COUNT];
   logic [SPACE_W-1:0]     lane_space   [SHARD_COUNT];
+  logic [SPACE_W-1:0]     frame_ops    [SHARD_COUNT];
   logic [WAITER_W-1:0]    waiter_free_a;
   logic [WAITER_W-1:0]    waiter_free_b;
 
@@ -98,30 +100,69 @@ module pht_hub_issue
 
   assign side_reserving = fill_take || recall_take;
 
+  // A lookup-and-pin or an insert can wait in its shard for a frame, and
+  // keeps its lane place while it waits. Freeing a miss slot, and so a
+  // frame, needs a fill completion and its FILL_ACK on the lane of the
+  // slot's shard. At most LANE_QUEUE_DEPTH - 1 of these operations are
+  // therefore outstanding per shard, so that one place always comes back,
+  // and a side message that waits for a place holds off host operations to
+  // that shard until it has one. Otherwise the engine can deadlock.
+  localparam int FRAME_OPS_MAX = LANE_QUEUE_DEPTH - 1;
+
+  logic [SHARD_COUNT-1:0] fill_blocked;
+  logic [SHARD_COUNT-1:0] recall_blocked;
+  logic [SHARD_COUNT-1:0] side_waiting;
+  logic                   frame_op_now;
+
+  assign frame_op_now = request.valid && (request.op == OP_LOOKUP || request.op == OP_INSERT);
+
+  always_comb begin
+    for (int k = 0; k < SHARD_COUNT; k++) begin
+      fill_blocked[k]   = side_enable && fill_valid && fill_shard == 2'(k) && side_credit[k] != '0 && !fill_space;
+      recall_blocked[k] = side_enable && recall_valid && recall_shard == 2'(k) && side_credit[k] != '0 && !recall_space;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      side_waiting <= '0;
+    end else begin
+      side_waiting <= fill_blocked | recall_blocked;
+    end
+  end
+
   // Issue check for the next edge
   // The counts after this edge are used, so returns at this edge count too.
-  // The lane pop depends on host_rsp_ready, which arrives late, so both
+  // A lane pop depends on host_rsp_ready, which arrives late, so both
   // outcomes are compared first and the pop only selects between them.
   // Without the pop the lane places come back one cycle too late to keep
   // one request per cycle going to one shard.
   logic [SPACE_W:0] next_use;
   logic             next_host;
   logic             next_side;
+  logic             next_frame_op;
   logic             queue_ok;
   logic             space_without_pop;
   logic             space_with_pop;
   logic             space_ok;
+  logic             frames_without_pop;
+  logic             frames_with_pop;
+  logic             frames_ok;
   logic             waiter_ok;
 
-  assign next_host         = host_now[next_shard];
-  assign next_side         = side_lane_now[next_shard];
-  assign next_use          = (SPACE_W + 1)'(next_host) + (SPACE_W + 1)'(next_side);
-  assign queue_ok          = queue_credit[next_shard] + QUEUE_W'(queue_credit_return[next_shard]) > QUEUE_W'(next_host);
-  assign space_without_pop = (SPACE_W + 1)'(lane_space[next_shard]) > next_use;
-  assign space_with_pop    = (SPACE_W + 1)'(lane_space[next_shard]) >= next_use;
-  assign space_ok          = lane_pop[next_shard] ? space_with_pop : space_without_pop;
-  assign waiter_ok         = next_op != OP_LOOKUP || (waiter_free_a > WAITER_W'(lookup_now) && waiter_free_b > WAITER_W'(lookup_now));
-  assign next_go           = next_present && queue_ok && space_ok && waiter_ok;
+  assign next_host          = host_now[next_shard];
+  assign next_side          = side_lane_now[next_shard];
+  assign next_frame_op      = next_op == OP_LOOKUP || next_op == OP_INSERT;
+  assign next_use           = (SPACE_W + 1)'(next_host) + (SPACE_W + 1)'(next_side);
+  assign queue_ok           = queue_credit[next_shard] + QUEUE_W'(queue_credit_return[next_shard]) > QUEUE_W'(next_host);
+  assign space_without_pop  = (SPACE_W + 1)'(lane_space[next_shard]) > next_use;
+  assign space_with_pop     = (SPACE_W + 1)'(lane_space[next_shard]) >= next_use;
+  assign space_ok           = lane_pop[next_shard] ? space_with_pop : space_without_pop;
+  assign frames_without_pop = frame_ops[next_shard] + SPACE_W'(frame_op_now && next_host) < SPACE_W'(FRAME_OPS_MAX);
+  assign frames_with_pop    = frame_ops[next_shard] + SPACE_W'(frame_op_now && next_host) <= SPACE_W'(FRAME_OPS_MAX);
+  assign frames_ok          = !next_frame_op || (frame_op_pop[next_shard] ? frames_with_pop : frames_without_pop);
+  assign waiter_ok          = next_op != OP_LOOKUP || (waiter_free_a > WAITER_W'(lookup_now) && waiter_free_b > WAITER_W'(lookup_now));
+  assign next_go            = next_present && !side_waiting[next_shard] && queue_ok && space_ok && frames_ok && waiter_ok;
 
   // Counters
   always_ff @(posedge clk) begin
@@ -130,6 +171,7 @@ module pht_hub_issue
         queue_credit[k] <= '0;
         side_credit[k]  <= '0;
         lane_space[k]   <= SPACE_W'(LANE_QUEUE_DEPTH);
+        frame_ops[k]    <= '0;
       end
       waiter_free_a <= WAITER_W'(WAITER_WORDS);
       waiter_free_b <= WAITER_W'(WAITER_WORDS);
@@ -138,6 +180,7 @@ module pht_hub_issue
         queue_credit[k] <= queue_credit[k] + QUEUE_W'(queue_credit_return[k]) - QUEUE_W'(host_now[k]);
         side_credit[k]  <= side_credit[k] + SIDE_W'(side_credit_return[k]) - SIDE_W'(side_lane_now[k]);
         lane_space[k]   <= lane_space[k] + SPACE_W'(lane_pop[k]) - SPACE_W'(host_now[k]) - SPACE_W'(side_lane_now[k]);
+        frame_ops[k]    <= frame_ops[k] + SPACE_W'(frame_op_now && host_now[k]) - SPACE_W'(frame_op_pop[k]);
       end
       waiter_free_a <= waiter_free_a + WAITER_W'(lookup_done) + WAITER_W'(park_return_a) + WAITER_W'(release_return_a) - WAITER_W'(lookup_now);
       waiter_free_b <= waiter_free_b + WAITER_W'(lookup_done) + WAITER_W'(park_return_b) + WAITER_W'(release_return_b) - WAITER_W'(lookup_now);

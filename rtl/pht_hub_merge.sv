@@ -10,6 +10,7 @@ module pht_hub_merge
 
   input  lane_t [3:0] lane_head,
   output logic  [3:0] lane_pop,
+  output logic  [3:0] frame_op_pop,
 
   input  logic        release_valid,
   input  logic [21:0] release_tag,
@@ -190,6 +191,22 @@ module pht_hub_merge
 
   // A lane head is either a response or a control message, never both
   assign lane_pop = (lane_grant & {4{lane_taken}}) | (control_grant & {4{control_take}});
+
+  // Pops that answer a lookup-and-pin or an insert
+  logic [3:0] answers_frame_op;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      case (lane_head[k].kind)
+        MSG_PARK,
+        MSG_MISS: answers_frame_op[k] = 1'b1;
+        MSG_RSP:  answers_frame_op[k] = lane_head[k].op == OP_LOOKUP || lane_head[k].op == OP_INSERT;
+        default:  answers_frame_op[k] = 1'b0;
+      endcase
+    end
+  end
+
+  assign frame_op_pop = lane_pop & answers_frame_op;
 
   assign idle = !host_rsp_valid && !control_message.valid;
 

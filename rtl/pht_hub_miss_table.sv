@@ -58,6 +58,7 @@ module pht_hub_miss_table
   output logic        release_head_a_valid,
   output logic [7:0]  release_head_b,
   output logic        release_head_b_valid,
+  output logic        release_turn,
   input  logic        release_pop,
   input  logic        release_done,
   input  logic [4:0]  release_done_slot,
@@ -356,6 +357,7 @@ module pht_hub_miss_table
   assign release_head_a_valid = head_a_valid[release_slot];
   assign release_head_b       = head_b[release_slot];
   assign release_head_b_valid = head_b_valid[release_slot];
+  assign release_turn         = turn[release_slot];
 
   // =========================================================================
   // Slot updates

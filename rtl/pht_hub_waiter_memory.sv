@@ -13,11 +13,10 @@ module pht_hub_waiter_memory (
   input  logic        start,
   input  logic [7:0]  start_pointer,
   input  logic        start_valid,
-  output logic        own,
   output logic        consume,
   output logic [21:0] consume_tag,
   output logic [1:0]  outstanding,
-  output logic        busy,
+  output logic        finishing,
 
   // Push
   input  logic        push_valid,
@@ -69,15 +68,28 @@ module pht_hub_waiter_memory (
   // A read issued at this memory's turn returns its word two edges later,
   // at the next turn, and the next pointer in that word goes straight into
   // the address register. The memory is read every other cycle, and the two
-  // memories take turns, so the release gives one waiter per cycle.
-  assign consume      = read_returned;
-  assign consume_tag  = rdata[31:10];
-  assign next_ready   = consume ? !rdata[1] : pending;
-  assign next_pointer = consume ? rdata[9:2] : pointer;
-  assign load         = turn && next_ready && room;
-  assign own          = turn && (pending || read_returned);
-  assign outstanding  = 2'(read_issued) + 2'(read_returned);
-  assign busy         = pending || read_issued || read_returned;
+  // memories take turns, so the release gives one waiter per cycle. The
+  // next slot's list starts at the edge where the last word of this one
+  // comes back.
+  assign consume     = read_returned;
+  assign consume_tag = rdata[31:10];
+  assign outstanding = 2'(read_issued) + 2'(read_returned);
+  assign finishing   = !pending && !read_issued && (!read_returned || rdata[1]);
+
+  always_comb begin
+    if (start) begin
+      next_ready   = start_valid;
+      next_pointer = start_pointer;
+    end else if (consume) begin
+      next_ready   = !rdata[1];
+      next_pointer = rdata[9:2];
+    end else begin
+      next_ready   = pending;
+      next_pointer = pointer;
+    end
+  end
+
+  assign load = turn && next_ready && room;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -87,15 +99,11 @@ module pht_hub_waiter_memory (
     end else begin
       read_issued   <= load;
       read_returned <= read_issued;
-      if (start) begin
-        pending <= start_valid;
-      end else if (turn) begin
+      if (start || turn) begin
         pending <= next_ready && !load;
       end
     end
-    if (start) begin
-      pointer <= start_pointer;
-    end else if (turn) begin
+    if (start || turn) begin
       pointer <= next_pointer;
     end
     if (load) begin

@@ -27,6 +27,7 @@ module pht_hub_waiters (
   input  logic        release_head_a_valid,
   input  logic [7:0]  release_head_b,
   input  logic        release_head_b_valid,
+  input  logic        release_turn,
   output logic        release_pop,
   output logic        release_done,
   output logic [4:0]  release_done_slot,
@@ -51,7 +52,7 @@ module pht_hub_waiters (
   output logic [31:0] rdata_b
 );
 
-  localparam int OUT_DEPTH = 4;
+  localparam int OUT_DEPTH = 8;
   localparam int OUT_W     = $clog2(OUT_DEPTH + 1);
   localparam int ROOM_W    = OUT_W + 1;
 
@@ -69,21 +70,29 @@ module pht_hub_waiters (
   logic [21:0] tag_b;
   logic [1:0]  outstanding_a;
   logic [1:0]  outstanding_b;
-  logic        busy_a;
-  logic        busy_b;
+  logic        finishing_a;
+  logic        finishing_b;
   logic        out_push;
   logic [34:0] out_entry;
   logic [34:0] out_head;
   logic [OUT_W-1:0] out_count;
 
   // Walk control
-  // Memory A takes its turn on even edges and memory B on odd ones, so
-  // each memory's port is free for pushes in the other cycles.
-  assign start   = !active && release_valid;
-  assign turn_a  = active && !phase;
-  assign turn_b  = active && phase;
-  assign release_pop  = start;
-  assign release_done = active && !busy_a && !busy_b;
+  // The two memories take turns, so each memory's port is free for pushes
+  // in the other cycles. The walk begins with the memory that took the
+  // slot's first waiter, whose list is the longer one when the two differ,
+  // so the last waiter does not trail a cycle behind. The slot's turn bit
+  // names the memory of the next push, the other one. A port is claimed
+  // for its turn whenever a release runs or waits, because the start of
+  // the next slot depends on read data and comes too late for the miss
+  // table's push decision.
+  assign release_done      = active && finishing_a && finishing_b;
+  assign start             = release_valid && (!active || release_done);
+  assign turn_a            = active && !start && !phase;
+  assign turn_b            = active && !start && phase;
+  assign own_a             = (active || release_valid) && !phase;
+  assign own_b             = (active || release_valid) && phase;
+  assign release_pop       = start;
   assign release_done_slot = slot;
 
   // A read is issued only if its word will find a place in the output queue
@@ -94,7 +103,11 @@ module pht_hub_waiters (
       active <= 1'b0;
       phase  <= 1'b0;
     end else begin
-      phase <= !phase;
+      if (start) begin
+        phase <= !release_turn;
+      end else begin
+        phase <= !phase;
+      end
       if (start) begin
         active <= 1'b1;
       end else if (release_done) begin
@@ -117,11 +130,10 @@ module pht_hub_waiters (
     .start         (start),
     .start_pointer (release_head_a),
     .start_valid   (release_head_a_valid),
-    .own           (own_a),
     .consume       (consume_a),
     .consume_tag   (tag_a),
     .outstanding   (outstanding_a),
-    .busy          (busy_a),
+    .finishing     (finishing_a),
     .push_valid    (push_valid && !push_memory),
     .push_address  (push_address),
     .push_word     (push_word),
@@ -144,11 +156,10 @@ module pht_hub_waiters (
     .start         (start),
     .start_pointer (release_head_b),
     .start_valid   (release_head_b_valid),
-    .own           (own_b),
     .consume       (consume_b),
     .consume_tag   (tag_b),
     .outstanding   (outstanding_b),
-    .busy          (busy_b),
+    .finishing     (finishing_b),
     .push_valid    (push_valid && push_memory),
     .push_address  (push_address),
     .push_word     (push_word),

@@ -225,36 +225,29 @@ module pht_shard_latch_table
     end
   end
 
-  // Free-entry thresholds are registered from the busy bits of the cycle
-  // before, less that cycle's allocation. Releases of that cycle are left
-  // out, so a threshold can only read low, which costs an allocation one
-  // cycle and never admits one without a free entry.
-  logic [COUNT_W-1:0] free_now;
-  logic [5:1]         free_least;
-  logic               allocated;
+  // Free entries, counted in a register so that the latch stage reads only
+  // flags. An entry that is cancelled in the cycle of its own write-back is
+  // released once.
+  logic [COUNT_W-1:0] free_count;
+  logic [COUNT_W-1:0] free_next;
+  logic               cancel_released;
 
-  always_comb begin
-    free_now = '0;
-    for (int e = 0; e < OPS_IN_FLIGHT; e++) begin
-      free_now = free_now + COUNT_W'(!busy[e]);
-    end
-  end
+  assign cancel_released = |(cancel_entry & ~writeback_entry);
+  assign free_next       = free_count - COUNT_W'(allocate) + COUNT_W'(writeback_issue) + COUNT_W'(update_release) + COUNT_W'(cancel_released);
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      free_least <= '1;
-      allocated  <= 1'b0;
+      free_count <= COUNT_W'(OPS_IN_FLIGHT);
+      free_one   <= 1'b1;
+      free_two   <= 1'b1;
+      free_four  <= 1'b1;
     end else begin
-      for (int k = 1; k <= 5; k++) begin
-        free_least[k] <= free_now >= COUNT_W'(k);
-      end
-      allocated <= allocate;
+      free_count <= free_next;
+      free_one   <= free_next >= COUNT_W'(1);
+      free_two   <= free_next >= COUNT_W'(2);
+      free_four  <= free_next >= COUNT_W'(4);
     end
   end
-
-  assign free_one  = allocated ? free_least[2] : free_least[1];
-  assign free_two  = allocated ? free_least[3] : free_least[2];
-  assign free_four = allocated ? free_least[5] : free_least[4];
 
   // =========================================================================
   // Replay and write-back

@@ -77,6 +77,7 @@ module pht_shard_schedule
 );
 
   localparam logic [PASS_W-1:0] LAST_PASS = PASS_W'(PROBE_PAIRS - 1);
+  localparam logic [7:0]        NEAR      = 8'(PROBE_PAIRS - 2);
 
   typedef enum logic [2:0] {
     SLOT_IDLE,
@@ -88,6 +89,20 @@ module pht_shard_schedule
     SLOT_WRITEBACK,
     SLOT_CLEAR
   } slot_t;
+
+  // An operation that may make another pass
+  function automatic logic speculate_ready_now(logic valid, logic fill, logic recall, logic [PASS_W-1:0] pass);
+    speculate_ready_now = valid && !fill && !recall && pass != LAST_PASS;
+  endfunction
+
+  // Two pairs whose buckets lie within PROBE_PAIRS - 2 in either bank
+  function automatic logic near_pair(logic [7:0] bucket0, logic [7:0] bucket1, logic [7:0] other0, logic [7:0] other1);
+    logic [7:0] distance0;
+    logic [7:0] distance1;
+    distance0 = bucket0 - other0;
+    distance1 = bucket1 - other1;
+    near_pair = distance0 <= NEAR || 8'd0 - distance0 <= NEAR || distance1 <= NEAR || 8'd0 - distance1 <= NEAR;
+  endfunction
 
   // =========================================================================
   // Source choice
@@ -116,23 +131,27 @@ module pht_shard_schedule
   logic [7:0]         writeback_select;
   logic [7:0]         writeback_read_address;
   logic [7:0]         next_write_over_read;
-
-  logic  next_pass;
-  logic  replay_busy;
-  logic  writeback_forced;
-  logic  replay_ready;
-  logic  side_ready;
-  logic  queue_ready;
-  logic  speculate_ready;
-  slot_t slot;
+  logic               next_pass;
+  logic               replay_busy;
+  logic               replay_busy_next;
+  logic               writeback_forced;
+  logic               replay_ready;
+  logic               side_ready;
+  logic               queue_ready;
+  logic               speculate_ready;
+  logic               ahead_may_probe;
+  logic               near_next;
+  logic               near_replay;
+  logic               near_queue;
+  logic               overtake_next;
+  logic               overtake_hazard;
+  slot_t              slot;
 
   // A speculative next pass already follows the probing operation
   assign next_pass = result_valid && result_probe && !read_speculative;
 
   // One replay at a time, so that a single new frame wakes a single waiter.
   // The flag is registered from the stages that the replay will occupy.
-  logic replay_busy_next;
-
   assign replay_busy_next = (next_valid && next_replay) || (issue_valid && issue_replay) || read_replay;
 
   always_ff @(posedge clk) begin
@@ -149,8 +168,35 @@ module pht_shard_schedule
   assign side_ready       = side_head.valid && free_one;
   assign queue_ready      = queue_head.valid && free_two;
 
-  // An idle cycle reads the next pair of the operation issued just before
-  assign speculate_ready = issue_valid && !issue_fill && !issue_recall && issue_pass != LAST_PASS;
+  // An idle cycle reads the next pair of the operation issued just before.
+  // Its later pairs then go ahead of those of the operation in front of it,
+  // which is harmless unless that one may still probe and the two can meet
+  // in one bucket, that is when their buckets lie within PROBE_PAIRS - 2 in
+  // either bank. The check is made when the operation is issued, against
+  // the one it leaves in front, and kept in a register.
+  assign ahead_may_probe = speculate_ready_now(issue_valid, issue_fill, issue_recall, issue_pass);
+  assign near_next       = near_pair(result_bucket0 + 8'd1, result_bucket1 + 8'd1, memory_address0, memory_address1);
+  assign near_replay     = near_pair(replay_request.bucket0, replay_request.bucket1, memory_address0, memory_address1);
+  assign near_queue      = near_pair(queue_head.bucket0, queue_head.bucket1, memory_address0, memory_address1);
+
+  always_comb begin
+    case (slot)
+      SLOT_NEXT:   overtake_next = ahead_may_probe && result_entry != issue_entry && near_next;
+      SLOT_REPLAY: overtake_next = ahead_may_probe && near_replay;
+      SLOT_QUEUE:  overtake_next = ahead_may_probe && near_queue;
+      default:     overtake_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      overtake_hazard <= 1'b0;
+    end else begin
+      overtake_hazard <= overtake_next;
+    end
+  end
+
+  assign speculate_ready = speculate_ready_now(issue_valid, issue_fill, issue_recall, issue_pass) && !overtake_hazard;
 
   always_comb begin
     if (clearing) begin
@@ -184,7 +230,6 @@ module pht_shard_schedule
   // =========================================================================
   // Next operation and memory inputs
   // =========================================================================
-
 
   assign writeback_select = 8'd1 << {writeback_position.bank, writeback_position.word};
 

@@ -136,6 +136,8 @@ module pht_shard_update
   logic remove;
   logic fill_match;
   logic recall_take;
+  logic frame_returning;
+  logic [1:0] return_age;
 
   assign operation = !result_fill && !result_recall;
   assign lookup    = operation && result_op == OP_LOOKUP;
@@ -148,8 +150,8 @@ module pht_shard_update
   assign placeable     = allocating && result_target;
   assign take_frame    = placeable && stock_ready;
   assign out_of_words  = allocating && !result_target;
-  assign out_of_frames = placeable && !stock_ready && pool_empty;
-  assign waiting       = placeable && !stock_ready && !pool_empty;
+  assign out_of_frames = placeable && !stock_ready && pool_empty && !frame_returning;
+  assign waiting       = placeable && !stock_ready && (!pool_empty || frame_returning);
 
   // Existing entries
   assign pin_up      = lookup && result_found && !pin_full;
@@ -157,6 +159,21 @@ module pht_shard_update
   assign remove      = delete && result_found && word_valid && pin_zero;
   assign fill_match  = result_fill && word_pending && frame_equal;
   assign recall_take = result_recall && stock_ready;
+
+  // NO_FRAME hold-back
+  // pool_empty counts a frame returned by this shard's delete only from the
+  // third cycle after it leaves, so an operation meanwhile waits for it.
+  assign frame_returning = |return_age;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      return_age <= 2'd0;
+    end else if (result_valid && remove) begin
+      return_age <= 2'd2;
+    end else if (frame_returning) begin
+      return_age <= return_age - 2'd1;
+    end
+  end
 
   always_comb begin
     new_word = current;

@@ -162,6 +162,7 @@ module pht_top
   logic [3:0]            stock_take;
   logic [3:0]            starving;
   logic [3:0]            lane_pop;
+  logic [3:0]            frame_op_pop;
   logic                  lookup_done;
   logic                  park_return_a;
   logic                  park_return_b;
@@ -217,6 +218,7 @@ module pht_top
     .queue_credit_return (queue_credit_return),
     .side_credit_return  (side_credit_return),
     .lane_pop            (lane_pop),
+    .frame_op_pop        (frame_op_pop),
     .lookup_done         (lookup_done),
     .park_return_a       (park_return_a),
     .park_return_b       (park_return_b),
@@ -273,6 +275,7 @@ module pht_top
     .flush              (flush),
     .lane_head          (lane_head),
     .lane_pop           (lane_pop),
+    .frame_op_pop       (frame_op_pop),
     .release_valid      (release_out_valid),
     .release_tag        (release_out_tag),
     .release_frame      (release_out_frame),
@@ -322,6 +325,7 @@ module pht_top
   logic        release_head_a_valid;
   logic [7:0]  release_head_b;
   logic        release_head_b_valid;
+  logic        release_turn;
   logic        release_pop;
   logic        release_done;
   logic [4:0]  release_done_slot;
@@ -373,6 +377,7 @@ module pht_top
     .release_head_a_valid (release_head_a_valid),
     .release_head_b       (release_head_b),
     .release_head_b_valid (release_head_b_valid),
+    .release_turn         (release_turn),
     .release_pop          (release_pop),
     .release_done         (release_done),
     .release_done_slot    (release_done_slot),
@@ -411,6 +416,7 @@ module pht_top
     .release_head_a_valid (release_head_a_valid),
     .release_head_b       (release_head_b),
     .release_head_b_valid (release_head_b_valid),
+    .release_turn         (release_turn),
     .release_pop          (release_pop),
     .release_done         (release_done),
     .release_done_slot    (release_done_slot),

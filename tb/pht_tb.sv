@@ -21,7 +21,7 @@ module pht_tb;
   localparam int  BIST_LIMIT_CYCLES    = 30000;
   localparam int  SHARD_START_WINDOW   = 17000;
   localparam int  RING_NODES           = 5;
-  localparam int  HIT_LATENCY_HOME     = 8;
+  localparam int  HIT_LATENCY_HOME     = 9;
   localparam int  HIT_LATENCY_LIMIT    = 12;
   localparam int  WAITER_WORDS         = 512;
   localparam int  PAIR_WORDS           = 8;
