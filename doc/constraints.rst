@@ -121,8 +121,8 @@ Segment                                                                         
 ===============================================================================  ======
 Hub issue register to the west edge of shard 0                                   160 ps
 Feedthrough of one shard (``bus_in`` to ``bus_out``, ``rsp_in`` to ``rsp_out``)  150 ps
-Shard lane register to its west edge                                             110 ps
-West edge of shard 0 to the hub's lane queue, setup included                     410 ps
+Shard lane register to its west edge                                             220 ps
+West edge of shard 0 to the hub's lane queue, setup included                     300 ps
 ===============================================================================  ======
 
 The request bus reaches shard 3 after the hub segment and three
@@ -130,11 +130,12 @@ feedthroughs, at 160 + 3 x 150 = 610 ps, which leaves shard 3 360 ps to its
 tap registers. The output delay of ``bus_out`` is 970 - 610 - 150 = 210 ps,
 which holds the feedthrough to 150 ps.
 
-Shard 3's lane reaches the east edge of shard 0 after its own 110 ps and the
-feedthroughs of shards 2 and 1, at 410 ps, and leaves shard 0 at 560 ps.
-The hub then has the remaining 410 ps, which is the output delay of lanes
-1 to 3. A shard's own lane register is given the 860 ps that remain after
-its 110 ps.
+Shard 3's lane reaches the east edge of shard 0 after its own 220 ps and the
+feedthroughs of shards 2 and 1, at 520 ps, and leaves shard 0 at 670 ps.
+The hub then has the remaining 300 ps, which is the output delay of lanes
+1 to 3. A shard's own lane register is given the 750 ps that remain after
+its 220 ps, which covers the scan flop's clock-to-output (only QN, so an
+inverter follows) and the port buffer (placement run 05 measured 180 ps).
 
 The shard's budgets are listed in the following table. Every minimum delay
 is 0. The clocks, the resets and the scan ports are treated as at the top.
@@ -144,9 +145,9 @@ Ports                                                Input    Output   Clock
 ===================================================  =======  =======  ============
 ``bus_in_req``, ``bus_in_side``, ``bus_in_ctrl``     610 ps   \-       ``clk``
 ``bus_out_req``, ``bus_out_side``, ``bus_out_ctrl``  \-       210 ps   ``clk``
-``rsp_out[98:0]`` (lane 0, own register)             \-       860 ps   ``clk``
-``rsp_out[395:99]`` (lanes 1 to 3)                   \-       410 ps   ``clk``
-``rsp_in[296:0]``                                    410 ps   \-       ``clk``
+``rsp_out[98:0]`` (lane 0, own register)             \-       750 ps   ``clk``
+``rsp_out[395:99]`` (lanes 1 to 3)                   \-       300 ps   ``clk``
+``rsp_in[296:0]``                                    520 ps   \-       ``clk``
 ``ring_in_*``, ``ring_out_*``                        2000 ps  2000 ps  ``ring_clk``
 ===================================================  =======  =======  ============
 

@@ -49,17 +49,18 @@ Parameter                Value    Meaning
 The hub drives one request-bus word per cycle from registers. The word passes
 each shard through buffers only (``bus_in_*`` on the west edge to
 ``bus_out_*`` on the east edge), so the hub's issue register reaches shard 3
-in the same cycle. A field with a hop count is taken by the shard that sees
-hop 0; each shard passes the hop count on decreased by one. The word has three
-groups.
+in the same cycle. A group with a one-hot select field is taken by the shard
+that sees bit 0 of it set, and each shard passes the field on shifted down by
+one bit. The shift is wiring, so no logic lies between ``bus_in_*`` and
+``bus_out_*``. The word has three groups.
 
-The host-operation group ``bus_req`` (83 bits) is laid out as follows.
+The host-operation group ``bus_req`` (85 bits) is laid out as follows.
 
 =========  ===========  ====================================================
 Bits       Field        Meaning
 =========  ===========  ====================================================
-82         valid        an operation is present
-81:80      hop          shards to pass before the addressed one
+84         valid        an operation is present
+83:80      select       one-hot: bit k addresses the k-th shard from here
 79:78      op           operation code of the request
 77:56      tag          request tag
 55:16      page         page ID
@@ -67,14 +68,14 @@ Bits       Field        Meaning
 7:0        bucket1      home bucket in bank 1
 =========  ===========  ====================================================
 
-The side group ``bus_side`` (29 bits) carries one grant, fill completion or
+The side group ``bus_side`` (31 bits) carries one grant, fill completion or
 recall per cycle, beside the host operation.
 
 =========  ===========  ====================================================
 Bits       Field        Meaning
 =========  ===========  ====================================================
-28         valid        a side message is present
-27:26      hop          shards to pass before the addressed one
+30         valid        a side message is present
+29:26      select       one-hot: bit k addresses the k-th shard from here
 25:24      kind         0 frame grant, 1 fill completion, 2 recall
 23:11      frame        granted frame, or frame of the completed fetch
 10:0       position     fill completion: bank [10], bucket [9:2], word [1:0]

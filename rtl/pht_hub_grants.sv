@@ -16,6 +16,8 @@ module pht_hub_grants
   input  logic       recall_ack_returned,
   input  logic       insert_done,
   input  logic       slot_freed,
+  input  logic [3:0] delete_return,
+  input  logic       frame_returned,
   input  logic       none_free,
   input  logic       frame_ready,
 
@@ -28,6 +30,7 @@ module pht_hub_grants
 
   localparam int STOCK_W     = $clog2(STOCK_DEPTH + 1);
   localparam int COMMITTED_W = $clog2(MISS_SLOTS + 1);
+  localparam int RETURNS_W   = $clog2(SHARD_COUNT * LANE_QUEUE_DEPTH + 1);
 
   // Frames handed to the shards and not yet back in the pool or in an
   // entry: the stocks, frames taken for a miss or an insert whose message
@@ -52,6 +55,19 @@ module pht_hub_grants
   logic [3:0]             recall_candidates;
   logic [1:0]             recall_next;
   logic                   all_stocks_empty;
+  logic [RETURNS_W-1:0]   returns_queued;
+  logic [RETURNS_W-1:0]   returns_arriving;
+  logic                   nothing_free;
+
+  // Frames of OK deletes whose RSP waits in a lane queue count as free
+  always_comb begin
+    returns_arriving = '0;
+    for (int k = 0; k < SHARD_COUNT; k++) begin
+      returns_arriving = returns_arriving + RETURNS_W'(delete_return[k]);
+    end
+  end
+
+  assign nothing_free = none_free && returns_queued == '0 && delete_return == '0;
 
   assign recall_returned = recall_ack_valid && recall_ack_returned;
 
@@ -113,6 +129,7 @@ module pht_hub_grants
       recall_valid       <= 1'b0;
       target_valid       <= 1'b0;
       rotation           <= '0;
+      returns_queued     <= '0;
       pool_empty         <= 1'b0;
     end else begin
       for (int k = 0; k < SHARD_COUNT; k++) begin
@@ -128,8 +145,9 @@ module pht_hub_grants
       end else if (recall_ack_valid) begin
         recall_outstanding <= 1'b0;
       end
-      recall_valid <= none_free && starving != '0 && !recall_outstanding && !recall_take && !all_stocks_empty;
-      pool_empty   <= none_free && all_stocks_empty && !recall_outstanding;
+      returns_queued <= returns_queued + returns_arriving - RETURNS_W'(frame_returned);
+      recall_valid   <= nothing_free && starving != '0 && !recall_outstanding && !recall_take && !all_stocks_empty;
+      pool_empty     <= nothing_free && all_stocks_empty && !recall_outstanding;
     end
     target       <= target_next;
     recall_shard <= recall_next;

@@ -95,7 +95,7 @@ module pht_hub_host_input
   // Request word for the issue register
   always_comb begin
     request.valid   = issue;
-    request.hop     = target_shard;
+    request.select  = SHARD_COUNT'(1) << target_shard;
     request.op      = hash_op;
     request.tag     = hash_tag;
     request.page    = hash_page;

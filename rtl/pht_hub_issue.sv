@@ -79,9 +79,13 @@ module pht_hub_issue
   logic                   side_now;
 
   // Uses at this edge
+  logic [SHARD_COUNT-1:0] request_select;
+
+  assign request_select = request.select;
+
   always_comb begin
     for (int k = 0; k < SHARD_COUNT; k++) begin
-      host_now[k]      = request.valid && request.hop == 2'(k);
+      host_now[k]      = request.valid && request_select[k];
       side_lane_now[k] = (fill_take && fill_shard == 2'(k)) || (recall_take && recall_shard == 2'(k));
     end
   end
@@ -207,15 +211,15 @@ module pht_hub_issue
     side_message       = '0;
     side_message.valid = 1'b1;
     if (fill_take) begin
-      side_message.hop      = fill_shard;
+      side_message.select   = SHARD_COUNT'(1) << fill_shard;
       side_message.kind     = SIDE_FILL;
       side_message.frame    = fill_frame;
       side_message.position = fill_position;
     end else if (recall_take) begin
-      side_message.hop  = recall_shard;
+      side_message.select = SHARD_COUNT'(1) << recall_shard;
       side_message.kind = SIDE_RECALL;
     end else begin
-      side_message.hop   = grant_shard;
+      side_message.select = SHARD_COUNT'(1) << grant_shard;
       side_message.kind  = SIDE_GRANT;
       side_message.frame = grant_frame;
     end

@@ -16,7 +16,8 @@ module pht_hub_lane_queue
   output logic              queue_credit,
   output logic              side_credit,
   output logic              stock_take,
-  output logic              starving
+  output logic              starving,
+  output logic              delete_return
 );
 
   localparam int MESSAGE_W = LANE_W - 5;
@@ -25,6 +26,7 @@ module pht_hub_lane_queue
 
   lane_t                       incoming;
   logic                        recall_return;
+  logic                        frame_freed;
   logic [MESSAGE_W-1:0]        stored [LANE_QUEUE_DEPTH];
   logic [POINTER_W-1:0]        write_pointer;
   logic [POINTER_W-1:0]        read_pointer;
@@ -37,6 +39,11 @@ module pht_hub_lane_queue
   // the shard also marks it as a stock take, so the two are merged here and
   // count as one.
   assign recall_return = incoming.valid && incoming.kind == MSG_RECALL_ACK && incoming.status == 3'd0;
+
+  // A delete's frame counts as free from the edge at which its RSP enters
+  // the queue, though it reaches the free-frame queue only when the RSP
+  // leaves.
+  assign frame_freed = incoming.valid && incoming.kind == MSG_RSP && incoming.op == OP_DELETE && incoming.status == ST_OK;
 
   // Entries
   // The lane word is written into the entry at the write pointer in every
@@ -87,15 +94,17 @@ module pht_hub_lane_queue
   // Credit bits, counted at once
   always_ff @(posedge clk) begin
     if (flush) begin
-      queue_credit <= 1'b0;
-      side_credit  <= 1'b0;
-      stock_take   <= 1'b0;
-      starving     <= 1'b0;
+      queue_credit  <= 1'b0;
+      side_credit   <= 1'b0;
+      stock_take    <= 1'b0;
+      starving      <= 1'b0;
+      delete_return <= 1'b0;
     end else begin
-      queue_credit <= incoming.queue_credit;
-      side_credit  <= incoming.side_credit;
-      stock_take   <= incoming.stock_take || recall_return;
-      starving     <= incoming.starving;
+      queue_credit  <= incoming.queue_credit;
+      side_credit   <= incoming.side_credit;
+      stock_take    <= incoming.stock_take || recall_return;
+      starving      <= incoming.starving;
+      delete_return <= frame_freed;
     end
   end
 

@@ -78,14 +78,13 @@ module pht_hub_waiters (
   logic [OUT_W-1:0] out_count;
 
   // Walk control
-  // The two memories take turns, so each memory's port is free for pushes
-  // in the other cycles. The walk begins with the memory that took the
-  // slot's first waiter, whose list is the longer one when the two differ,
-  // so the last waiter does not trail a cycle behind. The slot's turn bit
-  // names the memory of the next push, the other one. A port is claimed
-  // for its turn whenever a release runs or waits, because the start of
-  // the next slot depends on read data and comes too late for the miss
-  // table's push decision.
+  // The memories take turns, which leaves each port free for pushes in the
+  // other cycles. The walk begins with the memory of the slot's first
+  // waiter (the one that its turn bit does not name), whose list is the
+  // longer one, so the last waiter does not trail a cycle behind. A port is
+  // claimed in its turn whenever a release runs or waits, because the start
+  // of the next slot depends on read data and comes too late for the push
+  // decision.
   assign release_done      = active && finishing_a && finishing_b;
   assign start             = release_valid && (!active || release_done);
   assign turn_a            = active && !start && !phase;

@@ -58,9 +58,12 @@ package pht_pkg;
   } position_t;
 
   // Request bus: host operation group
+  // The select field is one-hot: a shard takes the group when bit 0 is set
+  // and passes the field on shifted down by one, so the bus crosses a shard
+  // through buffers only.
   typedef struct packed {
     logic        valid;
-    logic [1:0]  hop;
+    logic [SHARD_COUNT-1:0] select;
     logic [1:0]  op;
     logic [21:0] tag;
     logic [39:0] page;
@@ -75,7 +78,7 @@ package pht_pkg;
 
   typedef struct packed {
     logic        valid;
-    logic [1:0]  hop;
+    logic [SHARD_COUNT-1:0] select;
     logic [1:0]  kind;
     logic [12:0] frame;
     position_t   position;

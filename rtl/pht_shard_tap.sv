@@ -40,10 +40,10 @@ module pht_shard_tap
 
   // Pass-through to the next shard
   always_comb begin
-    request_out     = request_in;
-    request_out.hop = request_in.hop - 2'd1;
-    side_out        = side_in;
-    side_out.hop    = side_in.hop - 2'd1;
+    request_out        = request_in;
+    request_out.select = {1'b0, request_in.select[SHARD_COUNT-1:1]};
+    side_out           = side_in;
+    side_out.select    = {1'b0, side_in.select[SHARD_COUNT-1:1]};
   end
 
   assign bus_out_req  = request_out;
@@ -51,9 +51,9 @@ module pht_shard_tap
   assign bus_out_ctrl = bus_in_ctrl;
 
   // Groups addressed to this shard
-  assign host_take      = request_in.valid && request_in.hop == 2'd0 && host_enable;
+  assign host_take      = request_in.valid && request_in.select[0] && host_enable;
   assign host_request   = request_in;
-  assign side_addressed = side_in.valid && side_in.hop == 2'd0;
+  assign side_addressed = side_in.valid && side_in.select[0];
   assign grant_take     = side_addressed && side_in.kind == SIDE_GRANT;
   assign side_take      = side_addressed && (side_in.kind == SIDE_FILL || side_in.kind == SIDE_RECALL) && host_enable;
   assign side_message   = side_in;

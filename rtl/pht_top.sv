@@ -161,6 +161,7 @@ module pht_top
   logic [3:0]            side_credit_return;
   logic [3:0]            stock_take;
   logic [3:0]            starving;
+  logic [3:0]            delete_return;
   logic [3:0]            lane_pop;
   logic [3:0]            frame_op_pop;
   logic                  lookup_done;
@@ -241,16 +242,17 @@ module pht_top
 
   for (genvar k = 0; k < SHARD_COUNT; k++) begin : g_lane
     pht_hub_lane_queue u_lane_queue (
-      .clk          (clk),
-      .flush        (flush),
-      .scan_en      (scan_en),
-      .lane_in      (rsp_out[0][k*LANE_W +: LANE_W]),
-      .pop          (lane_pop[k]),
-      .head         (lane_head[k]),
-      .queue_credit (queue_credit_return[k]),
-      .side_credit  (side_credit_return[k]),
-      .stock_take   (stock_take[k]),
-      .starving     (starving[k])
+      .clk           (clk),
+      .flush         (flush),
+      .scan_en       (scan_en),
+      .lane_in       (rsp_out[0][k*LANE_W +: LANE_W]),
+      .pop           (lane_pop[k]),
+      .head          (lane_head[k]),
+      .queue_credit  (queue_credit_return[k]),
+      .side_credit   (side_credit_return[k]),
+      .stock_take    (stock_take[k]),
+      .starving      (starving[k]),
+      .delete_return (delete_return[k])
     );
   end
 
@@ -513,6 +515,8 @@ module pht_top
     .recall_ack_returned (recall_ack_returned),
     .insert_done         (insert_done),
     .slot_freed          (release_done),
+    .delete_return       (delete_return),
+    .frame_returned      (frame_return_valid),
     .none_free           (none_free),
     .frame_ready         (grant_frame_ready),
     .grant_valid         (grant_valid),

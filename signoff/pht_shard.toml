@@ -73,15 +73,15 @@ name = [
   "rsp_out[90]", "rsp_out[91]", "rsp_out[92]", "rsp_out[93]", "rsp_out[94]",
   "rsp_out[95]", "rsp_out[96]", "rsp_out[97]", "rsp_out[98]",
 ]
-output_ns = [0.0, 0.86]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["rsp_in*"]
-input_ns = [0.0, 0.41]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = ["rsp_out*"]
-output_ns = [0.0, 0.41]
+output_ns = [0.0, 0.30]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
