@@ -27,6 +27,7 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 03   placement           -75.3     -7.56     11.8      0.099     3,455.8     49.7    25,273  16.2   shard_03_port_budgets.rst
 04   placement           -91.5     -11.51    11.8      0.100     3,459.3     49.7    25,302  16.2   \-
 05   placement           -69.5     -6.88     10.2      0.099     3,451.1     49.7    25,287  13.0   \-
+06   placement           -20.5     -0.79     12.5      \-        3,500.6     50.0    25,857  10.6   shard_06_one_hot_select.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
@@ -48,8 +49,8 @@ figure that includes a memory path is an estimate.
 2 Placed shard
 ==============
 
-The placed shard of run 03 is shown below. The eight table memories stand
+The placed shard of run 06 is shown below. The eight table memories stand
 in two rows of four along the north and south edges, and the pins lie on the
 west and east edges of the middle band.
 
-.. image:: shard_03_place.png
+.. image:: pht_shard_place.png

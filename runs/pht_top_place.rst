@@ -1,0 +1,193 @@
+.. ===========================================================================
+.. pht_top_place.rst : first placements of pht_top on the shard's views
+.. ===========================================================================
+
+==================================
+pht_top runs A to E: placement
+==================================
+
+1 Setup
+=======
+
+Each run is one pass of ``make place-top`` on 6 threads, from the shard's
+views to the placed top (build/pht_top/5_place.odb). The shard's abstract LEF
+and its slow and fast timing models were written from the placed shard
+(build/pht_shard/5_place.odb, before its clock tree), one session a corner,
+from flow/sdc/pht_shard.sdc without its driving cells. The top was timed at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks, placement parasitics,
+flow/sdc/pht_top.sdc and pht_top_scan.sdc in the functional mode, which holds
+``scan_en`` and ``test_mode`` low. Cells exclude the 10,762 tap cells. The
+hub RTL changed between runs, so each run is marked with its count of scan
+flops.
+
+The floorplan was the same in every run, apart from the pins of run C
+onwards. Its figures are given in the following table.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Die                             707.994 x 177.000 um (4.0 to 1)
+Hub                             232.416 um wide, 4,207 rows
+Shards                          108.000 x 176.040 um, R0, y = 0.480 um
+Shard x                         232.416, 351.216, 470.016, 588.816 um
+Channels, east strip            10.800 um each, 11.178 um
+Free-frame memory               (12.960, 4.320) um, MY, pins east
+Waiter memories                 (139.104, 6.480) and (139.104, 125.280) um, MY
+Top grid                        M5 0.12 um at 5.4 um, M8 and M9 1.6 um at 10.8 um
+Vias on each shard              560 on VDD, 612 on VSS (M5 to M8 stacks)
+==============================  ==========================================
+
+2 Runs
+======
+
+The runs are listed in the following table. Run B0 failed in detailed
+placement and gave no timing.
+
+===  ===========  ======================================  ========  ========  =======
+Run  Scan flops   Change                                  WNS (ps)  TNS (ns)  Cells
+===  ===========  ======================================  ========  ========  =======
+A    8,330        first run on the real RTL and SDC       -256.7    -3.41     31,677
+B0   8,330        wire length limit of 118.8 um           \-        \-        \-
+B    6,882        wire length limit of 160 um             -136.6    -1.40     31,491
+C    6,882        host and memory pins over the logic     -133.4    -0.63     31,317
+D    7,046        repair_timing after repair_design       -141.4    -0.63     32,263
+E    7,046        run C's scripts                         -142.1    -2.02     32,405
+===  ===========  ======================================  ========  ========  =======
+
+Run E is the current state. Its placement is legal (check_placement finds no
+violation), check_setup is clean after the chains are stitched, and every
+supply pin is connected. Its row utilization is 12.1 % (5,131.7 um2 of cells
+in 42,445.7 um2 of rows), and standard cells, taps and macros fill 68.4 % of
+the core.
+
+3 Causes and fixes
+==================
+
+3.1 Long nets without repeaters (run A)
+---------------------------------------
+
+Run A left the nets that cross the strip unbuffered. A scan input of shard 3
+took 905 ps from its port buffer to the shard pin with a slew of 2,732 ps:
+
+::
+
+  84.0  285.9 ^ input150/Y (BUFx5_ASAP7_75t_L)
+ 905.4 1191.3 ^ u_shard3/scan_in[0] (pht_shard)
+ -256.7   slack (VIOLATED)
+
+The shard's model has no slew limit on its pins, and the SDC sets none, so
+``repair_design`` saw nothing to repair. The stage now gives it a maximum
+wire length. At 118.8 um (one shard and channel) run B0 stopped with
+``[ERROR DPL-0036]`` on ``wire5216``, a repeater left over the middle of a
+shard, and the resizer warned ``RSZ-0065 max wire length less than 151u
+increases wire delays``. At 160 um, with the legaliser allowed 60 um in x,
+the repeaters moved into the channels and the scan paths met (run B).
+
+3.2 Memory port far from the miss table (run B)
+-----------------------------------------------
+
+The south pins had been spread over the whole hub, so ``mem_fetch_ready``
+stood about 150 um west of the miss table and reached it through three
+repeaters (216 ps). Run C puts the host and memory pins over the hub logic
+only, east of the waiter memories, and every path of the miss table met.
+Run E, on RTL with 164 more flops, brought them back (section 4).
+
+3.3 Timing repair at placement (run D)
+--------------------------------------
+
+``repair_timing -setup`` works in the flow's mode, in which ``scan_en`` is
+free and its 7,000 loads are strung into a chain of 10 to 13 buffers by
+``repair_design`` (flow-mode WNS -1,194.3 ps in run E). It spent its moves on
+that chain and ended with ``RSZ-0062 Unable to repair all setup
+violations``. The functional WNS was -141.4 ps with it and -142.1 ps without
+it in run E, which has the same flop count (the RTL was resynthesised in
+between), so it was taken out again. A tree for the scan enable, as the shard builds with
+``build_buffer_tree``, is the fix. That procedure currently reads back the
+inserted buffer as ``NAME/A``, but ``insert_buffer`` appends a number to the
+name (``scan_en_tree_0_904595``), so the top does not call it yet.
+
+3.4 Rebuffering inside global placement
+---------------------------------------
+
+On a throwaway constraint set, timing-driven global placement stopped with
+``[CRITICAL RSZ-2008] buffering pin input120/Y: wire step options empty`` on
+the net from a scan port buffer to a shard pin. The 133 nets from port
+buffers to shard pins are now held through global placement and repaired
+afterwards. Whether the real constraints alone trigger the error was not
+tried.
+
+4 Worst paths of run E
+======================
+
+The worst functional paths of run E are listed in the following table.
+
+==========================================  ========  ========  ================================
+Endpoint                                    Arrival   Slack     Path
+==========================================  ========  ========  ================================
+u_shard3/bus_in_req[81]                     754.6     -142.1    issue register, shards 0 to 2
+u_shard3/bus_in_side[27]                    637.9     -130.4    issue register, shards 0 to 2
+u_miss_table.state[1][38]/D                 1041.9    -101.1    ``mem_fetch_ready``, 12 levels
+u_shard3/ring_rst_n                         553.5     -65.6     port, three repeaters
+==========================================  ========  ========  ================================
+
+On the request bus, the top's own part ends at 125.1 ps at shard 0's pin.
+Each shard's pass-through arc adds 208 to 210 ps, and shard 3's model asks
+for 357.4 ps of setup, so the path needs 1,139 ps in a cycle of 1,000. The
+shard's own budgets (610 ps outside on ``bus_in``, 210 ps on ``bus_out``)
+leave 180 ps for a pass.
+
+::
+
+  64.5   64.5 v u_issue.request_fields[81]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+  29.1  125.1 ^ place3835/Y (BUFx6f_ASAP7_75t_L)
+ 207.9  333.0 v u_shard0/bus_out_req[81] (pht_shard)
+ 209.6  542.6 v u_shard1/bus_out_req[81] (pht_shard)
+ 209.6  752.2 v u_shard2/bus_out_req[81] (pht_shard)
+ -357.4  612.6   library setup time
+
+The miss-table path runs from ``mem_fetch_ready`` (450 ps outside) through
+12 levels of logic into the slot state registers, 590 ps after the port. It
+is a long path of the RTL and does not depend on the floorplan.
+
+The reset paths are bounded to 1,000 ps, and the shard's model asks for
+512 ps of setup on ``ring_rst_n``. The model was written with ``test_mode``
+free, so it includes the bypass of the reset synchroniser to every flop of
+the shard, which the functional mode does not use.
+
+5 Drop estimate
+===============
+
+The placement stage also estimates the static drop with the flow's solver,
+with one feed point a net every 50 um on M9 and the extraction rules'
+resistance on M8 and M9 (8.4e-3 and 8.9e-3), which the platform leaves at
+zero. The hub drew 41.0 mW at the default activity and each shard the
+40.8 mW that its own database gave. The results are given in the following
+table.
+
+============  ==========  =============
+Net           Hub cells   Shard pins
+============  ==========  =============
+VDD           1.38 %      3.14 %
+VSS           0.90 %      0.65 %
+============  ==========  =============
+
+The solver draws each shard's current from one node, so the figure at the
+shard pins is not a drop that the shard's cells see. The hub figures are
+within the top's share of 1.5 %.
+
+6 Open points
+=============
+
+- WNS is -142.1 ps against the target of -50 ps, set by the shards' views
+  and by one RTL path. No path of the top's own wiring is worse than -66 ps.
+- The top has 32,405 own cells, over the ceiling of 32,000 in the limits and
+  twice the estimate of 16,000. The lane queues hold 3,096 flops, the miss
+  table 1,730 and the waiter lists 978. Tying shard 3's ``rsp_in`` low costs
+  297 tie cells.
+- The scan enable is a buffer chain, not a tree (section 3.3).
+- The shard's views come from its placed database without a clock tree, so
+  every figure here is an estimate. The hub memories have a typical view
+  only.
+- No clock tree, routing, hold repair or sign-off check has been run on the
+  top, and ``signoff run --early`` was not run, as the top has no sign-off
+  configuration yet.
