@@ -1915,6 +1915,7 @@ module pht_tb;
     logic [21:0] tag;
     logic [12:0] frames[2];
     int index;
+    logic [39:0] page;
     longint start;
     longint stalls;
     longint first_accept;
@@ -2017,6 +2018,23 @@ module pht_tb;
     drain(2000);
     foreach (tags[i]) begin
       check(tag_response_status[tags[i]] == ST_NO_FRAME || tag_response_status[tags[i]] == ST_FULL, "miss with no frame left was not refused");
+    end
+
+    // A miss right behind the delete that frees the only frame must wait for
+    // that frame, not get NO_FRAME (counterexample of the pipeline model)
+    begin_case("miss one cycle behind the delete of the only free frame");
+    page = fill_page(55);
+    if (model.pin_of(page) == 1) begin
+      void'(send(OP_UNPIN, page, 0));
+      drain(500);
+      tags.delete();
+      tags.push_back(send(OP_DELETE, page, 0));
+      tags.push_back(send(OP_LOOKUP, fresh_page(int'(hash_shard(page))), 0));
+      drain(2000);
+      check(tag_response_status[tags[0]] == ST_OK, "delete of the only page to free a frame was refused");
+      check(tag_response_status[tags[1]] == ST_OK, "miss behind the delete of the only free frame got no frame");
+    end else begin
+      fail("hold-back case: page 55 of the fill is not at pin 1");
     end
 
     // Deletes are not blocked, and freed frames serve new misses
