@@ -20,7 +20,7 @@ module pht_hub_fetch
   output logic [55:0] mem_fetch_data,
 
   output logic        taken,
-  output logic [4:0]  taken_slot
+  output logic [MISS_SLOTS-1:0] taken_slots
 );
 
   // A miss waits in the miss table while this queue is full, so a memory
@@ -60,7 +60,7 @@ module pht_hub_fetch
     end
     if (pop) begin
       mem_fetch_data <= {head[52:40], epoch, head[39:0]};
-      taken_slot     <= head[57:53];
+      taken_slots    <= MISS_SLOTS'(1) << head[57:53];
     end
   end
 

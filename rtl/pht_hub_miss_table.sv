@@ -35,7 +35,7 @@ module pht_hub_miss_table
   output logic [12:0] fetch_push_frame,
   output logic [39:0] fetch_push_page,
   input  logic        fetch_taken,
-  input  logic [4:0]  fetch_taken_slot,
+  input  logic [MISS_SLOTS-1:0] fetch_taken_slots,
 
   // Fill intake
   input  logic        fill_valid,
@@ -381,7 +381,7 @@ module pht_hub_miss_table
 
     assign allocate      = miss_act && slot_free == SLOT_W'(i);
     assign park_here     = park_act && second_match[i];
-    assign fetch_here    = fetch_taken && fetch_taken_slot == SLOT_W'(i) && state[i] == SLOT_FETCH_QUEUED;
+    assign fetch_here    = fetch_taken && fetch_taken_slots[i] && state[i] == SLOT_FETCH_QUEUED;
     assign fill_here     = fill_hit && fill_match[i];
     assign pick_here     = completion_load && pick_slot == SLOT_W'(i);
     assign acknowledge   = fill_ack_act && second_match[i];

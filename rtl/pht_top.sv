@@ -315,7 +315,7 @@ module pht_top
   logic [12:0] fetch_push_frame;
   logic [39:0] fetch_push_page;
   logic        fetch_taken;
-  logic [4:0]  fetch_taken_slot;
+  logic [MISS_SLOTS-1:0] fetch_taken_slots;
   logic        fill_valid;
   logic [12:0] fill_frame;
   logic        fill_epoch_ok;
@@ -362,7 +362,7 @@ module pht_top
     .fetch_push_frame     (fetch_push_frame),
     .fetch_push_page      (fetch_push_page),
     .fetch_taken          (fetch_taken),
-    .fetch_taken_slot     (fetch_taken_slot),
+    .fetch_taken_slots    (fetch_taken_slots),
     .fill_valid           (fill_valid),
     .fill_frame           (fill_frame),
     .fill_epoch_ok        (fill_epoch_ok),
@@ -451,7 +451,7 @@ module pht_top
     .mem_fetch_ready (mem_fetch_ready),
     .mem_fetch_data  (mem_fetch_data),
     .taken           (fetch_taken),
-    .taken_slot      (fetch_taken_slot)
+    .taken_slots     (fetch_taken_slots)
   );
 
   pht_hub_fill u_fill (
