@@ -136,7 +136,7 @@ synth-top floorplan-top pdn-top scan-top place-top:
 endif
 
 .PHONY: early-top
-early-top: synth-top
+early-top: synth-top $(TOP_VIEWS)
 	signoff run signoff/pht_top.toml -j $(THREADS) --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/pht_top_early
 
 # ===========================================================================

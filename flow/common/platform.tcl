@@ -25,7 +25,7 @@ set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 suppress_message STA 1212
 
 # SS 0.63 V 100 C is the slow corner, FF 0.77 V 25 C the fast one.
-array set corner_code {slow SS fast FF}
+array set corner_code {slow SS typical TT fast FF}
 proc corner_libs {corner} {
   global lib_dir vt_flavours corner_code
   set code $corner_code($corner)

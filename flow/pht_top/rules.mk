@@ -16,7 +16,8 @@ TOP_ENV       := BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SCAN_SDC_FILE=$(TOP_SC
 TOP_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 TOP_TCL       := flow/common/platform.tcl flow/pht_top/settings.tcl flow/pht_top/views.tcl rtl/pht_pkg.sv
 TOP_VIEWS     := $(TOP_ABSTRACT)/pht_shard.lef $(TOP_ABSTRACT)/pht_shard_slow.lib \
-                 $(TOP_ABSTRACT)/pht_shard_fast.lib
+                 $(TOP_ABSTRACT)/pht_shard_typical.lib $(TOP_ABSTRACT)/pht_shard_fast.lib \
+                 $(TOP_ABSTRACT)/pht_shard_power.txt
 
 $(TOP_SDC) $(TOP_SCAN_SDC):
 	@echo "$@ is missing: the top needs its constraints" >&2
@@ -26,13 +27,14 @@ $(TOP_SDC) $(TOP_SCAN_SDC):
 # Shard views
 # ---------------------------------------------------------------------------
 
-# One session a corner, from the placed shard and its constraints
+# One session a corner, from the placed shard and its constraints. The slow
+# session also writes the abstract LEF and the shard's power.
 $(TOP_ABSTRACT)/abstract.hash: $(TOP_SHARD_DB) $(TOP_SHARD_SDC) flow/pht_top/abstract.tcl \
                                flow/common/platform.tcl flow/pht_top/settings.tcl FORCE
 	$(call input_hash)
 
 $(TOP_VIEWS) &: $(TOP_ABSTRACT)/abstract.hash
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(TOP_ENV) SHARD_DB=$(TOP_SHARD_DB) SHARD_SDC_FILE=$(TOP_SHARD_SDC) CORNER=$$corner \
 	    $(OPENROAD) flow/pht_top/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/abstract_$$corner.log; \
 	done
@@ -93,7 +95,8 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/place.hash
 	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
 
 # Functional-mode timing, cell count and drop estimate of the placed top
-$(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb flow/pht_top/timing.tcl
+$(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) \
+                                flow/pht_top/timing.tcl $(TOP_TCL)
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/timing.tcl 2>&1 | tee $(TOP_DIR)/5_place_func.log
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no match)" $(TOP_DIR)/5_place_func.log; then \
 	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
