@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==================================
-pht_top runs A to E: placement
+pht_top runs A to G: placement
 ==================================
 
 1 Setup
@@ -13,10 +13,12 @@ Each run is one pass of ``make place-top`` on 6 threads, from the shard's
 views to the placed top (build/pht_top/5_place.odb). The shard's abstract LEF
 and its slow and fast timing models were written from the placed shard
 (build/pht_shard/5_place.odb, before its clock tree), one session a corner,
-from flow/sdc/pht_shard.sdc without its driving cells. The top was timed at
-the slow corner (SS, 0.63 V, 100 C) with ideal clocks, placement parasitics,
-flow/sdc/pht_top.sdc and pht_top_scan.sdc in the functional mode, which holds
-``scan_en`` and ``test_mode`` low. Cells exclude the 10,762 tap cells. The
+from flow/sdc/pht_shard.sdc without its driving cells. Runs A to F used an
+earlier placement of the shard, run G the one placed after the request bus
+moved to a one-hot select. The top was timed at the slow corner (SS, 0.63 V,
+100 C) with ideal clocks, placement parasitics, flow/sdc/pht_top.sdc and
+pht_top_scan.sdc in the functional mode, which holds ``scan_en`` and
+``test_mode`` low. Cells exclude the 10,762 tap cells. The
 hub RTL changed between runs, so each run is marked with its count of scan
 flops.
 
@@ -52,13 +54,16 @@ B    6,882        wire length limit of 160 um             -136.6    -1.40     31
 C    6,882        host and memory pins over the logic     -133.4    -0.63     31,317
 D    7,046        repair_timing after repair_design       -141.4    -0.63     32,263
 E    7,046        run C's scripts                         -142.1    -2.02     32,405
+F    7,056        new RTL, same scripts                   -136.2    -0.59     33,015
+G    7,089        new shard views and RTL                 -96.2     -0.16     32,365
 ===  ===========  ======================================  ========  ========  =======
 
-Run E is the current state. Its placement is legal (check_placement finds no
-violation), check_setup is clean after the chains are stitched, and every
-supply pin is connected. Its row utilization is 12.1 % (5,131.7 um2 of cells
-in 42,445.7 um2 of rows), and standard cells, taps and macros fill 68.4 % of
-the core.
+Run G is the current state. Its placement is legal (check_placement finds
+no violation), check_setup is clean after the chains are stitched, and every
+supply pin is connected. Its row utilization is 12.1 % (5,122.3 um2 of cells
+in 42,445.7 um2 of rows), and standard cells, taps and macros fill 68.6 % of
+the core. The 7,089 scan flops form 19 chains of 368 or 369 on ``clk`` and
+one of 79 on ``ring_clk``. Only two reset paths fail (section 4).
 
 3 Causes and fixes
 ==================
@@ -90,69 +95,71 @@ The south pins had been spread over the whole hub, so ``mem_fetch_ready``
 stood about 150 um west of the miss table and reached it through three
 repeaters (216 ps). Run C puts the host and memory pins over the hub logic
 only, east of the waiter memories, and every path of the miss table met.
-Run E, on RTL with 164 more flops, brought them back (section 4).
+Runs D and E, on RTL with 164 more flops, brought them back to -101.1 ps:
+``mem_fetch_ready`` (450 ps outside) then passed 12 levels of logic into the
+slot state registers. The RTL of run F takes the fetch slot from a register,
+and the path has not failed since.
 
 3.3 Timing repair at placement (run D)
 --------------------------------------
 
 ``repair_timing -setup`` works in the flow's mode, in which ``scan_en`` is
 free and its 7,000 loads are strung into a chain of 10 to 13 buffers by
-``repair_design`` (flow-mode WNS -1,194.3 ps in run E). It spent its moves on
-that chain and ended with ``RSZ-0062 Unable to repair all setup
-violations``. The functional WNS was -141.4 ps with it and -142.1 ps without
-it in run E, which has the same flop count (the RTL was resynthesised in
-between), so it was taken out again. A tree for the scan enable, as the shard builds with
-``build_buffer_tree``, is the fix. That procedure currently reads back the
-inserted buffer as ``NAME/A``, but ``insert_buffer`` appends a number to the
-name (``scan_en_tree_0_904595``), so the top does not call it yet.
+``repair_design`` (flow-mode WNS -1,194.3 ps in run E, on that chain). It
+spent its moves on that chain and ended with ``RSZ-0062 Unable to repair all
+setup violations``. The functional WNS was -141.4 ps with it and -142.1 ps
+without it in run E, which has the same flop count (the RTL was
+resynthesised in between), so it was taken out again. A tree for the scan
+enable, as the shard builds with ``build_buffer_tree``, is the fix. That
+procedure reads back each inserted buffer as ``NAME/A``, but ``insert_buffer``
+appends a number to the name (``scan_en_tree_0_904595``), so the top does not
+call it yet.
 
 3.4 Rebuffering inside global placement
 ---------------------------------------
 
-On a throwaway constraint set, timing-driven global placement stopped with
+With stand-in constraints, used before flow/sdc/pht_top.sdc existed,
+timing-driven global placement stopped with
 ``[CRITICAL RSZ-2008] buffering pin input120/Y: wire step options empty`` on
 the net from a scan port buffer to a shard pin. The 133 nets from port
 buffers to shard pins are now held through global placement and repaired
 afterwards. Whether the real constraints alone trigger the error was not
 tried.
 
-4 Worst paths of run E
+4 Worst paths of run G
 ======================
 
-The worst functional paths of run E are listed in the following table.
+The worst functional paths of run G are listed in the following table.
 
-==========================================  ========  ========  ================================
-Endpoint                                    Arrival   Slack     Path
-==========================================  ========  ========  ================================
-u_shard3/bus_in_req[81]                     754.6     -142.1    issue register, shards 0 to 2
-u_shard3/bus_in_side[27]                    637.9     -130.4    issue register, shards 0 to 2
-u_miss_table.state[1][38]/D                 1041.9    -101.1    ``mem_fetch_ready``, 12 levels
-u_shard3/ring_rst_n                         553.5     -65.6     port, three repeaters
-==========================================  ========  ========  ================================
+==========================  ========  ========  =====================================
+Endpoint                    Arrival   Slack     Path
+==========================  ========  ========  =====================================
+u_shard3/rst_n              534.2     -96.2     port buffer and four repeaters
+u_shard2/rst_n              502.1     -64.0     port buffer and repeaters
+scan_out[47]                758.0     +12.0     shard 3's scan output to the west edge
+u_shard3/bus_in_side[25]    638.6     +17.5     issue register, shards 0 to 2
+==========================  ========  ========  =====================================
 
-On the request bus, the top's own part ends at 125.1 ps at shard 0's pin.
-Each shard's pass-through arc adds 208 to 210 ps, and shard 3's model asks
-for 357.4 ps of setup, so the path needs 1,139 ps in a cycle of 1,000. The
-shard's own budgets (610 ps outside on ``bus_in``, 210 ps on ``bus_out``)
-leave 180 ps for a pass.
+The raw resets are bounded to 1,000 ps by the constraints, and the shard's
+model asks for 561.9 ps of setup on ``rst_n`` (445.4 ps on ``ring_rst_n``).
+The model was written with ``test_mode`` free, so it includes the bypass of
+the reset synchroniser to every flop of the shard, which the functional mode
+does not use. The top's part is 534 ps over 600 um, estimated with the
+platform's average wire resistance of 32 ohm/um, where M6 has 12.
 
 ::
 
-  64.5   64.5 v u_issue.request_fields[81]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
-  29.1  125.1 ^ place3835/Y (BUFx6f_ASAP7_75t_L)
- 207.9  333.0 v u_shard0/bus_out_req[81] (pht_shard)
- 209.6  542.6 v u_shard1/bus_out_req[81] (pht_shard)
- 209.6  752.2 v u_shard2/bus_out_req[81] (pht_shard)
- -357.4  612.6   library setup time
+   50.1   50.1 v rst_n (in)
+   91.1  196.2 v input119/Y (BUFx4_ASAP7_75t_R)
+  126.2  390.9 v wire4319/Y (BUFx16f_ASAP7_75t_R)
+   39.5  534.2 v u_shard3/rst_n (pht_shard)
+ -561.9  438.1   library setup time
+  -96.2   slack (VIOLATED)
 
-The miss-table path runs from ``mem_fetch_ready`` (450 ps outside) through
-12 levels of logic into the slot state registers, 590 ps after the port. It
-is a long path of the RTL and does not depend on the floorplan.
-
-The reset paths are bounded to 1,000 ps, and the shard's model asks for
-512 ps of setup on ``ring_rst_n``. The model was written with ``test_mode``
-free, so it includes the bypass of the reset synchroniser to every flop of
-the shard, which the functional mode does not use.
+On the request bus, the top's own part ends at 184.5 ps at shard 0's pin,
+each shard's pass-through adds 150 ps, and shard 3 asks for 313.9 ps of
+setup. With the views of run F the pass took 181 to 185 ps and the setup
+462.6 ps, and the bus failed by 136 ps.
 
 5 Drop estimate
 ===============
@@ -160,15 +167,15 @@ the shard, which the functional mode does not use.
 The placement stage also estimates the static drop with the flow's solver,
 with one feed point a net every 50 um on M9 and the extraction rules'
 resistance on M8 and M9 (8.4e-3 and 8.9e-3), which the platform leaves at
-zero. The hub drew 41.0 mW at the default activity and each shard the
-40.8 mW that its own database gave. The results are given in the following
-table.
+zero. In run G the hub drew 38.0 mW at the default activity and each shard
+the 38.8 mW that its own database gave. The results are given in the
+following table.
 
 ============  ==========  =============
 Net           Hub cells   Shard pins
 ============  ==========  =============
-VDD           1.38 %      3.14 %
-VSS           0.90 %      0.65 %
+VDD           0.93 %      2.98 %
+VSS           1.10 %      0.62 %
 ============  ==========  =============
 
 The solver draws each shard's current from one node, so the figure at the
@@ -178,12 +185,12 @@ within the top's share of 1.5 %.
 6 Open points
 =============
 
-- WNS is -142.1 ps against the target of -50 ps, set by the shards' views
-  and by one RTL path. No path of the top's own wiring is worse than -66 ps.
-- The top has 32,405 own cells, over the ceiling of 32,000 in the limits and
+- WNS is -96.2 ps against the target of -50 ps, on the two reset paths of
+  section 4. Every path of the ``clk`` and ``ring_clk`` groups meets.
+- The top has 32,365 own cells, over the ceiling of 32,000 in the limits and
   twice the estimate of 16,000. The lane queues hold 3,096 flops, the miss
-  table 1,730 and the waiter lists 978. Tying shard 3's ``rsp_in`` low costs
-  297 tie cells.
+  table about 1,700 and the waiter lists about 1,000 (counts of run E).
+  Tying shard 3's ``rsp_in`` low costs 297 tie cells.
 - The scan enable is a buffer chain, not a tree (section 3.3).
 - The shard's views come from its placed database without a clock tree, so
   every figure here is an estimate. The hub memories have a typical view

@@ -15,9 +15,11 @@ foreach lib [corner_libs $corner] {
 read_db $::env(SHARD_DB)
 
 # The model is written without the input drivers, which write_timing_model
-# would otherwise count into every arc.
+# would otherwise count into every arc. It is written in the functional
+# mode, so the reset synchronisers' test_mode bypass gives no arcs from the
+# raw resets to every flop.
 set source [open $::env(SHARD_SDC_FILE)]
-set kept {}
+set kept {{set sdc_mode func}}
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     lappend kept $line

@@ -175,7 +175,10 @@ proc place_edge {ports edge layer from to} {
   }
 }
 
-set pin_from  [expr {$free_x + $free_width + $pin_clearance}]
+# The hub logic gathers east of the waiter memories, next to shard 0, so
+# the host and memory ports stand over that part of the hub only.
+set waiter_width [microns [[[lindex $waiters 0] getMaster] getWidth]]
+set pin_from  [expr {$waiter_x + $waiter_width + $pin_clearance}]
 set pin_to    [expr {$hub_width - $pin_clearance}]
 set pin_split [expr {($pin_from + $pin_to) / 2}]
 

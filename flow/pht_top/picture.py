@@ -12,7 +12,6 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200)
-parser.add_argument("--supply", action="store_true")
 arguments = parser.parse_args()
 
 # Macros are drawn from their LEF obstructions, cells by their outlines
@@ -32,11 +31,6 @@ styles = [
     ("OUTLINE", 0x1f4e9a, 0x6f9be0, 0),
     ("M4.OBS", 0x606060, 0xc8c8c8, 0),
 ]
-if arguments.supply:
-    styles += [
-        ("M8", 0xc04000, 0xe08040, 5),
-        ("M9", 0x008040, 0x40c080, 5),
-    ]
 
 layout = view.cellview(0).layout()
 for name, frame, fill, dither in styles:

@@ -64,7 +64,7 @@ foreach name $held_nets {
 }
 puts "nets held through global placement: [llength $held_nets]"
 
-# The hub logic fills about a fifth of the rows. A local density of 0.6
+# The hub logic fills about an eighth of the rows. A local density of 0.6
 # keeps it together at the east end instead of spreading it over the hub.
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -35,8 +35,8 @@ set free_frame_x_steps  30
 set waiter_x_fraction   0.6
 set memory_halo         1.0
 
-# Ports on the north and south edges keep 5 um clear of the free-frame
-# memory and of shard 0.
+# Ports on the north and south edges keep 5 um clear of the waiter
+# memories and of shard 0.
 set pin_clearance       5.0
 
 # ---------------------------------------------------------------------------

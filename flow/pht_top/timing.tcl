@@ -13,7 +13,7 @@ read_db $build_dir/5_place.odb
 
 # The placement stage repairs with every mode's clocks and free test
 # controls. The figures of the stage are taken in the functional mode, as
-# sign-off takes them, with the scan ports held off by case analysis.
+# sign-off takes them, with scan_en and test_mode held low.
 set sdc_mode func
 set ::clock_tree_built 0
 read_sdc $::env(SDC_FILE)
@@ -75,11 +75,28 @@ foreach {net volts} [list VDD $slow_supply VSS 0] {
   set_pdnsim_net_voltage -net $net -voltage $volts
 }
 report_power > $build_dir/5_place_power.rpt
+
+# The drop is read from the voltage at every supply pin. The solver draws
+# each shard's current from a single node, so the shards' pins are counted
+# apart from the hub's cells.
 set drop {}
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type BUMPS > $build_dir/5_place_ir_$net.rpt
-  regexp {Percentage drop\s*:\s*([0-9.]+)} [read [open $build_dir/5_place_ir_$net.rpt]] -> percent
-  lappend drop $net $percent
+  set voltages $build_dir/5_place_ir_$net.csv
+  analyze_power_grid -net $net -source_type BUMPS -voltage_file $voltages
+  set file [open $voltages]
+  gets $file
+  set worst(hub) 0.0
+  set worst(shard) 0.0
+  while {[gets $file line] >= 0} {
+    set fields [split $line ,]
+    set volts  [lindex $fields end]
+    set kind   [expr {[string match u_shard? [lindex $fields 0]] ? "shard" : "hub"}]
+    set worst($kind) [expr {max($worst($kind), $net eq "VDD" ? $slow_supply - $volts : $volts)}]
+  }
+  close $file
+  foreach kind {hub shard} {
+    lappend drop "$net, $kind" [expr {100.0 * $worst($kind) / $slow_supply}]
+  }
 }
 
 set summary [open $build_dir/5_place_summary.rpt w]
@@ -90,7 +107,11 @@ foreach group {clk ring_clk} {
 }
 puts $summary [format "%-32s %10.1f ps" "setup WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-32s %10.1f ps" "setup TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "%-32s %10d" "violating endpoints" [sta::endpoint_violation_count max]]
+set violators {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  lappend violators [get_full_name [get_property $path endpoint]]
+}
+puts $summary [format "%-32s %10d" "violating endpoints" [llength [lsort -unique $violators]]]
 puts $summary [format "%-32s %10d" "own cells, taps excluded" $own_cells]
 puts $summary [format "%-32s %10.1f %%" "of the estimate of 16,000" [expr {100.0 * $own_cells / 16000}]]
 puts $summary [format "%-32s %10.1f um2" "own cell area" $own_area]
@@ -99,7 +120,7 @@ puts $summary [format "%-32s %10.1f %%" "row utilization" [expr {100.0 * $own_ar
 puts $summary [format "%-32s %10.1f mW" "hub power, default activity" [expr {1000 * $supply}]]
 puts $summary [format "%-32s %10.1f mW" "each shard, from its database" [expr {1000 * $shard_power}]]
 foreach {net percent} $drop {
-  puts $summary [format "%-32s %10.2f %%" "static drop estimate, $net" $percent]
+  puts $summary [format "%-32s %10.2f %%" "drop estimate, $net" $percent]
 }
 close $summary
 puts [read [open $build_dir/5_place_summary.rpt]]
