@@ -17,6 +17,7 @@ module pht_tb;
   localparam int  RESET_RING_CYCLES    = 4;
   localparam int  RING_RESET_SYNC_CYCLES = 2;
   localparam int  READY_AFTER_RESET    = 300;
+  localparam int  TABLE_CLEAR_CYCLES   = 256;
   localparam int  HUB_BIST_CYCLES      = 20480;
   localparam int  BIST_LIMIT_CYCLES    = 30000;
   localparam int  SHARD_START_WINDOW   = 17000;
@@ -871,6 +872,8 @@ module pht_tb;
   bit          ring_probe_waiting;
   longint      ring_probe_cycle;
   logic [31:0] ring_reset_probe_word;
+  bit          ring_early_word;
+  bit          ring_early_pending;
   bit          ring_reset_active;
   bit          ring_reset_done;
   longint      ring_assert_cycle;
@@ -955,10 +958,18 @@ module pht_tb;
           ring_probe_waiting = 1'b1;
           ring_probe_cycle = ring_cycle + RING_RESET_SYNC_CYCLES;
           ring_reset_probe = 1'b0;
+          ring_early_pending = ring_early_word;
+          ring_early_word = 1'b0;
         end else begin
           ring_reset_done = 1'b1;
         end
       end
+    end else if (ring_probe_waiting && ring_early_pending && ring_cycle + 1 == ring_probe_cycle) begin
+      // This word is sampled on the synchroniser's release edge, one cycle
+      // early, so every node must ignore it. A word left at ring_out fails.
+      ring_in_valid <= 1'b1;
+      ring_in_data <= ring_reset_probe_word;
+      ring_early_pending = 1'b0;
     end else if (ring_probe_waiting && ring_cycle >= ring_probe_cycle) begin
       // The reset ends when its synchroniser releases, so the probe goes in the first cycle after that
       ring_present(ring_reset_probe_word);
@@ -1219,6 +1230,29 @@ module pht_tb;
     end
   endtask
 
+  // Fills every few cycles through the core reset and its table clear, of
+  // frames outside the pool and of pool frames in both epochs. Each would
+  // count in FILL_DROPS if it were taken.
+  task automatic fills_during_reset();
+    int sent;
+    sent = 0;
+    while (core_state == CORE_IDLE || cycle <= core_assert_cycle + RESET_GRACE) begin
+      @(negedge clk);
+    end
+    while (core_state != CORE_IDLE) begin
+      if (core_state == CORE_ASSERTED || cycle - core_release_cycle < TABLE_CLEAR_CYCLES - 16) begin
+        case (sent % 3)
+          0:       schedule_fill(13'(FRAME_COUNT + 16 + sent % 64), model.epoch, cycle + 1, 1'b1);
+          1:       schedule_fill(13'(sent % 64), model.epoch, cycle + 1, 1'b1);
+          default: schedule_fill(13'(sent % 64), model.epoch - 3'd1, cycle + 1, 1'b1);
+        endcase
+        sent++;
+      end
+      idle(7);
+    end
+    $display("resets: %0d fills sent during the core reset and its table clear", sent);
+  endtask
+
   task automatic wait_core_ready();
     int waited;
     waited = 0;
@@ -1253,6 +1287,7 @@ module pht_tb;
 
   // Word sent in the first ring_clk cycle after a ring reset, with its reply
   task automatic check_ring_probe(string what);
+    logic [15:0] expected;
     int waited;
     waited = 0;
     while (ring_in_flight || !ring_result_ready) begin
@@ -1262,8 +1297,9 @@ module pht_tb;
         fail($sformatf("%s: no reply to the ring word sent in the first ring_clk cycle after the reset", what));
       end
     end
-    if (ring_result_lost || ring_result_word[15:0] != 16'h0001) begin
-      fail($sformatf("%s: NODE_ID read in the first ring_clk cycle after the reset returned 0x%08h", what, ring_result_word));
+    expected = (ring_reset_probe_word[31:26] == 6'(NODE_HUB)) ? 16'h0001 : 16'h0002;
+    if (ring_result_lost || ring_result_word[15:0] != expected) begin
+      fail($sformatf("%s: NODE_ID read in the first ring_clk cycle after the reset returned 0x%08h, expected data 0x%04h", what, ring_result_word, expected));
     end
   endtask
 
@@ -1622,6 +1658,113 @@ module pht_tb;
     end
   endtask
 
+  // Back-to-back requests to one shard that each write another word, so
+  // that write-backs queue. Twenty of the pages share one home pair.
+  task automatic write_back_burst(int shard);
+    logic [39:0] crowd[$];
+    logic [39:0] spread[$];
+    logic [39:0] live[$];
+    logic [39:0] gone[$];
+    logic [39:0] fresh[$];
+    int bucket0;
+    int bucket1;
+
+    bucket0 = 12 + 61 * shard;
+    bucket1 = 99 + 37 * shard;
+    for (int i = 0; i < 20; i++) begin
+      crowd.push_back(fresh_page_with_home(shard, bucket0, bucket1));
+    end
+    for (int i = 0; i < 16; i++) begin
+      spread.push_back(fresh_page_with_home(shard, bucket0 + 8 + 9 * i, bucket1 + 120 + 7 * i));
+    end
+    for (int i = 0; i < 20; i++) begin
+      live.push_back(crowd[i]);
+      if (i < 16) begin
+        live.push_back(spread[i]);
+      end
+    end
+
+    // Insert, pin and unpin every page
+    foreach (live[i]) begin
+      void'(send(OP_INSERT, live[i], 0));
+    end
+    foreach (live[i]) begin
+      void'(send(OP_LOOKUP, live[i], 0));
+    end
+    foreach (live[i]) begin
+      void'(send(OP_UNPIN, live[i], 0));
+    end
+    foreach (live[i]) begin
+      void'(send(OP_UNPIN, live[i], 0));
+    end
+
+    // Delete every third page, and fill the freed words of the crowded pair
+    for (int i = 0; i < live.size(); i += 3) begin
+      void'(send(OP_DELETE, live[i], 0));
+      gone.push_back(live[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      crowd.push_back(fresh_page_with_home(shard, bucket0, bucket1));
+      void'(send(OP_INSERT, crowd[crowd.size() - 1], 0));
+      live.push_back(crowd[crowd.size() - 1]);
+    end
+    foreach (live[i]) begin
+      void'(send(OP_LOOKUP, live[i], 0));
+    end
+    foreach (gone[i]) begin
+      void'(send(OP_UNPIN, gone[i], 0));
+      void'(send(OP_DELETE, gone[i], 0));
+    end
+    foreach (live[i]) begin
+      void'(send(OP_UNPIN, live[i], 0));
+    end
+    drain(3000);
+
+    // Every word read again, back to back and then spaced apart
+    live.delete();
+    foreach (crowd[i]) begin
+      if (model.is_mapped(crowd[i])) begin
+        live.push_back(crowd[i]);
+      end
+    end
+    foreach (spread[i]) begin
+      if (model.is_mapped(spread[i])) begin
+        live.push_back(spread[i]);
+      end
+    end
+    check(live.size() >= 24, $sformatf("only %0d pages left after the write-back burst in shard %0d", live.size(), shard));
+    lookup_all(live);
+
+    // Inserts with reads of absent pages of the same pairs between them,
+    // then each page deleted and used again at once
+    fresh.delete();
+    for (int i = 0; i < 32; i++) begin
+      fresh.push_back(fresh_page_with_home(shard, bucket0 + 8 + 9 * (i % 16), bucket1 + 120 + 7 * (i % 16)));
+      void'(send(OP_INSERT, fresh[i], 0));
+      void'(send(OP_UNPIN, fresh_page_with_home(shard, bucket0 + 8 + 9 * (i % 16), bucket1 + 120 + 7 * (i % 16)), 0));
+    end
+    foreach (fresh[i]) begin
+      void'(send(OP_UNPIN, fresh[i], 0));
+      void'(send(OP_DELETE, fresh[i], 0));
+      void'(send(OP_UNPIN, fresh[i], 0));
+      void'(send(OP_INSERT, fresh[i], 0));
+      void'(send(OP_UNPIN, fresh[i], 0));
+      void'(send(OP_UNPIN, fresh[i], 0));
+      void'(send(OP_DELETE, fresh[i], 0));
+      void'(send(OP_UNPIN, fresh[i], 0));
+    end
+    drain(3000);
+    idle(20);
+    foreach (live[i]) begin
+      void'(send(OP_UNPIN, live[i], cycle + 4 + 3 * i));
+    end
+    drain(1000);
+    foreach (live[i]) begin
+      void'(send(OP_DELETE, live[i], 0));
+    end
+    drain(1000);
+  endtask
+
   task automatic insert_serial(logic [39:0] page);
     logic [21:0] tag;
     tag = send(OP_INSERT, page, 0);
@@ -1756,6 +1899,12 @@ module pht_tb;
       home.push_back(page);
       home.push_back(neighbour);
       lookup_all(home);
+    end
+
+    // Write-backs queued in each shard while its pages are read again
+    begin_case("write-back burst on a crowded pair in each shard");
+    for (int burst_shard = 0; burst_shard < SHARD_COUNT; burst_shard++) begin
+      write_back_burst(burst_shard);
     end
 
     // Alternating lookup-and-pin and unpin of one page, one per cycle
@@ -1920,6 +2069,8 @@ module pht_tb;
     longint stalls;
     longint first_accept;
     longint last_accept;
+    int free_before;
+    int rounds;
 
     set_quiet_ports();
     fill_hold = 1'b1;
@@ -2058,6 +2209,35 @@ module pht_tb;
     foreach (tags[i]) begin
       check(tag_response_status[tags[i]] == ST_OK || tag_response_status[tags[i]] == ST_FULL, "miss after deletes was not served");
     end
+
+    // Returned frames pass through the free-frame memory and every one is
+    // handed out again before NO_FRAME
+    begin_case("every returned frame reused");
+    for (int i = 160; i < 420; i++) begin
+      page = fill_page(i);
+      if (model.pin_of(page) == 1 && model.is_valid(page)) begin
+        void'(send(OP_UNPIN, page, 0));
+        void'(send(OP_DELETE, page, 0));
+      end
+    end
+    drain(3000);
+    free_before = FRAME_COUNT - model.live_count;
+    check(free_before > 200, $sformatf("only %0d frames returned before the reuse", free_before));
+    rounds = 0;
+    while (model.live_count < FRAME_COUNT) begin
+      for (int i = 0; i < 16; i++) begin
+        void'(send(OP_INSERT, fresh_page(i % SHARD_COUNT), 0));
+      end
+      drain(2000);
+      rounds++;
+      if (rounds > free_before / 16 + 12) begin
+        fail($sformatf("%0d of %0d returned frames handed out again, then no more", free_before - (FRAME_COUNT - model.live_count), free_before));
+      end
+    end
+    tag = send(OP_INSERT, fresh_page(1), 0);
+    wait_answered(tag, 400);
+    check(tag_response_status[tag] == ST_NO_FRAME, "insert after every returned frame was reused was not refused with NO_FRAME");
+    $display("cold start: %0d returned frames reused in %0d rounds of 16 inserts", free_before, rounds);
     $display("cold start: %0d fetches in all", fetch_count);
   endtask
 
@@ -2073,6 +2253,14 @@ module pht_tb;
     longint fill_cycle;
     longint first_response;
     longint last_response;
+    logic [39:0] pending_pages[$];
+    logic [12:0] pending_frames[$];
+    logic [39:0] hit_pages[$];
+    logic [39:0] limit_pages[$];
+    logic [21:0] parked_tags[$];
+    int parks;
+    int hits;
+    bit word_seen[SHARD_COUNT][2][4];
 
     set_quiet_ports();
 
@@ -2143,7 +2331,104 @@ module pht_tb;
     end
     drain(6000);
     check(model.pin_of(page) == 511, "pin count of a pending page after 511 pins");
+
+    // Parks spread over eight misses at once, released while lookups and
+    // unpins of valid pages keep the response lanes busy
+    begin_case("parks on eight misses released under response backpressure");
+    hit_pages.delete();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      hit_pages.push_back(fresh_page(shard));
+      insert_serial(hit_pages[shard]);
+    end
+    for (int variant = 0; variant < 2; variant++) begin
+      pending_pages.delete();
+      pending_frames.delete();
+      for (int i = 0; i < 8; i++) begin
+        page = fresh_page(i % SHARD_COUNT);
+        miss_and_wait(page, tag, frame);
+        pending_pages.push_back(page);
+        pending_frames.push_back(frame);
+      end
+      parked_tags.delete();
+      parks = (variant == 0) ? 24 : 8;
+      hits = (variant == 0) ? 240 : 4000;
+      for (int round = 0; round < parks; round++) begin
+        foreach (pending_pages[i]) begin
+          parked_tags.push_back(send(OP_LOOKUP, pending_pages[i], 0));
+        end
+      end
+      wait_queue_empty(1000);
+      idle(40);
+      foreach (pending_pages[i]) begin
+        check(model.pin_of(pending_pages[i]) == parks + 1, "pin count of a pending page with parked lookups");
+      end
+      rsp_ready_permille = (variant == 0) ? 1000 : 500;
+      fill_cycle = cycle + 20;
+      foreach (pending_frames[i]) begin
+        release_fill_at(pending_frames[i], fill_cycle + 2 * i);
+      end
+      for (int i = 0; i < hits; i++) begin
+        void'(send((i % 8 < 4) ? OP_LOOKUP : OP_UNPIN, hit_pages[i % SHARD_COUNT], fill_cycle - 10));
+      end
+
+      // Releases must not wait for a pause in the hit traffic
+      if (variant == 1) begin
+        wait_queue_empty(4 * hits);
+        foreach (parked_tags[i]) begin
+          check(tag_response_cycle.exists(parked_tags[i]), $sformatf("parked tag 0x%06h not released during %0d hits after its fill", parked_tags[i], hits));
+        end
+      end
+      drain(3000);
+      rsp_ready_permille = 1000;
+      foreach (pending_pages[i]) begin
+        check(model.pin_of(pending_pages[i]) == parks + 1 && model.is_valid(pending_pages[i]), "pin count after the release of parked lookups");
+      end
+    end
     fill_hold = 1'b0;
+
+    // Pin count 511 in every word position of every shard, read back to
+    // back and spaced apart
+    begin_case("PIN_LIMIT in every word of every shard");
+    limit_pages.delete();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int i = 0; i < PAIR_WORDS; i++) begin
+        page = fresh_page_with_home(shard, 40 + 50 * shard, 170 - 20 * shard);
+        insert_serial(page);
+        check(model.pair_of(page) == 0, "PIN_LIMIT setup insert left its home pair");
+        word_seen[shard][model.pages[page].bank][model.pages[page].word] = 1'b1;
+        limit_pages.push_back(page);
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int word = 0; word < 4; word++) begin
+          check(word_seen[shard][bank][word], $sformatf("PIN_LIMIT setup left bank %0d word %0d of shard %0d empty", bank, word, shard));
+        end
+      end
+    end
+    for (int round = 0; round < 510; round++) begin
+      foreach (limit_pages[i]) begin
+        void'(send(OP_LOOKUP, limit_pages[i], 0));
+      end
+    end
+    drain(20000);
+    foreach (limit_pages[i]) begin
+      check(model.pin_of(limit_pages[i]) == 511, "pin count after 511 pins in every word");
+    end
+    foreach (limit_pages[i]) begin
+      void'(send(OP_LOOKUP, limit_pages[i], 0));
+    end
+    drain(2000);
+    idle(40);
+    foreach (limit_pages[i]) begin
+      void'(send(OP_LOOKUP, limit_pages[i], cycle + 4 + 8 * i));
+    end
+    drain(2000);
+    foreach (limit_pages[i]) begin
+      void'(send(OP_UNPIN, limit_pages[i], 0));
+      void'(send(OP_LOOKUP, limit_pages[i], 0));
+      void'(send(OP_LOOKUP, limit_pages[i], 0));
+    end
+    drain(2000);
+    $display("pin limit: PIN_LIMIT %0d times over %0d words", status_count[OP_LOOKUP][ST_PIN_LIMIT], limit_pages.size());
   endtask
 
   // ==========================================================================
@@ -2265,6 +2550,9 @@ module pht_tb;
     epoch_before = model.epoch;
     apply_core_reset(1'b0, cycle + 1);
     traffic_on = 1'b0;
+    fork
+      fills_during_reset();
+    join_none
 
     // A fill during the reset is ignored, and a miss waits at the port for
     // the first cycle host_req_ready is high
@@ -2318,6 +2606,17 @@ module pht_tb;
     check(response_count - responses_before >= 10, "responses stopped during ring_rst_n");
     check_ring_probe("ring_rst_n alone");
     check_epoch("EPOCH after ring_rst_n alone");
+
+    // NODE_ID of each node read in the first cycle after the ring reset,
+    // behind a word sent one cycle too early
+    begin_case("ring_rst_n with a read of each node at its release");
+    for (int node = 0; node < RING_NODES; node++) begin
+      ring_early_word = 1'b1;
+      apply_ring_reset(0, 1'b1, ring_command(node, 1'b0, REG_NODE_ID, '0));
+      wait_ring_reset_done();
+      check_ring_probe($sformatf("ring_rst_n with node %0d read at the release", node));
+    end
+    ring_reset_probe_word = probe;
 
     // Words not for any node pass unchanged, or with the hop count reduced
     ring_transfer(32'h0000_0000 | (32'd7 << 26) | (32'd1 << 24) | (32'(REG_BIST_CTRL) << 16) | 32'h0001, ring_word, ring_lost);
@@ -2584,6 +2883,8 @@ module pht_tb;
     ring_flight_word = '0;
     ring_reset_at = 0;
     ring_reset_probe_word = '0;
+    ring_early_word = 1'b0;
+    ring_early_pending = 1'b0;
     ring_reset_done = 1'b0;
     ring_release_cycle = 0;
     weight_miss = 0;
