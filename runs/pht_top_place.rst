@@ -56,14 +56,22 @@ D    7,046        repair_timing after repair_design       -141.4    -0.63     32
 E    7,046        run C's scripts                         -142.1    -2.02     32,405
 F    7,056        new RTL, same scripts                   -136.2    -0.59     33,015
 G    7,089        new shard views and RTL                 -96.2     -0.16     32,365
+H    7,089        shard views in the functional mode      +2.4      0.00      32,487
 ===  ===========  ======================================  ========  ========  =======
 
-Run G is the current state. Its placement is legal (check_placement finds
-no violation), check_setup is clean after the chains are stitched, and every
-supply pin is connected. Its row utilization is 12.1 % (5,122.3 um2 of cells
-in 42,445.7 um2 of rows), and standard cells, taps and macros fill 68.6 % of
-the core. The 7,089 scan flops form 19 chains of 368 or 369 on ``clk`` and
-one of 79 on ``ring_clk``. Only two reset paths fail (section 4).
+Run H is the current state. It differs from run G only in the shard's
+timing views, which are now written in the functional mode (``sdc_mode``
+func), so the reset synchronisers' ``test_mode`` bypass no longer gives the
+raw ``rst_n`` an arc to every flop of the shard. The two reset paths of run G
+(section 4) then met, and run H has no violating endpoint: worst setup slack
+2.4 ps on ``clk`` and 188.7 ps on ``ring_clk`` (build/pht_top/5_place_summary.rpt).
+Its placement is legal (check_placement finds no violation), check_setup is
+clean after the chains are stitched, and every supply pin is connected. Its
+row utilization is 12.1 % (5,130.4 um2 of cells in 42,445.7 um2 of rows),
+and standard cells, taps and macros fill 68.6 % of the core. The 7,089 scan
+flops form 19 chains of 368 or 369 on ``clk`` and one of 79 on ``ring_clk``.
+The views were written before the shard's clock tree, so the shard's
+insertion delay is not in them yet.
 
 3 Causes and fixes
 ==================
