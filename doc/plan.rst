@@ -269,14 +269,24 @@ and the issue register, which drives the request bus (edge 2). The hashes are
 fixed XOR folds of the page ID. The issue register takes a hashed request
 when the target shard has an input-queue credit and a lane-queue
 reservation, and, for a lookup-and-pin, one free waiter word can be reserved
-in each waiter memory.
+in each waiter memory. At most seven lookups and inserts are outstanding in
+one shard, so that its lane queue always keeps a place for the FILL_ACK or
+RECALL_ACK of a side message. Without that limit, operations that wait for a
+frame held every place of the lane, no fill completion could issue, no miss
+slot was freed and the engine stopped (bench run test=cold_start, seed 2). A
+side message that waits for a lane place also holds off host operations to
+that shard. The issue decision counts the lane pop of the same cycle, which
+puts ``host_rsp_ready`` on a short path into the ``host_req_ready`` register.
 
 5.2 Merge
 ---------
 
 Each lane's messages enter a lane queue at the hub. The response output
-takes one response per cycle, round robin, from the lane queues whose head is
-RSP and from the waiter release. The control port takes one PARK, MISS,
+takes one response per cycle from the lane queues whose head is RSP, round
+robin, and from an 8-deep queue of released waiters, which fills the cycles
+that the lanes leave free. A released waiter that has waited 16 cycles goes
+first. Plain round robin over the five sources reached only 998 responses per
+1,000 cycles in the workload run. The control port takes one PARK, MISS,
 FILL_ACK or RECALL_ACK per cycle, round robin over the lane heads.
 
 5.3 Miss table and waiter lists
@@ -289,7 +299,12 @@ the slot's list in the memory whose turn it is, so successive waiters
 alternate between the memories. The release reads the two lists in turn from
 registered next pointers, one response per cycle.
 
-A MISS allocates a free slot and queues its fetch. A fill of the current
+A MISS allocates a free slot and queues its fetch in a 4-deep fetch queue
+that holds slot, frame and page; a miss waits while the queue is full. The
+first waiter of a miss goes to whichever waiter memory is free, and the
+release starts with the longer list. A slot or waiter word just taken is
+skipped by the next pick for one cycle, so slots are allocated at most every
+other cycle. A fill of the current
 epoch whose frame belongs to a slot that has sent its fetch is recorded in
 the slot, which sends the fill completion to the shard as soon as the shard
 has a side-queue credit. The FILL_ACK starts the release, and the slot is
