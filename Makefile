@@ -148,8 +148,8 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run signoff/pht_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/top_bench
-	signoff run signoff/pht_shard.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/shard_bench
+	signoff run signoff/pht_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/top_bench
+	signoff run signoff/pht_shard.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/shard_bench
 
 ci: bench place-shard check-shard early-shard early-top
 
