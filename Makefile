@@ -98,7 +98,7 @@ $(SHARD_DIR)/place.hash: $(SHARD_DIR)/4_scan.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) 
 # log is searched for it.
 $(SHARD_DIR)/5_place.odb: $(SHARD_DIR)/place.hash
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/place.tcl 2>&1 | tee $(SHARD_DIR)/5_place.log
-	@if grep -E "WARNING STA-[0-9]+ .*(not found|no match)" $(SHARD_DIR)/5_place.log; then \
+	@if grep -E "WARNING STA-[0-9]+.*(not found|no match)" $(SHARD_DIR)/5_place.log; then \
 	  rm $@; echo "the constraints name objects that are not in the design" >&2; exit 1; fi
 
 # ---------------------------------------------------------------------------
@@ -109,13 +109,21 @@ $(SHARD_DIR)/floorplan_check.txt: $(SHARD_DIR)/5_place.odb scripts/check_floorpl
 	$(SHARD_ENV) ODB_FILE=$(SHARD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $@.log
 	mv $@.log $@
 
+# The check must fail on a deliberately wrong database
+$(SHARD_DIR)/floorplan_check_fault.txt: $(SHARD_DIR)/5_place.odb scripts/check_floorplan.tcl tests/faults/bad_shard_placement.tcl FORCE
+	GOOD_ODB=$(SHARD_DIR)/5_place.odb BAD_ODB=$(SHARD_DIR)/bad_place.odb $(OPENROAD) tests/faults/bad_shard_placement.tcl > $@.log 2>&1
+	if $(SHARD_ENV) ODB_FILE=$(SHARD_DIR)/bad_place.odb $(OPENROAD) scripts/check_floorplan.tcl >> $@.log 2>&1; then \
+	  echo "check_floorplan.tcl passed a wrong database" >&2; exit 1; fi
+	grep -c "^FAIL" $@.log
+	mv $@.log $@
+
 .PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard check-shard early-shard
 synth-shard: $(SHARD_DIR)/synth.v
 floorplan-shard: $(SHARD_DIR)/2_floorplan.odb
 pdn-shard: $(SHARD_DIR)/3_pdn.odb
 scan-shard: $(SHARD_DIR)/4_scan.odb
 place-shard: $(SHARD_DIR)/5_place.odb
-check-shard: $(SHARD_DIR)/floorplan_check.txt
+check-shard: $(SHARD_DIR)/floorplan_check.txt $(SHARD_DIR)/floorplan_check_fault.txt
 
 early-shard: $(SHARD_DIR)/5_place.odb
 	signoff run signoff/pht_shard.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/pht_shard_early

@@ -365,7 +365,11 @@ proc build_buffer_tree {port buffer_cell group_size} {
       set name "${port}_tree_${level}_$index"
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
         -buffer_name $name -net_name $name
-      lappend next_items [list [get_pins $name/A] $x $y]
+      # insert_buffer appends a number to the name, so the new buffer is
+      # found as the driver of its loads.
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+      set buffer_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      lappend next_items [list $buffer_input $x $y]
       incr index
       incr inserted
     }
