@@ -46,6 +46,21 @@ No run has reached clock tree synthesis or routing, so no DRC count or
 routed figure exists yet. The memories have a typical view only, so every
 figure that includes a memory path is an estimate.
 
+The placement runs of ``pht_top`` (``make place-top`` on 6 threads, on the
+shard's views) are recorded in pht_top_place.rst. Their latest figures are
+given in the following table, in the same columns. The WNS is the functional
+mode's (``scan_en`` and ``test_mode`` held low); the hold figure is the
+placement report's worst hold slack in the flow's own mode. Cells exclude
+the 10,762 tap cells.
+
+===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Util.   Cells   SLVT   Record
+                                             WNS (ps)            (um2)       (%)             (%)
+===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+G    placement           -96.2     -0.16     \-        \-        5,122.3     68.6    32,365  \-     pht_top_place.rst
+H    placement           +2.4      0.00      30.8      0.099     5,130.4     68.6    32,487  13.8   pht_top_place.rst
+===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+
 2 Placed shard
 ==============
 
