@@ -1771,6 +1771,160 @@ module pht_tb;
     wait_answered(tag, 300);
   endtask
 
+  // Bursts to one shard that read words with a write-back pending. An unpin
+  // of a page never seen writes nothing, so these fill the gaps and keep the
+  // shard reading in every cycle, which defers the write-backs. Ballast pages
+  // pinned or unpinned ahead of a burst leave their own write-backs pending,
+  // so the burst's updates take other latch entries.
+  localparam int BALLAST_PAGES = 15;
+
+  logic [39:0] ballast[SHARD_COUNT][$];
+  logic [1:0]  burst_ops[$];
+  logic [39:0] burst_pages[$];
+
+  function automatic void burst_step(logic [1:0] op, logic [39:0] page, int gap);
+    for (int i = 1; i < gap; i++) begin
+      burst_ops.push_back(OP_UNPIN);
+      burst_pages.push_back('0);
+    end
+    burst_ops.push_back(op);
+    burst_pages.push_back(page);
+  endfunction
+
+  function automatic void burst_padding(int count);
+    for (int i = 0; i < count; i++) begin
+      burst_ops.push_back(OP_UNPIN);
+      burst_pages.push_back('0);
+    end
+  endfunction
+
+  // Returns the cycle at which the first step is due
+  function automatic longint send_burst(int shard, int depth);
+    longint start;
+    logic [39:0] page;
+    start = cycle + 4;
+    for (int i = 0; i < depth; i++) begin
+      page = ballast[shard][i];
+      void'(send(model.pin_of(page) > 0 ? OP_UNPIN : OP_LOOKUP, page, start + i));
+    end
+    foreach (burst_ops[i]) begin
+      page = (burst_pages[i] == '0) ? fresh_page(shard) : burst_pages[i];
+      void'(send(burst_ops[i], page, start + depth + i));
+    end
+    burst_ops.delete();
+    burst_pages.delete();
+    return start + depth;
+  endfunction
+
+  task automatic make_ballast();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      ballast[shard].delete();
+      for (int i = 0; i < BALLAST_PAGES; i++) begin
+        ballast[shard].push_back(fresh_page_with_home(shard, 130 + 9 * i, 3 + 11 * i));
+        void'(send(OP_INSERT, ballast[shard][i], 0));
+      end
+    end
+    drain(1000);
+  endtask
+
+  // Every request answered except lookups parked on a held fill
+  task automatic settle(int limit);
+    logic [21:0] first_tag;
+    int waited;
+    wait_queue_empty(limit);
+    waited = 0;
+    while (model.unanswered_active(first_tag) > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d requests unanswered after %0d cycles, first tag 0x%06h", model.unanswered_active(first_tag), limit, first_tag));
+      end
+    end
+  endtask
+
+  // Page placed in the next free word of a home pair, by insert or miss
+  task automatic place_in_pair(int shard, int bucket0, int bucket1, int index, bit by_miss, output logic [39:0] page, output logic [12:0] frame);
+    logic [21:0] tag;
+    page = fresh_page_with_home(shard, bucket0, bucket1);
+    if (by_miss) begin
+      miss_and_wait(page, tag, frame);
+      settle(400);
+    end else begin
+      insert_serial(page);
+      frame = 13'(model.frame_of(page));
+    end
+    check(model.pair_of(page) == 0 && model.pages[page].bank == index % 2 && model.pages[page].word == index / 2,
+          $sformatf("page 0x%010h not placed in bank %0d word %0d of its home pair", page, index % 2, index / 2));
+  endtask
+
+  // Valid page at pin 1: unpin to 0, unpin, delete, insert again and delete,
+  // each step a given number of cycles after the one before. A page in the
+  // last free word of its pair cannot come back to it, so it is deleted
+  // only in the last burst.
+  task automatic valid_word_bursts(logic [39:0] page, int shard, bit last_word);
+    int gap;
+    for (int depth = 0; depth <= BALLAST_PAGES; depth++) begin
+      gap = 2 + depth % 5;
+      burst_step(OP_UNPIN, page, 1);
+      burst_step(OP_UNPIN, page, gap);
+      if (!last_word || depth == BALLAST_PAGES) begin
+        burst_step(OP_DELETE, page, gap);
+        burst_step(OP_INSERT, page, gap);
+        burst_step(OP_DELETE, page, gap);
+      end else begin
+        burst_step(OP_LOOKUP, page, gap);
+        burst_step(OP_DELETE, page, gap);
+      end
+      burst_padding(4);
+      void'(send_burst(shard, depth));
+      settle(400);
+      check(model.pin_of(page) == 1, $sformatf("page 0x%010h not back at pin 1 after the burst with steps %0d cycles apart", page, gap));
+    end
+  endtask
+
+  // Pending page at pin 1: unpin to 0, unpin and delete; then pin again
+  // and insert
+  task automatic pending_word_bursts(logic [39:0] page, int shard, int depth);
+    for (int gap = 2; gap <= 6; gap++) begin
+      burst_step(OP_UNPIN, page, 1);
+      burst_step(OP_UNPIN, page, gap);
+      burst_step(OP_DELETE, page, gap);
+      burst_padding(4);
+      void'(send_burst(shard, (depth + gap - 2) % (BALLAST_PAGES + 1)));
+      settle(400);
+      burst_step(OP_LOOKUP, page, 1);
+      burst_step(OP_INSERT, page, gap);
+      burst_step(OP_UNPIN, page, gap);
+      burst_step(OP_LOOKUP, page, gap);
+      burst_padding(4);
+      void'(send_burst(shard, (depth + gap + 3) % (BALLAST_PAGES + 1)));
+      settle(400);
+    end
+  endtask
+
+  // Lookups of a pending page three cycles apart, with its fill credit sent
+  // at a given offset from the first, so that the fill completion meets a
+  // pinned copy of the word waiting for write-back. Every pin is then
+  // removed and the page deleted, which needs the entry valid.
+  task automatic fill_under_lookups(logic [39:0] page, logic [12:0] frame, int shard, int depth, int offset);
+    longint first;
+    int pin;
+    for (int i = 0; i < 6; i++) begin
+      burst_step(OP_LOOKUP, page, (i == 0) ? 1 : 3);
+    end
+    burst_padding(12);
+    first = send_burst(shard, depth);
+    release_fill_at(frame, first + offset);
+    drain(600);
+    pin = model.pin_of(page);
+    for (int i = 0; i < pin; i++) begin
+      void'(send(OP_UNPIN, page, 0));
+    end
+    void'(send(OP_DELETE, page, 0));
+    drain(600);
+    check(!model.is_mapped(page), $sformatf("page 0x%010h not deleted after its fill and %0d unpins", page, pin));
+  endtask
+
   task automatic test_collide();
     logic [39:0] pages[$];
     logic [39:0] home[$];
@@ -1779,6 +1933,7 @@ module pht_tb;
     logic [21:0] first;
     logic [21:0] second;
     logic [39:0] bucket_pages[3];
+    logic [12:0] frame;
     longint start;
     longint stalls_before;
     longint first_accept;
@@ -1907,6 +2062,17 @@ module pht_tb;
       write_back_burst(burst_shard);
     end
 
+    // Updates of a valid page read again while their write-backs wait
+    begin_case("unpin, delete and insert over a pending write-back in every word");
+    make_ballast();
+    for (shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int i = 0; i < PAIR_WORDS; i++) begin
+        place_in_pair(shard, 20 + 13 * shard, 200 + 11 * shard, i, 1'b0, page, frame);
+        valid_word_bursts(page, shard, i == PAIR_WORDS - 1);
+      end
+    end
+    drain(1000);
+
     // Alternating lookup-and-pin and unpin of one page, one per cycle
     begin_case("alternating lookup-and-pin and unpin of one page");
     page = fresh_page(2);
@@ -1965,6 +2131,9 @@ module pht_tb;
     longint fill_cycle;
     bit offset_seen[int];
     int offset;
+    int bucket0;
+    int bucket1;
+    logic [39:0] burn[$];
 
     set_quiet_ports();
     fill_hold = 1'b1;
@@ -2016,6 +2185,54 @@ module pht_tb;
       tag = send(OP_DELETE, page, 0);
       drain(400);
       check(tag_response_status[tag] == ST_OK, "entry not valid after lookups around the fill");
+    end
+
+    // Pending pages in every word, updated and read again while their
+    // write-backs wait, then filled under a run of lookups. A deleted word
+    // takes the next miss of its pair again while the pair has an empty
+    // word. The last word of a pair has none left, so each of its pages
+    // gets a new pair.
+    begin_case("unpin, delete and pin of a pending page over a pending write-back");
+
+    // Frames below 4,096 used up first, so that the frames of the misses
+    // below have bit 12 set
+    burn.delete();
+    for (int i = 0; i < 32 * SHARD_COUNT; i++) begin
+      burn.push_back(fresh_page_with_home(i % SHARD_COUNT, 140 + 3 * (i / SHARD_COUNT), 20 + 3 * (i / SHARD_COUNT)));
+    end
+    while (model.frames_used_count < 4096) begin
+      foreach (burn[i]) begin
+        void'(send(OP_INSERT, burn[i], 0));
+      end
+      foreach (burn[i]) begin
+        void'(send(OP_UNPIN, burn[i], 0));
+        void'(send(OP_DELETE, burn[i], 0));
+      end
+      drain(2000);
+    end
+    make_ballast();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int i = 0; i < PAIR_WORDS; i++) begin
+        for (int depth = 0; depth <= BALLAST_PAGES; depth++) begin
+          bucket0 = 24 + 15 * shard;
+          bucket1 = 210 + 9 * shard;
+          if (i == PAIR_WORDS - 1 && depth > 0) begin
+            bucket0 = bucket0 + 3 * depth;
+            bucket1 = bucket1 - 3 * depth;
+            for (int word = 0; word < i; word++) begin
+              place_in_pair(shard, bucket0, bucket1, word, 1'b0, page, frame);
+            end
+          end
+          place_in_pair(shard, bucket0, bucket1, i, 1'b1, page, frame);
+          if (depth % 4 == 0) begin
+            pending_word_bursts(page, shard, depth);
+          end
+          fill_under_lookups(page, frame, shard, depth, (depth + i + 3 * shard) % 16);
+        end
+        if (i < PAIR_WORDS - 1) begin
+          place_in_pair(shard, 24 + 15 * shard, 210 + 9 * shard, i, 1'b0, page, frame);
+        end
+      end
     end
 
     // Lookup just before the fill credit, then unpins racing the fill
@@ -2428,6 +2645,22 @@ module pht_tb;
       void'(send(OP_LOOKUP, limit_pages[i], 0));
     end
     drain(2000);
+
+    // Pin 511 waiting for write-back when the next lookup-and-pin reads it
+    begin_case("PIN_LIMIT over a pending write-back in every word");
+    make_ballast();
+    foreach (limit_pages[i]) begin
+      for (int depth = 0; depth <= BALLAST_PAGES; depth++) begin
+        burst_step(OP_UNPIN, limit_pages[i], 1);
+        burst_step(OP_LOOKUP, limit_pages[i], 1);
+        burst_step(OP_LOOKUP, limit_pages[i], 2 + depth % 5);
+        burst_step(OP_LOOKUP, limit_pages[i], 2 + (depth + 2) % 5);
+        burst_padding(4);
+        void'(send_burst(int'(hash_shard(limit_pages[i])), depth));
+        settle(400);
+      end
+    end
+    drain(1000);
     $display("pin limit: PIN_LIMIT %0d times over %0d words", status_count[OP_LOOKUP][ST_PIN_LIMIT], limit_pages.size());
   endtask
 
@@ -2835,6 +3068,8 @@ module pht_tb;
 
     case (test_name)
       "resets":      watchdog_cycles = 120000;
+      "fill_race":   watchdog_cycles = 150000;
+      "pin_limit":   watchdog_cycles = 100000;
       "mbist":       watchdog_cycles = 60000;
       "mbist_fault": watchdog_cycles = 60000;
       default:       watchdog_cycles = 60000;
