@@ -10,8 +10,8 @@ Holbeach-PHT design review findings
 ==========
 
 Each row of the following table is a fault that a review showed with a
-failing case, together with its fix in the design specification
-(doc/plan.rst) or the interface specification, and the testbench run, model
+failing case, together with its fix in the design specification or the
+interface specification, and the testbench run, model
 or flow run that covers it. Rows R1 to R14 come from the review of the
 architecture plan, and rows S1 to S6 from a second review of the design
 specification. A serious fault breaks a requirement or a sign-off check, a

@@ -13,8 +13,8 @@ Holbeach-PHT is the page-ID hash translation and pin-count engine of one
 LPDDR5X channel of the buffer-pool offload chip. It is built in ASAP7 at
 1.0 GHz as two levels: ``pht_shard``, hardened once and placed four times, and
 ``pht_top``, which holds the hub logic, three memories and the four shards.
-The behaviour at the ports is specified in the interface specification
-(doc/interface.rst). This document gives the internal design: units, words
+The behaviour at the ports is specified in the interface specification.
+This document gives the internal design: units, words
 between the levels, pipeline, memories, clocks, resets, test, floorplan and
 the derivation of sizes and margins. The targets are those of the
 Holbeach-PHT requirements, sections 1 to 6.
@@ -644,7 +644,8 @@ compares and the match and free-word select. The overlay selection depends
 only on registers (section 4.5), so the multiplexer adds one gate to the
 read data, and no test cell lies on the path. The memory figures come from
 a typical-only model, so the read-path figures and the macro power are
-estimates. The port budgets between the levels are in doc/constraints.rst.
+estimates. The port budgets between the levels are derived in the constraints
+specification, section on port budgets.
 
 17 Protocol and pipeline models
 ===============================
