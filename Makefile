@@ -32,6 +32,32 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.hash=) changed"; fi
 endef
 
+# ---------------------------------------------------------------------------
+# Layout stream
+# ---------------------------------------------------------------------------
+
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS   := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE  ?= python3
+
+# The memories have no layout of their own and stay empty cells. KLayout
+# finds the LEF files relative to the DEF's folder, so the technology file
+# is written beside it.
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(ASAP7_LEFS) $(3) --reference-dir $(PROJECT_DIR)/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) \
+	  -rd in_def=$(PROJECT_DIR)/$(1)/final.def -rd in_files="$(ASAP7_GDS) $(4)" \
+	  -rd seal_file="" -rd out_file=$(PROJECT_DIR)/$@.tmp \
+	  -rd tech_file=$(PROJECT_DIR)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/final_stream.log
+	@if grep -q "ERROR" $(1)/final_stream.log; then echo "GDS merge reported errors" >&2; exit 1; fi
+	mv $@.tmp $@
+endef
+
 # ===========================================================================
 # pht_shard
 # ===========================================================================
@@ -101,6 +127,37 @@ $(SHARD_DIR)/5_place.odb: $(SHARD_DIR)/place.hash
 	@if grep -E "WARNING STA-[0-9]+.*(not found|no match)" $(SHARD_DIR)/5_place.log; then \
 	  rm $@; echo "the constraints name objects that are not in the design" >&2; exit 1; fi
 
+$(SHARD_DIR)/cts.hash: $(SHARD_DIR)/5_place.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/cts.tcl \
+                       flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/6_cts.odb: $(SHARD_DIR)/cts.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/cts.tcl 2>&1 | tee $(SHARD_DIR)/6_cts.log
+
+$(SHARD_DIR)/groute.hash: $(SHARD_DIR)/6_cts.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/groute.tcl \
+                          flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/7_groute.odb: $(SHARD_DIR)/groute.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/groute.tcl 2>&1 | tee $(SHARD_DIR)/7_groute.log
+
+$(SHARD_DIR)/droute.hash: $(SHARD_DIR)/7_groute.odb flow/pht_shard/droute.tcl flow/pht_shard/settings_route.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/8_droute.odb: $(SHARD_DIR)/droute.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/droute.tcl 2>&1 | tee $(SHARD_DIR)/8_droute.log
+
+$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_droute.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl \
+                         flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                         $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/final.odb: $(SHARD_DIR)/final.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/final.tcl 2>&1 | tee $(SHARD_DIR)/final.log
+
+$(SHARD_DIR)/final.gds: $(SHARD_DIR)/final.odb
+	$(call stream_gds,$(SHARD_DIR),pht_shard,$(ASAP7_DIR)/lef/fakeram_256x64.lef,)
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -117,12 +174,16 @@ $(SHARD_DIR)/floorplan_check_fault.txt: $(SHARD_DIR)/5_place.odb scripts/check_f
 	grep -c "^FAIL" $@.log
 	mv $@.log $@
 
-.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard check-shard early-shard
+.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard final-shard check-shard early-shard
 synth-shard: $(SHARD_DIR)/synth.v
 floorplan-shard: $(SHARD_DIR)/2_floorplan.odb
 pdn-shard: $(SHARD_DIR)/3_pdn.odb
 scan-shard: $(SHARD_DIR)/4_scan.odb
 place-shard: $(SHARD_DIR)/5_place.odb
+cts-shard: $(SHARD_DIR)/6_cts.odb
+groute-shard: $(SHARD_DIR)/7_groute.odb
+droute-shard: $(SHARD_DIR)/8_droute.odb
+final-shard: $(SHARD_DIR)/final.gds
 check-shard: $(SHARD_DIR)/floorplan_check.txt $(SHARD_DIR)/floorplan_check_fault.txt
 
 early-shard: $(SHARD_DIR)/5_place.odb
@@ -146,6 +207,13 @@ endif
 .PHONY: early-top
 early-top: synth-top $(TOP_VIEWS)
 	signoff run signoff/pht_top.toml -j $(THREADS) --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/pht_top_early
+
+# ===========================================================================
+# Own checks
+# ===========================================================================
+
+include scripts/checks_sim.mk
+include scripts/checks_static.mk
 
 # ===========================================================================
 # Project

@@ -28,15 +28,21 @@ module pht_shard_input_queue
   logic [POINTER_W-1:0]         write_pointer;
   logic [POINTER_W-1:0]         read_pointer;
   logic [COUNT_W-1:0]           count;
+  logic                         full;
 
   assign slot_data = {write_request.op, write_request.tag, write_request.page, write_request.bucket0, write_request.bucket1};
+
+  assign full = count == COUNT_W'(INPUT_QUEUE_DEPTH);
 
   // Slots
   for (genvar i = 0; i < INPUT_QUEUE_DEPTH; i++) begin : g_slot
     logic              slot_clock;
     logic [SLOT_W-1:0] stored;
 
-    assign slot_load[i] = write && write_pointer == POINTER_W'(i);
+    // The gate opens on the free slot under the write pointer whether or
+    // not a request arrives, so its enable comes from registers and not
+    // from the request bus, which arrives late in the cycle.
+    assign slot_load[i] = write_pointer == POINTER_W'(i) && !full;
 
     pht_clock_gate u_gate (
       .clk     (clk),

@@ -1342,13 +1342,7 @@ module pht_tb;
 
   // Full BIST of the engine: hub first, shards once test hold reads 1
   task automatic run_bist(bit with_shards, output longint first_start_cycle);
-    logic [15:0] status;
     bit accepted;
-    bit done[RING_NODES];
-    longint done_cycle[RING_NODES];
-    longint poll_cycle;
-    int waited;
-    logic [21:0] first_tag;
 
     fill_pause = 1'b1;
     first_start_cycle = cycle;
@@ -1359,6 +1353,18 @@ module pht_tb;
     model.release_parked();
     bist_drain_cycle = cycle;
     bist_state = BIST_DRAIN;
+    finish_bist(with_shards, first_start_cycle);
+  endtask
+
+  // Test hold, shard starts, polls and the return of host_req_ready
+  task automatic finish_bist(bit with_shards, longint first_start_cycle);
+    logic [15:0] status;
+    bit accepted;
+    bit done[RING_NODES];
+    longint done_cycle[RING_NODES];
+    longint poll_cycle;
+    int waited;
+    logic [21:0] first_tag;
 
     // Test hold: every request in the shards answered or parked
     waited = 0;
@@ -2266,6 +2272,46 @@ module pht_tb;
         check(tag_response_status[tag] == ST_OK, $sformatf("entry not valid after a lookup %0d cycles before its fill", -delta));
       end
     end
+
+    begin_case("fill credit repeated after the fill of its fetch");
+    repeated_fills();
+  endtask
+
+  // A second fill credit of a frame whose fetch is already filled has no
+  // outstanding fetch, so it is dropped and counted, while the first one's
+  // waiters are still being released.
+  task automatic repeated_fills();
+    int repeat_offsets[8] = '{1, 2, 3, 4, 6, 9, 20, 200};
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [12:0] frame;
+    longint fill_cycle;
+
+    fill_hold = 1'b1;
+    clear_fill_drops();
+    foreach (repeat_offsets[k]) begin
+      page = fresh_page(k % SHARD_COUNT);
+      miss_and_wait(page, tag, frame);
+      for (int i = 0; i < 3; i++) begin
+        void'(send(OP_LOOKUP, page, 0));
+      end
+      wait_queue_empty(200);
+      idle(20);
+      fill_cycle = cycle + 10;
+      release_fill_at(frame, fill_cycle);
+      schedule_fill(frame, model.epoch, fill_cycle + repeat_offsets[k], 1'b1);
+      drain(600);
+      idle(repeat_offsets[k]);
+      check(model.pin_of(page) == 4 && model.is_valid(page), $sformatf("page not valid at pin 4 after a fill credit repeated %0d cycles later", repeat_offsets[k]));
+      for (int i = 0; i < 4; i++) begin
+        void'(send(OP_UNPIN, page, 0));
+      end
+      tag = send(OP_DELETE, page, 0);
+      drain(400);
+      check(tag_response_status[tag] == ST_OK, $sformatf("delete after a fill credit repeated %0d cycles later", repeat_offsets[k]));
+    end
+    check_fill_drops("FILL_DROPS after fill credits repeated for filled fetches");
+    fill_hold = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2952,7 +2998,108 @@ module pht_tb;
       check(data == 16'd0 || data == drops_before, $sformatf("FILL_DROPS 0x%04h after a clear cut by ring_rst_n %0d cycles in, expected 0 or 0x%04h", data, offset, drops_before));
       clear_fill_drops();
     end
+
+    begin_case("BIST start at the hub written during the table clear");
+    bist_start_in_table_clear();
+
+    begin_case("traffic, rst_n and ring_rst_n with test_mode high");
+    resets_in_test_mode(probe);
     $display("resets: %0d core resets, %0d ring resets", core_reset_count, ring_reset_count);
+  endtask
+
+  // Insert, pin, unpin and delete, and a miss, in every shard
+  task automatic operation_round(string what);
+    logic [39:0] page;
+    logic [21:0] tags[$];
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      page = fresh_page(shard);
+      tags.push_back(send(OP_INSERT, page, 0));
+      tags.push_back(send(OP_LOOKUP, page, 0));
+      tags.push_back(send(OP_UNPIN, page, 0));
+      tags.push_back(send(OP_UNPIN, page, 0));
+      tags.push_back(send(OP_DELETE, page, 0));
+      tags.push_back(send(OP_LOOKUP, fresh_page(shard), 0));
+    end
+    drain(2000);
+    foreach (tags[i]) begin
+      check(tag_response_cycle.exists(tags[i]), $sformatf("%s: tag 0x%06h not answered", what, tags[i]));
+    end
+  endtask
+
+  // The write lands while the hub waits for the shards' credits, and the
+  // start must be kept until the engine runs. host_req_ready rises for the
+  // cycle that the hub spends in its run state, then falls for BIST.
+  task automatic bist_start_in_table_clear();
+    bit accepted;
+    int waited;
+    longint first_start;
+    longint runs_before;
+
+    traffic_on = 1'b0;
+    drain(3000);
+    runs_before = bist_count;
+    fill_pause = 1'b1;
+    apply_core_reset(1'b0, cycle + 1);
+    waited = 0;
+    while (core_state != CORE_CLEARING) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail("rst_n was not released");
+      end
+    end
+    idle(10);
+    ring_write(NODE_HUB, REG_BIST_CTRL, 16'h0001, accepted);
+    first_start = ring_command_clk_cycle;
+    check(accepted, "BIST start at the hub during the table clear: reply data not 1");
+    check(core_state == CORE_CLEARING && cycle + 30 < core_release_cycle + TABLE_CLEAR_CYCLES,
+          "BIST start at the hub did not land during the table clear");
+    model.release_parked();
+    wait_core_ready();
+    bist_drain_cycle = cycle;
+    bist_state = BIST_DRAIN;
+    finish_bist(1'b0, first_start);
+    check(bist_count == runs_before + 1, "BIST start written during the table clear did not run");
+    check_epoch("EPOCH after rst_n and a BIST run started during its table clear");
+    operation_round("after BIST started during the table clear");
+  endtask
+
+  // test_mode takes both resets straight from the pins. The engine must
+  // run as usual with it high, since scan capture uses that state.
+  task automatic resets_in_test_mode(logic [31:0] probe);
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [12:0] frame;
+
+    fill_pause = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    idle(4);
+    operation_round("test_mode high");
+
+    fill_pause = 1'b1;
+    apply_core_reset(1'b0, cycle + 1);
+    wait_core_ready();
+    fill_pause = 1'b0;
+    check_epoch("EPOCH after rst_n with test_mode high");
+    fill_hold = 1'b1;
+    page = fresh_page(3);
+    miss_and_wait(page, tag, frame);
+    check(int'(frame) < SHARD_COUNT * STOCK_DEPTH, $sformatf("first miss after rst_n with test_mode high got frame %0d, frames restart from 0", frame));
+    release_fill_at(frame, cycle + 5);
+    wait_answered(tag, 300);
+    fill_hold = 1'b0;
+    operation_round("after rst_n with test_mode high");
+
+    apply_ring_reset(0, 1'b1, probe);
+    wait_ring_reset_done();
+    check_ring_probe("ring_rst_n with test_mode high");
+    check_register(NODE_HUB, REG_BIST_STATUS, 16'h0000, "BIST_STATUS after ring_rst_n with test_mode high");
+
+    @(negedge clk);
+    test_mode = 1'b0;
+    idle(4);
+    operation_round("test_mode low again");
   endtask
 
   // ==========================================================================

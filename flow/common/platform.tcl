@@ -46,3 +46,18 @@ set place_site      asap7sc7p5t
 set make_tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set set_rc_tcl      $platform_dir/setRC.tcl
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+# Repair after the clock tree sees setup at the slow corner and hold at the
+# fast one in the same session.
+proc read_corner_libs {corners {extra_libs {}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $extra_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}

@@ -26,7 +26,7 @@ set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layer
 # ---------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -49,7 +49,7 @@ fail_on_unconstrained $build_dir/5_place_constraints.rpt
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 detailed_placement
 optimize_mirroring

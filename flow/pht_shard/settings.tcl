@@ -64,7 +64,12 @@ set scan_enable_group   24
 # Placement
 # ---------------------------------------------------------------------------
 
-set place_density       0.62
+# A local density of 0.45 spreads the logic of the middle band into the
+# channels between the memory pairs, which the global router needs.
+set place_density       0.45
+# Lane and bus feedthroughs cross the whole shard, so long nets get
+# repeaters before routing detours can stretch them.
+set max_wire_length     80
 set place_corner        slow
 set slvt_limit          28.0
 set route_layers        {M2 M5}

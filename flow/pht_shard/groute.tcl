@@ -1,0 +1,50 @@
+# ===========================================================================
+# groute.tcl : pht_shard global routing and repair
+# ===========================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/pht_shard/settings.tcl
+source $flow_dir/pht_shard/settings_route.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_corner_libs {slow fast}
+read_db $build_dir/6_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
+source $set_rc_tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build_dir/7_groute_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+repair_routed_timing $setup_margin $hold_margin $max_wire_length $build_dir/7_groute_congestion_repair.rpt
+check_legal_placement $build_dir/7_groute_check.rpt
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+report_clocked_timing $build_dir/7_groute_timing.rpt
+report_cell_usage $build_dir/7_groute_cells.rpt
+
+write_guides $build_dir/7_groute.guide
+write_db $build_dir/7_groute.odb
