@@ -79,7 +79,9 @@ $(SHARD_SDC) $(SHARD_SCAN_SDC):
 # Synthesis
 # ---------------------------------------------------------------------------
 
-$(SHARD_DIR)/synth.hash: $(SHARD_SOURCES) $(SHARD_SDC) flow/pht_shard/config.mk flow/pht_shard/sources.mk FORCE
+# The netlist does not depend on the constraints, whose exceptions change
+# more often than the RTL.
+$(SHARD_DIR)/synth.hash: $(SHARD_SOURCES) flow/pht_shard/config.mk flow/pht_shard/sources.mk FORCE
 	$(call input_hash,$(DONT_USE) $(FLOW_HOME))
 
 $(SHARD_DIR)/synth.v: $(SHARD_DIR)/synth.hash
@@ -206,7 +208,7 @@ endif
 
 .PHONY: early-top
 early-top: synth-top $(TOP_VIEWS)
-	signoff run signoff/pht_top.toml -j $(THREADS) --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/pht_top_early
+	signoff run signoff/pht_top.toml -j $(THREADS) -D shard_views=$(TOP_ABSTRACT) --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/pht_top_early
 
 # ===========================================================================
 # Own checks
@@ -227,7 +229,10 @@ bench:
 	signoff run signoff/pht_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/top_bench
 	signoff run signoff/pht_shard.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/shard_bench
 
-ci: bench place-shard check-shard early-shard early-top
+# The top's early check reads views of the placed shard, so that CI needs
+# no routed shard.
+ci: bench place-shard check-shard early-shard
+	$(MAKE) early-top TOP_SHARD_DB=$(SHARD_DIR)/5_place.odb TOP_ABSTRACT_NAME=shard_abstract_placed
 
 signoff:
 	@echo "signoff: the flow does not reach GDS yet" >&2

@@ -100,12 +100,14 @@ module pht_hub_control
   assign bus_clear     = state == STATE_CLEAR;
   assign flush         = rst || state == STATE_CLEAR;
 
-  // Epoch: 0 while both resets are asserted, then one step at the end of
-  // every core reset and every BIST run
-  assign advance = (rst_previous && !rst) || (!rst && state == STATE_CLEAR);
-
+  // Epoch: 0 while both resets are asserted, then one step in the cycle
+  // after the end of every core reset and every BIST run. The step is
+  // registered to keep the clear as the last gate before the epoch flops.
+  // Synthesis folded a combinational step into the clear, and the epoch then
+  // stayed unknown in gate-level simulation from unknown flop state.
   always_ff @(posedge clk) begin
     rst_previous <= rst;
+    advance      <= (rst_previous && !rst) || (!rst && state == STATE_CLEAR);
     if (rst && ring_rst_core) begin
       epoch <= '0;
     end else if (advance) begin

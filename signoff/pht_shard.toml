@@ -11,8 +11,8 @@ build = "build/pht_shard"
 
 [files]
 synth = "$build/synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ===========================================================================
 # Modes

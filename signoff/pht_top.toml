@@ -13,8 +13,8 @@ shard_views = "build/pht_top/shard_abstract"
 
 [files]
 synth = "$build/synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ===========================================================================
 # Modes
@@ -78,7 +78,7 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name  = "pht_shard"
 lef   = "$shard_views/pht_shard.lef"
-gds   = "build/pht_shard/6_final.gds"
+gds   = "build/pht_shard/final.gds"
 lib   = { slow = "$shard_views/pht_shard_slow.lib", typical = "$shard_views/pht_shard_typical.lib", fast = "$shard_views/pht_shard_fast.lib" }
 
 [[macro]]

@@ -138,12 +138,16 @@ proc attach_macro_clocks {detached buffer_master lead window report_file} {
 
 # Setup at the slow corner and hold at the fast one, with a margin each for
 # the difference between these estimates and sign-off's extraction
-proc repair_clocked_timing {setup_margin hold_margin} {
+proc repair_clocked_timing {setup_margin hold_margin {displacement {}}} {
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
+  if {$displacement eq ""} {
+    detailed_placement
+  } else {
+    detailed_placement -max_displacement $displacement
+  }
   optimize_mirroring
   estimate_parasitics -placement
 }
@@ -163,14 +167,18 @@ proc report_clocked_timing {file} {
 # Repair on global-route parasitics, rerouting what moved
 # Two rounds, since the reroute after the first can detour nets that the
 # first round had judged short
-proc repair_routed_timing {setup_margin hold_margin max_wire_length congestion_file} {
+proc repair_routed_timing {setup_margin hold_margin max_wire_length congestion_file {displacement {}}} {
   for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     repair_design -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental
-    detailed_placement
+    if {$displacement eq ""} {
+      detailed_placement
+    } else {
+      detailed_placement -max_displacement $displacement
+    }
     global_route -end_incremental -congestion_report_file $congestion_file.$round
   }
   estimate_parasitics -global_routing

@@ -33,6 +33,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The port budgets count from the mean arrival at the port registers, so
 # the constraints are read again over the built tree.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 read_sdc $::env(SCAN_SDC_FILE)
 

@@ -36,12 +36,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_sdc $::env(SCAN_SDC_FILE)
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
 report_clocked_timing $build_dir/final_timing.rpt
 report_cell_usage $build_dir/final_cells.rpt
 save_layout_image $build_dir/final.png

@@ -13,11 +13,14 @@ set build_dir $::env(BUILD_DIR)
 read_corner_libs {slow fast}
 read_db $build_dir/6_cts.odb
 
+# The port budgets are read over the estimated tree, since they count from
+# its mean arrival, and again once the routes exist.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-read_sdc $::env(SCAN_SDC_FILE)
 source $set_rc_tcl
 set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
 set_dont_use $dont_use_cells
 
 # ---------------------------------------------------------------------------
@@ -31,6 +34,9 @@ foreach {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/7_groute_congestion.rpt
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
 
 # ---------------------------------------------------------------------------
 # Repair

@@ -31,10 +31,18 @@ set target [open $views_sdc w]
 puts $target [join $kept "\n"]
 close $target
 
-set ::clock_tree_built 0
-read_sdc $views_sdc
+# A routed shard is timed on its extracted parasitics over its clock tree,
+# a placed one on placement estimates with ideal clocks.
 source $set_rc_tcl
-estimate_parasitics -placement
+if {[info exists ::env(SHARD_SPEF)] && $::env(SHARD_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $views_sdc
+  read_spef $::env(SHARD_SPEF)
+} else {
+  set ::clock_tree_built 0
+  read_sdc $views_sdc
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name pht_shard_$corner -cell_name pht_shard \
   $abstract_dir/pht_shard_$corner.lib
@@ -44,6 +52,23 @@ write_timing_model -library_name pht_shard_$corner -cell_name pht_shard \
 # in for the shard in the top's drop estimate.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/pht_shard.lef
+
+  # The top balances its clock trunk to the mean arrival at the shard's
+  # registers behind its clock pin.
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_full_name $clocks] eq "clk" && [string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  set latency [open $abstract_dir/pht_shard_clock.txt w]
+  puts $latency [format "%.1f" [expr {[llength $arrivals] == 0 ? 0.0 : [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  close $latency
   set power [open $abstract_dir/pht_shard_power.txt w]
   puts $power [lindex [sta::design_power [sta::cmd_scene]] 3]
   close $power

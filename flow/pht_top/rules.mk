@@ -7,9 +7,11 @@ include flow/pht_top/sources.mk
 TOP_DIR       := $(BUILD)/pht_top
 TOP_SDC       ?= flow/sdc/pht_top.sdc
 TOP_SCAN_SDC  ?= flow/sdc/pht_top_scan.sdc
-TOP_ABSTRACT  := $(TOP_DIR)/shard_abstract
+TOP_ABSTRACT_NAME ?= shard_abstract
+TOP_ABSTRACT  := $(TOP_DIR)/$(TOP_ABSTRACT_NAME)
 TOP_ORFS      := $(TOP_DIR)/results/asap7/pht_top/base
-TOP_SHARD_DB  ?= $(BUILD)/pht_shard/5_place.odb
+TOP_SHARD_DB  ?= $(BUILD)/pht_shard/final.odb
+TOP_SHARD_SPEF ?= $(patsubst %.odb,%.spef,$(filter %final.odb,$(TOP_SHARD_DB)))
 TOP_SHARD_SDC ?= $(SHARD_SDC)
 TOP_ENV       := BUILD_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SCAN_SDC_FILE=$(TOP_SCAN_SDC) \
                  SHARD_ABSTRACT=$(TOP_ABSTRACT) FLOW_HOME=$(FLOW_HOME)
@@ -17,7 +19,7 @@ TOP_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 TOP_TCL       := flow/common/platform.tcl flow/pht_top/settings.tcl flow/pht_top/views.tcl rtl/pht_pkg.sv
 TOP_VIEWS     := $(TOP_ABSTRACT)/pht_shard.lef $(TOP_ABSTRACT)/pht_shard_slow.lib \
                  $(TOP_ABSTRACT)/pht_shard_typical.lib $(TOP_ABSTRACT)/pht_shard_fast.lib \
-                 $(TOP_ABSTRACT)/pht_shard_power.txt
+                 $(TOP_ABSTRACT)/pht_shard_power.txt $(TOP_ABSTRACT)/pht_shard_clock.txt
 
 $(TOP_SDC) $(TOP_SCAN_SDC):
 	@echo "$@ is missing: the top needs its constraints" >&2
@@ -27,15 +29,17 @@ $(TOP_SDC) $(TOP_SCAN_SDC):
 # Shard views
 # ---------------------------------------------------------------------------
 
-# One session a corner, from the placed shard and its constraints. The slow
-# session also writes the abstract LEF and the shard's power.
+# One session a corner, from the routed shard and its constraints, or from
+# the placed shard where TOP_SHARD_DB names it (as continuous integration
+# does). The slow session also writes the abstract LEF, the shard's power
+# and its clock latency.
 $(TOP_ABSTRACT)/abstract.hash: $(TOP_SHARD_DB) $(TOP_SHARD_SDC) flow/pht_top/abstract.tcl \
                                flow/common/platform.tcl flow/pht_top/settings.tcl FORCE
 	$(call input_hash)
 
 $(TOP_VIEWS) &: $(TOP_ABSTRACT)/abstract.hash
 	for corner in slow typical fast; do \
-	  $(TOP_ENV) SHARD_DB=$(TOP_SHARD_DB) SHARD_SDC_FILE=$(TOP_SHARD_SDC) CORNER=$$corner \
+	  $(TOP_ENV) SHARD_DB=$(TOP_SHARD_DB) SHARD_SPEF=$(TOP_SHARD_SPEF) SHARD_SDC_FILE=$(TOP_SHARD_SDC) CORNER=$$corner \
 	    $(OPENROAD) flow/pht_top/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/abstract_$$corner.log; \
 	done
 
@@ -43,7 +47,7 @@ $(TOP_VIEWS) &: $(TOP_ABSTRACT)/abstract.hash
 # Synthesis
 # ---------------------------------------------------------------------------
 
-$(TOP_DIR)/synth.hash: $(TOP_SOURCES) $(TOP_SDC) $(TOP_VIEWS) flow/pht_top/config.mk \
+$(TOP_DIR)/synth.hash: $(TOP_SOURCES) $(TOP_VIEWS) flow/pht_top/config.mk \
                        flow/pht_top/sources.mk FORCE
 	$(call input_hash,$(DONT_USE) $(FLOW_HOME))
 
@@ -101,6 +105,42 @@ $(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) $(TOP_SDC) $
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no match)" $(TOP_DIR)/5_place_func.log; then \
 	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
 
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/cts.tcl \
+                     flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                     $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/cts.tcl 2>&1 | tee $(TOP_DIR)/6_cts.log
+
+$(TOP_DIR)/groute.hash: $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/groute.tcl \
+                        flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                        $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/7_groute.odb: $(TOP_DIR)/groute.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/groute.tcl 2>&1 | tee $(TOP_DIR)/7_groute.log
+
+$(TOP_DIR)/droute.hash: $(TOP_DIR)/7_groute.odb flow/pht_top/droute.tcl flow/pht_top/settings_route.tcl \
+                        $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/8_droute.odb: $(TOP_DIR)/droute.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/droute.tcl 2>&1 | tee $(TOP_DIR)/8_droute.log
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/8_droute.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
+                       flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                       $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
+
+# The shards' cells in the DEF take their layout from the shard's GDS.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SHARD_DIR)/final.gds
+	$(call stream_gds,$(TOP_DIR),pht_top,$(ASAP7_DIR)/lef/fakeram7_2048x39.lef \
+	  $(ASAP7_DIR)/lef/fakeram7_256x32.lef $(PROJECT_DIR)/$(TOP_ABSTRACT)/pht_shard.lef,$(PROJECT_DIR)/$(SHARD_DIR)/final.gds)
+
 # ---------------------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------------------
@@ -119,11 +159,15 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb flow/pht_top/picture.py
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top picture-top
+.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top final-top picture-top
 abstract-top: $(TOP_VIEWS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 pdn-top: $(TOP_DIR)/3_pdn.odb
 scan-top: $(TOP_DIR)/4_scan.odb
 place-top: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_summary.rpt
+cts-top: $(TOP_DIR)/6_cts.odb
+groute-top: $(TOP_DIR)/7_groute.odb
+droute-top: $(TOP_DIR)/8_droute.odb
+final-top: $(TOP_DIR)/final.gds
 picture-top: $(TOP_DIR)/5_place.png

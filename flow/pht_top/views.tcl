@@ -26,3 +26,19 @@ proc read_top_libs {corner} {
   }
   read_liberty $abstract_dir/pht_shard_$corner.lib
 }
+
+# Both corners in one session, for repair after the clock tree. Each shard
+# view was still written in a session of its own corner.
+proc read_top_corner_libs {corners} {
+  global lib_dir memory_masters abstract_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach master $memory_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+    read_liberty -corner $corner $abstract_dir/pht_shard_$corner.lib
+  }
+}
