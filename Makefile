@@ -51,11 +51,11 @@ define stream_gds
 	  --lef-files $(ASAP7_LEFS) $(3) --reference-dir $(PROJECT_DIR)/$(1)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) \
 	  -rd in_def=$(PROJECT_DIR)/$(1)/final.def -rd in_files="$(ASAP7_GDS) $(4)" \
-	  -rd seal_file="" -rd out_file=$(PROJECT_DIR)/$@.tmp \
+	  -rd seal_file="" -rd out_file=$(PROJECT_DIR)/$(@:.gds=.part.gds) \
 	  -rd tech_file=$(PROJECT_DIR)/$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/final_stream.log
 	@if grep -q "ERROR" $(1)/final_stream.log; then echo "GDS merge reported errors" >&2; exit 1; fi
-	mv $@.tmp $@
+	mv $(@:.gds=.part.gds) $@
 endef
 
 # ===========================================================================
@@ -150,12 +150,14 @@ $(SHARD_DIR)/8_droute.odb: $(SHARD_DIR)/droute.hash
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/droute.tcl 2>&1 | tee $(SHARD_DIR)/8_droute.log
 
 $(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_droute.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl \
-                         flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                         flow/pht_shard/settings_route.tcl flow/pht_shard/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                          $(COMMON_TCL) FORCE
 	$(call input_hash)
 
 $(SHARD_DIR)/final.odb: $(SHARD_DIR)/final.hash
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/final.tcl 2>&1 | tee $(SHARD_DIR)/final.log
+
+$(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef $(SHARD_DIR)/final.def: $(SHARD_DIR)/final.odb ;
 
 $(SHARD_DIR)/final.gds: $(SHARD_DIR)/final.odb
 	$(call stream_gds,$(SHARD_DIR),pht_shard,$(ASAP7_DIR)/lef/fakeram_256x64.lef,)
@@ -234,6 +236,39 @@ bench:
 ci: bench place-shard check-shard early-shard
 	$(MAKE) early-top TOP_SHARD_DB=$(SHARD_DIR)/5_place.odb TOP_ABSTRACT_NAME=shard_abstract_placed
 
-signoff:
-	@echo "signoff: the flow does not reach GDS yet" >&2
-	@exit 1
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: views
+views: final-shard final-top $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)
+	cp $(SHARD_DIR)/final.gds $(HANDOFF)/pht_shard.gds
+	cp $(SHARD_DIR)/final.v $(HANDOFF)/pht_shard.v
+	cp $(SHARD_DIR)/final.spef $(HANDOFF)/pht_shard.spef
+	cp $(TOP_ABSTRACT)/pht_shard.lef $(HANDOFF)/pht_shard.lef
+	for corner in slow typical fast; do cp $(TOP_ABSTRACT)/pht_shard_$$corner.lib $(HANDOFF)/; done
+	cp $(SHARD_SDC) $(SHARD_SCAN_SDC) $(HANDOFF)/
+	cp $(TOP_DIR)/final.gds $(HANDOFF)/pht_top.gds
+	cp $(TOP_DIR)/final.v $(HANDOFF)/pht_top.v
+	cp $(TOP_DIR)/final.spef $(HANDOFF)/pht_top.spef
+	cp $(TOP_SDC) $(TOP_SCAN_SDC) $(HANDOFF)/
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Both levels from the checkout to GDS, then the command on each level and
+# the own checks on the routed netlists. Every step runs, and the target
+# fails if any of them failed.
+FINAL_NETLISTS := SIM_TOP_NETLIST=$(TOP_DIR)/final.v SIM_SHARD_NETLIST=$(SHARD_DIR)/final.v
+
+signoff: views
+	status=0; \
+	signoff run signoff/pht_shard.toml -j $(THREADS) --out $(BUILD)/signoff/pht_shard || status=1; \
+	signoff run signoff/pht_top.toml -j $(THREADS) --out $(BUILD)/signoff/pht_top || status=1; \
+	$(MAKE) check-static || status=1; \
+	$(MAKE) check-sim $(FINAL_NETLISTS) || status=1; \
+	exit $$status

@@ -13,9 +13,8 @@ if {![grt::have_routes]} {
   error "7_groute.odb holds no global routes"
 }
 
-detailed_route -bottom_routing_layer [lindex $route_layers 0] \
-  -top_routing_layer [lindex $route_layers 1] \
-  -droute_end_iter $detail_route_iterations \
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+detailed_route -droute_end_iter $detail_route_iterations \
   -output_drc $build_dir/8_droute_drc.rpt \
   -drc_report_iter_step 5 -verbose 1
 

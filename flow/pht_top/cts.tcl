@@ -60,7 +60,7 @@ attach_macro_clocks $memories $macro_clock_buffer $macro_clock_lead $macro_clock
 proc add_buffer {name master_name x y input_net} {
   set block  [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $net

@@ -129,12 +129,14 @@ $(TOP_DIR)/8_droute.odb: $(TOP_DIR)/droute.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/droute.tcl 2>&1 | tee $(TOP_DIR)/8_droute.log
 
 $(TOP_DIR)/final.hash: $(TOP_DIR)/8_droute.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
-                       flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                       flow/pht_top/settings_route.tcl flow/pht_top/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                        $(TOP_TCL) FORCE
 	$(call input_hash)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
+
+$(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
 
 # The shards' cells in the DEF take their layout from the shard's GDS.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SHARD_DIR)/final.gds

@@ -32,10 +32,3 @@ set balance_tolerance   12.0
 set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
 set detail_route_iterations 64
 
-# ---------------------------------------------------------------------------
-# Finishing
-# ---------------------------------------------------------------------------
-
-set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set physical_cells      {TAPCELL* FILLER*}
-set rcx_rules           $platform_dir/rcx_patterns.rules
