@@ -534,17 +534,25 @@ The clocks are given in the following table.
 ============  ==========  ===========================================================
 Clock         Period      Tree
 ============  ==========  ===========================================================
-``clk``       1.0 ns      trunk from the west edge along the strip on M6, drops on M7
-                          to the four shard clock pins and the hub's own tree,
-                          balanced to the shards' insertion delay
-``ring_clk``  5.0 ns      small tree along the strip to the five ring nodes
+``clk``       1.0 ns      trunk from the west edge along the height of the shards'
+                          clock pins, one repeater in each channel and a tap buffer
+                          at each shard pin, over the shards on M6 and M7; the hub's
+                          own tree from the same port, delayed to the shards'
+                          insertion
+``ring_clk``  5.0 ns      tree builder's tree at each level, shard pins included
 both          10 ns       scan shift
 ============  ==========  ===========================================================
 
-Inside a shard the memory clock pins hang on the register tree, so the
-memories' clock-to-output is measured from the same tree as the read-stage
-registers. The shards' insertion delay is fed back into the top's tree as a
-latency figure of the shard abstract. The two clocks are asynchronous. The
+Inside a shard the memory clock pins are taken off the net while the tree
+is built, and each memory then gets a buffer of its own at its clock pin,
+fed from the nearest tree net that arrives 40 to 80 ps ahead of the
+registers' mean. The memories are so clocked close to the registers around
+them, not on a separate macro tree. The hub's three memories are clocked
+the same way. At the top, delay buffers ahead of the nearer shards' tap
+buffers bring the four shard pins to the same arrival, and delay ahead of
+the hub's tree root brings the hub registers to the shards' pin arrival
+plus the shard's own register latency, which the shard's slow-corner view
+session writes beside its abstract. The two clocks are asynchronous. The
 only paths between them are in the ring nodes, through the two-flop
 synchronisers of the toggle handshake, with the command and the status held
 stable while they cross. Clock gates are used only through
@@ -625,6 +633,33 @@ engine                 112,000      20,100 um2    26,561 um2    123,904 um2
 A shard's 9,918 um2 of cells and memories at 52% utilization need
 19,073 um2, which the 108 x 176 um region gives (52.2%). The ceilings in
 ``signoff/`` are twice the cell estimates.
+
+16.1 Measured outline
+---------------------
+
+The routed shard of the first full pass (shard run 09, at RTL freeze) holds
+9,836.7 um2 of standard cells, taps and memories in its core of 105.84 x
+173.88 um, 53.45% (check-utilization). The outline for 52% is derived from
+that content in the following table. The core's width is set by the two
+rows of four memories, so only its height changes.
+
+==============================================  ===============
+Item                                            Value
+==============================================  ===============
+shard content, cells, taps and memories         9,836.7 um2
+core area at 52%                                18,916.7 um2
+core height at 105.84 um width, 0.27 um rows    178.74 um
+shard die, 1.08 um margin all round             108.00 x 180.90 um
+strip height, shards 0.48 um from each edge     181.86 um
+strip length at 4:1                             727.44 um
+die area                                        132,292 um2
+==============================================  ===============
+
+The strip length at 4:1 leaves 252.2 um for the hub beside four shards, three
+channels of 10.8 um and the east strip of 10.8 um, against 232.4 um now.
+The outline of 727.44 x 181.86 um is the figure for die_area_um2. The first
+full pass was built on the outline before it (707.994 x 177.0 um, 125,315
+um2), so its shard runs at 53.45% instead of 52%.
 
 The read path runs from a table memory's clock to the read-stage registers.
 Its budget at the slow corner is given in the following table.
@@ -722,3 +757,24 @@ cancellation, without forwarding, without the NO_FRAME hold-back, and with
 fill completions written to the memory at the tap. The protocol model failed
 without the hold-back, with the release started by the fill instead of
 FILL_ACK, and with the fill's epoch ignored.
+
+18 RTL freeze
+=============
+
+The RTL is frozen at commit ``eba7ae7``, the RTL of the first full pass to
+GDS at both levels. Its bench reached 100% line coverage at both levels and
+99.8% (top) and 99.6% (shard) branch coverage, with no exclusion. The one
+branch left at each level is a FILL_ACK with status 1, which the top's ports
+cannot reach. The last two changes before the freeze came from the runs:
+
+=========================  ==========================================================
+Change                     Reason
+=========================  ==========================================================
+input queue gate enable    the slot gates took their enable from the request bus
+                           and were 80 ps short at global routing (shard run 08)
+registered epoch step      the synthesised clear left the epoch unknown from an
+                           unknown start in the four-state check
+=========================  ==========================================================
+
+A later change to rtl/ needs a reason from a report, a review or a failing
+test, and is added to this table with it.

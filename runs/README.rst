@@ -28,7 +28,18 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 04   placement           -91.5     -11.51    11.8      0.100     3,459.3     49.7    25,302  16.2   \-
 05   placement           -69.5     -6.88     10.2      0.099     3,451.1     49.7    25,287  13.0   \-
 06   placement           -20.5     -0.79     12.5      \-        3,500.6     50.0    25,857  10.6   shard_06_one_hot_select.rst
+07   clock tree          +6.0      0         +13.9     \-        \-          52.1    \-      \-     shard_07_clock_tree_and_routing.rst
+08   global route        -138.5    -7.76     -3.7      0         \-          \-      \-      \-     shard_07_clock_tree_and_routing.rst
+09   placement           -49.3     -3.03     +9.5      \-        \-          50.8    26,587  10.6   shard_07_clock_tree_and_routing.rst
+09   clock tree          +8.5      0         -17.2     \-        \-          52.8    30,399  9.9    shard_07_clock_tree_and_routing.rst
+09   global route        +9.6      0         +15.1     0         \-          53.4    31,113  10.7   shard_07_clock_tree_and_routing.rst
+09   routed, extracted   -14.2     -0.08     +9.0      0 DRC     \-          53.45   \-      \-     shard_07_clock_tree_and_routing.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+
+From run 07 on, the runs go past placement (``make final-shard``) with
+propagated clocks, setup at the slow corner and hold at the fast one in one
+session. Runs 07 and 08 were stopped after the stage shown. Run 09 is the
+database of the first whole sign-off run.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than
@@ -42,8 +53,7 @@ supply net of every memory. The same port paths lead, with the own lane to
 SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc
 passed.
 
-No run has reached clock tree synthesis or routing, so no DRC count or
-routed figure exists yet. The memories have a typical view only, so every
+The memories have a typical view only, so every
 figure that includes a memory path is an estimate.
 
 The placement runs of ``pht_top`` (``make place-top`` on 6 threads, on the

@@ -134,6 +134,17 @@ stage  = "layout"
 reason = "scan flops replace the flops after floorplan and the chains are stitched after global placement"
 
 # ===========================================================================
+# Structure
+# ===========================================================================
+
+# Each shard passes the one-hot select on shifted down by one bit, so the
+# top bit that it drives is always 0.
+[[allow]]
+what   = "constant_output"
+names  = ["bus_out_req[83]", "bus_out_side[29]"]
+reason = "top bit of the shifted one-hot shard select, which no shard further east can need"
+
+# ===========================================================================
 # Crossings
 # ===========================================================================
 
