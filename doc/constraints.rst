@@ -94,25 +94,19 @@ Ports                          Input    Output   Clock         Modes
 ``host_*``                     400 ps   400 ps   ``clk``       all
 ``mem_*``                      450 ps   450 ps   ``clk``       all
 ``ring_in_*``, ``ring_out_*``  2000 ps  2000 ps  ``ring_clk``  all
-``scan_in*``, ``scan_out*``    200 ps   200 ps   both          func, mbist
-``scan_in*``, ``scan_out*``    2000 ps  2000 ps  both          shift
-``scan_en``, ``test_mode``     200 ps   \-       see below     func, mbist
-``scan_en``, ``test_mode``     2000 ps  \-       see below     shift
+``scan_*``, ``test_mode``      200 ps   200 ps   both          func, mbist
+``scan_*``, ``test_mode``      2000 ps  2000 ps  both          shift
 ``rst_n``, ``ring_rst_n``      0 ps     \-       own clock     all
 =============================  =======  =======  ============  ===========
 
-The scan ports are given a fifth of the ``clk`` period in each mode. The
-chain ports carry a delay against both clocks, because a chain belongs to
-either clock. Each chain holds the flops of one clock only, so the relation
-between a port timed against one clock and a flop of the other is declared
-false. Without that, the 250 ps between the two trees' mean arrivals showed
-as hold misses at 5,700 endpoints of the shard's clock tree stage.
-In the shard, ``scan_en`` and ``test_mode`` reach the flops of both clocks
-and are timed against ``clk`` alone. At the top, where the hub's ``clk``
-tree is delayed to the shards' insertion (about 670 ps against 150 ps for
-``ring_clk``), they are timed against both clocks like the chain ports,
-each clock at its own flops, because a ``clk`` reference would take most
-of a cycle from the ``ring_clk`` flops. The functional budgets stay in place during shift, where they
+The scan ports are given a fifth of the ``clk`` period in each mode. Their
+chains belong to either clock, so every scan port carries a delay against
+both clocks. Each chain holds the flops of one clock only, so the relation
+between a chain port timed against one clock and a flop of the other is
+timed although no such path is used. At the shard's clock tree it gave hold
+misses at 5,700 endpoints from the 250 ps between the two trees' mean
+arrivals, and the flow repairs them. A delay against the clock of each
+port's own chain only is the intended form, and is open. The functional budgets stay in place during shift, where they
 are met with the 10 ns clocks. The raw resets get a delay of 0 on their own
 clock only so that the timer counts their paths as constrained, and the
 bound of section 4 replaces their timing.
@@ -190,7 +184,7 @@ Endpoints                                      From                       Bound 
 ``u_acknowledge_sync.first_stage``             ``clk``                    1000 ps  acknowledge toggle into a synchroniser
 ``u_core_reset_sync.first_stage``              ``clk``                    1000 ps  core reset into a synchroniser
 ``copy_bist``, ``copy_drops``, ``copy_epoch``  ``clk``                    1000 ps  status held while its toggle crosses
-all endpoints of the raw resets                ``rst_n``, ``ring_rst_n``  1000 ps  asynchronous inputs (func, mbist)
+all endpoints of the raw resets                ``rst_n``, ``ring_rst_n``  1 cycle  asynchronous inputs
 =============================================  =========================  =======  ======================================
 
 A held word is captured at least one full cycle of the capturing clock
@@ -200,10 +194,11 @@ stable at capture in either direction. The shard holds no ``copy_drops`` or
 ``copy_epoch``, because its node reports zero there.
 
 The raw resets reach only the first stages of the reset synchronisers in
-the func and mbist modes. In shift ``test_mode`` passes them to every flop,
-while the tester holds both resets steady, so they are false paths there.
-A bound of one cycle would otherwise have to cross the whole strip into
-shard 3 (152 ps short in the flat timing of the placed databases).
+the func and mbist modes, with a bound of one ``clk`` cycle (1000 ps). In
+shift ``test_mode`` passes them to every flop while the tester holds both
+resets steady, and the bound is one shift cycle (10 ns). A bound of 1000 ps
+in shift would have to cross the whole strip into shard 3 (152 ps short in
+the flat timing of the placed databases).
 
 5 Sign-off configurations
 =========================

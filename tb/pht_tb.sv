@@ -514,6 +514,7 @@ module pht_tb;
     bit          response_fire;
     bit          fetch_fire;
     bit          fetch_new;
+    bit          response_counted;
     logic [21:0] tag;
     logic [1:0]  op;
     logic [2:0]  status;
@@ -609,9 +610,13 @@ module pht_tb;
       if (trace) begin
         $display("%0d response tag 0x%06h op %0d status %0d frame %0d", cycle, tag, op, status, frame);
       end
-      // Nothing is judged before a reset has acted
+      // Nothing is judged before a reset has acted. A response during a
+      // reset that answers no outstanding request is left out of the counts,
+      // because before the first reset it is only the power-on state.
+      response_counted = 1'b1;
       if (core_state != CORE_IDLE) begin
-        if (model.is_outstanding(tag)) begin
+        response_counted = model.is_outstanding(tag);
+        if (response_counted) begin
           void'(model.response(tag, op, status, frame, cycle));
         end
       end else begin
@@ -620,6 +625,8 @@ module pht_tb;
           fail(message);
         end
       end
+    end
+    if (response_fire && response_counted) begin
       response_count++;
       last_response_cycle = cycle;
       tag_response_cycle[tag] = cycle;
@@ -648,12 +655,13 @@ module pht_tb;
     fetch_new = mem_fetch_valid && !previous_fetch_stalled;
     if (fetch_new) begin
       current_fetch_id = 0;
-      fetch_count++;
       last_fetch_word = mem_fetch_data;
       if (trace) begin
         $display("%0d fetch frame %0d epoch %0d page 0x%010h", cycle, mem_fetch_data[55:43], mem_fetch_data[42:40], mem_fetch_data[39:0]);
       end
+      // Fetches are counted, like they are judged, only outside a reset
       if (core_state == CORE_IDLE) begin
+        fetch_count++;
         message = model.fetch_seen(mem_fetch_data[55:43], mem_fetch_data[42:40], mem_fetch_data[39:0], cycle, fetch_id);
         if (message != "") begin
           fail(message);

@@ -90,13 +90,9 @@ set raw_resets [get_ports {rst_n ring_rst_n}]
 # Both resets are asynchronous to both clocks. They reach the first stages
 # of the reset synchronisers, or every flop through the test_mode bypass,
 # and are bounded to one core cycle.
-if {$sdc_mode eq "shift"} {
-  # The tester holds both resets steady through shift, and they reach the
-  # flops only through the test_mode bypass, so no edge is timed.
-  set_false_path -from $raw_resets
-} else {
-  set_max_delay 1000 -ignore_clock_latency -from $raw_resets
-}
+# In shift the tester holds both resets steady, and the bound is one shift
+# cycle.
+set_max_delay $clk_period -ignore_clock_latency -from $raw_resets
 # No hold relation exists with an asynchronous edge.
 set_false_path -hold -from $raw_resets
 

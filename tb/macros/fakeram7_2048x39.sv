@@ -4,7 +4,8 @@
 
 // Replaces the kit model, whose write ORs the data into the stored word.
 // A plusarg +bist_fault=TEXT makes bit 0 of word 5 stuck at 1 in every
-// instance whose hierarchical name contains TEXT.
+// instance whose hierarchical name holds the dot-separated parts of TEXT in
+// order.
 
 module fakeram7_2048x39 (
   output logic [38:0] rd_out,
@@ -24,15 +25,41 @@ module fakeram7_2048x39 (
   string       instance_name;
 
   // Fault injection
+  // The gate-level simulation names a flattened instance with a prefix
+  // (u_u_table_b1w3.u_macro for u_table_b1w3.u_macro), so each part of the
+  // text is searched for in turn instead of the whole text.
+  function automatic bit name_holds(string name, string text);
+    string part;
+    int    part_start;
+    int    from;
+    bit    found;
+
+    part_start = 0;
+    from       = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.substr(i, i) == ".") begin
+        part  = text.substr(part_start, i - 1);
+        found = 1'b0;
+        for (int j = from; j + part.len() <= name.len() && !found; j++) begin
+          if (name.substr(j, j + part.len() - 1) == part) begin
+            found = 1'b1;
+            from  = j + part.len();
+          end
+        end
+        if (!found) begin
+          return 1'b0;
+        end
+        part_start = i + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
     fault_active  = 1'b0;
     instance_name = $sformatf("%m");
     if ($value$plusargs("bist_fault=%s", fault_text) && fault_text.len() > 0) begin
-      for (int i = 0; i + fault_text.len() <= instance_name.len(); i++) begin
-        if (instance_name.substr(i, i + fault_text.len() - 1) == fault_text) begin
-          fault_active = 1'b1;
-        end
-      end
+      fault_active = name_holds(instance_name, fault_text);
     end
     if (fault_active) begin
       $display("fakeram7_2048x39: bit 0 of word %0d stuck at 1 in %s", FAULT_ADDRESS, instance_name);
