@@ -94,19 +94,20 @@ Ports                          Input    Output   Clock         Modes
 ``host_*``                     400 ps   400 ps   ``clk``       all
 ``mem_*``                      450 ps   450 ps   ``clk``       all
 ``ring_in_*``, ``ring_out_*``  2000 ps  2000 ps  ``ring_clk``  all
-``scan_*``, ``test_mode``      200 ps   200 ps   both          func, mbist
-``scan_*``, ``test_mode``      2000 ps  2000 ps  both          shift
+``scan_*``, ``test_mode``      200 ps   200 ps   see below     func, mbist
+``scan_*``, ``test_mode``      2000 ps  2000 ps  see below     shift
 ``rst_n``, ``ring_rst_n``      0 ps     \-       own clock     all
 =============================  =======  =======  ============  ===========
 
-The scan ports are given a fifth of the ``clk`` period in each mode. Their
-chains belong to either clock, so every scan port carries a delay against
-both clocks. Each chain holds the flops of one clock only, so the relation
-between a chain port timed against one clock and a flop of the other is
-timed although no such path is used. At the shard's clock tree it gave hold
-misses at 5,700 endpoints from the 250 ps between the two trees' mean
-arrivals, and the flow repairs them. A delay against the clock of each
-port's own chain only is the intended form, and is open. The functional budgets stay in place during shift, where they
+The scan ports are given a fifth of the ``clk`` period in each mode. Each
+chain holds the flops of one clock, so each chain port is timed against the
+clock of its own chain, found by following the port's net through buffers
+to the chain's first or last flop. A chain port that reaches no flop (a
+shard's chain at the top) keeps both clocks. ``scan_en`` and ``test_mode``
+reach the flops of both clocks and carry a delay against each. With every
+chain port timed against both clocks, the 250 ps between the shard's two
+tree arrivals gave hold misses of up to 138 ps at the first flop of each
+chain. The functional budgets stay in place during shift, where they
 are met with the 10 ns clocks. The raw resets get a delay of 0 on their own
 clock only so that the timer counts their paths as constrained, and the
 bound of section 4 replaces their timing.
