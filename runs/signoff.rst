@@ -1,0 +1,45 @@
+.. ===========================================================================
+.. signoff.rst : whole sign-off runs of pht_shard and pht_top
+.. ===========================================================================
+
+=================
+Whole sign-off runs
+=================
+
+1 pht_shard
+===========
+
+``signoff run signoff/pht_shard.toml -j 4 --record`` ran on the routed
+database of shard run 09 (build/pht_shard/final.odb and final.gds) in the
+func, shift and mbist modes at the SS, TT and FF corners. It ended in
+SIGNOFF OPEN: 24 checks passed, and mutants, slack and electrical are open
+(signoff/pending). Its figures are in runs/signoff.csv. The main figures are
+given in the following table.
+
+==========================  ===============================================
+Figure                      Value
+==========================  ===============================================
+setup slack, func, SS       -14.2 ps, 12 of 7,969 endpoints, -80.5 ps in all
+hold slack, func, FF        +9.0 ps
+setup slack, shift, SS      +805 ps
+clock latency, skew         283 ps, 81 ps (clk, SS)
+power (workload)            30.9 mW, 22.6 mW of it in the memories
+IR drop                     0.22% (1.6 mV), limit 1.0%
+DRC                         0 judged, 20,264 markers in 12 stock-block rules
+LVS                         passed (metal traced to the cells' pins)
+utilisation                 53.4% (cells, taps and memories over the core)
+coverage                    100% lines, 99.6% branches
+mutants                     25 of 30 (83.3%, bar 85%), control 85%
+==========================  ===============================================
+
+The database was built with the constraints of commit ``6a799ac``. The run
+read those of commit ``9571cc5``, in which the chain ports are timed
+against their own chain's clock and the raw resets are bounded by one
+cycle of the mode's clock. The flow's repair did not see that form.
+
+Two earlier whole runs on the same database were stopped or superseded.
+The first, with pending rows from before routing, failed on rows under
+which nothing failed, on the bench's power-on counts and fault naming at
+gate level, and on the constant select outputs. The second showed hold
+misses of up to 138 ps at the first flop of each chain, from the chain
+ports timed against both clocks, and was stopped for the per-chain form.
