@@ -69,7 +69,13 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 G    placement           -96.2     -0.16     \-        \-        5,122.3     68.6    32,365  \-     pht_top_place.rst
 H    placement           +2.4      0.00      30.8      0.099     5,130.4     68.6    32,487  13.8   pht_top_place.rst
+I    clock tree          -105.2    -174.9    +12.4     \-        \-          69.1    40,086  10.9   pht_top_route.rst
+I    global route        -243.6    -118.8    +14.1     0         \-          69.2    41,171  11.4   pht_top_route.rst
+I    routed, extracted   -521.9    -32.1     -18.6     6 DRC     \-          \-      \-      \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
+
+Run I's figures are the flow's own mode, in which the raw resets and the test
+controls are free. The sign-off run of its database is in signoff.rst.
 
 2 Placed shard
 ==============

@@ -43,3 +43,36 @@ which nothing failed, on the bench's power-on counts and fault naming at
 gate level, and on the constant select outputs. The second showed hold
 misses of up to 138 ps at the first flop of each chain, from the chain
 ports timed against both clocks, and was stopped for the per-chain form.
+
+2 pht_top
+=========
+
+``signoff run signoff/pht_top.toml -j 10 --record`` ran on the routed top of
+top run I (build/pht_top/final.odb and final.gds, with the shard's GDS
+merged) and the views of the routed shard. When this record was written,
+after 34 minutes, every check but routing and levels had reported. The
+results are given in the following table.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure or cause
+=======================  ======  ==========================================================
+lock, design, bench      pass
+coverage, mutants        pass
+gatesim, equiv, rtl      pass    shard netlists in place of their RTL, from four starts
+crossings, constrained   pass
+exceptions, clocks, sdc  pass
+placement, macros, grid  pass
+power, parasitics        pass
+corners                  pass
+slack                    fail    shard chain ports across the strip (setup -37.8 ps in,
+                                 -119.6 ps out), hub chain input hold -9.5 ps
+electrical               fail    16 pins at up to 0.329 ns of slew against 0.32 ns
+ir                       fail    VDD 2.72% at shard 1 against 1.5%
+drc                      fail    M6 mesh straps 1.6 um wide (limit 0.64 um), V7 enclosure
+lvs                      fail    one short of VDD to two ring_out_data bits
+routing, levels          \-      not reported yet
+=======================  ======  ==========================================================
+
+The functional paths of the top meet setup and hold at every corner in the
+func and mbist modes. The misses in slack all start or end at a chain
+port.

@@ -55,4 +55,3 @@ read_sdc $::env(SDC_FILE)
 read_sdc $::env(SCAN_SDC_FILE)
 report_clocked_timing $build_dir/final_timing.rpt
 report_cell_usage $build_dir/final_cells.rpt
-save_layout_image $build_dir/final.png

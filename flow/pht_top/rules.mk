@@ -153,6 +153,10 @@ TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
                     $(PROJECT_DIR)/$(TOP_ABSTRACT)/pht_shard.lef
 
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/pht_top/picture.py
+	$(TOP_PYTHON) flow/pht_top/picture.py --def $(PROJECT_DIR)/$(TOP_DIR)/final.def \
+	  $(addprefix --lef ,$(TOP_PICTURE_LEFS)) --width 1000 --png $(PROJECT_DIR)/$@
+
 $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb flow/pht_top/picture.py
 	$(TOP_PYTHON) flow/pht_top/picture.py --def $(PROJECT_DIR)/$(TOP_DIR)/5_place.def \
 	  $(addprefix --lef ,$(TOP_PICTURE_LEFS)) --width 1000 --png $(PROJECT_DIR)/$@
@@ -172,4 +176,4 @@ cts-top: $(TOP_DIR)/6_cts.odb
 groute-top: $(TOP_DIR)/7_groute.odb
 droute-top: $(TOP_DIR)/8_droute.odb
 final-top: $(TOP_DIR)/final.gds
-picture-top: $(TOP_DIR)/5_place.png
+picture-top: $(TOP_DIR)/5_place.png $(TOP_DIR)/final.png
