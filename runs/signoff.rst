@@ -49,9 +49,10 @@ ports timed against both clocks, and was stopped for the per-chain form.
 
 ``signoff run signoff/pht_top.toml -j 10 --record`` ran on the routed top of
 top run I (build/pht_top/final.odb and final.gds, with the shard's GDS
-merged) and the views of the routed shard. When this record was written,
-after 34 minutes, every check but routing and levels had reported. The
-results are given in the following table.
+merged) and the views of the routed shard. It ended in SIGNOFF FAIL after 44
+minutes, with 22 checks passed, levels open (the shard is OPEN) and six
+failed. Its figures are in runs/signoff.csv. The results are given in the
+following table.
 
 =======================  ======  ==========================================================
 Check                    Result  Figure or cause
@@ -70,9 +71,13 @@ electrical               fail    16 pins at up to 0.329 ns of slew against 0.32 
 ir                       fail    VDD 2.72% at shard 1 against 1.5%
 drc                      fail    M6 mesh straps 1.6 um wide (limit 0.64 um), V7 enclosure
 lvs                      fail    one short of VDD to two ring_out_data bits
-routing, levels          \-      not reported yet
+routing                  fail    2 shorts and 4 spacing markers, VDD against ring output
+                                 pins on M4 at the east edge
+levels                   open    pht_shard is SIGNOFF OPEN
 =======================  ======  ==========================================================
 
-The functional paths of the top meet setup and hold at every corner in the
-func and mbist modes. The misses in slack all start or end at a chain
+The pending rows of the top were written while the run went on, so the
+run itself reports its misses as failed rather than open. The functional
+paths of the top meet setup and hold at every corner in the func and
+mbist modes. Power is 145.7 mW in the workload. The misses in slack all start or end at a chain
 port.
