@@ -124,6 +124,17 @@ name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
 # ===========================================================================
+# Function
+# ===========================================================================
+
+# The shard's own bench drives the latch table up to its last entry, which
+# the top's ports never reach
+[[extra_bench]]
+top      = "pht_shard_tb"
+files    = ["tb/macros/fakeram_256x64.sv", "tb/pht_shard_tb.sv"]
+plusargs = ["+test=latch +seed=1", "+test=clear +seed=2", "+test=ladder +seed=3"]
+
+# ===========================================================================
 # Scan
 # ===========================================================================
 
