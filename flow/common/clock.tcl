@@ -140,7 +140,7 @@ proc attach_macro_clocks {detached buffer_master lead window report_file} {
 # the difference between these estimates and sign-off's extraction
 proc repair_clocked_timing {setup_margin hold_margin {displacement {}}} {
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   if {$displacement eq ""} {
@@ -170,7 +170,8 @@ proc report_clocked_timing {file} {
 proc repair_routed_timing {setup_margin hold_margin max_wire_length congestion_file {displacement {}}} {
   for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
-    repair_design -max_wire_length $max_wire_length
+    repair_design -max_wire_length $max_wire_length \
+      -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     global_route -start_incremental

@@ -47,6 +47,12 @@ set make_tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set set_rc_tcl      $platform_dir/setRC.tcl
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Electrical repair aims 10% inside the Liberty limits: sign-off of run 09
+# (shard) and run I (top) found pins at and over the 0.32 ns slew limit
+# after a repair that had no margin.
+set repair_slew_margin 10
+set repair_cap_margin  10
+
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------

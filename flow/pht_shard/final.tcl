@@ -6,13 +6,14 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/eco.tcl
 source $flow_dir/pht_shard/settings.tcl
 source $flow_dir/pht_shard/settings_route.tcl
 source $flow_dir/pht_shard/settings_final.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_corner_libs {slow fast}
-read_db $build_dir/8_droute.odb
+read_db $build_dir/8_eco.odb
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -23,14 +24,9 @@ filler_placement $filler_cells
 global_connect
 check_legal_placement $build_dir/final_check.rpt
 
-# A parasitics node is named after its net, and a net that shares its name
-# with an instance is then read as a pin of that instance. Such nets, the
-# memories' own clock nets among them, are renamed.
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
+# Nets that share an instance's name are renamed for the parasitics
+# (flow/common/eco.tcl).
+rename_instance_named_nets
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

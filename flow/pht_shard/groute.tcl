@@ -42,7 +42,7 @@ read_sdc $::env(SCAN_SDC_FILE)
 # Repair
 # ---------------------------------------------------------------------------
 
-repair_routed_timing $setup_margin $hold_margin $max_wire_length $build_dir/7_groute_congestion_repair.rpt
+repair_routed_timing $groute_setup_margin $hold_margin $max_wire_length $build_dir/7_groute_congestion_repair.rpt
 check_legal_placement $build_dir/7_groute_check.rpt
 
 # ---------------------------------------------------------------------------

@@ -10,6 +10,11 @@ set clock_wire_layer    M5
 set clock_layers        {M4 M5}
 set setup_margin        10
 set hold_margin         15
+# Run 09 read +9.6 ps at global route and -14.2 ps once routed and
+# extracted, so global route repairs to a wider setup margin.
+set groute_setup_margin 30
+# The repair on the routed database aims just inside the limits.
+set eco_setup_margin    5
 set macro_clock_buffer  BUFx4_ASAP7_75t_L
 
 # Memories are clocked 40 to 80 ps ahead of the registers' mean arrival,
