@@ -172,6 +172,26 @@ is bounded by ``set_max_delay -ignore_clock_latency`` and has its hold check
 removed by ``set_false_path -hold``. No clock groups are used, so any other
 path between the clocks stays timed and shows as a violation.
 
+``scan_en`` and ``test_mode`` are timed against both clocks, each reference
+for the flops of its own clock. Their hold check from one clock's reference
+to the other clock's flops is removed by ``set_false_path -hold`` at both
+levels. In the flow's own mode, where both inputs are free, that check read
+-108 ps at every scan enable pin of the shard (the ``clk`` tree is about
+250 ps later than the ``ring_clk`` tree), which hold repair would have
+met by buffering the enable tree. The sign-off modes hold both inputs constant, so none of these paths is
+timed there. The setup checks against both references stay.
+
+At the top, the flow's own mode also bounds every path from ``scan_en`` and
+``test_mode`` by a maximum delay of 5 ns, half the 10 ns shift period, in
+place of the fifth of a ``clk`` cycle. Their 7,000 loads along the strip
+are reached through a buffer chain of about 14 stages (1.4 ns), and setup
+repair at the top's clock tree stage stalled on it (7,974 endpoints at
+-1,355 ps, no progress in 25 minutes, in a trial top run on the placed
+shard's views). Both inputs change only between shift and capture, under
+the shift clock, and no mode of the Holbeach-PHT requirements captures at
+speed after shift. The sign-off modes hold both constant and do not read
+this bound.
+
 The bounded paths are listed in the following table. The registers keep
 their RTL names in the synthesised netlist, and every one named is inside
 ``u_ring_node``.
@@ -200,6 +220,15 @@ shift ``test_mode`` passes them to every flop while the tester holds both
 resets steady, and the bound is one shift cycle (10 ns). A bound of 1000 ps
 in shift would have to cross the whole strip into shard 3 (152 ps short in
 the flat timing of the placed databases).
+
+The top's flow runs in a mode of its own with ``test_mode`` free, so both
+kinds of path are live there at once. Held to 1000 ps, the bypass into
+every hub flop stalled setup repair at the clock tree stage (1,571
+endpoints at -786 ps in a trial top run on the placed shard's views),
+because the input delay at the tree's mean arrival leaves only about
+350 ps of the bound. In that mode the raw resets are bounded at 5 ns, half
+a shift cycle, and their paths into the reset synchronisers and the
+shards' reset pins keep 1000 ps. The sign-off modes keep the bounds above.
 
 5 Sign-off configurations
 =========================

@@ -593,28 +593,59 @@ leaves shard 3 on the east edge.
 15 Power grid
 =============
 
-The grid layers are given in the following table. The pitches are starting
-values for the first power run.
+The grid layers are given in the following table. Straps of one net and
+the other alternate, so the pitch is that of each net.
 
-=========  =========  ==========  =================================================
-Level      Layer      Direction   Use
-=========  =========  ==========  =================================================
-shard      M1, M2     horizontal  standard cell rails, 0.54 um pitch
-shard      M3         vertical    straps, 5.4 um pitch
-shard      M5         vertical    straps, 10.8 um pitch, reaching the memories' M4
-                                  supply pins, and the shard's supply pins
-top        M6         horizontal  none over the shards, left to top signal routing
-top        M7         vertical    none over the shards, left to top signal routing
-top        M8         horizontal  straps, stacked vias to the shards' M5 pins
-top        M9         vertical    straps, supply from the bump sites
-=========  =========  ==========  =================================================
+=========  ========  ==========  =====================================================
+Level      Layer     Direction   Use
+=========  ========  ==========  =====================================================
+shard      M1, M2    horizontal  standard cell rails, 0.54 um pitch
+shard      M3        vertical    straps 0.090 um, 10.8 um pitch
+shard      M5        vertical    straps 0.120 um, 2.976 um pitch, reaching the
+                                 memories' M4 supply pins, and the shard's supply pins
+top        M1, M2    horizontal  rails in the hub, the channels and the east strip
+top        M5        vertical    straps 0.120 um, 5.4 um pitch, outside the shards
+top        M6        horizontal  straps 0.608 um, 5.4 um pitch, landing on the
+                                 shards' M5 pins wherever they cross
+top        M7        vertical    straps 0.544 um, 5.4 um pitch
+top        M8        horizontal  straps 1.6 um, 10.8 um pitch
+top        M9        vertical    straps 1.6 um, 10.8 um pitch, the top's supply pins
+=========  ========  ==========  =====================================================
+
+Each layer is joined only to its neighbours. The first plan stacked vias
+from the M8 straps straight down to the shards' M5 pins, which left M6
+landing pads 1.5 um high against M6's maximum width of 0.64 um and V7 cuts
+without M7 enclosure (top run I, sign-off DRC). The M6 and M7 straps are
+odd multiples of their layers' 32 nm minimum width, as the ASAP7 rules ask
+of wide lines, and stay under the maximum width. The V6 cuts between them
+are placed on a 0.34 um pitch across the strap.
+
+The M6 and M7 widths and pitch were chosen from an OpenROAD PSM analysis
+of the top's grid alone, with each shard drawn as 30.9 mW at one point and
+the bumps of "Constraints and budgets", section 5.2. The drop at shard 1's
+point is given in the following table.
+
+=============================================  ==========
+M6 and M7 straps                               Drop (mV)
+=============================================  ==========
+none, M8 stacked onto the shards (run I)       19.0
+M6 0.288 um and M7 0.544 um, 10.8 um pitch     22.7
+M6 0.608 um and M7 0.544 um, 5.4 um pitch      13.0
+=============================================  ==========
+
+The drop is set by the spreading resistance around the point at which a
+shard's current enters, so the lower straps near it matter more than the
+mesh. 13.0 mV is still above the top's share of 10.5 mV. A finer M8 and M9
+mesh would need a new set of bump points. The trial script was run outside
+the flow and is not kept, so these figures are a guide only, and the top's
+sign-off run gives the drop that counts.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 because their drops add: 1.0% inside a shard and 1.5% at the top. The top
-takes its supply at bump sites on M9, with VDD and VSS sites alternating on a
-44 um grid (each net every 88 um along the strip). The drop analysis charges
-2 mW to each 256-word memory and 4 mW to the free-frame memory, 72 mW in
-all, and takes the standard cells' power from the workload run's activity.
+takes its supply at bump sites on M9 on a 32.4 um checkerboard, as section
+5.2 of "Constraints and budgets" gives. The drop analysis charges 2 mW to
+each 256-word memory and 4 mW to the free-frame memory, 72 mW in all, and
+takes the standard cells' power from the workload run's activity.
 
 16 Sizes and margins
 ====================

@@ -179,7 +179,7 @@ proc place_edge {ports edge layer from to} {
 # the host and memory ports stand over that part of the hub only.
 set waiter_width [microns [[[lindex $waiters 0] getMaster] getWidth]]
 set pin_from  [expr {$waiter_x + $waiter_width + $pin_clearance}]
-set pin_to    [expr {$hub_width - $pin_clearance}]
+set pin_to    [expr {$hub_width - $pin_clearance - $chain_zone_width}]
 set pin_split [expr {($pin_from + $pin_to) / 2}]
 
 # Host link on the north edge: requests over the input stage, responses
@@ -195,12 +195,37 @@ place_edge [concat mem_fetch_valid mem_fetch_ready [bus_bits mem_fetch_data*]] \
 place_edge [concat mem_fill_valid [bus_bits mem_fill_epoch*] [bus_bits mem_fill_frame*]] \
   south M5 $pin_split $pin_to
 
+# A shard's chain ports stand west of it, inputs on the north edge and
+# outputs on the south edge, so that each crosses only the channel to the
+# shard's own chain pins (run I timed them across up to 600 um of the strip
+# from the west edge and missed setup by up to 120 ps). Shard 0's stand at
+# the east end of the hub, clear of it by the pin clearance.
+set chains       [llength [bus_bits scan_in*]]
+set shard_chains [expr {($chains - $hub_chains) / [llength $shards]}]
+foreach shard $shards x $shard_x index {0 1 2 3} {
+  if {$index == 0} {
+    set zone_to [expr {$hub_width - $pin_clearance}]
+  } else {
+    set zone_to [expr {$x - $chain_zone_margin}]
+  }
+  set zone_from [expr {$zone_to - $chain_zone_width}]
+  set first [expr {$index * $shard_chains}]
+  set ins {}
+  set outs {}
+  for {set chain $first} {$chain < $first + $shard_chains} {incr chain} {
+    lappend ins "scan_in\[$chain\]"
+    lappend outs "scan_out\[$chain\]"
+  }
+  place_edge $ins north M5 $zone_from $zone_to
+  place_edge $outs south M5 $zone_from $zone_to
+}
+
 # Clocks, resets, test controls and the ring input in the middle of the
-# west edge, with each scan chain's input and output side by side
-set chains [llength [bus_bits scan_in*]]
-set half   [expr {$chains / 2}]
+# west edge, with each hub chain's input and output side by side
+set hub_first [expr {$chains - $hub_chains}]
+set half      [expr {$hub_first + $hub_chains / 2}]
 set west_ports [concat \
-  [chain_pins 0 [expr {$half - 1}]] \
+  [chain_pins $hub_first [expr {$half - 1}]] \
   scan_en test_mode rst_n clk ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data*] \
   [chain_pins $half [expr {$chains - 1}]]]
 place_edge $west_ports west M4 1.0 [expr {$die_height - 1.0}]

@@ -192,7 +192,8 @@ fail_on_unconstrained $build_dir/5_place_constraints.rpt
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length \
+  -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

@@ -39,6 +39,11 @@ set memory_halo         1.0
 # memories and of shard 0.
 set pin_clearance       5.0
 
+# Each shard's chain ports take a zone this wide on the north and south
+# edges, ending this far west of the shard (inside the channel).
+set chain_zone_width    5.0
+set chain_zone_margin   2.7
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
@@ -49,6 +54,18 @@ set m5_strap_width      0.120
 set m5_strap_spacing    0.072
 set m5_strap_pitch      5.4
 set m5_strap_offset     0.3
+# M6 and M7 straps: odd multiples of the layers' 32 nm minimum width (M6
+# 19x, M7 17x), under the 0.64 um maximum width, a VDD and a VSS strap
+# every 5.4 um each. With M6 at 0.288 um every 10.8 um, an own PSM test on
+# the grid alone put the drop at shard 1's supply node at 22.7 mV; with
+# these straps, 13.0 mV (see doc/plan.rst, power grid).
+set m6_strap_width      0.608
+set m6_strap_spacing    2.092
+set m6_strap_offset     1.0
+set m7_strap_width      0.544
+set m7_strap_spacing    2.156
+set m7_strap_offset     1.0
+set upper_strap_pitch   5.4
 set mesh_width          1.6
 set mesh_spacing        3.8
 set mesh_pitch          10.8
@@ -68,6 +85,11 @@ set m9_resistance       8.9e-3
 # pdngen's default arrays.
 set stack_cut_pitch     0.078
 set mesh_cut_pitch      0.114
+# V6 cuts between M6 and M7 straps need a wider pitch across the strap than
+# pdngen's default array.
+set m6_m7_cut_pitch     {0.34 0.08}
+# Supply vias stay this far from an edge port's shape.
+set port_via_clearance  0.2
 
 # ---------------------------------------------------------------------------
 # Scan

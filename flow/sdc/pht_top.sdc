@@ -96,6 +96,17 @@ set raw_resets [get_ports {rst_n ring_rst_n}]
 # In shift the tester holds both resets steady, and the bound is one shift
 # cycle.
 set_max_delay $clk_period -ignore_clock_latency -from $raw_resets
+# The flow's own mode leaves test_mode free, so the bypass into every flop
+# would be held to the functional bound, which only shift uses and then at
+# 10 ns (setup repair stalled on 1,571 such endpoints at the tree stage).
+# There the bypass gets half a shift cycle, and the synchronisers and the
+# shards' reset pins keep one core cycle.
+if {$sdc_mode eq "flow"} {
+  set_max_delay [expr {5 * $clk_period}] -ignore_clock_latency -from $raw_resets
+  set_max_delay $clk_period -ignore_clock_latency -from $raw_resets \
+    -to [concat [get_cells {u_core_reset.u_sync.* u_ring_reset.u_sync.*}] \
+           [get_pins {u_shard*/rst_n u_shard*/ring_rst_n}]]
+}
 # No hold relation exists with an asynchronous edge.
 set_false_path -hold -from $raw_resets
 

@@ -17,6 +17,21 @@ set_input_delay  {*}$core_reference -max $scan_budget $scan_controls
 set_input_delay  {*}$core_reference -min 0 $scan_controls
 set_input_delay  {*}$ring_reference -max $scan_budget -add_delay $scan_controls
 set_input_delay  {*}$ring_reference -min 0 -add_delay $scan_controls
+# Each reference times the flops of its own clock. Hold from one clock's
+# reference to the other clock's flops has no meaning, as between the two
+# clocks elsewhere. Left in, it read -108 ps at every scan enable pin of the
+# flow's own mode (clk's tree is 250 ps later than ring_clk's). Sign-off
+# holds scan_en and test_mode constant in every mode and times none of this.
+set_false_path -hold -from [get_clocks ring_clk] -through $scan_controls -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through $scan_controls -to [get_clocks ring_clk]
+
+# Both inputs are free only in the flow's own mode, where their 7,000 loads
+# along the strip can't meet a fifth of a cycle and setup repair stalled on
+# them. They change only between shift and capture on the 10 ns shift
+# clock, so the flow bounds them at half the shift period instead.
+if {[info exists sdc_mode] && $sdc_mode eq "flow"} {
+  set_max_delay [expr {5 * [get_property [get_clocks clk] period]}] -from $scan_controls
+}
 
 # Each chain holds the flops of one clock, so each chain port is timed
 # against that clock only. The clock is found by following the port's net
@@ -47,6 +62,16 @@ proc chain_clock {net_name direction} {
   return ""
 }
 
+# In the flow's own mode the chain inputs' minimum delay is taken 20 ps
+# earlier, so that hold repair leaves that much more on them: sign-off of
+# top run I found a hub chain input 9.5 ps short of hold at SS
+# (scan_in[55]) after a flow repair to a 15 ps margin.
+if {[info exists sdc_mode] && $sdc_mode eq "flow"} {
+  set scan_in_min -20
+} else {
+  set scan_in_min 0
+}
+
 foreach port [get_ports scan_in*] {
   switch [chain_clock [get_full_name $port] in] {
     clk      { set references [list $core_reference] }
@@ -56,7 +81,7 @@ foreach port [get_ports scan_in*] {
   set add {}
   foreach reference $references {
     set_input_delay {*}$reference -max $scan_budget {*}$add $port
-    set_input_delay {*}$reference -min 0 -add_delay $port
+    set_input_delay {*}$reference -min $scan_in_min -add_delay $port
     set add -add_delay
   }
 }
