@@ -175,7 +175,8 @@ path between the clocks stays timed and shows as a violation.
 ``scan_en`` and ``test_mode`` are timed against both clocks, each reference
 for the flops of its own clock. Their hold check from one clock's reference
 to the other clock's flops is removed by ``set_false_path -hold`` at both
-levels. In the flow's own mode, where both inputs are free, that check read
+levels, in the flow's own mode only, since no sign-off mode has such a
+path. In the flow's own mode, where both inputs are free, that check read
 -108 ps at every scan enable pin of the shard (the ``clk`` tree is about
 250 ps later than the ``ring_clk`` tree), which hold repair would have
 met by buffering the enable tree. The sign-off modes hold both inputs constant, so none of these paths is

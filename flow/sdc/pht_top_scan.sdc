@@ -19,11 +19,14 @@ set_input_delay  {*}$ring_reference -max $scan_budget -add_delay $scan_controls
 set_input_delay  {*}$ring_reference -min 0 -add_delay $scan_controls
 # Each reference times the flops of its own clock. Hold from one clock's
 # reference to the other clock's flops has no meaning, as between the two
-# clocks elsewhere. Left in, it read -108 ps at every scan enable pin of the
-# flow's own mode (clk's tree is 250 ps later than ring_clk's). Sign-off
-# holds scan_en and test_mode constant in every mode and times none of this.
-set_false_path -hold -from [get_clocks ring_clk] -through $scan_controls -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -through $scan_controls -to [get_clocks ring_clk]
+# clocks elsewhere. In the flow's own mode, where both inputs are free, it
+# read -108 ps at every scan enable pin (clk's tree is 250 ps later than
+# ring_clk's). The sign-off modes hold both inputs constant, so the
+# exception is set in the flow's mode only.
+if {[info exists sdc_mode] && $sdc_mode eq "flow"} {
+  set_false_path -hold -from [get_clocks ring_clk] -through $scan_controls -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -through $scan_controls -to [get_clocks ring_clk]
+}
 
 # Both inputs are free only in the flow's own mode, where their 7,000 loads
 # along the strip can't meet a fifth of a cycle and setup repair stalled on
