@@ -34,12 +34,18 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 09   clock tree          +8.5      0         -17.2     \-        \-          52.8    30,399  9.9    shard_07_clock_tree_and_routing.rst
 09   global route        +9.6      0         +15.1     0         \-          53.4    31,113  10.7   shard_07_clock_tree_and_routing.rst
 09   routed, extracted   -14.2     -0.08     +9.0      0 DRC     \-          53.45   \-      \-     shard_07_clock_tree_and_routing.rst
+10   placement           -49.7     -3.35     +11.8     \-        \-          50.8    26,592  10.6   shard_10_eco.rst
+10   clock tree          +8.6      0         +13.5     \-        \-          52.7    30,274  10.0   shard_10_eco.rst
+10   global route        +1.8      0         +14.9     0         \-          53.4    30,919  13.1   shard_10_eco.rst
+10   routed, extracted   -18.0     -0.07     +8.0      0 DRC     \-          \-      \-      \-     shard_10_eco.rst
+10   swapped (final)     +6.6      0         +8.0      0 DRC     \-          \-      \-      \-     shard_10_eco.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
 propagated clocks, setup at the slow corner and hold at the fast one in one
 session. Runs 07 and 08 were stopped after the stage shown. Run 09 is the
-database of the first whole sign-off run.
+database of the first whole sign-off run, and run 10 that of the second,
+with a threshold-voltage swap stage after routing.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than
@@ -72,10 +78,17 @@ H    placement           +2.4      0.00      30.8      0.099     5,130.4     68.
 I    clock tree          -105.2    -174.9    +12.4     \-        \-          69.1    40,086  10.9   pht_top_route.rst
 I    global route        -243.6    -118.8    +14.1     0         \-          69.2    41,171  11.4   pht_top_route.rst
 I    routed, extracted   -521.9    -32.1     -18.6     6 DRC     \-          \-      \-      \-     pht_top_route.rst
+J    clock tree          +11.3     0         +13.2     \-        \-          69.0    39,908  10.2   this file
+J    global route        +10.7     0         +14.3     0         \-          69.1    40,359  10.1   this file
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
-controls are free. The sign-off run of its database is in signoff.rst.
+controls are free. Run J, on the views of shard run 10, has the chain ports
+beside their shards, M6 and M7 straps within the layers' width rules, and
+flow-mode bounds of 5 ns on the test controls and on the raw resets'
+bypass, so its flow-mode figures now show the functional paths. Its
+detailed routing was at 4 violations in its later passes when this record
+was written, and its sign-off run has not been made. The sign-off run of its database is in signoff.rst.
 
 2 Placed shard
 ==============

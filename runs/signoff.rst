@@ -9,6 +9,49 @@ Whole sign-off runs
 1 pht_shard
 ===========
 
+1.1 Shard run 10
+----------------
+
+``signoff run signoff/pht_shard.toml -j 3`` ran on the routed database of
+shard run 10 (after its threshold-voltage swaps) in the func, shift and
+mbist modes at the SS, TT and FF corners. The first run ended in SIGNOFF
+FAIL with 24 checks passed: ``exceptions`` (the two cross-clock hold
+exceptions of the test controls matched no path in any sign-off mode),
+``record``, and the pending rows of slack and electrical, under which
+nothing failed any more. With those exceptions set in the flow's mode only
+and the pending rows and runs/signoff.csv brought up to date, the second
+run on the same database (build/signoff/pht_shard_b) ended in SIGNOFF PASS
+with 28 checks passed and frozen, antenna, rebuilt, levels, goals and
+faults not applicable. The main figures are given in the following table.
+
+==========================  ===============================================
+Figure                      Value
+==========================  ===============================================
+setup slack, func, SS       +6.6 ps
+hold slack, func, FF        +8.0 ps
+setup slack, shift, SS      +810 ps
+clock latency, skew         267 ps, 67 ps (clk, SS)
+power (workload)            31.0 mW, 22.6 mW of it in the memories
+IR drop                     0.22% (1.6 mV), limit 1.0%
+DRC                         0 judged, 20,415 markers in 12 stock-block rules
+                            (40 of 198 windows)
+LVS                         passed (metal traced to the cells' pins)
+mutants                     29 of 30 (96.7%), control 19 of 20 (95.0%);
+                            83.3% and 85.0% by the top's bench alone, which
+                            is what binds at a release
+coverage                    100% lines, 100% branches
+utilisation                 53.38% (cells, taps and memories over the core)
+==========================  ===============================================
+
+The mutant survivors are line 316 of the latch table (frame compare of
+entry 15, which only fills and recalls reach) and line 128 (the release of
+entry 0, which the allocation falls back to). The shard's own testbench
+counts for the mutants and coverage checks but not at a release, where the
+top's bench alone gives 83.3% against the bar of 85%.
+
+1.2 Shard run 09
+----------------
+
 ``signoff run signoff/pht_shard.toml -j 4 --record`` ran on the routed
 database of shard run 09 (build/pht_shard/final.odb and final.gds) in the
 func, shift and mbist modes at the SS, TT and FF corners. It ended in
