@@ -73,6 +73,52 @@ add_pdn_connect -grid shard -layers {M5 M6} -cut_pitch $stack_cut_pitch
 pdngen
 
 # ---------------------------------------------------------------------------
+# M5 straps at the east and west edges
+# ---------------------------------------------------------------------------
+
+# The strap pattern leaves a VDD strap 0.16 um inside the east edge, and its
+# stacks down to the rails put an M4 pad in every row beside the ring output
+# pins on M4 (top run J: 4 M4 spacing markers that detailed routing could not
+# clear). A strap that close to an edge with M4 ports is taken out with every
+# via on it; the rails under it stay fed by the next strap pair, one strap
+# pitch inside.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set edge_margin [expr {round($edge_strap_clearance * [$block getDbUnitsPerMicron])}]
+set edge_straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" &&
+          ([$shape xMax] > [$die xMax] - $edge_margin || [$shape xMin] < [$die xMin] + $edge_margin)} {
+        lappend edge_straps [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set removed_edge 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach strap $edge_straps {
+        lassign $strap x0 x1 y0 y1
+        # The strap itself, its vias and the stacks' pads lie within its
+        # width; the rails and the M6 straps that cross it reach far wider.
+        if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1 &&
+            [$shape xMin] >= $x0 - $edge_margin && [$shape xMax] <= $x1 + $edge_margin} {
+          odb::dbSBox_destroy $shape
+          incr removed_edge
+          break
+        }
+      }
+    }
+  }
+}
+puts "M5 straps at the die's east and west edges: [llength $edge_straps], shapes removed: $removed_edge"
+
+# ---------------------------------------------------------------------------
 # Supply vias at the ports
 # ---------------------------------------------------------------------------
 
@@ -187,6 +233,7 @@ foreach shard [$block getInsts] {
     }
   }
 }
+puts $report "M5 straps removed at the east and west edges: [llength $edge_straps] ($removed_edge shapes)"
 puts $report "supply vias and pads removed at edge ports: $removed_at_ports"
 close $report
 

@@ -90,6 +90,9 @@ set mesh_cut_pitch      0.114
 set m6_m7_cut_pitch     {0.34 0.08}
 # Supply vias stay this far from an edge port's shape.
 set port_via_clearance  0.2
+# No M5 strap stands closer than this to the east or west die edge, whose
+# ports are on M4.
+set edge_strap_clearance 1.0
 
 # ---------------------------------------------------------------------------
 # Scan
