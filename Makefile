@@ -248,6 +248,15 @@ bench:
 ci: bench place-shard check-shard early-shard
 	$(MAKE) early-top TOP_SHARD_DB=$(SHARD_DIR)/5_place.odb TOP_ABSTRACT_NAME=shard_abstract_placed
 
+# Routed layout of the top, without the supply grid (runs/pht_top_route.png
+# is this picture as a 64-colour PNG)
+$(TOP_DIR)/final_route.png: $(TOP_DIR)/final.odb scripts/pictures/layout_image.tcl flow/common/reports.tcl
+	ODB_FILE=$< PNG_FILE=$@ $(OPENROAD) scripts/pictures/layout_image.tcl
+
+.PHONY: picture-top-route
+picture-top-route: $(TOP_DIR)/final_route.png
+	convert $< -colors 64 PNG8:runs/pht_top_route.png
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------

@@ -268,12 +268,13 @@ pitches), with VDD and VSS alternating in a checkerboard. Each rail's bumps
 are therefore 45.8 um apart on the diagonal and 64.8 um apart along a row.
 The array has 22 columns and 5 rows, centred on the 707.99 um by 177.0 um
 die, with its first site at x = 13.80 um and y = 23.70 um. A 16 um bump
-lands on the M9 strap of its net nearest its centre, and feeds it at its
-centre and 6 um to either side along the strap. The points follow the top
-grid's M9 straps of 1.6 um on a 10.8 um pitch, with VDD centred at
-x = 7.4 um + k x 10.8 um and VSS at x = 2.0 um + k x 10.8 um. All 330
-points were found on a strap of their own net in the top's power grid
-database. They must move with the grid or the outline.
+feeds every M9 strap of its net that lies wholly under it, at its centre
+and 6 um to either side along the strap. The top grid's M9 straps are
+1.6 um wide on a 10.8 um pitch, with VDD centred at x = 7.4 um + k x 10.8 um
+(65 straps) and VSS at x = 2.0 um + k x 10.8 um (66 straps), so a VDD bump
+covers two straps and a VSS bump one. This gives 330 VDD points and 165
+VSS points, which scripts/power/bump_sources.py writes into the top's
+sign-off configuration. They must move with the grid or the outline.
 
 The drop analysis takes 2 mW for each 256-word memory and 4 mW for the
 free-frame memory (Holbeach-PHT requirements, section 3). The fakeram

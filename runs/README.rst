@@ -78,17 +78,24 @@ H    placement           +2.4      0.00      30.8      0.099     5,130.4     68.
 I    clock tree          -105.2    -174.9    +12.4     \-        \-          69.1    40,086  10.9   pht_top_route.rst
 I    global route        -243.6    -118.8    +14.1     0         \-          69.2    41,171  11.4   pht_top_route.rst
 I    routed, extracted   -521.9    -32.1     -18.6     6 DRC     \-          \-      \-      \-     pht_top_route.rst
-J    clock tree          +11.3     0         +13.2     \-        \-          69.0    39,908  10.2   this file
-J    global route        +10.7     0         +14.3     0         \-          69.1    40,359  10.1   this file
+J    clock tree          +11.3     0         +13.2     \-        \-          69.0    39,908  10.2   pht_top_route.rst
+J    global route        +10.7     0         +14.3     0         \-          69.1    40,359  10.1   pht_top_route.rst
+J    routed, extracted   +14.7     0         -2.9      4 DRC     \-          \-      \-      \-     pht_top_route.rst
+K    clock tree          +11.3     0         +13.2     \-        \-          69.0    39,908  10.2   pht_top_route.rst
+K    global route        +10.7     0         +15.0     0         \-          69.1    40,356  10.1   pht_top_route.rst
+K    routed, extracted   +29.4     0         -3.7      0 DRC     \-          \-      40,356  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
 controls are free. Run J, on the views of shard run 10, has the chain ports
 beside their shards, M6 and M7 straps within the layers' width rules, and
 flow-mode bounds of 5 ns on the test controls and on the raw resets'
-bypass, so its flow-mode figures now show the functional paths. Its
-detailed routing was at 4 violations in its later passes when this record
-was written, and its sign-off run has not been made. The sign-off run of its database is in signoff.rst.
+bypass, so its flow-mode figures now show the functional paths. Run K took
+the M5 straps off the east and west edges, and its detailed routing ended
+with no violation. The routed hold figures of runs J and K are those of two
+hub chain inputs in the flow's own mode, whose minimum input delay lies
+below the sign-off budget. The sign-off runs of both databases are in
+signoff.rst.
 
 2 Placed shard
 ==============

@@ -67,3 +67,63 @@ and stopped at 6 violations after 49 iterations. After extraction, the
 flow's own mode shows -521.9 ps of setup and -18.6 ps of hold, from the
 raw resets, the test controls and the chain ports. In sign-off's func and
 mbist modes the functional paths meet setup and hold (runs/signoff.rst).
+
+4 Run J
+=======
+
+Run J (``make final-top`` on 8 threads, on the views of shard run 10) put
+each shard's chain ports on the north and south edges beside its shard,
+replaced the M6 mesh with M6 and M7 straps within the layers' width rules,
+took supply vias off the edge ports, and bounded the test controls and the
+raw resets' bypass by 5 ns in the flow's own mode. The figures are given in
+the following table, in the flow's own mode.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Routed,
+                                                    route       extracted
+==========================  ==========  ==========  ==========  ==========
+Setup WNS (ps)              0.0         +11.3       +10.7       +14.7
+Hold WNS (ps)               \-          +13.2       +14.3       -2.9
+Overflow                    \-          \-          0           4 markers
+Standard cells              32,453      39,908      40,359      \-
+SLVT share (%)              \-          10.2        10.1        \-
+Utilization (%)             68.5        69.0        69.1        \-
+==========================  ==========  ==========  ==========  ==========
+
+The routed hold figure is that of two hub chain inputs (``scan_in[58]`` and
+``[59]``) in the flow's own mode, whose minimum input delay is below the
+sign-off budget. Detailed routing took 114 minutes (27.2 GB at its peak)
+and ended with four M4 spacing markers between ring output pins at the east
+edge and the via stacks of a VDD M5 strap 0.16 um inside that edge. The
+sign-off run of its database (runs/signoff.rst) passed slack, electrical,
+DRC and LVS, and left the IR drop and those four markers open.
+
+5 Run K
+=======
+
+Run K removed every M5 strap within 1 um of the east or west edge, with
+its vias and stack pads (4 straps, 5,366 shapes, build/pht_top/3_pdn.rpt).
+Its tree and global route matched run J's figures to the picosecond
+(+11.3 ps and +10.7 ps setup, 40,356 cells at global route, no overflow).
+The first attempt at detailed routing was killed by the kernel's
+out-of-memory handler after 10 minutes, while a flat timing check and the
+sign-off run of run J shared the machine. The second attempt ran alone with
+that sign-off run.
+Detailed routing then took 92 minutes (11.4 hours of CPU, 27.2 GB at its
+peak) and ended with no violation. The router's count by pass was:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 12145.
+    [INFO DRT-0199]   Number of violations = 1289.
+    [INFO DRT-0199]   Number of violations = 860.
+    ...
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+
+After fill and extraction the flow's own mode gives +29.4 ps of setup and
+-3.7 ps of hold, the latter at ``scan_in[58]`` and ``[59]`` into the first
+flops of two hub chains, which the flow times from a minimum input delay of
+-20 ps and sign-off from its port budget of 0 ps. The routed top has
+40,356 standard cells besides 10,762 taps and 1,255,221 fillers. Its
+picture is runs/pht_top_route.png (``make picture-top-route``).

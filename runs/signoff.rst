@@ -90,6 +90,74 @@ ports timed against both clocks, and was stopped for the per-chain form.
 2 pht_top
 =========
 
+2.1 Top run K
+-------------
+
+``signoff run signoff/pht_top.toml -j 8 --record`` ran on the routed top of
+top run K (build/pht_top/final.odb and final.gds, with the GDS of shard run
+10 merged) and the views of shard run 10, in the func, shift and mbist
+modes at the SS, TT and FF corners. The results are given in the following
+table.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure or cause
+=======================  ======  ==========================================================
+lock, size, design       pass
+bench, coverage          pass
+mutants                  pass
+gatesim, equiv, rtl      pass    shard netlists in place of their RTL
+crossings, structure     pass
+placement, macros, grid  pass
+lvs                      pass    metal traced to the cells' and blocks' pins
+power, parasitics        pass    146.0 mW in the workload
+electrical               pass
+slack                    pass    setup +29.4 ps (SS), hold +1.9 ps (FF), the same in func
+                                 and mbist; shift setup +765.1 ps
+corners                  pass
+ir                       open    VDD 1.66% (11.6 mV) at shard 2, VSS 1.52% (10.7 mV) at
+                                 shard 3, against 1.5%
+drc                      pass    0 judged, 249,578 markers in 18 stock-block rules
+                                 (256 of 1,278 windows)
+routing                  pass    no marker of the router's checker
+levels                   pass    shard run 10 is SIGNOFF PASS on the same GDS
+=======================  ======  ==========================================================
+
+The run ended in SIGNOFF OPEN after about 90 minutes, with 28 checks passed,
+the IR drop open, and frozen, antenna, rebuilt, faults and record not
+applicable. Its figures are in runs/signoff.csv. The IR drop is taken apart
+in the design specification, section 15.
+
+2.2 Top run J
+-------------
+
+``signoff run signoff/pht_top.toml -j 3`` ran on the routed top of top run
+J, on the views of shard run 10, in 3 hours 13 minutes while the next run
+was being built beside it. It ended in SIGNOFF FAIL with 22 checks passed.
+Slack, electrical, DRC, LVS and levels failed only on their pending rows,
+which were left from run I and under which nothing failed any more. Open
+were the IR drop and the four M4 spacing markers of the router's checker
+at the east edge. ``record`` failed against figures recorded from run I.
+The results are given in the following table.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure or cause
+=======================  ======  ==========================================================
+slack                    pass    setup +14.7 ps, hold +2.5 ps, every mode and corner
+electrical, lvs          pass
+drc                      pass    0 judged, 250,686 markers in 18 stock-block rules
+                                 (256 of 1,278 windows)
+levels                   pass    the shard's run 10 is SIGNOFF PASS on the same GDS
+ir                       open    VDD 1.86% (13.0 mV) at shard 1, VSS 1.52% (10.7 mV) at
+                                 shard 3, against 1.5%
+routing                  open    4 M4 spacing markers, ring outputs against VDD stacks
+=======================  ======  ==========================================================
+
+The IR figure is taken apart in the design specification, section 15.
+Power was 146.0 mW in the workload.
+
+2.3 Top run I
+-------------
+
 ``signoff run signoff/pht_top.toml -j 10 --record`` ran on the routed top of
 top run I (build/pht_top/final.odb and final.gds, with the shard's GDS
 merged) and the views of the routed shard. It ended in SIGNOFF FAIL after 44
@@ -124,3 +192,52 @@ run itself reports its misses as failed rather than open. The functional
 paths of the top meet setup and hold at every corner in the func and
 mbist modes. Power is 145.7 mW in the workload. The misses in slack all start or end at a chain
 port.
+
+3 Own checks
+============
+
+``make check-static`` and ``make check-sim`` ran on the routed netlists,
+extracted parasitics and databases of top run K and shard run 10 (copies of
+build/pht_top and build/pht_shard, passed in through the STATIC_* and SIM_*
+variables), on 4 threads each. The results are given in the following
+table.
+
+=====================  ======  ==============================================================
+Check                  Result  Figure
+=====================  ======  ==============================================================
+check-flat-timing      fail    setup -36.4 ps in func and mbist at SS, ``rst_n`` into the
+                               first stage of shard 3's core reset synchroniser
+                               (3 endpoints); every other mode and corner passes, hold
+                               +2.9 ps at worst, shift setup +765.1 ps
+check-macro-paths      fail    18.1 ps worst read path slack against 40 ps (20 of the 32
+                               table memories below 40 ps); hub memories 95.6 to 622.9 ps;
+                               no test cell on any read path
+check-utilization      fail    53.38% of the shard's core against 52%
+check-channels         pass    10.8 um between each pair of shards
+check-slvt             pass    shard 13.2%, top 10.1%, engine 12.4% of 164,032 cells
+check-scan-chains      pass    68 chains, longest 369 flops, 21,706 of 21,706 scan flops
+check-scan-shift       pass    every chain shifts on its own clock and holds on the other
+check-gate-mbist       pass    35 of 35 memories 2,579 to 20,499 cycles after the first
+                               start; the injected fault in u_shard2.u_table_b1w2 named
+                               alone
+check-xprop            pass    no control output unknown after reset (Icarus, four-state)
+=====================  ======  ==============================================================
+
+``make check-sim-faults`` on the same netlists failed each gate-level check
+on its broken netlist as intended: the scan shift check on a shard netlist
+with one flop skipped (4 FAIL lines name it), the MBIST check on a top
+netlist with a dead memory enable (2), and the unknown-value check on a
+top netlist with an unreset ``host_req_ready`` (1).
+
+The flat timing miss is hidden from the top's sign-off run because the
+shard's timing view folds the shard's own clock latency into the setup arc
+of its ``rst_n`` pin, while the bound of one cycle is set with
+``-ignore_clock_latency``. The port's input delay is referenced to the hub
+registers' mean clock arrival (597.6 ps), which leaves about 400 ps for
+the 650 um from the west edge to shard 3.
+
+``make check-static-faults`` on the same inputs failed each static check on
+its deliberately bad input: flat timing on shard wires made heavy and on a
+missing parasitics file, memory read paths with a test gate on two read
+paths, utilization with extra cells, channels with a shard moved apart,
+SLVT with cells swapped to SLVT, and scan chains with two chains crossed.
