@@ -64,7 +64,8 @@ Derate of cells and nets      0.95 early, 1.05 late
 Derate of the fakeram macros  0.90 early, 1.10 late, on cell delay
 Input driver                  ``BUFx4_ASAP7_75t_R`` on every input, clocks included
 Output load                   4 fF on every output
-Reference of port delays      mean clock arrival at the level's own registers
+Reference of port delays      mean clock arrival at the level's own registers,
+                              except the raw resets (section 4)
 ============================  =====================================================
 
 Port delays are set through ``at_mean_arrival`` of the sign-off package.
@@ -73,6 +74,14 @@ the register nearest the mean clock arrival. A budget between two levels
 therefore holds only if the top delivers the shards' clock pins at the mean
 arrival of its own registers. Any skew between the hub's registers and the
 shards' mean arrival comes out of the budgets in section 3.
+
+Every table memory's read path must keep 40 ps of setup slack in flat
+timing (Holbeach-PHT requirements, exit criteria). In the shard's flow mode
+the registers that capture read data, found by tracing forward from the
+memories' outputs, therefore take 80 ps of setup uncertainty in place of
+30 ps, for the 40 ps and 10 ps of difference between the shard alone and
+flat timing. Shard run 10, without it, left 18.1 ps at worst. The sign-off
+modes do not carry this margin.
 
 At the top the shards are timed by their own slow, typical and fast views
 with the 5% derate. Each view must come from its own corner, because views
@@ -216,7 +225,13 @@ stable at capture in either direction. The shard holds no ``copy_drops`` or
 ``copy_epoch``, because its node reports zero there.
 
 The raw resets reach only the first stages of the reset synchronisers in
-the func and mbist modes, with a bound of one ``clk`` cycle (1000 ps). In
+the func and mbist modes, with a bound of one ``clk`` cycle (1000 ps) from
+the port. Their input delays are set against the clocks alone, with no
+register as reference. With the hub's mean clock arrival as reference
+(597.6 ps), flat timing of top run K charged that arrival to ``rst_n`` and
+missed the bound by 36.4 ps at shard 3's synchroniser, which the shard's
+timing view hides, since it folds the shard's clock latency into the pin's
+setup arc. In
 shift ``test_mode`` passes them to every flop while the tester holds both
 resets steady, and the bound is one shift cycle (10 ns). A bound of 1000 ps
 in shift would have to cross the whole strip into shard 3 (152 ps short in
@@ -226,7 +241,7 @@ The top's flow runs in a mode of its own with ``test_mode`` free, so both
 kinds of path are live there at once. Held to 1000 ps, the bypass into
 every hub flop stalled setup repair at the clock tree stage (1,571
 endpoints at -786 ps in a trial top run on the placed shard's views),
-because the input delay at the tree's mean arrival leaves only about
+because the input delay at the tree's mean arrival then left only about
 350 ps of the bound. In that mode the raw resets are bounded at 5 ns, half
 a shift cycle, and their paths into the reset synchronisers and the
 shards' reset pins keep 1000 ps. The sign-off modes keep the bounds above.
@@ -266,12 +281,12 @@ through stacked vias, so the shard's configuration names no sources.
 The top is fed from bumps on a 32.4 um square grid (three M9 strap
 pitches), with VDD and VSS alternating in a checkerboard. Each rail's bumps
 are therefore 45.8 um apart on the diagonal and 64.8 um apart along a row.
-The array has 22 columns and 5 rows, centred on the 707.99 um by 177.0 um
-die, with its first site at x = 13.80 um and y = 23.70 um. A 16 um bump
+The array has 22 columns and 5 rows, centred on the 727.434 um by
+181.86 um die, with its first site at x = 23.52 um and y = 26.13 um. A 16 um bump
 feeds every M9 strap of its net that lies wholly under it, at its centre
 and 6 um to either side along the strap. The top grid's M9 straps are
 1.6 um wide on a 10.8 um pitch, with VDD centred at x = 7.4 um + k x 10.8 um
-(65 straps) and VSS at x = 2.0 um + k x 10.8 um (66 straps), so a VDD bump
+(67 straps) and VSS at x = 2.0 um + k x 10.8 um (68 straps), so a VDD bump
 covers two straps and a VSS bump one. This gives 330 VDD points and 165
 VSS points, which scripts/power/bump_sources.py writes into the top's
 sign-off configuration. They must move with the grid or the outline.

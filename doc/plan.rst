@@ -601,7 +601,7 @@ Level      Layer     Direction   Use
 =========  ========  ==========  =====================================================
 shard      M1, M2    horizontal  standard cell rails, 0.54 um pitch
 shard      M3        vertical    straps 0.090 um, 10.8 um pitch
-shard      M5        vertical    straps 0.120 um, 2.976 um pitch, reaching the
+shard      M5        vertical    straps 0.216 um, 2.976 um pitch, reaching the
                                  memories' M4 supply pins, and the shard's supply pins
 top        M1, M2    horizontal  rails in the hub, the channels and the east strip
 top        M5        vertical    straps 0.120 um, 5.4 um pitch, outside the shards
@@ -712,11 +712,14 @@ strip length at 4:1                             727.44 um
 die area                                        132,292 um2
 ==============================================  ===============
 
-The strip length at 4:1 leaves 252.2 um for the hub beside four shards, three
-channels of 10.8 um and the east strip of 10.8 um, against 232.4 um now.
-The outline of 727.44 x 181.86 um is the figure for die_area_um2. The first
-full pass was built on the outline before it (707.994 x 177.0 um, 125,315
-um2), so its shard runs at 53.45% instead of 52%.
+The strip length at 4:1 leaves 252.2 um for the hub beside four shards,
+three channels of 10.8 um and the east strip of 10.8 um, against 232.4 um
+on the outline before. The outline of 727.44 x 181.86 um is the figure for
+die_area_um2, and the floorplan snaps the strip's length down to whole
+sites (727.434 um). Shard runs 09 and 10 and top runs I to K were built on
+the outline before (707.994 x 177.0 um, 125,315 um2), on which the shard
+ran at 53.38 to 53.45%. Shard run 11 and top run L are the first on this
+outline.
 
 The read path runs from a table memory's clock to the read-stage registers.
 Its budget at the slow corner is given in the following table.

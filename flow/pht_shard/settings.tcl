@@ -6,9 +6,11 @@
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Core of 1960 sites by 644 rows, 1.08 um in from the die on every side.
+# Core of 1960 sites by 662 rows, 1.08 um in from the die on every side:
+# the outline for 52% utilization that the design specification derives in
+# its section on the measured outline (sizes and margins).
 set die_width           108.00
-set die_height          176.04
+set die_height          180.90
 set core_margin         1.08
 set utilization_target  52.0
 set utilization_margin  3.0
@@ -31,7 +33,7 @@ set pin_layer           M4
 set pin_track_step      3
 set pin_length          0.240
 set pin_width           0.024
-set pin_band_centre     88.02
+set pin_band_centre     90.45
 
 # ---------------------------------------------------------------------------
 # Power grid
@@ -43,7 +45,11 @@ set m3_strap_width      0.090
 set m3_strap_spacing    0.126
 set m3_strap_pitch      10.80
 set m3_strap_offset     5.40
-set m5_strap_width      0.120
+# The M5 straps are the shard's supply pins, from which the top's sign-off
+# drop analysis draws the shard's current at each pin's centre; 9 times
+# M5's 24 nm minimum width (an odd multiple, as the rules ask of wide
+# lines), where 0.120 um left the top 1.1 mV over its share (top run K).
+set m5_strap_width      0.216
 set m5_strap_spacing    0.072
 set m5_strap_pitch      2.976
 set m5_strap_offset     1.488

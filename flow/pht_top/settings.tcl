@@ -58,7 +58,7 @@ set m5_strap_offset     0.3
 # 19x, M7 17x), under the 0.64 um maximum width, a VDD and a VSS strap
 # every 5.4 um each. With M6 at 0.288 um every 10.8 um, an own PSM test on
 # the grid alone put the drop at shard 1's supply node at 22.7 mV; with
-# these straps, 13.0 mV (see doc/plan.rst, power grid).
+# these straps, 13.0 mV (design specification, section 15).
 set m6_strap_width      0.608
 set m6_strap_spacing    2.092
 set m6_strap_offset     1.0

@@ -178,9 +178,13 @@ set_output_delay {*}$core_reference -min 0   [get_ports $passed_lanes]
 # ---------------------------------------------------------------------------
 
 # Each raw reset is given its own clock so that the timer counts its paths
-# as constrained. The bound of the resets section takes their place.
-set_input_delay {*}$core_reference 0 [get_ports rst_n]
-set_input_delay {*}$ring_reference 0 [get_ports ring_rst_n]
+# as constrained. The bound of the resets section takes their place. That
+# bound is the delay from the port, so the input delay takes no register's
+# clock arrival as its reference: with one, flat timing added the hub's
+# mean clock arrival (597.6 ps on top run K) to the reset's path, which
+# neither clock times.
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # ---------------------------------------------------------------------------
 # Register ring
@@ -193,3 +197,32 @@ set_input_delay  {*}$ring_reference -max 2000 $ring_inputs
 set_input_delay  {*}$ring_reference -min 0    $ring_inputs
 set_output_delay {*}$ring_reference -max 2000 $ring_outputs
 set_output_delay {*}$ring_reference -min 0    $ring_outputs
+
+# ===========================================================================
+# Memory read paths in the flow's own mode
+# ===========================================================================
+
+# Every table memory's read path keeps 40 ps of setup slack, measured flat
+# across the top (Holbeach-PHT requirements, exit criteria), where the shard
+# flow otherwise repairs to zero. In the flow's own mode the registers that
+# capture read data take 50 ps of setup uncertainty beyond the clock's 30:
+# the 40 ps, and 10 ps for the difference between the shard alone and flat
+# timing. Sign-off's modes time these paths with the clock's uncertainty
+# alone, and the margin is checked by check-macro-paths.
+if {$sdc_mode eq "flow"} {
+  set read_margin 50
+  set read_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] \
+                   -filter "direction == output"]
+  set read_clock_pins {}
+  foreach cell [get_fanout -from $read_pins -endpoints_only -flat -only_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in {CLK clk}} {
+        lappend read_clock_pins $pin
+      }
+    }
+  }
+  if {![llength $read_clock_pins]} {
+    error "no register captures the table memories' read data"
+  }
+  set_clock_uncertainty -setup [expr {30 + $read_margin}] $read_clock_pins
+}

@@ -179,9 +179,13 @@ set_output_delay {*}$core_reference -min 0   $memory_outputs
 # ---------------------------------------------------------------------------
 
 # Each raw reset is given its own clock so that the timer counts its paths
-# as constrained. The bound of the resets section takes their place.
-set_input_delay {*}$core_reference 0 [get_ports rst_n]
-set_input_delay {*}$ring_reference 0 [get_ports ring_rst_n]
+# as constrained. The bound of the resets section takes their place. That
+# bound is the delay from the port, so the input delay takes no register's
+# clock arrival as its reference: with one, flat timing added the hub's
+# mean clock arrival (597.6 ps on top run K) to the reset's path, which
+# neither clock times.
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # ---------------------------------------------------------------------------
 # Register ring

@@ -15,26 +15,28 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--columns", type=int, default=22)
 parser.add_argument("--rows", type=int, default=5)
 parser.add_argument("--site-pitch", type=float, default=32.4)
-parser.add_argument("--first-x", type=float, default=13.80)
-parser.add_argument("--first-y", type=float, default=23.70)
 parser.add_argument("--bump-size", type=float, default=16.0)
 parser.add_argument("--strap-width", type=float, default=1.6)
 parser.add_argument("--strap-pitch", type=float, default=10.8)
 parser.add_argument("--vdd-strap", type=float, default=7.4)
 parser.add_argument("--vss-strap", type=float, default=2.0)
-parser.add_argument("--die-width", type=float, default=707.994)
+parser.add_argument("--die-width", type=float, default=727.434)
+parser.add_argument("--die-height", type=float, default=181.86)
 parser.add_argument("--offsets", type=float, nargs="+", default=[-6.0, 0.0, 6.0])
 args = parser.parse_args()
 
+# The array is centred on the die (constraints specification, section 5.2)
+first_x = round((args.die_width - (args.columns - 1) * args.site_pitch) / 2, 2)
+first_y = round((args.die_height - (args.rows - 1) * args.site_pitch) / 2, 2)
 reach = args.bump_size / 2 - args.strap_width / 2
 first_strap = {"VDD": args.vdd_strap, "VSS": args.vss_strap}
 
 # Sites alternate VDD and VSS along rows and columns
 points = {"VDD": [], "VSS": []}
 for row in range(args.rows):
-    y = args.first_y + row * args.site_pitch
+    y = first_y + row * args.site_pitch
     for column in range(args.columns):
-        x = args.first_x + column * args.site_pitch
+        x = first_x + column * args.site_pitch
         net = "VDD" if (row + column) % 2 == 0 else "VSS"
         straps = []
         strap = first_strap[net]
