@@ -160,7 +160,16 @@ $(SHARD_DIR)/8_eco.odb: $(SHARD_DIR)/eco.hash
 	ECO_INPUT_DB=$(SHARD_DIR)/8_droute.odb ECO_SWAPS=$(SHARD_DIR)/8_eco_swaps.txt ECO_OUTPUT_DB=$@ \
 	  $(OPENROAD) flow/common/eco_apply.tcl 2>&1 | tee -a $(SHARD_DIR)/8_eco.log
 
-$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_eco.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl flow/common/eco.tcl \
+# Buffers beside clock sinks that a long leaf wire leaves over the slew limit
+$(SHARD_DIR)/clock_eco.hash: $(SHARD_DIR)/8_eco.odb $(SHARD_SDC) flow/pht_shard/clock_eco.tcl flow/pht_shard/clock_eco_apply.tcl \
+                             flow/common/eco.tcl flow/pht_shard/settings_route.tcl flow/pht_shard/settings_final.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/8_clock.odb: $(SHARD_DIR)/clock_eco.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/clock_eco.tcl 2>&1 | tee $(SHARD_DIR)/8_clock.log
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/clock_eco_apply.tcl 2>&1 | tee -a $(SHARD_DIR)/8_clock.log
+
+$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_clock.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl flow/common/eco.tcl \
                          flow/pht_shard/settings_route.tcl flow/pht_shard/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                          $(COMMON_TCL) FORCE
 	$(call input_hash)
@@ -189,7 +198,7 @@ $(SHARD_DIR)/floorplan_check_fault.txt: $(SHARD_DIR)/5_place.odb scripts/check_f
 	grep -c "^FAIL" $@.log
 	mv $@.log $@
 
-.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard eco-shard final-shard check-shard early-shard
+.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard eco-shard clock-eco-shard final-shard check-shard early-shard
 synth-shard: $(SHARD_DIR)/synth.v
 floorplan-shard: $(SHARD_DIR)/2_floorplan.odb
 pdn-shard: $(SHARD_DIR)/3_pdn.odb
@@ -199,6 +208,7 @@ cts-shard: $(SHARD_DIR)/6_cts.odb
 groute-shard: $(SHARD_DIR)/7_groute.odb
 droute-shard: $(SHARD_DIR)/8_droute.odb
 eco-shard: $(SHARD_DIR)/8_eco.odb
+clock-eco-shard: $(SHARD_DIR)/8_clock.odb
 final-shard: $(SHARD_DIR)/final.gds
 check-shard: $(SHARD_DIR)/floorplan_check.txt $(SHARD_DIR)/floorplan_check_fault.txt
 

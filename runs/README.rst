@@ -39,13 +39,21 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 10   global route        +1.8      0         +14.9     0         \-          53.4    30,919  13.1   shard_10_eco.rst
 10   routed, extracted   -18.0     -0.07     +8.0      0 DRC     \-          \-      \-      \-     shard_10_eco.rst
 10   swapped (final)     +6.6      0         +8.0      0 DRC     \-          \-      \-      \-     shard_10_eco.rst
+11   placement           -47.9     -3.74     +10.1     \-        \-          49.5    26,731  10.6   shard_11_outline.rst
+11   clock tree          +10.1     0         +12.9     \-        \-          51.3    30,310  10.0   shard_11_outline.rst
+11   global route        +0.7      0         +15.0     0         \-          52.2    31,309  14.2   shard_11_outline.rst
+11   routed, extracted   -6.4      -0.05     +12.2     0 DRC     \-          \-      \-      \-     shard_11_outline.rst
+11   swapped (final)     +5.5      0         +12.2     0 DRC     \-          \-      \-      \-     shard_11_outline.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
 propagated clocks, setup at the slow corner and hold at the fast one in one
 session. Runs 07 and 08 were stopped after the stage shown. Run 09 is the
 database of the first whole sign-off run, and run 10 that of the second,
-with a threshold-voltage swap stage after routing.
+with a threshold-voltage swap stage after routing. Run 11 is built on the
+outline for 52% (core of 18,917.8 um2, 2,652 taps), with 50 ps of extra
+setup margin on the read-data registers in the flow's own mode, which its
+setup figures include.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than

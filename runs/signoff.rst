@@ -9,7 +9,45 @@ Whole sign-off runs
 1 pht_shard
 ===========
 
-1.1 Shard run 10
+1.1 Shard run 11
+----------------
+
+``signoff run signoff/pht_shard.toml -j 4`` on the routed database of shard
+run 11 ended in SIGNOFF FAIL with 26 checks passed. Only clocks failed, on
+two latch-table registers at 115.45 and 92.3 ps of clock slew against
+60 ps at TT (runs/shard_11_outline.rst, section 4). After the clock sink
+buffers, ``signoff run signoff/pht_shard.toml -j 8 --record`` on the new
+database (build/signoff/pht_shard) ended in SIGNOFF PASS with 27 checks
+passed and frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable. The main figures are given in the following table.
+
+==========================  ===============================================
+Figure                      Value
+==========================  ===============================================
+setup slack, func, SS       +5.4 ps
+hold slack, func, FF        +7.9 ps
+setup slack, shift, SS      +810 ps
+clock latency, skew         268 ps, 118 ps (clk, SS); slew 59.6 ps at worst
+power (workload)            31.1 mW, 22.7 mW of it in the memories
+IR drop                     0.20% (1.39 mV), limit 1.0%
+DRC                         0 judged, 24,957 stock-block markers
+LVS                         passed (metal traced to the cells' pins)
+mutants                     29 of 30 (96.7%), control 19 of 20 (95.0%)
+coverage                    100% lines, 100% branches
+utilisation                 52.15% (cells, taps and memories over the core)
+==========================  ===============================================
+
+By the top's bench alone the shard's mutant score stays at 25 of 30
+(83.3%), below the release bar of 85%. The five survivors are in latch
+entries 13 to 15 and in the frame compare of a fill completion. A probe
+bound into a separate build of the unchanged top bench found that entry 12
+is the highest ever allocated from the top's ports, because each hub lane
+has eight places and the schedule forces a write-back while fewer than
+four entries are free. Every fill completion from the hub carries the
+frame of the pending word at its position, so the compare never sees a
+mismatch from the top. The shard's own bench reaches both.
+
+1.2 Shard run 10
 ----------------
 
 ``signoff run signoff/pht_shard.toml -j 3`` ran on the routed database of
@@ -49,7 +87,7 @@ entry 0, which the allocation falls back to). The shard's own testbench
 counts for the mutants and coverage checks but not at a release, where the
 top's bench alone gives 83.3% against the bar of 85%.
 
-1.2 Shard run 09
+1.3 Shard run 09
 ----------------
 
 ``signoff run signoff/pht_shard.toml -j 4 --record`` ran on the routed
