@@ -20,6 +20,9 @@ TOP_TCL       := flow/common/platform.tcl flow/pht_top/settings.tcl flow/pht_top
 TOP_VIEWS     := $(TOP_ABSTRACT)/pht_shard.lef $(TOP_ABSTRACT)/pht_shard_slow.lib \
                  $(TOP_ABSTRACT)/pht_shard_typical.lib $(TOP_ABSTRACT)/pht_shard_fast.lib \
                  $(TOP_ABSTRACT)/pht_shard_power.txt $(TOP_ABSTRACT)/pht_shard_clock.txt
+# The views that the stages read (the shard's power is read only by the
+# placement report), and so part of each stage's inputs
+TOP_STAGE_VIEWS := $(filter-out %_power.txt,$(TOP_VIEWS))
 
 $(TOP_SDC) $(TOP_SCAN_SDC):
 	@echo "$@ is missing: the top needs its constraints" >&2
@@ -47,7 +50,7 @@ $(TOP_VIEWS) &: $(TOP_ABSTRACT)/abstract.hash
 # Synthesis
 # ---------------------------------------------------------------------------
 
-$(TOP_DIR)/synth.hash: $(TOP_SOURCES) $(TOP_VIEWS) flow/pht_top/config.mk \
+$(TOP_DIR)/synth.hash: $(TOP_SOURCES) $(TOP_STAGE_VIEWS) flow/pht_top/config.mk \
                        flow/pht_top/sources.mk FORCE
 	$(call input_hash,$(DONT_USE) $(FLOW_HOME))
 
@@ -68,25 +71,25 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.hash
 # Own stages
 # ---------------------------------------------------------------------------
 
-$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_VIEWS) flow/pht_top/floorplan.tcl $(TOP_TCL) FORCE
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/synth.v $(TOP_STAGE_VIEWS) flow/pht_top/floorplan.tcl $(TOP_TCL) FORCE
 	$(call input_hash)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/2_floorplan.log
 
-$(TOP_DIR)/pdn.hash: $(TOP_DIR)/2_floorplan.odb flow/pht_top/pdn.tcl $(TOP_TCL) FORCE
+$(TOP_DIR)/pdn.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_STAGE_VIEWS) flow/pht_top/pdn.tcl $(TOP_TCL) FORCE
 	$(call input_hash)
 
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/pdn.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
 
-$(TOP_DIR)/scan.hash: $(TOP_DIR)/3_pdn.odb flow/pht_top/scan.tcl flow/common/scan.tcl $(TOP_TCL) FORCE
+$(TOP_DIR)/scan.hash: $(TOP_DIR)/3_pdn.odb $(TOP_STAGE_VIEWS) flow/pht_top/scan.tcl flow/common/scan.tcl $(TOP_TCL) FORCE
 	$(call input_hash)
 
 $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/scan.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/scan.tcl 2>&1 | tee $(TOP_DIR)/4_scan.log
 
-$(TOP_DIR)/place.hash: $(TOP_DIR)/4_scan.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/place.tcl \
+$(TOP_DIR)/place.hash: $(TOP_DIR)/4_scan.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/place.tcl \
                        flow/common/scan.tcl flow/common/reports.tcl \
                        $(TOP_TCL) FORCE
 	$(call input_hash)
@@ -105,7 +108,7 @@ $(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) $(TOP_SDC) $
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no match)" $(TOP_DIR)/5_place_func.log; then \
 	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
 
-$(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/cts.tcl \
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/cts.tcl \
                      flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
                      $(TOP_TCL) FORCE
 	$(call input_hash)
@@ -113,7 +116,7 @@ $(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/cts.tcl 2>&1 | tee $(TOP_DIR)/6_cts.log
 
-$(TOP_DIR)/groute.hash: $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/groute.tcl \
+$(TOP_DIR)/groute.hash: $(TOP_DIR)/6_cts.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/groute.tcl \
                         flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
                         $(TOP_TCL) FORCE
 	$(call input_hash)
@@ -128,7 +131,7 @@ $(TOP_DIR)/droute.hash: $(TOP_DIR)/7_groute.odb flow/pht_top/droute.tcl flow/pht
 $(TOP_DIR)/8_droute.odb: $(TOP_DIR)/droute.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/droute.tcl 2>&1 | tee $(TOP_DIR)/8_droute.log
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/8_droute.odb $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
+$(TOP_DIR)/final.hash: $(TOP_DIR)/8_droute.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
                        flow/pht_top/settings_route.tcl flow/pht_top/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                        $(TOP_TCL) FORCE
 	$(call input_hash)
