@@ -85,6 +85,12 @@ verdict placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 # ---------------------------------------------------------------------------
 
 set halo [expr {round($macro_halo * $dbu)}]
+
+# The floorplan moves each memory into the core by less than one M4 pitch,
+# so that its signal pins sit on M4 tracks.
+set m4_grid  [$block findTrackGrid [$tech findLayer M4]]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]
+
 set memories 0
 set north_bottom [$core yMax]
 set south_top    [$core yMin]
@@ -102,10 +108,10 @@ foreach inst [$block getInsts] {
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
                     [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
   if {$bank == 0} {
-    set edge [expr {[$box yMax] == [$core yMax]}]
+    set edge [expr {[$core yMax] - [$box yMax] >= 0 && [$core yMax] - [$box yMax] < $m4_pitch}]
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
   } else {
-    set edge [expr {[$box yMin] == [$core yMin]}]
+    set edge [expr {[$box yMin] - [$core yMin] >= 0 && [$box yMin] - [$core yMin] < $m4_pitch}]
     set south_top [expr {max($south_top, [$box yMax])}]
   }
   set orient [$inst getOrient]

@@ -15,7 +15,7 @@ set pin [lindex [[$block findBTerm clk] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer 50000 175800 50024 176040
+odb::dbBox_create $pin $layer 50000 180660 50024 180900
 
 set net [[[$block findInst scan_in_buffer_3] findITerm Y] getNet]
 foreach iterm [$net getITerms] {
