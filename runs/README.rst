@@ -92,6 +92,10 @@ J    routed, extracted   +14.7     0         -2.9      4 DRC     \-          \- 
 K    clock tree          +11.3     0         +13.2     \-        \-          69.0    39,908  10.2   pht_top_route.rst
 K    global route        +10.7     0         +15.0     0         \-          69.1    40,356  10.1   pht_top_route.rst
 K    routed, extracted   +29.4     0         -3.7      0 DRC     \-          \-      40,356  \-     pht_top_route.rst
+L    routed, extracted   +36.4     0         -14.7     0 DRC     \-          \-      39,916  \-     pht_top_route.rst
+M    clock tree          +15.9     0         +13.1     \-        \-          67.0    39,579  10.3   pht_top_route.rst
+M    global route        +13.1     0         +15.0     0         \-          67.0    39,886  10.2   pht_top_route.rst
+M    routed, extracted   +19.6     0         -14.7     0 DRC     \-          \-      39,886  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
@@ -103,7 +107,9 @@ the M5 straps off the east and west edges, and its detailed routing ended
 with no violation. The routed hold figures of runs J and K are those of two
 hub chain inputs in the flow's own mode, whose minimum input delay lies
 below the sign-off budget. The sign-off runs of both databases are in
-signoff.rst.
+signoff.rst. Runs L and M are built on the outline for 52% and the views
+of shard run 11. Run L was superseded before sign-off, because the shard's
+clock sink buffers changed its views after run L had started.
 
 2 Placed shard
 ==============

@@ -127,3 +127,48 @@ flops of two hub chains, which the flow times from a minimum input delay of
 -20 ps and sign-off from its port budget of 0 ps. The routed top has
 40,356 standard cells besides 10,762 taps and 1,255,221 fillers. Its
 picture is runs/pht_top_route.png (``make picture-top-route``).
+
+6 Runs L and M
+==============
+
+Runs L and M are the first on the outline for 52% (727.434 x 181.860 um,
+hub 251.856 um wide, shards at x = 251.856 + k x 118.8 um) and on the views
+of shard run 11, whose M5 supply straps are 0.216 um wide. The bump
+sources of the top's sign-off configuration moved with the die
+(scripts/power/bump_sources.py), and the raw resets' input delays no longer
+take a register as reference (constraints specification, section 4).
+
+Run L (``make final-top`` on 10 threads) was built on the views of shard
+run 11 before its clock sink buffers, and took 75 minutes from the views to
+GDS, of which detailed routing took 39 minutes (28.9 GB at its peak, no
+violation). After the buffers, the shard's port arcs were unchanged to
+within 0.0001 ps, but the maximum clock tree path in its timing models grew
+from 280.1 to 336.3 ps and the mean register latency from 254.2 to
+254.5 ps. ``make`` then rebuilt only the views, synthesis and the
+floorplan, because no later stage hashed the views that it read. The top's
+stages now hash them, and run M is run L again on the new views (``make
+final-top`` on 12 threads). Run L was not signed off.
+
+The figures of run M, in the flow's own mode, are given in the following
+table, with run L's for comparison.
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Routed,     Run L,
+                                                    route       extracted   routed
+==========================  ==========  ==========  ==========  ==========  ==========
+Setup WNS (ps)              +71.5       +15.9       +13.1       +19.6       +36.4
+Hold WNS (ps)               +5.3        +13.1       +15.0       -14.7       -14.7
+Overflow                    \-          \-          0           0 markers   0 markers
+Standard cells              32,566      39,579      39,886      \-          39,916
+SLVT share (%)              12.1        10.3        10.2        \-          \-
+Utilization (%)             66.5        67.0        67.0        \-          \-
+==========================  ==========  ==========  ==========  ==========  ==========
+
+Detailed routing of run M took 40 minutes (7.0 hours of CPU, 29.3 GB at
+its peak) in seven passes and ended with no violation. The routed hold
+figures of both runs are those of hub chain inputs (``scan_in[52]`` to
+``[54]``) into their first flops, timed in the flow's own mode from a
+minimum input delay of -20 ps. Sign-off times them from its port budget of
+0 ps. The routed top has 39,886 standard cells besides the taps and
+fillers. Its picture is runs/pht_top_route.png (``make
+picture-top-route``).

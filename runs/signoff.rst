@@ -128,7 +128,47 @@ ports timed against both clocks, and was stopped for the per-chain form.
 2 pht_top
 =========
 
-2.1 Top run K
+2.1 Top run M
+-------------
+
+``signoff run signoff/pht_top.toml -j 9 --record`` ran on the routed top of
+top run M (build/pht_top/final.odb and final.gds, with the GDS of shard run
+11 merged) and the views of shard run 11, in the func, shift and mbist
+modes at the SS, TT and FF corners. The results are given in the following
+table.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure or cause
+=======================  ======  ==========================================================
+lock, size, design       pass
+bench, coverage          pass
+mutants                  pass
+gatesim, equiv, rtl      pass    shard netlists in place of their RTL
+crossings, structure     pass
+placement, grid, power   pass
+parasitics, electrical   pass
+slack, corners           pass    setup +19.6 ps (SS), hold +6.2 ps (FF), the same in func
+                                 and mbist; shift setup +820 ps
+ir                       open    VDD 1.30% (9.1 mV), VSS 1.54% (10.8 mV) at u_shard0's
+                                 centre, against 1.5%
+lvs                      fail    one short, VDD to VSS to ``_00259_`` to ``_00266_``, at
+                                 M4 (718.500, 170.340 um) in the east strip
+drc                      fail    M5.AUX.3 45,881, M4.W.3 26,896, M4.S.1 4,640, M4.AUX.3
+                                 1,387, M4.S.2 10 markers, classes that stock blocks lack
+clocks                   fail    clock slew 71.85 ps at TT against 60 ps at
+                                 ``u_bist.u_free_bist.expected[0]`` (1 of 7,102 pins)
+=======================  ======  ==========================================================
+
+The M5.AUX.3 markers stand at the supply stacks of the top's M5 straps.
+At the first markers (x = 178.44 and 178.56 um), the strap is 0.120 um wide
+and the M5 pad of each VIA45 array in the stack is 0.124 um wide, so the
+strap's edge steps out by 2 nm at every stack. The same grid code passed
+in top run K's run, which judged 256 of 1,278 windows. The M4 classes
+cluster at the same places and were not traced further. The lvs short
+was not traced to a cause either. In the database the point lies on the
+M4 pad of a VSS stack at x = 718.5 um, which the GDS also holds.
+
+2.2 Top run K
 -------------
 
 ``signoff run signoff/pht_top.toml -j 8 --record`` ran on the routed top of
@@ -165,7 +205,7 @@ the IR drop open, and frozen, antenna, rebuilt, faults and record not
 applicable. Its figures are in runs/signoff.csv. The IR drop is taken apart
 in the design specification, section 15.
 
-2.2 Top run J
+2.3 Top run J
 -------------
 
 ``signoff run signoff/pht_top.toml -j 3`` ran on the routed top of top run
@@ -193,7 +233,7 @@ routing                  open    4 M4 spacing markers, ring outputs against VDD 
 The IR figure is taken apart in the design specification, section 15.
 Power was 146.0 mW in the workload.
 
-2.3 Top run I
+2.4 Top run I
 -------------
 
 ``signoff run signoff/pht_top.toml -j 10 --record`` ran on the routed top of
@@ -235,31 +275,52 @@ port.
 ============
 
 ``make check-static`` and ``make check-sim`` ran on the routed netlists,
-extracted parasitics and databases of top run K and shard run 10 (copies of
-build/pht_top and build/pht_shard, passed in through the STATIC_* and SIM_*
-variables), on 4 threads each. The results are given in the following
-table.
+extracted parasitics and databases of top run M and shard run 11 in
+build/, on 4 threads each. Make stopped the static checks after flat
+timing failed, and ``make -k`` ran the other five. The results are given
+in the following table.
 
 =====================  ======  ==============================================================
 Check                  Result  Figure
 =====================  ======  ==============================================================
-check-flat-timing      fail    setup -36.4 ps in func and mbist at SS, ``rst_n`` into the
-                               first stage of shard 3's core reset synchroniser
-                               (3 endpoints); every other mode and corner passes, hold
-                               +2.9 ps at worst, shift setup +765.1 ps
-check-macro-paths      fail    18.1 ps worst read path slack against 40 ps (20 of the 32
-                               table memories below 40 ps); hub memories 95.6 to 622.9 ps;
-                               no test cell on any read path
-check-utilization      fail    53.38% of the shard's core against 52%
+check-flat-timing      fail    setup -233.4 ps in func and mbist at SS, -2,040.5 ps in shift,
+                               from ``scan_in[10]``, ``[22]``, ``[34]`` and ``[46]`` into
+                               ``u_ring_node.copy_bist[14]`` (SI) of each shard; hold
+                               -7.0 ps at SS from ``scan_in[63]`` into the hub ring node's
+                               ``request`` (SI), +8.2 ps at FF; the raw resets keep
+                               +560.6 ps of their one-cycle bound
+check-macro-paths      pass    71.4 ps worst read path slack in the shards, 146.4 ps in the
+                               hub, against 40 ps; no test cell on any read path
+check-utilization      pass    52.15% of the shard's core, at most 52.5%
 check-channels         pass    10.8 um between each pair of shards
-check-slvt             pass    shard 13.2%, top 10.1%, engine 12.4% of 164,032 cells
+check-slvt             pass    shard 14.2%, top 10.2%, engine 13.3% of 165,130 cells
 check-scan-chains      pass    68 chains, longest 369 flops, 21,706 of 21,706 scan flops
 check-scan-shift       pass    every chain shifts on its own clock and holds on the other
 check-gate-mbist       pass    35 of 35 memories 2,579 to 20,499 cycles after the first
-                               start; the injected fault in u_shard2.u_table_b1w2 named
-                               alone
+                               start
 check-xprop            pass    no control output unknown after reset (Icarus, four-state)
 =====================  ======  ==============================================================
+
+The chain input of shard 0's ``ring_clk`` chain crosses the hub through
+ten hold buffers at the top (``scan_in[10]``, 1,216 ps of arrival). The top's scan constraints look for the
+clock of the chain behind each ``scan_in`` port by walking forward through
+buffers, and the walk stops at the shard's pin, so those four ports are
+given both clocks. Flat timing then applies the shard's one-cycle bound
+from ``clk`` into its ring crossings, of which ``copy_bist`` is one, to the
+``clk``-referenced input delay, with the reference's 602 ps of clock
+arrival. The walk must continue into the shard, or read the shard's chain
+list. The hold miss at SS is a top-only path with 94 ps of skew between
+the ``ring_clk`` reference register and the chain's first flop, which the
+top's sign-off run reads as met (no hold below +8.1 ps at SS). The fault runs of the
+checks below were made on top run K and were not repeated.
+
+3.1 Own checks on top run K
+---------------------------
+
+The same checks on top run K and shard run 10 gave a flat setup miss of
+-36.4 ps from ``rst_n`` into shard 3's core reset synchroniser, 18.1 ps of
+worst read path slack and 53.38% utilization, each now mended, and passed
+the rest.
 
 ``make check-sim-faults`` on the same netlists failed each gate-level check
 on its broken netlist as intended: the scan shift check on a shard netlist
