@@ -157,7 +157,13 @@ drc                      fail    M5.AUX.3 45,881, M4.W.3 26,896, M4.S.1 4,640, M
                                  1,387, M4.S.2 10 markers, classes that stock blocks lack
 clocks                   fail    clock slew 71.85 ps at TT against 60 ps at
                                  ``u_bist.u_free_bist.expected[0]`` (1 of 7,102 pins)
+routing, levels, goals   pass    0 router violations; 146.3 mW in the workload
 =======================  ======  ==========================================================
+
+The run ended in SIGNOFF FAIL with 25 checks passed, drc, lvs and clocks
+failed, ir open, and frozen, antenna, rebuilt, faults and record not
+applicable. DRC counted 78,814 markers in the five classes above besides
+306,647 in stock-block classes.
 
 The M5.AUX.3 markers stand at the supply stacks of the top's M5 straps.
 At the first markers (x = 178.44 and 178.56 um), the strap is 0.120 um wide
