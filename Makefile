@@ -44,7 +44,9 @@ PYTHON_EXE  ?= python3
 
 # The memories have no layout of their own and stay empty cells. KLayout
 # finds the LEF files relative to the DEF's folder, so the technology file
-# is written beside it.
+# is written beside it. Each level's via cells take its name in front, so
+# that the top's stream does not merge a shard's via into its own of the
+# same name (scripts/layout/prefix_vias.py).
 define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
@@ -55,6 +57,8 @@ define stream_gds
 	  -rd tech_file=$(PROJECT_DIR)/$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/final_stream.log
 	@if grep -q "ERROR" $(1)/final_stream.log; then echo "GDS merge reported errors" >&2; exit 1; fi
+	$(PYTHON_EXE) scripts/layout/prefix_vias.py --gds $(PROJECT_DIR)/$(@:.gds=.part.gds) --level $(2) \
+	  2>&1 | tee -a $(1)/final_stream.log
 	mv $(@:.gds=.part.gds) $@
 endef
 
@@ -179,7 +183,10 @@ $(SHARD_DIR)/final.odb: $(SHARD_DIR)/final.hash
 
 $(SHARD_DIR)/final.v $(SHARD_DIR)/final.spef $(SHARD_DIR)/final.def: $(SHARD_DIR)/final.odb ;
 
-$(SHARD_DIR)/final.gds: $(SHARD_DIR)/final.odb
+$(SHARD_DIR)/gds.hash: $(SHARD_DIR)/final.odb scripts/layout/prefix_vias.py FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/final.gds: $(SHARD_DIR)/gds.hash
 	$(call stream_gds,$(SHARD_DIR),pht_shard,$(ASAP7_DIR)/lef/fakeram_256x64.lef,)
 
 # ---------------------------------------------------------------------------

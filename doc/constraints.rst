@@ -285,11 +285,15 @@ The array has 22 columns and 5 rows, centred on the 727.434 um by
 181.86 um die, with its first site at x = 23.52 um and y = 26.13 um. A 16 um bump
 feeds every M9 strap of its net that lies wholly under it, at its centre
 and 6 um to either side along the strap. The top grid's M9 straps are
-1.6 um wide on a 10.8 um pitch, with VDD centred at x = 7.4 um + k x 10.8 um
-(67 straps) and VSS at x = 2.0 um + k x 10.8 um (68 straps), so a VDD bump
-covers two straps and a VSS bump one. This gives 330 VDD points and 165
-VSS points, which scripts/power/bump_sources.py writes into the top's
-sign-off configuration. They must move with the grid or the outline.
+1.6 um wide on a 10.8 um pitch, with VDD centred at x = 6.0 um + k x 10.8 um
+and VSS at x = 8.6 um + k x 10.8 um (67 straps each). Every bump column's
+centre lies at 1.917 um modulo 10.8 um, so two straps of each net lie
+within 7.2 um of it, and every bump covers two straps of its own net. This
+gives 330 VDD points and 330 VSS points, which scripts/power/bump_sources.py
+writes into the top's sign-off configuration. They must move with the grid
+or the outline. Up to top run M, the M9 straps followed the M8 pattern
+(VDD at 7.4 um and VSS at 2.0 um + k x 10.8 um), under which a VSS bump
+covered only one strap.
 
 The drop analysis takes 2 mW for each 256-word memory and 4 mW for the
 free-frame memory (Holbeach-PHT requirements, section 3). The fakeram

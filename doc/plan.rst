@@ -609,7 +609,8 @@ top        M6        horizontal  straps 0.608 um, 5.4 um pitch, landing on the
                                  shards' M5 pins wherever they cross
 top        M7        vertical    straps 0.544 um, 5.4 um pitch
 top        M8        horizontal  straps 1.6 um, 10.8 um pitch
-top        M9        vertical    straps 1.6 um, 10.8 um pitch, the top's supply pins
+top        M9        vertical    straps 1.6 um, 10.8 um pitch, each VDD strap with a
+                                 VSS strap 2.6 um east of it, the top's supply pins
 =========  ========  ==========  =====================================================
 
 Each layer is joined only to its neighbours. The first plan stacked vias

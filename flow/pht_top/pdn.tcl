@@ -41,8 +41,8 @@ add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing $m7_strap_spa
   -pitch $upper_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $m9_spacing \
+  -pitch $mesh_pitch -offset $m9_offset -nets $m9_nets
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6} -cut_pitch $stack_cut_pitch

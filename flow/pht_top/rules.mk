@@ -131,7 +131,17 @@ $(TOP_DIR)/droute.hash: $(TOP_DIR)/7_groute.odb flow/pht_top/droute.tcl flow/pht
 $(TOP_DIR)/8_droute.odb: $(TOP_DIR)/droute.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/droute.tcl 2>&1 | tee $(TOP_DIR)/8_droute.log
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/8_droute.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
+# Buffers beside clock sinks that a long leaf wire leaves over the slew limit
+$(TOP_DIR)/clock_eco.hash: $(TOP_DIR)/8_droute.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) flow/pht_top/clock_eco.tcl \
+                           flow/pht_top/clock_eco_apply.tcl flow/common/eco.tcl flow/pht_top/settings_route.tcl \
+                           flow/pht_top/settings_final.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/8_clock.odb: $(TOP_DIR)/clock_eco.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/clock_eco.tcl 2>&1 | tee $(TOP_DIR)/8_clock.log
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/clock_eco_apply.tcl 2>&1 | tee -a $(TOP_DIR)/8_clock.log
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/8_clock.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
                        flow/pht_top/settings_route.tcl flow/pht_top/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                        $(TOP_TCL) FORCE
 	$(call input_hash)
@@ -142,7 +152,10 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.hash
 $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def: $(TOP_DIR)/final.odb ;
 
 # The shards' cells in the DEF take their layout from the shard's GDS.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SHARD_DIR)/final.gds
+$(TOP_DIR)/gds.hash: $(TOP_DIR)/final.odb $(SHARD_DIR)/final.gds scripts/layout/prefix_vias.py FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.hash
 	$(call stream_gds,$(TOP_DIR),pht_top,$(ASAP7_DIR)/lef/fakeram7_2048x39.lef \
 	  $(ASAP7_DIR)/lef/fakeram7_256x32.lef $(PROJECT_DIR)/$(TOP_ABSTRACT)/pht_shard.lef,$(PROJECT_DIR)/$(SHARD_DIR)/final.gds)
 
@@ -168,7 +181,7 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb flow/pht_top/picture.py
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top final-top picture-top
+.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top clock-eco-top final-top picture-top
 abstract-top: $(TOP_VIEWS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -178,5 +191,6 @@ place-top: $(TOP_DIR)/5_place.odb $(TOP_DIR)/5_place_summary.rpt
 cts-top: $(TOP_DIR)/6_cts.odb
 groute-top: $(TOP_DIR)/7_groute.odb
 droute-top: $(TOP_DIR)/8_droute.odb
+clock-eco-top: $(TOP_DIR)/8_clock.odb
 final-top: $(TOP_DIR)/final.gds
 picture-top: $(TOP_DIR)/5_place.png $(TOP_DIR)/final.png

@@ -70,6 +70,19 @@ set mesh_width          1.6
 set mesh_spacing        3.8
 set mesh_pitch          10.8
 set mesh_offset         2.0
+# The M9 straps pair up under the bump columns (constraints specification,
+# section 5.2: 16 um bumps on a 32.4 um grid centred on the die, so every
+# column centre lies at 1.917 um modulo the 10.8 um strap pitch). A VDD
+# strap every 10.8 um from 6.0 um, each with a VSS strap 2.6 um east of it,
+# puts two straps of each net within 7.2 um of every column centre, so that
+# each bump lies wholly over two straps of its own net. With the M8 pattern
+# (VSS at 2.0 and VDD at 7.4 um), a VDD bump covered two straps and a VSS
+# bump one, and sign-off read 1.54% of VSS drop against 1.30% of VDD drop
+# (top run M). pdngen centres the first net's strap on the offset, and
+# takes the nets in the order given.
+set m9_offset           6.0
+set m9_spacing          1.0
+set m9_nets             {VDD VSS}
 set supply_pin_layer    M9
 set shard_halo          0.5
 

@@ -38,9 +38,48 @@ if {[info exists sdc_mode] && $sdc_mode eq "flow"} {
 
 # Each chain holds the flops of one clock, so each chain port is timed
 # against that clock only. The clock is found by following the port's net
-# through buffers to the first or last flop of the chain. A port that
-# reaches no flop, such as a shard's chain port at the top, keeps both.
+# through buffers to the first or last flop of the chain. In a netlist that
+# keeps the shards' hierarchy (flat timing across both levels), that walk
+# stops at a shard's pin, and the flop is found among the port's flat
+# timing endpoints (or start points) instead: without that, the shards'
+# ring_clk chain inputs were timed from clk too, and the shard's one-cycle
+# bound from clk to its ring crossings failed them by 233 ps (flat timing of
+# top run M). A port that reaches no flop, such as a shard's chain port on
+# the shard's timing view in the flow, keeps both clocks.
 proc chain_clock {net_name direction} {
+  set clock [chain_clock_walk $net_name $direction]
+  if {$clock eq ""} {
+    set clock [chain_clock_flat $net_name $direction]
+  }
+  return $clock
+}
+
+proc chain_clock_flat {port_name direction} {
+  set port [get_ports $port_name]
+  if {$direction eq "in"} {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set ends [get_fanin -to $port -startpoints_only -flat]
+  }
+  set clocks {}
+  foreach pin $ends {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {[llength $clock_pin] != 1} {
+      return ""
+    }
+    foreach clock [get_property $clock_pin clocks] {
+      if {[get_full_name $clock] ni $clocks} {
+        lappend clocks [get_full_name $clock]
+      }
+    }
+  }
+  return [expr {[llength $clocks] == 1 ? [lindex $clocks 0] : ""}]
+}
+
+proc chain_clock_walk {net_name direction} {
   set net [get_nets -quiet $net_name]
   for {set step 0} {$step < 16 && [llength $net] == 1} {incr step} {
     set next {}
@@ -65,12 +104,14 @@ proc chain_clock {net_name direction} {
   return ""
 }
 
-# In the flow's own mode the chain inputs' minimum delay is taken 20 ps
+# In the flow's own mode the chain inputs' minimum delay is taken 35 ps
 # earlier, so that hold repair leaves that much more on them: sign-off of
 # top run I found a hub chain input 9.5 ps short of hold at SS
-# (scan_in[55]) after a flow repair to a 15 ps margin.
+# (scan_in[55]) after a flow repair to a 15 ps margin, and flat timing of
+# top run M one 7.0 ps short at SS (scan_in[63]) after a repair to 20 ps,
+# which the flow's final report read as 5.3 ps met.
 if {[info exists sdc_mode] && $sdc_mode eq "flow"} {
-  set scan_in_min -20
+  set scan_in_min -35
 } else {
   set scan_in_min 0
 }
