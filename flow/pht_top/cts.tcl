@@ -54,6 +54,72 @@ attach_macro_clocks $memories $macro_clock_buffer $macro_clock_lead $macro_clock
   $build_dir/6_cts_macros.rpt
 
 # ---------------------------------------------------------------------------
+# Far sinks
+# ---------------------------------------------------------------------------
+
+# The tree builder can leave a register on a branch net far from its
+# driver. In top run N one free-frame BIST register hung 67.7 um from its
+# driver on a 125 um branch net that fed five leaf buffers, and read 72 ps
+# of clock slew at the typical corner after routing, against 60 ps. No
+# other register stood more than 32 um from its driver. Each register
+# further than far_sink_distance from its driver gets its own buffer beside
+# it, before legalisation and repair, so that routing builds it in; a buffer
+# put in on the routed top had to route the whole die again and stopped on
+# a pin without access point (DRT-1231).
+set far_sinks 0
+set far_sink_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  if {![llength $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])) / \
+                        double([$block getDbUnitsPerMicron])}]
+    if {$distance > $far_sink_distance} {
+      lappend far_sink_pins [list $iterm $net $x $y]
+      puts [format "far clock sink %s at %.1f um from its driver: buffer clock_sink_buffer_%d" \
+        [$inst getName] $distance $far_sinks]
+      incr far_sinks
+    }
+  }
+}
+# The buffers go in through the database, as attach_macro_clocks does, since
+# the resizer's insert_buffer stops on the parasitics that it leaves
+# (EST-0104).
+set far_sink_master [[ord::get_db] findMaster $far_sink_buffer]
+foreach entry $far_sink_pins {
+  lassign $entry iterm net x y
+  set index  [lsearch -exact $far_sink_pins $entry]
+  set buffer [odb::dbInst_create $block $far_sink_master clock_sink_buffer_$index]
+  set branch [odb::dbNet_create $block clock_sink_net_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $iterm disconnect
+  $iterm connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+estimate_parasitics -placement
+puts "far clock sinks buffered: $far_sinks"
+
+# ---------------------------------------------------------------------------
 # Shard trunk
 # ---------------------------------------------------------------------------
 

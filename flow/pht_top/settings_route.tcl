@@ -32,3 +32,7 @@ set balance_tolerance   12.0
 set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
 set detail_route_iterations 64
 
+# A register further than this from its clock driver (Manhattan, um) gets a
+# buffer of its own after the tree (cts.tcl)
+set far_sink_distance   45.0
+set far_sink_buffer     BUFx4_ASAP7_75t_L
