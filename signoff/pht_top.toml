@@ -81,13 +81,8 @@ lef   = "$shard_views/pht_shard.lef"
 gds   = "build/pht_shard/final.gds"
 lib   = { slow = "$shard_views/pht_shard_slow.lib", typical = "$shard_views/pht_shard_typical.lib", fast = "$shard_views/pht_shard_fast.lib" }
 
-# The shard's table memories lie inside the shard's GDS, and the top's
-# database has no LEF of them: without one, their supply bars were missing
-# from the top's drc, and every M4 pad of the shard's grid on them read as
-# a shape of its own (5,037 M4.W.3 and 8 M4.S.2 markers on top run M).
 [[macro]]
 name  = "fakeram_256x64"
-lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
