@@ -172,3 +172,38 @@ minimum input delay of -20 ps. Sign-off times them from its port budget of
 0 ps. The routed top has 39,886 standard cells besides the taps and
 fillers. Its picture is runs/pht_top_route.png (``make
 picture-top-route``).
+
+7 Runs N and O
+==============
+
+Run N (``make droute-top`` on 12 threads, on the views of shard run 11)
+changed three things against run M:
+
+- The M9 straps stand in pairs, each VDD strap with a VSS strap 2.6 um east
+  of it (VDD at 6.0 um + k x 10.8 um, VSS at 8.6 um + k x 10.8 um), so that
+  each bump covers two straps of its own net ("Constraints and budgets",
+  section 5.2). With the M8 pattern, a VSS bump covered one.
+- The top's scan constraints find a chain port's clock among its flat
+  timing endpoints where the walk through buffers stops at a shard's pin.
+  In the flow, on the shard's timing views, nothing changes.
+- In the flow's own mode, the chain inputs' minimum input delay is -35 ps
+  (was -20 ps), for the 7.0 ps hold miss at SS that flat timing found on
+  run M.
+
+Its tree, global route and detailed route matched run M's (setup +15.9,
++12.9 ps; hold +13.1, +14.8 ps; 39,965 cells at global route; no overflow;
+detailed routing 40 minutes, 28.9 GB at its peak, no violation). The new
+clock sink stage on the routed top then found one register over 50 ps of
+clock slew at TT, ``u_bist.u_free_bist.expected[0]`` at 72.0 ps, and put
+a buffer beside it. Its detailed routing, in a fresh session, routed the
+whole die again: the first pass ended with 572 violations after
+11 minutes, and the third stopped on a pin without access point
+(``DRT-1231``) on a net that the stage had not touched. Run N stopped
+there.
+
+The register hung on a branch net of the tree, 67.7 um from its driver,
+where that net ran 125 um to five leaf buffers. No other register stood
+more than 32 um from its driver. Run O starts from run N's placement, and
+the tree stage now gives each register more than 45 um from its clock
+driver a buffer of its own before legalisation and repair
+(build/pht_top/6_cts.log: one register, at 68.0 um).
