@@ -309,4 +309,5 @@ signoff: views
 	signoff run signoff/pht_top.toml -j $(THREADS) --out $(BUILD)/signoff/pht_top || status=1; \
 	$(MAKE) check-static || status=1; \
 	$(MAKE) check-sim $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) check-nested-bars || status=1; \
 	exit $$status

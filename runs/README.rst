@@ -96,6 +96,11 @@ L    routed, extracted   +36.4     0         -14.7     0 DRC     \-          \- 
 M    clock tree          +15.9     0         +13.1     \-        \-          67.0    39,579  10.3   pht_top_route.rst
 M    global route        +13.1     0         +15.0     0         \-          67.0    39,886  10.2   pht_top_route.rst
 M    routed, extracted   +19.6     0         -14.7     0 DRC     \-          \-      39,886  \-     pht_top_route.rst
+N    clock tree          +15.9     0         +13.1     \-        \-          67.0    39,662  10.3   pht_top_route.rst
+N    global route        +12.9     0         +14.8     0         \-          67.0    39,965  10.2   pht_top_route.rst
+O    clock tree          +7.7      0         +13.1     \-        \-          67.0    39,835  10.2   pht_top_route.rst
+O    global route        +27.7     0         +15.0     0         \-          67.0    40,166  10.2   pht_top_route.rst
+O    routed, extracted   +8.2      0         -9.1      0 DRC     \-          \-      40,166  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
@@ -109,7 +114,13 @@ hub chain inputs in the flow's own mode, whose minimum input delay lies
 below the sign-off budget. The sign-off runs of both databases are in
 signoff.rst. Runs L and M are built on the outline for 52% and the views
 of shard run 11. Run L was superseded before sign-off, because the shard's
-clock sink buffers changed its views after run L had started.
+clock sink buffers changed its views after run L had started. Run N
+pairs the M9 straps under the bumps and stopped after its clock sink stage
+on the routed top failed (DRT-1231). Run O is run N's placement with a
+buffer for each register far from its clock driver in the tree stage. The
+routed hold figures of runs L to O are those of hub chain inputs timed in
+the flow's own mode from a minimum input delay below sign-off's budget
+(-20 ps to run M, -35 ps from run N).
 
 2 Placed shard
 ==============

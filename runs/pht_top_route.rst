@@ -207,3 +207,37 @@ more than 32 um from its driver. Run O starts from run N's placement, and
 the tree stage now gives each register more than 45 um from its clock
 driver a buffer of its own before legalisation and repair
 (build/pht_top/6_cts.log: one register, at 68.0 um).
+
+Run O (``make final-top`` on 12 threads) rebuilt the tree, global route,
+detailed route, final stage and GDS. The clock sink stage on the routed
+top found no register over 50 ps and passed the database through. Each
+level's GDS now names its via cells after the level
+(scripts/layout/prefix_vias.py): the top's stream had merged the shard's
+``VIA45_1_2_58_58`` (an M4 pad of 124 x 96 nm) into the top's own via of
+that name (104 x 24 nm), which put both pads into every supply stack of the
+top. That was the cause of run M's M5.AUX.3, M4.S.1 and M4.AUX.3 markers
+and of its lvs short. Run M's database streamed again with the new names
+passed lvs (``--only lvs``) and left only the M4.W.3 and M4.S.2 markers in
+drc (``--only drc``), both on the shards' table memories (runs/signoff.rst).
+
+The figures of run O, in the flow's own mode, are given in the following
+table.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Routed,
+                                        (run O)     route       extracted
+==========================  ==========  ==========  ==========  ==========
+Setup WNS (ps)              +71.5       +7.7        +27.7       +8.2
+Hold WNS (ps)               -9.7        +13.1       +15.0       -9.1
+Overflow                    \-          \-          0           0 markers
+Standard cells              32,566      39,835      40,166      \-
+SLVT share (%)              12.1        10.2        10.2        \-
+Utilization (%)             66.5        67.0        67.0        \-
+==========================  ==========  ==========  ==========  ==========
+
+The placement figures are run N's (the same placement). Detailed routing
+took 40 minutes (7.0 hours of CPU, 30.1 GB at its peak) in seven passes and
+ended with no violation. The routed hold figure is that of hub chain
+inputs (``scan_in[57]`` into its first flop) timed in the flow's own mode
+from a minimum input delay of -35 ps, which leaves +25.9 ps against
+sign-off's budget of 0 ps. Its picture is runs/pht_top_route.png.

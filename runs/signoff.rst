@@ -37,6 +37,12 @@ coverage                    100% lines, 100% branches
 utilisation                 52.15% (cells, taps and memories over the core)
 ==========================  ===============================================
 
+After each level's via cells took the level's name in the GDS
+(scripts/layout/prefix_vias.py), ``signoff run signoff/pht_shard.toml -j 6
+--record`` ran again on the same database and the new GDS: SIGNOFF PASS
+with 27 checks passed and every recorded figure unchanged. A drc run with
+``--seed 7`` (42 other windows) passed too.
+
 By the top's bench alone the shard's mutant score stays at 25 of 30
 (83.3%), below the release bar of 85%. The five survivors are in latch
 entries 13 to 15 and in the frame compare of a fill completion. A probe
