@@ -134,7 +134,72 @@ ports timed against both clocks, and was stopped for the per-chain form.
 2 pht_top
 =========
 
-2.1 Top run M
+2.1 Top run O
+-------------
+
+``signoff run signoff/pht_top.toml -j 10 --record`` ran on the routed top of
+top run O (views of shard run 11, GDS with each level's via cells named
+after it). It ended in SIGNOFF FAIL with 25 checks passed: ir, lvs and
+clocks failed only on their pending rows from run M, under which nothing
+failed any more, and drc stayed open. The rows were then taken out, and the
+run was repeated as ``signoff run signoff/pht_top.toml -j 12 --record``
+(section 2.1.1). The figures are given in the following table.
+
+=======================  ======  ==========================================================
+Check                    Result  Figure or cause
+=======================  ======  ==========================================================
+slack                    pass    setup +8.2 ps (func, SS, miss table), hold +9.0 ps (FF,
+                                 a hub chain input of the waiter BIST); shift setup
+                                 +820 ps
+clocks                   pass    slew 31.2 ps worst at TT (limit 60); port skew 22.1 ps
+                                 for clk at SS (limit 50)
+ir                       pass    VDD 9.10 mV (1.30%), VSS 9.08 mV (1.30%), limit 1.5%,
+                                 330 feed points on each net
+lvs                      pass    metal traced to every cell's and shard's pins
+drc                      open    5,037 M4.W.3 and 8 M4.S.2 markers at the shards' table
+                                 memories, on 278 of 1,387 windows ('tool:' row in
+                                 signoff/pending; check-nested-bars stands in)
+routing                  pass    0 router violations; 267,590 um of signal wire
+power                    pass    146.3 mW in the workload
+other checks             pass    lock, design, size, equiv, structure, bench, coverage,
+                                 gatesim, crossings, mutants, placement, rtl, grid,
+                                 parasitics, electrical, corners, constrained,
+                                 exceptions, sdc, macros, levels, goals
+=======================  ======  ==========================================================
+
+Before the via cells were renamed, run M's GDS held in every supply stack
+of the top both the top's VIA45 pads (104 x 24 nm on M4, 120 nm on M5) and
+the shard's pads of the same via name (124 x 96 nm, 124 nm), which made
+its M5.AUX.3, M4.W.3, M4.S.1 and M4.AUX.3 markers and its lvs short. Run M
+streamed again with the new names passed ``--only lvs`` and, in ``--only
+drc``, kept only the markers that run O shows.
+
+The 5,037 M4.W.3 markers are the vertical edges of the shard grid's M4
+pads (216 x 96 nm and 124 x 96 nm) on the supply bars of the shards' table
+memories. The command draws the LEF pins of the black boxes of the level
+that it checks (at the top, the hub's memories), but not of the memories
+inside the shard's GDS, which has no layout for them. A drc run with the
+memory's LEF named under the top's [[macro]] still held the pad alone in
+the window of the first marker, so that entry was taken out again. The
+8 M4.S.2 markers lie inside a memory, between such a pad and the shard's
+wire onto a memory pin, which the kit's LEF puts 24 nm from the memory's
+own bar. ``make check-nested-bars`` placed the bars and outlines from the
+kit's LEF through both DEFs: all 5,037 M4.W.3 markers touch a bar and all
+8 M4.S.2 markers lie within a memory. It fails on the marker list with one
+marker of each rule added in the hub.
+
+2.1.1 Repeated run
+..................
+
+With the rows of ir, lvs and clocks taken out of signoff/pending, the
+repeated run (build/signoff/pht_top, 61 minutes) ended in SIGNOFF OPEN
+with 28 checks passed, drc open under its 'tool:' row, and frozen,
+antenna, rebuilt, faults and record not applicable. Its figures equal the
+first run's (setup +8.175 ps, hold +8.999 ps, 146.32 mW) and were written
+to runs/signoff.csv. ``make check-nested-bars`` on its marker list passed
+again (5,037 and 8 markers).
+
+2.2 Top run M
 -------------
 
 ``signoff run signoff/pht_top.toml -j 9 --record`` ran on the routed top of
@@ -180,7 +245,7 @@ cluster at the same places and were not traced further. The lvs short
 was not traced to a cause either. In the database the point lies on the
 M4 pad of a VSS stack at x = 718.5 um, which the GDS also holds.
 
-2.2 Top run K
+2.3 Top run K
 -------------
 
 ``signoff run signoff/pht_top.toml -j 8 --record`` ran on the routed top of
@@ -217,7 +282,7 @@ the IR drop open, and frozen, antenna, rebuilt, faults and record not
 applicable. Its figures are in runs/signoff.csv. The IR drop is taken apart
 in the design specification, section 15.
 
-2.3 Top run J
+2.4 Top run J
 -------------
 
 ``signoff run signoff/pht_top.toml -j 3`` ran on the routed top of top run
@@ -245,7 +310,7 @@ routing                  open    4 M4 spacing markers, ring outputs against VDD 
 The IR figure is taken apart in the design specification, section 15.
 Power was 146.0 mW in the workload.
 
-2.4 Top run I
+2.5 Top run I
 -------------
 
 ``signoff run signoff/pht_top.toml -j 10 --record`` ran on the routed top of
@@ -286,6 +351,37 @@ port.
 3 Own checks
 ============
 
+``make -k check-static check-sim`` ran on the routed netlists, extracted
+parasitics and databases of top run O and shard run 11 (4 threads), and
+``make check-nested-bars`` on the marker list of top run O's sign-off run.
+Every check passed:
+
+=====================  ======  ==============================================================
+Check                  Result  Figure
+=====================  ======  ==============================================================
+check-flat-timing      pass    setup +5.7 ps (func and mbist, SS), +809.9 ps (shift, SS);
+                               hold +19.7 ps at SS and +8.2 ps at FF in every mode
+check-macro-paths      pass    71.4 ps worst read path slack in the shards, 137.3 ps in the
+                               hub, against 40 ps; no test cell on any read path
+check-utilization      pass    52.15% of the shard's core, at most 52.5%
+check-channels         pass    10.8 um between each pair of shards
+check-slvt             pass    shard 14.2%, top 10.2%, engine 13.2% of 165,410 cells
+check-scan-chains      pass    68 chains, longest 369 flops, 21,706 of 21,706 scan flops
+check-scan-shift       pass    every chain shifts on its own clock and holds on the other
+check-gate-mbist       pass    35 of 35 memories 2,579 to 20,499 cycles after the first
+                               start; the injected fault named correctly
+check-xprop            pass    no control output unknown after reset (Icarus, four-state)
+check-nested-bars      pass    5,037 of 5,037 M4.W.3 markers on a memory bar, 8 of 8 M4.S.2
+                               markers within a memory
+=====================  ======  ==============================================================
+
+The fault runs of the static and gate-level checks were not repeated on
+run O (section 3.1 gives those on run K); the new ``check-nested-bars-fault``
+ran on run M's marker list.
+
+3.0 Own checks on top run M
+---------------------------
+
 ``make check-static`` and ``make check-sim`` ran on the routed netlists,
 extracted parasitics and databases of top run M and shard run 11 in
 build/, on 4 threads each. Make stopped the static checks after flat
@@ -321,7 +417,9 @@ given both clocks. Flat timing then applies the shard's one-cycle bound
 from ``clk`` into its ring crossings, of which ``copy_bist`` is one, to the
 ``clk``-referenced input delay, with the reference's 602 ps of clock
 arrival. The walk must continue into the shard, or read the shard's chain
-list. The hold miss at SS is a top-only path with 94 ps of skew between
+list. From run N on, the constraints take the clock from the port's flat
+timing endpoints where the walk stops (run M's own shift session read
++809.9 ps of setup with that change). The hold miss at SS is a top-only path with 94 ps of skew between
 the ``ring_clk`` reference register and the chain's first flop, which the
 top's sign-off run reads as met (no hold below +8.1 ps at SS). The fault runs of the
 checks below were made on top run K and were not repeated.
