@@ -298,16 +298,21 @@ views: final-shard final-top $(TOP_VIEWS)
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Both levels from the checkout to GDS, then the command on each level and
-# the own checks on the routed netlists. Every step runs, and the target
-# fails if any of them failed.
+# Both levels from the checkout to GDS, then the command on each level, the
+# own checks on the routed netlists and each own check's fault run. Every
+# step runs, and the target fails if any of them failed. SIGNOFF_ARGS can
+# add --record.
 FINAL_NETLISTS := SIM_TOP_NETLIST=$(TOP_DIR)/final.v SIM_SHARD_NETLIST=$(SHARD_DIR)/final.v
+SIGNOFF_ARGS   ?=
 
 signoff: views
 	status=0; \
-	signoff run signoff/pht_shard.toml -j $(THREADS) --out $(BUILD)/signoff/pht_shard || status=1; \
-	signoff run signoff/pht_top.toml -j $(THREADS) --out $(BUILD)/signoff/pht_top || status=1; \
-	$(MAKE) check-static || status=1; \
-	$(MAKE) check-sim $(FINAL_NETLISTS) || status=1; \
+	signoff run signoff/pht_shard.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_shard || status=1; \
+	signoff run signoff/pht_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_top || status=1; \
+	$(MAKE) -k check-static || status=1; \
+	$(MAKE) -k check-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) check-nested-bars || status=1; \
+	$(MAKE) -k check-static-faults || status=1; \
+	$(MAKE) -k check-sim-faults $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) check-nested-bars-fault || status=1; \
 	exit $$status

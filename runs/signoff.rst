@@ -199,6 +199,42 @@ first run's (setup +8.175 ps, hold +8.999 ps, 146.32 mW) and were written
 to runs/signoff.csv. ``make check-nested-bars`` on its marker list passed
 again (5,037 and 8 markers).
 
+2.1.2 Trial with the memories' pins drawn
+........................................
+
+The command draws a black box's LEF pins and judges no marker inside it,
+but only for the black boxes of the level that it checks. To see whether
+the top's markers come from that alone, the memories' LEF pins were drawn
+into copies of the two GDS files (scripts/layout/memory_pins.py, every
+port rectangle on its metal's drawing layer), and ``--only drc`` and
+``--only lvs`` ran on them with ``-D build`` pointing at the copies. The
+flow was not changed. The results are given in the following table.
+
+==========================  ==============  ==============  ======================================
+Run                         M4.W.3          M4.S.2          Other
+==========================  ==============  ==============  ======================================
+shard run 11, as streamed   0               0               drc pass (42 windows)
+shard run 11, pins drawn    0               30              drc fail
+top run O, as streamed      5,037           8               drc open ('tool:' row)
+top run O, pins drawn       0               210             lvs fails gds/cells, since the
+                                                            shard's copy in the top differs
+                                                            from build/pht_shard/final.gds
+==========================  ==============  ==============  ======================================
+
+With the pins drawn, every M4.W.3 marker of the top is gone, since the
+shard grid's pads then lie on the memories' bars. Every M4.S.2 marker of
+both runs lies between a memory's signal pin and the end of its own supply
+bar, 24 nm apart in the kit's LEF (pins at x 0 to 0.024 um, bars from
+0.048 um). 192 of the top's 210 lie within a shard's table memory
+(``check_nested_bars.py`` on the trial's list) and the other 18 at the
+hub's memories, which the trial drew too. The shard's run as streamed has
+the same markers in its windows' marker databases (20 in window 37 and
+14 in window 40 of build/signoff/pht_shard/drc), but the command leaves
+them out of its list because they lie within a black box. A layout of the
+memories in the GDS therefore trades the M4.W.3 markers for M4.S.2 markers
+of the kit's own pins at both levels, and the trial was not taken into
+the flow. The top's drc stays open under its 'tool:' row.
+
 2.2 Top run M
 -------------
 
