@@ -2,9 +2,9 @@
 .. signoff.rst : whole sign-off runs of pht_shard and pht_top
 .. ===========================================================================
 
-=================
+===================
 Whole sign-off runs
-=================
+===================
 
 1 pht_shard
 ===========
@@ -235,6 +235,70 @@ memories in the GDS therefore trades the M4.W.3 markers for M4.S.2 markers
 of the kit's own pins at both levels, and the trial was not taken into
 the flow. The top's drc stays open under its 'tool:' row.
 
+2.1.3 ``make signoff`` on the built databases
+..............................................
+
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` ran in one piece in a
+clean checkout of commit 826c990 whose build folder held shard run 11 and
+top run O. Every stage's input hash matched the committed files, so no
+stage was rebuilt, and the target ran the command on both levels, the own
+checks and every own check's fault run (11:54 to 13:44). The results are
+given in the following table.
+
+==========================  ==============================================================
+Step                        Result
+==========================  ==============================================================
+pht_shard                   SIGNOFF PASS, 27 checks passed (13 minutes)
+pht_top                     SIGNOFF OPEN, 28 checks passed, drc open under its 'tool:'
+                            row with the same 5,037 M4.W.3 and 8 M4.S.2 markers
+check-static, check-sim     every check passed, with the figures of section 3
+check-nested-bars           pass
+fault runs                  all 11 failed their checks as intended
+runs/signoff.csv            written again with equal figures
+==========================  ==============================================================
+
+The whole runs used the testbench of that commit. Two cases were then
+added to the top bench's ``pin_limit`` run: lookups parked behind a held
+fill in every miss slot, and a miss one cycle behind a park on another
+page, so that its first waiter goes to waiter memory B. They catch top
+mutants 1 and 102 (the miss table's ``turn`` and ``head_a_valid``).
+``--only design,bench,mutants`` then gave 28 of 30 and 19 of 20 at the
+top (was 27 and 18) and an unchanged 29 of 30 and 19 of 20 at the shard.
+The figures of the other runs on the new bench are in section 2.1.4.
+
+2.1.4 Top bench with the new cases
+..................................
+
+``--only design,bench,coverage,gatesim`` on the top with the new bench
+(build/signoff/top_bench_new) passed: 16 bench items, coverage 100% of
+1,372 lines and 549 of 550 branches as before, and the bench on the
+routed netlist (24 items). Lock, power and the layout checks were not run
+again, since the change touches only the testbench and not the workload
+run. The remaining survivors are listed in the following table, with the
+reason why no test through the ports catches them. The reasons come from
+reading the RTL. Probes in a scratch build of every top run confirmed the
+highest latch entry, and the runs named below confirmed the last row. The
+first two rows were not probed.
+
+=========================  ======================================================================
+Survivor                   Reason
+=========================  ======================================================================
+top 9 (shard 3's ring      The mutant releases shard 3's ring reset two ``ring_clk`` cycles early.
+reset bypass held on)      Shard 3 receives ring words only through shard 2, which is still in
+                           reset, so nothing changes at ``ring_out``.
+top 20 (shard 0's          The same eight input queue credits return on the same cycles, and only
+credit_index[2])           the order of four side queue credits changes. No fill completion or
+                           recall can wait for shard 0 that soon after a reset.
+top 94 (latch entry 13     The hub keeps at most seven lookups and inserts open per shard, and
+overlay, shard 1)          the schedule writes back before entry 13 is given out, so the top
+                           never uses an entry above 12. The shard bench's ladder test reaches it.
+shard 28 (fill frame       At most one entry holds a pending write-back for a word position, so
+compare, entry 14)         the term that the mutant clears is always 0 there.
+shard 91 (entry 0 not      The free count is kept apart from the busy flags, so scheduling does
+released after an empty    not change. 180 runs of mutants 91 and 28 (latch, clear and ladder at
+update)                    30 seeds each) passed.
+=========================  ======================================================================
+
 2.2 Top run M
 -------------
 
@@ -411,9 +475,23 @@ check-nested-bars      pass    5,037 of 5,037 M4.W.3 markers on a memory bar, 8 
                                markers within a memory
 =====================  ======  ==============================================================
 
-The fault runs of the static and gate-level checks were not repeated on
-run O (section 3.1 gives those on run K); the new ``check-nested-bars-fault``
-ran on run M's marker list.
+``make -k check-static-faults`` and ``make -k check-sim-faults`` then ran
+on the same inputs of top run O and shard run 11, and each check failed on
+its bad input as intended. The seven static fault runs were flat timing on
+heavy shard wires and on a missing parasitics file, a test gate on two read
+paths, extra cells in the shard, a shard moved apart, cells swapped to
+SLVT and two chains crossed. The three gate-level ones were a skipped flop
+(4 FAIL lines name it), a dead memory enable (2) and an unreset
+``host_req_ready`` (1). ``check-nested-bars-fault`` ran on run M's marker
+list.
+
+``make check-nested-bars`` also passed on the marker list of a second drc
+draw of top run O (``--only drc --seed 7``, build/signoff/pht_top_drc_seed7,
+38 minutes on 6 threads). That draw read 278 other windows, mostly
+different from the first, and found only 4,974 M4.W.3 markers, all on a
+memory bar, and 40 M4.S.2 markers, all within a memory. The two draws
+together hold 9,664 distinct M4.W.3 markers, and no marker of any other
+class that stock blocks lack.
 
 3.0 Own checks on top run M
 ---------------------------

@@ -2513,6 +2513,138 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Miss slots and waiter lists
+  // ==========================================================================
+
+  localparam int SLOT_PARKS = 6;
+
+  // Lookup of an absent page at a given cycle, until its fetch is taken
+  task automatic miss_from(logic [39:0] page, longint not_before, output logic [21:0] tag, output logic [12:0] frame);
+    int waited;
+    tag = send(OP_LOOKUP, page, not_before);
+    waited = 0;
+    while (!model.fetch_taken_for(page, frame)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("no fetch taken for the miss on page 0x%010h", page));
+      end
+    end
+  endtask
+
+  // Held fill sent alone. Every request parked on its page must then be
+  // answered, one response per cycle.
+  task automatic release_alone(logic [12:0] frame, logic [21:0] tags[$], string what);
+    longint first_response;
+    longint last_response;
+    release_fill_at(frame, cycle + 4);
+    foreach (tags[i]) begin
+      wait_answered(tags[i], 400);
+    end
+    first_response = tag_response_cycle[tags[0]];
+    last_response = first_response;
+    foreach (tags[i]) begin
+      if (tag_response_cycle[tags[i]] < first_response) begin
+        first_response = tag_response_cycle[tags[i]];
+      end
+      if (tag_response_cycle[tags[i]] > last_response) begin
+        last_response = tag_response_cycle[tags[i]];
+      end
+    end
+    check(last_response - first_response == tags.size() - 1,
+          $sformatf("%s: %0d parked requests released over %0d cycles", what, tags.size(), last_response - first_response + 1));
+    idle(8);
+  endtask
+
+  // Misses fill the slots in order, each followed at once by lookups of its
+  // page, so that the parks reach the hub in consecutive cycles
+  task automatic parks_in_every_slot();
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [12:0] frames[MISS_SLOTS];
+    logic [21:0] tags[MISS_SLOTS][$];
+
+    fill_hold = 1'b1;
+    for (int slot = 0; slot < MISS_SLOTS; slot++) begin
+      page = fresh_page(slot % SHARD_COUNT);
+      miss_and_wait(page, tag, frames[slot]);
+      tags[slot].push_back(tag);
+      for (int i = 0; i < SLOT_PARKS; i++) begin
+        tags[slot].push_back(send(OP_LOOKUP, page, 0));
+      end
+      settle(400);
+    end
+    check(model.fetches_open == MISS_SLOTS, $sformatf("%0d fetches outstanding, expected one in every miss slot", model.fetches_open));
+    for (int slot = 0; slot < MISS_SLOTS; slot++) begin
+      release_alone(frames[slot], tags[slot], $sformatf("miss %0d", slot));
+    end
+    fill_hold = 1'b0;
+  endtask
+
+  // A miss reaches the hub one cycle after a park on another page of its
+  // shard, and one more lookup parks on it. A pending anchor page in each
+  // shard takes the parks. The anchors hold the lowest slots, or the four
+  // above them when misses released first leave those slots free.
+  // The second park on an anchor takes a word of waiter memory A in the
+  // cycle before the miss, so the miss puts its first waiter in memory B.
+  task automatic miss_behind_park(bit anchors_above);
+    logic [39:0] anchor[SHARD_COUNT];
+    logic [12:0] anchor_frames[SHARD_COUNT];
+    logic [21:0] anchor_tags[SHARD_COUNT][$];
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [21:0] filler_tags[SHARD_COUNT][$];
+    logic [12:0] filler_frames[SHARD_COUNT];
+    logic [12:0] frames[MISS_SLOTS];
+    logic [21:0] tags[MISS_SLOTS][$];
+    longint start;
+    int misses;
+    int shard;
+
+    fill_hold = 1'b1;
+    if (anchors_above) begin
+      for (shard = 0; shard < SHARD_COUNT; shard++) begin
+        miss_and_wait(fresh_page(shard), tag, filler_frames[shard]);
+        filler_tags[shard].push_back(tag);
+        settle(400);
+      end
+    end
+    for (shard = 0; shard < SHARD_COUNT; shard++) begin
+      anchor[shard] = fresh_page(shard);
+      miss_and_wait(anchor[shard], tag, anchor_frames[shard]);
+      anchor_tags[shard].push_back(tag);
+      settle(400);
+    end
+    if (anchors_above) begin
+      for (shard = 0; shard < SHARD_COUNT; shard++) begin
+        release_alone(filler_frames[shard], filler_tags[shard], $sformatf("miss below the anchors in shard %0d", shard));
+      end
+    end
+
+    misses = anchors_above ? SHARD_COUNT : MISS_SLOTS - SHARD_COUNT;
+    for (int i = 0; i < misses; i++) begin
+      shard = i % SHARD_COUNT;
+      anchor_tags[shard].push_back(send(OP_LOOKUP, anchor[shard], 0));
+      settle(400);
+      page = fresh_page(shard);
+      start = cycle + 4;
+      anchor_tags[shard].push_back(send(OP_LOOKUP, anchor[shard], start));
+      miss_from(page, start + 1, tag, frames[i]);
+      tags[i].push_back(tag);
+      tags[i].push_back(send(OP_LOOKUP, page, 0));
+      settle(400);
+    end
+    check(model.fetches_open == misses + SHARD_COUNT, $sformatf("%0d fetches outstanding, expected %0d", model.fetches_open, misses + SHARD_COUNT));
+    for (int i = 0; i < misses; i++) begin
+      release_alone(frames[i], tags[i], $sformatf("miss %0d behind a park", i));
+    end
+    for (shard = 0; shard < SHARD_COUNT; shard++) begin
+      release_alone(anchor_frames[shard], anchor_tags[shard], $sformatf("anchor page of shard %0d", shard));
+    end
+    fill_hold = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Test: pin limit
   // ==========================================================================
 
@@ -2656,6 +2788,15 @@ module pht_tb;
       end
     end
     fill_hold = 1'b0;
+
+    begin_case("parked lookups released from every miss slot");
+    parks_in_every_slot();
+    drain(1000);
+
+    begin_case("miss right behind a park, then one more lookup, in every miss slot");
+    miss_behind_park(1'b0);
+    miss_behind_park(1'b1);
+    drain(1000);
 
     // Pin count 511 in every word position of every shard, read back to
     // back and spaced apart

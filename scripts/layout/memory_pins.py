@@ -9,7 +9,7 @@ The kit's memories have no layout, so the stream leaves their cells empty.
 This script fills each such cell with the port rectangles of the memory's
 LEF, on each metal's drawing layer, with no obstruction and no device
 layer. It is not part of the flow. It served the drc trial on shard run 11
-and top run O (the sign-off runs record, section 2.1.2), which showed that drawn
+and top run O (Whole sign-off runs, section 2.1.2), which showed that drawn
 pins remove the top's M4.W.3 markers but make M4.S.2 markers between the
 kit's own pins and supply bars, at both levels.
 
