@@ -173,7 +173,14 @@ $(SHARD_DIR)/8_clock.odb: $(SHARD_DIR)/clock_eco.hash
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/clock_eco.tcl 2>&1 | tee $(SHARD_DIR)/8_clock.log
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/clock_eco_apply.tcl 2>&1 | tee -a $(SHARD_DIR)/8_clock.log
 
-$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_clock.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl flow/common/eco.tcl \
+# Memory vias whose M4 pads are clean without the memories' bars
+$(SHARD_DIR)/vias.hash: $(SHARD_DIR)/8_clock.odb flow/pht_shard/memory_vias.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/8_vias.odb: $(SHARD_DIR)/vias.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/memory_vias.tcl 2>&1 | tee $(SHARD_DIR)/8_vias.log
+
+$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_vias.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl flow/common/eco.tcl \
                          flow/pht_shard/settings_route.tcl flow/pht_shard/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                          $(COMMON_TCL) FORCE
 	$(call input_hash)
@@ -205,7 +212,7 @@ $(SHARD_DIR)/floorplan_check_fault.txt: $(SHARD_DIR)/5_place.odb scripts/check_f
 	grep -c "^FAIL" $@.log
 	mv $@.log $@
 
-.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard eco-shard clock-eco-shard final-shard check-shard early-shard
+.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard eco-shard clock-eco-shard vias-shard final-shard check-shard early-shard
 synth-shard: $(SHARD_DIR)/synth.v
 floorplan-shard: $(SHARD_DIR)/2_floorplan.odb
 pdn-shard: $(SHARD_DIR)/3_pdn.odb
@@ -216,6 +223,7 @@ groute-shard: $(SHARD_DIR)/7_groute.odb
 droute-shard: $(SHARD_DIR)/8_droute.odb
 eco-shard: $(SHARD_DIR)/8_eco.odb
 clock-eco-shard: $(SHARD_DIR)/8_clock.odb
+vias-shard: $(SHARD_DIR)/8_vias.odb
 final-shard: $(SHARD_DIR)/final.gds
 check-shard: $(SHARD_DIR)/floorplan_check.txt $(SHARD_DIR)/floorplan_check_fault.txt
 
@@ -311,8 +319,6 @@ signoff: views
 	signoff run signoff/pht_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_top || status=1; \
 	$(MAKE) -k check-static || status=1; \
 	$(MAKE) -k check-sim $(FINAL_NETLISTS) || status=1; \
-	$(MAKE) check-nested-bars || status=1; \
 	$(MAKE) -k check-static-faults || status=1; \
 	$(MAKE) -k check-sim-faults $(FINAL_NETLISTS) || status=1; \
-	$(MAKE) check-nested-bars-fault || status=1; \
 	exit $$status

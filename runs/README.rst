@@ -44,6 +44,7 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 11   global route        +0.7      0         +15.0     0         \-          52.2    31,309  14.2   shard_11_outline.rst
 11   routed, extracted   -6.4      -0.05     +12.2     0 DRC     \-          \-      \-      \-     shard_11_outline.rst
 11   swapped (final)     +5.5      0         +12.2     0 DRC     \-          \-      \-      \-     shard_11_outline.rst
+12   vias (final)        +5.4      0         +12.3     0 DRC     \-          \-      \-      \-     shard_12_memory_vias.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -53,7 +54,10 @@ database of the first whole sign-off run, and run 10 that of the second,
 with a threshold-voltage swap stage after routing. Run 11 is built on the
 outline for 52% (core of 18,917.8 um2, 2,652 taps), with 50 ps of extra
 setup margin on the read-data registers in the flow's own mode, which its
-setup figures include.
+setup figures include. Run 12 is run 11's routed database with the
+grid's vias on the table memories given M4 pads that stand clean without
+the memories' bars; its netlist and parasitics equal run 11's after its
+clock sink buffers. Its row is the final stage's own report.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than

@@ -159,28 +159,6 @@ check-slvt: scripts/static/slvt.tcl scripts/static/verdict.tcl
 check-scan-chains: $(STATIC_NEEDS) scripts/static/scan_chains.tcl $(STATIC_FLAT_SCRIPTS)
 	$(call static_run,scan_chains,$(STATIC_FLAT_ENV) SHARD_CHAINS=$(STATIC_SHARD_CHAINS) TOP_CHAINS=$(STATIC_TOP_CHAINS),$(STATIC_STA) scripts/static/scan_chains.tcl)
 
-# The top's drc markers that lie on the shards' table memory bars, which
-# the sign-off command leaves out of the top's GDS (signoff/pending,
-# pht_top:drc). It reads the sign-off run's marker list, so it runs after it.
-STATIC_TOP_DRC      ?= $(BUILD)/signoff/pht_top/drc/violations.txt
-STATIC_TOP_DEF      ?= $(BUILD)/pht_top/final.def
-STATIC_SHARD_DEF    ?= $(BUILD)/pht_shard/final.def
-STATIC_MEMORY_LEF   ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-STATIC_BARS_ARGS     = --top-def $(STATIC_TOP_DEF) --shard-def $(STATIC_SHARD_DEF) --memory-lef $(STATIC_MEMORY_LEF)
-
-.PHONY: check-nested-bars check-nested-bars-fault
-check-nested-bars: scripts/layout/check_nested_bars.py
-	$(call static_run,nested_bars,,$(STATIC_PYTHON) scripts/layout/check_nested_bars.py \
-	  --violations $(STATIC_TOP_DRC) $(STATIC_BARS_ARGS))
-
-check-nested-bars-fault: scripts/layout/check_nested_bars.py tests/faults/nested_bars_off_bar.py
-	$(call static_require,$(STATIC_TOP_DRC))
-	@mkdir -p $(STATIC_FAULTS)
-	$(STATIC_PYTHON) tests/faults/nested_bars_off_bar.py $(STATIC_TOP_DRC) $(STATIC_FAULTS)/off_bar_violations.txt
-	$(call static_fault,nested_bars_off_bar,, \
-	  $(STATIC_PYTHON) scripts/layout/check_nested_bars.py --violations $(STATIC_FAULTS)/off_bar_violations.txt \
-	  $(STATIC_BARS_ARGS),'^FAIL  on_bars .*100.000 100.000' '^FAIL  in_memories .*100.500 100.000')
-
 check-static: check-flat-timing check-macro-paths check-utilization check-channels check-slvt check-scan-chains
 
 # ===========================================================================
