@@ -9,6 +9,26 @@ Whole sign-off runs
 1 pht_shard
 ===========
 
+1.0 Shard run 12
+----------------
+
+Shard run 12 is run 11's routed database with the grid's vias on the table
+memories given M4 pads that stand clean without the memories' bars, 36 of
+4,950 such vias taken out next to signal pins
+(run record "pht_shard run 12: memory vias whose M4 pads stand clean on
+their own"). ``signoff run signoff/pht_shard.toml -j 6
+--record`` on the first form of the stage ended in SIGNOFF PASS, but that
+form left the cuts of the two-row vias outside their pads, which only the
+top's drc showed. On the mended stage, ``signoff run
+signoff/pht_shard.toml -j 6 --record`` (build/signoff/pht_shard, 15
+minutes, on the bench with the miss slot cases) ended in SIGNOFF PASS with
+27 checks passed and frozen, antenna, rebuilt, levels, goals, faults and
+record not applicable. Every recorded figure equals run 11's
+(runs/signoff.csv unchanged for the shard): setup +5.4 ps, hold +7.9 ps,
+clock slew 59.6 ps, IR drop 0.20% (1.39 mV), drc 0 judged with 24,957
+stock-block markers on 42 windows, lvs passed, mutants 29 of 30 and 19 of
+20, coverage 100% of lines and branches, power 31.1 mW.
+
 1.1 Shard run 11
 ----------------
 
@@ -200,7 +220,7 @@ to runs/signoff.csv. ``make check-nested-bars`` on its marker list passed
 again (5,037 and 8 markers).
 
 2.1.2 Trial with the memories' pins drawn
-........................................
+.........................................
 
 The command draws a black box's LEF pins and judges no marker inside it,
 but only for the black boxes of the level that it checks. To see whether
@@ -275,20 +295,26 @@ The figures of the other runs on the new bench are in section 2.1.4.
 routed netlist (24 items). Lock, power and the layout checks were not run
 again, since the change touches only the testbench and not the workload
 run. The remaining survivors are listed in the following table, with the
-reason why no test through the ports catches them. The reasons come from
-reading the RTL. Probes in a scratch build of every top run confirmed the
-highest latch entry, and the runs named below confirmed the last row. The
-first two rows were not probed.
+reason why no test through the ports catches them.
 
 =========================  ======================================================================
 Survivor                   Reason
 =========================  ======================================================================
-top 9 (shard 3's ring      The mutant releases shard 3's ring reset two ``ring_clk`` cycles early.
-reset bypass held on)      Shard 3 receives ring words only through shard 2, which is still in
-                           reset, so nothing changes at ``ring_out``.
-top 20 (shard 0's          The same eight input queue credits return on the same cycles, and only
-credit_index[2])           the order of four side queue credits changes. No fill completion or
-                           recall can wait for shard 0 that soon after a reset.
+top 9 (shard 3's ring      The mutant holds shard 3's ring reset synchroniser in bypass, so shard
+reset bypass held on)      3 enters and leaves ring reset two ``ring_clk`` cycles before the other
+                           nodes. At the release nothing changes at ``ring_out``, because shard 3
+                           receives ring words only through shard 2, which is still in reset. At
+                           the assertion a word in flight at shard 2 is lost in the mutant and
+                           still leaves ``ring_out`` without it, and a read of shard 3's BIST
+                           status can differ when the ring reset falls within about 12 cycles of
+                           the end of shard 3's test. The interface specification (section 8)
+                           leaves both open: ring words are ignored while ``ring_rst_n`` is
+                           active, and the end of a test is bounded only to a few cycles.
+top 20 (shard 0's          The mutant changes only the cycles on which shard 0's four side queue
+credit_index[2])           credits return after a reset (return cycles 2, 4, 5 and 7 in place of
+                           1 to 4). The hub starts on the eighth input queue credit, which comes
+                           last in both, and grants use no side credit, so every side credit is
+                           back before the first fill completion or recall can be sent.
 top 94 (latch entry 13     The hub keeps at most seven lookups and inserts open per shard, and
 overlay, shard 1)          the schedule writes back before entry 13 is given out, so the top
                            never uses an entry above 12. The shard bench's ladder test reaches it.
@@ -298,6 +324,38 @@ shard 91 (entry 0 not      The free count is kept apart from the busy flags, so 
 released after an empty    not change. 180 runs of mutants 91 and 28 (latch, clear and ladder at
 update)                    30 seeds each) passed.
 =========================  ======================================================================
+
+Probes in a scratch build of every top run confirmed the highest latch
+entry, and the runs named in the table confirmed the last row. Top mutants
+9 and 20 were probed on commit ``44c1ba9`` with a lockstep bench outside
+the project (not committed). It drove the top without the mutant and the
+mutated top of ``signoff run signoff/pht_top.toml --only
+design,bench,mutants`` (28 of 30 and 19 of 20 on that commit) with the same
+inputs, and compared every output in every cycle. Its mismatch counts are
+given in the following table.
+
+==================================  ==========  ============  ==========
+Probe (Verilator, zero start)       No mutant   Mutant 9      Mutant 20
+==================================  ==========  ============  ==========
+Random traffic, resets and BIST,    0           24 (seed 1    0
+9 seeds of about 150,000 cycles                 only)
+Word in flight at ``ring_rst_n``    0           140           \-
+assertion, 70 resets
+BIST end swept across a ring        0           a window of   \-
+reset release                                   about 12
+                                                cycles
+``rst_n`` pulses across the credit  0           \-            0
+return, 95 clears
+==================================  ==========  ============  ==========
+
+Every difference of mutant 9 lies in behaviour that the specification
+leaves open. A check written to catch it would follow the RTL's timing
+rather than the specification, so the bench was not changed. A check that
+compares shard 3 with shard 2 started on the same ring edge could catch
+it, but it rests on equal crossing latency of the shards, which the
+specification does not state, and it was not written. Not probed:
+gate-level, all-ones and random starts, ``test_mode``, ``scan_en`` and
+``scan_in`` active, a formal proof, and seeds other than 1 for mutant 9.
 
 2.2 Top run M
 -------------
@@ -452,17 +510,18 @@ port.
 ============
 
 ``make -k check-static check-sim`` ran on the routed netlists, extracted
-parasitics and databases of top run O and shard run 11 (4 threads), and
-``make check-nested-bars`` on the marker list of top run O's sign-off run.
-Every check passed:
+parasitics and databases of top run O and shard run 12 (3 threads). Shard
+run 12's netlist and parasitics equal run 11's, and its database differs
+only in the memory vias. Every check passed, with the same figures as on
+run 11:
 
 =====================  ======  ==============================================================
 Check                  Result  Figure
 =====================  ======  ==============================================================
 check-flat-timing      pass    setup +5.7 ps (func and mbist, SS), +809.9 ps (shift, SS);
                                hold +19.7 ps at SS and +8.2 ps at FF in every mode
-check-macro-paths      pass    71.4 ps worst read path slack in the shards, 137.3 ps in the
-                               hub, against 40 ps; no test cell on any read path
+check-macro-paths      pass    71.4 ps worst read path slack, against 40 ps; no test cell
+                               on any read path
 check-utilization      pass    52.15% of the shard's core, at most 52.5%
 check-channels         pass    10.8 um between each pair of shards
 check-slvt             pass    shard 14.2%, top 10.2%, engine 13.2% of 165,410 cells
@@ -471,11 +530,29 @@ check-scan-shift       pass    every chain shifts on its own clock and holds on 
 check-gate-mbist       pass    35 of 35 memories 2,579 to 20,499 cycles after the first
                                start; the injected fault named correctly
 check-xprop            pass    no control output unknown after reset (Icarus, four-state)
-check-nested-bars      pass    5,037 of 5,037 M4.W.3 markers on a memory bar, 8 of 8 M4.S.2
-                               markers within a memory
 =====================  ======  ==============================================================
 
 ``make -k check-static-faults`` and ``make -k check-sim-faults`` then ran
+on the same inputs, and each of the 10 fault runs failed its check as
+intended. An earlier pass of the same commands (started before the stage's
+second form) ended with status 1: its ``check-sim-faults`` step found the
+shard's final stage out of date while the stage was being run by hand,
+ran it a second time at once, and the two sessions' writes collided, so
+that step stopped and the database was built again alone.
+
+``check-nested-bars``, which stood in for the top's drc at the memories
+while it was a 'tool:' row, was retired with it, since it fails by design
+on a marker list with no marker at the memories. The records below keep
+its results on runs M and O.
+
+3.0.1 Own checks on top run O and shard run 11
+----------------------------------------------
+
+The same commands had run on top run O and shard run 11 with every check
+passing (figures as above, and ``check-nested-bars`` on top run O's
+marker list: 5,037 of 5,037 M4.W.3 markers on a memory bar, 8 of 8
+M4.S.2 markers within a memory). ``make -k check-static-faults`` and
+``make -k check-sim-faults`` then ran
 on the same inputs of top run O and shard run 11, and each check failed on
 its bad input as intended. The seven static fault runs were flat timing on
 heavy shard wires and on a missing parasitics file, a test gate on two read
