@@ -45,6 +45,11 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 11   routed, extracted   -6.4      -0.05     +12.2     0 DRC     \-          \-      \-      \-     shard_11_outline.rst
 11   swapped (final)     +5.5      0         +12.2     0 DRC     \-          \-      \-      \-     shard_11_outline.rst
 12   vias (final)        +5.4      0         +12.3     0 DRC     \-          \-      \-      \-     shard_12_memory_vias.rst
+13   placement           -57.0     -3.63     +10.8     \-        \-          49.4    26,670  10.6   shard_13_rebuild.rst
+13   clock tree          +10.1     0         +14.1     \-        \-          51.3    30,385  10.2   shard_13_rebuild.rst
+13   global route        +1.3      0         +15.0     0         \-          52.2    31,627  14.1   shard_13_rebuild.rst
+13   routed, extracted   -28.9     -0.28     +9.5      0 DRC     \-          \-      \-      \-     shard_13_rebuild.rst
+13   slew stage (final)  +2.5      0         +6.5      0 DRC     \-          \-      \-      \-     shard_13_rebuild.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -58,6 +63,10 @@ setup figures include. Run 12 is run 11's routed database with the
 grid's vias on the table memories given M4 pads that stand clean without
 the memories' bars; its netlist and parasitics equal run 11's after its
 clock sink buffers. Its row is the final stage's own report.
+Run 13 is a rebuild of both levels from an empty build folder on a new
+machine, whose synthesis gave 8 more cells than run 11's, with a stage on
+the routed database that buffers the far loads of a net that routing left
+over the slew limit.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than

@@ -9,8 +9,44 @@ Whole sign-off runs
 1 pht_shard
 ===========
 
-1.0 Shard run 12
+1.0 Shard run 13
 ----------------
+
+Shard run 13 is the rebuild of the shard from an empty build folder, with
+the slew stage on its routed database (run record "pht_shard run 13:
+rebuilt from an empty build folder, one slew buffer"). A first run on the
+database without that stage (``-j 3 --record``) failed electrical on 25
+pins of one net over the 0.32 ns slew limit (0.349 ns at FF) and was
+stopped after 18 checks, with slack passed in every mode and corner. On
+the database with the stage, ``signoff run signoff/pht_shard.toml -j 10
+--record`` (build/signoff/pht_shard, 22 minutes, with the top's flow
+running beside it) ended in SIGNOFF PASS, with 27 checks passed and
+frozen, antenna, rebuilt, levels, goals, faults and record not applicable.
+Its figures are given in the following table, beside run 12's.
+
+=======================  ==========================  ==========================
+Figure                   Run 13                      Run 12
+=======================  ==========================  ==========================
+Setup slack (SS)         +5.55 ps (func and mbist)   +5.4 ps
+Hold slack (FF)          +6.5 ps, every mode         +7.9 ps
+Clock slew (TT)          49.1 ps (limit 60)          59.6 ps
+Port skew                23.0 ps                     \-
+IR drop                  0.20% (1.39 mV)             0.20% (1.39 mV)
+drc                      0 judged, 24,941 stock      0 judged, 24,957 stock
+                         markers on 42 windows       markers on 42 windows
+Mutants                  29 of 30, 19 of 20          29 of 30, 19 of 20
+Coverage                 100% lines and branches     100% lines and branches
+Power (workload)         30.9 mW                     31.1 mW
+Utilization              52.22%                      52.15%
+Wire length              328,333 um                  329,885 um
+=======================  ==========================  ==========================
+
+``make check-utilization`` on run 13's final database passed at 52.22% of
+the core (at most 52.5%). The other own checks need the routed top, which
+was not finished on run 13's views, and were not run on it.
+
+1.0.1 Shard run 12
+..................
 
 Shard run 12 is run 11's routed database with the grid's vias on the table
 memories given M4 pads that stand clean without the memories' bars, 36 of
@@ -153,6 +189,25 @@ ports timed against both clocks, and was stopped for the per-chain form.
 
 2 pht_top
 =========
+
+2.0 Top run O with shard run 12's GDS
+-------------------------------------
+
+Shard run 12 left the top's views of the shard byte for byte as they were,
+so no stage of the top ran again and only the top's GDS was streamed with
+the new shard GDS. ``signoff run signoff/pht_top.toml --only drc --seed 7``
+(build/signoff/pht_top_vias_drc7) passed. A whole run, ``signoff run
+signoff/pht_top.toml -j 8 --record``, then passed drc on the default draw
+of 278 of 1,387 windows, with no marker beyond the classes that stock
+blocks break, and every other check but levels: the shard's report that
+it read had been made on the GDS of the stage's first form, so it ended in
+SIGNOFF FAIL. That run also wrote a top power of 22.1 mW to
+runs/signoff.csv, without the shards' share, which was not kept. A repeat
+on the shard's current report (``-j 7 --record``) had passed lvs, mutants
+and rtl when the machine was stopped, and its result was lost with the
+build folder. No whole top run has ended in SIGNOFF PASS on these
+databases, and the top is being built again on the views of shard run 13
+(top run P, not finished in this record).
 
 2.1 Top run O
 -------------
