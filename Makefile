@@ -293,6 +293,14 @@ $(TOP_DIR)/final_route.png: $(TOP_DIR)/final.odb scripts/pictures/layout_image.t
 picture-top-route: $(TOP_DIR)/final_route.png
 	convert $< -colors 64 PNG8:runs/pht_top_route.png
 
+# Routed layout of the shard (runs/pht_shard_route.png)
+$(SHARD_DIR)/final_route.png: $(SHARD_DIR)/final.odb scripts/pictures/layout_image.tcl flow/common/reports.tcl
+	ODB_FILE=$< PNG_FILE=$@ $(OPENROAD) scripts/pictures/layout_image.tcl
+
+.PHONY: picture-shard-route
+picture-shard-route: $(SHARD_DIR)/final_route.png
+	convert $< -colors 64 PNG8:runs/pht_shard_route.png
+
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------

@@ -87,3 +87,6 @@ command read the worst slews at the fast one (0.349 ns for 0.336 ns at
 the slow corner), so a load between about 300 and 310 ps at the slow
 corner could still be over 320 ps at the fast one; the final stage's own
 report reads both corners and showed none.
+
+The routed picture (runs/pht_shard_route.png) is now made by ``make
+picture-shard-route`` from run 13's final database.
