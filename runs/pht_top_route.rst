@@ -241,3 +241,13 @@ ended with no violation. The routed hold figure is that of hub chain
 inputs (``scan_in[57]`` into its first flop) timed in the flow's own mode
 from a minimum input delay of -35 ps, which leaves +25.9 ps against
 sign-off's budget of 0 ps. Its picture is runs/pht_top_route.png.
+
+Run P (``make views`` on 12 threads, from an empty build folder) is the top
+on the views of shard run 13. A first pass on the views before the shard's
+slew stage reached the tree stage (placement +56.0 ps setup, -9.2 ps hold,
+32,567 cells) and was stopped when the slew stage changed the shard's
+Liberty views and clock latency (245.9 to 245.6 ps). The second pass, on
+the final views, placed at +66.7 ps setup and -9.5 ps hold, with 32,520
+cells, 12.1% SLVT and 66.5% utilization, against run N's +71.5 ps, -9.7
+ps and 32,566 cells. It was still in its tree stage when this record was
+written, so run P has no routed figure, GDS or sign-off run yet.
