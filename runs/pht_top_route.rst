@@ -249,5 +249,6 @@ slew stage reached the tree stage (placement +56.0 ps setup, -9.2 ps hold,
 Liberty views and clock latency (245.9 to 245.6 ps). The second pass, on
 the final views, placed at +66.7 ps setup and -9.5 ps hold, with 32,520
 cells, 12.1% SLVT and 66.5% utilization, against run N's +71.5 ps, -9.7
-ps and 32,566 cells. It was still in its tree stage when this record was
-written, so run P has no routed figure, GDS or sign-off run yet.
+ps and 32,566 cells. Its tree stage ended at +23.5 ps setup and +11.8 ps
+hold (run O: +7.7 and +13.1). It was in global route when this record
+was written, so run P has no routed figure, GDS or sign-off run yet.
