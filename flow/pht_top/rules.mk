@@ -141,7 +141,17 @@ $(TOP_DIR)/8_clock.odb: $(TOP_DIR)/clock_eco.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/clock_eco.tcl 2>&1 | tee $(TOP_DIR)/8_clock.log
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/clock_eco_apply.tcl 2>&1 | tee -a $(TOP_DIR)/8_clock.log
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/8_clock.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
+# Buffers for data loads that routing left over the slew limit
+$(TOP_DIR)/slew.hash: $(TOP_DIR)/8_clock.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/slew_eco.tcl \
+                      flow/pht_top/slew_eco_apply.tcl flow/common/eco.tcl flow/pht_top/settings_route.tcl \
+                      flow/pht_top/settings_final.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/8_slew.odb: $(TOP_DIR)/slew.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/slew_eco.tcl 2>&1 | tee $(TOP_DIR)/8_slew.log
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/slew_eco_apply.tcl 2>&1 | tee -a $(TOP_DIR)/8_slew.log
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/8_slew.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
                        flow/pht_top/settings_route.tcl flow/pht_top/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                        $(TOP_TCL) FORCE
 	$(call input_hash)
@@ -181,7 +191,7 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb flow/pht_top/picture.py
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top clock-eco-top final-top picture-top
+.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top clock-eco-top slew-top final-top picture-top
 abstract-top: $(TOP_VIEWS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -192,5 +202,6 @@ cts-top: $(TOP_DIR)/6_cts.odb
 groute-top: $(TOP_DIR)/7_groute.odb
 droute-top: $(TOP_DIR)/8_droute.odb
 clock-eco-top: $(TOP_DIR)/8_clock.odb
+slew-top: $(TOP_DIR)/8_slew.odb
 final-top: $(TOP_DIR)/final.gds
 picture-top: $(TOP_DIR)/5_place.png $(TOP_DIR)/final.png
