@@ -114,6 +114,11 @@ N    global route        +12.9     0         +14.8     0         \-          67.
 O    clock tree          +7.7      0         +13.1     \-        \-          67.0    39,835  10.2   pht_top_route.rst
 O    global route        +27.7     0         +15.0     0         \-          67.0    40,166  10.2   pht_top_route.rst
 O    routed, extracted   +8.2      0         -9.1      0 DRC     \-          \-      40,166  \-     pht_top_route.rst
+P    placement           +66.7     \-        -9.5      \-        \-          66.5    32,520  12.1   pht_top_route.rst
+P    clock tree          +23.5     0         +11.8     \-        \-          67.0    39,873  10.1   pht_top_route.rst
+P    global route        +15.6     0         +15.0     0         \-          67.0    40,193  10.1   pht_top_route.rst
+P    routed, extracted   +36.9     0         -10.7     0 DRC     \-          \-      40,193  \-     pht_top_route.rst
+P    slew stage (final)  +47.0     0         -10.8     0 DRC     \-          \-      40,194  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
@@ -133,7 +138,10 @@ on the routed top failed (DRT-1231). Run O is run N's placement with a
 buffer for each register far from its clock driver in the tree stage. The
 routed hold figures of runs L to O are those of hub chain inputs timed in
 the flow's own mode from a minimum input delay below sign-off's budget
-(-20 ps to run M, -35 ps from run N).
+(-20 ps to run M, -35 ps from run N). Run P is the top on the views of
+shard run 13, rebuilt from an empty build folder, with the slew stage on
+its routed database (one buffer for 45 loads of a hub select net that
+routing had left at up to 351.7 ps against 320).
 
 2 Placed shard
 ==============

@@ -242,13 +242,58 @@ inputs (``scan_in[57]`` into its first flop) timed in the flow's own mode
 from a minimum input delay of -35 ps, which leaves +25.9 ps against
 sign-off's budget of 0 ps. Its picture is runs/pht_top_route.png.
 
+8 Run P
+=======
+
 Run P (``make views`` on 12 threads, from an empty build folder) is the top
 on the views of shard run 13. A first pass on the views before the shard's
 slew stage reached the tree stage (placement +56.0 ps setup, -9.2 ps hold,
 32,567 cells) and was stopped when the slew stage changed the shard's
 Liberty views and clock latency (245.9 to 245.6 ps). The second pass, on
-the final views, placed at +66.7 ps setup and -9.5 ps hold, with 32,520
-cells, 12.1% SLVT and 66.5% utilization, against run N's +71.5 ps, -9.7
-ps and 32,566 cells. Its tree stage ended at +23.5 ps setup and +11.8 ps
-hold (run O: +7.7 and +13.1). It was in global route when this record
-was written, so run P has no routed figure, GDS or sign-off run yet.
+the final views, ran to GDS. Its figures, in the flow's own mode, are given
+in the following table.
+
+==========================  ==========  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Routed,     Slew stage
+                                                    route       extracted   (final)
+==========================  ==========  ==========  ==========  ==========  ==========
+Setup WNS (ps)              +66.7       +23.5       +15.6       +36.9       +47.0
+Hold WNS (ps)               -9.5        +11.8       +15.0       -10.7       -10.8
+Slew violations (SS)        \-          \-          \-          36          0
+Overflow                    \-          \-          0           0 markers   0 markers
+Standard cells              32,520      39,873      40,193      \-          \-
+SLVT share (%)              12.1        10.1        10.1        \-          \-
+Utilization (%)             66.5        67.0        67.0        \-          \-
+==========================  ==========  ==========  ==========  ==========  ==========
+
+Global routing inserted 316 hold buffers in two rounds and left no
+overflow. Detailed routing took 81 minutes (14.1 hours of CPU, 30.5 GB at
+its peak) in seven passes (12,290, 1,529, 796, 21, 4, 4 and 0
+violations). The clock sink stage found no register over 50 ps.
+
+The routed database then had 36 data pins over the 320 ps slew limit at
+SS, up to 351.7 ps, all on one 103-load select net in the hub
+(``net4293``, driven by a BUFx10 that placement had inserted), which
+global route had estimated inside the limit. The top now has the shard's
+slew stage too (``make slew-top``, flow/pht_top/slew_eco.tcl and
+slew_eco_apply.tcl, 8_clock.odb to 8_slew.odb), which reads the slow and
+the fast corner where the shard's reads the slow one only. In run P it
+found 45 loads over 300 ps on that net and put one BUFx4 at their centre
+(245.3, 50.1 um). Its first detailed routing stopped in the third pass
+(609 and 576 violations before) with DRT-1231, a pin without access point,
+at the scan enable pin of ``g_lane[1].u_lane_queue.g_entry[5].message[17]``,
+29 um from the new buffer, on a net that the stage had not touched. The
+stage now removes that net's wires too, ahead of routing. The second try
+routed clean in five passes (621, 584, 584, 4 and 0 violations) in 71
+minutes (12.0 hours of CPU, 31.6 GB at its peak). The final stage's report
+then shows no slew violation at either corner, and +47.0 ps of setup.
+
+The routed hold figures are those of a hub chain input (``scan_in[52]``
+into the scan input of ``u_miss_table.g_slot[27].slot_frame[12]``) timed
+in the flow's own mode from the minimum input delay of -35 ps, below
+sign-off's port budget of 0 ps. Timed alone at FF as sign-off times them,
+in sign-off's shift mode the worst hold was
++8.65 ps (the free-frame memory's ``ce_in``), and in the func and mbist modes the same
+(a probe session on build/pht_top/final.odb and final.spef before the slew
+stage, not committed).
+
