@@ -564,6 +564,40 @@ port.
 3 Own checks
 ============
 
+``make -k check-static check-sim`` (3 threads) ran on the routed netlists,
+extracted parasitics and databases of top run P and shard run 13, beside
+the top's sign-off run. Every check passed:
+
+=====================  ======  ==============================================================
+Check                  Result  Figure
+=====================  ======  ==============================================================
+check-flat-timing      pass    setup +5.5 ps (func and mbist, SS), +803.5 ps (shift, SS);
+                               hold +20.5 ps at SS (func, mbist), +27.9 ps (shift, SS),
+                               +6.5 ps at FF (func, mbist), +8.6 ps (shift, FF)
+check-macro-paths      pass    61.7 ps worst read path slack, against 40 ps; no test cell
+                               on any read path
+check-utilization      pass    52.22% of the shard's core, at most 52.5%
+check-channels         pass    10.8 um between each pair of shards
+check-slvt             pass    shard 14.2%, top 10.1%, engine 13.2% of 166,718 cells
+check-scan-chains      pass    68 chains, longest 369 flops, 21,706 of 21,706 scan flops
+check-scan-shift       pass    every chain shifts on its own clock and holds on the other
+check-gate-mbist       pass    35 of 35 memories 2,579 to 20,499 cycles after the first
+                               start; the injected fault named correctly
+check-xprop            pass    no control output unknown after reset (Icarus, four-state)
+=====================  ======  ==============================================================
+
+``make -k check-static-faults check-sim-faults`` (3 threads) then ran on
+the same inputs and ended with status 0: each of the 10 fault runs failed
+its check as intended. The seven static ones were flat timing on heavy
+shard wires and on a missing parasitics file, a test gate on two read
+paths, extra cells in the shard, a shard moved apart, cells swapped to
+SLVT and two chains crossed; the three gate-level ones were a skipped flop
+(4 FAIL lines name it), a dead memory enable (2) and an unreset
+``host_req_ready`` (1).
+
+3.0.0 Own checks on top run O and shard run 12
+----------------------------------------------
+
 ``make -k check-static check-sim`` ran on the routed netlists, extracted
 parasitics and databases of top run O and shard run 12 (3 threads). Shard
 run 12's netlist and parasitics equal run 11's, and its database differs
