@@ -16,16 +16,16 @@ pht_shard,timed_endpoints,25581
 pht_shard,wire_length_um,328333
 pht_top,bench_cycles,7775
 pht_top,bench_ops_per_kcycle,1000
-pht_top,cell_area_um2,5744.78
+pht_top,cell_area_um2,5748.03
 pht_top,core_area_um2,131789
 pht_top,die_area_um2,132291
 pht_top,excepted_endpoints,2768
 pht_top,exceptions,11
-pht_top,hold_slack_ns,0.008999
+pht_top,hold_slack_ns,0.008648
 pht_top,max_delays_ns,11
 pht_top,period_ns,1
-pht_top,power_mw,146.319
-pht_top,setup_slack_ns,0.008175
+pht_top,power_mw,145.883
+pht_top,setup_slack_ns,0.047037
 pht_top,synth_cells,33509
 pht_top,timed_endpoints,45694
-pht_top,wire_length_um,267586
+pht_top,wire_length_um,267224

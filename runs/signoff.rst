@@ -190,8 +190,42 @@ ports timed against both clocks, and was stopped for the per-chain form.
 2 pht_top
 =========
 
-2.0 Top run O with shard run 12's GDS
--------------------------------------
+2.0 Top run P
+-------------
+
+Top run P is the top built again on the views of shard run 13, with the
+slew stage on its routed database (run record "pht_top run I: clock trunk
+to GDS", section 8). ``signoff run signoff/pht_top.toml -j 12 --record``
+(build/signoff/pht_top, 2 hours 8 minutes, with the own checks running
+beside it) ended in SIGNOFF PASS, with 29 checks passed and frozen,
+antenna, rebuilt, faults and record not applicable. levels read the
+report of shard run 13's whole run, made after the shard's GDS. Its
+figures, written to runs/signoff.csv, are given in the following table.
+
+=======================  ==============================================
+Figure                   Top run P
+=======================  ==============================================
+Setup slack (SS)         +47.0 ps (func and mbist)
+Hold slack (FF)          +8.6 ps (func, shift and mbist)
+Clock slew, skew         32.1 ps, 52.1 ps
+Port skew                21.5 ps
+IR drop                  1.30% (9.07 mV), limit 1.5%
+drc                      passed, 278 of 1,387 windows (default draw);
+                         283,590 markers in 17 rules that stock blocks
+                         break too, not judged
+lvs                      passed (metal traced to the cells' pins)
+Mutants                  28 of 30, 19 of 20 (survivors 9, 20 and 94)
+Coverage                 100% lines, 99.8% branches
+Power (workload)         145.9 mW, each shard counted at its run's 30.94 mW
+Utilization              67.0%
+Placed cells             40,194 standard cells, 0 router violations
+=======================  ==============================================
+
+Only the default drc draw was run on this database; no run with
+``--seed`` was made.
+
+2.0.1 Top run O with shard run 12's GDS
+.......................................
 
 Shard run 12 left the top's views of the shard byte for byte as they were,
 so no stage of the top ran again and only the top's GDS was streamed with
