@@ -35,3 +35,9 @@ ir_drop_pct = 1.0
 # Shards route to M5
 [routing]
 top_layer = "M5"
+
+# Outline at RTL freeze: the shard's content at 52% utilization
+# (108.00 x 180.90 um)
+[[goal]]
+figure = "die_area_um2"
+max = 19540

@@ -61,6 +61,12 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "M7"
 
+# Outline at RTL freeze: four shards at 52% utilization, the hub and the
+# channels in a 4:1 strip (727.44 x 181.86 um)
+[[goal]]
+figure = "die_area_um2"
+max = 132300
+
 # One response per cycle in steady state (the workload run prints FIGURE ops_per_kcycle)
 [[goal]]
 figure = "bench_ops_per_kcycle"
