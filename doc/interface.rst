@@ -193,11 +193,20 @@ The following cases are defined.
 
 Each page has a home pair of buckets, one in each bank of its shard. A page
 is looked for in its home pair and, while the pair has no empty word, in the
-next two pairs (probe limit of three pairs). A new entry goes into the last
-pair searched, into the bucket with more free words. The table holds up to
-8,192 entries. The design specification gives the fill simulation: every
-sequential fill of 6,144 pages fits, and about 8% of fills of 6,144 random
-pages leave one or two pages with FULL.
+next two pairs (probe limit of three pairs). Every shard also has four
+overflow words, which every pass compares. A new entry goes into the last
+pair searched, into the bucket with more free words, and into the lowest
+empty overflow word if that pair has none. FULL is returned only when the
+pair and the overflow words have no free word. The table holds up to 8,192
+entries in buckets and 16 in overflow words. Every fill of 6,144 distinct
+page IDs places every page: the design specification gives the fill
+simulation, in which no fill of 10,000 random and eight sequential fills
+left a page unplaced and no shard used more than three overflow words.
+
+An entry is placed once and never moves. A delete leaves its bucket word
+deleted, and a deleted word stops no search, so after a long run of inserts
+and deletes a miss or an insert of an absent page searches all three pairs.
+A delete leaves an overflow word empty.
 
 The shard and the home pair are fixed XOR folds of the page ID ``p``, where
 ``rev`` reverses the order of eight bits.
@@ -213,9 +222,10 @@ bucket1     ``p[17:10] ^ rev(p[9:2])``
 Pair k (k = 0, 1, 2) is bucket ``bucket0 + k`` of bank 0 and bucket
 ``bucket1 + k`` of bank 1, modulo 256, and each bucket holds four entries.
 
-A lookup-and-pin that hits in its home pair, with no other traffic, has its
-response valid 9 cycles after the edge on which its request was taken, and
-one that hits in the second or third pair at most 12 cycles after it.
+A lookup-and-pin that hits in its home pair or in an overflow word, with no
+other traffic, has its response valid 9 cycles after the edge on which its
+request was taken, one that hits in the second pair 10 cycles after it and
+one that hits in the third pair 11 cycles after it. The bound is 12 cycles.
 
 3.8 Throughput
 --------------

@@ -30,6 +30,7 @@ Parameter                Value    Meaning
 =======================  =======  ==================================================
 ``OPS_IN_FLIGHT``        16       latch-table entries per shard
 ``PROBE_PAIRS``          3        bucket pairs searched, home pair included
+``OVERFLOW_WORDS``       4        overflow words per shard, searched in every pass
 ``INPUT_QUEUE_DEPTH``    8        host operations queued in a shard
 ``SIDE_QUEUE_DEPTH``     4        fill completions and recalls queued in a shard
 ``STOCK_DEPTH``          4        free frames held by a shard
@@ -68,17 +69,18 @@ Bits       Field        Meaning
 7:0        bucket1      home bucket in bank 1
 =========  ===========  ====================================================
 
-The side group ``bus_side`` (31 bits) carries one grant, fill completion or
+The side group ``bus_side`` (32 bits) carries one grant, fill completion or
 recall per cycle, beside the host operation.
 
 =========  ===========  ====================================================
 Bits       Field        Meaning
 =========  ===========  ====================================================
-30         valid        a side message is present
-29:26      select       one-hot: bit k addresses the k-th shard from here
-25:24      kind         0 frame grant, 1 fill completion, 2 recall
-23:11      frame        granted frame, or frame of the completed fetch
-10:0       position     fill completion: bank [10], bucket [9:2], word [1:0]
+31         valid        a side message is present
+30:27      select       one-hot: bit k addresses the k-th shard from here
+26:25      kind         0 frame grant, 1 fill completion, 2 recall
+24:12      frame        granted frame, or frame of the completed fetch
+11:0       position     fill completion: overflow [11], bank [10], bucket
+                        [9:2], word [1:0] (section 4.1)
 =========  ===========  ====================================================
 
 The control group ``bus_ctrl`` (3 bits) is read by every shard.
@@ -98,19 +100,20 @@ Each shard drives its own lane from a register, as lane 0 of its ``rsp_out``
 port on the west edge. Lanes 0 to 2 of ``rsp_in`` on its east edge pass
 through buffers to lanes 1 to 3 of ``rsp_out``. At the hub, lane k is shard
 k. No ready signal returns: the hub reserves a place for every message
-before it causes one. A lane word (99 bits) is laid out as follows.
+before it causes one. A lane word (100 bits) is laid out as follows.
 
 =========  =============  ====================================================
 Bits       Field          Meaning
 =========  =============  ====================================================
-98         valid          a message is present
-97:95      kind           0 RSP, 1 PARK, 2 MISS, 3 FILL_ACK, 4 RECALL_ACK
-94:73      tag            tag of the request (RSP, PARK, MISS)
-72:71      op             op of the request (RSP)
-70:68      status         RSP: status; RECALL_ACK: 0 frame returned, 1 none
-67:55      frame          entry's frame (RSP, PARK, MISS, FILL_ACK, RECALL_ACK)
-54:15      page           MISS: page ID
-14:4       position       MISS: bank [14], bucket [13:6], word [5:4]
+99         valid          a message is present
+98:96      kind           0 RSP, 1 PARK, 2 MISS, 3 FILL_ACK, 4 RECALL_ACK
+95:74      tag            tag of the request (RSP, PARK, MISS)
+73:72      op             op of the request (RSP)
+71:69      status         RSP: status; RECALL_ACK: 0 frame returned, 1 none
+68:56      frame          entry's frame (RSP, PARK, MISS, FILL_ACK, RECALL_ACK)
+55:16      page           MISS: page ID
+15:4       position       MISS: overflow [15], bank [14], bucket [13:6], word
+                          [5:4]
 3          queue_credit   an input-queue place was freed this cycle
 2          side_credit    a side-queue place was freed this cycle
 1          stock_take     a frame was taken from the stock this cycle
@@ -134,6 +137,10 @@ so a cleared memory is an empty table. A word position is a bank (0 or 1), a
 bucket (0 to 255) and a word (0 to 3); word w of bank b lives in memory
 ``4 x b + w`` at the bucket's address.
 
+Each shard also has ``OVERFLOW_WORDS`` overflow words in registers, of the
+same format. Overflow word i has the position with the overflow bit set,
+bank 0, bucket 0 and word i.
+
 4.2 Search and placement
 ------------------------
 
@@ -147,16 +154,20 @@ eight words, in one cycle.
   or when the last pair has no match.
 - Otherwise the operation makes another pass with pair k + 1.
 
-A word never returns from deleted to empty except by a core reset or BIST,
-so a search that stopped at an empty word stays correct. A new entry is
-placed in the last pair searched, in the bucket with more free (empty or
-deleted) words, bank 0 on a tie, at its lowest free word. Without a free word
-there the result is FULL.
+Every pass also compares the four overflow words, so a page held in an
+overflow word is found in its first pass. A word never returns from deleted
+to empty except by a core reset or BIST, so a search that stopped at an empty
+word stays correct. A new entry is placed in the last pair searched, in the
+bucket with more free (empty or deleted) words, bank 0 on a tie, at its
+lowest free word. If that pair has no free word, the entry takes the lowest
+empty overflow word, and only without one is the result FULL. A delete that
+removes an entry from an overflow word leaves the word empty, not deleted,
+because no search stops at an overflow word.
 
 Note that under a long run of inserts and deletes the empty words are used up
 and searches take three passes. Placement is still correct, and a hit still
 returns within 12 cycles, but misses and inserts then cost three pipeline
-slots each.
+slots each. Section 10 gives the throughput of such a table.
 
 An operation on another page can take effect between two passes of an
 operation. Near a full pair, the word that each of two inserts takes, and
@@ -225,6 +236,13 @@ The selection of 1 and 2 depends only on registers, so it is settled before
 the read data arrive, and the memory's read data pass one two-input
 multiplexer before the compare. No test cell lies on this path.
 
+The read stage also compares the four overflow words. Each is the result of
+the operation in the update stage if that operation writes it, and otherwise
+its register. The update stage writes an overflow word at its own edge, so no
+latch entry holds a write-back for one, and an entry placed there costs no
+write-back cycle. The overflow compare starts from registers only and joins
+the memory compare at the match select.
+
 4.6 Update stage
 ----------------
 
@@ -254,8 +272,8 @@ like operations.
 4.8 Core reset sequence
 -----------------------
 
-On the core reset or a ``clear`` pulse the shard empties its queues, stock
-and latch table, writes zero to all eight memories at addresses 0 to 255 in
+On the core reset or a ``clear`` pulse the shard empties its queues, stock,
+latch table and overflow words, writes zero to all eight memories at addresses 0 to 255 in
 256 cycles, and then returns its credits.
 
 5 Hub
@@ -356,36 +374,37 @@ cells behind ``pht_clock_gate``, with the test enable on ``scan_en``.
 ======================
 
 An engine has 8,192 table words (four shards of two banks of 256 buckets of
-four words), so 6,144 pages fill it to 75%. Whether they fit under the probe
-limit of three pairs was measured by ``model/fill_simulation.py``, which
-fills one engine with 6,144 distinct pages using the hashes of ``pht_pkg``
-and the rule of section 4.2, with no deletes. It is run with
-``python3 model/fill_simulation.py`` (also ``make -C model fill``), takes
-about 5 s on four processes, and exits with an error if a sequential fill
-leaves a page unplaced. The random case takes uniformly random 40-bit page
-IDs, with seeds 1 to 1,000. The sequential case takes 6,144 consecutive page
-IDs from each of eight bases (0x0000000000, 0x0000100000, 0x00ABCDE000,
-0x123456789A, 0x7FFFFFF000, 0x8000000000, 0xC0FFEE0000, 0xFFFFFFE800).
+four words) and 16 overflow words, so 6,144 pages fill its table words to
+75%. Whether they fit under the probe limit of three pairs was measured by
+``model/fill_simulation.py``, which fills one engine with 6,144 distinct
+pages using the hashes of ``pht_pkg`` and the rule of section 4.2, with no
+deletes. It is run with ``python3 model/fill_simulation.py`` (also ``make -C
+model fill``), takes about 2 minutes on four processes, and exits with an
+error if any fill leaves a page unplaced. The random case takes uniformly
+random 40-bit page IDs, with seeds 1 to 10,000. The sequential case takes
+6,144 consecutive page IDs from each of eight bases (0x0000000000,
+0x0000100000, 0x00ABCDE000, 0x123456789A, 0x7FFFFFF000, 0x8000000000,
+0xC0FFEE0000, 0xFFFFFFE800).
 
-The results are given in the following table. Entries are the mean per fill.
+The results with four overflow words per shard are given in the following
+table. Entries are the mean per fill of the entries in table words.
 
-==========================  =======  =========  =========  ==========  ===============  ===============  ===============
-Case                        Fills    With FULL  Most FULL  All placed  Pair 0 entries   Pair 1 entries   Pair 2 entries
-==========================  =======  =========  =========  ==========  ===============  ===============  ===============
-random, seeds 1 to 1,000    1,000    80         2          5,656       6,118.6 (99.6%)  24.2 (0.39%)     1.1 (0.02%)
-sequential, each base       1 each   0          0          6,144       6,144 (100%)     0                0
-==========================  =======  =========  =========  ==========  ===============  ===============  ===============
+==========================  =======  =========  ==========  =========  ===============  ===============  ===============
+Case                        Fills    With FULL  Overflowed  Most over  Pair 0 entries   Pair 1 entries   Pair 2 entries
+==========================  =======  =========  ==========  =========  ===============  ===============  ===============
+random, seeds 1 to 10,000   10,000   0          758         3          6,118.4 (99.6%)  24.4 (0.40%)     1.1 (0.02%)
+sequential, each base       1 each   0          0           0          6,144 (100%)     0                0
+==========================  =======  =========  ==========  =========  ===============  ===============  ===============
 
-"With FULL" counts the fills in which at least one page got FULL, and "all
-placed" is the smallest number of pages placed in any fill of the case before
-its first FULL.
+"Overflowed" counts the fills that used an overflow word, and "most over" is
+the largest number of overflow words used in one shard of any fill.
 
-Consecutive page IDs always fit, all in their home pairs. Random page IDs do
-not always fit: 920 of the 1,000 fills placed all 6,144 pages, the other 80
-left one or two pages FULL, and every fill placed its first 5,656 pages. The
-engine therefore holds 6,144 random pages with a probability of about 92%,
-and at least 5,656 in every fill measured. A fourth pair would cost two more
-cycles and break the 12-cycle bound of section 9.
+Every fill placed all 6,144 pages. Without overflow words (``--stash 0``), 758
+of the 10,000 random fills leave one to three pages FULL, and a fourth pair
+alone still left 4 of 1,000 fills with a FULL page. A fourth pair would also
+cost two more cycles of the hit latency (section 9). Four words per shard
+leave one word of margin over the largest use measured, and an overflow hit
+costs no cycle, because every pass compares the overflow words.
 
 Page IDs that step by four (or any multiple of four) keep ``p[1:0]`` fixed
 and fall into one shard until bit 18 changes, so such a set fits only 2,048
