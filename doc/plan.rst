@@ -402,7 +402,7 @@ the largest number of overflow words used in one shard of any fill.
 Every fill placed all 6,144 pages. Without overflow words (``--stash 0``), 758
 of the 10,000 random fills leave one to three pages FULL, and a fourth pair
 alone still left 4 of 1,000 fills with a FULL page. A fourth pair would also
-cost two more cycles of the hit latency (section 9). Four words per shard
+take the slowest hit from 11 to 12 cycles, the bound itself (section 9). Four words per shard
 leave one word of margin over the largest use measured, and an overflow hit
 costs no cycle, because every pass compares the overflow words.
 
@@ -411,9 +411,10 @@ and fall into one shard until bit 18 changes, so such a set fits only 2,048
 to 3,584 pages (``--stride 4`` shows it). The hashes assume that the low bits
 of page IDs vary.
 
-With a full table, 99.6% of the entries sit in their home pair and hit in 8
-cycles, 0.4% in the second pair (10 cycles) and 0.02% in the third
-(12 cycles).
+With a full table, 99.6% of the entries sit in their home pair or in an
+overflow word and hit in 9 cycles, 0.4% in the second pair (10 cycles) and
+0.02% in the third (11 cycles). These are the latencies of section 9, which
+the bench run ``test=latency`` measures in every shard.
 
 9 Latency
 =========
