@@ -194,19 +194,24 @@ The following cases are defined.
 Each page has a home pair of buckets, one in each bank of its shard. A page
 is looked for in its home pair and, while the pair has no empty word, in the
 next two pairs (probe limit of three pairs). Every shard also has four
-overflow words, which every pass compares. A new entry goes into the last
-pair searched, into the bucket with more free words, and into the lowest
-empty overflow word if that pair has none. FULL is returned only when the
-pair and the overflow words have no free word. The table holds up to 8,192
-entries in buckets and 16 in overflow words. Every fill of 6,144 distinct
-page IDs places every page: the design specification gives the fill
-simulation, in which no fill of 10,000 random and eight sequential fills
-left a page unplaced and no shard used more than three overflow words.
+overflow words, which every pass compares. A new entry goes into the first
+pair searched that has a free (empty or deleted) word, into the bucket with
+more free words, and into the lowest empty overflow word if no pair searched
+has one. FULL is returned only when neither has a free word. The table holds
+up to 8,192 entries in buckets and 16 in overflow words.
+
+A fill of 6,144 distinct page IDs from an empty table places every page when
+the IDs are uniformly random or consecutive. The design specification gives
+the fill simulation, in which none of 10,000 random fills and eight
+sequential fills left a page unplaced, and no shard used more than three
+overflow words. Sets whose low bits do not vary, such as IDs that step by
+four, crowd one shard and can get FULL.
 
 An entry is placed once and never moves. A delete leaves its bucket word
 deleted, and a deleted word stops no search, so after a long run of inserts
 and deletes a miss or an insert of an absent page searches all three pairs.
-A delete leaves an overflow word empty.
+A delete leaves an overflow word empty. In a table held at 6,144 entries
+under such churn, about one insert in 1,200 gets FULL.
 
 The shard and the home pair are fixed XOR folds of the page ID ``p``, where
 ``rev`` reverses the order of eight bits.

@@ -157,17 +157,25 @@ eight words, in one cycle.
 Every pass also compares the four overflow words, so a page held in an
 overflow word is found in its first pass. A word never returns from deleted
 to empty except by a core reset or BIST, so a search that stopped at an empty
-word stays correct. A new entry is placed in the last pair searched, in the
-bucket with more free (empty or deleted) words, bank 0 on a tie, at its
-lowest free word. If that pair has no free word, the entry takes the lowest
-empty overflow word, and only without one is the result FULL. A delete that
-removes an entry from an overflow word leaves the word empty, not deleted,
-because no search stops at an overflow word.
+word stays correct.
 
-Note that under a long run of inserts and deletes the empty words are used up
-and searches take three passes. Placement is still correct, and a hit still
-returns within 12 cycles, but misses and inserts then cost three pipeline
-slots each. Section 10 gives the throughput of such a table.
+A new entry is placed at the first free (empty or deleted) word that its
+search passed: in the first pair searched that had a free word, in the bucket
+with more free words, bank 0 on a tie, at its lowest free word. The latch
+entry keeps that position from the pass that found it. If an update writes
+that position before the operation's last pass, the position is dropped, and
+the entry is placed by the same rule in the last pair searched. If no pair
+searched had a free word, the entry takes the lowest empty overflow word, and
+only without one is the result FULL. A delete that removes an entry from an
+overflow word leaves the word empty, not deleted, because no search stops at
+an overflow word.
+
+Under a long run of inserts and deletes the empty words are used up, so a
+miss or an insert searches all three pairs before it knows that the page is
+absent. Its entry still goes back into the first pair with a deleted word,
+normally its home pair, so hits keep their latency and the pairs keep their
+capacity. Section 8 gives the fill simulation of such a table and section 10
+its throughput.
 
 An operation on another page can take effect between two passes of an
 operation. Near a full pair, the word that each of two inserts takes, and
@@ -399,7 +407,28 @@ sequential, each base       1 each   0          0           0          6,144 (10
 "Overflowed" counts the fills that used an overflow word, and "most over" is
 the largest number of overflow words used in one shard of any fill.
 
-Every fill placed all 6,144 pages. Without overflow words (``--stash 0``), 758
+Every fill placed all 6,144 pages. The simulation also follows 200 of the
+random fills with 50,000 steps of churn, each deleting a random entry and
+inserting a new random page, so that the table stays at 6,144 entries and
+its empty words are used up. The results of the two placement rules are
+given in the following table.
+
+=====================================  ===============  ===============  ============  ==============
+Placement of a new entry               Inserts refused  Most in a fill   Overflow use  Home pair
+=====================================  ===============  ===============  ============  ==============
+first free word passed (section 4.2)   8,188 (0.08%)    77               4 of 4        87.5% or more
+free word of the last pair searched    264,757 (2.6%)   1,377            4 of 4        0%
+=====================================  ===============  ===============  ============  ==============
+
+Placing an entry in the last pair searched moves every entry of a churned
+table into its third pair, so that rule was replaced. Under the first-free
+rule, a table held at 6,144 entries still refuses about one insert in 1,200
+with FULL, because entries placed in later pairs stay there and crowd the
+home pairs of other pages. Eight and twelve overflow words per shard still
+refused inserts in 50,000 steps (24 and 7 at most), so more overflow words
+are no cure. The engine holds 6,144 pages after any fill from an empty or
+cleared table, and a FULL under churn leaves the table unchanged, so the
+host can evict another page and insert again. Without overflow words (``--stash 0``), 758
 of the 10,000 random fills leave one to three pages FULL, and a fourth pair
 alone still left 4 of 1,000 fills with a FULL page. A fourth pair would also
 take the slowest hit from 11 to 12 cycles, the bound itself (section 9). Four words per shard

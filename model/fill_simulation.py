@@ -87,6 +87,87 @@ def fill(pages, probe_pairs, stash_words):
     return full, first_full, in_pair, max(stashed)
 
 
+# One fill followed by churn: each step deletes a random entry and inserts a
+# new page. Word states are kept per word, because deleted words stop no
+# search and are reused.
+EMPTY, USED, DELETED = 0, 1, 3
+
+
+def churn(seed, probe_pairs, stash_words, steps, placement):
+    generator = random.Random(seed)
+    words = [[[[EMPTY] * WORDS for _ in range(BUCKETS)] for _ in range(2)] for _ in range(SHARDS)]
+    stash = [[None] * stash_words for _ in range(SHARDS)]
+    where = {}
+    present = []
+    full = 0
+    stash_most = 0
+
+    def insert(page):
+        shard = hash_shard(page)
+        home = (hash_bucket0(page), hash_bucket1(page))
+        chosen = None
+        for pair in range(probe_pairs):
+            buckets = ((home[0] + pair) % BUCKETS, (home[1] + pair) % BUCKETS)
+            states = [words[shard][bank][buckets[bank]] for bank in range(2)]
+            free = [sum(1 for state in states[bank] if state != USED) for bank in range(2)]
+            if max(free) > 0 and (chosen is None or placement == "last"):
+                bank = 0 if free[0] >= free[1] else 1
+                chosen = (bank, buckets[bank], next(w for w in range(WORDS) if states[bank][w] != USED))
+            elif placement == "last":
+                chosen = None
+            if EMPTY in states[0] or EMPTY in states[1]:
+                break
+        if chosen is not None:
+            bank, bucket, word = chosen
+            words[shard][bank][bucket][word] = USED
+            where[page] = (shard, bank, bucket, word)
+            return True
+        for index in range(stash_words):
+            if stash[shard][index] is None:
+                stash[shard][index] = page
+                where[page] = (shard, None, None, index)
+                return True
+        return False
+
+    def delete(page):
+        shard, bank, bucket, word = where.pop(page)
+        if bank is None:
+            stash[shard][word] = None
+        else:
+            words[shard][bank][bucket][word] = DELETED
+
+    for page in random_pages(seed):
+        if insert(page):
+            present.append(page)
+        else:
+            full += 1
+    for _ in range(steps):
+        index = generator.randrange(len(present))
+        delete(present[index])
+        present[index] = present[-1]
+        present.pop()
+        page = generator.getrandbits(PAGE_BITS)
+        while page in where:
+            page = generator.getrandbits(PAGE_BITS)
+        if insert(page):
+            present.append(page)
+        else:
+            full += 1
+        stash_most = max(stash_most, max(sum(1 for page in stash[shard] if page is not None) for shard in range(SHARDS)))
+
+    empty = sum(state == EMPTY for shard in words for bank in shard for bucket in bank for state in bucket)
+    home = 0
+    for page in present:
+        shard, bank, bucket, word = where[page]
+        if bank is not None and bucket == (hash_bucket0(page) if bank == 0 else hash_bucket1(page)):
+            home += 1
+    return full, stash_most, empty, home / len(present)
+
+
+def churn_fill(arguments):
+    return churn(*arguments)
+
+
 def random_pages(seed):
     generator = random.Random(seed)
     pages = set()
@@ -127,6 +208,11 @@ def main():
                         help=f"overflow words per shard (default {STASH_WORDS})")
     parser.add_argument("--stride", type=int, default=1, help="page ID step of the sequential fills")
     parser.add_argument("--jobs", type=int, default=4, help="worker processes (default 4)")
+    parser.add_argument("--churn-fills", type=int, default=200, help="fills followed by churn (default 200)")
+    parser.add_argument("--churn-steps", type=int, default=50000,
+                        help="delete and insert steps after each of those fills (default 50000)")
+    parser.add_argument("--placement", choices=("first", "last"), default="first",
+                        help="new entry in the first pair searched with a free word, or in the last pair searched")
     options = parser.parse_args()
 
     header = "  ".join(f"{'pair ' + str(pair) + ' entries':>18}" for pair in range(options.pairs))
@@ -146,9 +232,22 @@ def main():
         name = f"sequential from 0x{base:010X}"
         sequential_failing += summary(name, [result], options.pairs)
 
+    with multiprocessing.Pool(options.jobs) as pool:
+        jobs = [(seed, options.pairs, options.stash, options.churn_steps, options.placement)
+                for seed in range(1, options.churn_fills + 1)]
+        churned = pool.map(churn_fill, jobs)
+    churn_failing = sum(1 for full, _, _, _ in churned if full > 0)
+    print(f"churn, seeds 1-{options.churn_fills}, {options.churn_steps} steps, {options.placement} placement: "
+          f"{churn_failing} with FULL, at most {max(full for full, _, _, _ in churned)} FULL, "
+          f"{sum(full for full, _, _, _ in churned)} FULL in all, "
+          f"most over {max(most for _, most, _, _ in churned)}, "
+          f"empty words left {min(empty for _, _, empty, _ in churned)} to {max(empty for _, _, empty, _ in churned)}, "
+          f"entries in their home bucket {100.0 * min(home for _, _, _, home in churned):.1f}% at least")
+
     print("all placed: pages placed in every fill of the case before its first FULL")
     print("overflowed: fills that used an overflow word; most over: most overflow words used in one shard")
     print("entries: mean per fill of the entries in table words, and their share")
+    print("churn: FULL counts inserts refused after the fill; the churn case is reported and sets no verdict")
     if random_failing > 0 or sequential_failing > 0:
         print(f"FAIL: {random_failing} random and {sequential_failing} sequential fills left pages unplaced")
         return 1
