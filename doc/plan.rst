@@ -458,8 +458,8 @@ Edge    Register                             Unit
 1       hash register                        hub hash
 2       issue register, drives the bus       hub issue
 3       input queue                          shard tap
-4       memory address and enables       shard latch stage
-5       memory samples its inputs           fakeram (synchronous read)
+4       memory address and enables           shard latch stage
+5       memory samples its inputs            fakeram (synchronous read)
 6       match, free word, read word          shard read stage
 7       latch entry and lane register        shard update stage
 8       lane queue (lane crosses shards)     hub merge
