@@ -134,7 +134,7 @@ $(SHARD_DIR)/5_place.odb: $(SHARD_DIR)/place.hash
 	  rm $@; echo "the constraints name objects that are not in the design" >&2; exit 1; fi
 
 $(SHARD_DIR)/cts.hash: $(SHARD_DIR)/5_place.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/cts.tcl \
-                       flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE
+                       flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE
 	$(call input_hash)
 
 $(SHARD_DIR)/6_cts.odb: $(SHARD_DIR)/cts.hash
@@ -165,7 +165,7 @@ $(SHARD_DIR)/8_eco.odb: $(SHARD_DIR)/eco.hash
 	  $(OPENROAD) flow/common/eco_apply.tcl 2>&1 | tee -a $(SHARD_DIR)/8_eco.log
 
 # Buffers beside clock sinks that a long leaf wire leaves over the slew limit
-$(SHARD_DIR)/clock_eco.hash: $(SHARD_DIR)/8_eco.odb $(SHARD_SDC) flow/pht_shard/clock_eco.tcl flow/pht_shard/clock_eco_apply.tcl \
+$(SHARD_DIR)/clock_eco.hash: $(SHARD_DIR)/8_eco.odb $(SHARD_SDC) flow/pht_shard/clock_eco.tcl flow/pht_shard/clock_eco_apply.tcl flow/common/routed_eco.tcl \
                              flow/common/eco.tcl flow/pht_shard/settings_route.tcl flow/pht_shard/settings_final.tcl $(COMMON_TCL) FORCE
 	$(call input_hash)
 
@@ -182,7 +182,7 @@ $(SHARD_DIR)/8_vias.odb: $(SHARD_DIR)/vias.hash
 
 # Buffers for data loads that routing left over the slew limit
 $(SHARD_DIR)/slew.hash: $(SHARD_DIR)/8_vias.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/slew_eco.tcl \
-                        flow/pht_shard/slew_eco_apply.tcl flow/common/eco.tcl flow/pht_shard/settings_route.tcl \
+                        flow/pht_shard/slew_eco_apply.tcl flow/common/eco.tcl flow/common/routed_eco.tcl flow/pht_shard/settings_route.tcl \
                         flow/pht_shard/settings_final.tcl $(COMMON_TCL) FORCE
 	$(call input_hash)
 
@@ -300,6 +300,17 @@ $(SHARD_DIR)/final_route.png: $(SHARD_DIR)/final.odb scripts/pictures/layout_ima
 .PHONY: picture-shard-route
 picture-shard-route: $(SHARD_DIR)/final_route.png
 	convert $< -colors 64 PNG8:runs/pht_shard_route.png
+
+# Hold buffers of each routed level by path class (run records). The
+# routed databases are read as they stand and never remade from here.
+.PHONY: report-hold
+report-hold:
+	for level in pht_shard pht_top; do \
+	  test -r $(BUILD)/$$level/final.odb || { echo "$(BUILD)/$$level/final.odb is missing" >&2; exit 1; }; \
+	  ODB_FILE=$(BUILD)/$$level/final.odb REPORT=$(BUILD)/$$level/hold_buffers.rpt \
+	    $(OPENROAD) scripts/reports/hold_buffers.tcl > $(BUILD)/$$level/hold_buffers.log 2>&1; \
+	  echo "$$level"; cat $(BUILD)/$$level/hold_buffers.rpt; \
+	done
 
 # ---------------------------------------------------------------------------
 # Hand-off views

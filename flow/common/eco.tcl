@@ -25,12 +25,12 @@ proc rename_instance_named_nets {} {
 }
 
 # Extracted parasitics of the routed database, read for each corner
-proc eco_read_parasitics {rcx_rules spef_file} {
+proc eco_read_parasitics {rcx_rules spef_file {corners {slow fast}}} {
   rename_instance_named_nets
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
-  foreach corner {slow fast} {
+  foreach corner $corners {
     read_spef -corner $corner $spef_file
   }
 }

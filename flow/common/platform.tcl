@@ -53,6 +53,12 @@ set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set repair_slew_margin 10
 set repair_cap_margin  10
 
+# Placement splits nets of more loads than this into buffered trees.
+# Routing stretched two wider nets over the slew limit that global route
+# had estimated inside it: a 68-load select net in shard run 13 and a
+# 103-load one in top run P, both slow only in their far clusters.
+set repair_max_fanout  50
+
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------

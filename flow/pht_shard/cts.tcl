@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/pht_shard/settings.tcl
 source $flow_dir/pht_shard/settings_route.tcl
 set build_dir $::env(BUILD_DIR)
@@ -39,6 +40,13 @@ read_sdc $::env(SCAN_SDC_FILE)
 
 attach_macro_clocks $detached $macro_clock_buffer $macro_clock_lead $macro_clock_window \
   $build_dir/6_cts_macros.rpt
+
+# ---------------------------------------------------------------------------
+# Chain order by clock leaf
+# ---------------------------------------------------------------------------
+
+restitch_by_clock_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Repair with propagated clocks

@@ -33,7 +33,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # ---------------------------------------------------------------------------
 
 stitch_scan_chains $scan_clocks $scan_chain_count $scan_chain_target scan_in \
-  $build_dir/scan_chains.txt
+  $build_dir/scan_chains_placed.txt
 
 build_buffer_tree scan_en BUFx4_ASAP7_75t_L $scan_enable_group
 
@@ -49,6 +49,7 @@ fail_on_unconstrained $build_dir/5_place_constraints.rpt
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 estimate_parasitics -placement
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 

@@ -4,92 +4,23 @@
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
+source $flow_dir/common/routed_eco.tcl
 source $flow_dir/pht_shard/settings.tcl
 source $flow_dir/pht_shard/settings_route.tcl
 set build_dir $::env(BUILD_DIR)
-set load_buffer BUFx4_ASAP7_75t_L
 
 read_corner_libs {slow}
 read_db $build_dir/8_vias.odb
 set block [ord::get_db_block]
 
-set load_file [open $build_dir/8_slew_loads.txt]
-set load_groups [split [string trim [read $load_file]] "\n"]
-close $load_file
-if {![llength $load_groups]} {
-  write_db $build_dir/8_slew.odb
-  exit
-}
-
-# ---------------------------------------------------------------------------
-# Buffers
-# ---------------------------------------------------------------------------
-
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
 # Each group of slow loads gets one buffer at its centre, so that the
 # original driver sees one input in place of the far cluster.
-set changed_nets {}
-set count 0
-foreach group $load_groups {
-  set pins {}
-  set x_sum 0.0
-  set y_sum 0.0
-  set group_net ""
-  foreach load $group {
-    lassign $load inst_name pin_name slew
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "no instance $inst_name"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$group_net ne "" && $net ne $group_net} {
-      error "$inst_name/$pin_name is not on [$group_net getName]"
-    }
-    set group_net $net
-    lassign [$inst getLocation] x y
-    set x_sum [expr {$x_sum + $x / 1000.0}]
-    set y_sum [expr {$y_sum + $y / 1000.0}]
-    lappend pins [get_pins "$inst_name/$pin_name"]
-  }
-  lappend changed_nets $group_net
-  set location [list [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
-  insert_buffer -buffer_cell $load_buffer -load_pins $pins -location $location \
-    -buffer_name slew_buffer_$count -net_name slew_net_$count
-  puts "slew_buffer_$count on [$group_net getName] for [llength $group] loads at $location"
-  incr count
+set load_groups [read_lines $build_dir/8_slew_loads.txt]
+if {[llength $load_groups]} {
+  start_eco_routing
+  lassign [buffer_load_groups $block $load_groups $load_buffer eco_slew] changed_nets new_nets
+  legalize_new_cells $block eco_slew
+  finish_eco_routing $block $changed_nets $new_nets $eco_route_margin $build_dir/8_slew_drc.rpt $detail_route_iterations
 }
-
-# Only the new buffers may move in legalisation.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# The nets whose loads changed are routed again.
-foreach net $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-
-detailed_route -droute_end_iter $detail_route_iterations \
-  -output_drc $build_dir/8_slew_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "detailed routing left nets unrouted"
-}
-puts "slew buffers inserted: $count"
+puts "slew buffers inserted: [llength $load_groups]"
 write_db $build_dir/8_slew.odb

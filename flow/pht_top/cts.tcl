@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/pht_top/settings.tcl
 source $flow_dir/pht_top/settings_route.tcl
 source $flow_dir/pht_top/views.tcl
@@ -254,6 +255,13 @@ for {set round 0} {$round < 30} {incr round} {
 puts $report [format "shard registers %.1f ps (latency inside the shard %.1f ps), hub registers %.1f ps, after %d rounds" \
   $shard_mean $shard_latency $hub_mean $round]
 close $report
+
+# ---------------------------------------------------------------------------
+# Chain order by clock leaf
+# ---------------------------------------------------------------------------
+
+restitch_by_clock_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Repair with propagated clocks

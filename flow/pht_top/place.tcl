@@ -149,7 +149,7 @@ for {set index $first_port} {$index < $port_count} {incr index} {
 }
 set ports [lsort -integer -index 1 $ports]
 
-set report [open $build_dir/scan_chains.txt w]
+set report [open $build_dir/scan_chains_placed.txt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "order from scan_in"]
 foreach chain $chain_list port $ports {
   lassign $chain centre_y clock order
@@ -192,6 +192,7 @@ fail_on_unconstrained $build_dir/5_place_constraints.rpt
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 estimate_parasitics -placement
+set_max_fanout $repair_max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length \
   -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 

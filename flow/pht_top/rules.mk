@@ -109,7 +109,7 @@ $(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) $(TOP_SDC) $
 	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
 
 $(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/cts.tcl \
-                     flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
+                     flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/reports.tcl \
                      $(TOP_TCL) FORCE
 	$(call input_hash)
 
@@ -133,7 +133,7 @@ $(TOP_DIR)/8_droute.odb: $(TOP_DIR)/droute.hash
 
 # Buffers beside clock sinks that a long leaf wire leaves over the slew limit
 $(TOP_DIR)/clock_eco.hash: $(TOP_DIR)/8_droute.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) flow/pht_top/clock_eco.tcl \
-                           flow/pht_top/clock_eco_apply.tcl flow/common/eco.tcl flow/pht_top/settings_route.tcl \
+                           flow/pht_top/clock_eco_apply.tcl flow/common/eco.tcl flow/common/routed_eco.tcl flow/pht_top/settings_route.tcl \
                            flow/pht_top/settings_final.tcl $(TOP_TCL) FORCE
 	$(call input_hash)
 
@@ -143,7 +143,7 @@ $(TOP_DIR)/8_clock.odb: $(TOP_DIR)/clock_eco.hash
 
 # Buffers for data loads that routing left over the slew limit
 $(TOP_DIR)/slew.hash: $(TOP_DIR)/8_clock.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/slew_eco.tcl \
-                      flow/pht_top/slew_eco_apply.tcl flow/common/eco.tcl flow/pht_top/settings_route.tcl \
+                      flow/pht_top/slew_eco_apply.tcl flow/common/eco.tcl flow/common/routed_eco.tcl flow/pht_top/settings_route.tcl \
                       flow/pht_top/settings_final.tcl $(TOP_TCL) FORCE
 	$(call input_hash)
 
