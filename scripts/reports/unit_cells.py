@@ -137,6 +137,46 @@ def prefix_of(name, label):
     return match.group(0) if match else "(unnamed)"
 
 
+# Hold buffers by the pins that their chain drives: scan inputs alone, or
+# anything else (data pins, memory and shard pins, or a mix)
+def hold_targets(block):
+    targets = collections.Counter()
+    for instance in block.getInsts():
+        name = instance.getName()
+        if not name.startswith("hold"):
+            continue
+        driver = None
+        for iterm in instance.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                for other in iterm.getNet().getITerms():
+                    if other.isOutputSignal():
+                        driver = other.getInst().getName()
+        if driver is not None and driver.startswith("hold"):
+            continue
+
+        chain = 0
+        pins = set()
+        pending = [instance]
+        while pending:
+            buffer = pending.pop()
+            chain += 1
+            for iterm in buffer.getITerms():
+                if not iterm.isOutputSignal() or iterm.getNet() is None:
+                    continue
+                net = iterm.getNet()
+                if net.getBTerms():
+                    pins.add("port")
+                for load in net.getITerms():
+                    if load.isOutputSignal():
+                        continue
+                    if load.getInst().getName().startswith("hold"):
+                        pending.append(load.getInst())
+                    else:
+                        pins.add(load.getMTerm().getName())
+        targets["scan inputs" if pins == {"SI"} else "other pins"] += chain
+    return targets
+
+
 def read_database(path, synthesised, unit_names):
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
@@ -178,6 +218,7 @@ def read_database(path, synthesised, unit_names):
             continue
         stage["classes"][label] += 1
         stage["prefixes"][(prefix_of(name, label), label)] += 1
+    stage["hold"] = hold_targets(block)
     odb.dbDatabase.destroy(database)
     return stage
 
@@ -306,6 +347,13 @@ def level_report(level, run, paths, lines):
     lines.append("Flops by master family (SDF is the scan flop, DFF is left out of the chains)")
     lines.append("")
     table(lines, ("family", "placed", "routed"), rows, (-28, 9, 9))
+
+    # Hold buffers
+    rows = [(target,) + tuple(number(stage["hold"][target]) for stage in stages.values())
+            for target in ("scan inputs", "other pins")]
+    lines.append("Hold buffers by the pins that their chain drives")
+    lines.append("")
+    table(lines, ("pins", "placed", "routed"), rows, (-28, 9, 9))
 
     # Kept and removed
     rows = []
