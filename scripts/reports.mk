@@ -16,9 +16,11 @@ CELLS_TOP_NETLIST   := $(CELLS_OUT)/pht_top/results/asap7/pht_top/base/1_2_yosys
 # ---------------------------------------------------------------------------
 
 # The flow's own synthesis with every unit kept as a module. SYNTH_OPT_HIER
-# carries constants and unused ports across the unit boundaries, as the
-# flattened run does, so that tied test inputs do not inflate a unit. The
-# databases are only read, so nothing here depends on a rule of the flow.
+# carries constants and unread outputs across the unit boundaries, as the
+# flattened run does, because without it a unit with tied inputs keeps logic
+# that the flow removes (the shard's ring node kept 214 flops instead of 95).
+# The databases are only read, and nothing here depends on a rule of the
+# flow, which would rebuild them.
 CELLS_SYNTH := $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
                SYNTH_OPT_HIER=1 SYNTH_CANONICALIZE_TCL=$(abspath scripts/reports/unit_hierarchy.tcl)
 
