@@ -732,20 +732,34 @@ takes the standard cells' power from the workload run's activity.
 16 Sizes and margins
 ====================
 
-The cell counts and areas are given in the following table. The cell area
-assumes 0.18 um2 per cell after scan, clock tree and repair.
+The cell counts of shard run 13 and top run P are given in the following
+table, beside the first estimates. Synthesis counts the standard cells of the
+flow's ``synth.v``, and the routed count includes the scan, clock tree and
+repair cells. Taps, fillers and macros are not counted as cells. The planned
+figure of each level is its routed count rounded up to the next thousand, and
+that of the engine is the top and four shards. The cell area is that of the
+routed standard cells.
 
-=====================  ===========  ============  ============  ==============
-Level                  Cells        Cell area     Macro area    Region area
-=====================  ===========  ============  ============  ==============
-shard                  24,000       4,300 um2     5,618 um2     19,008 um2
-top, own logic         16,000       2,900 um2     4,089 um2     39,424 um2
-engine                 112,000      20,100 um2    26,561 um2    123,904 um2
-=====================  ===========  ============  ============  ==============
+==============  ========  =========  =======  =======  =======  ==========  ==========
+Level           Estimate  Synthesis  Placed   Routed   Planned  Cell area   Macro area
+==============  ========  =========  =======  =======  =======  ==========  ==========
+shard           24,000    25,361     26,670   31,631   32,000   4,184 um2   5,618 um2
+top, own logic  16,000    33,509     32,520   40,194   41,000   5,748 um2   4,089 um2
+engine          112,000   134,953    139,200  166,718  169,000  22,485 um2  26,561 um2
+==============  ========  =========  =======  =======  =======  ==========  ==========
 
-A shard's 9,918 um2 of cells and memories at 52% utilization need
-19,073 um2, which the 108 x 176 um region gives (52.2%). The ceilings in
-``signoff/`` are twice the cell estimates.
+The counts of 25,369 and 33,516 in ``synth_cells.txt`` include the eight
+memories of a shard and the three memories and four shards of the top. A
+routed cell takes 0.132 um2 on average in the shard and 0.143 um2 in the
+top, against the 0.18 um2 first assumed. The cells of a shard therefore
+still fit the 4,300 um2 of the first estimate, while those of the top take
+twice the 2,900 um2 estimated. Section 16.1 derives the outline of the shard
+from its measured content. The counts are those of the RTL at its freeze
+(section 18), which has no overflow words (section 4.2) and carries 11-bit
+word positions, so the planned figures leave the overflow words out. The
+ceilings in ``signoff/`` are twice the first estimates (48,000 and 32,000
+cells). The size check compares them with the logic cells, which leave out
+buffers and ties (22,710 in shard run 13 and 30,518 in top run P).
 
 16.1 Measured outline
 ---------------------
@@ -797,6 +811,157 @@ read data, and no test cell lies on the path. The memory figures come from
 a typical-only model, so the read-path figures and the macro power are
 estimates. The port budgets between the levels are derived in the constraints
 specification, section on port budgets.
+
+16.2 Cells by unit
+------------------
+
+The cells of each unit are given in the following two tables.
+``make report-cells`` runs the synthesis of the flow again with every
+instance under the top module of a level kept as a module of its own, and
+the synthesis column holds its counts. Register bits are counted from the
+RTL with the sizes of section 2, and flops are those that this synthesis
+keeps. In the placed database only the flops and clock gates carry the name
+of their unit. The placed column counts these, and the other synthesised
+cells are unattributed.
+
+The units of the shard (shard run 13) are given in the following table.
+
+=================================  ====================  =====  =========  ==========
+Unit                               Register bits (RTL)   Flops  Synthesis  As placed
+=================================  ====================  =====  =========  ==========
+tap (``u_tap``)                    3                     3      252        3
+core reset sequence (``u_clear``)  14                    14     81         14
+input queue                        8 x 80 + 10 = 650     650    2,050      658
+side queue                         4 x 26 + 7 = 111      113    587        111
+frame stock                        4 x 13 + 7 = 59       61     321        59
+wait queue                         16 x 4 + 13 = 77      81     437        77
+latch table                        16 x 118 + 8 = 1,896  1,896  13,632     1,944
+latch stage (``u_schedule``)       205                   205    1,872      205
+read stage                         115 + 193 = 308       308    4,033      308
+update stage                       69 + 2 + 99 = 170     170    1,160      170
+memory wrappers, eight             8 x 8 = 64            64     1,616      28
+BIST                               164                   38     794        38
+ring node                          214                   95     490        95
+reset synchronisers, two           2 x 2 = 4             4      10         4
+``pht_shard`` itself               0                     0      321        0
+unattributed                                                               19,339
+total                                                    3,702  27,656     23,053
+=================================  ====================  =====  =========  ==========
+
+The units of the top (top run P) are given in the following table.
+
+=================================  ===========================  =====  =========  ==========
+Unit                               Register bits (RTL)          Flops  Synthesis  As placed
+=================================  ===========================  =====  =========  ==========
+host input                         65 + 84 + 1 = 150            150    608        150
+issue                              4 x 15 + 18 + 4 + 119 = 201  201    1,427      201
+lane queues, four                  4 x (8 x 94 + 15) = 3,068    3,068  9,636      3,100
+merge                              167                          165    1,023      165
+miss table                         32 x 48 + 162 = 1,698        1,698  10,240     1,730
+waiter lists                       2 x 335 + 310 = 980          983    5,744      978
+fetch                              4 x 58 + 96 = 328            330    1,576      328
+fill                               33                           33     145        33
+free frames                        232                          232    1,304      232
+grants                             34                           34     309        34
+control                            9                            11     67         11
+BIST                               113 + 94 + 1 = 208           70     699        70
+ring node                          214                          123    645        123
+reset synchronisers, two           2 x 2 = 4                    4      10         4
+``pht_top`` itself                 0                            0      25         0
+unattributed                                                                      23,359
+total                                                           7,102  33,458     30,518
+=================================  ===========================  =====  =========  ==========
+
+The placed column includes the clock gates (8 in the input queue, 48 in the
+latch table, 8 in each lane queue and 32 in the miss table). The tap and the
+shard module itself are almost all synthesis buffers (235 of 252 and 311 of
+321), most of them on the feed-through of the request bus and the response
+lanes. In a BIST controller the write data and the expected data are one bit
+repeated across the word, and some status inputs of a ring node are
+constant. Synthesis therefore keeps far fewer flops there than the RTL
+declares. It adds two to four unnamed flops to each of the three shard
+queues that are written as arrays. The kept modules come to 2,295 cells
+(9.0%) more than the flat synthesis of the shard and to 51 cells fewer than
+that of the top. About 1,360 of the difference in the shard lies in the
+eight memory wrappers. Flattened, they share the BIST multiplexers and the
+observation logic on their common write data and addresses, and about 250 of
+their 1,616 cells and 28 of their 64 observation flops remain.
+
+The synthesised shard is 6% over its estimate, and half of it is the latch
+table. Its 16 entries hold 118 bits each, but its logic is six times its
+flops. Every entry compares its page, frame, position and bucket in every
+cycle, the overlay gathers eight flags and the entry index of the 16
+entries for each of the eight word positions, and three read ports select
+80, 75 and 64 bits out of 16 entries (replay, write-back and update
+source). The read stage adds eight 40-bit page compares on the read data of
+the memories, each behind a 64-bit write-over-read multiplexer. No other
+unit of the shard is large, and its growth after synthesis comes from the
+flow (section 16.3).
+
+The own logic of the top is twice its estimate in synthesis already, and
+three units hold 77% of it. Each of the four lane queues keeps eight places
+of the 94 bits of a lane word that the hub reads (kind to position), with a
+94-bit read multiplexer, and the four hold 3,068 flops. The miss table keeps
+48 bits in each of its 32 slots (frame, position, shard, state and two list
+heads, but no page, which the fetch queue holds) and registers a whole
+control message. Each slot compares its frame with that message and with
+every fill, and 32-to-1 selections serve the fill completion, the release
+and the lists of the matched slot. The waiter lists keep a 256-bit occupancy
+map for each waiter memory, with a free-word search over it, and an 8-deep
+queue of 35-bit released waiters. The three units alone come to 25,620
+cells, 1.6 times the estimate for the whole top.
+
+16.3 Cells added by the flow
+----------------------------
+
+The cells that the flow adds to the synthesised netlist are given in the
+following table. Placement first removes the synthesis buffers and then
+repairs the design from the bare logic.
+
+===================================  ==========  ==========  ==========  ==========
+Class                                Shard       Shard       Top         Top
+                                     placed      routed      placed      routed
+===================================  ==========  ==========  ==========  ==========
+synthesised cells (``synth.v``)      25,361      25,361      33,509      33,509
+removed by placement                 -2,308      -2,308      -2,991      -2,991
+port buffers                         707         707         369         369
+resizer buffers                      2,612       3,229       1,316       1,330
+tie cells                            2           2           297         297
+scan buffers                         296         296         20          20
+clock tree                           0           841         0           1,483
+hold buffers                         0           3,503       0           6,177
+standard cells                       26,670      31,631      32,520      40,194
+taps and edge taps                   2,652       2,652       11,203      11,203
+fillers                              0           281,198     0           1,420,253
+===================================  ==========  ==========  ==========  ==========
+
+The removed cells are buffers, with one tie cell at each level. Port buffers
+are named ``input`` and ``output``. Resizer buffers are named ``place``,
+``wire``, ``max_length``, ``load_slew``, ``rebuffer``, ``clone``, ``split``
+and ``slew_buffer``. Scan buffers are the ``scan_en_tree``,
+``scan_in_buffer`` and ``scan_out_buffer`` cells of the shard and the
+``scan_out_buffer`` cells of the top. The clock tree counts
+``clkbuf``, ``clkload`` (dummy loads), ``delaybuf``, ``clock_sink_buffer``
+and the memories' own clock buffers, and at the top also its 36 trunk, tap
+and delay buffers (``clk_trunk``, ``clk_trunk_hub``, ``clk_tap``,
+``clk_tap_delay`` and ``clk_hub_delay``). Repair names each tie cell after
+its load, and the 297 tie cells of the top hold inputs of shard 3 low (its
+``rsp_in``, which no shard drives). The hold buffers are named ``hold``. Of
+them, 3,318 in the shard and 4,978 in the top lie on scan links alone, where
+the output of a flop drives the scan input of the next with no logic
+between. These buffers are two thirds of the growth from placement to
+routing at both levels. The engine comes to 139,200 placed and 166,718
+routed cells, of which 20,189 are hold buffers and 4,847 are clock tree
+cells.
+
+The scan links between leaves of the clock tree cause most of the hold
+buffers, as the run record "Hold buffers by path class" shows. From the next
+rebuild on, the tree stage orders every chain by leaf, which took the hold
+buffers of the tree stage from 5,861 to 1,699 at the top and from 2,869 to
+672 in a shard in an estimate on the databases of top run P and shard run
+13. The planned figures above are those of the measured runs, before that
+change and before the overflow words. The sizes of the rebuilt levels will
+replace them.
 
 17 Protocol and pipeline models
 ===============================

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 CELLS_BUILD     ?= $(BUILD)
-CELLS_OUT       ?= out/cells
+CELLS_OUT       ?= $(BUILD)/cells
 CELLS_SHARD_RUN ?=
 CELLS_TOP_RUN   ?=
 CELLS_PYTHON    := openroad -python -no_init -no_splash -exit -threads $(THREADS)
