@@ -1,5 +1,5 @@
 -- ===========================================================================
--- pht_pipeline.m : shard pipeline, latch table and overlays
+-- pht_pipeline.m : shard pipeline, latch table, overlays and overflow words
 -- ===========================================================================
 
 -- The hub is the environment. The clock rule takes its choice of request
@@ -11,14 +11,17 @@ const
   BUCKETS         : 2;
   WORDS           : 1;
   PAIRS           : 2;
+  OVERFLOW_WORDS  : 1;
   PAGES           : 3;
+  RESIDENTS       : 3;
   FRAMES          : 2;
 
-  -- Shard queues and hub limits
+  -- Shard queues and hub limits. A stock of two frames lets new entries
+  -- take effect in consecutive cycles, as after a kept word is dropped.
   ENTRIES         : 3;
   INPUT_DEPTH     : 2;
   SIDE_DEPTH      : 1;
-  STOCK_DEPTH     : 1;
+  STOCK_DEPTH     : 2;
   MISS_SLOTS      : 2;
   PIN_MAX         : 2;
   REQUESTS        : 3;
@@ -32,21 +35,25 @@ const
   SIDE_CHOICES    : 2 + PAGES;
 
 type
-  bank_t        : 0..1;
-  bucket_t      : 0..BUCKETS-1;
-  word_index_t  : 0..WORDS-1;
-  page_t        : 1..PAGES;
-  frame_t       : 0..FRAMES-1;
-  pin_t         : 0..PIN_MAX;
-  entry_index_t : 0..ENTRIES-1;
-  tag_t         : 1..REQUESTS;
-  pass_t        : 0..PAIRS-1;
+  bank_t           : 0..1;
+  bucket_t         : 0..BUCKETS-1;
+  word_index_t     : 0..WORDS-1;
+  overflow_index_t : 0..OVERFLOW_WORDS-1;
+  word_field_t     : 0..3;
+  page_t           : 1..PAGES+RESIDENTS;
+  host_page_t      : 1..PAGES;
+  frame_t          : 0..FRAMES+RESIDENTS-1;
+  pin_t            : 0..PIN_MAX;
+  entry_index_t    : 0..ENTRIES-1;
+  tag_t            : 1..REQUESTS;
+  pass_t           : 0..PAIRS-1;
 
   word_state_t  : enum {EMPTY, VALID, PENDING, DELETED};
   op_t          : enum {LOOKUP, UNPIN, INSERT, DELETE, FILL, RECALL};
   status_t      : enum {ST_OK, ST_NOT_FOUND, ST_PIN_LIMIT, ST_PIN_ZERO, ST_PINNED, ST_EXISTS, ST_FULL, ST_NO_FRAME};
   entry_kind_t  : enum {FREE, FLIGHT, WAITING, WRITEBACK};
   slot_state_t  : enum {NO_FETCH, FETCHING, FILL_SENT};
+  keep_t        : enum {SEEKING, KEPT, DROPPED};
 
   word_t : record
     state : word_state_t;
@@ -55,20 +62,31 @@ type
     pin   : pin_t;
   end;
 
+  -- An overflow word has bank 0, bucket 0 and its index as word
   position_t : record
-    bank   : bank_t;
-    bucket : bucket_t;
-    word   : word_index_t;
+    overflow : boolean;
+    bank     : bank_t;
+    bucket   : bucket_t;
+    word     : word_field_t;
   end;
 
+  pair_t : array [bank_t] of array [word_index_t] of word_t;
+
+  where_t : record
+    present  : boolean;
+    position : position_t;
+  end;
+
+  -- position is the fill's word, the kept free word, or the write-back word
   entry_t : record
     kind     : entry_kind_t;
     op       : op_t;
     tag      : tag_t;
-    page     : page_t;
+    page     : host_page_t;
     pass     : pass_t;
     replay   : boolean;
     frame    : frame_t;
+    keep     : keep_t;
     position : position_t;
     word     : word_t;
   end;
@@ -76,7 +94,7 @@ type
   request_t : record
     op   : op_t;
     tag  : tag_t;
-    page : page_t;
+    page : host_page_t;
   end;
 
   -- page is the hub's own record of the slot and is not sent
@@ -84,7 +102,7 @@ type
     op       : op_t;
     frame    : frame_t;
     position : position_t;
-    page     : page_t;
+    page     : host_page_t;
   end;
 
   read_register_t : record
@@ -98,6 +116,7 @@ type
     next_pass : boolean;
     found     : boolean;
     place     : boolean;
+    keep      : keep_t;
     position  : position_t;
     word      : word_t;
   end;
@@ -115,15 +134,15 @@ type
     parked   : array [tag_t] of boolean;
   end;
 
-  reference_t : record
-    state : word_state_t;
-    frame : frame_t;
-    pin   : pin_t;
+  search_t : record
+    keep     : keep_t;
+    position : position_t;
   end;
 
 var
   -- shard
   memory        : array [bank_t] of array [bucket_t] of array [word_index_t] of word_t;
+  overflow      : array [overflow_index_t] of word_t;
   latch         : array [entry_index_t] of entry_t;
   waiting_order : array [entry_index_t] of entry_index_t;
   waiting_count : 0..ENTRIES;
@@ -156,23 +175,25 @@ var
   pool_count    : 0..FRAMES;
   input_credit  : 0..INPUT_DEPTH;
   side_credit   : 0..SIDE_DEPTH;
-  slot          : array [page_t] of slot_t;
+  slot          : array [host_page_t] of slot_t;
   issued        : 0..REQUESTS;
   recalls       : 0..RECALLS;
 
   -- checker state
-  reference     : array [page_t] of reference_t;
-  answered      : array [tag_t] of boolean;
-  last_tag      : array [page_t] of 0..REQUESTS;
+  reference          : array [bank_t] of array [bucket_t] of array [word_index_t] of word_t;
+  reference_overflow : array [overflow_index_t] of word_t;
+  expected_search    : array [entry_index_t] of search_t;
+  answered           : array [tag_t] of boolean;
+  last_tag           : array [host_page_t] of 0..REQUESTS;
 
 -- ===========================================================================
--- Addresses
+-- Addresses and words
 -- ===========================================================================
 
--- Pages 1 and 2 share a home pair, and page 3 lives in the next pair
+-- Pages 1, 2 and 4 share a home pair, and pages 3, 5 and 6 live in the next
 function home0(p : page_t) : bucket_t;
 begin
-  if p = 3 then
+  if p = 3 | p = 5 | p = 6 then
     return 1 % BUCKETS;
   end;
   return 0;
@@ -192,9 +213,71 @@ begin
   end;
 end;
 
+function memory_position(b : bank_t; k : bucket_t; w : word_index_t) : position_t;
+var pos : position_t;
+begin
+  pos.overflow := false;
+  pos.bank := b;
+  pos.bucket := k;
+  pos.word := w;
+  return pos;
+end;
+
+function overflow_position(i : overflow_index_t) : position_t;
+var pos : position_t;
+begin
+  pos.overflow := true;
+  pos.bank := 0;
+  pos.bucket := 0;
+  pos.word := i;
+  return pos;
+end;
+
 function same_position(a : position_t; b : position_t) : boolean;
 begin
-  return a.bank = b.bank & a.bucket = b.bucket & a.word = b.word;
+  return a.overflow = b.overflow & a.bank = b.bank & a.bucket = b.bucket & a.word = b.word;
+end;
+
+function holds(word : word_t; p : page_t) : boolean;
+begin
+  if word.state = VALID | word.state = PENDING then
+    return word.page = p;
+  end;
+  return false;
+end;
+
+-- Free-word select: bucket with more free words, bank 0 on a tie, lowest word
+function free_word(pair : pair_t; p : page_t; pass : pass_t) : where_t;
+var free : array [bank_t] of 0..WORDS;
+var first : array [bank_t] of word_index_t;
+var b : bank_t;
+var result : where_t;
+begin
+  undefine first;
+  for bank : bank_t do
+    free[bank] := 0;
+    for w : word_index_t do
+      if pair[bank][w].state = EMPTY | pair[bank][w].state = DELETED then
+        if free[bank] = 0 then
+          first[bank] := w;
+        end;
+        free[bank] := free[bank] + 1;
+      end;
+    end;
+  end;
+
+  undefine result;
+  result.present := false;
+  if free[0] > 0 | free[1] > 0 then
+    if free[0] >= free[1] then
+      b := 0;
+    else
+      b := 1;
+    end;
+    result.present := true;
+    result.position := memory_position(b, pair_bucket(p, pass, b), first[b]);
+  end;
+  return result;
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -225,6 +308,9 @@ end;
 function view(pos : position_t) : word_t;
 var found : 0..ENTRIES;
 begin
+  if pos.overflow then
+    return overflow[pos.word];
+  end;
   found := writeback_at(pos);
   if found > 0 then
     return latch[found - 1].word;
@@ -236,7 +322,7 @@ function misses_in_use() : 0..PAGES;
 var count : 0..PAGES;
 begin
   count := 0;
-  for p : page_t do
+  for p : host_page_t do
     if slot[p].state != NO_FETCH then
       count := count + 1;
     end;
@@ -363,9 +449,14 @@ begin
     elsif word.state = PENDING | word.pin > 0 then
       result.status := ST_PINNED;
     else
+      -- No search stops at an overflow word, so it is left empty
       result.writes := true;
       result.position := update_stage.position;
-      result.word.state := DELETED;
+      if update_stage.position.overflow then
+        result.word.state := EMPTY;
+      else
+        result.word.state := DELETED;
+      end;
       result.returns := true;
       result.frame := word.frame;
       result.status := ST_OK;
@@ -388,20 +479,25 @@ end;
 -- Read stage
 -- ===========================================================================
 
--- Word seen by the read stage. The update stage's result gives page and
--- state only; pin and frame come from the older source and are put right by
--- forwarding in the update stage.
+-- Word seen by the read stage. For a memory word the update stage's result
+-- gives page and state only, and pin and frame come from the older source
+-- and are put right by forwarding in the update stage. An overflow word is
+-- the whole result.
 function read_word(pos : position_t; outcome : outcome_t) : word_t;
 var word : word_t;
 begin
   word := view(pos);
   if outcome.writes then
     if same_position(outcome.position, pos) then
-      word.state := outcome.word.state;
-      if outcome.word.state = DELETED then
-        undefine word.page;
+      if pos.overflow then
+        word := outcome.word;
       else
-        word.page := outcome.word.page;
+        word.state := outcome.word.state;
+        if outcome.word.state = DELETED then
+          undefine word.page;
+        else
+          word.page := outcome.word.page;
+        end;
       end;
     end;
   end;
@@ -412,10 +508,11 @@ procedure read_result(var result : update_register_t; outcome : outcome_t);
 var entry : entry_t;
 var pos : position_t;
 var word : word_t;
+var seen : pair_t;
+var overflow_seen : array [overflow_index_t] of word_t;
 var empty : boolean;
-var free : array [bank_t] of 0..WORDS;
-var first_free : array [bank_t] of word_index_t;
-var b : bank_t;
+var keep : keep_t;
+var free : where_t;
 begin
   undefine result;
   result.valid := false;
@@ -440,53 +537,207 @@ begin
     return;
   end;
 
-  -- Compare and free-word select over the pair
+  -- Compare over the pair and the overflow words
   empty := false;
-  undefine first_free;
-  for bank : bank_t do
-    free[bank] := 0;
+  for b : bank_t do
     for w : word_index_t do
-      pos.bank := bank;
-      pos.bucket := pair_bucket(entry.page, entry.pass, bank);
-      pos.word := w;
+      pos := memory_position(b, pair_bucket(entry.page, entry.pass, b), w);
       word := read_word(pos, outcome);
-      if (word.state = VALID | word.state = PENDING) & !result.found then
-        if word.page = entry.page then
-          result.found := true;
-          result.position := pos;
-          result.word := word;
-        end;
+      seen[b][w] := word;
+      if holds(word, entry.page) & !result.found then
+        result.found := true;
+        result.position := pos;
+        result.word := word;
       end;
       if word.state = EMPTY then
         empty := true;
       end;
-      if word.state = EMPTY | word.state = DELETED then
-        if free[bank] = 0 then
-          first_free[bank] := w;
-        end;
-        free[bank] := free[bank] + 1;
-      end;
+    end;
+  end;
+  for i : overflow_index_t do
+    pos := overflow_position(i);
+    word := read_word(pos, outcome);
+    overflow_seen[i] := word;
+    if holds(word, entry.page) & !result.found then
+      result.found := true;
+      result.position := pos;
+      result.word := word;
     end;
   end;
 
+  -- An entry that the update stage places in a pair already passed is
+  -- matched here, because a later operation on the page reads no pair again.
+  if outcome.writes & !result.found then
+    if holds(outcome.word, entry.page) then
+      result.found := true;
+      result.position := outcome.position;
+      result.word := read_word(outcome.position, outcome);
+    end;
+  end;
   if result.found then
     return;
   end;
+
+  -- Kept free word, dropped when an update writes it
+  keep := entry.keep;
+  if keep = KEPT & outcome.writes then
+    if same_position(outcome.position, entry.position) then
+      keep := DROPPED;
+    end;
+  end;
+  free := free_word(seen, entry.page, entry.pass);
+
   if !empty & entry.pass < PAIRS - 1 then
     result.next_pass := true;
+    if keep = KEPT then
+      result.position := entry.position;
+    elsif keep = SEEKING & free.present then
+      keep := KEPT;
+      result.position := free.position;
+    end;
+    result.keep := keep;
     return;
   end;
-  if free[0] > 0 | free[1] > 0 then
-    if free[0] >= free[1] then
-      b := 0;
-    else
-      b := 1;
-    end;
+
+  -- Placement: kept word, last pair, lowest empty overflow word
+  if keep = KEPT then
     result.place := true;
-    result.position.bank := b;
-    result.position.bucket := pair_bucket(entry.page, entry.pass, b);
-    result.position.word := first_free[b];
+    result.position := entry.position;
+  elsif free.present then
+    result.place := true;
+    result.position := free.position;
+  else
+    for i : overflow_index_t do
+      if overflow_seen[i].state = EMPTY & !result.place then
+        result.place := true;
+        result.position := overflow_position(i);
+      end;
+    end;
   end;
+end;
+
+-- ===========================================================================
+-- Reference table
+-- ===========================================================================
+
+function reference_at(pos : position_t) : word_t;
+begin
+  if pos.overflow then
+    return reference_overflow[pos.word];
+  end;
+  return reference[pos.bank][pos.bucket][pos.word];
+end;
+
+function reference_pair(p : page_t; pass : pass_t) : pair_t;
+var pair : pair_t;
+begin
+  for b : bank_t do
+    for w : word_index_t do
+      pair[b][w] := reference[b][pair_bucket(p, pass, b)][w];
+    end;
+  end;
+  return pair;
+end;
+
+function reference_find(p : page_t) : where_t;
+var result : where_t;
+begin
+  undefine result;
+  result.present := false;
+  for b : bank_t do
+    for k : bucket_t do
+      for w : word_index_t do
+        if holds(reference[b][k][w], p) then
+          result.present := true;
+          result.position := memory_position(b, k, w);
+        end;
+      end;
+    end;
+  end;
+  for i : overflow_index_t do
+    if holds(reference_overflow[i], p) then
+      result.present := true;
+      result.position := overflow_position(i);
+    end;
+  end;
+  return result;
+end;
+
+-- A write drops every kept position that it hits
+procedure reference_write(pos : position_t; word : word_t);
+begin
+  if pos.overflow then
+    reference_overflow[pos.word] := word;
+  else
+    reference[pos.bank][pos.bucket][pos.word] := word;
+  end;
+  for e : entry_index_t do
+    if !isundefined(expected_search[e].keep) then
+      if expected_search[e].keep = KEPT then
+        if same_position(expected_search[e].position, pos) then
+          expected_search[e].keep := DROPPED;
+          undefine expected_search[e].position;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- One pass as the reference sees it, after the update of the same cycle
+procedure expect_pass(e : entry_index_t; next_pass : boolean);
+var entry : entry_t;
+var pair : pair_t;
+var free : where_t;
+var found : where_t;
+var empty : boolean;
+begin
+  entry := latch[e];
+  if entry.pass = 0 then
+    undefine expected_search[e];
+    expected_search[e].keep := SEEKING;
+  end;
+
+  pair := reference_pair(entry.page, entry.pass);
+  free := free_word(pair, entry.page, entry.pass);
+  if expected_search[e].keep = SEEKING & free.present then
+    expected_search[e].keep := KEPT;
+    expected_search[e].position := free.position;
+  end;
+
+  found := reference_find(entry.page);
+  if !found.present then
+    empty := false;
+    for b : bank_t do
+      for w : word_index_t do
+        if pair[b][w].state = EMPTY then
+          empty := true;
+        end;
+      end;
+    end;
+    assert next_pass = (!empty & entry.pass < PAIRS - 1) "search of an absent page stopped at a wrong pair";
+  end;
+end;
+
+-- Word that a new entry takes by the placement rule, if any
+function expected_place(e : entry_index_t; entry : entry_t) : where_t;
+var result : where_t;
+begin
+  if expected_search[e].keep = KEPT then
+    result.present := true;
+    result.position := expected_search[e].position;
+    return result;
+  end;
+  result := free_word(reference_pair(entry.page, entry.pass), entry.page, entry.pass);
+  if result.present then
+    return result;
+  end;
+  for i : overflow_index_t do
+    if reference_overflow[i].state = EMPTY & !result.present then
+      result.present := true;
+      result.position := overflow_position(i);
+    end;
+  end;
+  return result;
 end;
 
 -- ===========================================================================
@@ -499,24 +750,49 @@ begin
   answered[t] := true;
 end;
 
+-- New entry against the placement rule
+procedure expect_new_entry(e : entry_index_t; entry : entry_t; outcome : outcome_t; state : word_state_t);
+var place : where_t;
+var word : word_t;
+begin
+  place := expected_place(e, entry);
+  if !place.present then
+    assert outcome.status = ST_FULL "FULL expected";
+  elsif outcome.status = ST_OK then
+    assert same_position(outcome.position, place.position) "new entry placed at a wrong word";
+    undefine word;
+    word.state := state;
+    word.page := entry.page;
+    word.frame := outcome.word.frame;
+    word.pin := 1;
+    reference_write(place.position, word);
+  else
+    assert outcome.status = ST_NO_FRAME "a page that has a free word gave a wrong status";
+  end;
+end;
+
 -- Expected outcome from the reference table, then the reference update
-procedure take_effect(entry : entry_t; outcome : outcome_t);
-var p : page_t;
+procedure take_effect(e : entry_index_t; entry : entry_t; outcome : outcome_t);
+var p : host_page_t;
 var expected : status_t;
+var found : where_t;
+var word : word_t;
 begin
   p := entry.page;
   if !entry.replay then
     assert entry.tag > last_tag[p] "operations on one page took effect out of order";
     last_tag[p] := entry.tag;
   end;
+  found := reference_find(p);
+  if found.present then
+    word := reference_at(found.position);
+  end;
 
   switch entry.op
   case LOOKUP:
-    if reference[p].state = EMPTY then
+    if !found.present then
+      expect_new_entry(e, entry, outcome, PENDING);
       if outcome.status = ST_OK then
-        reference[p].state := PENDING;
-        reference[p].frame := outcome.word.frame;
-        reference[p].pin := 1;
         assert slot[p].state = NO_FETCH "second fetch for one page";
         slot[p].state := FETCHING;
         slot[p].frame := outcome.word.frame;
@@ -525,16 +801,16 @@ begin
           slot[p].parked[t] := (t = entry.tag);
         end;
       else
-        assert outcome.status = ST_FULL | outcome.status = ST_NO_FRAME "lookup of an absent page gave a wrong status";
         answer(entry.tag);
       end;
-    elsif reference[p].pin = PIN_MAX then
+    elsif word.pin = PIN_MAX then
       assert outcome.status = ST_PIN_LIMIT "lookup at the pin limit gave a wrong status";
       answer(entry.tag);
     else
-      assert outcome.status = ST_OK & outcome.word.frame = reference[p].frame "lookup of an entry gave a wrong result";
-      reference[p].pin := reference[p].pin + 1;
-      if reference[p].state = PENDING then
+      assert outcome.status = ST_OK & outcome.word.frame = word.frame "lookup of an entry gave a wrong result";
+      word.pin := word.pin + 1;
+      reference_write(found.position, word);
+      if word.state = PENDING then
         assert slot[p].state = FETCHING | slot[p].state = FILL_SENT "PARK with no fetch outstanding";
         slot[p].parked[entry.tag] := true;
       else
@@ -542,38 +818,39 @@ begin
       end;
     end;
   case UNPIN:
-    if reference[p].state = EMPTY then
+    if !found.present then
       expected := ST_NOT_FOUND;
-    elsif reference[p].pin = 0 then
+    elsif word.pin = 0 then
       expected := ST_PIN_ZERO;
     else
       expected := ST_OK;
-      reference[p].pin := reference[p].pin - 1;
+      word.pin := word.pin - 1;
+      reference_write(found.position, word);
     end;
     assert outcome.status = expected "unpin gave a wrong status";
     answer(entry.tag);
   case INSERT:
-    if reference[p].state = EMPTY then
-      assert outcome.status = ST_OK | outcome.status = ST_FULL | outcome.status = ST_NO_FRAME "insert of an absent page gave a wrong status";
-      if outcome.status = ST_OK then
-        reference[p].state := VALID;
-        reference[p].frame := outcome.word.frame;
-        reference[p].pin := 1;
-      end;
+    if !found.present then
+      expect_new_entry(e, entry, outcome, VALID);
     else
       assert outcome.status = ST_EXISTS "insert of a present page gave a wrong status";
     end;
     answer(entry.tag);
   case DELETE:
-    if reference[p].state = EMPTY then
+    if !found.present then
       expected := ST_NOT_FOUND;
-    elsif reference[p].state = PENDING | reference[p].pin > 0 then
+    elsif word.state = PENDING | word.pin > 0 then
       expected := ST_PINNED;
     else
       expected := ST_OK;
-      assert outcome.frame = reference[p].frame "delete returned a wrong frame";
-      undefine reference[p];
-      reference[p].state := EMPTY;
+      assert outcome.frame = word.frame "delete returned a wrong frame";
+      undefine word;
+      if found.position.overflow then
+        word.state := EMPTY;
+      else
+        word.state := DELETED;
+      end;
+      reference_write(found.position, word);
     end;
     assert outcome.status = expected "delete gave a wrong status";
     answer(entry.tag);
@@ -586,12 +863,18 @@ end;
 
 -- FILL_ACK releases every parked request of the page
 procedure fill_acknowledge(entry : entry_t);
-var p : page_t;
+var p : host_page_t;
+var found : where_t;
+var word : word_t;
 begin
   p := entry.page;
   assert slot[p].state = FILL_SENT & slot[p].frame = entry.frame "FILL_ACK with no fill completion outstanding";
-  assert reference[p].state = PENDING "fill completion of an entry that is not pending";
-  reference[p].state := VALID;
+  found := reference_find(p);
+  assert found.present "fill completion of an absent page";
+  word := reference_at(found.position);
+  assert word.state = PENDING & same_position(found.position, entry.position) "fill completion of an entry that is not pending";
+  word.state := VALID;
+  reference_write(found.position, word);
   for t : tag_t do
     if slot[p].parked[t] then
       answer(t);
@@ -652,7 +935,7 @@ var free : 0..ENTRIES;
 var source_ready : boolean;
 var old : 0..ENTRIES;
 var next_pool_empty : boolean;
-var p : page_t;
+var p : host_page_t;
 var request : request_t;
 begin
   -- Stage results from the registers of this cycle
@@ -676,9 +959,16 @@ begin
 
   if update_stage.valid & update_stage.next_pass then
     -- Next pass: never displaced, so that operations on one page keep order
+    e := update_stage.entry;
     next_read.valid := true;
-    next_read.entry := update_stage.entry;
-    latch[update_stage.entry].pass := latch[update_stage.entry].pass + 1;
+    next_read.entry := e;
+    latch[e].pass := latch[e].pass + 1;
+    latch[e].keep := update_stage.keep;
+    if update_stage.keep = KEPT then
+      latch[e].position := update_stage.position;
+    else
+      undefine latch[e].position;
+    end;
   else
     source_ready := (waiting_count > 0 & (stock_count > 0 | pool_empty)) |
                     (side_count > 0 & free >= 1) |
@@ -697,6 +987,7 @@ begin
       waiting_count := waiting_count - 1;
       latch[e].kind := FLIGHT;
       latch[e].pass := 0;
+      latch[e].keep := SEEKING;
       latch[e].replay := true;
       next_read.valid := true;
       next_read.entry := e;
@@ -731,6 +1022,7 @@ begin
       latch[e].tag := input_queue[0].tag;
       latch[e].page := input_queue[0].page;
       latch[e].pass := 0;
+      latch[e].keep := SEEKING;
       latch[e].replay := false;
       for i := 0 to INPUT_DEPTH-1 do
         if i + 1 < input_count then
@@ -759,15 +1051,23 @@ begin
     entry := latch[e];
     if outcome.waits then
       latch[e].kind := WAITING;
+      undefine latch[e].keep;
+      undefine latch[e].position;
       waiting_order[waiting_count] := e;
       waiting_count := waiting_count + 1;
     else
       if entry.op = FILL then
         fill_acknowledge(entry);
       elsif entry.op != RECALL then
-        take_effect(entry, outcome);
+        take_effect(e, entry, outcome);
       end;
-      if outcome.writes then
+      if !outcome.writes then
+        free_entry(e);
+      elsif outcome.position.overflow then
+        -- Overflow words are written here, with no write-back cycle
+        overflow[outcome.position.word] := outcome.word;
+        free_entry(e);
+      else
         -- The older write-back of the same word is cancelled
         old := writeback_at(outcome.position);
         if old > 0 then
@@ -777,15 +1077,22 @@ begin
         latch[e].kind := WRITEBACK;
         latch[e].position := outcome.position;
         latch[e].word := outcome.word;
-      else
-        free_entry(e);
       end;
     end;
+    undefine expected_search[e];
     if outcome.takes then
       if entry.op = RECALL then
         push_pool(outcome.frame);
       end;
       pop_stock();
+    end;
+  end;
+
+  -- Reference pass of the operation now in the read stage
+  if next_update.valid then
+    e := next_update.entry;
+    if latch[e].op != FILL & latch[e].op != RECALL & !next_update.found then
+      expect_pass(e, next_update.next_pass);
     end;
   end;
 
@@ -890,10 +1197,21 @@ end;
 -- Start
 -- ===========================================================================
 
+procedure resident(b : bank_t; k : bucket_t; p : page_t);
+begin
+  memory[b][k][0].state := VALID;
+  memory[b][k][0].page := p;
+  memory[b][k][0].frame := FRAMES + p - PAGES - 1;
+  memory[b][k][0].pin := 0;
+end;
+
 startstate
 begin
-  -- Pair 0 starts with page 2 (frame 0) and a deleted word and has no empty
-  -- word, so that page 1 is placed in pair 1, the home pair of page 3.
+  -- Pages 4 to 6 are never requested. With them the pairs have no empty
+  -- word and one deleted word, which pages 1 and 2 keep from their first
+  -- pass and page 3 reaches in its last. Page 3 starts in the overflow word
+  -- with frame 0, so that a delete frees the word and the frame that a
+  -- second new entry needs.
   undefine memory;
   for b : bank_t do
     for k : bucket_t do
@@ -902,11 +1220,15 @@ begin
       end;
     end;
   end;
-  memory[0][0][0].state := VALID;
-  memory[0][0][0].page := 2;
-  memory[0][0][0].frame := 0;
-  memory[0][0][0].pin := 0;
+  resident(0, 0, 4);
+  resident(0, 1, 5);
+  resident(1, 1, 6);
   memory[1][0][0].state := DELETED;
+  undefine overflow;
+  overflow[0].state := VALID;
+  overflow[0].page := 3;
+  overflow[0].frame := 0;
+  overflow[0].pin := 0;
   undefine latch;
   for e : entry_index_t do
     latch[e].kind := FREE;
@@ -936,24 +1258,20 @@ begin
   undefine lane_return;
   lane_return_valid := false;
   undefine pool;
-  for f : frame_t do
-    if f > 0 then
-      pool[f - 1] := f;
-    end;
+  for f := 1 to FRAMES-1 do
+    pool[f - 1] := f;
   end;
   pool_count := FRAMES - 1;
   input_credit := INPUT_DEPTH;
   side_credit := SIDE_DEPTH;
   undefine slot;
-  undefine reference;
-  for p : page_t do
+  for p : host_page_t do
     slot[p].state := NO_FETCH;
-    reference[p].state := EMPTY;
     last_tag[p] := 0;
   end;
-  reference[2].state := VALID;
-  reference[2].frame := 0;
-  reference[2].pin := 0;
+  reference := memory;
+  reference_overflow := overflow;
+  undefine expected_search;
   issued := 0;
   recalls := 0;
   for t : tag_t do
@@ -982,50 +1300,69 @@ end;
 -- Properties
 -- ===========================================================================
 
+function same_word(a : word_t; b : word_t) : boolean;
+begin
+  if a.state != b.state then
+    return false;
+  end;
+  if a.state = VALID | a.state = PENDING then
+    return a.page = b.page & a.frame = b.frame & a.pin = b.pin;
+  end;
+  return true;
+end;
+
+function table_matches() : boolean;
+begin
+  for b : bank_t do
+    for k : bucket_t do
+      for w : word_index_t do
+        if !same_word(view(memory_position(b, k, w)), reference[b][k][w]) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  for i : overflow_index_t do
+    if !same_word(overflow[i], reference_overflow[i]) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function entries_of(p : page_t) : 0..8;
 var count : 0..8;
-var pos : position_t;
-var word : word_t;
 begin
   count := 0;
   for b : bank_t do
     for k : bucket_t do
       for w : word_index_t do
-        pos.bank := b;
-        pos.bucket := k;
-        pos.word := w;
-        word := view(pos);
-        if word.state = VALID | word.state = PENDING then
-          if word.page = p then
-            count := count + 1;
-          end;
+        if holds(view(memory_position(b, k, w)), p) then
+          count := count + 1;
         end;
       end;
+    end;
+  end;
+  for i : overflow_index_t do
+    if holds(overflow[i], p) then
+      count := count + 1;
     end;
   end;
   return count;
 end;
 
-function entry_matches(p : page_t) : boolean;
-var pos : position_t;
+function fetch_covered(p : host_page_t) : boolean;
+var found : where_t;
 var word : word_t;
 begin
-  for b : bank_t do
-    for k : bucket_t do
-      for w : word_index_t do
-        pos.bank := b;
-        pos.bucket := k;
-        pos.word := w;
-        word := view(pos);
-        if word.state = VALID | word.state = PENDING then
-          if word.page = p then
-            return word.state = reference[p].state & word.frame = reference[p].frame & word.pin = reference[p].pin;
-          end;
-        end;
-      end;
+  found := reference_find(p);
+  if found.present then
+    word := reference_at(found.position);
+    if word.state = PENDING then
+      return slot[p].state != NO_FETCH;
     end;
   end;
-  return reference[p].state = EMPTY;
+  return true;
 end;
 
 function quiet() : boolean;
@@ -1048,10 +1385,10 @@ invariant "at most one entry per page"
   forall p : page_t do entries_of(p) <= 1 end;
 
 invariant "table agrees with the reference"
-  forall p : page_t do entry_matches(p) end;
+  table_matches();
 
 invariant "a pending entry has its fetch"
-  forall p : page_t do reference[p].state = PENDING -> slot[p].state != NO_FETCH end;
+  forall p : host_page_t do fetch_covered(p) end;
 
 liveness "every request answered"
   quiet();
