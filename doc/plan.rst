@@ -207,12 +207,18 @@ a frame once the stock is not empty or ``pool_empty`` is set, the side queue,
 the input queue. A source from the input queue needs two free latch entries,
 so that one stays free for fill completions and recalls. A write-back cycle
 is taken instead of a read from the other sources when none is ready, or
-when fewer than four latch entries are free and a write-back is pending.
+when fewer than two latch entries are free and a write-back is pending, the
+least that keeps the input queue's source open. Entries with a pending
+write-back can thus fill the table, and each one held longer is one more
+word whose next update cancels its write-back.
 
 A next pass is always taken in the cycle after its read, and a write-back
-cycle never displaces it. An operation on a page therefore reads every pair
-at least one cycle after the operation before it on that page, and sees that
-operation's result. A replayed operation starts again at its home pair.
+cycle never displaces it, so the reads of one operation fall on alternate
+cycles. An operation on a page therefore reads in the cycle in which the
+operation before it on that page is in the update stage, and sees that
+operation's result there by its page (section 4.5), even when the result is
+written to a pair that it has already read. A replayed operation starts
+again at its home pair, and drops any position it had kept.
 
 4.4 Latch table
 ---------------
@@ -224,7 +230,8 @@ with its word position. At most one entry holds a pending write-back for any
 word position: an update that writes a position cancels the older entry's
 write-back and releases that entry, so a run of updates of one entry reads
 every cycle and writes once. An entry is released when its write-back is
-issued, or at the update stage when the operation writes nothing.
+issued, or at the update stage when the operation writes nothing or writes
+an overflow word.
 
 In a write-back cycle the lowest-numbered entry with a pending write-back
 writes its word. The memories share one write-data register, and each bank
@@ -243,6 +250,14 @@ Each of the eight words seen by the read stage is the first of these.
 The selection of 1 and 2 depends only on registers, so it is settled before
 the read data arrive, and the memory's read data pass one two-input
 multiplexer before the compare. No test cell lies on this path.
+
+The read stage also compares the page of the operation in the update stage
+with its own, wherever that operation writes. A match counts as a hit at the
+written word, and the update stage's forwarding then brings its pin and
+frame. An entry placed at a position kept from an earlier pass can land in a
+pair that a later operation on the same page has already read, and without
+this compare the later operation missed it (the pipeline model's
+counterexample in section 17).
 
 The read stage also compares the four overflow words. Each is the result of
 the operation in the update stage if that operation writes it, and otherwise
@@ -496,13 +511,39 @@ operations that write nothing (refusals, FULL)         0            1
 
 On a run of updates to one entry, each update cancels the pending write-back
 of the one before, so a single latch entry holds the entry's newest word and
-more than four entries stay free. The latch stage then takes no write-back
+more than two entries stay free. The latch stage then takes no write-back
 cycle until the run ends. Operations that write different words need one
 write cycle each, so a shard completes one in two cycles. With requests
 spread over the four shards, each shard receives a quarter of the traffic
 and uses half of its capacity. The input queues (8) and lane queues (8)
 absorb the imbalance of the hash. The workload run of the testbench measures
 the engine's figure (``bench_ops_per_kcycle``, at least 1,000).
+
+Under bucket conflicts, the limit that binds depends on how many words the
+traffic updates. The bench run ``test=conflict`` sends lookup-and-pin and
+unpin at one request per cycle to pages of one shard, checks every response
+against the reference model, and counts the hub's issue holds, the latch
+entries in use and the write-back cycles. Its results are given in the
+following table.
+
+========================================  ==========  ===========================================
+Traffic                                   Per 1,000   Limit that binds
+                                          cycles
+========================================  ==========  ===========================================
+one entry, one bucket or one pair         1,000       none
+two pairs of one shard (16 words)         702         write-back cycles of the shard's memories
+lookup-and-pin runs to one shard          934, 941    seven outstanding lookups and inserts a
+                                                      shard (section 5.1)
+the same traffic over four shards         1,000       none
+========================================  ==========  ===========================================
+
+The latch table does not bind in any of these cases. Behind the hub at most
+eight host operations are in flight in a shard, so its sixteen entries serve
+the operations in flight, the fill completions and recalls, and otherwise
+hold write-backs. With the forced write-back at fewer than four free
+entries, entries 13 to 15 were never used from the top's ports. From the
+threshold of two on, write-backs can take them, so that a run over more
+words than before keeps cancelling its write-backs.
 
 11 Resets
 =========
@@ -977,8 +1018,10 @@ Model               Size                                      States       Time
 ``pht_protocol.m``  two shards, one page, one frame, three    165,574      2 s
                     requesters that pin and unpin, one that
                     deletes, two core resets
-``pht_pipeline.m``  one shard, two buckets of one word per    1,435,229    80 s
-                    bank, two pairs, three pages, two
+``pht_pipeline.m``  one shard, two buckets of one word per    1,714,910    200 s
+                    bank, two pairs, one overflow word,
+                    three requested and three resident
+                    pages, two frames, a stock of two
                     frames, three latch entries, three
                     requests
 ==================  ========================================  ===========  ======
@@ -994,16 +1037,25 @@ from every state all requests can be answered.
 
 The pipeline model steps the latch, read and update stages cycle by cycle,
 with the latch table, both overlays, forwarding, cancellation, write-back
-cycles, fill completions and recalls through the pipeline, and misses that
-wait for a frame and replay. The hub chooses the request and side words of
-every cycle. A reference table, updated when each operation takes effect,
-checks the outcome of every operation, the order of the operations on each
-page, and that the table holds exactly the reference entries, so a page has
-at most one entry, a fill completion is never undone and no pin update is
-lost. The table starts with a valid page and a deleted word in the first
-pair, so that a page is placed in the next pair, the home pair of another.
-The latch table of three entries forces a write-back when no entry is free,
-which stands for the four of sixteen of section 4.3.
+cycles, the overflow word, fill completions and recalls through the
+pipeline, and misses that wait for a frame and replay. The hub chooses the
+request and side words of every cycle. The reference table holds every word
+position and the overflow word. It is updated when each operation takes
+effect, and it follows each search pass by pass to find the word that the
+placement rule of section 4.2 gives, including a kept word that an update
+writes before the last pass. It checks the outcome and the word of every
+operation, the order of the operations on each page, and that the table
+equals the reference word for word, so a page has at most one entry, a fill
+completion is never undone and no pin update is lost. Three resident pages,
+which are never requested, and a deleted word leave the pairs without an
+empty word. Pages 1 and 2 keep the deleted word from their first pass and
+race for it, and page 3 reaches it in its last pass. Page 3 starts in the
+overflow word, so that a delete empties the word and returns the frame that
+a second new entry needs. The latch table of three entries forces a
+write-back when no entry is free, which stands for the threshold of section
+4.3, and a stock of two frames lets two new entries take effect in
+consecutive cycles. The 200 s of the last run were measured on a loaded
+machine, on which the model before the overflow word took 122 s.
 
 Writing and running the models decided the following points, which
 sections 4 and 5 now state.
@@ -1018,14 +1070,25 @@ sections 4 and 5 now state.
   pass to show it.
 - A replay may start at the home pair or at the pair where it stopped, since
   no pair regains an empty word. It starts at the home pair.
+- An entry placed at a kept word lands in a pair that a later operation on
+  the same page may already have read. Two lookups of an absent page, one
+  cycle apart, both kept the deleted word of the home pair. The first placed
+  its pending entry there, and the second, reading the next pair in that
+  cycle, dropped the word and got FULL instead of parking. The read stage now
+  also compares the page of the update stage's result, wherever it is
+  written, and takes a match as a hit at that word (section 4.5).
 
 The models leave out the following, which is left to the testbench:
 
-- FULL, because three pages never fill the four words of the pipeline model
+- a NO_FRAME answer, because every delete in this table that frees a word
+  also returns a frame (the hold-back is still checked, as a wait)
 - a latch table filled with waiting misses, which needs more requests than
   fit in five minutes
-- a third pair, buckets of more than one word and the choice of the lowest
-  free word
+- a third pair, so a kept word is dropped only in the last pass
+- buckets of more than one word, the lowest free word, bank 0 on a tie and a
+  search that stops at an empty word
+- more than one overflow word, and write-backs pending for two words at
+  once, since only one memory word can change
 - inserts, PIN_LIMIT and more than one page in the protocol model
 - more than one recall, the hub's queues, merge and waiter memories, BIST
   and the ring
@@ -1034,10 +1097,14 @@ The models leave out the following, which is left to the testbench:
 
 Each model was also run with one fix undone and then failed. The pipeline
 model failed without the overlay of the update stage's result, without
-cancellation, without forwarding, without the NO_FRAME hold-back, and with
-fill completions written to the memory at the tap. The protocol model failed
-without the hold-back, with the release started by the fill instead of
-FILL_ACK, and with the fill's epoch ignored.
+cancellation, without forwarding, without the NO_FRAME hold-back, with fill
+completions written to the memory at the tap, without the match on the
+update stage's result, without the drop of a kept word, with a kept word
+carried over a replay, with the overflow word read from its register only,
+with an overflow delete leaving the word deleted, and with a new entry
+placed in the last pair searched. The protocol model failed without the
+hold-back, with the release started by the fill instead of FILL_ACK, and
+with the fill's epoch ignored.
 
 18 RTL freeze
 =============
