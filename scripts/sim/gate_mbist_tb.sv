@@ -14,10 +14,16 @@ module gate_mbist_tb;
   localparam int BIST_CYCLES    = 30000;
   localparam int POLL_CYCLES    = 100;
   localparam int REPLY_CYCLES   = 10;
+  localparam int COPY_CYCLES    = 16;
+  localparam int STALE_FILLS    = 3;
 
   localparam logic [7:0] NODE_ID     = 8'h00;
   localparam logic [7:0] BIST_CTRL   = 8'h01;
   localparam logic [7:0] BIST_STATUS = 8'h02;
+
+  // Addresses of the register sweep, listed and unlisted
+  localparam int          SWEEP_COUNT = 8;
+  localparam logic [7:0]  SWEEP [SWEEP_COUNT] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h80, 8'hff};
 
   logic              clk;
   logic              ring_clk;
@@ -33,6 +39,7 @@ module gate_mbist_tb;
   logic              ring_out_valid;
   logic [31:0]       ring_out_data;
   logic [CHAINS-1:0] scan_out;
+  logic              fill_valid;
 
   longint cycle;
   longint start_cycle;
@@ -52,7 +59,7 @@ module gate_mbist_tb;
     .mem_fetch_valid (mem_fetch_valid),
     .mem_fetch_ready (1'b1),
     .mem_fetch_data  (mem_fetch_data),
-    .mem_fill_valid  (1'b0),
+    .mem_fill_valid  (fill_valid),
     .mem_fill_frame  (13'd0),
     .mem_fill_epoch  (3'd0),
     .ring_in_valid   (ring_in_valid),
@@ -158,6 +165,22 @@ module gate_mbist_tb;
     end
   endtask
 
+  // Register sweep
+  // Reads every sweep address at every node, after the read copies have
+  // been refreshed.
+  task automatic register_sweep(input string label);
+    logic [15:0] data;
+    repeat (COPY_CYCLES) begin
+      @(negedge ring_clk);
+    end
+    for (int node = 0; node < NODES; node++) begin
+      for (int index = 0; index < SWEEP_COUNT; index++) begin
+        ring_access(node, 1'b0, SWEEP[index], 16'd0, data);
+        $display("REG %s %0d %02h %04h", label, node, SWEEP[index], data);
+      end
+    end
+  endtask
+
   task automatic wait_ready(input string label, input int limit);
     longint from;
     from = cycle;
@@ -183,6 +206,7 @@ module gate_mbist_tb;
     end
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
+    fill_valid    = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data  = '0;
 
@@ -200,6 +224,33 @@ module gate_mbist_tb;
     for (int node = 0; node < NODES; node++) begin
       ring_access(node, 1'b0, NODE_ID, 16'd0, data);
       $display("NODE_ID %0d %04h", node, data);
+    end
+
+    // Registers after the resets, after stale fills and after writes
+    // (+registers). A fill with epoch 0 matches no fetch and is dropped.
+    // BIST_CTRL is not written, since the data's bit 0 would start BIST.
+    if ($test$plusargs("registers")) begin
+      register_sweep("RESET");
+      repeat (STALE_FILLS) begin
+        @(negedge clk);
+        fill_valid = 1'b1;
+        @(negedge clk);
+        fill_valid = 1'b0;
+      end
+      $display("STALE_FILLS %0d", STALE_FILLS);
+      register_sweep("DROPS");
+      for (int node = 0; node < NODES; node++) begin
+        for (int index = 0; index < SWEEP_COUNT; index++) begin
+          if (SWEEP[index] != BIST_CTRL) begin
+            ring_access(node, 1'b1, SWEEP[index], 16'hffff, data);
+            $display("WRITE %0d %02h %04h", node, SWEEP[index], data);
+            repeat (COPY_CYCLES) begin
+              @(negedge ring_clk);
+            end
+          end
+        end
+      end
+      register_sweep("WRITTEN");
     end
 
     // Hub first, the shards once test hold reads 1
