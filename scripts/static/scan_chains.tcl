@@ -151,6 +151,7 @@ verdict scan/ports [expr {[llength $ports] == $expected_ports && [llength $shard
   "[llength $ports] scan inputs, [dict size $listed(shard)] chains listed in each shard and [dict size $listed(hub)] in the hub"
 
 set chained {}
+set traced {}
 array set used {}
 foreach port $ports {
   regexp {\[(\d+)\]} $port -> index
@@ -204,6 +205,21 @@ foreach port $ports {
                   && [lindex $clocks 0] ne "none" && $matches}]
   verdict chain/$index $good [format "%4d flops, %-8s %-9s to %-13s %s %s" \
     [llength $flops] [join $partitions ,] [join $clocks ,] $ending [expr {$matches ? "as listed" : "not as listed"}] $fault]
+  lappend traced [list $index $port [expr {$ending eq "" ? "none" : $ending}] [llength $flops] \
+    [join $clocks ,] [join $partitions ,]]
+}
+
+# Chains as traced, for the scan map check (CHAIN_TRACE names the file).
+# The last line counts the chains, so that a session that stopped early
+# leaves a file that the map check refuses.
+if {[info exists ::env(CHAIN_TRACE)] && $::env(CHAIN_TRACE) ne ""} {
+  set trace [open $::env(CHAIN_TRACE) w]
+  puts $trace [join {chain scan_in scan_out flops clock partition} \t]
+  foreach row $traced {
+    puts $trace [join $row \t]
+  }
+  puts $trace "end\t[llength $traced]"
+  close $trace
 }
 
 # ---------------------------------------------------------------------------
