@@ -337,6 +337,53 @@ free-frame memory, bit 1 waiter memory A and bit 2 waiter memory B. Test hold
 reads 1 while the hub holds the engine idle for BIST. A shard returns 0 for
 FILL_DROPS and EPOCH.
 
+6.4 Node order
+--------------
+
+The nodes are given in ring order in the following table, from the west
+edge, where ``ring_in`` enters the hub, to the east edge, where
+``ring_out`` leaves shard 3. The hop is the value of the hop field that
+addresses a node, and equals the number of nodes that a command passes
+before it.
+
+===  =======  ========================
+Hop  Node     Instance
+===  =======  ========================
+0    hub      ``u_ring_node``
+1    shard 0  ``u_shard0/u_ring_node``
+2    shard 1  ``u_shard1/u_ring_node``
+3    shard 2  ``u_shard2/u_ring_node``
+4    shard 3  ``u_shard3/u_ring_node``
+===  =======  ========================
+
+6.5 Registers of each node
+--------------------------
+
+The registers of the hub node and of the shard nodes are given in the
+following table, in which a shard row holds for each of the four shard
+nodes. The reset value is the one read once ``host_req_ready`` has risen
+after both resets were asserted together. A write to a register marked R
+is accepted and has no effect.
+
+=====  =======  ===========  ======  ======  ===============================================
+Node   Address  Name         Access  Reset   Contents
+=====  =======  ===========  ======  ======  ===============================================
+hub    0x00     NODE_ID      R       0x0001  node type
+hub    0x01     BIST_CTRL    W       0x0000  bit 0 written 1 starts BIST of the engine
+hub    0x02     BIST_STATUS  R       0x0000  [15] running, [14] done, [13] test hold,
+                                             [2:0] fail bits of section 7.1
+hub    0x03     FILL_DROPS   R/W     0x0000  dropped fills, saturating at 0xFFFF, cleared
+                                             by a write
+hub    0x04     EPOCH        R       0x0001  epoch in [2:0]
+shard  0x00     NODE_ID      R       0x0002  node type
+shard  0x01     BIST_CTRL    W       0x0000  bit 0 written 1 in test hold starts the
+                                             shard's BIST
+shard  0x02     BIST_STATUS  R       0x0000  [15] running, [14] done, [13] test hold,
+                                             [7:0] fail bits of section 7.1
+shard  0x03     FILL_DROPS   R       0x0000  always 0
+shard  0x04     EPOCH        R       0x0000  always 0
+=====  =======  ===========  ======  ======  ===============================================
+
 7 Memory BIST
 =============
 
@@ -357,6 +404,52 @@ treat it like one.
 The shard starts must be written within 17,000 cycles of the hub's, so that
 every shard finishes before the hub ends its test. Every memory finishes
 within 30,000 cycles of the first start.
+
+7.1 Memories under test
+-----------------------
+
+The memories under test are given in the following table, with the node
+whose BIST_STATUS reports each and the fail bit that names it there.
+
+=======================================  =====================  ====================  =======  ========
+Instance                                 Memory                 Macro                 Node     Fail bit
+=======================================  =====================  ====================  =======  ========
+``u_free_frames.u_memory.u_macro``       free-frame memory      ``fakeram7_2048x39``  hub      0
+``u_waiters.u_list_a.u_memory.u_macro``  waiter memory A        ``fakeram7_256x32``   hub      1
+``u_waiters.u_list_b.u_memory.u_macro``  waiter memory B        ``fakeram7_256x32``   hub      2
+``u_shard0/u_table_b0w0.u_macro``        table, bank 0, word 0  ``fakeram_256x64``    shard 0  0
+``u_shard0/u_table_b0w1.u_macro``        table, bank 0, word 1  ``fakeram_256x64``    shard 0  1
+``u_shard0/u_table_b0w2.u_macro``        table, bank 0, word 2  ``fakeram_256x64``    shard 0  2
+``u_shard0/u_table_b0w3.u_macro``        table, bank 0, word 3  ``fakeram_256x64``    shard 0  3
+``u_shard0/u_table_b1w0.u_macro``        table, bank 1, word 0  ``fakeram_256x64``    shard 0  4
+``u_shard0/u_table_b1w1.u_macro``        table, bank 1, word 1  ``fakeram_256x64``    shard 0  5
+``u_shard0/u_table_b1w2.u_macro``        table, bank 1, word 2  ``fakeram_256x64``    shard 0  6
+``u_shard0/u_table_b1w3.u_macro``        table, bank 1, word 3  ``fakeram_256x64``    shard 0  7
+``u_shard1/u_table_b0w0.u_macro``        table, bank 0, word 0  ``fakeram_256x64``    shard 1  0
+``u_shard1/u_table_b0w1.u_macro``        table, bank 0, word 1  ``fakeram_256x64``    shard 1  1
+``u_shard1/u_table_b0w2.u_macro``        table, bank 0, word 2  ``fakeram_256x64``    shard 1  2
+``u_shard1/u_table_b0w3.u_macro``        table, bank 0, word 3  ``fakeram_256x64``    shard 1  3
+``u_shard1/u_table_b1w0.u_macro``        table, bank 1, word 0  ``fakeram_256x64``    shard 1  4
+``u_shard1/u_table_b1w1.u_macro``        table, bank 1, word 1  ``fakeram_256x64``    shard 1  5
+``u_shard1/u_table_b1w2.u_macro``        table, bank 1, word 2  ``fakeram_256x64``    shard 1  6
+``u_shard1/u_table_b1w3.u_macro``        table, bank 1, word 3  ``fakeram_256x64``    shard 1  7
+``u_shard2/u_table_b0w0.u_macro``        table, bank 0, word 0  ``fakeram_256x64``    shard 2  0
+``u_shard2/u_table_b0w1.u_macro``        table, bank 0, word 1  ``fakeram_256x64``    shard 2  1
+``u_shard2/u_table_b0w2.u_macro``        table, bank 0, word 2  ``fakeram_256x64``    shard 2  2
+``u_shard2/u_table_b0w3.u_macro``        table, bank 0, word 3  ``fakeram_256x64``    shard 2  3
+``u_shard2/u_table_b1w0.u_macro``        table, bank 1, word 0  ``fakeram_256x64``    shard 2  4
+``u_shard2/u_table_b1w1.u_macro``        table, bank 1, word 1  ``fakeram_256x64``    shard 2  5
+``u_shard2/u_table_b1w2.u_macro``        table, bank 1, word 2  ``fakeram_256x64``    shard 2  6
+``u_shard2/u_table_b1w3.u_macro``        table, bank 1, word 3  ``fakeram_256x64``    shard 2  7
+``u_shard3/u_table_b0w0.u_macro``        table, bank 0, word 0  ``fakeram_256x64``    shard 3  0
+``u_shard3/u_table_b0w1.u_macro``        table, bank 0, word 1  ``fakeram_256x64``    shard 3  1
+``u_shard3/u_table_b0w2.u_macro``        table, bank 0, word 2  ``fakeram_256x64``    shard 3  2
+``u_shard3/u_table_b0w3.u_macro``        table, bank 0, word 3  ``fakeram_256x64``    shard 3  3
+``u_shard3/u_table_b1w0.u_macro``        table, bank 1, word 0  ``fakeram_256x64``    shard 3  4
+``u_shard3/u_table_b1w1.u_macro``        table, bank 1, word 1  ``fakeram_256x64``    shard 3  5
+``u_shard3/u_table_b1w2.u_macro``        table, bank 1, word 2  ``fakeram_256x64``    shard 3  6
+``u_shard3/u_table_b1w3.u_macro``        table, bank 1, word 3  ``fakeram_256x64``    shard 3  7
+=======================================  =====================  ====================  =======  ========
 
 8 Resets
 ========
@@ -391,3 +484,86 @@ Scan chains are stitched after synthesis. ``scan_en`` selects shift,
 ``test_mode`` bypasses the reset synchronisers and forces the BIST
 multiplexers to the functional side. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held low, and ``scan_out`` is to be ignored.
+
+
+9.1 Chains
+----------
+
+The scan chains of top run P, built on the views of shard run 13, are
+listed in the following table with the flop counts of those runs' routed
+netlists, which a new run of either level can change. Chain ``c`` of
+shard ``n`` is chain 12 x ``n`` + ``c`` of the engine, and every flop of a
+chain is clocked by the clock given.
+
+=====  ===============  ================  =====  ============  =========
+Chain  Scan input       Scan output       Flops  Clock         Partition
+=====  ===============  ================  =====  ============  =========
+0      ``scan_in[0]``   ``scan_out[0]``   326    ``clk``       shard 0
+1      ``scan_in[1]``   ``scan_out[1]``   326    ``clk``       shard 0
+2      ``scan_in[2]``   ``scan_out[2]``   326    ``clk``       shard 0
+3      ``scan_in[3]``   ``scan_out[3]``   327    ``clk``       shard 0
+4      ``scan_in[4]``   ``scan_out[4]``   326    ``clk``       shard 0
+5      ``scan_in[5]``   ``scan_out[5]``   326    ``clk``       shard 0
+6      ``scan_in[6]``   ``scan_out[6]``   326    ``clk``       shard 0
+7      ``scan_in[7]``   ``scan_out[7]``   327    ``clk``       shard 0
+8      ``scan_in[8]``   ``scan_out[8]``   326    ``clk``       shard 0
+9      ``scan_in[9]``   ``scan_out[9]``   326    ``clk``       shard 0
+10     ``scan_in[10]``  ``scan_out[10]``  65     ``ring_clk``  shard 0
+11     ``scan_in[11]``  ``scan_out[11]``  327    ``clk``       shard 0
+12     ``scan_in[12]``  ``scan_out[12]``  326    ``clk``       shard 1
+13     ``scan_in[13]``  ``scan_out[13]``  326    ``clk``       shard 1
+14     ``scan_in[14]``  ``scan_out[14]``  326    ``clk``       shard 1
+15     ``scan_in[15]``  ``scan_out[15]``  327    ``clk``       shard 1
+16     ``scan_in[16]``  ``scan_out[16]``  326    ``clk``       shard 1
+17     ``scan_in[17]``  ``scan_out[17]``  326    ``clk``       shard 1
+18     ``scan_in[18]``  ``scan_out[18]``  326    ``clk``       shard 1
+19     ``scan_in[19]``  ``scan_out[19]``  327    ``clk``       shard 1
+20     ``scan_in[20]``  ``scan_out[20]``  326    ``clk``       shard 1
+21     ``scan_in[21]``  ``scan_out[21]``  326    ``clk``       shard 1
+22     ``scan_in[22]``  ``scan_out[22]``  65     ``ring_clk``  shard 1
+23     ``scan_in[23]``  ``scan_out[23]``  327    ``clk``       shard 1
+24     ``scan_in[24]``  ``scan_out[24]``  326    ``clk``       shard 2
+25     ``scan_in[25]``  ``scan_out[25]``  326    ``clk``       shard 2
+26     ``scan_in[26]``  ``scan_out[26]``  326    ``clk``       shard 2
+27     ``scan_in[27]``  ``scan_out[27]``  327    ``clk``       shard 2
+28     ``scan_in[28]``  ``scan_out[28]``  326    ``clk``       shard 2
+29     ``scan_in[29]``  ``scan_out[29]``  326    ``clk``       shard 2
+30     ``scan_in[30]``  ``scan_out[30]``  326    ``clk``       shard 2
+31     ``scan_in[31]``  ``scan_out[31]``  327    ``clk``       shard 2
+32     ``scan_in[32]``  ``scan_out[32]``  326    ``clk``       shard 2
+33     ``scan_in[33]``  ``scan_out[33]``  326    ``clk``       shard 2
+34     ``scan_in[34]``  ``scan_out[34]``  65     ``ring_clk``  shard 2
+35     ``scan_in[35]``  ``scan_out[35]``  327    ``clk``       shard 2
+36     ``scan_in[36]``  ``scan_out[36]``  326    ``clk``       shard 3
+37     ``scan_in[37]``  ``scan_out[37]``  326    ``clk``       shard 3
+38     ``scan_in[38]``  ``scan_out[38]``  326    ``clk``       shard 3
+39     ``scan_in[39]``  ``scan_out[39]``  327    ``clk``       shard 3
+40     ``scan_in[40]``  ``scan_out[40]``  326    ``clk``       shard 3
+41     ``scan_in[41]``  ``scan_out[41]``  326    ``clk``       shard 3
+42     ``scan_in[42]``  ``scan_out[42]``  326    ``clk``       shard 3
+43     ``scan_in[43]``  ``scan_out[43]``  327    ``clk``       shard 3
+44     ``scan_in[44]``  ``scan_out[44]``  326    ``clk``       shard 3
+45     ``scan_in[45]``  ``scan_out[45]``  326    ``clk``       shard 3
+46     ``scan_in[46]``  ``scan_out[46]``  65     ``ring_clk``  shard 3
+47     ``scan_in[47]``  ``scan_out[47]``  327    ``clk``       shard 3
+48     ``scan_in[48]``  ``scan_out[48]``  369    ``clk``       hub
+49     ``scan_in[49]``  ``scan_out[49]``  369    ``clk``       hub
+50     ``scan_in[50]``  ``scan_out[50]``  369    ``clk``       hub
+51     ``scan_in[51]``  ``scan_out[51]``  369    ``clk``       hub
+52     ``scan_in[52]``  ``scan_out[52]``  369    ``clk``       hub
+53     ``scan_in[53]``  ``scan_out[53]``  369    ``clk``       hub
+54     ``scan_in[54]``  ``scan_out[54]``  369    ``clk``       hub
+55     ``scan_in[55]``  ``scan_out[55]``  369    ``clk``       hub
+56     ``scan_in[56]``  ``scan_out[56]``  369    ``clk``       hub
+57     ``scan_in[57]``  ``scan_out[57]``  369    ``clk``       hub
+58     ``scan_in[58]``  ``scan_out[58]``  369    ``clk``       hub
+59     ``scan_in[59]``  ``scan_out[59]``  369    ``clk``       hub
+60     ``scan_in[60]``  ``scan_out[60]``  369    ``clk``       hub
+61     ``scan_in[61]``  ``scan_out[61]``  369    ``clk``       hub
+62     ``scan_in[62]``  ``scan_out[62]``  369    ``clk``       hub
+63     ``scan_in[63]``  ``scan_out[63]``  79     ``ring_clk``  hub
+64     ``scan_in[64]``  ``scan_out[64]``  369    ``clk``       hub
+65     ``scan_in[65]``  ``scan_out[65]``  369    ``clk``       hub
+66     ``scan_in[66]``  ``scan_out[66]``  369    ``clk``       hub
+67     ``scan_in[67]``  ``scan_out[67]``  369    ``clk``       hub
+=====  ===============  ================  =====  ============  =========
