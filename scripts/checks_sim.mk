@@ -21,7 +21,7 @@ SIM_BIST_FAULT     ?= u_shard2.u_table_b1w2
 
 SIM_NETLISTS       := $(SIM_TOP_NETLIST) $(SIM_SHARD_NETLIST)
 
-.PHONY: check-sim check-scan-shift check-gate-mbist check-xprop
+.PHONY: check-sim check-scan-shift check-gate-mbist check-xprop check-maps
 .PHONY: check-sim-faults check-scan-shift-fault check-gate-mbist-fault check-xprop-fault
 
 # ---------------------------------------------------------------------------
@@ -114,3 +114,23 @@ check-sim-faults: $(SIM_NETLISTS)
 	( $(sim_gate_mbist_fault) ) || status=1; \
 	( $(sim_xprop_fault) ) || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Map tables of the interface specification
+# ---------------------------------------------------------------------------
+
+# The map check reads the routed netlists where they stand. They are no
+# prerequisite, so that make never sets out to build them, and the check
+# fails on a missing one.
+MAPS_INTERFACE     ?= doc/interface.rst
+MAPS_TOP_NETLIST   ?= $(BUILD)/pht_top/final.v
+MAPS_SHARD_NETLIST ?= $(BUILD)/pht_shard/final.v
+
+# Arguments: interface specification, name of the outputs
+sim_maps = FLOW_HOME=$(FLOW_HOME) $(SIM_PYTHON) scripts/sim/check_maps.py --interface $(1) \
+           --top-netlist $(MAPS_TOP_NETLIST) --shard-netlist $(MAPS_SHARD_NETLIST) \
+           --top-chains $(SIM_TOP_CHAINS) --shard-chains $(SIM_SHARD_CHAINS) --limit $(SIM_BIST_LIMIT) \
+           --threads $(SIM_THREADS) --work $(SIM_DIR)/maps --logs $(SIM_DIR)/$(2) --report $(SIM_CHECKS)/$(2).txt
+
+check-maps:
+	$(call sim_maps,$(MAPS_INTERFACE),maps)
