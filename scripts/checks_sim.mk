@@ -22,7 +22,7 @@ SIM_BIST_FAULT     ?= u_shard2.u_table_b1w2
 SIM_NETLISTS       := $(SIM_TOP_NETLIST) $(SIM_SHARD_NETLIST)
 
 .PHONY: check-sim check-scan-shift check-gate-mbist check-xprop check-maps
-.PHONY: check-sim-faults check-scan-shift-fault check-gate-mbist-fault check-xprop-fault
+.PHONY: check-sim-faults check-scan-shift-fault check-gate-mbist-fault check-xprop-fault check-maps-fault
 
 # ---------------------------------------------------------------------------
 # Netlists of the placed blocks
@@ -121,7 +121,7 @@ check-sim-faults: $(SIM_NETLISTS)
 
 # The map check reads the routed netlists where they stand. They are no
 # prerequisite, so that make never sets out to build them, and the check
-# fails on a missing one.
+# fails on a missing one. Its fault run shares the check's Verilator build.
 MAPS_INTERFACE     ?= doc/interface.rst
 MAPS_TOP_NETLIST   ?= $(BUILD)/pht_top/final.v
 MAPS_SHARD_NETLIST ?= $(BUILD)/pht_shard/final.v
@@ -132,5 +132,23 @@ sim_maps = FLOW_HOME=$(FLOW_HOME) $(SIM_PYTHON) scripts/sim/check_maps.py --inte
            --top-chains $(SIM_TOP_CHAINS) --shard-chains $(SIM_SHARD_CHAINS) --limit $(SIM_BIST_LIMIT) \
            --threads $(SIM_THREADS) --work $(SIM_DIR)/maps --logs $(SIM_DIR)/$(2) --report $(SIM_CHECKS)/$(2).txt
 
+# The check must fail on the wrong tables, with a FAIL line for each table.
+# Each pattern is single-quoted and holds no comma.
+MAPS_FAULT_LINES := '^FAIL  ring: hop 2 is shard 2 ' '^FAIL  registers: hub EPOCH ' \
+                    '^FAIL  BIST map: a fault in u_shard3/u_table_b0w1[.]' \
+                    '^FAIL  scan map: chain 5 ' '^FAIL  scan map: chain 63 '
+
+sim_maps_fault = mkdir -p $(SIM_DIR)/faults; \
+	$(SIM_PYTHON) tests/faults/maps_wrong_tables.py $(MAPS_INTERFACE) $(SIM_DIR)/faults/interface_wrong_maps.rst || exit 1; \
+	if $(call sim_maps,$(SIM_DIR)/faults/interface_wrong_maps.rst,maps_fault) > $(SIM_DIR)/maps_fault.log 2>&1; then \
+	  echo "maps_fault: the check passed the wrong tables" >&2; exit 1; fi; \
+	for pattern in $(MAPS_FAULT_LINES); do \
+	  grep -qE "$$pattern" $(SIM_CHECKS)/maps_fault.txt || { echo "maps_fault: no line matches $$pattern" >&2; exit 1; }; \
+	done; \
+	echo "PASS  the check failed on the wrong tables, with a FAIL line for each" | tee -a $(SIM_CHECKS)/maps_fault.txt
+
 check-maps:
 	$(call sim_maps,$(MAPS_INTERFACE),maps)
+
+check-maps-fault:
+	$(sim_maps_fault)
