@@ -1,0 +1,413 @@
+.. ===========================================================================
+.. integration.rst : pht_top datasheet for the chip
+.. ===========================================================================
+
+==============================
+Holbeach-PHT integration notes
+==============================
+
+1 Block
+=======
+
+``pht_top`` is the page-ID hash translation engine of one LPDDR5X channel,
+a hard block in ASAP7 that runs at 1.0 GHz on ``clk`` and 200 MHz on
+``ring_clk``. It lies between the host link controller on its north edge
+and the memory controller on its south edge, and carries the register ring
+from the engine to its west to the engine to its east. Its ports,
+operations and registers are given in the Holbeach-PHT interface
+specification. The figures of these notes come from top run P, built on the
+views of shard run 13, and from the sign-off runs of both (Whole sign-off
+runs, sections 1.0 and 2.0), unless another run is named.
+
+2 Outline and floorplan
+=======================
+
+The die is 727.434 x 181.86 um (132,291 um2, sign-off of top run P). This
+is the 4:1 strip of 727.44 x 181.86 um derived from the shard's content in
+the Holbeach-PHT design specification, section 16.1, snapped down to whole
+sites. From west to east the strip holds the hub and the four shards in
+ring order (Holbeach-PHT design specification, section 14). The block is
+placed in orientation N, as it was signed off, so that the host ports face
+north and the ring enters on the west.
+
+The regions of top run P's routed database are given in the following
+table. Every shard is 108.00 x 180.90 um, stands in orientation N and spans
+y = 0.48 um to 181.38 um.
+
+==========  ======================  ==================================================
+Region      x (um)                  Contents
+==========  ======================  ==================================================
+hub         0 to 251.856            free-frame memory at the west edge, waiter
+                                    memories A and B, host input, fetch and fill,
+                                    issue and merge
+shard 0     251.856 to 359.856      bank 0 along the north edge, bank 1 along the
+                                    south edge, pipeline in the middle band
+channel     359.856 to 370.656      bus and lane repeaters, 10.8 um
+shard 1     370.656 to 478.656      as shard 0
+channel     478.656 to 489.456      as above
+shard 2     489.456 to 597.456      as shard 0
+channel     597.456 to 608.256      as above
+shard 3     608.256 to 716.256      as shard 0
+east strip  716.256 to 727.434      ``ring_out`` pins and their buffers
+==========  ======================  ==================================================
+
+Signal routing stays on M7 and below (sign-off routing check, top run P),
+and M8 and M9 carry the supply mesh of section 4.
+
+3 Pins and abutment
+===================
+
+The pins of top run P's routed database lie on the edges given in the
+following table. Positions are measured from the south-west corner.
+
+=====  =====  ====================  ==================================================
+Edge   Layer  Position (um)         Ports
+=====  =====  ====================  ==================================================
+north  M5     x 164.41 to 241.40    ``host_req_*``, ``host_rsp_*`` (108 pins)
+north  M5     x 242.08 to 605.34    ``scan_in[47:0]``, the shards' chains
+south  M5     x 164.46 to 240.73    ``mem_fetch_*``, ``mem_fill_*`` (75 pins)
+south  M5     x 242.08 to 605.34    ``scan_out[47:0]``, the shards' chains
+west   M4     y 2.12 to 179.72      ``scan_in[67:48]``, ``scan_out[67:48]``, the hub's
+                                    chains
+west   M4     y 47.68 to 59.05      ``scan_en``, ``test_mode``, ``rst_n``, ``clk``,
+                                    ``ring_clk``, ``ring_rst_n``
+west   M4     y 61.36 to 134.17     ``ring_in_valid``, ``ring_in_data`` (33 pins)
+east   M4     y 127.79 to 132.40    ``ring_out_valid``, ``ring_out_data`` (33 pins)
+top    M9     straps of section 4   ``VDD``, ``VSS``
+=====  =====  ====================  ==================================================
+
+The west pins run from south to north in the order ``scan_en`` (47.68 um),
+``test_mode``, ``rst_n``, ``clk`` (54.49 um), ``ring_clk`` (56.80 um) and
+``ring_rst_n`` (59.05 um).
+
+The host link controller abuts the north edge. The host ports lie over the
+hub's host input, and ``host_req_ready``, ``host_rsp_valid`` and
+``host_rsp_data`` come straight from registers. The memory controller abuts
+the south edge, with the fetch and fill ports over the hub's fetch and fill
+logic, and ``mem_fetch_valid`` and ``mem_fetch_data`` likewise come from
+registers. The 48 scan inputs and 48 scan outputs of the shard chains are
+spread over the shards on those same edges, so the chip's scan routing
+must reach them through or beside the two controllers.
+
+The neighbouring engines of the ring abut the west and east edges.
+``ring_in`` spans 72.8 um of the west edge while ``ring_out`` is bunched in
+4.6 um of the east edge, so two engines placed side by side do not meet
+pin to pin, and the chip routes the 33 ring nets between them. That wire
+counts against the 2000 ps ring budgets of both engines (section 7).
+
+4 Supply
+========
+
+The top's grid is given in the following table (Holbeach-PHT design
+specification, section 15). Straps of the two nets alternate, so each
+pitch is that of one net.
+
+=====  ==========  ==================  ========  ============================================
+Layer  Direction   Width (um)          Pitch     Use
+=====  ==========  ==================  ========  ============================================
+M5     vertical    0.120               5.4 um    outside the shards
+M6     horizontal  0.608               5.4 um    landing on the shards' M5 supply pins
+M7     vertical    0.544               5.4 um    over the whole strip
+M8     horizontal  1.6                 10.8 um   mesh
+M9     vertical    1.6                 10.8 um   supply pins of the block, each VDD strap
+                                                 with a VSS strap 2.6 um east of it
+=====  ==========  ==================  ========  ============================================
+
+The M9 straps lie at x = 6.0 um + k x 10.8 um for VDD and x = 8.6 um +
+k x 10.8 um for VSS, 67 of each. The drop figures assume the bump grid of
+"Constraints and budgets", section 5.2: 16 um bumps on a 32.4 um square
+grid of 22 columns and 5 rows, centred on the die with the first site at
+x = 23.52 um and y = 26.13 um, VDD and VSS alternating in a checkerboard
+with VDD at the south-west site. Every bump covers two M9 straps of its own
+net and feeds each at its centre and 6 um to either side, 330 points for
+each rail. The chip's bumps must keep these sites, or the top's drop has to
+be analysed again on the new ones.
+
+The static drop limit of 2.5% of each rail is shared between the levels as
+given in the following table.
+
+==============================  ==========  ===================================  =======================
+Part                            Limit       Measured                             Run
+==============================  ==========  ===================================  =======================
+inside a shard                  1.0%        0.20% (1.39 mV)                      sign-off of shard run 13
+top, bumps to the shards' pins  1.5%        1.30% (VDD 9.07 mV at shard 2,       sign-off of top run P
+                                            VSS 9.04 mV at shard 0)
+engine, both levels added       2.5%        1.50%                                both
+==============================  ==========  ===================================  =======================
+
+The top's analysis holds every bump at the supply voltage, and the split
+gives the whole 2.5% to the engine, so no share of the limit is set aside
+for the chip's package, bumps and grid above M9. The two levels use at most
+1.50% between them, counted as if their worst points coincided, which
+leaves 1.0% of each rail (7.0 mV) that the chip can claim for the drop
+ahead of the bumps. The drop of both levels rests on the memories' power
+figures, 2 mW for each 256-word memory and 4 mW for the free-frame memory,
+and is an estimate (section 9).
+
+5 Clocks
+========
+
+The insertion of each clock from its port to the mean arrival at the top's
+own registers, and the spread of the registers at the ports around it, are
+given in the following table (sign-off of top run P, every mode).
+
+============  ===========  ==============  ==============  ==============  ===============
+Clock         Period       Insertion, SS   Insertion, TT   Insertion, FF   Port skew, SS
+============  ===========  ==============  ==============  ==============  ===============
+``clk``       1.0 ns       545.0 ps        408.9 ps        330.8 ps        21.5 ps
+``ring_clk``  5.0 ns       456.0 ps        342.5 ps        280.7 ps        6.4 ps
+============  ===========  ==============  ==============  ==============  ===============
+
+Inside the block the ``clk`` trunk runs from the west edge to the shards'
+clock pins, which delay buffers bring to one arrival, and the hub's tree is
+delayed to the shards' pin arrival plus the shard's own insertion (245.6
+ps from its pin at the slow corner, shard run 13). The tree's skew is
+52.1 ps and its slew 32.1 ps at TT, against 60 ps.
+
+The port budgets count from the mean arrival at the block's own registers
+("Constraints and budgets", section 2). The chip's tree must therefore
+treat each clock port as a sink with the insertion above and deliver the
+clock to the host link controller's and the memory controller's registers
+that face the block at the block's mean arrival. Any difference between
+the two comes out of the budgets of section 7, for setup from the 400 ps
+and 450 ps, for hold from their minimum of 0. The same holds for
+``ring_clk`` against the ring registers of the neighbouring engines.
+
+``clk`` and ``ring_clk`` are asynchronous, so the chip need not balance one
+against the other or hold any phase between them. The only paths between
+them lie in the five ring nodes, through two-flop synchronisers with the
+command and status words held while their toggles cross ("Constraints and
+budgets", section 4). In scan shift both clocks run at 10 ns, and each
+chain shifts on its own clock only (section 8).
+
+6 Resets
+========
+
+Both resets are active low, asynchronous to both clocks and synchronised
+inside the block in each domain and into the other. Their minimum lengths
+are given in the following table (Holbeach-PHT interface specification,
+section 8).
+
+==============  =========================================  ==================================
+Reset           Minimum length                             Clears
+==============  =========================================  ==================================
+``rst_n``       24 ``clk`` cycles and 4 ``ring_clk``       the table, frames, miss slots and
+                cycles                                     requests in flight
+``ring_rst_n``  4 ``ring_clk`` cycles and 24 ``clk``       the ring nodes and the BIST done
+                cycles                                     and fail bits
+==============  =========================================  ==================================
+
+Both clocks must run during either reset. At power-up both resets are
+asserted together, since only then does the epoch start at 1 and FILL_DROPS
+clear. The interface specification sets no order for their release.
+``host_req_ready`` rises within 300 ``clk`` cycles of the release of
+``rst_n``, 270 cycles in the gate-level run of top run P with shard run 13
+(check-gate-mbist). The ring takes words from the first ``ring_clk`` cycle
+after the second edge that follows the release of ``ring_rst_n``. Either
+reset can later be asserted alone, but a ring reset clears the BIST result,
+so it must not fall between a BIST run and the reading of its status.
+
+Inside the block the raw resets reach only the first stages of their
+synchronisers, within 1000 ps of the port. In scan shift ``test_mode``
+bypasses the synchronisers, and the tester holds both resets steady.
+
+7 Port budgets
+==============
+
+The budgets of the block's ports are given in the following table
+("Constraints and budgets", section 3.1). Each is the delay left outside
+the block, counted from the mean clock arrival at the block's registers,
+and every minimum delay is 0.
+
+=============================  =======  =======  ============  ===========
+Ports                          Input    Output   Clock         Modes
+=============================  =======  =======  ============  ===========
+``host_*``                     400 ps   400 ps   ``clk``       all
+``mem_*``                      450 ps   450 ps   ``clk``       all
+``ring_in_*``, ``ring_out_*``  2000 ps  2000 ps  ``ring_clk``  all
+``scan_*``, ``test_mode``      200 ps   200 ps   see below     func, mbist
+``scan_*``, ``test_mode``      2000 ps  2000 ps  see below     shift
+``rst_n``, ``ring_rst_n``      0 ps     \-       own clock     all
+=============================  =======  =======  ============  ===========
+
+An input driven by the chip must therefore settle at its pin within the
+budget after the clock edge at the block's registers, and the chip's path
+from an output pin to its capturing register, setup included, must fit
+within the budget. The host, memory and ring budgets are those of the
+Holbeach-PHT requirements, section 3. The scan ports get a fifth of the
+``clk`` period of each mode. Each chain port is timed against the clock of
+its own chain, and ``scan_en`` and ``test_mode`` against both clocks. The
+budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on
+every output, with 30 ps of setup and 8 ps of hold uncertainty on every
+clock ("Constraints and budgets", section 2). The raw resets are bounded by
+one ``clk`` cycle from the port instead of a budget ("Constraints and
+budgets", section 4).
+
+The sign-off of top run P meets every budget. Its worst setup path in the
+func and mbist modes starts at a port, ``mem_fetch_ready``, with +47.0 ps
+at SS, the worst output keeps +294.3 ps of setup (``mem_fetch_data``, SS)
+and the worst output hold is +54.2 ps (``scan_out[34]``, FF).
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Scan is controlled as given in the following table. In functional use
+``scan_out`` is to be ignored.
+
+===========================  ===============  ===============
+Signal                       Functional use   Scan shift
+===========================  ===============  ===============
+``scan_en``                  0                1
+``test_mode``                0                1
+``scan_in``                  0                chain data
+``clk``                      1.0 ns           10 ns (100 MHz)
+``ring_clk``                 5.0 ns           10 ns (100 MHz)
+``rst_n``, ``ring_rst_n``    section 6        held steady
+===========================  ===============  ===============
+
+The 68 chains hold 21,706 scan flops (check-scan-chains on top run P with
+shard run 13) and are summarised in the following table, in which ``n``
+is the shard. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
+holds the flops of one clock, and every chain is listed in the
+Holbeach-PHT interface specification, section 9.1. A chain of odd length
+delivers its stream inverted and one of even length as it was shifted in
+(check-scan-shift on the same netlists).
+
+===============================  =========  ============  =====  =============
+Chains                           Partition  Clock         Flops  At scan_out
+===============================  =========  ============  =====  =============
+12 n + 0 to 2, 4 to 6, 8 and 9   shard n    ``clk``       326    as shifted in
+12 n + 3, 7 and 11               shard n    ``clk``       327    inverted
+12 n + 10                        shard n    ``ring_clk``  65     inverted
+48 to 62 and 64 to 67            hub        ``clk``       369    inverted
+63                               hub        ``ring_clk``  79     inverted
+===============================  =========  ============  =====  =============
+
+The longest chain holds 369 flops, so a load takes 369 shift cycles, 3.69
+us at 100 MHz. The chains of ``ring_clk`` shift only on ``ring_clk`` edges
+and those of ``clk`` only on ``clk`` edges (check-scan-shift), so the tester
+pulses both clocks in every shift cycle. The memories are not scanned.
+Their inputs are observed by a few scan flops in each memory's wrapper, and
+synchroniser flops are left out of the chains (Holbeach-PHT design
+specification, section 7).
+
+8.2 Memory BIST
+---------------
+
+BIST runs March C- on all 35 memories and is started and read over the
+ring. A run erases the table and frees every frame, so the host treats it
+as a core reset. The steps, with the ring words for them and the cycles
+from the hub's start in the gate-level run of top run P with shard run 13
+(check-gate-mbist, idle engine), are given in the following table.
+
+====  ====================================  ===========================  ============================
+Step  Action                                Ring words                   Cycles from the hub's start
+====  ====================================  ===========================  ============================
+1     write 1 to BIST_CTRL at the hub       ``0x01010001``               0
+2     read BIST_STATUS at the hub until     ``0x00020000``               test hold read at 89
+      test hold ([13]) reads 1
+3     write 1 to BIST_CTRL at shards 0      ``0x05010001``,              119, 149, 179 and 209
+      to 3, within 17,000 cycles of step 1  ``0x09010001``,
+                                            ``0x0D010001``,
+                                            ``0x11010001``
+4     read BIST_STATUS at every node until  ``0x00020000``,              shards read done at 2,719
+      done ([14]) is 1 and running ([15])   ``0x04020000``,              to 2,809, hub at 20,559
+      is 0                                  ``0x08020000``,
+                                            ``0x0C020000``,
+                                            ``0x10020000``
+5     wait for ``host_req_ready``, which    \-                           113 after the last done
+      rises after the core reset sequence                                read
+====  ====================================  ===========================  ============================
+
+In that run the waiter memories finished 2,579 cycles after the hub's
+start, the table memories 2,667 to 2,772 cycles after it and the
+free-frame memory 20,499 cycles after it, against the limit of 30,000.
+A busy engine first drains before the hub sets test hold, and the limit
+holds as long as that drain takes less than 9,500 cycles (Holbeach-PHT
+design specification, section 12). The fail bits of BIST_STATUS name the
+memories as listed in the Holbeach-PHT interface specification, section
+7.1, and stay readable until the next start or a ring reset.
+
+8.3 Map check
+-------------
+
+``make check-maps`` reads the tables of the Holbeach-PHT interface
+specification, sections 6.4, 6.5, 7.1 and 9.1, and compares them with the
+routed netlists. The node order is traced through the top's ring nets, the
+registers are read at every node after the resets, after stale fills and
+after writes, a gate-level BIST run with a stuck bit in each memory in turn
+must set exactly the table's fail bit at the table's node, and every chain
+is traced from its scan input for its scan output, flops, clock and
+partition. ``make check-maps-fault`` runs it on a copy of the tables with a
+wrong row in each, on which it must fail. On top run P with shard run 13
+the check passed (146 checks) and its fault run failed with 23 FAIL lines,
+among them one for each wrong row.
+
+9 Hand-off views
+================
+
+The views handed off for each level are given in the following table.
+``make views`` writes them into build/handoff.
+
+==============================  ============================  ============================
+View                            ``pht_shard``                 ``pht_top``
+==============================  ============================  ============================
+Layout                          GDS                           GDS, with the shards' GDS
+                                                              merged
+Abstract                        LEF                           LEF
+Timing, slow, typical, fast     Liberty, one file a corner    Liberty, one file a corner
+Netlist                         Verilog                       Verilog
+Parasitics                      SPEF                          SPEF
+Constraints                     SDC and scan SDC, read with   SDC and scan SDC, read with
+                                ``sdc_mode`` set to func,     ``sdc_mode`` set to func,
+                                mbist or shift                mbist or shift
+Pin order and budgets           pin order, port budgets       pin order, port budgets
+==============================  ============================  ============================
+
+The memories have typical timing models only, which the constraints derate
+by 10%, so every figure that rests on them is an estimate. They are the
+timing of every path that touches a memory at either level, which the sign-off
+of shard run 13 and of top run P both report as estimated, the memory read
+paths (61.7 ps worst slack against 40 ps, check-macro-paths on top run P
+with shard run 13), the power of the memories and so the block's power
+(145.9 mW on the workload, sign-off of top run P) and the drop of section
+4.
+
+**Placeholder.** The comparison of the top's Liberty boundary timing with
+the sign-off timing of top run P is added here once the top's LEF and
+Liberty views are written.
+
+10 Open items
+=============
+
+The items that stay open for integration are listed here, the hand-off
+first and then the open items of the project that bear on it.
+
+- build/handoff of top run P holds no LEF or Liberty of the top, no SDC
+  for each mode apart, and no pin orders or budgets, which ``make views``
+  does not write yet. The top's GDS, netlist and parasitics there were
+  written before top run P's slew stage and differ from the signed-off
+  database, so ``make views`` must run again before a hand-off. The
+  shard's files there equal those of shard run 13.
+- The top's drc reads 278 of 1,387 windows a draw, and the windows that no
+  draw read are not judged. Top run P's run read the default draw only.
+- The slew stage on the routed top names one scan enable pin whose net it
+  routes anew, because detailed routing stopped on it with DRT-1231 in run
+  P. Another database may stop on another pin.
+- ``make signoff`` has not run in one piece from an empty build folder.
+- The Holbeach-PHT interface specification, section 3.7, gives four
+  overflow words in each shard, which the RTL frozen at ``eba7ae7`` and the
+  netlists of top run P and shard run 13 do not hold. In the netlists
+  handed off, a fill of 6,144 random page IDs leaves one or two pages with
+  FULL in 80 of 1,000 fills under the probe limit of three pairs.
+- Five mutants survive (top 9, 20 and 94, shard 28 and 91), and the
+  shard's mutant score by the top's bench alone is 83.3%, against 85% at a
+  release.
+- The top's own logic has 40,194 routed cells against the estimate of
+  16,000.
+- The figures of section 9 that rest on the memories' typical-only models
+  stay estimates until the memories have views of their own for each
+  corner.
