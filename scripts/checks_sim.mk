@@ -68,6 +68,7 @@ check-sim: $(SIM_NETLISTS)
 	$(call sim_scan_shift,$(SIM_TOP_NETLIST),$(SIM_SHARD_NETLIST),scan_shift) || status=1; \
 	$(call sim_gate_mbist,$(SIM_TOP_NETLIST),$(SIM_SHARD_NETLIST),gate_mbist) || status=1; \
 	$(call sim_xprop,$(SIM_TOP_NETLIST),$(SIM_SHARD_NETLIST),xprop) || status=1; \
+	$(call sim_maps,$(MAPS_INTERFACE),maps) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -113,6 +114,7 @@ check-sim-faults: $(SIM_NETLISTS)
 	( $(sim_scan_shift_fault) ) || status=1; \
 	( $(sim_gate_mbist_fault) ) || status=1; \
 	( $(sim_xprop_fault) ) || status=1; \
+	( $(sim_maps_fault) ) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
