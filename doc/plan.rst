@@ -651,26 +651,27 @@ stable while they cross. Clock gates are used only through
 14 Floorplan
 ============
 
-The outline is a 4:1 strip of 704 x 176 um between the host link controller
-on the north edge and the memory controller on the south edge. From west to
-east it holds the hub and the four shards, in ring order, all in one
-orientation and separated by channels of 12 um. The regions are given in the
-following table.
+The outline is a 4:1 strip of 727.434 x 181.86 um (section 16.1) between
+the host link controller on the north edge and the memory controller on the
+south edge. From west to east it holds the hub and the four shards, in ring
+order, all in one orientation and separated by channels of 10.8 um. The
+regions of top run P are given in the following table.
 
-=========  ===============  ==============================================================
-Region     Size (um)        Contents
-=========  ===============  ==============================================================
-hub        224 x 176        free-frame memory upright at the west edge with its pins
-                            facing east, waiter memories beside the miss table, host
-                            input under the north pins, fetch and fill over the south
-                            pins, issue and merge at the east edge next to shard 0
-channel    12 x 176         bus and lane repeaters, four channels
-shard      108 x 176        bank 0 along the north edge, bank 1 along the south edge,
-                            pipeline and latch table in the middle band
-=========  ===============  ==============================================================
+=============  ==================  ==============================================================
+Region         Size (um)           Contents
+=============  ==================  ==============================================================
+hub            251.856 x 181.86    free-frame memory upright at the west edge with its pins
+                                   facing east, waiter memories beside the miss table, host
+                                   input under the north pins, fetch and fill over the south
+                                   pins, issue and merge at the east edge next to shard 0
+shard          108.00 x 180.90     bank 0 along the north edge, bank 1 along the south edge,
+                                   pipeline and latch table in the middle band
+channel        10.8 x 181.86       bus and lane repeaters, three channels between shards
+east strip     11.178 x 181.86     ring and bus buffers east of shard 3
+=============  ==================  ==============================================================
 
-The hub needs about 200 um of width for its memories and 2,900 um2 of cells,
-and takes the rest of the strip's length. Each bank of a shard is a row of
+The hub needs about 200 um of width for its memories and takes the rest of
+the strip's length. Each bank of a shard is a row of
 four memories (16.72 x 42.0 um each) in two facing pairs, one of each pair
 mirrored, so that each pair shares a pin channel for its BIST multiplexers
 and word compares. The middle band (92 um) holds the latch, read and update
