@@ -154,7 +154,7 @@ set_output_delay {*}$core_reference -min 0   $bus_outputs
 
 # Lane 0 of rsp_out comes from the shard's own lane register, and lanes 1
 # to 3 carry rsp_in through buffers.
-set lane_width   99
+set lane_width   [expr {[llength [get_ports rsp_out*]] / 4}]
 set own_lane     {}
 set passed_lanes {}
 for {set bit 0} {$bit < 4 * $lane_width} {incr bit} {
