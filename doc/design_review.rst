@@ -126,3 +126,100 @@ wrong number. Testbench runs are named by their plusargs.
 |      | rate, because every update needed its own    |          | older pending write-back of it (plan 4.4).   | test=latency, pht_pipeline.m |
 |      | write cycle.                                 |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+
+2 Findings of the capacity change
+=================================
+
+Rows C1 to C9 of the following table come from a review of the overflow
+words and the placement rule, given the requirements and the two
+specifications only, and from the pipeline model. Rows K1 to K7 are faults
+that the closure runs of the design showed. A test or run marked "not run
+yet" needs the rebuilt databases.
+
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| Row  | Finding                                      | Severity | Fix                                          | Test or run                  |
++======+==============================================+==========+==============================================+==============================+
+| C1   | With a new entry placed in the last pair     | serious  | A new entry goes to the first free word that | fill simulation (churn       |
+|      | searched, churn used up the empty words and  |          | its search passed, kept in its latch entry   | case), bench run test=churn, |
+|      | moved every new entry into its third pair.   |          | and dropped if an update writes it first     | pht_pipeline.m               |
+|      | Thirteen inserts into one churned home pair  |          | (plan 4.2).                                  |                              |
+|      | put eight into pair 2 and four into overflow |          |                                              |                              |
+|      | words, and FULL returned while pairs 0 and 1 |          |                                              |                              |
+|      | had sixteen free words.                      |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C2   | With the last-pair rule, hits on churned     | serious  | C1 brings entries back to their home pairs   | bench run test=churn         |
+|      | entries took three reads, and the bench's    |          | (87.5% or more under churn). The churn run   |                              |
+|      | mix needed about 1.05 latch slots a cycle in |          | measures its figure between points of equal  |                              |
+|      | a shard, so the engine fell below 1,000      |          | outstanding requests (plan 10).              |                              |
+|      | responses per 1,000 cycles.                  |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C3   | An entry outside its home pair costs a read  | serious  | No change beyond C1. The cost of an entry in | bench run test=churn         |
+|      | per pair on every hit, so a run of updates   |          | pair k is stated (plan 4.2, 10).             | (entries by pair)            |
+|      | of such an entry is slower than one request  |          |                                              |                              |
+|      | a cycle.                                     |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C4   | An operation that writes an overflow word    | medium   | The entry is released at the update stage    | shard bench run              |
+|      | has no write-back, so its latch entry was    |          | (plan 4.4).                                  | test=overflow                |
+|      | never released, and fifteen lookup-and-pins  |          |                                              |                              |
+|      | of such a page stopped the shard.            |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C5   | The statement that every fill of 6,144 pages | medium   | The statement covers random and consecutive  | fill simulation, bench run   |
+|      | places every page is false for sets that     |          | IDs, and names the sets that can get FULL    | test=fill_random             |
+|      | crowd one shard, such as IDs that step by    |          | (interface 3.7).                             |                              |
+|      | four.                                        |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C6   | The overflow words add cells, and the        | medium   | Synthesis measured (26,376 cells against     | check-utilization on the     |
+|      | outline was set for 52% without them.        |          | 25,369). The outline is derived again from   | rebuilt shard (not run yet)  |
+|      |                                              |          | the rebuilt shard (plan 16).                 |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C7   | Choosing between a table word and an         | low      | The overflow compare starts from registers   | check-macro-paths on the     |
+|      | overflow word after the memory data could    |          | and joins at the match select. The read      | rebuilt shard (not run yet)  |
+|      | lengthen the read path.                      |          | stage was rewritten so that the choice adds  |                              |
+|      |                                              |          | no gate level (estimate 248.5 ps against     |                              |
+|      |                                              |          | 259.1 ps before).                            |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C8   | The pipeline model had no overflow word, so  | medium   | The model gained one overflow word and the   | pht_pipeline.m               |
+|      | it did not check the overlay, the placement  |          | first-free rule (plan 17).                   |                              |
+|      | or the release of C4.                        |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| C9   | Under the first-free rule, two lookups of    | serious  | The read stage matches the update stage's    | pht_pipeline.m, bench run    |
+|      | one absent page a cycle apart both kept the  |          | result by page wherever it is written (plan  | test=collide                 |
+|      | same deleted word. The first placed its      |          | 4.3, 4.5).                                   |                              |
+|      | entry there, in a pair that the second had   |          |                                              |                              |
+|      | already read, and the second got FULL        |          |                                              |                              |
+|      | instead of parking.                          |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K1   | 758 of 10,000 fills of 6,144 random pages    | serious  | Four overflow words in each shard (plan 4.2, | fill simulation, bench run   |
+|      | left one to three pages FULL under the probe |          | 8).                                          | test=fill_random             |
+|      | limit of three pairs, and a fourth pair      |          |                                              |                              |
+|      | still left 4 of 1,000.                       |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K2   | Behind the hub, latch entries 13 to 15 were  | medium   | A write-back is forced below two free        | bench run test=conflict,     |
+|      | never allocated, because a write-back was    |          | entries, so that write-backs use all sixteen | mutation check of the shard  |
+|      | forced below four free entries, and the      |          | (plan 4.3, 10).                              | by the top's bench (not run  |
+|      | shard's mutants by the top's bench stood at  |          |                                              | on the new RTL)              |
+|      | 25 of 30.                                    |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K3   | A run of lookup-and-pin to one shard reached | medium   | No change. The limit and its figure are      | bench run test=conflict      |
+|      | 934 to 941 responses per 1,000 cycles, bound |          | stated (plan 10, interface 3.8).             |                              |
+|      | by the hub's limit of seven outstanding      |          |                                              |                              |
+|      | lookups and inserts.                         |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K4   | 5,406 of top run P's 6,177 hold buffers and  | medium   | The tree stage orders each chain by clock    | make report-hold on the      |
+|      | 3,343 of shard run 13's 3,503 sat on scan    |          | leaf (run record "Hold buffers by path       | rebuilt levels (not run yet) |
+|      | links, four in five of which joined          |          | class").                                     |                              |
+|      | registers on different clock leaves.         |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K5   | The top's own logic had twice its estimated  | medium   | Cells by unit and by flow class, with        | make report-cells            |
+|      | cells, with no breakdown.                    |          | corrected planned sizes (plan 16).           |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K6   | The top's slew stage named one pin from run  | medium   | Placement splits nets of over 50 loads. Both | slew stage of the rebuilt    |
+|      | P's DRT-1231, the shard's read the slow      |          | levels share procedures that read both       | levels (not run yet)         |
+|      | corner only, the two levels' stages were     |          | corners, find pins by query, route again the |                              |
+|      | copies, and a 103-load net had been left at  |          | nets near each new buffer and retry on       |                              |
+|      | 352 ps.                                      |          | DRT-1231.                                    |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| K7   | The design specification gave hit latencies  | low      | One set, 9, 10 and 11 cycles (plan 8, 9,     | bench run test=latency       |
+|      | of 8, 10 and 12 cycles in one section and 9, |          | interface 3.7).                              |                              |
+|      | 10 and 11 in another.                        |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+

@@ -239,7 +239,10 @@ With requests spread over the shards and ``host_rsp_ready`` high, the engine
 takes one request and returns one response in every cycle. One shard
 completes one operation per cycle when successive operations update the same
 entries, and one operation in two cycles when every operation writes a
-different word.
+different word. At most seven lookup-and-pins and inserts are outstanding in
+one shard, so a run of lookup-and-pin alone to one shard takes about 935
+requests per 1,000 cycles, and a run that mixes them with unpins takes one
+request per cycle.
 
 3.9 Flow control
 ----------------
