@@ -305,10 +305,31 @@ picture-shard-route: $(SHARD_DIR)/final_route.png
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_ENV     := FLOW_HOME=$(FLOW_HOME) SHARD_ABSTRACT=$(TOP_ABSTRACT)
+
+# Abstract and timing models of the top, from its routed database
+TOP_MODEL_DIR   := $(TOP_DIR)/top_abstract
+TOP_MODEL_VIEWS := $(TOP_MODEL_DIR)/pht_top.lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_MODEL_DIR)/pht_top_$(corner).lib \
+                     $(TOP_MODEL_DIR)/pht_top_$(corner)_clock.txt)
+
+$(TOP_MODEL_DIR)/abstract.hash: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_STAGE_VIEWS) \
+                                flow/handoff/top_lef.tcl flow/handoff/top_abstract.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_MODEL_VIEWS) &: $(TOP_MODEL_DIR)/abstract.hash
+	TOP_DB=$(TOP_DIR)/final.odb VIEW_DIR=$(TOP_MODEL_DIR) \
+	  $(OPENROAD) flow/handoff/top_lef.tcl 2>&1 | tee $(TOP_MODEL_DIR)/lef.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) TOP_DB=$(TOP_DIR)/final.odb TOP_SPEF=$(TOP_DIR)/final.spef TOP_SDC=$(TOP_SDC) \
+	    VIEW_DIR=$(TOP_MODEL_DIR) CORNER=$$corner \
+	    $(OPENROAD) flow/handoff/top_abstract.tcl 2>&1 | tee $(TOP_MODEL_DIR)/abstract_$$corner.log; \
+	done
 
 .PHONY: views
-views: final-shard final-top $(TOP_VIEWS)
+views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS)
 	mkdir -p $(HANDOFF)
 	cp $(SHARD_DIR)/final.gds $(HANDOFF)/pht_shard.gds
 	cp $(SHARD_DIR)/final.v $(HANDOFF)/pht_shard.v
@@ -320,6 +341,10 @@ views: final-shard final-top $(TOP_VIEWS)
 	cp $(TOP_DIR)/final.v $(HANDOFF)/pht_top.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/pht_top.spef
 	cp $(TOP_SDC) $(TOP_SCAN_SDC) $(HANDOFF)/
+	cp $(TOP_MODEL_DIR)/pht_top.lef $(HANDOFF)/pht_top.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP_MODEL_DIR)/pht_top_$$corner.lib $(TOP_MODEL_DIR)/pht_top_$${corner}_clock.txt $(HANDOFF)/; \
+	done
 
 # ---------------------------------------------------------------------------
 # Sign-off
