@@ -328,19 +328,39 @@ $(TOP_MODEL_VIEWS) &: $(TOP_MODEL_DIR)/abstract.hash
 	    $(OPENROAD) flow/handoff/top_abstract.tcl 2>&1 | tee $(TOP_MODEL_DIR)/abstract_$$corner.log; \
 	done
 
+# Each mode's constraints with its branches taken and the reference
+# registers named, which other tools read without the sign-off package
+HANDOFF_MODES   := func shift mbist
+SHARD_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(SHARD_DIR)/final_$(mode).sdc)
+TOP_MODE_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/final_$(mode).sdc)
+
+$(SHARD_DIR)/final_%.sdc: $(SHARD_DIR)/final.odb $(SHARD_DIR)/final.spef $(SHARD_SDC) $(SHARD_SCAN_SDC) \
+                          flow/handoff/mode_sdc.tcl flow/common/platform.tcl
+	$(HANDOFF_ENV) LEVEL=pht_shard MODE=$* LEVEL_DB=$(SHARD_DIR)/final.odb LEVEL_SPEF=$(SHARD_DIR)/final.spef \
+	  LEVEL_SDC="$(SHARD_SDC) $(SHARD_SCAN_SDC)" MODE_SDC=$@ \
+	  $(OPENROAD) flow/handoff/mode_sdc.tcl 2>&1 | tee $(@:.sdc=_sdc.log)
+
+$(TOP_DIR)/final_%.sdc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_STAGE_VIEWS) \
+                        flow/handoff/mode_sdc.tcl $(TOP_TCL)
+	$(HANDOFF_ENV) LEVEL=pht_top MODE=$* LEVEL_DB=$(TOP_DIR)/final.odb LEVEL_SPEF=$(TOP_DIR)/final.spef \
+	  LEVEL_SDC="$(TOP_SDC) $(TOP_SCAN_SDC)" MODE_SDC=$@ \
+	  $(OPENROAD) flow/handoff/mode_sdc.tcl 2>&1 | tee $(@:.sdc=_sdc.log)
+
 .PHONY: views
-views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS)
+views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS) $(SHARD_MODE_SDCS) $(TOP_MODE_SDCS)
 	mkdir -p $(HANDOFF)
 	cp $(SHARD_DIR)/final.gds $(HANDOFF)/pht_shard.gds
 	cp $(SHARD_DIR)/final.v $(HANDOFF)/pht_shard.v
 	cp $(SHARD_DIR)/final.spef $(HANDOFF)/pht_shard.spef
 	cp $(TOP_ABSTRACT)/pht_shard.lef $(HANDOFF)/pht_shard.lef
 	for corner in slow typical fast; do cp $(TOP_ABSTRACT)/pht_shard_$$corner.lib $(HANDOFF)/; done
-	cp $(SHARD_SDC) $(SHARD_SCAN_SDC) $(HANDOFF)/
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/pht_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF)/pht_top.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/pht_top.spef
-	cp $(TOP_SDC) $(TOP_SCAN_SDC) $(HANDOFF)/
+	for mode in $(HANDOFF_MODES); do \
+	  cp $(SHARD_DIR)/final_$$mode.sdc $(HANDOFF)/pht_shard_$$mode.sdc; \
+	  cp $(TOP_DIR)/final_$$mode.sdc $(HANDOFF)/pht_top_$$mode.sdc; \
+	done
 	cp $(TOP_MODEL_DIR)/pht_top.lef $(HANDOFF)/pht_top.lef
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(TOP_MODEL_DIR)/pht_top_$$corner.lib $(TOP_MODEL_DIR)/pht_top_$${corner}_clock.txt $(HANDOFF)/; \
