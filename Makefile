@@ -346,8 +346,26 @@ $(TOP_DIR)/final_%.sdc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(
 	  LEVEL_SDC="$(TOP_SDC) $(TOP_SCAN_SDC)" MODE_SDC=$@ \
 	  $(OPENROAD) flow/handoff/mode_sdc.tcl 2>&1 | tee $(@:.sdc=_sdc.log)
 
+# Pin orders from each level's routed database, with the clocks of its
+# constraints, and the port budgets that each level was signed off against
+HANDOFF_TABLES := $(foreach level,pht_shard pht_top,$(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_budgets.csv)
+
+$(HANDOFF)/%_pins.csv: $(BUILD)/%/final.odb $(foreach mode,$(HANDOFF_MODES),$(BUILD)/%/final_$(mode).sdc) \
+                       flow/handoff/pin_order.tcl
+	mkdir -p $(@D)
+	LEVEL_DB=$< MODE_SDCS="$(filter %.sdc,$^)" PINS_CSV=$@ $(OPENROAD) flow/handoff/pin_order.tcl
+
+$(HANDOFF)/%_budgets.csv: $(foreach mode,$(HANDOFF_MODES),$(BUILD)/%/final_$(mode).sdc) signoff/%.toml \
+                          signoff/%.limits.toml flow/handoff/budgets.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/budgets.py --config signoff/$*.toml \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(BUILD)/$*/final_$(mode).sdc) --csv $@
+
+.PHONY: handoff-pins
+handoff-pins: $(SHARD_MODE_SDCS) $(TOP_MODE_SDCS) $(HANDOFF_TABLES)
+
 .PHONY: views
-views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS) $(SHARD_MODE_SDCS) $(TOP_MODE_SDCS)
+views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS) $(SHARD_MODE_SDCS) $(TOP_MODE_SDCS) handoff-pins
 	mkdir -p $(HANDOFF)
 	cp $(SHARD_DIR)/final.gds $(HANDOFF)/pht_shard.gds
 	cp $(SHARD_DIR)/final.v $(HANDOFF)/pht_shard.v
