@@ -58,14 +58,19 @@ close $arrival_file
 set model $view_dir/pht_top_$corner.lib
 write_timing_model -library_name pht_top_$corner -cell_name pht_top $model
 
-# The library's comment carries the caveat of the memories' models and the
-# database that the model was written from.
+# The library's comment carries the database that the model was written
+# from and the caveats of the memories' models and of the derates.
+# write_timing_model writes every arc without the session's 5% derates. A
+# reader's derate reaches the clock-to-output arcs, but not the setup and
+# hold arcs, which hold the top's clock latency and its input paths.
 set database [file normalize $::env(TOP_DB)]
 set written [clock format [file mtime $database] -format "%Y-%m-%d %H:%M" -gmt 1]
 set comment [join [list \
   "pht_top at the $corner corner in the functional mode, from $database ($written UTC)" \
   "with the pht_shard view of the same corner." \
   "The fakeram memories have typical models only, so every arc through them is an estimate." \
+  "Arcs are written without derates, and a 5% cell derate does not reach the setup and hold arcs," \
+  "which are optimistic by 5% of the internal clock latency and input path." \
   "Port budgets count from the mean clock arrival at its registers: [join $arrivals {, }]."] " "]
 set model_file [open $model]
 set text [read $model_file]
