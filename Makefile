@@ -372,6 +372,7 @@ views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS) $(SHARD_MODE_SDCS) 
 	cp $(SHARD_DIR)/final.spef $(HANDOFF)/pht_shard.spef
 	cp $(TOP_ABSTRACT)/pht_shard.lef $(HANDOFF)/pht_shard.lef
 	for corner in slow typical fast; do cp $(TOP_ABSTRACT)/pht_shard_$$corner.lib $(HANDOFF)/; done
+	cp $(TOP_ABSTRACT)/pht_shard_clock.txt $(HANDOFF)/pht_shard_clock.txt
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/pht_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF)/pht_top.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/pht_top.spef
