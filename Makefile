@@ -317,21 +317,85 @@ report-hold:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_ENV     := FLOW_HOME=$(FLOW_HOME) SHARD_ABSTRACT=$(TOP_ABSTRACT)
+
+# Abstract and timing models of the top, from its routed database
+TOP_MODEL_DIR   := $(TOP_DIR)/top_abstract
+TOP_MODEL_VIEWS := $(TOP_MODEL_DIR)/pht_top.lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_MODEL_DIR)/pht_top_$(corner).lib \
+                     $(TOP_MODEL_DIR)/pht_top_$(corner)_clock.txt)
+
+$(TOP_MODEL_DIR)/abstract.hash: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_STAGE_VIEWS) \
+                                flow/handoff/top_lef.tcl flow/handoff/top_abstract.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_MODEL_VIEWS) &: $(TOP_MODEL_DIR)/abstract.hash
+	TOP_DB=$(TOP_DIR)/final.odb VIEW_DIR=$(TOP_MODEL_DIR) \
+	  $(OPENROAD) flow/handoff/top_lef.tcl 2>&1 | tee $(TOP_MODEL_DIR)/lef.log
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_ENV) TOP_DB=$(TOP_DIR)/final.odb TOP_SPEF=$(TOP_DIR)/final.spef TOP_SDC=$(TOP_SDC) \
+	    VIEW_DIR=$(TOP_MODEL_DIR) CORNER=$$corner \
+	    $(OPENROAD) flow/handoff/top_abstract.tcl 2>&1 | tee $(TOP_MODEL_DIR)/abstract_$$corner.log; \
+	done
+
+# Each mode's constraints with its branches taken and the reference
+# registers named, which other tools read without the sign-off package
+HANDOFF_MODES   := func shift mbist
+SHARD_MODE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(SHARD_DIR)/final_$(mode).sdc)
+TOP_MODE_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(TOP_DIR)/final_$(mode).sdc)
+
+$(SHARD_DIR)/final_%.sdc: $(SHARD_DIR)/final.odb $(SHARD_DIR)/final.spef $(SHARD_SDC) $(SHARD_SCAN_SDC) \
+                          flow/handoff/mode_sdc.tcl flow/common/platform.tcl
+	$(HANDOFF_ENV) LEVEL=pht_shard MODE=$* LEVEL_DB=$(SHARD_DIR)/final.odb LEVEL_SPEF=$(SHARD_DIR)/final.spef \
+	  LEVEL_SDC="$(SHARD_SDC) $(SHARD_SCAN_SDC)" MODE_SDC=$@ \
+	  $(OPENROAD) flow/handoff/mode_sdc.tcl 2>&1 | tee $(@:.sdc=_sdc.log)
+
+$(TOP_DIR)/final_%.sdc: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_SCAN_SDC) $(TOP_STAGE_VIEWS) \
+                        flow/handoff/mode_sdc.tcl $(TOP_TCL)
+	$(HANDOFF_ENV) LEVEL=pht_top MODE=$* LEVEL_DB=$(TOP_DIR)/final.odb LEVEL_SPEF=$(TOP_DIR)/final.spef \
+	  LEVEL_SDC="$(TOP_SDC) $(TOP_SCAN_SDC)" MODE_SDC=$@ \
+	  $(OPENROAD) flow/handoff/mode_sdc.tcl 2>&1 | tee $(@:.sdc=_sdc.log)
+
+# Pin orders from each level's routed database, with the clocks of its
+# constraints, and the port budgets that each level was signed off against
+HANDOFF_TABLES := $(foreach level,pht_shard pht_top,$(HANDOFF)/$(level)_pins.csv $(HANDOFF)/$(level)_budgets.csv)
+
+$(HANDOFF)/%_pins.csv: $(BUILD)/%/final.odb $(foreach mode,$(HANDOFF_MODES),$(BUILD)/%/final_$(mode).sdc) \
+                       flow/handoff/pin_order.tcl
+	mkdir -p $(@D)
+	LEVEL_DB=$< MODE_SDCS="$(filter %.sdc,$^)" PINS_CSV=$@ $(OPENROAD) flow/handoff/pin_order.tcl
+
+$(HANDOFF)/%_budgets.csv: $(foreach mode,$(HANDOFF_MODES),$(BUILD)/%/final_$(mode).sdc) signoff/%.toml \
+                          signoff/%.limits.toml flow/handoff/budgets.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/budgets.py --config signoff/$*.toml \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(BUILD)/$*/final_$(mode).sdc) --csv $@
+
+.PHONY: handoff-pins
+handoff-pins: $(SHARD_MODE_SDCS) $(TOP_MODE_SDCS) $(HANDOFF_TABLES)
 
 .PHONY: views
-views: final-shard final-top $(TOP_VIEWS)
+views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS) $(SHARD_MODE_SDCS) $(TOP_MODE_SDCS) handoff-pins
 	mkdir -p $(HANDOFF)
 	cp $(SHARD_DIR)/final.gds $(HANDOFF)/pht_shard.gds
 	cp $(SHARD_DIR)/final.v $(HANDOFF)/pht_shard.v
 	cp $(SHARD_DIR)/final.spef $(HANDOFF)/pht_shard.spef
 	cp $(TOP_ABSTRACT)/pht_shard.lef $(HANDOFF)/pht_shard.lef
 	for corner in slow typical fast; do cp $(TOP_ABSTRACT)/pht_shard_$$corner.lib $(HANDOFF)/; done
-	cp $(SHARD_SDC) $(SHARD_SCAN_SDC) $(HANDOFF)/
+	cp $(TOP_ABSTRACT)/pht_shard_clock.txt $(HANDOFF)/pht_shard_clock.txt
 	cp $(TOP_DIR)/final.gds $(HANDOFF)/pht_top.gds
 	cp $(TOP_DIR)/final.v $(HANDOFF)/pht_top.v
 	cp $(TOP_DIR)/final.spef $(HANDOFF)/pht_top.spef
-	cp $(TOP_SDC) $(TOP_SCAN_SDC) $(HANDOFF)/
+	for mode in $(HANDOFF_MODES); do \
+	  cp $(SHARD_DIR)/final_$$mode.sdc $(HANDOFF)/pht_shard_$$mode.sdc; \
+	  cp $(TOP_DIR)/final_$$mode.sdc $(HANDOFF)/pht_top_$$mode.sdc; \
+	done
+	cp $(TOP_MODEL_DIR)/pht_top.lef $(HANDOFF)/pht_top.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(TOP_MODEL_DIR)/pht_top_$$corner.lib $(TOP_MODEL_DIR)/pht_top_$${corner}_clock.txt $(HANDOFF)/; \
+	done
 
 # ---------------------------------------------------------------------------
 # Sign-off
