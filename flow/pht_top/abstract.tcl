@@ -5,6 +5,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/pht_top/settings.tcl
+source $flow_dir/common/timing_model.tcl
 set corner $::env(CORNER)
 
 # One corner a session: with both loaded, the fast model would take the
@@ -17,11 +18,13 @@ read_db $::env(SHARD_DB)
 # The model is written without the input drivers, which write_timing_model
 # would otherwise count into every arc. It is written in the functional
 # mode, so the reset synchronisers' test_mode bypass gives no arcs from the
-# raw resets to every flop.
+# raw resets to every flop. The port delays are left out too, because the
+# setup and hold arcs are taken again below from each input launched at the
+# clock edge, and an input delay with a reference pin cannot be replaced.
 set source [open $::env(SHARD_SDC_FILE)]
 set kept {{set sdc_mode func}}
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\M} $line]} {
     lappend kept $line
   }
 }
@@ -73,3 +76,5 @@ if {$corner eq "slow"} {
   puts $power [lindex [sta::design_power [sta::cmd_scene]] 3]
   close $power
 }
+
+derate_check_arcs $abstract_dir/pht_shard_$corner.lib

@@ -37,7 +37,7 @@ $(TOP_SDC) $(TOP_SCAN_SDC):
 # does). The slow session also writes the abstract LEF, the shard's power
 # and its clock latency.
 $(TOP_ABSTRACT)/abstract.hash: $(TOP_SHARD_DB) $(TOP_SHARD_SDC) flow/pht_top/abstract.tcl \
-                               flow/common/platform.tcl flow/pht_top/settings.tcl FORCE
+                               flow/common/platform.tcl flow/common/timing_model.tcl flow/pht_top/settings.tcl FORCE
 	$(call input_hash)
 
 $(TOP_VIEWS) &: $(TOP_ABSTRACT)/abstract.hash
