@@ -376,9 +376,39 @@ with shard run 13), the power of the memories and so the block's power
 (145.9 mW on the workload, sign-off of top run P) and the drop of section
 4.
 
-**Placeholder.** The comparison of the top's Liberty boundary timing with
-the sign-off timing of top run P is added here once the top's LEF and
-Liberty views are written.
+The top's timing model was read into OpenROAD with the kit, its LEF and the
+top's constraints in the functional mode, and its boundary timing was
+compared with that of the whole top (final database and extracted
+parasitics of top run P, the same constraints and corner) by
+flow/handoff/compare_model.tcl. The worst slack of each port group is given
+in the following table, setup at the slow corner and hold at the fast one.
+A positive difference means that the model is optimistic.
+
+===============  =======  ==========  ==========  ==========
+Ports            Check    Whole top   Model       Difference
+===============  =======  ==========  ==========  ==========
+host inputs      setup    58.4 ps     79.4 ps     +21.0 ps
+host outputs     setup    362.0 ps    339.5 ps    -22.5 ps
+memory inputs    setup    47.0 ps     61.7 ps     +14.7 ps
+memory outputs   setup    294.3 ps    271.3 ps    -23.0 ps
+ring inputs      setup    2,290.9 ps  2,301.1 ps  +10.2 ps
+ring outputs     setup    2,768.7 ps  2,753.3 ps  -15.4 ps
+resets           setup    621.7 ps    930.3 ps    +308.6 ps
+host inputs      hold     13.5 ps     17.2 ps     +3.7 ps
+host outputs     hold     58.3 ps     67.5 ps     +9.2 ps
+memory inputs    hold     9.5 ps      13.9 ps     +4.4 ps
+memory outputs   hold     56.9 ps     66.5 ps     +9.6 ps
+ring inputs      hold     39.8 ps     41.4 ps     +1.6 ps
+ring outputs     hold     89.8 ps     96.4 ps     +6.6 ps
+===============  =======  ==========  ==========  ==========
+
+The model times each port from a stand-in register at the mean clock
+arrival (the clock files beside the Liberty give it), while the whole top
+times it from its own reference register, and this accounts for most of the
+15 to 23 ps left at setup. The chip should therefore keep 25 ps of margin
+on the model's setup figures and 10 ps on its hold figures. The raw resets'
+arcs hold the internal clock latency, which their bound of one ``clk``
+cycle ignores, so the reset figures of the model must not be used.
 
 10 Open items
 =============
