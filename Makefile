@@ -402,18 +402,44 @@ views: final-shard final-top $(TOP_VIEWS) $(TOP_MODEL_VIEWS) $(SHARD_MODE_SDCS) 
 # ---------------------------------------------------------------------------
 
 # Both levels from the checkout to GDS, then the command on each level, the
-# own checks on the routed netlists and each own check's fault run. Every
-# step runs, and the target fails if any of them failed. SIGNOFF_ARGS can
-# add --record.
+# own checks on the routed netlists and each own check's fault run. Each
+# part writes its exit status and goes on, and the target fails if any part
+# failed. With make -j3, the shard's sign-off runs beside the top's flow, and
+# the own checks beside the top's sign-off. The top's run reads the shard's
+# report (check levels), so it waits for the shard's. SIGNOFF_ARGS can add
+# --record, and SIGNOFF_JOBS sets the command's parallel jobs.
 FINAL_NETLISTS := SIM_TOP_NETLIST=$(TOP_DIR)/final.v SIM_SHARD_NETLIST=$(SHARD_DIR)/final.v
 SIGNOFF_ARGS   ?=
+SIGNOFF_JOBS   ?= $(THREADS)
+SIGNOFF_STATUS := $(BUILD)/signoff/status
 
-signoff: views
+.PHONY: signoff-shard signoff-top own-checks
+signoff-shard: final-shard
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run signoff/pht_shard.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_shard || status=1; \
-	signoff run signoff/pht_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_top || status=1; \
+	signoff run signoff/pht_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_shard || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/pht_shard
+
+signoff-top: final-top signoff-shard
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	signoff run signoff/pht_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/pht_top || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/pht_top
+
+own-checks: final-shard final-top
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
 	$(MAKE) -k check-static || status=1; \
 	$(MAKE) -k check-sim $(FINAL_NETLISTS) || status=1; \
 	$(MAKE) -k check-static-faults || status=1; \
 	$(MAKE) -k check-sim-faults $(FINAL_NETLISTS) || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/own_checks
+
+signoff: signoff-shard signoff-top own-checks views
+	status=0; \
+	for part in pht_shard pht_top own_checks; do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	  echo "$$part: exit status $$result"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; \
 	exit $$status
