@@ -32,6 +32,16 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The tree's non-default rules come off before routing: with them, the
+# repair's incremental route of the shard stopped with GRT-0183 (heap
+# underflow) on a gated latch-table clock net in a trial run on the RTL
+# with overflow words, whose global route needed 41 extra iterations.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/7_groute_congestion.rpt
