@@ -7,6 +7,7 @@ package pht_pkg;
   // Sizes
   localparam int OPS_IN_FLIGHT     = 16;
   localparam int PROBE_PAIRS       = 3;
+  localparam int OVERFLOW_WORDS    = 4;
   localparam int INPUT_QUEUE_DEPTH = 8;
   localparam int SIDE_QUEUE_DEPTH  = 4;
   localparam int STOCK_DEPTH       = 4;
@@ -51,7 +52,9 @@ package pht_pkg;
   } table_word_t;
 
   // Word position in a shard
+  // Overflow word i is at {overflow 1, bank 0, bucket 0, word i}.
   typedef struct packed {
+    logic       overflow;
     logic       bank;
     logic [7:0] bucket;
     logic [1:0] word;

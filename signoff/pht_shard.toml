@@ -71,7 +71,7 @@ name = [
   "rsp_out[80]", "rsp_out[81]", "rsp_out[82]", "rsp_out[83]", "rsp_out[84]",
   "rsp_out[85]", "rsp_out[86]", "rsp_out[87]", "rsp_out[88]", "rsp_out[89]",
   "rsp_out[90]", "rsp_out[91]", "rsp_out[92]", "rsp_out[93]", "rsp_out[94]",
-  "rsp_out[95]", "rsp_out[96]", "rsp_out[97]", "rsp_out[98]",
+  "rsp_out[95]", "rsp_out[96]", "rsp_out[97]", "rsp_out[98]", "rsp_out[99]",
 ]
 output_ns = [0.0, 0.75]
 
@@ -152,7 +152,7 @@ reason = "scan flops replace the flops after floorplan and the chains are stitch
 # top bit that it drives is always 0.
 [[allow]]
 what   = "constant_output"
-names  = ["bus_out_req[83]", "bus_out_side[29]"]
+names  = ["bus_out_req[83]", "bus_out_side[30]"]
 reason = "top bit of the shifted one-hot shard select, which no shard further east can need"
 
 # ===========================================================================
