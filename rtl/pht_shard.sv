@@ -245,6 +245,24 @@ module pht_shard
   );
 
   // =========================================================================
+  // Overflow words
+  // =========================================================================
+
+  logic               overflow_write;
+  logic [1:0]         overflow_index;
+  table_word_t        overflow_word [OVERFLOW_WORDS];
+
+  pht_shard_overflow u_overflow (
+    .clk           (clk),
+    .flush         (flush),
+    .scan_en       (scan_en),
+    .write         (overflow_write),
+    .write_index   (overflow_index),
+    .write_word    (update_word),
+    .overflow_word (overflow_word)
+  );
+
+  // =========================================================================
   // Pipeline
   // =========================================================================
 
@@ -389,6 +407,7 @@ module pht_shard
     .overlay_pin_full        (overlay_pin_full),
     .overlay_frame_equal     (overlay_frame_equal),
     .overlay_index           (overlay_index),
+    .overflow_word           (overflow_word),
     .update_matchable        (update_matchable),
     .update_empty            (update_empty),
     .update_free             (update_free),
@@ -454,6 +473,8 @@ module pht_shard
     .update_word             (update_word),
     .update_position         (update_position),
     .wait_push               (wait_push),
+    .overflow_write          (overflow_write),
+    .overflow_index          (overflow_index),
     .update_matchable        (update_matchable),
     .update_empty            (update_empty),
     .update_free             (update_free),

@@ -45,6 +45,9 @@ module pht_shard_read
   input  logic [7:0]         overlay_frame_equal,
   input  logic [ENTRY_W-1:0] overlay_index [8],
 
+  // Overflow word registers
+  input  table_word_t        overflow_word [OVERFLOW_WORDS],
+
   // Update-stage overlay
   input  logic               update_matchable,
   input  logic               update_empty,
@@ -183,7 +186,7 @@ module pht_shard_read
 
     // A fill completion changes only pending to valid, which the compare
     // cannot tell apart, so only host operations overlay the compare.
-    assign update_hit     = result_valid && result_target && result_position.bank == BANK && result_position.word == WORD && result_position.bucket == bucket;
+    assign update_hit     = result_valid && result_target && !result_position.overflow && result_position.bank == BANK && result_position.word == WORD && result_position.bucket == bucket;
     assign update_compare = update_hit && !result_fill;
 
     always_comb begin
@@ -226,10 +229,78 @@ module pht_shard_read
   end
 
   // =========================================================================
+  // Overflow compare
+  // =========================================================================
+
+  // The overflow words come from registers and the update stage, so their
+  // compare is settled before the memory data arrive. It joins the table's
+  // at the match select.
+  logic [OVERFLOW_WORDS-1:0] overflow_match;
+  logic [OVERFLOW_WORDS-1:0] overflow_empty;
+  logic [OVERFLOW_WORDS-1:0] overflow_valid;
+  logic [OVERFLOW_WORDS-1:0] overflow_pending;
+  logic [OVERFLOW_WORDS-1:0] overflow_pin_zero;
+  logic [OVERFLOW_WORDS-1:0] overflow_pin_full;
+  logic [OVERFLOW_WORDS-1:0] overflow_frame_equal;
+  logic [OVERFLOW_WORDS-1:0] overflow_previous;
+
+  for (genvar i = 0; i < OVERFLOW_WORDS; i++) begin : g_overflow
+    table_word_t stored;
+    logic        stored_match;
+    logic        update_hit;
+    logic        update_compare;
+
+    assign stored       = overflow_word[i];
+    assign stored_match = (stored.state == ENTRY_VALID || stored.state == ENTRY_PENDING) && stored.page == read_page;
+
+    assign update_hit     = result_valid && result_target && result_position.overflow && result_position.word == 2'(i);
+    assign update_compare = update_hit && !result_fill;
+
+    // A delete leaves an overflow word empty, so free there means empty
+    assign overflow_match[i] = update_compare ? update_match : stored_match;
+    assign overflow_empty[i] = update_compare ? update_free : stored.state == ENTRY_EMPTY;
+
+    assign overflow_valid[i]       = stored.state == ENTRY_VALID;
+    assign overflow_pending[i]     = stored.state == ENTRY_PENDING;
+    assign overflow_pin_zero[i]    = stored.pin == '0;
+    assign overflow_pin_full[i]    = stored.pin == PIN_MAX;
+    assign overflow_frame_equal[i] = stored.frame == read_frame;
+    assign overflow_previous[i]    = update_hit;
+  end
+
+  logic       overflow_found;
+  logic       overflow_free;
+  logic [1:0] overflow_slot;
+  logic [1:0] overflow_free_word;
+
+  assign overflow_found = |overflow_match;
+  assign overflow_free  = |overflow_empty;
+
+  always_comb begin
+    overflow_slot = '0;
+    for (int i = 0; i < OVERFLOW_WORDS; i++) begin
+      if (overflow_match[i]) begin
+        overflow_slot = overflow_slot | 2'(i);
+      end
+    end
+  end
+
+  // Lowest empty overflow word
+  always_comb begin
+    overflow_free_word = '0;
+    for (int i = OVERFLOW_WORDS - 1; i >= 0; i--) begin
+      if (overflow_empty[i]) begin
+        overflow_free_word = 2'(i);
+      end
+    end
+  end
+
+  // =========================================================================
   // Search result
   // =========================================================================
 
   logic       read_operation;
+  logic       table_match;
   logic       any_match;
   logic       any_empty;
   logic       last_pass;
@@ -244,7 +315,8 @@ module pht_shard_read
   logic [7:0] free_choice;
 
   assign read_operation = !read_fill && !read_recall;
-  assign any_match      = |word_match;
+  assign table_match    = |word_match;
+  assign any_match      = table_match || overflow_found;
   assign any_empty      = |word_empty;
   assign last_pass      = read_pass == LAST_PASS;
   assign absent         = !any_match && (any_empty || last_pass);
@@ -276,20 +348,22 @@ module pht_shard_read
   assign free_choice = free_found ? 8'd1 << {free_bank, free_word} : 8'd0;
 
   // The data come only from a matched word or a fill's word, so they are
-  // selected straight from the match vector. A free word needs no data.
-  logic [7:0]         data_select;
-  logic [2:0]         data_slot;
-  logic               target_previous;
-  logic               target_from_entry;
-  logic               target_valid;
-  logic               target_pending;
-  logic               target_pin_zero;
-  logic               target_pin_full;
-  logic               target_frame_equal;
-  logic [ENTRY_W-1:0] target_index;
-  table_word_t        target_word;
+  // selected straight from the match vectors. A free word needs no data.
+  logic [7:0]                data_select;
+  logic [OVERFLOW_WORDS-1:0] overflow_select;
+  logic [2:0]                data_slot;
+  logic                      target_previous;
+  logic                      target_from_entry;
+  logic                      target_valid;
+  logic                      target_pending;
+  logic                      target_pin_zero;
+  logic                      target_pin_full;
+  logic                      target_frame_equal;
+  logic [ENTRY_W-1:0]        target_index;
+  table_word_t               target_word;
 
-  assign data_select = read_fill ? 8'd1 << {read_position.bank, read_position.word} : word_match;
+  assign data_select     = read_fill ? (read_position.overflow ? 8'd0 : 8'd1 << {read_position.bank, read_position.word}) : word_match;
+  assign overflow_select = read_fill ? (read_position.overflow ? OVERFLOW_WORDS'(1) << read_position.word : '0) : overflow_match;
 
   always_comb begin
     data_slot          = '0;
@@ -316,27 +390,46 @@ module pht_shard_read
         target_word        = target_word | word_direct[i];
       end
     end
+    for (int i = 0; i < OVERFLOW_WORDS; i++) begin
+      if (overflow_select[i]) begin
+        target_previous    = target_previous | overflow_previous[i];
+        target_valid       = target_valid | overflow_valid[i];
+        target_pending     = target_pending | overflow_pending[i];
+        target_pin_zero    = target_pin_zero | overflow_pin_zero[i];
+        target_pin_full    = target_pin_full | overflow_pin_full[i];
+        target_frame_equal = target_frame_equal | overflow_frame_equal[i];
+        target_word        = target_word | overflow_word[i];
+      end
+    end
   end
 
-  // Target position; a fill names its own
+  // Target position; a fill names its own. A new entry takes an overflow
+  // word only when the pair has no free word, and that word is empty.
   logic      target;
   logic      target_empty;
   position_t target_position;
 
-  assign target       = read_fill || (read_operation && (any_match || (absent && free_found)));
-  assign target_empty = |(free_choice & word_empty);
+  assign target       = read_fill || (read_operation && (any_match || (absent && (free_found || overflow_free))));
+  assign target_empty = free_found ? |(free_choice & word_empty) : 1'b1;
 
   always_comb begin
+    target_position = '0;
     if (read_fill) begin
       target_position = read_position;
-    end else if (any_match) begin
+    end else if (overflow_found) begin
+      target_position.overflow = 1'b1;
+      target_position.word     = overflow_slot;
+    end else if (table_match) begin
       target_position.bank   = data_slot[2];
       target_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
       target_position.word   = data_slot[1:0];
-    end else begin
+    end else if (free_found) begin
       target_position.bank   = free_bank;
       target_position.bucket = free_bank ? read_bucket1 : read_bucket0;
       target_position.word   = free_word;
+    end else begin
+      target_position.overflow = 1'b1;
+      target_position.word     = overflow_free_word;
     end
   end
 

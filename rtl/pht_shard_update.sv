@@ -43,6 +43,10 @@ module pht_shard_update
   output position_t          update_position,
   output logic               wait_push,
 
+  // Overflow words
+  output logic               overflow_write,
+  output logic [1:0]         overflow_index,
+
   // Overlay for the read stage
   output logic               update_matchable,
   output logic               update_empty,
@@ -136,6 +140,7 @@ module pht_shard_update
   logic remove;
   logic fill_match;
   logic recall_take;
+  logic word_write;
   logic frame_returning;
   logic [1:0] return_age;
 
@@ -187,14 +192,19 @@ module pht_shard_update
     end else if (pin_down) begin
       new_word.pin = current.pin - 9'd1;
     end else if (remove) begin
-      new_word.state = ENTRY_DELETED;
+      new_word.state = result_position.overflow ? ENTRY_EMPTY : ENTRY_DELETED;
     end else if (fill_match) begin
       new_word.state = ENTRY_VALID;
     end
   end
 
-  // Latch table and stock
-  assign update_write    = result_valid && (take_frame || pin_up || pin_down || remove || fill_match);
+  // Latch table, overflow words and stock
+  // An overflow word is written here at once, so it holds no latch entry
+  // and needs no write-back cycle.
+  assign word_write      = result_valid && (take_frame || pin_up || pin_down || remove || fill_match);
+  assign update_write    = word_write && !result_position.overflow;
+  assign overflow_write  = word_write && result_position.overflow;
+  assign overflow_index  = result_position.word;
   assign wait_push       = result_valid && waiting;
   assign update_release  = result_valid && !update_write && !result_probe && !waiting;
   assign update_index    = result_entry;
