@@ -160,11 +160,13 @@ module pht_shard_latch_table
       page <= free_first[e] ? allocate_request.page : update_word.page;
     end
 
+    // Overflow words are written by the update stage, never from an entry
     always_ff @(posedge word_clock) begin
-      frame    <= update_word.frame;
-      pin      <= update_word.pin;
-      state    <= update_word.state;
-      position <= update_position;
+      frame             <= update_word.frame;
+      pin               <= update_word.pin;
+      state             <= update_word.state;
+      position          <= update_position;
+      position.overflow <= 1'b0;
     end
 
     // State
