@@ -332,9 +332,11 @@ module pht_shard_read
     end
   end
 
+  // The bucket with more free words has one if either has, so the flag is
+  // taken from all eight words, in parallel with the counts.
   assign free_bank   = free_count1 > free_count0;
   assign free_bucket = free_bank ? word_free[7:4] : word_free[3:0];
-  assign free_found  = free_bucket != '0;
+  assign free_found  = |word_free;
 
   always_comb begin
     free_word = '0;
@@ -407,29 +409,28 @@ module pht_shard_read
   // word only when the pair has no free word, and that word is empty.
   logic      target;
   logic      target_empty;
+  logic      overflow_target;
   position_t target_position;
 
-  assign target       = read_fill || (read_operation && (any_match || (absent && (free_found || overflow_free))));
-  assign target_empty = free_found ? |(free_choice & word_empty) : 1'b1;
+  assign target          = read_fill || (read_operation && (any_match || (absent && (free_found || overflow_free))));
+  assign target_empty    = free_found ? |(free_choice & word_empty) : 1'b1;
+  assign overflow_target = overflow_found || (!table_match && !free_found);
 
   always_comb begin
     target_position = '0;
     if (read_fill) begin
       target_position = read_position;
-    end else if (overflow_found) begin
+    end else if (overflow_target) begin
       target_position.overflow = 1'b1;
-      target_position.word     = overflow_slot;
+      target_position.word     = overflow_found ? overflow_slot : overflow_free_word;
     end else if (table_match) begin
       target_position.bank   = data_slot[2];
       target_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
       target_position.word   = data_slot[1:0];
-    end else if (free_found) begin
+    end else begin
       target_position.bank   = free_bank;
       target_position.bucket = free_bank ? read_bucket1 : read_bucket0;
       target_position.word   = free_word;
-    end else begin
-      target_position.overflow = 1'b1;
-      target_position.word     = overflow_free_word;
     end
   end
 
