@@ -169,7 +169,6 @@ module pht_shard
   logic [ENTRY_W-1:0] free_index;
   logic               free_one;
   logic               free_two;
-  logic               free_four;
   logic               allocate;
   bus_req_t           allocate_request;
   bus_req_t           replay_request;
@@ -213,7 +212,6 @@ module pht_shard
     .free_index          (free_index),
     .free_one            (free_one),
     .free_two            (free_two),
-    .free_four           (free_four),
     .allocate            (allocate),
     .allocate_request    (allocate_request),
     .replay_index        (wait_head),
@@ -349,7 +347,6 @@ module pht_shard
     .free_index         (free_index),
     .free_one           (free_one),
     .free_two           (free_two),
-    .free_four          (free_four),
     .allocate           (allocate),
     .allocate_request   (allocate_request),
     .writeback_ready    (writeback_ready),

@@ -15,7 +15,6 @@ module pht_shard_latch_table
   output logic [ENTRY_W-1:0] free_index,
   output logic               free_one,
   output logic               free_two,
-  output logic               free_four,
   input  logic               allocate,
   input  bus_req_t           allocate_request,
 
@@ -242,12 +241,10 @@ module pht_shard_latch_table
       free_count <= COUNT_W'(OPS_IN_FLIGHT);
       free_one   <= 1'b1;
       free_two   <= 1'b1;
-      free_four  <= 1'b1;
     end else begin
       free_count <= free_next;
       free_one   <= free_next >= COUNT_W'(1);
       free_two   <= free_next >= COUNT_W'(2);
-      free_four  <= free_next >= COUNT_W'(4);
     end
   end
 

@@ -45,7 +45,6 @@ module pht_shard_schedule
   input  logic [ENTRY_W-1:0] free_index,
   input  logic               free_one,
   input  logic               free_two,
-  input  logic               free_four,
   output logic               allocate,
   output bus_req_t           allocate_request,
   input  logic               writeback_ready,
@@ -162,8 +161,10 @@ module pht_shard_schedule
     end
   end
 
-  // A host operation leaves one entry free for fill completions and recalls
-  assign writeback_forced = writeback_ready && !free_four;
+  // A host operation leaves one entry free for fill completions and recalls.
+  // Write-backs are forced only when that would close the input queue, so
+  // that pending entries can fill the table and keep cancelling each other.
+  assign writeback_forced = writeback_ready && !free_two;
   assign replay_ready     = wait_ready && (stock_ready || pool_empty) && !replay_busy;
   assign side_ready       = side_head.valid && free_one;
   assign queue_ready      = queue_head.valid && free_two;
