@@ -187,6 +187,14 @@ module pht_shard
   logic [7:0]         overlay_pin_full;
   logic [7:0]         overlay_frame_equal;
   logic [ENTRY_W-1:0] overlay_index [8];
+  logic               recent_match;
+  logic               recent_valid;
+  logic               recent_pending;
+  logic               recent_pin_zero;
+  logic               recent_pin_full;
+  logic               recent_frame_equal;
+  logic [ENTRY_W-1:0] recent_index;
+  position_t          recent_position;
   logic [ENTRY_W-1:0] result_source_index;
   table_word_t        entry_word;
   logic               update_write;
@@ -233,6 +241,14 @@ module pht_shard
     .overlay_pin_full    (overlay_pin_full),
     .overlay_frame_equal (overlay_frame_equal),
     .overlay_index       (overlay_index),
+    .recent_match        (recent_match),
+    .recent_valid        (recent_valid),
+    .recent_pending      (recent_pending),
+    .recent_pin_zero     (recent_pin_zero),
+    .recent_pin_full     (recent_pin_full),
+    .recent_frame_equal  (recent_frame_equal),
+    .recent_index        (recent_index),
+    .recent_position     (recent_position),
     .source_index        (result_source_index),
     .source_word         (entry_word),
     .update_write        (update_write),
@@ -404,6 +420,14 @@ module pht_shard
     .overlay_pin_full        (overlay_pin_full),
     .overlay_frame_equal     (overlay_frame_equal),
     .overlay_index           (overlay_index),
+    .recent_match            (recent_match),
+    .recent_valid            (recent_valid),
+    .recent_pending          (recent_pending),
+    .recent_pin_zero         (recent_pin_zero),
+    .recent_pin_full         (recent_pin_full),
+    .recent_frame_equal      (recent_frame_equal),
+    .recent_index            (recent_index),
+    .recent_position         (recent_position),
     .overflow_word           (overflow_word),
     .update_matchable        (update_matchable),
     .update_empty            (update_empty),

@@ -42,6 +42,14 @@ module pht_shard_latch_table
   output logic [7:0]         overlay_pin_full,
   output logic [7:0]         overlay_frame_equal,
   output logic [ENTRY_W-1:0] overlay_index [8],
+  output logic               recent_match,
+  output logic               recent_valid,
+  output logic               recent_pending,
+  output logic               recent_pin_zero,
+  output logic               recent_pin_full,
+  output logic               recent_frame_equal,
+  output logic [ENTRY_W-1:0] recent_index,
+  output position_t          recent_position,
 
   // Update stage
   input  logic [ENTRY_W-1:0] source_index,
@@ -315,6 +323,46 @@ module pht_shard_latch_table
           overlay_frame_equal[i] = overlay_frame_equal[i] | entry_frame_equal[e];
           overlay_index[i]       = overlay_index[i] | ENTRY_W'(e);
         end
+      end
+    end
+  end
+
+  // =========================================================================
+  // Entry written at the last edge
+  // =========================================================================
+
+  // A next pass reads three cycles after the pass before it, so it can step
+  // over the cycle in which an earlier operation on its page placed the page
+  // in a pair already passed. The entry written at the last edge is
+  // therefore matched by page wherever it lies.
+  logic [OPS_IN_FLIGHT-1:0] written;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      written <= '0;
+    end else begin
+      written <= write_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_write) begin
+      recent_position <= update_position;
+    end
+  end
+
+  assign recent_match       = |(written & entry_match);
+  assign recent_valid       = |(written & entry_valid);
+  assign recent_pending     = |(written & entry_pending);
+  assign recent_pin_zero    = |(written & entry_pin_zero);
+  assign recent_pin_full    = |(written & entry_pin_full);
+  assign recent_frame_equal = |(written & entry_frame_equal);
+
+  always_comb begin
+    recent_index = '0;
+    for (int e = 0; e < OPS_IN_FLIGHT; e++) begin
+      if (written[e]) begin
+        recent_index = recent_index | ENTRY_W'(e);
       end
     end
   end

@@ -44,6 +44,14 @@ module pht_shard_read
   input  logic [7:0]         overlay_pin_full,
   input  logic [7:0]         overlay_frame_equal,
   input  logic [ENTRY_W-1:0] overlay_index [8],
+  input  logic               recent_match,
+  input  logic               recent_valid,
+  input  logic               recent_pending,
+  input  logic               recent_pin_zero,
+  input  logic               recent_pin_full,
+  input  logic               recent_frame_equal,
+  input  logic [ENTRY_W-1:0] recent_index,
+  input  position_t          recent_position,
 
   // Overflow word registers
   input  table_word_t        overflow_word [OVERFLOW_WORDS],
@@ -133,6 +141,11 @@ module pht_shard_read
 
   assign read_speculative = read_valid && read_speculative_flag;
   assign read_replay      = read_valid && read_replay_flag;
+
+  // Host operations search, fill completions and recalls do not
+  logic read_operation;
+
+  assign read_operation = !read_fill && !read_recall;
 
   // =========================================================================
   // Word compare
@@ -296,10 +309,27 @@ module pht_shard_read
   end
 
   // =========================================================================
+  // Matches outside the pair
+  // =========================================================================
+
+  // A new entry can be placed in a pair that a later operation on its page
+  // has already passed. The later operation matches it by page in the
+  // update stage, or in the latch entry written at the last edge, wherever
+  // it lies. An update of that word in this cycle decides instead.
+  logic update_far;
+  logic recent_overwrite;
+  logic recent_found;
+  logic far_match;
+
+  assign update_far       = read_operation && result_valid && result_target && !result_fill && !result_position.overflow && update_match;
+  assign recent_overwrite = result_valid && result_target && result_position == recent_position;
+  assign recent_found     = read_operation && recent_match && !recent_overwrite;
+  assign far_match        = update_far || recent_found;
+
+  // =========================================================================
   // Search result
   // =========================================================================
 
-  logic       read_operation;
   logic       table_match;
   logic       any_match;
   logic       any_empty;
@@ -314,9 +344,8 @@ module pht_shard_read
   logic       free_found;
   logic [7:0] free_choice;
 
-  assign read_operation = !read_fill && !read_recall;
   assign table_match    = |word_match;
-  assign any_match      = table_match || overflow_found;
+  assign any_match      = table_match || overflow_found || far_match;
   assign any_empty      = |word_empty;
   assign last_pass      = read_pass == LAST_PASS;
   assign absent         = !any_match && (any_empty || last_pass);
@@ -403,26 +432,54 @@ module pht_shard_read
         target_word        = target_word | overflow_word[i];
       end
     end
+    if (update_far) begin
+      target_previous = 1'b1;
+    end
+    if (recent_found) begin
+      target_from_entry  = 1'b1;
+      target_valid       = target_valid | recent_valid;
+      target_pending     = target_pending | recent_pending;
+      target_pin_zero    = target_pin_zero | recent_pin_zero;
+      target_pin_full    = target_pin_full | recent_pin_full;
+      target_frame_equal = target_frame_equal | recent_frame_equal;
+      target_index       = target_index | recent_index;
+    end
   end
 
   // Target position; a fill names its own. A new entry takes an overflow
-  // word only when the pair has no free word, and that word is empty.
+  // word only when the pair has no free word, and that word is empty. Every
+  // choice made from registers alone is taken ahead of the table select.
   logic      target;
   logic      target_empty;
-  logic      overflow_target;
+  logic      early_target;
+  position_t early_position;
   position_t target_position;
 
-  assign target          = read_fill || (read_operation && (any_match || (absent && (free_found || overflow_free))));
-  assign target_empty    = free_found ? |(free_choice & word_empty) : 1'b1;
-  assign overflow_target = overflow_found || (!table_match && !free_found);
+  assign target       = read_fill || (read_operation && (any_match || (absent && (free_found || overflow_free))));
+  assign target_empty = free_found ? |(free_choice & word_empty) : 1'b1;
+  assign early_target = overflow_found || far_match || (!table_match && !free_found);
+
+  always_comb begin
+    early_position = '0;
+    if (overflow_found) begin
+      early_position.overflow = 1'b1;
+      early_position.word     = overflow_slot;
+    end else if (update_far) begin
+      early_position = result_position;
+    end else if (recent_found) begin
+      early_position = recent_position;
+    end else begin
+      early_position.overflow = 1'b1;
+      early_position.word     = overflow_free_word;
+    end
+  end
 
   always_comb begin
     target_position = '0;
     if (read_fill) begin
       target_position = read_position;
-    end else if (overflow_target) begin
-      target_position.overflow = 1'b1;
-      target_position.word     = overflow_found ? overflow_slot : overflow_free_word;
+    end else if (early_target) begin
+      target_position = early_position;
     end else if (table_match) begin
       target_position.bank   = data_slot[2];
       target_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
