@@ -292,6 +292,8 @@ module pht_shard
   logic [PASS_W-1:0]  issue_pass;
   logic [12:0]        issue_frame;
   position_t          issue_position;
+  logic               issue_keep;
+  logic               issue_dropped;
 
   logic               read_speculative;
   logic               read_replay;
@@ -320,6 +322,8 @@ module pht_shard
   logic               result_word_frame_equal;
   logic               result_target;
   position_t          result_position;
+  logic               result_keep;
+  logic               result_dropped;
   logic               result_probe;
   logic               result_previous;
   logic               result_from_entry;
@@ -354,6 +358,9 @@ module pht_shard
     .result_pass        (result_pass),
     .result_bucket0     (result_bucket0),
     .result_bucket1     (result_bucket1),
+    .result_keep        (result_keep),
+    .result_dropped     (result_dropped),
+    .result_position    (result_position),
     .wait_ready         (wait_ready),
     .wait_head          (wait_head),
     .wait_pop           (wait_pop),
@@ -386,7 +393,9 @@ module pht_shard
     .issue_page         (issue_page),
     .issue_pass         (issue_pass),
     .issue_frame        (issue_frame),
-    .issue_position     (issue_position)
+    .issue_position     (issue_position),
+    .issue_keep         (issue_keep),
+    .issue_dropped      (issue_dropped)
   );
 
   pht_shard_read u_read (
@@ -404,6 +413,8 @@ module pht_shard
     .issue_pass              (issue_pass),
     .issue_frame             (issue_frame),
     .issue_position          (issue_position),
+    .issue_keep              (issue_keep),
+    .issue_dropped           (issue_dropped),
     .memory_address0         (memory_address0),
     .memory_address1         (memory_address1),
     .memory_wdata            (memory_wdata),
@@ -432,6 +443,8 @@ module pht_shard
     .update_matchable        (update_matchable),
     .update_empty            (update_empty),
     .update_free             (update_free),
+    .update_write            (update_write),
+    .update_position         (update_position),
     .read_speculative        (read_speculative),
     .read_replay             (read_replay),
     .result_valid            (result_valid),
@@ -455,6 +468,8 @@ module pht_shard
     .result_word_frame_equal (result_word_frame_equal),
     .result_target           (result_target),
     .result_position         (result_position),
+    .result_keep             (result_keep),
+    .result_dropped          (result_dropped),
     .result_probe            (result_probe),
     .result_previous         (result_previous),
     .result_from_entry       (result_from_entry),

@@ -24,6 +24,8 @@ module pht_shard_read
   input  logic [PASS_W-1:0]  issue_pass,
   input  logic [12:0]        issue_frame,
   input  position_t          issue_position,
+  input  logic               issue_keep,
+  input  logic               issue_dropped,
   input  logic [7:0]         memory_address0,
   input  logic [7:0]         memory_address1,
   input  logic [63:0]        memory_wdata,
@@ -60,6 +62,8 @@ module pht_shard_read
   input  logic               update_matchable,
   input  logic               update_empty,
   input  logic               update_free,
+  input  logic               update_write,
+  input  position_t          update_position,
 
   // Read stage state for the latch stage
   output logic               read_speculative,
@@ -81,6 +85,8 @@ module pht_shard_read
   output logic               result_found,
   output logic               result_target,
   output position_t          result_position,
+  output logic               result_keep,
+  output logic               result_dropped,
   output logic               result_probe,
   output logic               result_empty,
   output logic               result_word_valid,
@@ -110,8 +116,11 @@ module pht_shard_read
   logic [21:0]        read_tag;
   logic [PASS_W-1:0]  read_pass;
   position_t          read_position;
+  logic               read_keep;
+  logic               read_dropped;
   logic [7:0]         read_bucket0;
   logic [7:0]         read_bucket1;
+  logic               issue_kept_written;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -120,6 +129,9 @@ module pht_shard_read
       read_valid <= issue_valid;
     end
   end
+
+  // An update in the latch stage's cycle drops the kept word there
+  assign issue_kept_written = issue_keep && update_write && update_position == issue_position;
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
@@ -134,6 +146,8 @@ module pht_shard_read
       read_pass             <= issue_pass;
       read_frame            <= issue_frame;
       read_position         <= issue_position;
+      read_keep             <= issue_keep && !issue_kept_written;
+      read_dropped          <= issue_dropped || issue_kept_written;
       read_bucket0          <= memory_address0;
       read_bucket1          <= memory_address1;
     end
@@ -327,6 +341,28 @@ module pht_shard_read
   assign far_match        = update_far || recent_found;
 
   // =========================================================================
+  // Kept free word
+  // =========================================================================
+
+  // A probing pass keeps the first free word that the search passes, and the
+  // position travels with the operation through the stage registers. A
+  // speculative pass takes it from the pass ahead of it, now in the update
+  // stage. Any update of that word before the last pass drops it for good.
+  logic      incoming_keep;
+  logic      incoming_dropped;
+  position_t incoming_position;
+  logic      kept_written;
+  logic      keep_live;
+  logic      keep_dropped;
+
+  assign incoming_keep     = read_speculative_flag ? result_keep : read_keep;
+  assign incoming_dropped  = read_speculative_flag ? result_dropped : read_dropped;
+  assign incoming_position = read_speculative_flag ? result_position : read_position;
+  assign kept_written      = update_write && update_position == incoming_position;
+  assign keep_live         = incoming_keep && !kept_written;
+  assign keep_dropped      = incoming_dropped || (incoming_keep && kept_written);
+
+  // =========================================================================
   // Search result
   // =========================================================================
 
@@ -446,18 +482,20 @@ module pht_shard_read
     end
   end
 
-  // Target position; a fill names its own. A new entry takes an overflow
-  // word only when the pair has no free word, and that word is empty. Every
-  // choice made from registers alone is taken ahead of the table select.
+  // Target position; a fill names its own. A new entry takes its kept word,
+  // else a free word of this pair, else the lowest empty overflow word. A
+  // kept word was passed by a probing pass, so it is deleted, not empty.
+  // Every choice made from registers alone is taken ahead of the table
+  // select.
   logic      target;
   logic      target_empty;
   logic      early_target;
   position_t early_position;
   position_t target_position;
 
-  assign target       = read_fill || (read_operation && (any_match || (absent && (free_found || overflow_free))));
-  assign target_empty = free_found ? |(free_choice & word_empty) : 1'b1;
-  assign early_target = overflow_found || far_match || (!table_match && !free_found);
+  assign target       = read_fill || (read_operation && (any_match || (absent && (keep_live || free_found || overflow_free))));
+  assign target_empty = keep_live ? 1'b0 : free_found ? |(free_choice & word_empty) : 1'b1;
+  assign early_target = overflow_found || far_match || (!table_match && (keep_live || !free_found));
 
   always_comb begin
     early_position = '0;
@@ -468,6 +506,8 @@ module pht_shard_read
       early_position = result_position;
     end else if (recent_found) begin
       early_position = recent_position;
+    end else if (keep_live) begin
+      early_position = incoming_position;
     end else begin
       early_position.overflow = 1'b1;
       early_position.word     = overflow_free_word;
@@ -524,6 +564,8 @@ module pht_shard_read
       result_found            <= read_operation && any_match;
       result_target           <= target;
       result_position         <= target_position;
+      result_keep             <= keep_live || (!keep_dropped && free_found);
+      result_dropped          <= keep_dropped;
       result_probe            <= probe;
       result_empty            <= target_empty;
       result_word_valid       <= target_valid;

@@ -32,6 +32,9 @@ module pht_shard_schedule
   input  logic [PASS_W-1:0]  result_pass,
   input  logic [7:0]         result_bucket0,
   input  logic [7:0]         result_bucket1,
+  input  logic               result_keep,
+  input  logic               result_dropped,
+  input  position_t          result_position,
 
   // Waiting operations
   input  logic               wait_ready,
@@ -72,7 +75,9 @@ module pht_shard_schedule
   output logic [39:0]        issue_page,
   output logic [PASS_W-1:0]  issue_pass,
   output logic [12:0]        issue_frame,
-  output position_t          issue_position
+  output position_t          issue_position,
+  output logic               issue_keep,
+  output logic               issue_dropped
 );
 
   localparam logic [PASS_W-1:0] LAST_PASS = PASS_W'(PROBE_PAIRS - 1);
@@ -119,6 +124,8 @@ module pht_shard_schedule
   logic [PASS_W-1:0]  next_pass_number;
   logic [12:0]        next_frame;
   position_t          next_position;
+  logic               next_keep;
+  logic               next_dropped;
   logic [7:0]         next_address0;
   logic [7:0]         next_address1;
   logic               load_address0;
@@ -254,6 +261,8 @@ module pht_shard_schedule
     next_pass_number = '0;
     next_frame       = side_head.frame;
     next_position    = side_head.position;
+    next_keep        = 1'b0;
+    next_dropped     = 1'b0;
     next_address0    = queue_head.bucket0;
     next_address1    = queue_head.bucket1;
     load_address0    = 1'b0;
@@ -272,6 +281,9 @@ module pht_shard_schedule
         next_tag         = result_tag;
         next_page        = result_page;
         next_pass_number = result_pass + 1'b1;
+        next_position    = result_position;
+        next_keep        = result_keep;
+        next_dropped     = result_dropped;
         next_address0    = result_bucket0 + 8'd1;
         next_address1    = result_bucket1 + 8'd1;
         load_address0    = 1'b1;
@@ -387,6 +399,8 @@ module pht_shard_schedule
       issue_pass        <= next_pass_number;
       issue_frame       <= next_frame;
       issue_position    <= next_position;
+      issue_keep        <= next_keep;
+      issue_dropped     <= next_dropped;
     end
   end
 
