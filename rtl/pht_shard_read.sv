@@ -485,21 +485,29 @@ module pht_shard_read
   // Target position; a fill names its own. A new entry takes its kept word,
   // else a free word of this pair, else the lowest empty overflow word. A
   // kept word was passed by a probing pass, so it is deleted, not empty.
-  // Every choice made from registers alone is taken ahead of the table
-  // select.
+  // Every choice made from registers alone is settled ahead of the table
+  // compare, so the memory data pass one select into the position.
   logic      target;
   logic      target_empty;
-  logic      early_target;
+  logic      settled;
+  logic      pick_table;
+  logic      pick_free;
   position_t early_position;
+  position_t table_position;
+  position_t free_position;
   position_t target_position;
 
   assign target       = read_fill || (read_operation && (any_match || (absent && (keep_live || free_found || overflow_free))));
   assign target_empty = keep_live ? 1'b0 : free_found ? |(free_choice & word_empty) : 1'b1;
-  assign early_target = overflow_found || far_match || (!table_match && (keep_live || !free_found));
+  assign settled      = read_fill || overflow_found || far_match;
+  assign pick_table   = !settled && table_match;
+  assign pick_free    = !settled && !table_match && !keep_live && free_found;
 
   always_comb begin
     early_position = '0;
-    if (overflow_found) begin
+    if (read_fill) begin
+      early_position = read_position;
+    end else if (overflow_found) begin
       early_position.overflow = 1'b1;
       early_position.word     = overflow_slot;
     end else if (update_far) begin
@@ -515,21 +523,17 @@ module pht_shard_read
   end
 
   always_comb begin
-    target_position = '0;
-    if (read_fill) begin
-      target_position = read_position;
-    end else if (early_target) begin
-      target_position = early_position;
-    end else if (table_match) begin
-      target_position.bank   = data_slot[2];
-      target_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
-      target_position.word   = data_slot[1:0];
-    end else begin
-      target_position.bank   = free_bank;
-      target_position.bucket = free_bank ? read_bucket1 : read_bucket0;
-      target_position.word   = free_word;
-    end
+    table_position        = '0;
+    table_position.bank   = data_slot[2];
+    table_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
+    table_position.word   = data_slot[1:0];
+    free_position         = '0;
+    free_position.bank    = free_bank;
+    free_position.bucket  = free_bank ? read_bucket1 : read_bucket0;
+    free_position.word    = free_word;
   end
+
+  assign target_position = pick_table ? table_position : pick_free ? free_position : early_position;
 
   // =========================================================================
   // Result registers
