@@ -347,7 +347,8 @@ module pht_shard_latch_table
 
   always_ff @(posedge clk) begin
     if (update_write) begin
-      recent_position <= update_position;
+      recent_position          <= update_position;
+      recent_position.overflow <= 1'b0;
     end
   end
 
