@@ -169,7 +169,6 @@ module pht_shard
   logic [ENTRY_W-1:0] free_index;
   logic               free_one;
   logic               free_two;
-  logic               free_four;
   logic               allocate;
   bus_req_t           allocate_request;
   bus_req_t           replay_request;
@@ -188,6 +187,14 @@ module pht_shard
   logic [7:0]         overlay_pin_full;
   logic [7:0]         overlay_frame_equal;
   logic [ENTRY_W-1:0] overlay_index [8];
+  logic               recent_match;
+  logic               recent_valid;
+  logic               recent_pending;
+  logic               recent_pin_zero;
+  logic               recent_pin_full;
+  logic               recent_frame_equal;
+  logic [ENTRY_W-1:0] recent_index;
+  position_t          recent_position;
   logic [ENTRY_W-1:0] result_source_index;
   table_word_t        entry_word;
   logic               update_write;
@@ -213,7 +220,6 @@ module pht_shard
     .free_index          (free_index),
     .free_one            (free_one),
     .free_two            (free_two),
-    .free_four           (free_four),
     .allocate            (allocate),
     .allocate_request    (allocate_request),
     .replay_index        (wait_head),
@@ -235,6 +241,14 @@ module pht_shard
     .overlay_pin_full    (overlay_pin_full),
     .overlay_frame_equal (overlay_frame_equal),
     .overlay_index       (overlay_index),
+    .recent_match        (recent_match),
+    .recent_valid        (recent_valid),
+    .recent_pending      (recent_pending),
+    .recent_pin_zero     (recent_pin_zero),
+    .recent_pin_full     (recent_pin_full),
+    .recent_frame_equal  (recent_frame_equal),
+    .recent_index        (recent_index),
+    .recent_position     (recent_position),
     .source_index        (result_source_index),
     .source_word         (entry_word),
     .update_write        (update_write),
@@ -242,6 +256,24 @@ module pht_shard
     .update_index        (update_index),
     .update_word         (update_word),
     .update_position     (update_position)
+  );
+
+  // =========================================================================
+  // Overflow words
+  // =========================================================================
+
+  logic               overflow_write;
+  logic [1:0]         overflow_index;
+  table_word_t        overflow_word [OVERFLOW_WORDS];
+
+  pht_shard_overflow u_overflow (
+    .clk           (clk),
+    .flush         (flush),
+    .scan_en       (scan_en),
+    .write         (overflow_write),
+    .write_index   (overflow_index),
+    .write_word    (update_word),
+    .overflow_word (overflow_word)
   );
 
   // =========================================================================
@@ -260,6 +292,8 @@ module pht_shard
   logic [PASS_W-1:0]  issue_pass;
   logic [12:0]        issue_frame;
   position_t          issue_position;
+  logic               issue_keep;
+  logic               issue_dropped;
 
   logic               read_speculative;
   logic               read_replay;
@@ -288,6 +322,8 @@ module pht_shard
   logic               result_word_frame_equal;
   logic               result_target;
   position_t          result_position;
+  logic               result_keep;
+  logic               result_dropped;
   logic               result_probe;
   logic               result_previous;
   logic               result_from_entry;
@@ -322,6 +358,9 @@ module pht_shard
     .result_pass        (result_pass),
     .result_bucket0     (result_bucket0),
     .result_bucket1     (result_bucket1),
+    .result_keep        (result_keep),
+    .result_dropped     (result_dropped),
+    .result_position    (result_position),
     .wait_ready         (wait_ready),
     .wait_head          (wait_head),
     .wait_pop           (wait_pop),
@@ -331,7 +370,6 @@ module pht_shard
     .free_index         (free_index),
     .free_one           (free_one),
     .free_two           (free_two),
-    .free_four          (free_four),
     .allocate           (allocate),
     .allocate_request   (allocate_request),
     .writeback_ready    (writeback_ready),
@@ -355,7 +393,9 @@ module pht_shard
     .issue_page         (issue_page),
     .issue_pass         (issue_pass),
     .issue_frame        (issue_frame),
-    .issue_position     (issue_position)
+    .issue_position     (issue_position),
+    .issue_keep         (issue_keep),
+    .issue_dropped      (issue_dropped)
   );
 
   pht_shard_read u_read (
@@ -373,6 +413,8 @@ module pht_shard
     .issue_pass              (issue_pass),
     .issue_frame             (issue_frame),
     .issue_position          (issue_position),
+    .issue_keep              (issue_keep),
+    .issue_dropped           (issue_dropped),
     .memory_address0         (memory_address0),
     .memory_address1         (memory_address1),
     .memory_wdata            (memory_wdata),
@@ -389,9 +431,20 @@ module pht_shard
     .overlay_pin_full        (overlay_pin_full),
     .overlay_frame_equal     (overlay_frame_equal),
     .overlay_index           (overlay_index),
+    .recent_match            (recent_match),
+    .recent_valid            (recent_valid),
+    .recent_pending          (recent_pending),
+    .recent_pin_zero         (recent_pin_zero),
+    .recent_pin_full         (recent_pin_full),
+    .recent_frame_equal      (recent_frame_equal),
+    .recent_index            (recent_index),
+    .recent_position         (recent_position),
+    .overflow_word           (overflow_word),
     .update_matchable        (update_matchable),
     .update_empty            (update_empty),
     .update_free             (update_free),
+    .update_write            (update_write),
+    .update_position         (update_position),
     .read_speculative        (read_speculative),
     .read_replay             (read_replay),
     .result_valid            (result_valid),
@@ -415,6 +468,8 @@ module pht_shard
     .result_word_frame_equal (result_word_frame_equal),
     .result_target           (result_target),
     .result_position         (result_position),
+    .result_keep             (result_keep),
+    .result_dropped          (result_dropped),
     .result_probe            (result_probe),
     .result_previous         (result_previous),
     .result_from_entry       (result_from_entry),
@@ -454,6 +509,8 @@ module pht_shard
     .update_word             (update_word),
     .update_position         (update_position),
     .wait_push               (wait_push),
+    .overflow_write          (overflow_write),
+    .overflow_index          (overflow_index),
     .update_matchable        (update_matchable),
     .update_empty            (update_empty),
     .update_free             (update_free),

@@ -15,7 +15,6 @@ module pht_shard_latch_table
   output logic [ENTRY_W-1:0] free_index,
   output logic               free_one,
   output logic               free_two,
-  output logic               free_four,
   input  logic               allocate,
   input  bus_req_t           allocate_request,
 
@@ -43,6 +42,14 @@ module pht_shard_latch_table
   output logic [7:0]         overlay_pin_full,
   output logic [7:0]         overlay_frame_equal,
   output logic [ENTRY_W-1:0] overlay_index [8],
+  output logic               recent_match,
+  output logic               recent_valid,
+  output logic               recent_pending,
+  output logic               recent_pin_zero,
+  output logic               recent_pin_full,
+  output logic               recent_frame_equal,
+  output logic [ENTRY_W-1:0] recent_index,
+  output position_t          recent_position,
 
   // Update stage
   input  logic [ENTRY_W-1:0] source_index,
@@ -160,11 +167,13 @@ module pht_shard_latch_table
       page <= free_first[e] ? allocate_request.page : update_word.page;
     end
 
+    // Overflow words are written by the update stage, never from an entry
     always_ff @(posedge word_clock) begin
-      frame    <= update_word.frame;
-      pin      <= update_word.pin;
-      state    <= update_word.state;
-      position <= update_position;
+      frame             <= update_word.frame;
+      pin               <= update_word.pin;
+      state             <= update_word.state;
+      position          <= update_position;
+      position.overflow <= 1'b0;
     end
 
     // State
@@ -240,12 +249,10 @@ module pht_shard_latch_table
       free_count <= COUNT_W'(OPS_IN_FLIGHT);
       free_one   <= 1'b1;
       free_two   <= 1'b1;
-      free_four  <= 1'b1;
     end else begin
       free_count <= free_next;
       free_one   <= free_next >= COUNT_W'(1);
       free_two   <= free_next >= COUNT_W'(2);
-      free_four  <= free_next >= COUNT_W'(4);
     end
   end
 
@@ -316,6 +323,47 @@ module pht_shard_latch_table
           overlay_frame_equal[i] = overlay_frame_equal[i] | entry_frame_equal[e];
           overlay_index[i]       = overlay_index[i] | ENTRY_W'(e);
         end
+      end
+    end
+  end
+
+  // =========================================================================
+  // Entry written at the last edge
+  // =========================================================================
+
+  // A next pass reads three cycles after the pass before it, so it can step
+  // over the cycle in which an earlier operation on its page placed the page
+  // in a pair already passed. The entry written at the last edge is
+  // therefore matched by page wherever it lies.
+  logic [OPS_IN_FLIGHT-1:0] written;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      written <= '0;
+    end else begin
+      written <= write_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_write) begin
+      recent_position          <= update_position;
+      recent_position.overflow <= 1'b0;
+    end
+  end
+
+  assign recent_match       = |(written & entry_match);
+  assign recent_valid       = |(written & entry_valid);
+  assign recent_pending     = |(written & entry_pending);
+  assign recent_pin_zero    = |(written & entry_pin_zero);
+  assign recent_pin_full    = |(written & entry_pin_full);
+  assign recent_frame_equal = |(written & entry_frame_equal);
+
+  always_comb begin
+    recent_index = '0;
+    for (int e = 0; e < OPS_IN_FLIGHT; e++) begin
+      if (written[e]) begin
+        recent_index = recent_index | ENTRY_W'(e);
       end
     end
   end

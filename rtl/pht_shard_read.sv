@@ -24,6 +24,8 @@ module pht_shard_read
   input  logic [PASS_W-1:0]  issue_pass,
   input  logic [12:0]        issue_frame,
   input  position_t          issue_position,
+  input  logic               issue_keep,
+  input  logic               issue_dropped,
   input  logic [7:0]         memory_address0,
   input  logic [7:0]         memory_address1,
   input  logic [63:0]        memory_wdata,
@@ -44,11 +46,24 @@ module pht_shard_read
   input  logic [7:0]         overlay_pin_full,
   input  logic [7:0]         overlay_frame_equal,
   input  logic [ENTRY_W-1:0] overlay_index [8],
+  input  logic               recent_match,
+  input  logic               recent_valid,
+  input  logic               recent_pending,
+  input  logic               recent_pin_zero,
+  input  logic               recent_pin_full,
+  input  logic               recent_frame_equal,
+  input  logic [ENTRY_W-1:0] recent_index,
+  input  position_t          recent_position,
+
+  // Overflow word registers
+  input  table_word_t        overflow_word [OVERFLOW_WORDS],
 
   // Update-stage overlay
   input  logic               update_matchable,
   input  logic               update_empty,
   input  logic               update_free,
+  input  logic               update_write,
+  input  position_t          update_position,
 
   // Read stage state for the latch stage
   output logic               read_speculative,
@@ -70,6 +85,8 @@ module pht_shard_read
   output logic               result_found,
   output logic               result_target,
   output position_t          result_position,
+  output logic               result_keep,
+  output logic               result_dropped,
   output logic               result_probe,
   output logic               result_empty,
   output logic               result_word_valid,
@@ -99,8 +116,11 @@ module pht_shard_read
   logic [21:0]        read_tag;
   logic [PASS_W-1:0]  read_pass;
   position_t          read_position;
+  logic               read_keep;
+  logic               read_dropped;
   logic [7:0]         read_bucket0;
   logic [7:0]         read_bucket1;
+  logic               issue_kept_written;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -109,6 +129,9 @@ module pht_shard_read
       read_valid <= issue_valid;
     end
   end
+
+  // An update in the latch stage's cycle drops the kept word there
+  assign issue_kept_written = issue_keep && update_write && update_position == issue_position;
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
@@ -123,6 +146,8 @@ module pht_shard_read
       read_pass             <= issue_pass;
       read_frame            <= issue_frame;
       read_position         <= issue_position;
+      read_keep             <= issue_keep && !issue_kept_written;
+      read_dropped          <= issue_dropped || issue_kept_written;
       read_bucket0          <= memory_address0;
       read_bucket1          <= memory_address1;
     end
@@ -130,6 +155,11 @@ module pht_shard_read
 
   assign read_speculative = read_valid && read_speculative_flag;
   assign read_replay      = read_valid && read_replay_flag;
+
+  // Host operations search, fill completions and recalls do not
+  logic read_operation;
+
+  assign read_operation = !read_fill && !read_recall;
 
   // =========================================================================
   // Word compare
@@ -183,7 +213,7 @@ module pht_shard_read
 
     // A fill completion changes only pending to valid, which the compare
     // cannot tell apart, so only host operations overlay the compare.
-    assign update_hit     = result_valid && result_target && result_position.bank == BANK && result_position.word == WORD && result_position.bucket == bucket;
+    assign update_hit     = result_valid && result_target && !result_position.overflow && result_position.bank == BANK && result_position.word == WORD && result_position.bucket == bucket;
     assign update_compare = update_hit && !result_fill;
 
     always_comb begin
@@ -226,10 +256,117 @@ module pht_shard_read
   end
 
   // =========================================================================
+  // Overflow compare
+  // =========================================================================
+
+  // The overflow words come from registers and the update stage, so their
+  // compare is settled before the memory data arrive. It joins the table's
+  // at the match select.
+  logic [OVERFLOW_WORDS-1:0] overflow_match;
+  logic [OVERFLOW_WORDS-1:0] overflow_empty;
+  logic [OVERFLOW_WORDS-1:0] overflow_valid;
+  logic [OVERFLOW_WORDS-1:0] overflow_pending;
+  logic [OVERFLOW_WORDS-1:0] overflow_pin_zero;
+  logic [OVERFLOW_WORDS-1:0] overflow_pin_full;
+  logic [OVERFLOW_WORDS-1:0] overflow_frame_equal;
+  logic [OVERFLOW_WORDS-1:0] overflow_previous;
+
+  for (genvar i = 0; i < OVERFLOW_WORDS; i++) begin : g_overflow
+    table_word_t stored;
+    logic        stored_match;
+    logic        update_hit;
+    logic        update_compare;
+
+    assign stored       = overflow_word[i];
+    assign stored_match = (stored.state == ENTRY_VALID || stored.state == ENTRY_PENDING) && stored.page == read_page;
+
+    assign update_hit     = result_valid && result_target && result_position.overflow && result_position.word == 2'(i);
+    assign update_compare = update_hit && !result_fill;
+
+    // A delete leaves an overflow word empty, so free there means empty
+    assign overflow_match[i] = update_compare ? update_match : stored_match;
+    assign overflow_empty[i] = update_compare ? update_free : stored.state == ENTRY_EMPTY;
+
+    assign overflow_valid[i]       = stored.state == ENTRY_VALID;
+    assign overflow_pending[i]     = stored.state == ENTRY_PENDING;
+    assign overflow_pin_zero[i]    = stored.pin == '0;
+    assign overflow_pin_full[i]    = stored.pin == PIN_MAX;
+    assign overflow_frame_equal[i] = stored.frame == read_frame;
+    assign overflow_previous[i]    = update_hit;
+  end
+
+  logic       overflow_found;
+  logic       overflow_free;
+  logic [1:0] overflow_slot;
+  logic [1:0] overflow_free_word;
+
+  assign overflow_found = |overflow_match;
+  assign overflow_free  = |overflow_empty;
+
+  always_comb begin
+    overflow_slot = '0;
+    for (int i = 0; i < OVERFLOW_WORDS; i++) begin
+      if (overflow_match[i]) begin
+        overflow_slot = overflow_slot | 2'(i);
+      end
+    end
+  end
+
+  // Lowest empty overflow word
+  always_comb begin
+    overflow_free_word = '0;
+    for (int i = OVERFLOW_WORDS - 1; i >= 0; i--) begin
+      if (overflow_empty[i]) begin
+        overflow_free_word = 2'(i);
+      end
+    end
+  end
+
+  // =========================================================================
+  // Matches outside the pair
+  // =========================================================================
+
+  // A new entry can be placed in a pair that a later operation on its page
+  // has already passed. The later operation matches it by page in the
+  // update stage, or in the latch entry written at the last edge, wherever
+  // it lies. An update of that word in this cycle decides instead.
+  logic update_far;
+  logic recent_overwrite;
+  logic recent_found;
+  logic far_match;
+
+  assign update_far       = read_operation && result_valid && result_target && !result_fill && !result_position.overflow && update_match;
+  assign recent_overwrite = result_valid && result_target && result_position == recent_position;
+  assign recent_found     = read_operation && recent_match && !recent_overwrite;
+  assign far_match        = update_far || recent_found;
+
+  // =========================================================================
+  // Kept free word
+  // =========================================================================
+
+  // A probing pass keeps the first free word that the search passes, and the
+  // position travels with the operation through the stage registers. A
+  // speculative pass takes it from the pass ahead of it, now in the update
+  // stage. Any update of that word before the last pass drops it for good.
+  logic      incoming_keep;
+  logic      incoming_dropped;
+  position_t incoming_position;
+  logic      kept_written;
+  logic      keep_live;
+  logic      keep_dropped;
+
+  assign incoming_keep     = read_speculative_flag ? result_keep : read_keep;
+  assign incoming_dropped  = read_speculative_flag ? result_dropped : read_dropped;
+  assign incoming_position = read_speculative_flag ? result_position : read_position;
+  assign kept_written      = update_write && update_position == incoming_position;
+  assign keep_live         = incoming_keep && !kept_written;
+  assign keep_dropped      = incoming_dropped || (incoming_keep && kept_written);
+
+  // =========================================================================
   // Search result
   // =========================================================================
 
-  logic       read_operation;
+  logic       table_match;
   logic       any_match;
   logic       any_empty;
   logic       last_pass;
@@ -243,8 +380,8 @@ module pht_shard_read
   logic       free_found;
   logic [7:0] free_choice;
 
-  assign read_operation = !read_fill && !read_recall;
-  assign any_match      = |word_match;
+  assign table_match    = |word_match;
+  assign any_match      = table_match || overflow_found || far_match;
   assign any_empty      = |word_empty;
   assign last_pass      = read_pass == LAST_PASS;
   assign absent         = !any_match && (any_empty || last_pass);
@@ -260,9 +397,11 @@ module pht_shard_read
     end
   end
 
+  // The bucket with more free words has one if either has, so the flag is
+  // taken from all eight words, in parallel with the counts.
   assign free_bank   = free_count1 > free_count0;
   assign free_bucket = free_bank ? word_free[7:4] : word_free[3:0];
-  assign free_found  = free_bucket != '0;
+  assign free_found  = |word_free;
 
   always_comb begin
     free_word = '0;
@@ -276,20 +415,22 @@ module pht_shard_read
   assign free_choice = free_found ? 8'd1 << {free_bank, free_word} : 8'd0;
 
   // The data come only from a matched word or a fill's word, so they are
-  // selected straight from the match vector. A free word needs no data.
-  logic [7:0]         data_select;
-  logic [2:0]         data_slot;
-  logic               target_previous;
-  logic               target_from_entry;
-  logic               target_valid;
-  logic               target_pending;
-  logic               target_pin_zero;
-  logic               target_pin_full;
-  logic               target_frame_equal;
-  logic [ENTRY_W-1:0] target_index;
-  table_word_t        target_word;
+  // selected straight from the match vectors. A free word needs no data.
+  logic [7:0]                data_select;
+  logic [OVERFLOW_WORDS-1:0] overflow_select;
+  logic [2:0]                data_slot;
+  logic                      target_previous;
+  logic                      target_from_entry;
+  logic                      target_valid;
+  logic                      target_pending;
+  logic                      target_pin_zero;
+  logic                      target_pin_full;
+  logic                      target_frame_equal;
+  logic [ENTRY_W-1:0]        target_index;
+  table_word_t               target_word;
 
-  assign data_select = read_fill ? 8'd1 << {read_position.bank, read_position.word} : word_match;
+  assign data_select     = read_fill ? (read_position.overflow ? 8'd0 : 8'd1 << {read_position.bank, read_position.word}) : word_match;
+  assign overflow_select = read_fill ? (read_position.overflow ? OVERFLOW_WORDS'(1) << read_position.word : '0) : overflow_match;
 
   always_comb begin
     data_slot          = '0;
@@ -316,29 +457,83 @@ module pht_shard_read
         target_word        = target_word | word_direct[i];
       end
     end
-  end
-
-  // Target position; a fill names its own
-  logic      target;
-  logic      target_empty;
-  position_t target_position;
-
-  assign target       = read_fill || (read_operation && (any_match || (absent && free_found)));
-  assign target_empty = |(free_choice & word_empty);
-
-  always_comb begin
-    if (read_fill) begin
-      target_position = read_position;
-    end else if (any_match) begin
-      target_position.bank   = data_slot[2];
-      target_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
-      target_position.word   = data_slot[1:0];
-    end else begin
-      target_position.bank   = free_bank;
-      target_position.bucket = free_bank ? read_bucket1 : read_bucket0;
-      target_position.word   = free_word;
+    for (int i = 0; i < OVERFLOW_WORDS; i++) begin
+      if (overflow_select[i]) begin
+        target_previous    = target_previous | overflow_previous[i];
+        target_valid       = target_valid | overflow_valid[i];
+        target_pending     = target_pending | overflow_pending[i];
+        target_pin_zero    = target_pin_zero | overflow_pin_zero[i];
+        target_pin_full    = target_pin_full | overflow_pin_full[i];
+        target_frame_equal = target_frame_equal | overflow_frame_equal[i];
+        target_word        = target_word | overflow_word[i];
+      end
+    end
+    if (update_far) begin
+      target_previous = 1'b1;
+    end
+    if (recent_found) begin
+      target_from_entry  = 1'b1;
+      target_valid       = target_valid | recent_valid;
+      target_pending     = target_pending | recent_pending;
+      target_pin_zero    = target_pin_zero | recent_pin_zero;
+      target_pin_full    = target_pin_full | recent_pin_full;
+      target_frame_equal = target_frame_equal | recent_frame_equal;
+      target_index       = target_index | recent_index;
     end
   end
+
+  // Target position; a fill names its own. A new entry takes its kept word,
+  // else a free word of this pair, else the lowest empty overflow word. A
+  // kept word was passed by a probing pass, so it is deleted, not empty.
+  // Every choice made from registers alone is settled ahead of the table
+  // compare, so the memory data pass one select into the position.
+  logic      target;
+  logic      target_empty;
+  logic      settled;
+  logic      pick_table;
+  logic      pick_free;
+  position_t early_position;
+  position_t table_position;
+  position_t free_position;
+  position_t target_position;
+
+  assign target       = read_fill || (read_operation && (any_match || (absent && (keep_live || free_found || overflow_free))));
+  assign target_empty = keep_live ? 1'b0 : free_found ? |(free_choice & word_empty) : 1'b1;
+  assign settled      = read_fill || overflow_found || far_match;
+  assign pick_table   = !settled && table_match;
+  assign pick_free    = !settled && !table_match && !keep_live && free_found;
+
+  always_comb begin
+    early_position = '0;
+    if (read_fill) begin
+      early_position = read_position;
+    end else if (overflow_found) begin
+      early_position.overflow = 1'b1;
+      early_position.word     = overflow_slot;
+    end else if (update_far) begin
+      early_position = result_position;
+    end else if (recent_found) begin
+      early_position = recent_position;
+    end else if (keep_live) begin
+      early_position = incoming_position;
+    end else begin
+      early_position.overflow = 1'b1;
+      early_position.word     = overflow_free_word;
+    end
+  end
+
+  always_comb begin
+    table_position        = '0;
+    table_position.bank   = data_slot[2];
+    table_position.bucket = data_slot[2] ? read_bucket1 : read_bucket0;
+    table_position.word   = data_slot[1:0];
+    free_position         = '0;
+    free_position.bank    = free_bank;
+    free_position.bucket  = free_bank ? read_bucket1 : read_bucket0;
+    free_position.word    = free_word;
+  end
+
+  assign target_position = pick_table ? table_position : pick_free ? free_position : early_position;
 
   // =========================================================================
   // Result registers
@@ -373,6 +568,8 @@ module pht_shard_read
       result_found            <= read_operation && any_match;
       result_target           <= target;
       result_position         <= target_position;
+      result_keep             <= keep_live || (!keep_dropped && free_found);
+      result_dropped          <= keep_dropped;
       result_probe            <= probe;
       result_empty            <= target_empty;
       result_word_valid       <= target_valid;
