@@ -1007,6 +1007,143 @@ module pht_tb;
   end
 
   // ==========================================================================
+  // Probes into the design
+  // ==========================================================================
+
+  // Counts for the conflict run's report. They never decide a pass or a
+  // fail, and they are built only with PHT_BENCH_PROBES defined, because
+  // sign-off runs this bench on netlists and forbids references into the
+  // design.
+  localparam int ENTRY_BITS = $clog2(OPS_IN_FLIGHT);
+
+  typedef struct {
+    longint cycles;
+    longint ready_low;
+    longint issue_held;
+    longint held_side;
+    longint held_queue;
+    longint held_lane;
+    longint held_limit;
+    longint held_waiter;
+    int     busy_most[SHARD_COUNT];
+    int     pending_most[SHARD_COUNT];
+    longint allocations[SHARD_COUNT][OPS_IN_FLIGHT];
+    longint reads[SHARD_COUNT];
+    longint speculative[SHARD_COUNT];
+    longint writebacks[SHARD_COUNT];
+    longint queue_waits[SHARD_COUNT];
+  } probe_counts_t;
+
+  probe_counts_t probe_counts;
+
+  function automatic void probe_clear();
+    probe_counts = '{default: 0};
+  endfunction
+
+`ifdef PHT_BENCH_PROBES
+
+  logic [OPS_IN_FLIGHT-1:0] probe_busy        [SHARD_COUNT];
+  logic [OPS_IN_FLIGHT-1:0] probe_pending     [SHARD_COUNT];
+  logic                     probe_allocate    [SHARD_COUNT];
+  logic [ENTRY_BITS-1:0]    probe_free_index  [SHARD_COUNT];
+  logic                     probe_writeback   [SHARD_COUNT];
+  logic                     probe_read        [SHARD_COUNT];
+  logic                     probe_speculative [SHARD_COUNT];
+  logic                     probe_queue_wait  [SHARD_COUNT];
+
+`define PHT_SHARD_PROBES(k) \
+  assign probe_busy[k]        = dut.u_shard``k.u_latch_table.busy; \
+  assign probe_pending[k]     = dut.u_shard``k.u_latch_table.pending; \
+  assign probe_allocate[k]    = dut.u_shard``k.u_latch_table.allocate; \
+  assign probe_free_index[k]  = dut.u_shard``k.u_latch_table.free_index; \
+  assign probe_writeback[k]   = dut.u_shard``k.u_schedule.writeback_issue; \
+  assign probe_read[k]        = dut.u_shard``k.u_schedule.next_valid && dut.u_shard``k.u_schedule.next_ce != '0; \
+  assign probe_speculative[k] = dut.u_shard``k.u_schedule.next_valid && dut.u_shard``k.u_schedule.next_speculative; \
+  assign probe_queue_wait[k]  = dut.u_shard``k.u_schedule.queue_head.valid && !dut.u_shard``k.u_schedule.queue_pop;
+
+  `PHT_SHARD_PROBES(0)
+  `PHT_SHARD_PROBES(1)
+  `PHT_SHARD_PROBES(2)
+  `PHT_SHARD_PROBES(3)
+
+`undef PHT_SHARD_PROBES
+
+  logic probe_issue_held;
+  logic probe_side_waiting;
+  logic probe_queue_ok;
+  logic probe_lane_ok;
+  logic probe_limit_ok;
+  logic probe_waiter_ok;
+
+  assign probe_issue_held   = dut.u_issue.next_present && !dut.u_issue.next_go;
+  assign probe_side_waiting = dut.u_issue.side_waiting[dut.u_issue.next_shard];
+  assign probe_queue_ok     = dut.u_issue.queue_ok;
+  assign probe_lane_ok      = dut.u_issue.space_ok;
+  assign probe_limit_ok     = dut.u_issue.frames_ok;
+  assign probe_waiter_ok    = dut.u_issue.waiter_ok;
+
+  localparam bit PROBES_BUILT = 1'b1;
+
+  // Sampled before the edge's updates, like the ports
+  always @(posedge clk) begin
+    int in_use;
+    probe_counts.cycles++;
+    if (!host_req_ready) begin
+      probe_counts.ready_low++;
+    end
+    if (probe_issue_held) begin
+      probe_counts.issue_held++;
+      probe_counts.held_side   += longint'(probe_side_waiting);
+      probe_counts.held_queue  += longint'(!probe_queue_ok);
+      probe_counts.held_lane   += longint'(!probe_lane_ok);
+      probe_counts.held_limit  += longint'(!probe_limit_ok);
+      probe_counts.held_waiter += longint'(!probe_waiter_ok);
+    end
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      in_use = $countones(probe_busy[shard]);
+      if (in_use > probe_counts.busy_most[shard]) begin
+        probe_counts.busy_most[shard] = in_use;
+      end
+      in_use = $countones(probe_pending[shard]);
+      if (in_use > probe_counts.pending_most[shard]) begin
+        probe_counts.pending_most[shard] = in_use;
+      end
+      if (probe_allocate[shard]) begin
+        probe_counts.allocations[shard][probe_free_index[shard]]++;
+      end
+      probe_counts.reads[shard]       += longint'(probe_read[shard]);
+      probe_counts.speculative[shard] += longint'(probe_speculative[shard]);
+      probe_counts.writebacks[shard]  += longint'(probe_writeback[shard]);
+      probe_counts.queue_waits[shard] += longint'(probe_queue_wait[shard]);
+    end
+  end
+
+`else
+
+  localparam bit PROBES_BUILT = 1'b0;
+
+`endif
+
+  function automatic void probe_report(string name, int shard);
+    string text;
+    if (!PROBES_BUILT) begin
+      $display("%s: no probe counts (bench built without PHT_BENCH_PROBES)", name);
+      return;
+    end
+    $display("%s: host_req_ready low in %0d of %0d cycles; issue held in %0d: side message %0d, input-queue credit %0d, lane reservation %0d, outstanding limit %0d, waiter words %0d",
+             name, probe_counts.ready_low, probe_counts.cycles, probe_counts.issue_held, probe_counts.held_side,
+             probe_counts.held_queue, probe_counts.held_lane, probe_counts.held_limit, probe_counts.held_waiter);
+    $display("%s: shard %0d latch table at most %0d entries busy and %0d write-backs pending; read cycles %0d (%0d speculative), write-back cycles %0d, input queue head waiting %0d",
+             name, shard, probe_counts.busy_most[shard], probe_counts.pending_most[shard], probe_counts.reads[shard],
+             probe_counts.speculative[shard], probe_counts.writebacks[shard], probe_counts.queue_waits[shard]);
+    text = "";
+    for (int entry = 0; entry < OPS_IN_FLIGHT; entry++) begin
+      text = {text, $sformatf(" %0d", probe_counts.allocations[shard][entry])};
+    end
+    $display("%s: shard %0d allocations by latch entry 0 to %0d:%s", name, shard, OPS_IN_FLIGHT - 1, text);
+  endfunction
+
+  // ==========================================================================
   // Test thread helpers
   // ==========================================================================
 
@@ -2924,6 +3061,182 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Test: conflict
+  // ==========================================================================
+
+  localparam int CONFLICT_SHARD    = 1;
+  localparam int CONFLICT_REQUESTS = 2048;
+  localparam int CONFLICT_RUN      = 64;
+  localparam int CONFLICT_PIN_RUN  = 256;
+
+  // Pages of each shard: two full pairs, and four entries in one bank 0
+  // bucket. Pages homed on the first pair's bank 1 bucket, which is full,
+  // and on an empty bank 0 bucket all go to bank 0.
+  logic [39:0] conflict_pair[SHARD_COUNT][2][$];
+  logic [39:0] conflict_bucket[SHARD_COUNT][$];
+
+  logic [1:0]  conflict_ops[$];
+  logic [39:0] conflict_pages[$];
+
+  task automatic conflict_setup(int shard);
+    int bucket0[2] = '{70, 110};
+    int bucket1[2] = '{150, 190};
+    for (int pair = 0; pair < 2; pair++) begin
+      conflict_pair[shard][pair].delete();
+      for (int i = 0; i < PAIR_WORDS; i++) begin
+        conflict_pair[shard][pair].push_back(fresh_page_with_home(shard, bucket0[pair], bucket1[pair]));
+        insert_serial(conflict_pair[shard][pair][i]);
+        check(model.pair_of(conflict_pair[shard][pair][i]) == 0, "conflict setup page left its home pair");
+      end
+    end
+    conflict_bucket[shard].delete();
+    for (int i = 0; i < 4; i++) begin
+      conflict_bucket[shard].push_back(fresh_page_with_home(shard, 90, bucket1[0]));
+      insert_serial(conflict_bucket[shard][i]);
+      check(model.pair_of(conflict_bucket[shard][i]) == 0 && model.pages[conflict_bucket[shard][i]].bank == 0
+            && model.pages[conflict_bucket[shard][i]].word == i, "conflict setup page not placed in its bank 0 bucket");
+    end
+  endtask
+
+  // Pages in turn with pin and unpin alternating, and each page pinned and
+  // unpinned on its own turns, so every page stays at pin 0, 1 or 2
+  function automatic logic [1:0] alternate(int index, int size);
+    return ((index + index / size) % 2 == 0) ? OP_LOOKUP : OP_UNPIN;
+  endfunction
+
+  function automatic void conflict_rotation(logic [39:0] pages[$], int count);
+    for (int i = 0; i < count; i++) begin
+      conflict_ops.push_back(alternate(i, pages.size()));
+      conflict_pages.push_back(pages[i % pages.size()]);
+    end
+  endfunction
+
+  // Offered at one request per cycle; the figure is taken from the spacing
+  // of the first and last responses
+  task automatic conflict_case(string name, int shard);
+    logic [21:0] tags[$];
+    longint start;
+    longint first_accept;
+    longint last_accept;
+    longint stalls;
+    longint first_response;
+    longint last_response;
+    longint figure;
+
+    begin_case($sformatf("conflict %s", name));
+    drain(1000);
+    idle(20);
+    start = cycle + 4;
+    foreach (conflict_ops[i]) begin
+      tags.push_back(send(conflict_ops[i], conflict_pages[i], start));
+    end
+    probe_clear();
+    wait_for_accepts(tags.size(), start, first_accept, last_accept, stalls);
+    drain(3000);
+
+    first_response = -1;
+    last_response = -1;
+    foreach (tags[i]) begin
+      check(tag_response_cycle.exists(tags[i]), $sformatf("conflict %s: tag 0x%06h not answered", name, tags[i]));
+      if (first_response < 0 || tag_response_cycle[tags[i]] < first_response) begin
+        first_response = tag_response_cycle[tags[i]];
+      end
+      if (tag_response_cycle[tags[i]] > last_response) begin
+        last_response = tag_response_cycle[tags[i]];
+      end
+    end
+    figure = 1000 * longint'(tags.size() - 1) / (last_response - first_response);
+    $display("%s: %0d requests taken in %0d cycles with host_req_ready low in %0d of them, answered in %0d cycles",
+             name, tags.size(), last_accept - first_accept + 1, stalls, last_response - first_response + 1);
+    probe_report(name, shard);
+    $display("FIGURE conflict_%s_ops_per_kcycle %0d", name, figure);
+    conflict_ops.delete();
+    conflict_pages.delete();
+  endtask
+
+  task automatic test_conflict();
+    logic [39:0] pages[$];
+    logic [39:0] spread[SHARD_COUNT][$];
+    int shard;
+    int index;
+
+    set_quiet_ports();
+    begin_case("conflict pages placed");
+    for (shard = 0; shard < SHARD_COUNT; shard++) begin
+      conflict_setup(shard);
+    end
+    drain(1000);
+    shard = CONFLICT_SHARD;
+
+    // Runs of pin and unpin on one entry at a time, over the four entries
+    // of one bucket
+    for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+      conflict_ops.push_back((i % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      conflict_pages.push_back(conflict_bucket[shard][(i / CONFLICT_RUN) % 4]);
+    end
+    conflict_case("one_entry", shard);
+
+    // Pins and then unpins of one entry
+    for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+      conflict_ops.push_back(((i / CONFLICT_PIN_RUN) % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      conflict_pages.push_back(conflict_bucket[shard][0]);
+    end
+    conflict_case("one_entry_pin_runs", shard);
+
+    // The four entries of one bucket in turn
+    conflict_rotation(conflict_bucket[shard], CONFLICT_REQUESTS);
+    conflict_case("one_bucket", shard);
+
+    // The eight words of one pair in turn, then the same in runs of eight
+    // pins and eight unpins
+    conflict_rotation(conflict_pair[shard][0], CONFLICT_REQUESTS);
+    conflict_case("one_pair", shard);
+    for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+      conflict_ops.push_back(((i / PAIR_WORDS) % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      conflict_pages.push_back(conflict_pair[shard][0][i % PAIR_WORDS]);
+    end
+    conflict_case("one_pair_pin_runs", shard);
+
+    // The sixteen words of two pairs in turn, more than the latch table
+    // can hold as pending write-backs
+    pages.delete();
+    for (int i = 0; i < PAIR_WORDS; i++) begin
+      pages.push_back(conflict_pair[shard][0][i]);
+      pages.push_back(conflict_pair[shard][1][i]);
+    end
+    conflict_rotation(pages, CONFLICT_REQUESTS);
+    conflict_case("two_pairs", shard);
+
+    // Each of these over the four shards in turn
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int k = 0; k < SHARD_COUNT; k++) begin
+        spread[k].delete();
+        case (pattern)
+          0: spread[k] = conflict_bucket[k];
+          1: spread[k] = conflict_pair[k][0];
+          default: begin
+            for (int i = 0; i < PAIR_WORDS; i++) begin
+              spread[k].push_back(conflict_pair[k][0][i]);
+              spread[k].push_back(conflict_pair[k][1][i]);
+            end
+          end
+        endcase
+      end
+      for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+        shard = i % SHARD_COUNT;
+        index = i / SHARD_COUNT;
+        conflict_ops.push_back(alternate(index, spread[shard].size()));
+        conflict_pages.push_back(spread[shard][index % spread[shard].size()]);
+      end
+      case (pattern)
+        0:       conflict_case("four_shards_one_bucket", CONFLICT_SHARD);
+        1:       conflict_case("four_shards_one_pair", CONFLICT_SHARD);
+        default: conflict_case("four_shards_two_pairs", CONFLICT_SHARD);
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
   // Test: resets
   // ==========================================================================
 
@@ -3488,6 +3801,7 @@ module pht_tb;
       "cold_start":  test_cold_start();
       "pin_limit":   test_pin_limit();
       "fill_table":  test_fill_table();
+      "conflict":    test_conflict();
       "resets":      test_resets();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist();
