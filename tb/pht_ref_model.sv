@@ -10,9 +10,25 @@ package pht_ref_model;
   // in flight hold frames that the ports have not shown yet.
   localparam int FRAME_ORDER_SLACK = SHARD_COUNT * STOCK_DEPTH + MISS_SLOTS + SHARD_COUNT * OPS_IN_FLIGHT;
 
-  localparam int WORD_EMPTY   = 0;
-  localparam int WORD_LIVE    = 1;
-  localparam int WORD_DELETED = 3;
+  // Table word states, as in the table word
+  localparam int WORD_EMPTY   = int'(ENTRY_EMPTY);
+  localparam int WORD_VALID   = int'(ENTRY_VALID);
+  localparam int WORD_PENDING = int'(ENTRY_PENDING);
+  localparam int WORD_DELETED = int'(ENTRY_DELETED);
+
+  // Overflow words of a shard, and the placement pair reported for them.
+  // Only a package whose word position carries the overflow bit above bank,
+  // bucket and word belongs to an RTL with overflow words. Without it the
+  // model has none, so that the same bench runs on the RTL before them.
+  localparam int OVERFLOW_SLOTS = 4;
+  localparam int OVERFLOW_COUNT = ($bits(position_t) > 1 + 8 + 2) ? OVERFLOW_SLOTS : 0;
+  localparam int OVERFLOW_PAIR  = PROBE_PAIRS;
+
+  typedef enum int {
+    VIEW_ANSWERED,
+    VIEW_MISS,
+    VIEW_ANY
+  } view_e;
 
   typedef enum int {
     PAGE_VALID,
@@ -27,6 +43,16 @@ package pht_ref_model;
     EXPECT_QUEUED,
     EXPECT_DELETE_RACE
   } expect_kind_e;
+
+  // Word position: a bank, bucket and word, or an overflow word (pair
+  // OVERFLOW_PAIR, bank 0, bucket 0, word i)
+  typedef struct {
+    int shard;
+    int pair;
+    int bank;
+    int bucket;
+    int word;
+  } spot_t;
 
   // Mapped page
   typedef struct {
@@ -70,6 +96,8 @@ package pht_ref_model;
     bit           may_discard;
     bit           unchecked;
     bit           frees_frame;
+    spot_t        spot;
+    int           generation;
   } expect_t;
 
   // Fetch seen at mem_fetch
@@ -100,9 +128,15 @@ package pht_ref_model;
     int          frames_used_count;
     int          last_new_frame;
 
-    // Table words as placed by the search rules
+    // Table words as placed by the search rules. A freed word keeps the
+    // cycle at which its delete was taken, from then on, and -1 otherwise.
     int          word_state[SHARD_COUNT][2][256][4];
     logic [39:0] word_page[SHARD_COUNT][2][256][4];
+    longint      word_freed[SHARD_COUNT][2][256][4];
+    int          overflow_state[SHARD_COUNT][OVERFLOW_SLOTS];
+    logic [39:0] overflow_page[SHARD_COUNT][OVERFLOW_SLOTS];
+    longint      overflow_freed[SHARD_COUNT][OVERFLOW_SLOTS];
+    int          generation;
 
     // Counters
     logic [2:0]  epoch;
@@ -121,6 +155,7 @@ package pht_ref_model;
 
     function new();
       epoch = 3'd0;
+      generation = 0;
       fill_drops = 0;
       next_fetch_id = 1;
       responses = 0;
@@ -150,10 +185,17 @@ package pht_ref_model;
             for (int word = 0; word < 4; word++) begin
               word_state[shard][bank][bucket][word] = WORD_EMPTY;
               word_page[shard][bank][bucket][word] = '0;
+              word_freed[shard][bank][bucket][word] = -1;
             end
           end
         end
+        for (int word = 0; word < OVERFLOW_SLOTS; word++) begin
+          overflow_state[shard][word] = WORD_EMPTY;
+          overflow_page[shard][word] = '0;
+          overflow_freed[shard][word] = -1;
+        end
       end
+      generation++;
       live_count = 0;
       unresolved_count = 0;
       deletes_in_flight = 0;
@@ -286,11 +328,34 @@ package pht_ref_model;
       return 1'b0;
     endfunction
 
-    function int free_words(int shard, int bank, int bucket);
+    function bit is_live(int state);
+      return state == WORD_VALID || state == WORD_PENDING;
+    endfunction
+
+    // Responses of one shard leave in the order in which their operations
+    // took effect, so an insert, placed at its response, sees exactly the
+    // deletes answered before it. A miss is placed when its fetch appears,
+    // which can be after later responses, so for a miss a word is free when
+    // the delete that frees it was taken before the miss. VIEW_ANY counts
+    // every word with a delete taken as free.
+    function bit is_free(int state, longint freed, view_e view, longint accept_cycle);
+      case (view)
+        VIEW_ANSWERED: return !is_live(state);
+        VIEW_MISS: begin
+          if (freed >= 0) begin
+            return freed < accept_cycle;
+          end
+          return state == WORD_EMPTY;
+        end
+        default: return !is_live(state) || freed >= 0;
+      endcase
+    endfunction
+
+    function int free_words(int shard, int bank, int bucket, view_e view, longint accept_cycle);
       int count;
       count = 0;
       for (int word = 0; word < 4; word++) begin
-        if (word_state[shard][bank][bucket][word] != WORD_LIVE) begin
+        if (is_free(word_state[shard][bank][bucket][word], word_freed[shard][bank][bucket][word], view, accept_cycle)) begin
           count++;
         end
       end
@@ -309,49 +374,131 @@ package pht_ref_model;
       return PROBE_PAIRS - 1;
     endfunction
 
-    function bit would_be_full(logic [39:0] page);
-      int shard;
-      int pair;
-      shard = int'(hash_shard(page));
-      pair = search_pair(page);
-      return free_words(shard, 0, bucket_of(0, page, pair)) == 0 && free_words(shard, 1, bucket_of(1, page, pair)) == 0;
-    endfunction
-
-    // New entry: bucket of the pair with more free words, bank 0 on a tie,
-    // lowest free word.
-    function void place(logic [39:0] page, ref page_t entry);
-      int shard;
-      int pair;
+    // New entry: in the last pair searched, the bucket with more free words,
+    // bank 0 on a tie, at its lowest free word; else the lowest empty
+    // overflow word. Word -1 means FULL.
+    function spot_t find_spot(logic [39:0] page, view_e view, longint accept_cycle);
+      spot_t spot;
       int free0;
       int free1;
-      int bank;
-      int bucket;
-      shard = int'(hash_shard(page));
-      pair = search_pair(page);
-      free0 = free_words(shard, 0, bucket_of(0, page, pair));
-      free1 = free_words(shard, 1, bucket_of(1, page, pair));
-      bank = (free0 >= free1) ? 0 : 1;
-      bucket = bucket_of(bank, page, pair);
-      entry.shard = shard;
-      entry.bank = bank;
-      entry.bucket = bucket;
-      entry.pair = pair;
-      entry.word = -1;
-      for (int word = 0; word < 4; word++) begin
-        if (entry.word < 0 && word_state[shard][bank][bucket][word] != WORD_LIVE) begin
-          entry.word = word;
+      spot.shard = int'(hash_shard(page));
+      spot.pair = search_pair(page);
+      spot.word = -1;
+      free0 = free_words(spot.shard, 0, bucket_of(0, page, spot.pair), view, accept_cycle);
+      free1 = free_words(spot.shard, 1, bucket_of(1, page, spot.pair), view, accept_cycle);
+      if (free0 > 0 || free1 > 0) begin
+        spot.bank = (free0 >= free1) ? 0 : 1;
+        spot.bucket = bucket_of(spot.bank, page, spot.pair);
+        for (int word = 3; word >= 0; word--) begin
+          if (is_free(word_state[spot.shard][spot.bank][spot.bucket][word], word_freed[spot.shard][spot.bank][spot.bucket][word], view, accept_cycle)) begin
+            spot.word = word;
+          end
+        end
+        return spot;
+      end
+      spot.pair = OVERFLOW_PAIR;
+      spot.bank = 0;
+      spot.bucket = 0;
+      for (int word = OVERFLOW_COUNT - 1; word >= 0; word--) begin
+        if (is_free(overflow_state[spot.shard][word], overflow_freed[spot.shard][word], view, accept_cycle)) begin
+          spot.word = word;
         end
       end
-      if (entry.word >= 0) begin
-        word_state[shard][bank][bucket][entry.word] = WORD_LIVE;
-        word_page[shard][bank][bucket][entry.word] = page;
+      return spot;
+    endfunction
+
+    function bit would_be_full(logic [39:0] page);
+      spot_t spot;
+      spot = find_spot(page, VIEW_ANSWERED, 0);
+      return spot.word < 0;
+    endfunction
+
+    function void occupy(spot_t spot, logic [39:0] page, int state);
+      if (spot.pair == OVERFLOW_PAIR) begin
+        overflow_state[spot.shard][spot.word] = state;
+        overflow_page[spot.shard][spot.word] = page;
+        overflow_freed[spot.shard][spot.word] = -1;
+      end else begin
+        word_state[spot.shard][spot.bank][spot.bucket][spot.word] = state;
+        word_page[spot.shard][spot.bank][spot.bucket][spot.word] = page;
+        word_freed[spot.shard][spot.bank][spot.bucket][spot.word] = -1;
       end
     endfunction
 
-    function void unplace(page_t entry);
-      if (entry.word >= 0) begin
-        word_state[entry.shard][entry.bank][entry.bucket][entry.word] = WORD_DELETED;
+    function spot_t spot_of(page_t entry);
+      spot_t spot;
+      spot.shard = entry.shard;
+      spot.pair = entry.pair;
+      spot.bank = entry.bank;
+      spot.bucket = entry.bucket;
+      spot.word = entry.word;
+      return spot;
+    endfunction
+
+    // A delete taken: the word stays live until the delete is answered
+    function void start_free(spot_t spot, longint accept_cycle);
+      if (spot.pair == OVERFLOW_PAIR) begin
+        overflow_freed[spot.shard][spot.word] = accept_cycle;
+      end else begin
+        word_freed[spot.shard][spot.bank][spot.bucket][spot.word] = accept_cycle;
       end
+    endfunction
+
+    // A delete answered. A miss placed meanwhile may have taken the word,
+    // and a reset may have cleared it, so only the deleted page's own word
+    // changes. A bucket word becomes deleted and an overflow word empty.
+    function void finish_free(spot_t spot, logic [39:0] page, int from_generation);
+      if (from_generation != generation) begin
+        return;
+      end
+      if (spot.pair == OVERFLOW_PAIR) begin
+        if (is_live(overflow_state[spot.shard][spot.word]) && overflow_page[spot.shard][spot.word] == page) begin
+          overflow_state[spot.shard][spot.word] = WORD_EMPTY;
+        end
+      end else begin
+        if (is_live(word_state[spot.shard][spot.bank][spot.bucket][spot.word]) && word_page[spot.shard][spot.bank][spot.bucket][spot.word] == page) begin
+          word_state[spot.shard][spot.bank][spot.bucket][spot.word] = WORD_DELETED;
+        end
+      end
+    endfunction
+
+    function void set_word_state(page_t entry, logic [39:0] page, int state);
+      spot_t spot;
+      spot = spot_of(entry);
+      if (spot.pair == OVERFLOW_PAIR) begin
+        if (overflow_page[spot.shard][spot.word] == page && is_live(overflow_state[spot.shard][spot.word])) begin
+          overflow_state[spot.shard][spot.word] = state;
+        end
+      end else if (word_page[spot.shard][spot.bank][spot.bucket][spot.word] == page && is_live(word_state[spot.shard][spot.bank][spot.bucket][spot.word])) begin
+        word_state[spot.shard][spot.bank][spot.bucket][spot.word] = state;
+      end
+    endfunction
+
+    // Empty bucket words of a shard; overflow words are not counted
+    function int empty_words(int shard);
+      int count;
+      count = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int bucket = 0; bucket < 256; bucket++) begin
+          for (int word = 0; word < 4; word++) begin
+            if (word_state[shard][bank][bucket][word] == WORD_EMPTY) begin
+              count++;
+            end
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    function int overflow_in_use(int shard);
+      int count;
+      count = 0;
+      for (int word = 0; word < OVERFLOW_COUNT; word++) begin
+        if (is_live(overflow_state[shard][word])) begin
+          count++;
+        end
+      end
+      return count;
     endfunction
 
     // Pair in which a mapped page is found
@@ -463,6 +610,8 @@ package pht_ref_model;
       expected.may_discard = 1'b0;
       expected.unchecked = 1'b0;
       expected.frees_frame = 1'b0;
+      expected.spot = '{default: -1};
+      expected.generation = generation;
 
       // Requests on one page take effect in order, so one behind an
       // unresolved miss or insert is judged once that one is known.
@@ -535,6 +684,8 @@ package pht_ref_model;
               expected.status = ST_PINNED;
             end else if (pages[page].state == PAGE_VALID) begin
               expected.frees_frame = 1'b1;
+              expected.spot = spot_of(pages[page]);
+              start_free(expected.spot, cycle);
               remove_page(page);
               deletes_in_flight++;
             end else begin
@@ -564,29 +715,40 @@ package pht_ref_model;
     endfunction
 
     function void remove_page(logic [39:0] page);
-      unplace(pages[page]);
       free_frame(pages[page].frame);
       list_remove(page);
       pages.delete(page);
       live_count--;
     endfunction
 
-    function string add_page(logic [39:0] page, logic [12:0] frame, page_state_e state, int pin, longint fetch_id);
+    // A miss falls back to every word with a delete taken, because it may
+    // have waited for a frame past such a delete.
+    function string add_page(logic [39:0] page, logic [12:0] frame, page_state_e state, int pin, longint fetch_id, bit by_miss, longint accept_cycle);
       page_t entry;
+      spot_t spot;
       string message;
       message = take_frame(frame, page);
       if (message != "") begin
         return message;
       end
-      if (would_be_full(page)) begin
-        return $sformatf("page 0x%010h got an entry although its last searched pair has no free word", page);
+      spot = find_spot(page, by_miss ? VIEW_MISS : VIEW_ANSWERED, accept_cycle);
+      if (spot.word < 0 && by_miss) begin
+        spot = find_spot(page, VIEW_ANY, accept_cycle);
       end
+      if (spot.word < 0) begin
+        return $sformatf("page 0x%010h got an entry although its last searched pair (pair %0d) and the overflow words have no free word", page, search_pair(page));
+      end
+      occupy(spot, page, (state == PAGE_PENDING) ? WORD_PENDING : WORD_VALID);
       entry.state = state;
       entry.frame = frame;
       entry.pin = pin;
       entry.fetch_id = fetch_id;
       entry.busy = 1'b0;
-      place(page, entry);
+      entry.shard = spot.shard;
+      entry.pair = spot.pair;
+      entry.bank = spot.bank;
+      entry.bucket = spot.bucket;
+      entry.word = spot.word;
       pages[page] = entry;
       list_add(page);
       live_count++;
@@ -610,6 +772,8 @@ package pht_ref_model;
       expected.may_discard = 1'b1;
       expected.unchecked = 1'b1;
       expected.frees_frame = 1'b0;
+      expected.spot = '{default: -1};
+      expected.generation = generation;
       outstanding[tag] = expected;
     endfunction
 
@@ -659,7 +823,7 @@ package pht_ref_model;
       allocation = allocations[page];
       allocations.delete(page);
       unresolved_count--;
-      message = add_page(page, frame, PAGE_PENDING, 1, fetch_id);
+      message = add_page(page, frame, PAGE_PENDING, 1, fetch_id, 1'b1, allocation.accept_cycle);
       if (message != "") begin
         return message;
       end
@@ -705,6 +869,7 @@ package pht_ref_model;
           if (pages.exists(page)) begin
             if (pages[page].fetch_id == fetch_id && pages[page].state == PAGE_PENDING) begin
               pages[page].state = PAGE_FILLING;
+              set_word_state(pages[page], page, WORD_VALID);
             end
           end
           return 1'b0;
@@ -775,6 +940,7 @@ package pht_ref_model;
         EXPECT_FIXED: begin
           if (expected.frees_frame) begin
             deletes_in_flight--;
+            finish_free(expected.spot, expected.page, expected.generation);
           end
           if (status != expected.status || frame != expected.frame) begin
             return $sformatf("%s: expected status %0d frame %0d, got status %0d frame %0d", request, expected.status, expected.frame, status, frame);
@@ -811,6 +977,9 @@ package pht_ref_model;
             if (!fill_done(expected.fetch_id, cycle)) begin
               return $sformatf("%s: delete of a pending entry returned OK before its fill", request);
             end
+            expected.spot = spot_of(pages[expected.page]);
+            start_free(expected.spot, expected.accept_cycle);
+            finish_free(expected.spot, expected.page, generation);
             remove_page(expected.page);
           end else if (!(status == ST_PINNED && frame == expected.frame)) begin
             return $sformatf("%s: expected OK or PINNED with frame %0d, got status %0d frame %0d", request, expected.frame, status, frame);
@@ -832,7 +1001,7 @@ package pht_ref_model;
       if (status == ST_OK && expected.op == OP_INSERT) begin
         allocations.delete(page);
         unresolved_count--;
-        message = add_page(page, frame, PAGE_VALID, 1, 0);
+        message = add_page(page, frame, PAGE_VALID, 1, 0, 1'b0, allocation.accept_cycle);
         if (message != "") begin
           return message;
         end
@@ -845,7 +1014,7 @@ package pht_ref_model;
         message = $sformatf("status %0d must carry frame 0, got %0d", status, frame);
       end else if (status == ST_FULL) begin
         if (!would_be_full(page)) begin
-          message = $sformatf("FULL, but the last searched pair (pair %0d) has a free word", search_pair(page));
+          message = $sformatf("FULL, but the last searched pair (pair %0d) or an overflow word is free", search_pair(page));
         end
       end else if (status == ST_NO_FRAME) begin
         if (last_pool_empty_cycle < expected.accept_cycle) begin

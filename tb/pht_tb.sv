@@ -1658,7 +1658,7 @@ module pht_tb;
     int latency;
     idle(30);
     tag = send(OP_LOOKUP, page, 0);
-    if (pair == 0) begin
+    if (pair == 0 || pair == OVERFLOW_PAIR) begin
       tag_latency_exact[tag] = HIT_LATENCY_HOME;
     end else begin
       tag_latency_limit[tag] = HIT_LATENCY_LIMIT;
@@ -3004,8 +3004,7 @@ module pht_tb;
     logic [39:0] by_shard[SHARD_COUNT][$];
     logic [39:0] page;
     logic [21:0] tag;
-    int latency_max[PROBE_PAIRS];
-    int pair_count[PROBE_PAIRS];
+    int pair_count[PROBE_PAIRS + 1];
     longint due;
     int remaining;
 
@@ -3033,8 +3032,7 @@ module pht_tb;
     for (int i = 0; i < FRAME_COUNT; i++) begin
       by_shard[hash_shard(fill_page(i))].push_back(fill_page(i));
     end
-    for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
-      latency_max[pair] = 0;
+    for (int pair = 0; pair <= PROBE_PAIRS; pair++) begin
       pair_count[pair] = 0;
     end
     idle(100);
@@ -3057,7 +3055,8 @@ module pht_tb;
       end
     end
     drain(2000);
-    $display("fill table: lookups by placement pair %0d / %0d / %0d, all hits within %0d cycles", pair_count[0], pair_count[1], pair_count[2], HIT_LATENCY_LIMIT);
+    $display("fill table: lookups by placement pair %0d / %0d / %0d and %0d in overflow words, all hits within %0d cycles",
+             pair_count[0], pair_count[1], pair_count[2], pair_count[OVERFLOW_PAIR], HIT_LATENCY_LIMIT);
   endtask
 
   // ==========================================================================
