@@ -217,7 +217,8 @@ module pht_tb;
 
   typedef enum int {
     PROFILE_WORKLOAD,
-    PROFILE_RANDOM
+    PROFILE_RANDOM,
+    PROFILE_CHURN
   } profile_e;
 
   request_t    request_queue[$];
@@ -252,6 +253,7 @@ module pht_tb;
   int          weight_lookup;
   int          weight_unpin;
   int          weight_delete;
+  int          churn_target;
   bit          shard_allowed[SHARD_COUNT];
   int          next_shard;
   logic [39:0] pool[SHARD_COUNT][$];
@@ -449,6 +451,23 @@ module pht_tb;
       op = OP_INSERT;
       page = fresh_page(shard);
       return 1'b1;
+    end
+
+    // Inserts of new pages up to a number of entries per shard, then unpins
+    // and deletes of random entries, in turn over the shards
+    if (traffic_profile == PROFILE_CHURN) begin
+      shard = next_shard;
+      if (model.live_pages[shard].size() < churn_target) begin
+        op = OP_INSERT;
+        page = fresh_page(shard);
+        return 1'b1;
+      end
+      if (pick_live(shard, 1'b0, candidate)) begin
+        op = (model.pin_of(candidate) > 0) ? OP_UNPIN : OP_DELETE;
+        page = candidate;
+        return 1'b1;
+      end
+      return 1'b0;
     end
 
     // Random traffic over a small pool of pages per shard
@@ -725,7 +744,7 @@ module pht_tb;
       end
       if (present_from_queue) begin
         void'(request_queue.pop_front());
-      end else if (traffic_profile == PROFILE_WORKLOAD) begin
+      end else if (traffic_profile == PROFILE_WORKLOAD || traffic_profile == PROFILE_CHURN) begin
         next_shard = (next_shard + 1) % SHARD_COUNT;
       end
       present_valid = 1'b0;
@@ -1609,13 +1628,10 @@ module pht_tb;
   // Test: workload
   // ==========================================================================
 
-  task automatic test_workload();
-    longint window_start;
-    longint window_responses;
-    longint window_cycles;
-    longint figure;
+  localparam int WORKLOAD_WARM_UP = 2000;
+  localparam int WORKLOAD_WINDOW  = 5000;
 
-    set_quiet_ports();
+  function automatic void set_workload_traffic();
     traffic_profile = PROFILE_WORKLOAD;
     offer_permille = 1000;
     weight_miss = 100;
@@ -1626,23 +1642,40 @@ module pht_tb;
     for (int shard = 0; shard < SHARD_COUNT; shard++) begin
       shard_allowed[shard] = 1'b1;
     end
+  endfunction
+
+  // Responses per 1,000 cycles in a window after the warm-up
+  task automatic workload_window(output longint figure, output longint window_responses, output longint window_accepts);
+    longint window_start;
+    longint accepts_start;
+    traffic_on = 1'b1;
+    idle(WORKLOAD_WARM_UP);
+    window_start = response_count;
+    accepts_start = accept_count;
+    idle(WORKLOAD_WINDOW);
+    window_responses = response_count - window_start;
+    window_accepts = accept_count - accepts_start;
+    traffic_on = 1'b0;
+    drain(3000);
+    figure = 1000 * window_responses / WORKLOAD_WINDOW;
+  endtask
+
+  task automatic test_workload();
+    longint window_responses;
+    longint window_accepts;
+    longint figure;
+
+    set_quiet_ports();
+    set_workload_traffic();
     clear_fill_drops();
 
     // Steady state after 2,000 cycles of traffic
     begin_case("sustained traffic at one request per cycle");
-    traffic_on = 1'b1;
-    idle(2000);
-    window_start = response_count;
-    window_cycles = 5000;
-    idle(int'(window_cycles));
-    window_responses = response_count - window_start;
-    traffic_on = 1'b0;
-    drain(3000);
+    workload_window(figure, window_responses, window_accepts);
     check_fill_drops("FILL_DROPS after the workload");
 
-    figure = 1000 * window_responses / window_cycles;
     $display("workload: %0d requests, %0d responses in a window of %0d cycles, %0d misses, peak %0d fetches outstanding, %0d stall cycles",
-             accept_count, window_responses, window_cycles, fetch_count, model.fetches_open_peak, stall_count);
+             accept_count, window_responses, WORKLOAD_WINDOW, fetch_count, model.fetches_open_peak, stall_count);
     $display("FIGURE ops_per_kcycle %0d", figure);
     if (figure < 1000) begin
       fail($sformatf("workload throughput %0d responses per 1,000 cycles, required 1000", figure));
@@ -3060,6 +3093,208 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Test: fill random
+  // ==========================================================================
+
+  // Inserts two cycles apart, so that the grants keep every stock filled
+  // and no insert waits for a frame. Lookups three cycles apart in turn over
+  // the shards meet no other operation in their shard, and their responses
+  // never meet at the merge.
+  localparam int FILL_INSERT_SPACING = 2;
+  localparam int FILL_LOOKUP_SPACING = 3;
+
+  task automatic test_fill_random();
+    logic [39:0] pages[$];
+    logic [39:0] by_shard[SHARD_COUNT][$];
+    logic [21:0] tags[$];
+    logic [39:0] page;
+    logic [21:0] tag;
+    bit          seen[logic [39:0]];
+    longint unsigned page_state;
+    longint      due;
+    int          pair_count[PROBE_PAIRS + 1];
+    int          overflow_count[SHARD_COUNT];
+    int          latency;
+    int          remaining;
+    int          refused;
+
+    set_quiet_ports();
+
+    // Distinct uniformly random page IDs of the seed
+    begin_case("6,144 inserts of distinct random pages");
+    page_state = 64'hF111_0000 + longint'(seed) * 64'h1_0000_0001;
+    while (pages.size() < FRAME_COUNT) begin
+      page = 40'(splitmix(page_state));
+      if (!seen.exists(page)) begin
+        seen[page] = 1'b1;
+        page_issued[page] = 1'b1;
+        pages.push_back(page);
+      end
+    end
+    due = cycle + 4;
+    foreach (pages[i]) begin
+      while (request_queue.size() > 64) begin
+        @(negedge clk);
+      end
+      if (due < cycle + 2) begin
+        due = cycle + 2;
+      end
+      tags.push_back(send(OP_INSERT, pages[i], due));
+      due = due + FILL_INSERT_SPACING;
+    end
+    drain(4000);
+    refused = 0;
+    foreach (tags[i]) begin
+      if (tag_response_status[tags[i]] != ST_OK) begin
+        if (refused == 0) begin
+          $display("fill random: first refused insert is number %0d, page 0x%010h, status %0d", i, pages[i], tag_response_status[tags[i]]);
+        end
+        refused++;
+      end
+    end
+    for (int pair = 0; pair <= PROBE_PAIRS; pair++) begin
+      pair_count[pair] = 0;
+    end
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      overflow_count[shard] = model.overflow_in_use(shard);
+    end
+    foreach (pages[i]) begin
+      if (model.is_mapped(pages[i])) begin
+        pair_count[model.pair_of(pages[i])]++;
+      end
+    end
+    $display("fill random: seed %0d, %0d inserts OK, %0d FULL, %0d NO_FRAME; entries by pair %0d / %0d / %0d, %0d in overflow words (%0d / %0d / %0d / %0d by shard)",
+             seed, FRAME_COUNT - refused, status_count[OP_INSERT][ST_FULL], status_count[OP_INSERT][ST_NO_FRAME],
+             pair_count[0], pair_count[1], pair_count[2], pair_count[OVERFLOW_PAIR],
+             overflow_count[0], overflow_count[1], overflow_count[2], overflow_count[3]);
+    $display("FIGURE fill_random_overflow_entries %0d", pair_count[OVERFLOW_PAIR]);
+    check(refused == 0, $sformatf("%0d of %0d inserts refused (%0d FULL, %0d NO_FRAME)", refused, FRAME_COUNT,
+                                  status_count[OP_INSERT][ST_FULL], status_count[OP_INSERT][ST_NO_FRAME]));
+    check(pair_count[OVERFLOW_PAIR] > 0, $sformatf("seed %0d placed no page in an overflow word, so the fill does not test them", seed));
+
+    // Every hit at its latency: home pair and overflow words 9 cycles,
+    // second pair 10 and third pair 11
+    begin_case("lookup of every page without contention");
+    foreach (pages[i]) begin
+      by_shard[hash_shard(pages[i])].push_back(pages[i]);
+    end
+    idle(100);
+    due = cycle + 4;
+    remaining = FRAME_COUNT;
+    while (remaining > 0) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        if (by_shard[shard].size() > 0) begin
+          page = by_shard[shard].pop_front();
+          tag = send(OP_LOOKUP, page, due);
+          latency = (model.pair_of(page) == OVERFLOW_PAIR) ? HIT_LATENCY_HOME : HIT_LATENCY_HOME + model.pair_of(page);
+          check(latency <= HIT_LATENCY_LIMIT, "hit latency above the bound");
+          tag_latency_exact[tag] = latency;
+          due = due + FILL_LOOKUP_SPACING;
+          remaining--;
+        end
+      end
+      while (request_queue.size() > 32) begin
+        @(negedge clk);
+      end
+    end
+    drain(2000);
+    $display("fill random: %0d hits, each at 9 cycles in its home pair or an overflow word, 10 in the second pair and 11 in the third",
+             FRAME_COUNT);
+  endtask
+
+  // ==========================================================================
+  // Test: churn
+  // ==========================================================================
+
+  // Entries per shard during the churn: below the frames of the engine,
+  // and high enough that most buckets fill up now and then
+  localparam int CHURN_ENTRIES  = 1400;
+  localparam int CHURN_REPORT   = 8192;
+  localparam int CHURN_CYCLES   = 600000;
+
+  function automatic string empty_word_text();
+    string text;
+    text = "";
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      text = {text, $sformatf("%s%0d", (shard == 0) ? "" : " / ", model.empty_words(shard))};
+    end
+    return text;
+  endfunction
+
+  function automatic int empty_word_total();
+    int total;
+    total = 0;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      total += model.empty_words(shard);
+    end
+    return total;
+  endfunction
+
+  function automatic int overflow_total();
+    int total;
+    total = 0;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      total += model.overflow_in_use(shard);
+    end
+    return total;
+  endfunction
+
+  task automatic test_churn();
+    longint start_cycle;
+    longint start_accepts;
+    longint churn_ops;
+    longint churn_cycles;
+    longint window_responses;
+    longint window_accepts;
+    longint figure;
+
+    set_quiet_ports();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      shard_allowed[shard] = 1'b1;
+    end
+    traffic_profile = PROFILE_CHURN;
+    churn_target = CHURN_ENTRIES;
+    offer_permille = 1000;
+
+    // Inserts and deletes until no bucket word is empty
+    begin_case("inserts and deletes until no empty word is left");
+    start_cycle = cycle;
+    start_accepts = accept_count;
+    traffic_on = 1'b1;
+    while (empty_word_total() > 0) begin
+      idle(256);
+      if ((cycle - start_cycle) % CHURN_REPORT < 256) begin
+        $display("churn: cycle %0d, %0d operations, %0d entries, empty words by shard %s",
+                 cycle - start_cycle, accept_count - start_accepts, model.live_count, empty_word_text());
+      end
+      if (cycle - start_cycle > CHURN_CYCLES) begin
+        fail($sformatf("%0d empty words left after %0d cycles of churn (%s by shard)", empty_word_total(), CHURN_CYCLES, empty_word_text()));
+      end
+    end
+    churn_ops = accept_count - start_accepts;
+    churn_cycles = cycle - start_cycle;
+    traffic_on = 1'b0;
+    drain(3000);
+    $display("churn: no empty word left after %0d operations in %0d cycles (%0d inserts OK, %0d FULL, %0d deletes OK), %0d entries, %0d in overflow words",
+             churn_ops, churn_cycles, status_count[OP_INSERT][ST_OK], status_count[OP_INSERT][ST_FULL],
+             status_count[OP_DELETE][ST_OK], model.live_count, overflow_total());
+    $display("FIGURE churn_operations %0d", churn_ops);
+    $display("FIGURE churn_cycles %0d", churn_cycles);
+
+    // Workload on the churned table, where every miss and insert searches
+    // all three pairs
+    begin_case("workload on a table without empty words");
+    set_workload_traffic();
+    workload_window(figure, window_responses, window_accepts);
+    $display("churn: %0d responses and %0d requests in a window of %0d cycles, %0d misses, %0d stall cycles, %0d entries, %0d in overflow words",
+             window_responses, window_accepts, WORKLOAD_WINDOW, fetch_count, stall_count, model.live_count, overflow_total());
+    $display("FIGURE churn_ops_per_kcycle %0d", figure);
+    if (figure < 1000) begin
+      fail($sformatf("throughput on the churned table %0d responses per 1,000 cycles, required 1000", figure));
+    end
+  endtask
+
+  // ==========================================================================
   // Test: conflict
   // ==========================================================================
 
@@ -3678,6 +3913,7 @@ module pht_tb;
       "resets":      watchdog_cycles = 120000;
       "fill_race":   watchdog_cycles = 150000;
       "pin_limit":   watchdog_cycles = 100000;
+      "churn":       watchdog_cycles = 800000;
       "mbist":       watchdog_cycles = 60000;
       "mbist_fault": watchdog_cycles = 60000;
       default:       watchdog_cycles = 60000;
@@ -3735,6 +3971,7 @@ module pht_tb;
     weight_lookup = 0;
     weight_unpin = 0;
     weight_delete = 0;
+    churn_target = 0;
     for (int op_index = 0; op_index < 4; op_index++) begin
       for (int status_index = 0; status_index < 8; status_index++) begin
         status_count[op_index][status_index] = 0;
@@ -3801,6 +4038,8 @@ module pht_tb;
       "pin_limit":   test_pin_limit();
       "fill_table":  test_fill_table();
       "conflict":    test_conflict();
+      "churn":       test_churn();
+      "fill_random": test_fill_random();
       "resets":      test_resets();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist();
