@@ -3097,9 +3097,10 @@ module pht_tb;
   // ==========================================================================
 
   // Inserts two cycles apart, so that the grants keep every stock filled
-  // and no insert waits for a frame. Lookups three cycles apart in turn over
-  // the shards meet no other operation in their shard, and their responses
-  // never meet at the merge.
+  // and no insert waits for a frame. Lookups take slots three cycles apart
+  // in turn over the shards, and a shard with no page left leaves its slot
+  // empty. A lookup then meets no other operation in its shard, and no two
+  // responses meet at the merge.
   localparam int FILL_INSERT_SPACING = 2;
   localparam int FILL_LOOKUP_SPACING = 3;
 
@@ -3189,9 +3190,9 @@ module pht_tb;
           latency = (model.pair_of(page) == OVERFLOW_PAIR) ? HIT_LATENCY_HOME : HIT_LATENCY_HOME + model.pair_of(page);
           check(latency <= HIT_LATENCY_LIMIT, "hit latency above the bound");
           tag_latency_exact[tag] = latency;
-          due = due + FILL_LOOKUP_SPACING;
           remaining--;
         end
+        due = due + FILL_LOOKUP_SPACING;
       end
       while (request_queue.size() > 32) begin
         @(negedge clk);
