@@ -36,6 +36,13 @@ module pht_shard_tb;
   localparam logic [21:0] TAG_STEP   = 22'h2C9277;
   localparam logic [15:0] SHARD_NODE = 16'h0002;
 
+  // A package whose word position has a bit above bank, bucket and word
+  // belongs to an RTL with overflow words, and that bit marks them
+  localparam int POSITION_W     = $bits(position_t);
+  localparam bit HAS_OVERFLOW   = POSITION_W > 1 + 8 + 2;
+  localparam int OVERFLOW_SLOTS = 4;
+  localparam int OVERFLOW_COUNT = HAS_OVERFLOW ? OVERFLOW_SLOTS : 0;
+
   // ==========================================================================
   // Ports of the shard
   // ==========================================================================
@@ -182,20 +189,42 @@ module pht_shard_tb;
   } search_t;
 
   table_word_t table_model [2][256][4];
+  table_word_t overflow_model [OVERFLOW_SLOTS];
+
+  function automatic bit is_overflow(position_t where);
+    return HAS_OVERFLOW && where[POSITION_W - 1];
+  endfunction
 
   function automatic table_word_t word_at(position_t where);
+    if (is_overflow(where)) begin
+      return overflow_model[where.word];
+    end
     return table_model[where.bank][where.bucket][where.word];
   endfunction
 
   function automatic void set_word(position_t where, table_word_t word);
-    table_model[where.bank][where.bucket][where.word] = word;
+    if (is_overflow(where)) begin
+      overflow_model[where.word] = word;
+    end else begin
+      table_model[where.bank][where.bucket][where.word] = word;
+    end
   endfunction
 
   function automatic position_t make_position(int bank, logic [7:0] bucket, int word);
     position_t where;
+    where        = '0;
     where.bank   = 1'(bank);
     where.bucket = bucket;
     where.word   = 2'(word);
+    return where;
+  endfunction
+
+  // Overflow word i: overflow bit set, bank 0, bucket 0, word i
+  function automatic position_t overflow_position(int word);
+    position_t where;
+    where                 = '0;
+    where.word            = 2'(word);
+    where[POSITION_W - 1] = 1'b1;
     return where;
   endfunction
 
@@ -206,6 +235,9 @@ module pht_shard_tb;
           table_model[bank][bucket][word] = '0;
         end
       end
+    end
+    for (int word = 0; word < OVERFLOW_SLOTS; word++) begin
+      overflow_model[word] = '0;
     end
   endfunction
 
@@ -227,6 +259,22 @@ module pht_shard_tb;
     result.full  = 1'b0;
     result.pair  = 0;
     result.where = '0;
+
+    // Every pass compares the overflow words, so the first one finds them
+    match_count = 0;
+    for (int w = 0; w < OVERFLOW_COUNT; w++) begin
+      if (is_live(overflow_model[w]) && overflow_model[w].page == page) begin
+        match_count++;
+        result.found = 1'b1;
+        result.where = overflow_position(w);
+      end
+    end
+    if (match_count > 1) begin
+      fail($sformatf("reference overflow words hold page 0x%010h twice", page));
+    end
+    if (result.found) begin
+      return result;
+    end
     for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
       bucket[0] = bucket0 + 8'(pair);
       bucket[1] = bucket1 + 8'(pair);
@@ -267,7 +315,12 @@ module pht_shard_tb;
     end
     bank = (free_count[0] >= free_count[1]) ? 0 : 1;
     if (free_count[bank] == 0) begin
-      result.full = 1'b1;
+      for (int w = OVERFLOW_COUNT - 1; w >= 0; w--) begin
+        if (overflow_model[w].state == ENTRY_EMPTY) begin
+          result.where = overflow_position(w);
+        end
+      end
+      result.full = !is_overflow(result.where);
       return result;
     end
     for (int w = 3; w >= 0; w--) begin
@@ -367,6 +420,7 @@ module pht_shard_tb;
   int           recall_status_count [2];
   int           quiet_checks;
   int           peak_outstanding;
+  longint       page_latency [logic [39:0]];
 
   function automatic logic [21:0] new_tag();
     tag_index++;
@@ -447,6 +501,7 @@ module pht_shard_tb;
     end
     request = outstanding[lane.tag];
     outstanding.delete(lane.tag);
+    page_latency[request.page] = cycle - request.sent_cycle;
     text = $sformatf("%s of page 0x%010h (buckets %0d, %0d, tag 0x%06h, sent at cycle %0d)",
                      op_name(request.op), request.page, request.bucket0, request.bucket1, lane.tag, request.sent_cycle);
 
@@ -502,7 +557,7 @@ module pht_shard_tb;
         if (!result.found) begin
           status = ST_NOT_FOUND;
         end else if (word.state == ENTRY_VALID && word.pin == '0) begin
-          new_word.state = ENTRY_DELETED;
+          new_word.state = is_overflow(result.where) ? ENTRY_EMPTY : ENTRY_DELETED;
           write = 1'b1;
         end else begin
           status = ST_PINNED;
@@ -772,11 +827,19 @@ module pht_shard_tb;
         end
       end
     end
+    for (int w = 0; w < OVERFLOW_COUNT; w++) begin
+      if (is_live(overflow_model[w])) begin
+        candidates.push_back(overflow_position(w));
+      end
+    end
     fill.kind = SIDE_FILL;
     fill.due  = cycle;
     pick = rand_below(4);
     if (candidates.size() == 0 || pick == 0) begin
       fill.where = make_position(rand_below(2), (chance(500) ? hot_base0 : hot_base1) + 8'(rand_below(5)), rand_below(4));
+      if (OVERFLOW_COUNT > 0 && chance(200)) begin
+        fill.where = overflow_position(rand_below(OVERFLOW_COUNT));
+      end
       fill.frame = 13'(rand_below(FRAME_COUNT));
       return fill;
     end
@@ -891,7 +954,7 @@ module pht_shard_tb;
     side.select   = 4'b0001;
     side.kind     = SIDE_GRANT;
     side.frame    = new_frame();
-    side.position = position_t'(11'(splitmix()));
+    side.position = position_t'(POSITION_W'(splitmix()));
     bus_in_side   = BUS_SIDE_W'(side);
     stock_model.push_back('{frame: side.frame, granted_cycle: cycle});
     granted_count++;
@@ -1337,6 +1400,12 @@ module pht_shard_tb;
         end
       end
     end
+    // Any home pair finds an overflow word
+    for (int w = 0; w < OVERFLOW_COUNT; w++) begin
+      if (is_live(overflow_model[w])) begin
+        host_plan.push_back(make_op(OP_INSERT, overflow_model[w].page, 8'(rand_below(256)), 8'(rand_below(256))));
+      end
+    end
     for (int i = 0; i < HOT_PAGES; i++) begin
       host_plan.push_back(make_op(OP_UNPIN, hot_page[i], hot_bucket0[i], hot_bucket1[i]));
     end
@@ -1572,6 +1641,172 @@ module pht_shard_tb;
   endtask
 
   // ==========================================================================
+  // Overflow words
+  // ==========================================================================
+
+  localparam int PAIR_WORDS  = 8;
+  localparam int SPARE_PAGES = OVERFLOW_SLOTS + 2;
+
+  function automatic host_op_t overflow_op(logic [1:0] op, int group, int index, logic [7:0] bucket0, logic [7:0] bucket1);
+    return make_op(op, {8'hC4, 8'(group), 8'(index), 16'(splitmix())}, bucket0, bucket1);
+  endfunction
+
+  // One operation alone, and the cycles from its send to its message
+  task automatic alone(host_op_t request, string what, output longint latency);
+    host_plan.push_back(request);
+    wait_quiet(what);
+    quiet_check(what);
+    latency = page_latency[request.page];
+  endtask
+
+  function automatic position_t where_of(host_op_t request);
+    search_t result;
+    result = search(request.page, request.bucket0, request.bucket1);
+    check(result.found, $sformatf("page 0x%010h has no entry in the reference table", request.page));
+    return result.where;
+  endfunction
+
+  // Unpins down to pin 0, then a delete
+  task automatic remove_entry(host_op_t request, string what);
+    int pin;
+    pin = int'(word_at(where_of(request)).pin);
+    repeat (pin) begin
+      host_plan.push_back(with_op(request, OP_UNPIN));
+    end
+    host_plan.push_back(with_op(request, OP_DELETE));
+    wait_quiet(what);
+    quiet_check(what);
+  endtask
+
+  task automatic test_overflow();
+    host_op_t   filler [3 * PAIR_WORDS];
+    host_op_t   spare [SPARE_PAGES];
+    host_op_t   late;
+    position_t  where;
+    logic [7:0] bucket0;
+    logic [7:0] bucket1;
+    longint     home_latency;
+    longint     latency;
+    longint     pair_latency [PROBE_PAIRS];
+    int         full_before;
+    int         park_before;
+
+    check(HAS_OVERFLOW, "position_t has no overflow bit, so this RTL has no overflow words to test");
+    set_quiet_policy();
+    grant_mode     = GRANT_PLENTY;
+    issue_permille = 1000;
+    bucket0        = hot_base0 + 8'd120;
+    bucket1        = hot_base1 + 8'd120;
+
+    // Home pair and the next two pairs filled from one home pair
+    begin_case("three pairs filled from one home pair");
+    for (int i = 0; i < 3 * PAIR_WORDS; i++) begin
+      filler[i] = overflow_op(OP_INSERT, 0, i, bucket0, bucket1);
+      host_plan.push_back(filler[i]);
+    end
+    wait_quiet("three pairs filled");
+    quiet_check("three pairs filled");
+    for (int i = 0; i < 3 * PAIR_WORDS; i++) begin
+      where = where_of(filler[i]);
+      check(!is_overflow(where) && where.bucket == (where.bank ? bucket1 : bucket0) + 8'(i / PAIR_WORDS),
+            $sformatf("filler page %0d not placed in pair %0d", i, i / PAIR_WORDS));
+    end
+
+    // Two misses and two inserts take the overflow words in order. The
+    // misses' MISS messages carry the overflow positions.
+    begin_case("misses and inserts into the overflow words");
+    fills_on = 1'b0;
+    for (int i = 0; i < SPARE_PAGES; i++) begin
+      spare[i] = overflow_op((i % 4 < 2) ? OP_LOOKUP : OP_INSERT, 1, i, bucket0, bucket1);
+    end
+    for (int i = 0; i < OVERFLOW_SLOTS; i++) begin
+      host_plan.push_back(spare[i]);
+    end
+    wait_quiet("overflow words taken");
+    quiet_check("overflow words taken");
+    for (int i = 0; i < OVERFLOW_SLOTS; i++) begin
+      where = where_of(spare[i]);
+      check(is_overflow(where) && where.word == 2'(i), $sformatf("spare page %0d not placed in overflow word %0d", i, i));
+    end
+
+    begin_case("FULL with every overflow word in use");
+    full_before = status_count[ST_FULL];
+    for (int i = OVERFLOW_SLOTS; i < SPARE_PAGES; i++) begin
+      host_plan.push_back(spare[i]);
+    end
+    wait_quiet("FULL");
+    quiet_check("FULL");
+    check(status_count[ST_FULL] == full_before + 2, $sformatf("%0d FULL for two new pages with every word in use", status_count[ST_FULL] - full_before));
+
+    // Lookups of the pending entries park, from their own home pair and
+    // from another one, and the fill completions at overflow positions
+    // make the entries valid
+    begin_case("fill completions at overflow positions");
+    park_before = message_count[MSG_PARK];
+    host_plan.push_back(with_op(spare[0], OP_LOOKUP));
+    host_plan.push_back(make_op(OP_LOOKUP, spare[1].page, bucket0 + 8'd60, bucket1 + 8'd60));
+    wait_quiet("lookups of pending overflow entries");
+    check(message_count[MSG_PARK] == park_before + 2, "lookups of pending overflow entries did not park");
+    drain("fill completions at overflow positions");
+    for (int i = 0; i < 2; i++) begin
+      check(word_at(where_of(spare[i])).state == ENTRY_VALID, $sformatf("overflow entry %0d not valid after its fill completion", i));
+    end
+
+    // Each overflow hit as fast as a home-pair hit, from any home pair
+    begin_case("hits in overflow words");
+    set_quiet_policy();
+    grant_mode = GRANT_PLENTY;
+    for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
+      alone(with_op(filler[PAIR_WORDS * pair], OP_LOOKUP), "hit in a pair", pair_latency[pair]);
+    end
+    home_latency = pair_latency[0];
+    $display("overflow: hits in pairs 0, 1 and 2 take %0d, %0d and %0d cycles from the bus to the lane",
+             pair_latency[0], pair_latency[1], pair_latency[2]);
+    for (int i = 0; i < OVERFLOW_SLOTS; i++) begin
+      alone(with_op(spare[i], OP_LOOKUP), "overflow hit", latency);
+      check(latency == home_latency, $sformatf("overflow hit %0d took %0d cycles, a home-pair hit %0d", i, latency, home_latency));
+      alone(make_op(OP_LOOKUP, spare[i].page, bucket0 - 8'd40, bucket1 + 8'd90), "overflow hit from another pair", latency);
+      check(latency == home_latency, $sformatf("overflow hit %0d from another home pair took %0d cycles, a home-pair hit %0d", i, latency, home_latency));
+    end
+
+    // A delete empties its overflow word, and the next new entry takes it
+    begin_case("delete in an overflow word");
+    remove_entry(spare[2], "delete in overflow word 2");
+    check(overflow_model[2].state == ENTRY_EMPTY, "overflow word 2 not empty after its delete");
+    late = overflow_op(OP_LOOKUP, 2, 0, bucket0, bucket1);
+    fills_on = 1'b0;
+    alone(late, "miss into the emptied overflow word", latency);
+    where = where_of(late);
+    check(is_overflow(where) && where.word == 2'd2, "new entry did not take the emptied overflow word");
+
+    // A deleted word in the last pair is free, so the next new entry goes
+    // there and not to an overflow word
+    begin_case("delete in the last pair");
+    where = where_of(filler[2 * PAIR_WORDS + 3]);
+    remove_entry(filler[2 * PAIR_WORDS + 3], "delete in the last pair");
+    late = overflow_op(OP_LOOKUP, 2, 1, bucket0, bucket1);
+    alone(late, "miss into the deleted word", latency);
+    check(where_of(late) == where, "new entry did not take the deleted word of the last pair");
+    drain("overflow entries filled");
+
+    // The clear pulse empties the overflow words, so their pages miss at
+    // their home pair
+    phase_clear(1'b0);
+    begin_case("overflow pages after the clear");
+    set_quiet_policy();
+    grant_mode = GRANT_PLENTY;
+    for (int i = 0; i < OVERFLOW_SLOTS; i++) begin
+      host_plan.push_back(with_op(spare[i], OP_LOOKUP));
+    end
+    wait_quiet("overflow pages after the clear");
+    for (int i = 0; i < OVERFLOW_SLOTS; i++) begin
+      check(!is_overflow(where_of(spare[i])), $sformatf("spare page %0d found in an overflow word after the clear", i));
+    end
+    drain("overflow run drained");
+    sweep("table read back");
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -1685,6 +1920,7 @@ module pht_shard_tb;
       "latch": test_latch();
       "clear": test_clear();
       "ladder": test_ladder();
+      "overflow": test_overflow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
