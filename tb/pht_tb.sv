@@ -3231,13 +3231,13 @@ module pht_tb;
     return total;
   endfunction
 
-  function automatic int overflow_total();
-    int total;
-    total = 0;
-    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
-      total += model.overflow_in_use(shard);
+  function automatic string pair_text();
+    int count[PROBE_PAIRS + 1];
+    count = '{default: 0};
+    foreach (model.pages[page]) begin
+      count[model.pages[page].pair]++;
     end
-    return total;
+    return $sformatf("%0d / %0d / %0d, %0d in overflow words", count[0], count[1], count[2], count[OVERFLOW_PAIR]);
   endfunction
 
   task automatic test_churn();
@@ -3276,9 +3276,9 @@ module pht_tb;
     churn_cycles = cycle - start_cycle;
     traffic_on = 1'b0;
     drain(3000);
-    $display("churn: no empty word left after %0d operations in %0d cycles (%0d inserts OK, %0d FULL, %0d deletes OK), %0d entries, %0d in overflow words",
+    $display("churn: no empty word left after %0d operations in %0d cycles (%0d inserts OK, %0d FULL, %0d deletes OK), entries by pair %s",
              churn_ops, churn_cycles, status_count[OP_INSERT][ST_OK], status_count[OP_INSERT][ST_FULL],
-             status_count[OP_DELETE][ST_OK], model.live_count, overflow_total());
+             status_count[OP_DELETE][ST_OK], pair_text());
     $display("FIGURE churn_operations %0d", churn_ops);
     $display("FIGURE churn_cycles %0d", churn_cycles);
 
@@ -3286,9 +3286,11 @@ module pht_tb;
     // all three pairs
     begin_case("workload on a table without empty words");
     set_workload_traffic();
+    probe_clear();
     workload_window(figure, window_responses, window_accepts);
-    $display("churn: %0d responses and %0d requests in a window of %0d cycles, %0d misses, %0d stall cycles, %0d entries, %0d in overflow words",
-             window_responses, window_accepts, WORKLOAD_WINDOW, fetch_count, stall_count, model.live_count, overflow_total());
+    probe_report("churn workload, warm-up, window and drain", 0);
+    $display("churn: %0d responses and %0d requests in a window of %0d cycles, %0d misses, %0d stall cycles, entries by pair %s",
+             window_responses, window_accepts, WORKLOAD_WINDOW, fetch_count, stall_count, pair_text());
     $display("FIGURE churn_ops_per_kcycle %0d", figure);
     if (figure < 1000) begin
       fail($sformatf("throughput on the churned table %0d responses per 1,000 cycles, required 1000", figure));
