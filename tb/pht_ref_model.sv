@@ -128,8 +128,9 @@ package pht_ref_model;
     int          frames_used_count;
     int          last_new_frame;
 
-    // Table words as placed by the search rules. A freed word keeps the
-    // cycle at which its delete was taken, from then on, and -1 otherwise.
+    // Table words as placed by the search rules. Once a delete of its entry
+    // is taken, a word holds that delete's cycle in its freed field until a
+    // new entry takes it, and -1 otherwise.
     int          word_state[SHARD_COUNT][2][256][4];
     logic [39:0] word_page[SHARD_COUNT][2][256][4];
     longint      word_freed[SHARD_COUNT][2][256][4];
