@@ -376,8 +376,8 @@ package pht_ref_model;
     endfunction
 
     // New entry: in the last pair searched, the bucket with more free words,
-    // bank 0 on a tie, at its lowest free word; else the lowest empty
-    // overflow word. Word -1 means FULL.
+    // bank 0 on a tie, at its lowest free word, or the lowest empty overflow
+    // word when that pair has none. Word -1 means FULL.
     function spot_t find_spot(logic [39:0] page, view_e view, longint accept_cycle);
       spot_t spot;
       int free0;
@@ -475,7 +475,7 @@ package pht_ref_model;
       end
     endfunction
 
-    // Empty bucket words of a shard; overflow words are not counted
+    // Empty bucket words of a shard, overflow words left out
     function int empty_words(int shard);
       int count;
       count = 0;

@@ -3348,8 +3348,8 @@ module pht_tb;
     end
   endfunction
 
-  // Offered at one request per cycle; the figure is taken from the spacing
-  // of the first and last responses
+  // Requests are offered at one per cycle, and the figure comes from the
+  // spacing of the first and last responses
   task automatic conflict_case(string name, int shard);
     logic [21:0] tags[$];
     longint start;
