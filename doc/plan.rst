@@ -157,17 +157,25 @@ eight words, in one cycle.
 Every pass also compares the four overflow words, so a page held in an
 overflow word is found in its first pass. A word never returns from deleted
 to empty except by a core reset or BIST, so a search that stopped at an empty
-word stays correct. A new entry is placed in the last pair searched, in the
-bucket with more free (empty or deleted) words, bank 0 on a tie, at its
-lowest free word. If that pair has no free word, the entry takes the lowest
-empty overflow word, and only without one is the result FULL. A delete that
-removes an entry from an overflow word leaves the word empty, not deleted,
-because no search stops at an overflow word.
+word stays correct.
 
-Note that under a long run of inserts and deletes the empty words are used up
-and searches take three passes. Placement is still correct, and a hit still
-returns within 12 cycles, but misses and inserts then cost three pipeline
-slots each. Section 10 gives the throughput of such a table.
+A new entry is placed at the first free (empty or deleted) word that its
+search passed: in the first pair searched that had a free word, in the bucket
+with more free words, bank 0 on a tie, at its lowest free word. The latch
+entry keeps that position from the pass that found it. If an update writes
+that position before the operation's last pass, the position is dropped, and
+the entry is placed by the same rule in the last pair searched. If no pair
+searched had a free word, the entry takes the lowest empty overflow word, and
+only without one is the result FULL. A delete that removes an entry from an
+overflow word leaves the word empty, not deleted, because no search stops at
+an overflow word.
+
+Under a long run of inserts and deletes the empty words are used up, so a
+miss or an insert searches all three pairs before it knows that the page is
+absent. Its entry still goes back into the first pair with a deleted word,
+normally its home pair, so hits keep their latency and the pairs keep their
+capacity. Section 8 gives the fill simulation of such a table and section 10
+its throughput.
 
 An operation on another page can take effect between two passes of an
 operation. Near a full pair, the word that each of two inserts takes, and
@@ -199,12 +207,18 @@ a frame once the stock is not empty or ``pool_empty`` is set, the side queue,
 the input queue. A source from the input queue needs two free latch entries,
 so that one stays free for fill completions and recalls. A write-back cycle
 is taken instead of a read from the other sources when none is ready, or
-when fewer than four latch entries are free and a write-back is pending.
+when fewer than two latch entries are free and a write-back is pending, the
+least that keeps the input queue's source open. Entries with a pending
+write-back can thus fill the table, and each one held longer is one more
+word whose next update cancels its write-back.
 
 A next pass is always taken in the cycle after its read, and a write-back
-cycle never displaces it. An operation on a page therefore reads every pair
-at least one cycle after the operation before it on that page, and sees that
-operation's result. A replayed operation starts again at its home pair.
+cycle never displaces it, so the reads of one operation fall on alternate
+cycles. An operation on a page therefore reads in the cycle in which the
+operation before it on that page is in the update stage, and sees that
+operation's result there by its page (section 4.5), even when the result is
+written to a pair that it has already read. A replayed operation starts
+again at its home pair, and drops any position it had kept.
 
 4.4 Latch table
 ---------------
@@ -216,7 +230,8 @@ with its word position. At most one entry holds a pending write-back for any
 word position: an update that writes a position cancels the older entry's
 write-back and releases that entry, so a run of updates of one entry reads
 every cycle and writes once. An entry is released when its write-back is
-issued, or at the update stage when the operation writes nothing.
+issued, or at the update stage when the operation writes nothing or writes
+an overflow word.
 
 In a write-back cycle the lowest-numbered entry with a pending write-back
 writes its word. The memories share one write-data register, and each bank
@@ -235,6 +250,14 @@ Each of the eight words seen by the read stage is the first of these.
 The selection of 1 and 2 depends only on registers, so it is settled before
 the read data arrive, and the memory's read data pass one two-input
 multiplexer before the compare. No test cell lies on this path.
+
+The read stage also compares the page of the operation in the update stage
+with its own, wherever that operation writes. A match counts as a hit at the
+written word, and the update stage's forwarding then brings its pin and
+frame. An entry placed at a position kept from an earlier pass can land in a
+pair that a later operation on the same page has already read, and without
+this compare the later operation missed it (the pipeline model's
+counterexample in section 17).
 
 The read stage also compares the four overflow words. Each is the result of
 the operation in the update stage if that operation writes it, and otherwise
@@ -399,7 +422,28 @@ sequential, each base       1 each   0          0           0          6,144 (10
 "Overflowed" counts the fills that used an overflow word, and "most over" is
 the largest number of overflow words used in one shard of any fill.
 
-Every fill placed all 6,144 pages. Without overflow words (``--stash 0``), 758
+Every fill placed all 6,144 pages. The simulation also follows 200 of the
+random fills with 50,000 steps of churn, each deleting a random entry and
+inserting a new random page, so that the table stays at 6,144 entries and
+its empty words are used up. The results of the two placement rules are
+given in the following table.
+
+=====================================  ===============  ===============  ============  ==============
+Placement of a new entry               Inserts refused  Most in a fill   Overflow use  Home pair
+=====================================  ===============  ===============  ============  ==============
+first free word passed (section 4.2)   8,188 (0.08%)    77               4 of 4        87.5% or more
+free word of the last pair searched    264,757 (2.6%)   1,377            4 of 4        0%
+=====================================  ===============  ===============  ============  ==============
+
+Placing an entry in the last pair searched moves every entry of a churned
+table into its third pair, so that rule was replaced. Under the first-free
+rule, a table held at 6,144 entries still refuses about one insert in 1,200
+with FULL, because entries placed in later pairs stay there and crowd the
+home pairs of other pages. Eight and twelve overflow words per shard still
+refused inserts in 50,000 steps (24 and 7 at most), so more overflow words
+are no cure. The engine holds 6,144 pages after any fill from an empty or
+cleared table, and a FULL under churn leaves the table unchanged, so the
+host can evict another page and insert again. Without overflow words (``--stash 0``), 758
 of the 10,000 random fills leave one to three pages FULL, and a fourth pair
 alone still left 4 of 1,000 fills with a FULL page. A fourth pair would also
 take the slowest hit from 11 to 12 cycles, the bound itself (section 9). Four words per shard
@@ -429,8 +473,8 @@ Edge    Register                             Unit
 1       hash register                        hub hash
 2       issue register, drives the bus       hub issue
 3       input queue                          shard tap
-4       memory address and enables       shard latch stage
-5       memory samples its inputs           fakeram (synchronous read)
+4       memory address and enables           shard latch stage
+5       memory samples its inputs            fakeram (synchronous read)
 6       match, free word, read word          shard read stage
 7       latch entry and lane register        shard update stage
 8       lane queue (lane crosses shards)     hub merge
@@ -467,13 +511,39 @@ operations that write nothing (refusals, FULL)         0            1
 
 On a run of updates to one entry, each update cancels the pending write-back
 of the one before, so a single latch entry holds the entry's newest word and
-more than four entries stay free. The latch stage then takes no write-back
+more than two entries stay free. The latch stage then takes no write-back
 cycle until the run ends. Operations that write different words need one
 write cycle each, so a shard completes one in two cycles. With requests
 spread over the four shards, each shard receives a quarter of the traffic
 and uses half of its capacity. The input queues (8) and lane queues (8)
 absorb the imbalance of the hash. The workload run of the testbench measures
 the engine's figure (``bench_ops_per_kcycle``, at least 1,000).
+
+Under bucket conflicts, the limit that binds depends on how many words the
+traffic updates. The bench run ``test=conflict`` sends lookup-and-pin and
+unpin at one request per cycle to pages of one shard, checks every response
+against the reference model, and counts the hub's issue holds, the latch
+entries in use and the write-back cycles. Its results are given in the
+following table.
+
+========================================  ==========  ===========================================
+Traffic                                   Per 1,000   Limit that binds
+                                          cycles
+========================================  ==========  ===========================================
+one entry, one bucket or one pair         1,000       none
+two pairs of one shard (16 words)         702         write-back cycles of the shard's memories
+lookup-and-pin runs to one shard          934, 941    seven outstanding lookups and inserts a
+                                                      shard (section 5.1)
+the same traffic over four shards         1,000       none
+========================================  ==========  ===========================================
+
+The latch table does not bind in any of these cases. Behind the hub at most
+eight host operations are in flight in a shard, so its sixteen entries serve
+the operations in flight, the fill completions and recalls, and otherwise
+hold write-backs. With the forced write-back at fewer than four free
+entries, entries 13 to 15 were never used from the top's ports. From the
+threshold of two on, write-backs can take them, so that a run over more
+words than before keeps cancelling its write-backs.
 
 11 Resets
 =========
@@ -581,26 +651,27 @@ stable while they cross. Clock gates are used only through
 14 Floorplan
 ============
 
-The outline is a 4:1 strip of 704 x 176 um between the host link controller
-on the north edge and the memory controller on the south edge. From west to
-east it holds the hub and the four shards, in ring order, all in one
-orientation and separated by channels of 12 um. The regions are given in the
-following table.
+The outline is a 4:1 strip of 727.434 x 181.86 um (section 16.1) between
+the host link controller on the north edge and the memory controller on the
+south edge. From west to east it holds the hub and the four shards, in ring
+order, all in one orientation and separated by channels of 10.8 um. The
+regions of top run P are given in the following table.
 
-=========  ===============  ==============================================================
-Region     Size (um)        Contents
-=========  ===============  ==============================================================
-hub        224 x 176        free-frame memory upright at the west edge with its pins
-                            facing east, waiter memories beside the miss table, host
-                            input under the north pins, fetch and fill over the south
-                            pins, issue and merge at the east edge next to shard 0
-channel    12 x 176         bus and lane repeaters, four channels
-shard      108 x 176        bank 0 along the north edge, bank 1 along the south edge,
-                            pipeline and latch table in the middle band
-=========  ===============  ==============================================================
+=============  ==================  ==============================================================
+Region         Size (um)           Contents
+=============  ==================  ==============================================================
+hub            251.856 x 181.86    free-frame memory upright at the west edge with its pins
+                                   facing east, waiter memories beside the miss table, host
+                                   input under the north pins, fetch and fill over the south
+                                   pins, issue and merge at the east edge next to shard 0
+shard          108.00 x 180.90     bank 0 along the north edge, bank 1 along the south edge,
+                                   pipeline and latch table in the middle band
+channel        10.8 x 181.86       bus and lane repeaters, three channels between shards
+east strip     11.178 x 181.86     ring and bus buffers east of shard 3
+=============  ==================  ==============================================================
 
-The hub needs about 200 um of width for its memories and 2,900 um2 of cells,
-and takes the rest of the strip's length. Each bank of a shard is a row of
+The hub needs about 200 um of width for its memories and takes the rest of
+the strip's length. Each bank of a shard is a row of
 four memories (16.72 x 42.0 um each) in two facing pairs, one of each pair
 mirrored, so that each pair shares a pin channel for its BIST multiplexers
 and word compares. The middle band (92 um) holds the latch, read and update
@@ -703,20 +774,34 @@ takes the standard cells' power from the workload run's activity.
 16 Sizes and margins
 ====================
 
-The cell counts and areas are given in the following table. The cell area
-assumes 0.18 um2 per cell after scan, clock tree and repair.
+The cell counts of shard run 13 and top run P are given in the following
+table, beside the first estimates. Synthesis counts the standard cells of the
+flow's ``synth.v``, and the routed count includes the scan, clock tree and
+repair cells. Taps, fillers and macros are not counted as cells. The planned
+figure of each level is its routed count rounded up to the next thousand, and
+that of the engine is the top and four shards. The cell area is that of the
+routed standard cells.
 
-=====================  ===========  ============  ============  ==============
-Level                  Cells        Cell area     Macro area    Region area
-=====================  ===========  ============  ============  ==============
-shard                  24,000       4,300 um2     5,618 um2     19,008 um2
-top, own logic         16,000       2,900 um2     4,089 um2     39,424 um2
-engine                 112,000      20,100 um2    26,561 um2    123,904 um2
-=====================  ===========  ============  ============  ==============
+==============  ========  =========  =======  =======  =======  ==========  ==========
+Level           Estimate  Synthesis  Placed   Routed   Planned  Cell area   Macro area
+==============  ========  =========  =======  =======  =======  ==========  ==========
+shard           24,000    25,361     26,670   31,631   32,000   4,184 um2   5,618 um2
+top, own logic  16,000    33,509     32,520   40,194   41,000   5,748 um2   4,089 um2
+engine          112,000   134,953    139,200  166,718  169,000  22,485 um2  26,561 um2
+==============  ========  =========  =======  =======  =======  ==========  ==========
 
-A shard's 9,918 um2 of cells and memories at 52% utilization need
-19,073 um2, which the 108 x 176 um region gives (52.2%). The ceilings in
-``signoff/`` are twice the cell estimates.
+The counts of 25,369 and 33,516 in ``synth_cells.txt`` include the eight
+memories of a shard and the three memories and four shards of the top. A
+routed cell takes 0.132 um2 on average in the shard and 0.143 um2 in the
+top, against the 0.18 um2 first assumed. The cells of a shard therefore
+still fit the 4,300 um2 of the first estimate, while those of the top take
+twice the 2,900 um2 estimated. Section 16.1 derives the outline of the shard
+from its measured content. The counts are those of the RTL at its freeze
+(section 18), which has no overflow words (section 4.2) and carries 11-bit
+word positions, so the planned figures leave the overflow words out. The
+ceilings in ``signoff/`` are twice the first estimates (48,000 and 32,000
+cells). The size check compares them with the logic cells, which leave out
+buffers and ties (22,710 in shard run 13 and 30,518 in top run P).
 
 16.1 Measured outline
 ---------------------
@@ -769,6 +854,157 @@ a typical-only model, so the read-path figures and the macro power are
 estimates. The port budgets between the levels are derived in the constraints
 specification, section on port budgets.
 
+16.2 Cells by unit
+------------------
+
+The cells of each unit are given in the following two tables.
+``make report-cells`` runs the synthesis of the flow again with every
+instance under the top module of a level kept as a module of its own, and
+the synthesis column holds its counts. Register bits are counted from the
+RTL with the sizes of section 2, and flops are those that this synthesis
+keeps. In the placed database only the flops and clock gates carry the name
+of their unit. The placed column counts these, and the other synthesised
+cells are unattributed.
+
+The units of the shard (shard run 13) are given in the following table.
+
+=================================  ====================  =====  =========  ==========
+Unit                               Register bits (RTL)   Flops  Synthesis  As placed
+=================================  ====================  =====  =========  ==========
+tap (``u_tap``)                    3                     3      252        3
+core reset sequence (``u_clear``)  14                    14     81         14
+input queue                        8 x 80 + 10 = 650     650    2,050      658
+side queue                         4 x 26 + 7 = 111      113    587        111
+frame stock                        4 x 13 + 7 = 59       61     321        59
+wait queue                         16 x 4 + 13 = 77      81     437        77
+latch table                        16 x 118 + 8 = 1,896  1,896  13,632     1,944
+latch stage (``u_schedule``)       205                   205    1,872      205
+read stage                         115 + 193 = 308       308    4,033      308
+update stage                       69 + 2 + 99 = 170     170    1,160      170
+memory wrappers, eight             8 x 8 = 64            64     1,616      28
+BIST                               164                   38     794        38
+ring node                          214                   95     490        95
+reset synchronisers, two           2 x 2 = 4             4      10         4
+``pht_shard`` itself               0                     0      321        0
+unattributed                                                               19,339
+total                                                    3,702  27,656     23,053
+=================================  ====================  =====  =========  ==========
+
+The units of the top (top run P) are given in the following table.
+
+=================================  ===========================  =====  =========  ==========
+Unit                               Register bits (RTL)          Flops  Synthesis  As placed
+=================================  ===========================  =====  =========  ==========
+host input                         65 + 84 + 1 = 150            150    608        150
+issue                              4 x 15 + 18 + 4 + 119 = 201  201    1,427      201
+lane queues, four                  4 x (8 x 94 + 15) = 3,068    3,068  9,636      3,100
+merge                              167                          165    1,023      165
+miss table                         32 x 48 + 162 = 1,698        1,698  10,240     1,730
+waiter lists                       2 x 335 + 310 = 980          983    5,744      978
+fetch                              4 x 58 + 96 = 328            330    1,576      328
+fill                               33                           33     145        33
+free frames                        232                          232    1,304      232
+grants                             34                           34     309        34
+control                            9                            11     67         11
+BIST                               113 + 94 + 1 = 208           70     699        70
+ring node                          214                          123    645        123
+reset synchronisers, two           2 x 2 = 4                    4      10         4
+``pht_top`` itself                 0                            0      25         0
+unattributed                                                                      23,359
+total                                                           7,102  33,458     30,518
+=================================  ===========================  =====  =========  ==========
+
+The placed column includes the clock gates (8 in the input queue, 48 in the
+latch table, 8 in each lane queue and 32 in the miss table). The tap and the
+shard module itself are almost all synthesis buffers (235 of 252 and 311 of
+321), most of them on the feed-through of the request bus and the response
+lanes. In a BIST controller the write data and the expected data are one bit
+repeated across the word, and some status inputs of a ring node are
+constant. Synthesis therefore keeps far fewer flops there than the RTL
+declares. It adds two to four unnamed flops to each of the three shard
+queues that are written as arrays. The kept modules come to 2,295 cells
+(9.0%) more than the flat synthesis of the shard and to 51 cells fewer than
+that of the top. About 1,360 of the difference in the shard lies in the
+eight memory wrappers. Flattened, they share the BIST multiplexers and the
+observation logic on their common write data and addresses, and about 250 of
+their 1,616 cells and 28 of their 64 observation flops remain.
+
+The synthesised shard is 6% over its estimate, and half of it is the latch
+table. Its 16 entries hold 118 bits each, but its logic is six times its
+flops. Every entry compares its page, frame, position and bucket in every
+cycle, the overlay gathers eight flags and the entry index of the 16
+entries for each of the eight word positions, and three read ports select
+80, 75 and 64 bits out of 16 entries (replay, write-back and update
+source). The read stage adds eight 40-bit page compares on the read data of
+the memories, each behind a 64-bit write-over-read multiplexer. No other
+unit of the shard is large, and its growth after synthesis comes from the
+flow (section 16.3).
+
+The own logic of the top is twice its estimate in synthesis already, and
+three units hold 77% of it. Each of the four lane queues keeps eight places
+of the 94 bits of a lane word that the hub reads (kind to position), with a
+94-bit read multiplexer, and the four hold 3,068 flops. The miss table keeps
+48 bits in each of its 32 slots (frame, position, shard, state and two list
+heads, but no page, which the fetch queue holds) and registers a whole
+control message. Each slot compares its frame with that message and with
+every fill, and 32-to-1 selections serve the fill completion, the release
+and the lists of the matched slot. The waiter lists keep a 256-bit occupancy
+map for each waiter memory, with a free-word search over it, and an 8-deep
+queue of 35-bit released waiters. The three units alone come to 25,620
+cells, 1.6 times the estimate for the whole top.
+
+16.3 Cells added by the flow
+----------------------------
+
+The cells that the flow adds to the synthesised netlist are given in the
+following table. Placement first removes the synthesis buffers and then
+repairs the design from the bare logic.
+
+===================================  ==========  ==========  ==========  ==========
+Class                                Shard       Shard       Top         Top
+                                     placed      routed      placed      routed
+===================================  ==========  ==========  ==========  ==========
+synthesised cells (``synth.v``)      25,361      25,361      33,509      33,509
+removed by placement                 -2,308      -2,308      -2,991      -2,991
+port buffers                         707         707         369         369
+resizer buffers                      2,612       3,229       1,316       1,330
+tie cells                            2           2           297         297
+scan buffers                         296         296         20          20
+clock tree                           0           841         0           1,483
+hold buffers                         0           3,503       0           6,177
+standard cells                       26,670      31,631      32,520      40,194
+taps and edge taps                   2,652       2,652       11,203      11,203
+fillers                              0           281,198     0           1,420,253
+===================================  ==========  ==========  ==========  ==========
+
+The removed cells are buffers, with one tie cell at each level. Port buffers
+are named ``input`` and ``output``. Resizer buffers are named ``place``,
+``wire``, ``max_length``, ``load_slew``, ``rebuffer``, ``clone``, ``split``
+and ``slew_buffer``. Scan buffers are the ``scan_en_tree``,
+``scan_in_buffer`` and ``scan_out_buffer`` cells of the shard and the
+``scan_out_buffer`` cells of the top. The clock tree counts
+``clkbuf``, ``clkload`` (dummy loads), ``delaybuf``, ``clock_sink_buffer``
+and the memories' own clock buffers, and at the top also its 36 trunk, tap
+and delay buffers (``clk_trunk``, ``clk_trunk_hub``, ``clk_tap``,
+``clk_tap_delay`` and ``clk_hub_delay``). Repair names each tie cell after
+its load, and the 297 tie cells of the top hold inputs of shard 3 low (its
+``rsp_in``, which no shard drives). The hold buffers are named ``hold``. Of
+them, 3,318 in the shard and 4,978 in the top lie on scan links alone, where
+the output of a flop drives the scan input of the next with no logic
+between. These buffers are two thirds of the growth from placement to
+routing at both levels. The engine comes to 139,200 placed and 166,718
+routed cells, of which 20,189 are hold buffers and 4,847 are clock tree
+cells.
+
+The scan links between leaves of the clock tree cause most of the hold
+buffers, as the run record "Hold buffers by path class" shows. From the next
+rebuild on, the tree stage orders every chain by leaf, which took the hold
+buffers of the tree stage from 5,861 to 1,699 at the top and from 2,869 to
+672 in a shard in an estimate on the databases of top run P and shard run
+13. The planned figures above are those of the measured runs, before that
+change and before the overflow words. The sizes of the rebuilt levels will
+replace them.
+
 17 Protocol and pipeline models
 ===============================
 
@@ -783,8 +1019,10 @@ Model               Size                                      States       Time
 ``pht_protocol.m``  two shards, one page, one frame, three    165,574      2 s
                     requesters that pin and unpin, one that
                     deletes, two core resets
-``pht_pipeline.m``  one shard, two buckets of one word per    1,435,229    80 s
-                    bank, two pairs, three pages, two
+``pht_pipeline.m``  one shard, two buckets of one word per    1,714,910    200 s
+                    bank, two pairs, one overflow word,
+                    three requested and three resident
+                    pages, two frames, a stock of two
                     frames, three latch entries, three
                     requests
 ==================  ========================================  ===========  ======
@@ -800,16 +1038,25 @@ from every state all requests can be answered.
 
 The pipeline model steps the latch, read and update stages cycle by cycle,
 with the latch table, both overlays, forwarding, cancellation, write-back
-cycles, fill completions and recalls through the pipeline, and misses that
-wait for a frame and replay. The hub chooses the request and side words of
-every cycle. A reference table, updated when each operation takes effect,
-checks the outcome of every operation, the order of the operations on each
-page, and that the table holds exactly the reference entries, so a page has
-at most one entry, a fill completion is never undone and no pin update is
-lost. The table starts with a valid page and a deleted word in the first
-pair, so that a page is placed in the next pair, the home pair of another.
-The latch table of three entries forces a write-back when no entry is free,
-which stands for the four of sixteen of section 4.3.
+cycles, the overflow word, fill completions and recalls through the
+pipeline, and misses that wait for a frame and replay. The hub chooses the
+request and side words of every cycle. The reference table holds every word
+position and the overflow word. It is updated when each operation takes
+effect, and it follows each search pass by pass to find the word that the
+placement rule of section 4.2 gives, including a kept word that an update
+writes before the last pass. It checks the outcome and the word of every
+operation, the order of the operations on each page, and that the table
+equals the reference word for word, so a page has at most one entry, a fill
+completion is never undone and no pin update is lost. Three resident pages,
+which are never requested, and a deleted word leave the pairs without an
+empty word. Pages 1 and 2 keep the deleted word from their first pass and
+race for it, and page 3 reaches it in its last pass. Page 3 starts in the
+overflow word, so that a delete empties the word and returns the frame that
+a second new entry needs. The latch table of three entries forces a
+write-back when no entry is free, which stands for the threshold of section
+4.3, and a stock of two frames lets two new entries take effect in
+consecutive cycles. The 200 s of the last run were measured on a loaded
+machine, on which the model before the overflow word took 122 s.
 
 Writing and running the models decided the following points, which
 sections 4 and 5 now state.
@@ -824,14 +1071,25 @@ sections 4 and 5 now state.
   pass to show it.
 - A replay may start at the home pair or at the pair where it stopped, since
   no pair regains an empty word. It starts at the home pair.
+- An entry placed at a kept word lands in a pair that a later operation on
+  the same page may already have read. Two lookups of an absent page, one
+  cycle apart, both kept the deleted word of the home pair. The first placed
+  its pending entry there, and the second, reading the next pair in that
+  cycle, dropped the word and got FULL instead of parking. The read stage now
+  also compares the page of the update stage's result, wherever it is
+  written, and takes a match as a hit at that word (section 4.5).
 
 The models leave out the following, which is left to the testbench:
 
-- FULL, because three pages never fill the four words of the pipeline model
+- a NO_FRAME answer, because every delete in this table that frees a word
+  also returns a frame (the hold-back is still checked, as a wait)
 - a latch table filled with waiting misses, which needs more requests than
   fit in five minutes
-- a third pair, buckets of more than one word and the choice of the lowest
-  free word
+- a third pair, so a kept word is dropped only in the last pass
+- buckets of more than one word, the lowest free word, bank 0 on a tie and a
+  search that stops at an empty word
+- more than one overflow word, and write-backs pending for two words at
+  once, since only one memory word can change
 - inserts, PIN_LIMIT and more than one page in the protocol model
 - more than one recall, the hub's queues, merge and waiter memories, BIST
   and the ring
@@ -840,10 +1098,14 @@ The models leave out the following, which is left to the testbench:
 
 Each model was also run with one fix undone and then failed. The pipeline
 model failed without the overlay of the update stage's result, without
-cancellation, without forwarding, without the NO_FRAME hold-back, and with
-fill completions written to the memory at the tap. The protocol model failed
-without the hold-back, with the release started by the fill instead of
-FILL_ACK, and with the fill's epoch ignored.
+cancellation, without forwarding, without the NO_FRAME hold-back, with fill
+completions written to the memory at the tap, without the match on the
+update stage's result, without the drop of a kept word, with a kept word
+carried over a replay, with the overflow word read from its register only,
+with an overflow delete leaving the word deleted, and with a new entry
+placed in the last pair searched. The protocol model failed without the
+hold-back, with the release started by the fill instead of FILL_ACK, and
+with the fill's epoch ignored.
 
 18 RTL freeze
 =============
