@@ -103,6 +103,7 @@ module pht_tb;
   string           test_name;
   bit              trace;
   string           bist_fault;
+  string           placement_rule;
   int              seed;
   real             period_ns;
   bit              configured = 1'b0;
@@ -3907,6 +3908,11 @@ module pht_tb;
     if (!$value$plusargs("bist_fault=%s", bist_fault)) begin
       bist_fault = "";
     end
+    // +placement=last: new entries in the last pair searched, the rule of
+    // the RTL before the first-free placement
+    if (!$value$plusargs("placement=%s", placement_rule)) begin
+      placement_rule = "first";
+    end
     rng_state = 64'h5EED_0000_0000 + longint'(seed) * 64'h100 + longint'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) begin
       rng_state = rng_state * 31 + longint'(test_name.getc(i));
@@ -3924,6 +3930,8 @@ module pht_tb;
 
     // Every variable is set here, since gate-level runs start them random
     model = new();
+    model.trace = trace;
+    model.last_pair_rule = placement_rule == "last";
     cycle = 0;
     ring_cycle = 0;
     finished = 1'b0;
@@ -4053,6 +4061,8 @@ module pht_tb;
     check(request_queue.size() == 0, "requests left in the queue");
 
     $display("%s: %0d requests, %0d responses, %0d fetches, %0d cycles", test_name, accept_count, response_count, fetch_count, cycle);
+    $display("%s: placement rule %s, %0d new-entry searches judged, %0d answered otherwise than the last-pair rule would, %0d entries placed undecided, %0d misses placed by free word alone, %0d searches past the model's limits, %0d groups of undecided entries cut to one choice",
+             test_name, placement_rule, model.placements, model.rule_differences, model.undecided_placements, model.loose_placements, model.unsure_searches, model.guesses);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     finished = 1'b1;
