@@ -266,6 +266,8 @@ module pht_tb;
   logic [12:0] tag_response_frame[logic [21:0]];
   int          tag_latency_limit[logic [21:0]];
   int          tag_latency_exact[logic [21:0]];
+  int          tag_latency_pairs[logic [21:0]];
+  logic [39:0] tag_page[logic [21:0]];
   longint      response_count;
   longint      last_response_cycle;
   longint      accept_count;
@@ -386,6 +388,16 @@ module pht_tb;
     end
     page_issued[fill_pages[index]] = 1'b1;
     return fill_pages[index];
+  endfunction
+
+  // Pairs that a hit of the given latency can come from, one bit each
+  function automatic int pairs_of_latency(int latency);
+    case (latency)
+      HIT_LATENCY_HOME:     return (1 << 0) | (1 << OVERFLOW_PAIR);
+      HIT_LATENCY_HOME + 1: return 1 << 1;
+      HIT_LATENCY_HOME + 2: return 1 << 2;
+      default:              return 0;
+    endcase
   endfunction
 
   function automatic int allowed_shard();
@@ -663,6 +675,14 @@ module pht_tb;
         if (tag_latency_exact.exists(tag)) begin
           if (latency != tag_latency_exact[tag]) begin
             fail($sformatf("tag 0x%06h: response valid %0d cycles after its request, specified %0d", tag, latency, tag_latency_exact[tag]));
+          end
+        end
+        // A hit's latency gives its pair, which also narrows an entry whose
+        // word the model could not decide
+        if (tag_latency_pairs.exists(tag)) begin
+          message = model.pair_seen(tag_page[tag], pairs_of_latency(latency));
+          if (message != "") begin
+            fail($sformatf("tag 0x%06h: %s, %0d cycles", tag, message, latency));
           end
         end
       end
@@ -3105,19 +3125,49 @@ module pht_tb;
   localparam int FILL_INSERT_SPACING = 2;
   localparam int FILL_LOOKUP_SPACING = 3;
 
-  task automatic test_fill_random();
-    logic [39:0] pages[$];
+  // Lookup of every page without contention. Each hit must come at the
+  // latency of a pair that its entry may be in: 9 cycles in the home pair
+  // or an overflow word, 10 in the second pair and 11 in the third.
+  task automatic hit_sweep(logic [39:0] pages[$]);
     logic [39:0] by_shard[SHARD_COUNT][$];
-    logic [21:0] tags[$];
     logic [39:0] page;
     logic [21:0] tag;
+    longint      due;
+    int          remaining;
+    foreach (pages[i]) begin
+      by_shard[hash_shard(pages[i])].push_back(pages[i]);
+    end
+    idle(100);
+    due = cycle + 4;
+    remaining = pages.size();
+    while (remaining > 0) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        if (by_shard[shard].size() > 0) begin
+          page = by_shard[shard].pop_front();
+          check(model.pair_choices(page) != 0, $sformatf("page 0x%010h has no entry before its lookup", page));
+          tag = send(OP_LOOKUP, page, due);
+          tag_latency_pairs[tag] = model.pair_choices(page);
+          tag_page[tag] = page;
+          remaining--;
+        end
+        due = due + FILL_LOOKUP_SPACING;
+      end
+      while (request_queue.size() > 32) begin
+        @(negedge clk);
+      end
+    end
+    drain(2000);
+  endtask
+
+  task automatic test_fill_random();
+    logic [39:0] pages[$];
+    logic [21:0] tags[$];
+    logic [39:0] page;
     bit          seen[logic [39:0]];
     longint unsigned page_state;
     longint      due;
     int          pair_count[PROBE_PAIRS + 1];
     int          overflow_count[SHARD_COUNT];
-    int          latency;
-    int          remaining;
     int          refused;
 
     set_quiet_ports();
@@ -3174,32 +3224,9 @@ module pht_tb;
                                   status_count[OP_INSERT][ST_FULL], status_count[OP_INSERT][ST_NO_FRAME]));
     check(pair_count[OVERFLOW_PAIR] > 0, $sformatf("seed %0d placed no page in an overflow word, so the fill does not test them", seed));
 
-    // Every hit at its latency: home pair and overflow words 9 cycles,
-    // second pair 10 and third pair 11
+    // Every hit at its latency
     begin_case("lookup of every page without contention");
-    foreach (pages[i]) begin
-      by_shard[hash_shard(pages[i])].push_back(pages[i]);
-    end
-    idle(100);
-    due = cycle + 4;
-    remaining = FRAME_COUNT;
-    while (remaining > 0) begin
-      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
-        if (by_shard[shard].size() > 0) begin
-          page = by_shard[shard].pop_front();
-          tag = send(OP_LOOKUP, page, due);
-          latency = (model.pair_of(page) == OVERFLOW_PAIR) ? HIT_LATENCY_HOME : HIT_LATENCY_HOME + model.pair_of(page);
-          check(latency <= HIT_LATENCY_LIMIT, "hit latency above the bound");
-          tag_latency_exact[tag] = latency;
-          remaining--;
-        end
-        due = due + FILL_LOOKUP_SPACING;
-      end
-      while (request_queue.size() > 32) begin
-        @(negedge clk);
-      end
-    end
-    drain(2000);
+    hit_sweep(pages);
     $display("fill random: %0d hits, each at 9 cycles in its home pair or an overflow word, 10 in the second pair and 11 in the third",
              FRAME_COUNT);
   endtask
@@ -3213,6 +3240,11 @@ module pht_tb;
   localparam int CHURN_ENTRIES  = 1400;
   localparam int CHURN_REPORT   = 8192;
   localparam int CHURN_CYCLES   = 600000;
+
+  // Window of the churn figure, and how far past its length it may run to
+  // end with as many requests outstanding as at its start
+  localparam int CHURN_WINDOW   = 5000;
+  localparam int CHURN_SLACK    = 5000;
 
   function automatic string empty_word_text();
     string text;
@@ -3232,22 +3264,70 @@ module pht_tb;
     return total;
   endfunction
 
+  // Entries by pair. An entry that may be in more than one pair is counted
+  // apart, as undecided.
   function automatic string pair_text();
-    int count[PROBE_PAIRS + 1];
+    int count[PROBE_PAIRS + 2];
+    int choices;
     count = '{default: 0};
     foreach (model.pages[page]) begin
-      count[model.pages[page].pair]++;
+      choices = model.pair_choices(page);
+      if ($countones(choices) == 1) begin
+        count[$clog2(choices)]++;
+      end else begin
+        count[PROBE_PAIRS + 1]++;
+      end
     end
-    return $sformatf("%0d / %0d / %0d, %0d in overflow words", count[0], count[1], count[2], count[OVERFLOW_PAIR]);
+    return $sformatf("%0d / %0d / %0d, %0d in overflow words, %0d undecided", count[0], count[1], count[2], count[OVERFLOW_PAIR], count[PROBE_PAIRS + 1]);
   endfunction
 
+  // Responses per 1,000 cycles in a window that starts after the warm-up
+  // and ends, at least CHURN_WINDOW cycles later, with as many requests
+  // outstanding as at its start. The misses that wait for their fills at
+  // either edge then cancel out.
+  task automatic steady_window(output longint figure, output longint window_responses, output longint window_accepts,
+                               output longint window_cycles, output longint window_stalls, output longint open_requests);
+    longint start_cycle;
+    longint start_responses;
+    longint start_accepts;
+    int     waited;
+    traffic_on = 1'b1;
+    idle(WORKLOAD_WARM_UP);
+    start_cycle = cycle;
+    start_responses = response_count;
+    start_accepts = accept_count;
+    window_stalls = stall_count;
+    open_requests = accept_count - response_count;
+    idle(CHURN_WINDOW);
+    waited = 0;
+    while (accept_count - response_count != open_requests) begin
+      idle(1);
+      waited++;
+      if (waited > CHURN_SLACK) begin
+        fail($sformatf("%0d requests outstanding %0d cycles after the window's length, %0d at its start",
+                       accept_count - response_count, waited, open_requests));
+      end
+    end
+    window_cycles = cycle - start_cycle;
+    window_responses = response_count - start_responses;
+    window_accepts = accept_count - start_accepts;
+    window_stalls = stall_count - window_stalls;
+    traffic_on = 1'b0;
+    drain(3000);
+    figure = 1000 * window_responses / window_cycles;
+  endtask
+
   task automatic test_churn();
+    logic [39:0] pages[$];
     longint start_cycle;
     longint start_accepts;
     longint churn_ops;
     longint churn_cycles;
     longint window_responses;
     longint window_accepts;
+    longint window_cycles;
+    longint window_stalls;
+    longint open_requests;
     longint figure;
 
     set_quiet_ports();
@@ -3266,8 +3346,8 @@ module pht_tb;
     while (empty_word_total() > 0) begin
       idle(256);
       if ((cycle - start_cycle) % CHURN_REPORT < 256) begin
-        $display("churn: cycle %0d, %0d operations, %0d entries, empty words by shard %s",
-                 cycle - start_cycle, accept_count - start_accepts, model.live_count, empty_word_text());
+        $display("churn: cycle %0d, %0d operations, %0d entries, empty words by shard %s, entries by pair %s",
+                 cycle - start_cycle, accept_count - start_accepts, model.live_count, empty_word_text(), pair_text());
       end
       if (cycle - start_cycle > CHURN_CYCLES) begin
         fail($sformatf("%0d empty words left after %0d cycles of churn (%s by shard)", empty_word_total(), CHURN_CYCLES, empty_word_text()));
@@ -3277,21 +3357,33 @@ module pht_tb;
     churn_cycles = cycle - start_cycle;
     traffic_on = 1'b0;
     drain(3000);
-    $display("churn: no empty word left after %0d operations in %0d cycles (%0d inserts OK, %0d FULL, %0d deletes OK), entries by pair %s",
-             churn_ops, churn_cycles, status_count[OP_INSERT][ST_OK], status_count[OP_INSERT][ST_FULL],
-             status_count[OP_DELETE][ST_OK], pair_text());
+    $display("churn: no empty word left after %0d operations in %0d cycles (%0d inserts OK, %0d FULL, %0d deletes OK)",
+             churn_ops, churn_cycles, status_count[OP_INSERT][ST_OK], status_count[OP_INSERT][ST_FULL], status_count[OP_DELETE][ST_OK]);
+    $display("churn: entries by pair after the churn %s", pair_text());
     $display("FIGURE churn_operations %0d", churn_ops);
     $display("FIGURE churn_cycles %0d", churn_cycles);
+
+    // Every entry hit once where the placement rule put it, then unpinned
+    begin_case("lookup of every entry of the churned table without contention");
+    foreach (model.pages[page]) begin
+      pages.push_back(page);
+    end
+    hit_sweep(pages);
+    foreach (pages[i]) begin
+      void'(send(OP_UNPIN, pages[i], 0));
+    end
+    drain(pages.size() + 3000);
+    $display("churn: %0d entries hit at the latency of their pair, entries by pair %s", pages.size(), pair_text());
 
     // Workload on the churned table, where every miss and insert searches
     // all three pairs
     begin_case("workload on a table without empty words");
     set_workload_traffic();
     probe_clear();
-    workload_window(figure, window_responses, window_accepts);
+    steady_window(figure, window_responses, window_accepts, window_cycles, window_stalls, open_requests);
     probe_report("churn workload, warm-up, window and drain", 0);
-    $display("churn: %0d responses and %0d requests in a window of %0d cycles, %0d misses, %0d stall cycles, entries by pair %s",
-             window_responses, window_accepts, WORKLOAD_WINDOW, fetch_count, stall_count, pair_text());
+    $display("churn: %0d responses and %0d requests in a window of %0d cycles with %0d requests outstanding at both ends, host_req_ready low in %0d of them, entries by pair %s",
+             window_responses, window_accepts, window_cycles, open_requests, window_stalls, pair_text());
     $display("FIGURE churn_ops_per_kcycle %0d", figure);
     if (figure < 1000) begin
       fail($sformatf("throughput on the churned table %0d responses per 1,000 cycles, required 1000", figure));
