@@ -2517,6 +2517,68 @@ module pht_tb;
   // Test: cold start
   // ==========================================================================
 
+  // Misses that wait for a frame in the high latch entries of one shard.
+  // Twelve unpins of different words at one per cycle leave their
+  // write-backs pending in the lowest entries, and three misses right
+  // behind them take the entries above, 12 to 14 when nothing else is in
+  // flight. With every miss slot held by a withheld fill the hub grants no
+  // frame, so the misses wait and later replay from their entries.
+  localparam int WAIT_SHARD   = 3;
+  localparam int WAIT_UNPINS  = 12;
+  localparam int WAIT_MISSES  = 3;
+
+  task automatic waits_in_high_entries();
+    logic [39:0] pinned[$];
+    logic [21:0] tags[$];
+    longint start;
+    int waited;
+
+    begin_case("misses waiting for a frame behind twelve pending write-backs");
+    for (int i = 0; i < WAIT_UNPINS; i++) begin
+      pinned.push_back(fresh_page(WAIT_SHARD));
+      void'(send(OP_INSERT, pinned[i], 0));
+      void'(send(OP_LOOKUP, pinned[i], 0));
+    end
+    drain(1000);
+
+    // Every miss slot taken, which also empties every stock
+    fill_hold = 1'b1;
+    for (int i = 0; i < MISS_SLOTS; i++) begin
+      void'(send(OP_LOOKUP, fresh_page(i % SHARD_COUNT), 0));
+    end
+    waited = 0;
+    while (model.fetches_open < MISS_SLOTS) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%0d of %0d miss slots taken with the fills withheld", model.fetches_open, MISS_SLOTS));
+      end
+    end
+    idle(50);
+
+    // Unpins and misses back to back
+    start = cycle + 4;
+    foreach (pinned[i]) begin
+      void'(send(OP_UNPIN, pinned[i], start + i));
+    end
+    for (int i = 0; i < WAIT_MISSES; i++) begin
+      tags.push_back(send(OP_LOOKUP, fresh_page(WAIT_SHARD), start + WAIT_UNPINS + i));
+    end
+    idle(300);
+    foreach (tags[i]) begin
+      check(!tag_response_cycle.exists(tags[i]) && model.fetch_of(model.outstanding[tags[i]].page) == 0,
+            "a miss with every miss slot taken got a frame");
+    end
+
+    // Fills returned, and the waiting misses served from their entries
+    fill_hold = 1'b0;
+    release_held_fills(3);
+    drain(4000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_OK, "miss that waited for a frame not answered OK");
+    end
+  endtask
+
   task automatic test_cold_start();
     logic [39:0] pages[$];
     logic [21:0] unpins[$];
@@ -2605,6 +2667,8 @@ module pht_tb;
       drain(2000);
       check(tag_response_status[tag] == ST_PIN_ZERO, "pin count of a page with 300 parked lookups");
     end
+
+    waits_in_high_entries();
 
     // Frame exhaustion
     begin_case("frame exhaustion");
