@@ -639,6 +639,17 @@ package pht_ref_model;
       return result;
     endfunction
 
+    function int largest_group();
+      int rows;
+      rows = 0;
+      foreach (groups[id]) begin
+        if (group_rows(groups[id]) > rows) begin
+          rows = group_rows(groups[id]);
+        end
+      end
+      return rows;
+    endfunction
+
     function int group_width(entry_group group);
       return group.ids.size();
     endfunction

@@ -3410,8 +3410,9 @@ module pht_tb;
     while (empty_word_total() > 0) begin
       idle(256);
       if ((cycle - start_cycle) % CHURN_REPORT < 256) begin
-        $display("churn: cycle %0d, %0d operations, %0d entries, empty words by shard %s, entries by pair %s",
-                 cycle - start_cycle, accept_count - start_accepts, model.live_count, empty_word_text(), pair_text());
+        $display("churn: cycle %0d, %0d operations, %0d entries, empty words by shard %s, entries by pair %s, %0d groups of undecided entries with %0d rows at most, %0d cut to one row",
+                 cycle - start_cycle, accept_count - start_accepts, model.live_count, empty_word_text(), pair_text(),
+                 model.groups.num(), model.largest_group(), model.guesses);
       end
       if (cycle - start_cycle > CHURN_CYCLES) begin
         fail($sformatf("%0d empty words left after %0d cycles of churn (%s by shard)", empty_word_total(), CHURN_CYCLES, empty_word_text()));
