@@ -103,6 +103,7 @@ module pht_tb;
   string           test_name;
   bit              trace;
   string           bist_fault;
+  string           placement_rule;
   int              seed;
   real             period_ns;
   bit              configured = 1'b0;
@@ -217,7 +218,8 @@ module pht_tb;
 
   typedef enum int {
     PROFILE_WORKLOAD,
-    PROFILE_RANDOM
+    PROFILE_RANDOM,
+    PROFILE_CHURN
   } profile_e;
 
   request_t    request_queue[$];
@@ -252,6 +254,7 @@ module pht_tb;
   int          weight_lookup;
   int          weight_unpin;
   int          weight_delete;
+  int          churn_target;
   bit          shard_allowed[SHARD_COUNT];
   int          next_shard;
   logic [39:0] pool[SHARD_COUNT][$];
@@ -263,6 +266,8 @@ module pht_tb;
   logic [12:0] tag_response_frame[logic [21:0]];
   int          tag_latency_limit[logic [21:0]];
   int          tag_latency_exact[logic [21:0]];
+  int          tag_latency_pairs[logic [21:0]];
+  logic [39:0] tag_page[logic [21:0]];
   longint      response_count;
   longint      last_response_cycle;
   longint      accept_count;
@@ -385,6 +390,16 @@ module pht_tb;
     return fill_pages[index];
   endfunction
 
+  // Pairs that a hit of the given latency can come from, one bit each
+  function automatic int pairs_of_latency(int latency);
+    case (latency)
+      HIT_LATENCY_HOME:     return (1 << 0) | (1 << OVERFLOW_PAIR);
+      HIT_LATENCY_HOME + 1: return 1 << 1;
+      HIT_LATENCY_HOME + 2: return 1 << 2;
+      default:              return 0;
+    endcase
+  endfunction
+
   function automatic int allowed_shard();
     int shard;
     do begin
@@ -449,6 +464,23 @@ module pht_tb;
       op = OP_INSERT;
       page = fresh_page(shard);
       return 1'b1;
+    end
+
+    // Inserts of new pages up to a number of entries per shard, then unpins
+    // and deletes of random entries, in turn over the shards
+    if (traffic_profile == PROFILE_CHURN) begin
+      shard = next_shard;
+      if (model.live_pages[shard].size() < churn_target) begin
+        op = OP_INSERT;
+        page = fresh_page(shard);
+        return 1'b1;
+      end
+      if (pick_live(shard, 1'b0, candidate)) begin
+        op = (model.pin_of(candidate) > 0) ? OP_UNPIN : OP_DELETE;
+        page = candidate;
+        return 1'b1;
+      end
+      return 1'b0;
     end
 
     // Random traffic over a small pool of pages per shard
@@ -645,6 +677,14 @@ module pht_tb;
             fail($sformatf("tag 0x%06h: response valid %0d cycles after its request, specified %0d", tag, latency, tag_latency_exact[tag]));
           end
         end
+        // A hit's latency gives its pair, which also narrows an entry whose
+        // word the model could not decide
+        if (tag_latency_pairs.exists(tag)) begin
+          message = model.pair_seen(tag_page[tag], pairs_of_latency(latency));
+          if (message != "") begin
+            fail($sformatf("tag 0x%06h: %s, %0d cycles", tag, message, latency));
+          end
+        end
       end
     end
 
@@ -725,7 +765,7 @@ module pht_tb;
       end
       if (present_from_queue) begin
         void'(request_queue.pop_front());
-      end else if (traffic_profile == PROFILE_WORKLOAD) begin
+      end else if (traffic_profile == PROFILE_WORKLOAD || traffic_profile == PROFILE_CHURN) begin
         next_shard = (next_shard + 1) % SHARD_COUNT;
       end
       present_valid = 1'b0;
@@ -1005,6 +1045,143 @@ module pht_tb;
       ring_command_pending = 1'b0;
     end
   end
+
+  // ==========================================================================
+  // Probes into the design
+  // ==========================================================================
+
+  // Counts for the conflict run's report. They never decide a pass or a
+  // fail, and they are built only with PHT_BENCH_PROBES defined, because
+  // sign-off runs this bench on netlists and forbids references into the
+  // design.
+  localparam int ENTRY_BITS = $clog2(OPS_IN_FLIGHT);
+
+  typedef struct {
+    longint cycles;
+    longint ready_low;
+    longint issue_held;
+    longint held_side;
+    longint held_queue;
+    longint held_lane;
+    longint held_limit;
+    longint held_waiter;
+    int     busy_most[SHARD_COUNT];
+    int     pending_most[SHARD_COUNT];
+    longint allocations[SHARD_COUNT][OPS_IN_FLIGHT];
+    longint reads[SHARD_COUNT];
+    longint speculative[SHARD_COUNT];
+    longint writebacks[SHARD_COUNT];
+    longint queue_waits[SHARD_COUNT];
+  } probe_counts_t;
+
+  probe_counts_t probe_counts;
+
+  function automatic void probe_clear();
+    probe_counts = '{default: 0};
+  endfunction
+
+`ifdef PHT_BENCH_PROBES
+
+  logic [OPS_IN_FLIGHT-1:0] probe_busy        [SHARD_COUNT];
+  logic [OPS_IN_FLIGHT-1:0] probe_pending     [SHARD_COUNT];
+  logic                     probe_allocate    [SHARD_COUNT];
+  logic [ENTRY_BITS-1:0]    probe_free_index  [SHARD_COUNT];
+  logic                     probe_writeback   [SHARD_COUNT];
+  logic                     probe_read        [SHARD_COUNT];
+  logic                     probe_speculative [SHARD_COUNT];
+  logic                     probe_queue_wait  [SHARD_COUNT];
+
+`define PHT_SHARD_PROBES(k) \
+  assign probe_busy[k]        = dut.u_shard``k.u_latch_table.busy; \
+  assign probe_pending[k]     = dut.u_shard``k.u_latch_table.pending; \
+  assign probe_allocate[k]    = dut.u_shard``k.u_latch_table.allocate; \
+  assign probe_free_index[k]  = dut.u_shard``k.u_latch_table.free_index; \
+  assign probe_writeback[k]   = dut.u_shard``k.u_schedule.writeback_issue; \
+  assign probe_read[k]        = dut.u_shard``k.u_schedule.next_valid && dut.u_shard``k.u_schedule.next_ce != '0; \
+  assign probe_speculative[k] = dut.u_shard``k.u_schedule.next_valid && dut.u_shard``k.u_schedule.next_speculative; \
+  assign probe_queue_wait[k]  = dut.u_shard``k.u_schedule.queue_head.valid && !dut.u_shard``k.u_schedule.queue_pop;
+
+  `PHT_SHARD_PROBES(0)
+  `PHT_SHARD_PROBES(1)
+  `PHT_SHARD_PROBES(2)
+  `PHT_SHARD_PROBES(3)
+
+`undef PHT_SHARD_PROBES
+
+  logic probe_issue_held;
+  logic probe_side_waiting;
+  logic probe_queue_ok;
+  logic probe_lane_ok;
+  logic probe_limit_ok;
+  logic probe_waiter_ok;
+
+  assign probe_issue_held   = dut.u_issue.next_present && !dut.u_issue.next_go;
+  assign probe_side_waiting = dut.u_issue.side_waiting[dut.u_issue.next_shard];
+  assign probe_queue_ok     = dut.u_issue.queue_ok;
+  assign probe_lane_ok      = dut.u_issue.space_ok;
+  assign probe_limit_ok     = dut.u_issue.frames_ok;
+  assign probe_waiter_ok    = dut.u_issue.waiter_ok;
+
+  localparam bit PROBES_BUILT = 1'b1;
+
+  // Sampled before the edge's updates, like the ports
+  always @(posedge clk) begin
+    int in_use;
+    probe_counts.cycles++;
+    if (!host_req_ready) begin
+      probe_counts.ready_low++;
+    end
+    if (probe_issue_held) begin
+      probe_counts.issue_held++;
+      probe_counts.held_side   += longint'(probe_side_waiting);
+      probe_counts.held_queue  += longint'(!probe_queue_ok);
+      probe_counts.held_lane   += longint'(!probe_lane_ok);
+      probe_counts.held_limit  += longint'(!probe_limit_ok);
+      probe_counts.held_waiter += longint'(!probe_waiter_ok);
+    end
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      in_use = $countones(probe_busy[shard]);
+      if (in_use > probe_counts.busy_most[shard]) begin
+        probe_counts.busy_most[shard] = in_use;
+      end
+      in_use = $countones(probe_pending[shard]);
+      if (in_use > probe_counts.pending_most[shard]) begin
+        probe_counts.pending_most[shard] = in_use;
+      end
+      if (probe_allocate[shard]) begin
+        probe_counts.allocations[shard][probe_free_index[shard]]++;
+      end
+      probe_counts.reads[shard]       += longint'(probe_read[shard]);
+      probe_counts.speculative[shard] += longint'(probe_speculative[shard]);
+      probe_counts.writebacks[shard]  += longint'(probe_writeback[shard]);
+      probe_counts.queue_waits[shard] += longint'(probe_queue_wait[shard]);
+    end
+  end
+
+`else
+
+  localparam bit PROBES_BUILT = 1'b0;
+
+`endif
+
+  function automatic void probe_report(string name, int shard);
+    string text;
+    if (!PROBES_BUILT) begin
+      $display("%s: no probe counts (bench built without PHT_BENCH_PROBES)", name);
+      return;
+    end
+    $display("%s: host_req_ready low in %0d of %0d cycles; issue held in %0d: side message %0d, input-queue credit %0d, lane reservation %0d, outstanding limit %0d, waiter words %0d",
+             name, probe_counts.ready_low, probe_counts.cycles, probe_counts.issue_held, probe_counts.held_side,
+             probe_counts.held_queue, probe_counts.held_lane, probe_counts.held_limit, probe_counts.held_waiter);
+    $display("%s: shard %0d latch table at most %0d entries busy and %0d write-backs pending; read cycles %0d (%0d speculative), write-back cycles %0d, input queue head waiting %0d",
+             name, shard, probe_counts.busy_most[shard], probe_counts.pending_most[shard], probe_counts.reads[shard],
+             probe_counts.speculative[shard], probe_counts.writebacks[shard], probe_counts.queue_waits[shard]);
+    text = "";
+    for (int entry = 0; entry < OPS_IN_FLIGHT; entry++) begin
+      text = {text, $sformatf(" %0d", probe_counts.allocations[shard][entry])};
+    end
+    $display("%s: shard %0d allocations by latch entry 0 to %0d:%s", name, shard, OPS_IN_FLIGHT - 1, text);
+  endfunction
 
   // ==========================================================================
   // Test thread helpers
@@ -1472,13 +1649,10 @@ module pht_tb;
   // Test: workload
   // ==========================================================================
 
-  task automatic test_workload();
-    longint window_start;
-    longint window_responses;
-    longint window_cycles;
-    longint figure;
+  localparam int WORKLOAD_WARM_UP = 2000;
+  localparam int WORKLOAD_WINDOW  = 5000;
 
-    set_quiet_ports();
+  function automatic void set_workload_traffic();
     traffic_profile = PROFILE_WORKLOAD;
     offer_permille = 1000;
     weight_miss = 100;
@@ -1489,23 +1663,40 @@ module pht_tb;
     for (int shard = 0; shard < SHARD_COUNT; shard++) begin
       shard_allowed[shard] = 1'b1;
     end
+  endfunction
+
+  // Responses per 1,000 cycles in a window after the warm-up
+  task automatic workload_window(output longint figure, output longint window_responses, output longint window_accepts);
+    longint window_start;
+    longint accepts_start;
+    traffic_on = 1'b1;
+    idle(WORKLOAD_WARM_UP);
+    window_start = response_count;
+    accepts_start = accept_count;
+    idle(WORKLOAD_WINDOW);
+    window_responses = response_count - window_start;
+    window_accepts = accept_count - accepts_start;
+    traffic_on = 1'b0;
+    drain(3000);
+    figure = 1000 * window_responses / WORKLOAD_WINDOW;
+  endtask
+
+  task automatic test_workload();
+    longint window_responses;
+    longint window_accepts;
+    longint figure;
+
+    set_quiet_ports();
+    set_workload_traffic();
     clear_fill_drops();
 
     // Steady state after 2,000 cycles of traffic
     begin_case("sustained traffic at one request per cycle");
-    traffic_on = 1'b1;
-    idle(2000);
-    window_start = response_count;
-    window_cycles = 5000;
-    idle(int'(window_cycles));
-    window_responses = response_count - window_start;
-    traffic_on = 1'b0;
-    drain(3000);
+    workload_window(figure, window_responses, window_accepts);
     check_fill_drops("FILL_DROPS after the workload");
 
-    figure = 1000 * window_responses / window_cycles;
     $display("workload: %0d requests, %0d responses in a window of %0d cycles, %0d misses, peak %0d fetches outstanding, %0d stall cycles",
-             accept_count, window_responses, window_cycles, fetch_count, model.fetches_open_peak, stall_count);
+             accept_count, window_responses, WORKLOAD_WINDOW, fetch_count, model.fetches_open_peak, stall_count);
     $display("FIGURE ops_per_kcycle %0d", figure);
     if (figure < 1000) begin
       fail($sformatf("workload throughput %0d responses per 1,000 cycles, required 1000", figure));
@@ -1521,7 +1712,7 @@ module pht_tb;
     int latency;
     idle(30);
     tag = send(OP_LOOKUP, page, 0);
-    if (pair == 0) begin
+    if (pair == 0 || pair == OVERFLOW_PAIR) begin
       tag_latency_exact[tag] = HIT_LATENCY_HOME;
     end else begin
       tag_latency_limit[tag] = HIT_LATENCY_LIMIT;
@@ -2326,6 +2517,68 @@ module pht_tb;
   // Test: cold start
   // ==========================================================================
 
+  // Misses that wait for a frame in the high latch entries of one shard.
+  // Twelve unpins of different words at one per cycle leave their
+  // write-backs pending in the lowest entries, and three misses right
+  // behind them take the entries above, 12 to 14 when nothing else is in
+  // flight. With every miss slot held by a withheld fill the hub grants no
+  // frame, so the misses wait and later replay from their entries.
+  localparam int WAIT_SHARD   = 3;
+  localparam int WAIT_UNPINS  = 12;
+  localparam int WAIT_MISSES  = 3;
+
+  task automatic waits_in_high_entries();
+    logic [39:0] pinned[$];
+    logic [21:0] tags[$];
+    longint start;
+    int waited;
+
+    begin_case("misses waiting for a frame behind twelve pending write-backs");
+    for (int i = 0; i < WAIT_UNPINS; i++) begin
+      pinned.push_back(fresh_page(WAIT_SHARD));
+      void'(send(OP_INSERT, pinned[i], 0));
+      void'(send(OP_LOOKUP, pinned[i], 0));
+    end
+    drain(1000);
+
+    // Every miss slot taken, which also empties every stock
+    fill_hold = 1'b1;
+    for (int i = 0; i < MISS_SLOTS; i++) begin
+      void'(send(OP_LOOKUP, fresh_page(i % SHARD_COUNT), 0));
+    end
+    waited = 0;
+    while (model.fetches_open < MISS_SLOTS) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%0d of %0d miss slots taken with the fills withheld", model.fetches_open, MISS_SLOTS));
+      end
+    end
+    idle(50);
+
+    // Unpins and misses back to back
+    start = cycle + 4;
+    foreach (pinned[i]) begin
+      void'(send(OP_UNPIN, pinned[i], start + i));
+    end
+    for (int i = 0; i < WAIT_MISSES; i++) begin
+      tags.push_back(send(OP_LOOKUP, fresh_page(WAIT_SHARD), start + WAIT_UNPINS + i));
+    end
+    idle(300);
+    foreach (tags[i]) begin
+      check(!tag_response_cycle.exists(tags[i]) && model.fetch_of(model.outstanding[tags[i]].page) == 0,
+            "a miss with every miss slot taken got a frame");
+    end
+
+    // Fills returned, and the waiting misses served from their entries
+    fill_hold = 1'b0;
+    release_held_fills(3);
+    drain(4000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_OK, "miss that waited for a frame not answered OK");
+    end
+  endtask
+
   task automatic test_cold_start();
     logic [39:0] pages[$];
     logic [21:0] unpins[$];
@@ -2414,6 +2667,8 @@ module pht_tb;
       drain(2000);
       check(tag_response_status[tag] == ST_PIN_ZERO, "pin count of a page with 300 parked lookups");
     end
+
+    waits_in_high_entries();
 
     // Frame exhaustion
     begin_case("frame exhaustion");
@@ -2867,8 +3122,7 @@ module pht_tb;
     logic [39:0] by_shard[SHARD_COUNT][$];
     logic [39:0] page;
     logic [21:0] tag;
-    int latency_max[PROBE_PAIRS];
-    int pair_count[PROBE_PAIRS];
+    int pair_count[PROBE_PAIRS + 1];
     longint due;
     int remaining;
 
@@ -2896,8 +3150,7 @@ module pht_tb;
     for (int i = 0; i < FRAME_COUNT; i++) begin
       by_shard[hash_shard(fill_page(i))].push_back(fill_page(i));
     end
-    for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
-      latency_max[pair] = 0;
+    for (int pair = 0; pair <= PROBE_PAIRS; pair++) begin
       pair_count[pair] = 0;
     end
     idle(100);
@@ -2920,7 +3173,462 @@ module pht_tb;
       end
     end
     drain(2000);
-    $display("fill table: lookups by placement pair %0d / %0d / %0d, all hits within %0d cycles", pair_count[0], pair_count[1], pair_count[2], HIT_LATENCY_LIMIT);
+    $display("fill table: lookups by placement pair %0d / %0d / %0d and %0d in overflow words, all hits within %0d cycles",
+             pair_count[0], pair_count[1], pair_count[2], pair_count[OVERFLOW_PAIR], HIT_LATENCY_LIMIT);
+  endtask
+
+  // ==========================================================================
+  // Test: fill random
+  // ==========================================================================
+
+  // Inserts two cycles apart, so that the grants keep every stock filled
+  // and no insert waits for a frame. Lookups take slots three cycles apart
+  // in turn over the shards, and a shard with no page left leaves its slot
+  // empty. A lookup then meets no other operation in its shard, and no two
+  // responses meet at the merge.
+  localparam int FILL_INSERT_SPACING = 2;
+  localparam int FILL_LOOKUP_SPACING = 3;
+
+  // Lookup of every page without contention. Each hit must come at the
+  // latency of a pair that its entry may be in: 9 cycles in the home pair
+  // or an overflow word, 10 in the second pair and 11 in the third.
+  task automatic hit_sweep(logic [39:0] pages[$]);
+    logic [39:0] by_shard[SHARD_COUNT][$];
+    logic [39:0] page;
+    logic [21:0] tag;
+    longint      due;
+    int          remaining;
+    foreach (pages[i]) begin
+      by_shard[hash_shard(pages[i])].push_back(pages[i]);
+    end
+    idle(100);
+    due = cycle + 4;
+    remaining = pages.size();
+    while (remaining > 0) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        if (by_shard[shard].size() > 0) begin
+          page = by_shard[shard].pop_front();
+          check(model.pair_choices(page) != 0, $sformatf("page 0x%010h has no entry before its lookup", page));
+          tag = send(OP_LOOKUP, page, due);
+          tag_latency_pairs[tag] = model.pair_choices(page);
+          tag_page[tag] = page;
+          remaining--;
+        end
+        due = due + FILL_LOOKUP_SPACING;
+      end
+      while (request_queue.size() > 32) begin
+        @(negedge clk);
+      end
+    end
+    drain(2000);
+  endtask
+
+  task automatic test_fill_random();
+    logic [39:0] pages[$];
+    logic [21:0] tags[$];
+    logic [39:0] page;
+    bit          seen[logic [39:0]];
+    longint unsigned page_state;
+    longint      due;
+    int          pair_count[PROBE_PAIRS + 1];
+    int          overflow_count[SHARD_COUNT];
+    int          refused;
+
+    set_quiet_ports();
+
+    // Distinct uniformly random page IDs of the seed
+    begin_case("6,144 inserts of distinct random pages");
+    page_state = 64'hF111_0000 + longint'(seed) * 64'h1_0000_0001;
+    while (pages.size() < FRAME_COUNT) begin
+      page = 40'(splitmix(page_state));
+      if (!seen.exists(page)) begin
+        seen[page] = 1'b1;
+        page_issued[page] = 1'b1;
+        pages.push_back(page);
+      end
+    end
+    due = cycle + 4;
+    foreach (pages[i]) begin
+      while (request_queue.size() > 64) begin
+        @(negedge clk);
+      end
+      if (due < cycle + 2) begin
+        due = cycle + 2;
+      end
+      tags.push_back(send(OP_INSERT, pages[i], due));
+      due = due + FILL_INSERT_SPACING;
+    end
+    drain(4000);
+    refused = 0;
+    foreach (tags[i]) begin
+      if (tag_response_status[tags[i]] != ST_OK) begin
+        if (refused == 0) begin
+          $display("fill random: first refused insert is number %0d, page 0x%010h, status %0d", i, pages[i], tag_response_status[tags[i]]);
+        end
+        refused++;
+      end
+    end
+    for (int pair = 0; pair <= PROBE_PAIRS; pair++) begin
+      pair_count[pair] = 0;
+    end
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      overflow_count[shard] = model.overflow_in_use(shard);
+    end
+    foreach (pages[i]) begin
+      if (model.is_mapped(pages[i])) begin
+        pair_count[model.pair_of(pages[i])]++;
+      end
+    end
+    $display("fill random: seed %0d, %0d inserts OK, %0d FULL, %0d NO_FRAME; entries by pair %0d / %0d / %0d, %0d in overflow words (%0d / %0d / %0d / %0d by shard)",
+             seed, FRAME_COUNT - refused, status_count[OP_INSERT][ST_FULL], status_count[OP_INSERT][ST_NO_FRAME],
+             pair_count[0], pair_count[1], pair_count[2], pair_count[OVERFLOW_PAIR],
+             overflow_count[0], overflow_count[1], overflow_count[2], overflow_count[3]);
+    $display("FIGURE fill_random_overflow_entries %0d", pair_count[OVERFLOW_PAIR]);
+    check(refused == 0, $sformatf("%0d of %0d inserts refused (%0d FULL, %0d NO_FRAME)", refused, FRAME_COUNT,
+                                  status_count[OP_INSERT][ST_FULL], status_count[OP_INSERT][ST_NO_FRAME]));
+    check(pair_count[OVERFLOW_PAIR] > 0, $sformatf("seed %0d placed no page in an overflow word, so the fill does not test them", seed));
+
+    // Every hit at its latency
+    begin_case("lookup of every page without contention");
+    hit_sweep(pages);
+    $display("fill random: %0d hits, each at 9 cycles in its home pair or an overflow word, 10 in the second pair and 11 in the third",
+             FRAME_COUNT);
+  endtask
+
+  // ==========================================================================
+  // Test: churn
+  // ==========================================================================
+
+  // Entries per shard during the churn: below the frames of the engine,
+  // and high enough that most buckets fill up now and then
+  localparam int CHURN_ENTRIES  = 1400;
+  localparam int CHURN_REPORT   = 8192;
+  localparam int CHURN_CYCLES   = 600000;
+
+  // Window of the churn figure, and how far past its length it may run to
+  // end with as many requests outstanding as at its start
+  localparam int CHURN_WINDOW   = 5000;
+  localparam int CHURN_SLACK    = 5000;
+
+  function automatic string empty_word_text();
+    string text;
+    text = "";
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      text = {text, $sformatf("%s%0d", (shard == 0) ? "" : " / ", model.empty_words(shard))};
+    end
+    return text;
+  endfunction
+
+  function automatic int empty_word_total();
+    int total;
+    total = 0;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      total += model.empty_words(shard);
+    end
+    return total;
+  endfunction
+
+  // Entries by pair. An entry that may be in more than one pair is counted
+  // apart, as undecided.
+  function automatic string pair_text();
+    int count[PROBE_PAIRS + 2];
+    int choices;
+    count = '{default: 0};
+    foreach (model.pages[page]) begin
+      choices = model.pair_choices(page);
+      if ($countones(choices) == 1) begin
+        count[$clog2(choices)]++;
+      end else begin
+        count[PROBE_PAIRS + 1]++;
+      end
+    end
+    return $sformatf("%0d / %0d / %0d, %0d in overflow words, %0d undecided", count[0], count[1], count[2], count[OVERFLOW_PAIR], count[PROBE_PAIRS + 1]);
+  endfunction
+
+  // Responses per 1,000 cycles in a window that starts after the warm-up
+  // and ends, at least CHURN_WINDOW cycles later, with as many requests
+  // outstanding as at its start. The misses that wait for their fills at
+  // either edge then cancel out.
+  task automatic steady_window(output longint figure, output longint window_responses, output longint window_accepts,
+                               output longint window_cycles, output longint window_stalls, output longint open_requests);
+    longint start_cycle;
+    longint start_responses;
+    longint start_accepts;
+    int     waited;
+    traffic_on = 1'b1;
+    idle(WORKLOAD_WARM_UP);
+    start_cycle = cycle;
+    start_responses = response_count;
+    start_accepts = accept_count;
+    window_stalls = stall_count;
+    open_requests = accept_count - response_count;
+    idle(CHURN_WINDOW);
+    waited = 0;
+    while (accept_count - response_count != open_requests) begin
+      idle(1);
+      waited++;
+      if (waited > CHURN_SLACK) begin
+        fail($sformatf("%0d requests outstanding %0d cycles after the window's length, %0d at its start",
+                       accept_count - response_count, waited, open_requests));
+      end
+    end
+    window_cycles = cycle - start_cycle;
+    window_responses = response_count - start_responses;
+    window_accepts = accept_count - start_accepts;
+    window_stalls = stall_count - window_stalls;
+    traffic_on = 1'b0;
+    drain(3000);
+    figure = 1000 * window_responses / window_cycles;
+  endtask
+
+  task automatic test_churn();
+    logic [39:0] pages[$];
+    longint start_cycle;
+    longint start_accepts;
+    longint churn_ops;
+    longint churn_cycles;
+    longint window_responses;
+    longint window_accepts;
+    longint window_cycles;
+    longint window_stalls;
+    longint open_requests;
+    longint figure;
+
+    set_quiet_ports();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      shard_allowed[shard] = 1'b1;
+    end
+    traffic_profile = PROFILE_CHURN;
+    churn_target = CHURN_ENTRIES;
+    offer_permille = 1000;
+
+    // Inserts and deletes until no bucket word is empty
+    begin_case("inserts and deletes until no empty word is left");
+    start_cycle = cycle;
+    start_accepts = accept_count;
+    traffic_on = 1'b1;
+    while (empty_word_total() > 0) begin
+      idle(256);
+      if ((cycle - start_cycle) % CHURN_REPORT < 256) begin
+        $display("churn: cycle %0d, %0d operations, %0d entries, empty words by shard %s, entries by pair %s, %0d groups of undecided entries with %0d rows at most, %0d cut to one row",
+                 cycle - start_cycle, accept_count - start_accepts, model.live_count, empty_word_text(), pair_text(),
+                 model.groups.num(), model.largest_group(), model.guesses);
+      end
+      if (cycle - start_cycle > CHURN_CYCLES) begin
+        fail($sformatf("%0d empty words left after %0d cycles of churn (%s by shard)", empty_word_total(), CHURN_CYCLES, empty_word_text()));
+      end
+    end
+    churn_ops = accept_count - start_accepts;
+    churn_cycles = cycle - start_cycle;
+    traffic_on = 1'b0;
+    drain(3000);
+    $display("churn: no empty word left after %0d operations in %0d cycles (%0d inserts OK, %0d FULL, %0d deletes OK)",
+             churn_ops, churn_cycles, status_count[OP_INSERT][ST_OK], status_count[OP_INSERT][ST_FULL], status_count[OP_DELETE][ST_OK]);
+    $display("churn: entries by pair after the churn %s", pair_text());
+    $display("FIGURE churn_operations %0d", churn_ops);
+    $display("FIGURE churn_cycles %0d", churn_cycles);
+
+    // Every entry hit once where the placement rule put it, then unpinned
+    begin_case("lookup of every entry of the churned table without contention");
+    foreach (model.pages[page]) begin
+      pages.push_back(page);
+    end
+    hit_sweep(pages);
+    foreach (pages[i]) begin
+      void'(send(OP_UNPIN, pages[i], 0));
+    end
+    drain(pages.size() + 3000);
+    $display("churn: %0d entries hit at the latency of their pair, entries by pair %s", pages.size(), pair_text());
+
+    // Workload on the churned table, where every miss and insert searches
+    // all three pairs
+    begin_case("workload on a table without empty words");
+    set_workload_traffic();
+    probe_clear();
+    steady_window(figure, window_responses, window_accepts, window_cycles, window_stalls, open_requests);
+    probe_report("churn workload, warm-up, window and drain", 0);
+    $display("churn: %0d responses and %0d requests in a window of %0d cycles with %0d requests outstanding at both ends, host_req_ready low in %0d of them, entries by pair %s",
+             window_responses, window_accepts, window_cycles, open_requests, window_stalls, pair_text());
+    $display("FIGURE churn_ops_per_kcycle %0d", figure);
+    if (figure < 1000) begin
+      fail($sformatf("throughput on the churned table %0d responses per 1,000 cycles, required 1000", figure));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: conflict
+  // ==========================================================================
+
+  localparam int CONFLICT_SHARD    = 1;
+  localparam int CONFLICT_REQUESTS = 2048;
+  localparam int CONFLICT_RUN      = 64;
+  localparam int CONFLICT_PIN_RUN  = 256;
+
+  // Pages of each shard: two full pairs, and four entries in one bank 0
+  // bucket. Pages homed on the first pair's bank 1 bucket, which is full,
+  // and on an empty bank 0 bucket all go to bank 0.
+  logic [39:0] conflict_pair[SHARD_COUNT][2][$];
+  logic [39:0] conflict_bucket[SHARD_COUNT][$];
+
+  logic [1:0]  conflict_ops[$];
+  logic [39:0] conflict_pages[$];
+
+  task automatic conflict_setup(int shard);
+    int bucket0[2] = '{70, 110};
+    int bucket1[2] = '{150, 190};
+    for (int pair = 0; pair < 2; pair++) begin
+      conflict_pair[shard][pair].delete();
+      for (int i = 0; i < PAIR_WORDS; i++) begin
+        conflict_pair[shard][pair].push_back(fresh_page_with_home(shard, bucket0[pair], bucket1[pair]));
+        insert_serial(conflict_pair[shard][pair][i]);
+        check(model.pair_of(conflict_pair[shard][pair][i]) == 0, "conflict setup page left its home pair");
+      end
+    end
+    conflict_bucket[shard].delete();
+    for (int i = 0; i < 4; i++) begin
+      conflict_bucket[shard].push_back(fresh_page_with_home(shard, 90, bucket1[0]));
+      insert_serial(conflict_bucket[shard][i]);
+      check(model.pair_of(conflict_bucket[shard][i]) == 0 && model.pages[conflict_bucket[shard][i]].bank == 0
+            && model.pages[conflict_bucket[shard][i]].word == i, "conflict setup page not placed in its bank 0 bucket");
+    end
+  endtask
+
+  // Pages in turn with pin and unpin alternating, and each page pinned and
+  // unpinned on its own turns, so every page stays at pin 0, 1 or 2
+  function automatic logic [1:0] alternate(int index, int size);
+    return ((index + index / size) % 2 == 0) ? OP_LOOKUP : OP_UNPIN;
+  endfunction
+
+  function automatic void conflict_rotation(logic [39:0] pages[$], int count);
+    for (int i = 0; i < count; i++) begin
+      conflict_ops.push_back(alternate(i, pages.size()));
+      conflict_pages.push_back(pages[i % pages.size()]);
+    end
+  endfunction
+
+  // Requests are offered at one per cycle, and the figure comes from the
+  // spacing of the first and last responses
+  task automatic conflict_case(string name, int shard);
+    logic [21:0] tags[$];
+    longint start;
+    longint first_accept;
+    longint last_accept;
+    longint stalls;
+    longint first_response;
+    longint last_response;
+    longint figure;
+
+    begin_case($sformatf("conflict %s", name));
+    drain(1000);
+    idle(20);
+    start = cycle + 4;
+    foreach (conflict_ops[i]) begin
+      tags.push_back(send(conflict_ops[i], conflict_pages[i], start));
+    end
+    probe_clear();
+    wait_for_accepts(tags.size(), start, first_accept, last_accept, stalls);
+    drain(3000);
+
+    first_response = -1;
+    last_response = -1;
+    foreach (tags[i]) begin
+      check(tag_response_cycle.exists(tags[i]), $sformatf("conflict %s: tag 0x%06h not answered", name, tags[i]));
+      if (first_response < 0 || tag_response_cycle[tags[i]] < first_response) begin
+        first_response = tag_response_cycle[tags[i]];
+      end
+      if (tag_response_cycle[tags[i]] > last_response) begin
+        last_response = tag_response_cycle[tags[i]];
+      end
+    end
+    figure = 1000 * longint'(tags.size() - 1) / (last_response - first_response);
+    $display("%s: %0d requests taken in %0d cycles with host_req_ready low in %0d of them, answered in %0d cycles",
+             name, tags.size(), last_accept - first_accept + 1, stalls, last_response - first_response + 1);
+    probe_report(name, shard);
+    $display("FIGURE conflict_%s_ops_per_kcycle %0d", name, figure);
+    conflict_ops.delete();
+    conflict_pages.delete();
+  endtask
+
+  task automatic test_conflict();
+    logic [39:0] pages[$];
+    logic [39:0] spread[SHARD_COUNT][$];
+    int shard;
+    int index;
+
+    set_quiet_ports();
+    begin_case("conflict pages placed");
+    for (shard = 0; shard < SHARD_COUNT; shard++) begin
+      conflict_setup(shard);
+    end
+    drain(1000);
+    shard = CONFLICT_SHARD;
+
+    // Runs of pin and unpin on one entry at a time, over the four entries
+    // of one bucket
+    for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+      conflict_ops.push_back((i % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      conflict_pages.push_back(conflict_bucket[shard][(i / CONFLICT_RUN) % 4]);
+    end
+    conflict_case("one_entry", shard);
+
+    // Pins and then unpins of one entry
+    for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+      conflict_ops.push_back(((i / CONFLICT_PIN_RUN) % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      conflict_pages.push_back(conflict_bucket[shard][0]);
+    end
+    conflict_case("one_entry_pin_runs", shard);
+
+    // The four entries of one bucket in turn
+    conflict_rotation(conflict_bucket[shard], CONFLICT_REQUESTS);
+    conflict_case("one_bucket", shard);
+
+    // The eight words of one pair in turn, then the same in runs of eight
+    // pins and eight unpins
+    conflict_rotation(conflict_pair[shard][0], CONFLICT_REQUESTS);
+    conflict_case("one_pair", shard);
+    for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+      conflict_ops.push_back(((i / PAIR_WORDS) % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      conflict_pages.push_back(conflict_pair[shard][0][i % PAIR_WORDS]);
+    end
+    conflict_case("one_pair_pin_runs", shard);
+
+    // The sixteen words of two pairs in turn, more than the latch table
+    // can hold as pending write-backs
+    pages.delete();
+    for (int i = 0; i < PAIR_WORDS; i++) begin
+      pages.push_back(conflict_pair[shard][0][i]);
+      pages.push_back(conflict_pair[shard][1][i]);
+    end
+    conflict_rotation(pages, CONFLICT_REQUESTS);
+    conflict_case("two_pairs", shard);
+
+    // Each of these over the four shards in turn
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int k = 0; k < SHARD_COUNT; k++) begin
+        spread[k].delete();
+        case (pattern)
+          0: spread[k] = conflict_bucket[k];
+          1: spread[k] = conflict_pair[k][0];
+          default: begin
+            for (int i = 0; i < PAIR_WORDS; i++) begin
+              spread[k].push_back(conflict_pair[k][0][i]);
+              spread[k].push_back(conflict_pair[k][1][i]);
+            end
+          end
+        endcase
+      end
+      for (int i = 0; i < CONFLICT_REQUESTS; i++) begin
+        shard = i % SHARD_COUNT;
+        index = i / SHARD_COUNT;
+        conflict_ops.push_back(alternate(index, spread[shard].size()));
+        conflict_pages.push_back(spread[shard][index % spread[shard].size()]);
+      end
+      case (pattern)
+        0:       conflict_case("four_shards_one_bucket", CONFLICT_SHARD);
+        1:       conflict_case("four_shards_one_pair", CONFLICT_SHARD);
+        default: conflict_case("four_shards_two_pairs", CONFLICT_SHARD);
+      endcase
+    end
   endtask
 
   // ==========================================================================
@@ -3357,6 +4065,11 @@ module pht_tb;
     if (!$value$plusargs("bist_fault=%s", bist_fault)) begin
       bist_fault = "";
     end
+    // +placement=last: new entries in the last pair searched, the rule of
+    // the RTL before the first-free placement
+    if (!$value$plusargs("placement=%s", placement_rule)) begin
+      placement_rule = "first";
+    end
     rng_state = 64'h5EED_0000_0000 + longint'(seed) * 64'h100 + longint'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) begin
       rng_state = rng_state * 31 + longint'(test_name.getc(i));
@@ -3366,6 +4079,7 @@ module pht_tb;
       "resets":      watchdog_cycles = 120000;
       "fill_race":   watchdog_cycles = 150000;
       "pin_limit":   watchdog_cycles = 100000;
+      "churn":       watchdog_cycles = 800000;
       "mbist":       watchdog_cycles = 60000;
       "mbist_fault": watchdog_cycles = 60000;
       default:       watchdog_cycles = 60000;
@@ -3373,6 +4087,8 @@ module pht_tb;
 
     // Every variable is set here, since gate-level runs start them random
     model = new();
+    model.trace = trace;
+    model.last_pair_rule = placement_rule == "last";
     cycle = 0;
     ring_cycle = 0;
     finished = 1'b0;
@@ -3423,6 +4139,7 @@ module pht_tb;
     weight_lookup = 0;
     weight_unpin = 0;
     weight_delete = 0;
+    churn_target = 0;
     for (int op_index = 0; op_index < 4; op_index++) begin
       for (int status_index = 0; status_index < 8; status_index++) begin
         status_count[op_index][status_index] = 0;
@@ -3488,6 +4205,9 @@ module pht_tb;
       "cold_start":  test_cold_start();
       "pin_limit":   test_pin_limit();
       "fill_table":  test_fill_table();
+      "conflict":    test_conflict();
+      "churn":       test_churn();
+      "fill_random": test_fill_random();
       "resets":      test_resets();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist();
@@ -3498,6 +4218,8 @@ module pht_tb;
     check(request_queue.size() == 0, "requests left in the queue");
 
     $display("%s: %0d requests, %0d responses, %0d fetches, %0d cycles", test_name, accept_count, response_count, fetch_count, cycle);
+    $display("%s: placement rule %s, %0d new-entry searches judged, %0d answered otherwise than the last-pair rule would, %0d entries placed undecided, %0d misses placed by free word alone, %0d searches past the model's limits, %0d groups of undecided entries cut to one choice",
+             test_name, placement_rule, model.placements, model.rule_differences, model.undecided_placements, model.loose_placements, model.unsure_searches, model.guesses);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     finished = 1'b1;
