@@ -267,6 +267,7 @@ early-top: synth-top $(TOP_VIEWS)
 include scripts/checks_sim.mk
 include scripts/checks_static.mk
 include scripts/reports.mk
+include scripts/bench_own.mk
 
 # ===========================================================================
 # Project

@@ -160,9 +160,9 @@ Ports                                                Input    Output   Clock
 ===================================================  =======  =======  ============
 ``bus_in_req``, ``bus_in_side``, ``bus_in_ctrl``     610 ps   \-       ``clk``
 ``bus_out_req``, ``bus_out_side``, ``bus_out_ctrl``  \-       210 ps   ``clk``
-``rsp_out[98:0]`` (lane 0, own register)             \-       750 ps   ``clk``
-``rsp_out[395:99]`` (lanes 1 to 3)                   \-       300 ps   ``clk``
-``rsp_in[296:0]``                                    520 ps   \-       ``clk``
+``rsp_out[99:0]`` (lane 0, own register)             \-       750 ps   ``clk``
+``rsp_out[399:100]`` (lanes 1 to 3)                  \-       300 ps   ``clk``
+``rsp_in[299:0]``                                    520 ps   \-       ``clk``
 ``ring_in_*``, ``ring_out_*``                        2000 ps  2000 ps  ``ring_clk``
 ===================================================  =======  =======  ============
 
