@@ -209,16 +209,17 @@ so that one stays free for fill completions and recalls. A write-back cycle
 is taken instead of a read from the other sources when none is ready, or
 when fewer than two latch entries are free and a write-back is pending, the
 least that keeps the input queue's source open. Entries with a pending
-write-back can thus fill the table, and each one held longer is one more
-word whose next update cancels its write-back.
+write-back can thus take all but the last entry, and each one held longer is
+one more word whose next update cancels its write-back.
 
-A next pass is always taken in the cycle after its read, and a write-back
-cycle never displaces it, so the reads of one operation fall on alternate
-cycles. An operation on a page therefore reads in the cycle in which the
-operation before it on that page is in the update stage, and sees that
-operation's result there by its page (section 4.5), even when the result is
-written to a pair that it has already read. A replayed operation starts
-again at its home pair, and drops any position it had kept.
+A next pass is taken as soon as its probe bit is registered, and a
+write-back cycle never displaces it, so the reads of one operation are at
+most three cycles apart (section 9). An operation on a page therefore
+reads while the operation before it on that page is in the update stage or
+has just written its latch entry, and sees that operation's result by its
+page (section 4.5), even when the result is written to a pair that it has
+already read. A replayed operation starts again at its home pair, and drops
+any position it had kept.
 
 4.4 Latch table
 ---------------
@@ -251,10 +252,10 @@ The selection of 1 and 2 depends only on registers, so it is settled before
 the read data arrive, and the memory's read data pass one two-input
 multiplexer before the compare. No test cell lies on this path.
 
-The read stage also compares the page of the operation in the update stage
-with its own, wherever that operation writes. A match counts as a hit at the
-written word, and the update stage's forwarding then brings its pin and
-frame. An entry placed at a position kept from an earlier pass can land in a
+The read stage also compares its page with the page of the operation in the
+update stage and with that of the latch entry written at the last edge,
+wherever they write. A match counts as a hit at the written word, and the
+update stage's forwarding then brings its pin and frame. An entry placed at a position kept from an earlier pass can land in a
 pair that a later operation on the same page has already read, and without
 this compare the later operation missed it (the pipeline model's
 counterexample in section 17).
@@ -523,15 +524,15 @@ Under bucket conflicts, the limit that binds depends on how many words the
 traffic updates. The bench run ``test=conflict`` sends lookup-and-pin and
 unpin at one request per cycle to pages of one shard, checks every response
 against the reference model, and counts the hub's issue holds, the latch
-entries in use and the write-back cycles. Its results are given in the
-following table.
+entries in use and the write-back cycles. Its results with the threshold of
+two (section 4.3) are given in the following table.
 
 ========================================  ==========  ===========================================
 Traffic                                   Per 1,000   Limit that binds
                                           cycles
 ========================================  ==========  ===========================================
 one entry, one bucket or one pair         1,000       none
-two pairs of one shard (16 words)         702         write-back cycles of the shard's memories
+two pairs of one shard (16 words)         749         write-back cycles of the shard's memories
 lookup-and-pin runs to one shard          934, 941    seven outstanding lookups and inserts a
                                                       shard (section 5.1)
 the same traffic over four shards         1,000       none
@@ -542,8 +543,11 @@ eight host operations are in flight in a shard, so its sixteen entries serve
 the operations in flight, the fill completions and recalls, and otherwise
 hold write-backs. With the forced write-back at fewer than four free
 entries, entries 13 to 15 were never used from the top's ports. From the
-threshold of two on, write-backs can take them, so that a run over more
-words than before keeps cancelling its write-backs.
+threshold of two on, write-backs take entries 13 and 14 as well, and the
+run over sixteen words rose from 702 to 749 responses per 1,000 cycles.
+Entry 15 is used only by a fill completion or a recall arriving while one
+entry is free, and a pending write-back goes ahead of it, so the top's
+ports do not reach it.
 
 11 Resets
 =========
