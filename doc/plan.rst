@@ -1127,7 +1127,21 @@ input queue gate enable    the slot gates took their enable from the request bus
                            and were 80 ps short at global routing (shard run 08)
 registered epoch step      the synthesised clear left the epoch unknown from an
                            unknown start in the four-state check
+overflow words             758 of 10,000 fills of 6,144 random pages left pages
+                           FULL under three pairs (fill simulation, section 8)
+first-free placement       review of the overflow words: churn moved every new
+                           entry into its third pair (design review, row C1)
+match by page of the       pipeline model: two lookups of one absent page a cycle
+update stage and the       apart, the second got FULL (design review, row C9)
+entry just written
+release on an overflow     review: fifteen updates of a page in an overflow word
+write                      stopped the shard (design review, row C4)
+write-back below two       latch entries 13 to 15 unused behind the hub (bench run
+free entries               test=conflict, design review, row K2)
 =========================  ==========================================================
+
+The changes after the freeze were made on the RTL of commit ``628a680``,
+which neither level has been built from yet.
 
 A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is added to this table with it.
