@@ -50,6 +50,9 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 13   global route        +1.3      0         +15.0     0         \-          52.2    31,627  14.1   shard_13_rebuild.rst
 13   routed, extracted   -28.9     -0.28     +9.5      0 DRC     \-          \-      \-      \-     shard_13_rebuild.rst
 13   slew stage (final)  +2.5      0         +6.5      0 DRC     \-          \-      \-      \-     shard_13_rebuild.rst
+14   placement           -61.8     -8.26     +12.5     \-        \-          50.5    27,753  10.7   shard_14_trial.rst
+14   clock tree          +4.4      0         +14.3     \-        \-          51.8    29,810  10.8   shard_14_trial.rst
+14   global route        -59.5     -0.20     +13.9     0         \-          52.7    30,659  \-     shard_14_trial.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -66,7 +69,10 @@ clock sink buffers. Its row is the final stage's own report.
 Run 13 is a rebuild of both levels from an empty build folder on a new
 machine, whose synthesis gave 8 more cells than run 11's, with a stage on
 the routed database that buffers the far loads of a net that routing left
-over the slew limit.
+over the slew limit. Run 14 is a trial on an intermediate RTL with overflow
+words and the flow of this round (chains ordered by clock leaf, nets of
+over 50 loads split), built in a separate checkout on six threads. It is no
+sign-off candidate, and its routed figures were not taken.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than
