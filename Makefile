@@ -285,6 +285,7 @@ bench:
 # no routed shard.
 ci: bench place-shard check-shard early-shard
 	$(MAKE) early-top TOP_SHARD_DB=$(SHARD_DIR)/5_place.odb TOP_ABSTRACT_NAME=shard_abstract_placed
+	$(MAKE) -C model fill
 
 # Routed layout of the top, without the supply grid (runs/pht_top_route.png
 # is this picture as a 64-colour PNG)

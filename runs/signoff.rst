@@ -764,3 +764,29 @@ its deliberately bad input: flat timing on shard wires made heavy and on a
 missing parasitics file, memory read paths with a test gate on two read
 paths, utilization with extra cells, channels with a shard moved apart,
 SLVT with cells swapped to SLVT, and scan chains with two chains crossed.
+
+4 Release runs
+==============
+
+``signoff run --release`` was run on the databases of shard run 13 and top
+run P before the rebuild, to learn which release bars they miss. The
+shard's run used the checkout of this round before the RTL changed (limits
+with the outline goals), and the top's run a checkout of commit ``9cf9874``
+with the same limits, in which the lock check had no reference to compare
+(N/A). The verdicts are given in the following table.
+
+===========  ================  ==========================================================
+Level        Verdict           Failed
+===========  ================  ==========================================================
+pht_shard    SIGNOFF FAIL      mutants: 25 of 30 caught by the top's bench alone (83.3%,
+                               at least 85%), because the shard's own bench does not count
+                               at a release; 28 checks passed
+pht_top      SIGNOFF FAIL      levels: the shard's release report says FAIL; 28 checks
+                               passed, among them mutants (28 of 30, 19 of 20), drc and
+                               lvs
+===========  ================  ==========================================================
+
+The shard's survivors lie in the latch table's overlay and in the gate of
+entry 13, which the top's ports never allocated. The bench runs added in
+this round target them (design review, row K2). The mutation check was not
+run again on the new RTL, and a release run needs the rebuilt databases.
