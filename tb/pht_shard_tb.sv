@@ -181,33 +181,57 @@ module pht_shard_tb;
   // Reference table
   // ==========================================================================
 
+  // Table words 0 to 2047 are bank x 1024 + bucket x 4 + word, and the
+  // overflow words follow them
+  localparam int TABLE_WORDS  = 2 * 256 * 4;
+  localparam int MODEL_WORDS  = TABLE_WORDS + OVERFLOW_SLOTS;
+  localparam int PASS_GAP     = 3;
+  localparam int HISTORY_KEEP = 4 * PASS_GAP * PROBE_PAIRS;
+  localparam int WORLD_LIMIT  = 512;
+  localparam int OUTCOME_FULL = -1;
+
   typedef struct {
     bit        found;
-    bit        full;
     int        pair;
     position_t where;
   } search_t;
 
-  table_word_t table_model [2][256][4];
-  table_word_t overflow_model [OVERFLOW_SLOTS];
+  typedef struct {
+    longint      cycle;
+    int          index;
+    table_word_t word;
+  } written_t;
+
+  // One table that the messages so far allow. Each write keeps the word it
+  // replaced for a while, so that an earlier pass's view can be rebuilt.
+  class table_state;
+    table_word_t words [MODEL_WORDS];
+    written_t    history [$];
+
+    function table_state copy();
+      table_state other;
+      other = new;
+      other.words   = words;
+      other.history = history;
+      return other;
+    endfunction
+  endclass
+
+  // Every table that the messages so far allow, world 0 drives the stimulus
+  table_state worlds [$];
+  table_state judged [$];
+  int         world_peak;
+  longint     branch_count;
 
   function automatic bit is_overflow(position_t where);
     return HAS_OVERFLOW && where[POSITION_W - 1];
   endfunction
 
-  function automatic table_word_t word_at(position_t where);
+  function automatic int index_of(position_t where);
     if (is_overflow(where)) begin
-      return overflow_model[where.word];
+      return TABLE_WORDS + int'(where.word);
     end
-    return table_model[where.bank][where.bucket][where.word];
-  endfunction
-
-  function automatic void set_word(position_t where, table_word_t word);
-    if (is_overflow(where)) begin
-      overflow_model[where.word] = word;
-    end else begin
-      table_model[where.bank][where.bucket][where.word] = word;
-    end
+    return int'(where.bank) * 1024 + int'(where.bucket) * 4 + int'(where.word);
   endfunction
 
   function automatic position_t make_position(int bank, logic [7:0] bucket, int word);
@@ -228,42 +252,94 @@ module pht_shard_tb;
     return where;
   endfunction
 
+  function automatic position_t position_of(int index);
+    if (index >= TABLE_WORDS) begin
+      return overflow_position(index - TABLE_WORDS);
+    end
+    return make_position(index / 1024, 8'((index / 4) % 256), index % 4);
+  endfunction
+
+  function automatic string position_text(int index);
+    if (index == OUTCOME_FULL) begin
+      return "FULL";
+    end
+    if (index >= TABLE_WORDS) begin
+      return $sformatf("overflow word %0d", index - TABLE_WORDS);
+    end
+    return $sformatf("bank %0d bucket %0d word %0d", index / 1024, (index / 4) % 256, index % 4);
+  endfunction
+
+  function automatic int pair_index(logic [7:0] bucket0, logic [7:0] bucket1, int pair, int bank, int word);
+    return index_of(make_position(bank, (bank == 0 ? bucket0 : bucket1) + 8'(pair), word));
+  endfunction
+
+  function automatic table_word_t word_at(position_t where);
+    return worlds[0].words[index_of(where)];
+  endfunction
+
+  function automatic void write_word(table_state state, int index, table_word_t word);
+    written_t entry;
+    entry.cycle = cycle;
+    entry.index = index;
+    entry.word  = state.words[index];
+    state.history.push_back(entry);
+    while (state.history.size() > 0 && state.history[0].cycle < cycle - HISTORY_KEEP) begin
+      void'(state.history.pop_front());
+    end
+    state.words[index] = word;
+  endfunction
+
   function automatic void clear_table();
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int bucket = 0; bucket < 256; bucket++) begin
-        for (int word = 0; word < 4; word++) begin
-          table_model[bank][bucket][word] = '0;
-        end
-      end
+    table_state state;
+    state = new;
+    for (int i = 0; i < MODEL_WORDS; i++) begin
+      state.words[i] = '0;
     end
-    for (int word = 0; word < OVERFLOW_SLOTS; word++) begin
-      overflow_model[word] = '0;
-    end
+    worlds.delete();
+    worlds.push_back(state);
   endfunction
 
   function automatic bit is_live(table_word_t word);
     return word.state == ENTRY_VALID || word.state == ENTRY_PENDING;
   endfunction
 
-  // Search of the pairs, then the placement rule in the last pair searched
-  function automatic search_t search(logic [39:0] page, logic [7:0] bucket0, logic [7:0] bucket1);
+  // Word as a read that saw the messages up to a cycle found it
+  function automatic table_word_t seen_word(table_state state, int index, longint seen_until);
+    table_word_t word;
+    word = state.words[index];
+    for (int i = state.history.size() - 1; i >= 0 && state.history[i].cycle > seen_until; i--) begin
+      if (state.history[i].index == index) begin
+        word = state.history[i].word;
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic bit written_after(table_state state, int index, longint seen_until);
+    for (int i = state.history.size() - 1; i >= 0 && state.history[i].cycle > seen_until; i--) begin
+      if (state.history[i].index == index) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Search with every message seen
+  function automatic search_t search_in(table_state state, logic [39:0] page, logic [7:0] bucket0, logic [7:0] bucket1);
     search_t     result;
-    logic [7:0]  bucket [2];
-    int          free_count [2];
+    table_word_t word;
     int          match_count;
     bit          any_empty;
-    table_word_t word;
-    int          bank;
 
     result.found = 1'b0;
-    result.full  = 1'b0;
     result.pair  = 0;
     result.where = '0;
 
     // Every pass compares the overflow words, so the first one finds them
     match_count = 0;
     for (int w = 0; w < OVERFLOW_COUNT; w++) begin
-      if (is_live(overflow_model[w]) && overflow_model[w].page == page) begin
+      word = state.words[TABLE_WORDS + w];
+      if (is_live(word) && word.page == page) begin
         match_count++;
         result.found = 1'b1;
         result.where = overflow_position(w);
@@ -276,18 +352,16 @@ module pht_shard_tb;
       return result;
     end
     for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
-      bucket[0] = bucket0 + 8'(pair);
-      bucket[1] = bucket1 + 8'(pair);
-      any_empty = 1'b0;
-      match_count   = 0;
+      any_empty   = 1'b0;
+      match_count = 0;
       result.pair = pair;
       for (int b = 0; b < 2; b++) begin
         for (int w = 0; w < 4; w++) begin
-          word = table_model[b][bucket[b]][w];
+          word = state.words[pair_index(bucket0, bucket1, pair, b, w)];
           if (is_live(word) && word.page == page) begin
             match_count++;
             result.found = 1'b1;
-            result.where = make_position(b, bucket[b], w);
+            result.where = position_of(pair_index(bucket0, bucket1, pair, b, w));
           end
           if (word.state == ENTRY_EMPTY) begin
             any_empty = 1'b1;
@@ -297,39 +371,176 @@ module pht_shard_tb;
       if (match_count > 1) begin
         fail($sformatf("reference table holds page 0x%010h twice", page));
       end
-      if (result.found) begin
+      if (result.found || any_empty) begin
         return result;
-      end
-      if (any_empty) begin
-        break;
-      end
-    end
-
-    for (int b = 0; b < 2; b++) begin
-      free_count[b] = 0;
-      for (int w = 0; w < 4; w++) begin
-        if (!is_live(table_model[b][bucket[b]][w])) begin
-          free_count[b]++;
-        end
-      end
-    end
-    bank = (free_count[0] >= free_count[1]) ? 0 : 1;
-    if (free_count[bank] == 0) begin
-      for (int w = OVERFLOW_COUNT - 1; w >= 0; w--) begin
-        if (overflow_model[w].state == ENTRY_EMPTY) begin
-          result.where = overflow_position(w);
-        end
-      end
-      result.full = !is_overflow(result.where);
-      return result;
-    end
-    for (int w = 3; w >= 0; w--) begin
-      if (!is_live(table_model[bank][bucket[bank]][w])) begin
-        result.where = make_position(bank, bucket[bank], w);
       end
     end
     return result;
   endfunction
+
+  function automatic search_t search(logic [39:0] page, logic [7:0] bucket0, logic [7:0] bucket1);
+    return search_in(worlds[0], page, bucket0, bucket1);
+  endfunction
+
+  // Lowest free word of the bucket with more free words, bank 0 on a tie
+  function automatic int free_choice(table_state state, logic [7:0] bucket0, logic [7:0] bucket1, int pair, longint seen_until);
+    int free_count [2];
+    int bank;
+    for (int b = 0; b < 2; b++) begin
+      free_count[b] = 0;
+      for (int w = 0; w < 4; w++) begin
+        if (!is_live(seen_word(state, pair_index(bucket0, bucket1, pair, b, w), seen_until))) begin
+          free_count[b]++;
+        end
+      end
+    end
+    bank = (free_count[1] > free_count[0]) ? 1 : 0;
+    for (int w = 0; w < 4; w++) begin
+      if (!is_live(seen_word(state, pair_index(bucket0, bucket1, pair, bank, w), seen_until))) begin
+        return pair_index(bucket0, bucket1, pair, bank, w);
+      end
+    end
+    return OUTCOME_FULL;
+  endfunction
+
+  // Word of a new entry, or FULL, for one spacing of the passes. Returns 0
+  // when the passes could not have been made with that spacing.
+  function automatic bit placed_by(table_state state, logic [39:0] page, logic [7:0] bucket0, logic [7:0] bucket1,
+                                   longint seen_until [PROBE_PAIRS], int last_pass, output int outcome);
+    table_word_t word;
+    bit          any_empty;
+    int          kept;
+    int          kept_pass;
+
+    kept      = OUTCOME_FULL;
+    kept_pass = 0;
+    outcome   = OUTCOME_FULL;
+    for (int pass = 0; pass <= last_pass; pass++) begin
+      any_empty = 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          word = seen_word(state, pair_index(bucket0, bucket1, pass, b, w), seen_until[pass]);
+          if (is_live(word) && word.page == page) begin
+            return 1'b0;
+          end
+          any_empty |= word.state == ENTRY_EMPTY;
+        end
+      end
+      for (int w = 0; w < OVERFLOW_COUNT; w++) begin
+        word = seen_word(state, TABLE_WORDS + w, seen_until[pass]);
+        if (is_live(word) && word.page == page) begin
+          return 1'b0;
+        end
+      end
+      if (any_empty != (pass == last_pass) && !(pass == last_pass && pass == PROBE_PAIRS - 1)) begin
+        return 1'b0;
+      end
+      if (kept == OUTCOME_FULL) begin
+        kept      = free_choice(state, bucket0, bucket1, pass, seen_until[pass]);
+        kept_pass = pass;
+      end
+    end
+
+    // A kept word written before the last pass is dropped
+    if (kept != OUTCOME_FULL && kept_pass < last_pass && written_after(state, kept, seen_until[kept_pass])) begin
+      kept = free_choice(state, bucket0, bucket1, last_pass, seen_until[last_pass]);
+    end
+    for (int w = OVERFLOW_COUNT - 1; w >= 0 && kept == OUTCOME_FULL; w--) begin
+      if (state.words[TABLE_WORDS + w].state == ENTRY_EMPTY) begin
+        outcome = TABLE_WORDS + w;
+      end
+    end
+    if (kept != OUTCOME_FULL) begin
+      outcome = kept;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every word of a new entry, or FULL, that some spacing of the passes
+  // allows. The last pass sees every earlier message, and each earlier pass
+  // read one to three cycles before the next.
+  function automatic void placements(table_state state, logic [39:0] page, logic [7:0] bucket0, logic [7:0] bucket1,
+                                     ref int outcomes [$]);
+    longint seen_until [PROBE_PAIRS];
+    int     outcome;
+    int     spacings;
+
+    outcomes.delete();
+    for (int last_pass = 0; last_pass < PROBE_PAIRS; last_pass++) begin
+      spacings = 1;
+      for (int pass = 0; pass < last_pass; pass++) begin
+        spacings *= PASS_GAP;
+      end
+      for (int spacing = 0; spacing < spacings; spacing++) begin
+        int rest;
+        rest = spacing;
+        for (int pass = PROBE_PAIRS - 1; pass >= 0; pass--) begin
+          if (pass >= last_pass) begin
+            seen_until[pass] = cycle - 1;
+          end else begin
+            seen_until[pass] = seen_until[pass + 1] - 1 - longint'(rest % PASS_GAP);
+            rest /= PASS_GAP;
+          end
+        end
+        if (placed_by(state, page, bucket0, bucket1, seen_until, last_pass, outcome)) begin
+          if (!listed(outcomes, outcome)) begin
+            outcomes.push_back(outcome);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit listed(int values [$], int value);
+    foreach (values[i]) begin
+      if (values[i] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Tables that agree in their words and recent writes are merged
+  function automatic bit same_state(table_state first, table_state second);
+    if (first.history.size() != second.history.size()) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < MODEL_WORDS; i++) begin
+      if (first.words[i] != second.words[i]) begin
+        return 1'b0;
+      end
+    end
+    foreach (first.history[i]) begin
+      if (first.history[i].cycle != second.history[i].cycle || first.history[i].index != second.history[i].index
+          || first.history[i].word != second.history[i].word) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void keep_judged();
+    worlds.delete();
+    foreach (judged[i]) begin
+      bit repeated;
+      repeated = 1'b0;
+      foreach (worlds[j]) begin
+        if (same_state(worlds[j], judged[i])) begin
+          repeated = 1'b1;
+          break;
+        end
+      end
+      if (!repeated) begin
+        worlds.push_back(judged[i]);
+      end
+    end
+    judged.delete();
+    if (worlds.size() > world_peak) begin
+      world_peak = worlds.size();
+    end
+    check(worlds.size() <= WORLD_LIMIT, $sformatf("%0d reference tables agree with the messages, more than %0d", worlds.size(), WORLD_LIMIT));
+  endfunction
+
 
   // ==========================================================================
   // Hub state kept by the bench
@@ -482,8 +693,10 @@ module pht_shard_tb;
   // Messages on the shard's own lane
   // ==========================================================================
 
-  function automatic void handle_host(lane_t lane);
-    host_op_t    request;
+  // One table's answer to a host message. Every table that the message
+  // allows goes into judged, each with its new entry placed, and an empty
+  // string returns. Otherwise the mismatch returns.
+  function automatic string judge_host(table_state state, host_op_t request, lane_t lane, string text);
     search_t     result;
     table_word_t word;
     table_word_t new_word;
@@ -492,28 +705,36 @@ module pht_shard_tb;
     logic [12:0] frame;
     bit          write;
     bit          needs_frame;
-    bit          takes_frame;
-    string       text;
+    bit          may_be_full;
+    int          outcomes [$];
+    int          places [$];
+    table_state  next;
 
-    if (!outstanding.exists(lane.tag)) begin
-      fail($sformatf("message kind %0d for tag 0x%06h, which has no operation outstanding", lane.kind, lane.tag));
-      return;
-    end
-    request = outstanding[lane.tag];
-    outstanding.delete(lane.tag);
-    page_latency[request.page] = cycle - request.sent_cycle;
-    text = $sformatf("%s of page 0x%010h (buckets %0d, %0d, tag 0x%06h, sent at cycle %0d)",
-                     op_name(request.op), request.page, request.bucket0, request.bucket1, lane.tag, request.sent_cycle);
-
-    result      = search(request.page, request.bucket0, request.bucket1);
-    word        = result.found ? word_at(result.where) : '0;
+    result      = search_in(state, request.page, request.bucket0, request.bucket1);
+    word        = result.found ? state.words[index_of(result.where)] : '0;
     new_word    = word;
     kind        = MSG_RSP;
     status      = ST_OK;
     frame       = result.found ? word.frame : '0;
     write       = 1'b0;
     needs_frame = 1'b0;
-    takes_frame = 1'b0;
+    may_be_full = 1'b0;
+
+    // Words that a new entry may take
+    if (!result.found) begin
+      placements(state, request.page, request.bucket0, request.bucket1, outcomes);
+      foreach (outcomes[i]) begin
+        if (outcomes[i] == OUTCOME_FULL) begin
+          may_be_full = 1'b1;
+        end else begin
+          places.push_back(outcomes[i]);
+        end
+      end
+      // FULL only when no spacing of the passes leaves a word, or the lane says so
+      if (places.size() > 0 && may_be_full) begin
+        may_be_full = lane.kind == MSG_RSP && lane.status == ST_FULL;
+      end
+    end
 
     // Outcome table
     case (request.op)
@@ -528,7 +749,7 @@ module pht_shard_tb;
               kind = MSG_PARK;
             end
           end
-        end else if (result.full) begin
+        end else if (may_be_full || places.size() == 0) begin
           status = ST_FULL;
         end else begin
           needs_frame = 1'b1;
@@ -547,7 +768,7 @@ module pht_shard_tb;
       OP_INSERT: begin
         if (result.found) begin
           status = ST_EXISTS;
-        end else if (result.full) begin
+        end else if (may_be_full || places.size() == 0) begin
           status = ST_FULL;
         end else begin
           needs_frame = 1'b1;
@@ -574,56 +795,106 @@ module pht_shard_tb;
         new_word.pin   = 9'd1;
         new_word.state = (request.op == OP_LOOKUP) ? ENTRY_PENDING : ENTRY_VALID;
         kind           = (request.op == OP_LOOKUP) ? MSG_MISS : MSG_RSP;
-        write          = 1'b1;
-        takes_frame    = 1'b1;
       end else if (pool_empty_recent()) begin
         status = ST_NO_FRAME;
         frame  = '0;
+        places.delete();
       end else begin
-        fail($sformatf("%s answered (kind %0d status %0d frame %0d) with no frame in the stock and pool_empty low",
-                       text, lane.kind, lane.status, lane.frame));
-        return;
+        return $sformatf("%s answered (kind %0d status %0d frame %0d) with no frame in the stock and pool_empty low",
+                         text, lane.kind, lane.status, lane.frame);
       end
+    end else begin
+      places.delete();
     end
 
     // Fields of the message
     if (lane.kind != kind) begin
-      fail($sformatf("%s: expected message kind %0d, got kind %0d (status %0d frame %0d)", text, kind, lane.kind, lane.status, lane.frame));
-      return;
+      return $sformatf("%s: expected message kind %0d, got kind %0d (status %0d frame %0d)", text, kind, lane.kind, lane.status, lane.frame);
     end
     if (lane.frame != frame) begin
-      fail($sformatf("%s: expected frame %0d, got %0d (kind %0d status %0d)", text, frame, lane.frame, lane.kind, lane.status));
-      return;
+      return $sformatf("%s: expected frame %0d, got %0d (kind %0d status %0d)", text, frame, lane.frame, lane.kind, lane.status);
     end
     if (kind == MSG_RSP && (lane.op != request.op || lane.status != status)) begin
-      fail($sformatf("%s: expected op %0d status %0d, got op %0d status %0d", text, request.op, status, lane.op, lane.status));
-      return;
+      return $sformatf("%s: expected op %0d status %0d, got op %0d status %0d", text, request.op, status, lane.op, lane.status);
     end
-    if (kind == MSG_MISS && (lane.page != request.page || lane.position != result.where)) begin
-      fail($sformatf("%s: expected MISS at bank %0d bucket %0d word %0d, got page 0x%010h bank %0d bucket %0d word %0d",
-                     text, result.where.bank, result.where.bucket, result.where.word,
-                     lane.page, lane.position.bank, lane.position.bucket, lane.position.word));
-      return;
+    if (kind == MSG_MISS) begin
+      if (lane.page != request.page || !listed(places, index_of(lane.position))) begin
+        string allowed;
+        allowed = "";
+        foreach (places[i]) begin
+          allowed = {allowed, (i == 0) ? "" : " or ", position_text(places[i])};
+        end
+        return $sformatf("%s: expected MISS at %s, got page 0x%010h %s",
+                         text, allowed, lane.page, position_text(index_of(lane.position)));
+      end
+      places.delete();
+      places.push_back(index_of(lane.position));
     end
 
-    // Effect on the table and the stock
+    // Effect on the table, one table for each word the entry may take
     if (write) begin
-      set_word(result.where, new_word);
+      places.push_back(index_of(result.where));
     end
-    if (takes_frame) begin
+    foreach (places[i]) begin
+      next = (places.size() == 1) ? state : state.copy();
+      write_word(next, places[i], new_word);
+      judged.push_back(next);
+    end
+    if (places.size() == 0) begin
+      judged.push_back(state);
+    end
+    return "";
+  endfunction
+
+  function automatic void handle_host(lane_t lane);
+    host_op_t request;
+    string    text;
+    string    mismatch;
+    string    first_mismatch;
+
+    if (!outstanding.exists(lane.tag)) begin
+      fail($sformatf("message kind %0d for tag 0x%06h, which has no operation outstanding", lane.kind, lane.tag));
+      return;
+    end
+    request = outstanding[lane.tag];
+    outstanding.delete(lane.tag);
+    page_latency[request.page] = cycle - request.sent_cycle;
+    text = $sformatf("%s of page 0x%010h (buckets %0d, %0d, tag 0x%06h, sent at cycle %0d)",
+                     op_name(request.op), request.page, request.bucket0, request.bucket1, lane.tag, request.sent_cycle);
+
+    // Tables that the message rules out are dropped
+    first_mismatch = "";
+    judged.delete();
+    foreach (worlds[i]) begin
+      mismatch = judge_host(worlds[i], request, lane, text);
+      if (first_mismatch == "") begin
+        first_mismatch = mismatch;
+      end
+    end
+    if (judged.size() == 0) begin
+      fail(first_mismatch);
+      return;
+    end
+    if (judged.size() > worlds.size()) begin
+      branch_count++;
+    end
+    keep_judged();
+
+    // Effect on the stock
+    if (lane.kind == MSG_MISS || (lane.kind == MSG_RSP && lane.op == OP_INSERT && lane.status == ST_OK)) begin
       void'(stock_model.pop_front());
       taken_expected++;
     end
-    if (kind == MSG_MISS) begin
+    if (lane.kind == MSG_MISS) begin
       side_op_t fill;
       fill.kind  = SIDE_FILL;
-      fill.frame = frame;
-      fill.where = result.where;
+      fill.frame = lane.frame;
+      fill.where = lane.position;
       fill.due   = cycle + longint'(rand_range(3, 160));
       fill_schedule.push_back(fill);
     end
-    if (kind == MSG_RSP) begin
-      status_count[status]++;
+    if (lane.kind == MSG_RSP) begin
+      status_count[lane.status]++;
     end
   endfunction
 
@@ -631,25 +902,38 @@ module pht_shard_tb;
     side_op_t    fill;
     table_word_t word;
     logic [2:0]  status;
+    string       first_mismatch;
 
     if (side_pending.size() == 0 || side_pending[0].kind != SIDE_FILL) begin
       fail("FILL_ACK with no fill completion outstanding at the head of the side messages");
       return;
     end
     fill = side_pending.pop_front();
-    word = word_at(fill.where);
-    status = (word.state == ENTRY_PENDING && word.frame == fill.frame) ? 3'd0 : 3'd1;
-    if (lane.status != status || (status == 3'd0 && lane.frame != fill.frame)) begin
-      fail($sformatf("fill of frame %0d at bank %0d bucket %0d word %0d (word state %0d frame %0d): expected FILL_ACK status %0d, got status %0d frame %0d",
-                     fill.frame, fill.where.bank, fill.where.bucket, fill.where.word, word.state, word.frame,
-                     status, lane.status, lane.frame));
+    first_mismatch = "";
+    judged.delete();
+    foreach (worlds[i]) begin
+      word = worlds[i].words[index_of(fill.where)];
+      status = (word.state == ENTRY_PENDING && word.frame == fill.frame) ? 3'd0 : 3'd1;
+      if (lane.status != status || (status == 3'd0 && lane.frame != fill.frame)) begin
+        if (first_mismatch == "") begin
+          first_mismatch = $sformatf("fill of frame %0d at bank %0d bucket %0d word %0d (word state %0d frame %0d): expected FILL_ACK status %0d, got status %0d frame %0d",
+                                     fill.frame, fill.where.bank, fill.where.bucket, fill.where.word, word.state, word.frame,
+                                     status, lane.status, lane.frame);
+        end
+        continue;
+      end
+      if (status == 3'd0) begin
+        word.state = ENTRY_VALID;
+        write_word(worlds[i], index_of(fill.where), word);
+      end
+      judged.push_back(worlds[i]);
+    end
+    if (judged.size() == 0) begin
+      fail(first_mismatch);
       return;
     end
-    if (status == 3'd0) begin
-      word.state = ENTRY_VALID;
-      set_word(fill.where, word);
-    end
-    fill_status_count[status]++;
+    keep_judged();
+    fill_status_count[lane.status == 3'd0 ? 0 : 1]++;
   endfunction
 
   function automatic void handle_recall(lane_t lane);
@@ -828,7 +1112,7 @@ module pht_shard_tb;
       end
     end
     for (int w = 0; w < OVERFLOW_COUNT; w++) begin
-      if (is_live(overflow_model[w])) begin
+      if (is_live(word_at(overflow_position(w)))) begin
         candidates.push_back(overflow_position(w));
       end
     end
@@ -1391,7 +1675,7 @@ module pht_shard_tb;
     for (int bank = 0; bank < 2; bank++) begin
       for (int bucket = 0; bucket < 256; bucket++) begin
         for (int w = 0; w < 4; w++) begin
-          word = table_model[bank][bucket][w];
+          word = word_at(make_position(bank, 8'(bucket), w));
           if (is_live(word)) begin
             // Home buckets of the pair that holds it, so the first pass finds it
             host_plan.push_back(make_op(OP_INSERT, word.page, bank == 0 ? 8'(bucket) : 8'(bucket + 128),
@@ -1402,8 +1686,8 @@ module pht_shard_tb;
     end
     // Any home pair finds an overflow word
     for (int w = 0; w < OVERFLOW_COUNT; w++) begin
-      if (is_live(overflow_model[w])) begin
-        host_plan.push_back(make_op(OP_INSERT, overflow_model[w].page, 8'(rand_below(256)), 8'(rand_below(256))));
+      if (is_live(word_at(overflow_position(w)))) begin
+        host_plan.push_back(make_op(OP_INSERT, word_at(overflow_position(w)).page, 8'(rand_below(256)), 8'(rand_below(256))));
       end
     end
     for (int i = 0; i < HOT_PAGES; i++) begin
@@ -1772,7 +2056,7 @@ module pht_shard_tb;
     // A delete empties its overflow word, and the next new entry takes it
     begin_case("delete in an overflow word");
     remove_entry(spare[2], "delete in overflow word 2");
-    check(overflow_model[2].state == ENTRY_EMPTY, "overflow word 2 not empty after its delete");
+    check(word_at(overflow_position(2)).state == ENTRY_EMPTY, "overflow word 2 not empty after its delete");
     late = overflow_op(OP_LOOKUP, 2, 0, bucket0, bucket1);
     fills_on = 1'b0;
     alone(late, "miss into the emptied overflow word", latency);
@@ -1887,6 +2171,8 @@ module pht_shard_tb;
     fresh_index = 0;
     quiet_checks = 0;
     peak_outstanding = 0;
+    world_peak = 1;
+    branch_count = 0;
     issue_permille = 1000;
     grant_mode = GRANT_NONE;
     grants_requested = 0;
@@ -1931,6 +2217,8 @@ module pht_shard_tb;
     $display("RSP status counts: OK %0d, NOT_FOUND %0d, PIN_LIMIT %0d, PIN_ZERO %0d, PINNED %0d, EXISTS %0d, FULL %0d, NO_FRAME %0d",
              status_count[0], status_count[1], status_count[2], status_count[3], status_count[4], status_count[5],
              status_count[6], status_count[7]);
+    $display("placement: %0d new entries with more than one word allowed, at most %0d reference tables at once",
+             branch_count, world_peak);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
