@@ -161,8 +161,9 @@ word stays correct.
 
 A new entry is placed at the first free (empty or deleted) word that its
 search passed: in the first pair searched that had a free word, in the bucket
-with more free words, bank 0 on a tie, at its lowest free word. The latch
-entry keeps that position from the pass that found it. If an update writes
+with more free words, bank 0 on a tie, at its lowest free word. The
+operation keeps that position in its stage registers from the pass that
+found it, because it never leaves them between passes. If an update writes
 that position before the operation's last pass, the position is dropped, and
 the entry is placed by the same rule in the last pair searched. If no pair
 searched had a free word, the entry takes the lowest empty overflow word, and
