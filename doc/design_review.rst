@@ -195,9 +195,9 @@ yet" needs the rebuilt databases.
 |      | still left 4 of 1,000.                       |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | K2   | Behind the hub, latch entries 13 to 15 were  | medium   | A write-back is forced below two free        | bench run test=conflict,     |
-|      | never allocated, because a write-back was    |          | entries, so that write-backs use all sixteen | mutation check of the shard  |
-|      | forced below four free entries, and the      |          | (plan 4.3, 10).                              | by the top's bench (not run  |
-|      | shard's mutants by the top's bench stood at  |          |                                              | on the new RTL)              |
+|      | never allocated, because a write-back was    |          | entries, so that write-backs use entries 13  | mutation check of the shard  |
+|      | forced below four free entries, and the      |          | and 14; entry 15 is left to a fill           | by the top's bench (26 of    |
+|      | shard's mutants by the top's bench stood at  |          | completion or recall (plan 4.3, 10).         | 30, commit d65884e)          |
 |      | 25 of 30.                                    |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | K3   | A run of lookup-and-pin to one shard reached | medium   | No change. The limit and its figure are      | bench run test=conflict      |
