@@ -2899,6 +2899,64 @@ module pht_tb;
     fill_hold = 1'b0;
   endtask
 
+  // Pages placed from one home pair until every overflow word of the shard
+  // holds one of them
+  localparam int OVERFLOW_FRAME_ROUNDS = 24;
+
+  task automatic fill_overflow_words(int shard, int bucket0, int bucket1, output logic [39:0] held[OVERFLOW_WORDS]);
+    logic [39:0] page;
+    int placed;
+    int inserts;
+    placed = 0;
+    inserts = 0;
+    while (placed < OVERFLOW_WORDS && inserts < 3 * PAIR_WORDS + OVERFLOW_WORDS + 8) begin
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      insert_serial(page);
+      inserts++;
+      if (model.pair_of(page) == OVERFLOW_PAIR) begin
+        held[model.pages[page].word] = page;
+        placed++;
+      end
+    end
+    check(placed == OVERFLOW_WORDS, $sformatf("%0d inserts from one home pair took %0d overflow words of shard %0d", inserts, placed, shard));
+  endtask
+
+  // Each entry of an overflow word is looked up, then removed and replaced
+  // by a new page in the same word, until frame bits 3 to 0 have been read
+  // back both set and clear
+  task automatic overflow_word_frames(int shard, int word, int bucket0, int bucket1, inout logic [39:0] held[OVERFLOW_WORDS]);
+    logic [39:0] page;
+    logic [21:0] tag;
+    logic [3:0]  seen_set;
+    logic [3:0]  seen_clear;
+    seen_set = '0;
+    seen_clear = '0;
+    for (int round = 0; round < OVERFLOW_FRAME_ROUNDS; round++) begin
+      page = held[word];
+      tag = send(OP_LOOKUP, page, 0);
+      wait_answered(tag, 300);
+      check(tag_response_status[tag] == ST_OK && tag_response_frame[tag] == 13'(model.frame_of(page)),
+            $sformatf("lookup of page 0x%010h in overflow word %0d of shard %0d", page, word, shard));
+      seen_set |= tag_response_frame[tag][3:0];
+      seen_clear |= ~tag_response_frame[tag][3:0];
+      if (seen_set == 4'hF && seen_clear == 4'hF) begin
+        break;
+      end
+      repeat (model.pin_of(page)) begin
+        void'(send(OP_UNPIN, page, 0));
+      end
+      void'(send(OP_DELETE, page, 0));
+      drain(400);
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      insert_serial(page);
+      check(model.pair_of(page) == OVERFLOW_PAIR && model.pages[page].word == word,
+            $sformatf("new page 0x%010h did not take the emptied overflow word %0d of shard %0d", page, word, shard));
+      held[word] = page;
+    end
+    check(seen_set == 4'hF && seen_clear == 4'hF,
+          $sformatf("overflow word %0d of shard %0d read frame bits 3 to 0 set %b and clear %b", word, shard, seen_set, seen_clear));
+  endtask
+
   // ==========================================================================
   // Test: pin limit
   // ==========================================================================
@@ -2919,6 +2977,7 @@ module pht_tb;
     int parks;
     int hits;
     bit word_seen[SHARD_COUNT][2][4];
+    logic [39:0] overflow_held[OVERFLOW_WORDS];
 
     set_quiet_ports();
 
@@ -3111,7 +3170,34 @@ module pht_tb;
       end
     end
     drain(1000);
-    $display("pin limit: PIN_LIMIT %0d times over %0d words", status_count[OP_LOOKUP][ST_PIN_LIMIT], limit_pages.size());
+
+    // Frames and PIN_LIMIT in the overflow words of every shard
+    begin_case("frames and PIN_LIMIT in every overflow word");
+    limit_pages.delete();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      fill_overflow_words(shard, 200 - 30 * shard, 100 + 25 * shard, overflow_held);
+      for (int word = 0; word < OVERFLOW_WORDS; word++) begin
+        overflow_word_frames(shard, word, 200 - 30 * shard, 100 + 25 * shard, overflow_held);
+        limit_pages.push_back(overflow_held[word]);
+      end
+    end
+    foreach (limit_pages[i]) begin
+      repeat (511 - model.pin_of(limit_pages[i])) begin
+        void'(send(OP_LOOKUP, limit_pages[i], 0));
+      end
+    end
+    drain(20000);
+    tags.delete();
+    foreach (limit_pages[i]) begin
+      check(model.pin_of(limit_pages[i]) == 511 && model.pair_of(limit_pages[i]) == OVERFLOW_PAIR,
+            "pin count after 511 pins in an overflow word");
+      tags.push_back(send(OP_LOOKUP, limit_pages[i], 0));
+    end
+    drain(2000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_PIN_LIMIT, $sformatf("lookup at pin 511 in overflow word %0d of shard %0d was not refused", i % OVERFLOW_WORDS, i / OVERFLOW_WORDS));
+    end
+    $display("pin limit: PIN_LIMIT %0d times, the last %0d in overflow words", status_count[OP_LOOKUP][ST_PIN_LIMIT], limit_pages.size());
   endtask
 
   // ==========================================================================
