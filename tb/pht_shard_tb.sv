@@ -222,6 +222,8 @@ module pht_shard_tb;
   table_state judged [$];
   int         world_peak;
   longint     branch_count;
+  longint     spread_count;
+  bit         spread_seen;
 
   function automatic bit is_overflow(position_t where);
     return HAS_OVERFLOW && where[POSITION_W - 1];
@@ -723,6 +725,7 @@ module pht_shard_tb;
     // Words that a new entry may take
     if (!result.found) begin
       placements(state, request.page, request.bucket0, request.bucket1, outcomes);
+      spread_seen |= outcomes.size() > 1;
       foreach (outcomes[i]) begin
         if (outcomes[i] == OUTCOME_FULL) begin
           may_be_full = 1'b1;
@@ -865,6 +868,7 @@ module pht_shard_tb;
     // Tables that the message rules out are dropped
     first_mismatch = "";
     judged.delete();
+    spread_seen = 1'b0;
     foreach (worlds[i]) begin
       mismatch = judge_host(worlds[i], request, lane, text);
       if (first_mismatch == "") begin
@@ -878,6 +882,7 @@ module pht_shard_tb;
     if (judged.size() > worlds.size()) begin
       branch_count++;
     end
+    spread_count += longint'(spread_seen);
     keep_judged();
 
     // Effect on the stock
@@ -2173,6 +2178,7 @@ module pht_shard_tb;
     peak_outstanding = 0;
     world_peak = 1;
     branch_count = 0;
+    spread_count = 0;
     issue_permille = 1000;
     grant_mode = GRANT_NONE;
     grants_requested = 0;
@@ -2217,8 +2223,8 @@ module pht_shard_tb;
     $display("RSP status counts: OK %0d, NOT_FOUND %0d, PIN_LIMIT %0d, PIN_ZERO %0d, PINNED %0d, EXISTS %0d, FULL %0d, NO_FRAME %0d",
              status_count[0], status_count[1], status_count[2], status_count[3], status_count[4], status_count[5],
              status_count[6], status_count[7]);
-    $display("placement: %0d new entries with more than one word allowed, at most %0d reference tables at once",
-             branch_count, world_peak);
+    $display("placement: %0d searches with more than one outcome allowed, %0d new entries with more than one word, at most %0d reference tables at once",
+             spread_count, branch_count, world_peak);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
