@@ -2903,7 +2903,8 @@ module pht_tb;
   // holds one of them
   localparam int OVERFLOW_FRAME_ROUNDS = 24;
 
-  task automatic fill_overflow_words(int shard, int bucket0, int bucket1, output logic [39:0] held[OVERFLOW_WORDS]);
+  task automatic fill_overflow_words(int shard, int bucket0, int bucket1, output logic [39:0] held[OVERFLOW_WORDS],
+                                    output logic [39:0] later[PROBE_PAIRS]);
     logic [39:0] page;
     int placed;
     int inserts;
@@ -2916,6 +2917,8 @@ module pht_tb;
       if (model.pair_of(page) == OVERFLOW_PAIR) begin
         held[model.pages[page].word] = page;
         placed++;
+      end else if (model.pair_of(page) >= 0) begin
+        later[model.pair_of(page)] = page;
       end
     end
     check(placed == OVERFLOW_WORDS, $sformatf("%0d inserts from one home pair took %0d overflow words of shard %0d", inserts, placed, shard));
@@ -2978,6 +2981,8 @@ module pht_tb;
     int hits;
     bit word_seen[SHARD_COUNT][2][4];
     logic [39:0] overflow_held[OVERFLOW_WORDS];
+    logic [39:0] pair_pages[SHARD_COUNT][PROBE_PAIRS];
+    int full_before;
 
     set_quiet_ports();
 
@@ -3175,7 +3180,7 @@ module pht_tb;
     begin_case("frames and PIN_LIMIT in every overflow word");
     limit_pages.delete();
     for (int shard = 0; shard < SHARD_COUNT; shard++) begin
-      fill_overflow_words(shard, 200 - 30 * shard, 100 + 25 * shard, overflow_held);
+      fill_overflow_words(shard, 200 - 30 * shard, 100 + 25 * shard, overflow_held, pair_pages[shard]);
       for (int word = 0; word < OVERFLOW_WORDS; word++) begin
         overflow_word_frames(shard, word, 200 - 30 * shard, 100 + 25 * shard, overflow_held);
         limit_pages.push_back(overflow_held[word]);
@@ -3197,6 +3202,29 @@ module pht_tb;
     foreach (tags[i]) begin
       check(tag_response_status[tags[i]] == ST_PIN_LIMIT, $sformatf("lookup at pin 511 in overflow word %0d of shard %0d was not refused", i % OVERFLOW_WORDS, i / OVERFLOW_WORDS));
     end
+
+    // Each operation is followed by others for its shard, so that its next
+    // passes are not speculative but taken from its registered result. With
+    // the three pairs and the overflow words full the insert gets FULL.
+    begin_case("second and third passes behind a busy cycle in every shard");
+    full_before = status_count[OP_INSERT][ST_FULL];
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int pair = 1; pair < PROBE_PAIRS; pair++) begin
+        burst_step(OP_LOOKUP, pair_pages[shard][pair], 1);
+        burst_padding(8);
+      end
+      burst_step(OP_INSERT, fresh_page_with_home(shard, 200 - 30 * shard, 100 + 25 * shard), 1);
+      burst_padding(8);
+      void'(send_burst(shard, 0));
+      settle(400);
+      for (int pair = 1; pair < PROBE_PAIRS; pair++) begin
+        check(model.pin_of(pair_pages[shard][pair]) == 2 && model.pair_of(pair_pages[shard][pair]) == pair,
+              $sformatf("lookup of a page in pair %0d of shard %0d behind a busy cycle", pair, shard));
+      end
+    end
+    drain(1000);
+    check(status_count[OP_INSERT][ST_FULL] == full_before + SHARD_COUNT,
+          $sformatf("%0d FULL for %0d inserts behind a busy cycle into three full pairs", status_count[OP_INSERT][ST_FULL] - full_before, SHARD_COUNT));
     $display("pin limit: PIN_LIMIT %0d times, the last %0d in overflow words", status_count[OP_LOOKUP][ST_PIN_LIMIT], limit_pages.size());
   endtask
 
