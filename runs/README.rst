@@ -53,6 +53,7 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 14   placement           -61.8     -8.26     +12.5     \-        \-          50.5    27,753  10.7   shard_14_trial.rst
 14   clock tree          +4.4      0         +14.3     \-        \-          51.8    29,810  10.8   shard_14_trial.rst
 14   global route        -59.5     -0.20     +13.9     0         \-          52.7    30,659  \-     shard_14_trial.rst
+14   routed, extracted   -55.6     -0.43     +8.4      0 DRC     \-          \-      \-      \-     shard_14_trial.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -72,7 +73,7 @@ the routed database that buffers the far loads of a net that routing left
 over the slew limit. Run 14 is a trial on an intermediate RTL with overflow
 words and the flow of this round (chains ordered by clock leaf, nets of
 over 50 loads split), built in a separate checkout on six threads. It is no
-sign-off candidate, and its routed figures were not taken.
+sign-off candidate, and it stopped at the threshold-voltage stage.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than

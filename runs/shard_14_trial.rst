@@ -15,7 +15,7 @@ nets of over 50 loads split at placement, and the shared stages on the
 routed database. It was built with ``make final-shard THREADS=6`` in a
 separate checkout, from the RTL of commit ``724c02b`` (overflow words, the
 last-pair placement rule and the write-back threshold of four). It is not a
-sign-off candidate. The final RTL (commit ``628a680``) adds the first-free
+sign-off candidate, and it ended at the threshold-voltage stage. The final RTL (commit ``628a680``) adds the first-free
 placement, the page match of the update stage and the write-back threshold
 of two, and has not been built.
 
@@ -60,9 +60,23 @@ The second try ended 59.5 ps short of setup on the feed-through from
 ``bus_in_side[13]`` to ``bus_out_side[13]``. Of its 1,106.6 ps of arrival,
 111.9 ps lie on one wire across the shard into the output buffer, which
 repair did not split, and 7 paths of that kind missed. Eighteen loads of one
-net read 358 to 371 ps of slew against 320 ps. The run was left in detailed
-routing when this record was written, and its routed figures are not
-given.
+net read 358 to 371 ps of slew against 320 ps.
+
+Detailed routing then reached 0 violations in 68.6 minutes on six threads.
+On the extracted parasitics the routed shard read the figures of the
+following lines of 8_eco.rpt:
+
+::
+
+    before   setup    -55.6 ps  tns    -432.8 ps  hold      8.4 ps  slew violations 7
+    after    setup    -55.6 ps  tns    -108.8 ps  hold      8.4 ps  slew violations 7
+
+The threshold-voltage stage stopped, as it must, because the repair resized
+port buffers (output190, output168 and others) where it may only swap
+threshold flavours, and 84 endpoints missed setup before it. The run ends
+there. The feed-through paths across the shard and the slew of that net are
+the first things that the rebuild must close, together with the congestion
+behind them.
 
 4 Not done
 ==========
