@@ -166,8 +166,9 @@ operation keeps that position in its stage registers from the pass that
 found it, because it never leaves them between passes. If an update writes
 that position before the operation's last pass, the position is dropped, and
 the entry is placed by the same rule in the last pair searched. If no pair
-searched had a free word, the entry takes the lowest empty overflow word, and
-only without one is the result FULL. A delete that removes an entry from an
+searched had a free word, or the position was dropped and the last pair has
+none, the entry takes the lowest empty overflow word as the last pass saw
+them, and only without one is the result FULL. A delete that removes an entry from an
 overflow word leaves the word empty, not deleted, because no search stops at
 an overflow word.
 

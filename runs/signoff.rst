@@ -789,13 +789,15 @@ pht_top      SIGNOFF FAIL      levels: the shard's release report says FAIL; 28 
 The shard's survivors lie in the latch table's overlay and in the gate of
 entry 13, which the top's ports never allocated. On the RTL of commit
 ``628a680`` with the bench of commit ``d65884e``, ``signoff run --only
-lock,design,bench,mutants`` gave the figures of the following table. A
-release run needs the rebuilt databases.
+lock,design,bench,mutants`` gave the figures of the following table (the
+top's with the bench cases of commit ``408ec06``, which catch its survivors
+27, 97 and 99 of the run before). A release run needs the rebuilt
+databases.
 
 ===========  =======================  ============================  ============================
 Level        All modules              Control logic                 Survivors
 ===========  =======================  ============================  ============================
-pht_top      27 of 30 (90%)           18 of 20 (90%)                9, 20, 27; control 97, 99
+pht_top      28 of 30 (93.3%)         20 of 20 (100%)               9, 20
 pht_shard    27 of 30 (90%), 26 by    19 of 20 (95%), 17 by the     18, 24, 29; control 91
              the top's bench (86.7%)  top's bench (85%)
 ===========  =======================  ============================  ============================
