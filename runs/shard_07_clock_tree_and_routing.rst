@@ -2,9 +2,9 @@
 .. shard_07_clock_tree_and_routing.rst : runs 07 to 09 of pht_shard
 .. ===========================================================================
 
-=========================================
+==========================================
 Runs 07 to 09: clock tree, routing and GDS
-=========================================
+==========================================
 
 These runs took the shard from placement through the clock tree, global
 and detailed routing, fill and extraction to GDS. Each ran on 8 threads

@@ -52,7 +52,7 @@ the 2,580 taps and, after routing, the fillers.
 
 ==========================  ==========  ==========  ==========  ==========  ==========
 Figure                      Placement   Tree        Global      Routed      Swapped
-                                                    route       (extracted) (final)
+                                                    route       extracted   final
 ==========================  ==========  ==========  ==========  ==========  ==========
 Setup WNS (ps)              -49.7       +8.6        +1.8        -18.0       +6.6
 Setup TNS (ps)              -3,346      0           0           -69.6       0

@@ -47,7 +47,7 @@ the 2,652 taps and, after routing, the fillers.
 
 ==========================  ==========  ==========  ==========  ==========  ==========
 Figure                      Placement   Tree        Global      Routed      Swapped
-                                                    route       (extracted) (final)
+                                                    route       extracted   final
 ==========================  ==========  ==========  ==========  ==========  ==========
 Setup WNS (ps)              -47.9       +10.1       +0.7        -6.4        +5.5
 Setup TNS (ps)              -3,738      0           0           -50.0       0
