@@ -165,10 +165,15 @@ proc report_clocked_timing {file} {
 }
 
 # Repair on global-route parasitics, rerouting what moved
-# Two rounds, since the reroute after the first can detour nets that the
-# first round had judged short
+# Two rounds by default (a level may set ::groute_repair_rounds), since the
+# reroute after the first can detour nets that the first round had judged
+# short
 proc repair_routed_timing {setup_margin hold_margin max_wire_length congestion_file {displacement {}}} {
-  for {set round 1} {$round <= 2} {incr round} {
+  set rounds 2
+  if {[info exists ::groute_repair_rounds]} {
+    set rounds $::groute_repair_rounds
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     repair_design -max_wire_length $max_wire_length \
       -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin

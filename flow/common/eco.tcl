@@ -64,7 +64,28 @@ proc eco_repair {setup_margin report_file swap_file} {
   # The resizer reports each swap to the global router.
   global_route -start_incremental
   set before [eco_snapshot $block]
+  # The repair sizes the buffers at the ports up whatever its sequence: on
+  # trial shard run 14 it turned output168 from BUFx2 into BUFx6f and moved
+  # output190, which needs new wires. Those cells are held.
+  set port_cells {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch] && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setDoNotTouch 1
+        lappend port_cells $inst
+      }
+    }
+  }
+  puts $report "held port cells [llength $port_cells]"
   repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100
+  foreach inst $port_cells {
+    $inst setDoNotTouch 0
+  }
   puts $report [eco_slack_line after]
 
   set swaps [open $swap_file w]

@@ -43,6 +43,7 @@ foreach net [[ord::get_db_block] getNets] {
 
 pin_access
 global_route -congestion_iterations 50 -verbose \
+  -critical_nets_percentage $critical_nets_percentage \
   -congestion_report_file $build_dir/7_groute_congestion.rpt
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)

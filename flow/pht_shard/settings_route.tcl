@@ -29,6 +29,14 @@ set macro_clock_window  40
 # M2 carries the pin access of the densest rows, so it keeps the most room.
 set layer_adjustments   {M2 0.35 M3 0.25 M4 0.25 M5 0.25}
 set detail_route_iterations 64
+# Nets of the worst slack get their pick of routes in the congestion rounds.
+# Without it, trial shard run 14's congestion rounds detoured the bus
+# feedthroughs across the middle band, which lost 60 ps against the tree
+# stage's estimate.
+set critical_nets_percentage 10
+# The repair at global route runs three rounds, so that the nets that the
+# second round's reroute detours are judged again.
+set groute_repair_rounds 3
 
 # ---------------------------------------------------------------------------
 # Finishing
