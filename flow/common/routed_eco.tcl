@@ -157,29 +157,24 @@ proc legalize_new_cells {block prefix} {
   check_placement -verbose
 }
 
-# Nets with a pin inside the box of each new net's pins, widened by the
-# margin (um). The router rips up wires there while it repairs the new
-# ones, and an untouched net without access points stopped it with
-# DRT-1231 (top run P, a scan enable pin 29 um from the new buffer), so
-# these are laid anew too.
+# Nets with a pin within the margin (um) of each new buffer. The router
+# rips up wires there while it repairs the new ones, and an untouched net
+# without access points stopped it with DRT-1231 (top run P, a scan enable
+# pin 29 um from the new buffer), so these are laid anew too. A box around
+# all of a new net's loads took 3,925 nets of shard run 13 for one buffer,
+# and their detailed route had not ended after 2 h 37 min, so the box is
+# the buffer's own and a pin that still lacks access is left to the retry.
 proc nets_near {block nets margin} {
   set dbu [$block getDbUnitsPerMicron]
   set pad [expr {round($margin * $dbu)}]
   set boxes {}
   foreach net $nets {
-    set x_low inf
-    set y_low inf
-    set x_high -inf
-    set y_high -inf
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set x_low [expr {min($x_low, $x)}]
-      set y_low [expr {min($y_low, $y)}]
-      set x_high [expr {max($x_high, $x)}]
-      set y_high [expr {max($y_high, $y)}]
-    }
-    if {$x_low ne "inf"} {
-      lappend boxes [list [expr {$x_low - $pad}] [expr {$y_low - $pad}] [expr {$x_high + $pad}] [expr {$y_high + $pad}]]
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend boxes [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+                            [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+      }
     }
   }
   set near [dict create]
