@@ -70,7 +70,7 @@ proc eco_repair {setup_margin report_file swap_file} {
   set port_cells {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -82,7 +82,8 @@ proc eco_repair {setup_margin report_file swap_file} {
     }
   }
   puts $report "held port cells [llength $port_cells]"
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down -skip_last_gasp
   foreach inst $port_cells {
     $inst setDoNotTouch 0
   }
@@ -90,6 +91,7 @@ proc eco_repair {setup_margin report_file swap_file} {
 
   set swaps [open $swap_file w]
   set swapped 0
+  set sized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -103,11 +105,21 @@ proc eco_repair {setup_margin report_file swap_file} {
       close $swaps
       error "the repair moved $name"
     }
-    if {$master ne [[$inst getMaster] getName]} {
-      puts $report [format "%-40s %-28s -> %s" $name $master [[$inst getMaster] getName]]
-      puts $swaps [list $name $master [[$inst getMaster] getName]]
-      incr swapped
+    set new_master [[$inst getMaster] getName]
+    if {$master eq $new_master} {
+      continue
     }
+    # The resizer still sized some cells up (trial shard run 14: BUFx6f to
+    # BUFx12f), which would overlap their neighbours on the routed database.
+    # Only changes of flavour are applied.
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new_master {}]} {
+      puts $report [format "%-40s %-28s -> %s (sized, not applied)" $name $master $new_master]
+      incr sized
+      continue
+    }
+    puts $report [format "%-40s %-28s -> %s" $name $master $new_master]
+    puts $swaps [list $name $master $new_master]
+    incr swapped
   }
   if {[llength [dict keys $before]] != [llength [$block getInsts]]} {
     close $report
@@ -115,6 +127,7 @@ proc eco_repair {setup_margin report_file swap_file} {
     error "the repair removed cells"
   }
   puts $report "swapped cells $swapped"
+  puts $report "sized cells not applied $sized"
   close $report
   close $swaps
   return $swapped
