@@ -133,12 +133,13 @@ $(SHARD_DIR)/5_place.odb: $(SHARD_DIR)/place.hash
 	@if grep -E "WARNING STA-[0-9]+.*(not found|no match)" $(SHARD_DIR)/5_place.log; then \
 	  rm $@; echo "the constraints name objects that are not in the design" >&2; exit 1; fi
 
-$(SHARD_DIR)/cts.hash: $(SHARD_DIR)/5_place.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/cts.tcl \
+$(SHARD_DIR)/cts.hash: $(SHARD_DIR)/5_place.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/cts.tcl flow/pht_shard/cts_repair.tcl \
                        flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE
 	$(call input_hash)
 
 $(SHARD_DIR)/6_cts.odb: $(SHARD_DIR)/cts.hash
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/cts.tcl 2>&1 | tee $(SHARD_DIR)/6_cts.log
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/cts_repair.tcl 2>&1 | tee -a $(SHARD_DIR)/6_cts.log
 
 $(SHARD_DIR)/groute.hash: $(SHARD_DIR)/6_cts.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/groute.tcl \
                           flow/pht_shard/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl $(COMMON_TCL) FORCE

@@ -46,21 +46,8 @@ attach_macro_clocks $detached $macro_clock_buffer $macro_clock_lead $macro_clock
 # ---------------------------------------------------------------------------
 
 restitch_by_clock_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt
-estimate_parasitics -placement
 
-# ---------------------------------------------------------------------------
-# Repair with propagated clocks
-# ---------------------------------------------------------------------------
-
-detailed_placement
-repair_clocked_timing $setup_margin $hold_margin
-check_legal_placement $build_dir/6_cts_check.rpt
-
-# ---------------------------------------------------------------------------
-# Reports
-# ---------------------------------------------------------------------------
-
-report_clocked_timing $build_dir/6_cts_timing.rpt
-report_cell_usage $build_dir/6_cts_cells.rpt
-write_db $build_dir/6_cts.odb
-save_layout_image $build_dir/6_cts.png
+# The repair runs in a session of its own (cts_repair.tcl). In this one,
+# repair_design stopped with ORD-2018 on a pin of a buffer that the chain
+# order had removed (shard run 15).
+write_db $build_dir/6_cts_tree.odb

@@ -108,13 +108,14 @@ $(TOP_DIR)/5_place_summary.rpt: $(TOP_DIR)/5_place.odb $(TOP_VIEWS) $(TOP_SDC) $
 	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no match)" $(TOP_DIR)/5_place_func.log; then \
 	  rm $@; echo "$(TOP_SDC) names objects that are not in the design" >&2; exit 1; fi
 
-$(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/cts.tcl \
+$(TOP_DIR)/cts.hash: $(TOP_DIR)/5_place.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/cts.tcl flow/pht_top/cts_repair.tcl \
                      flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/scan.tcl flow/common/reports.tcl \
                      $(TOP_TCL) FORCE
 	$(call input_hash)
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/cts.tcl 2>&1 | tee $(TOP_DIR)/6_cts.log
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/cts_repair.tcl 2>&1 | tee -a $(TOP_DIR)/6_cts.log
 
 $(TOP_DIR)/groute.hash: $(TOP_DIR)/6_cts.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/groute.tcl \
                         flow/pht_top/settings_route.tcl flow/common/clock.tcl flow/common/reports.tcl \
