@@ -8,12 +8,14 @@
 
 # Sign-off judges clock slew at the typical corner against 60 ps, and data
 # slew against Liberty's 320 ps at every corner. The stages aim 10 and 20 ps
-# inside.
+# inside. With a margin of 10 um round each new buffer, seven clock sink
+# buffers on the trial shard run 14 database took 2,531 nets to route again,
+# which had not finished in 50 minutes on four threads.
 set clock_sink_slew    50
 set clock_sink_buffer  BUFx4_ASAP7_75t_L
 set load_slew_target   300
 set load_buffer        BUFx4_ASAP7_75t_L
-set eco_route_margin   10.0
+set eco_route_margin   2.0
 
 # ---------------------------------------------------------------------------
 # Finding the pins
