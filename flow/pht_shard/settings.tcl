@@ -74,12 +74,11 @@ set scan_enable_group   24
 # channels between the memory pairs, which the global router needs.
 set place_density       0.45
 # Lane and bus feedthroughs cross the whole shard, so long nets get
-# repeaters before routing detours can stretch them. At 80 um, trial shard
-# run 14 left a bus feedthrough with one 29 fF segment (68.5 ps of wire,
-# 206 ps of slew at the output buffer) and a select net with 30 fF of wire
-# from one buffer (371 ps of slew at its far loads) after global routing;
-# 50 um splits both.
-set max_wire_length     50
+# repeaters before routing detours can stretch them. A limit of 50 um
+# strung seven repeaters along the passed lanes of shard run 15, which then
+# missed their 150 ps by 30 ps at global route; a straight 108 um wire needs
+# one.
+set max_wire_length     80
 set place_corner        slow
 set slvt_limit          28.0
 set route_layers        {M2 M5}
