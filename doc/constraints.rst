@@ -152,8 +152,20 @@ The hub then has the remaining 300 ps, which is the output delay of lanes
 its 220 ps, which covers the scan flop's clock-to-output (only QN, so an
 inverter follows) and the port buffer (placement run 05 measured 180 ps).
 
-The shard's budgets are listed in the following table. Every minimum delay
-is 0. The clocks, the resets and the scan ports are treated as at the top.
+The request bus also feeds the shard's tap registers, so its earliest
+arrival sets their hold. In top run P the bus reached shard 0, the earliest
+position, 46 ps after the hub's issue register was clocked at the fast
+corner (register and inverter), and the later shards 62 ps apart. The
+minimum input delay of ``bus_in`` is 30 ps, which keeps 16 ps of that. With
+a minimum of 0, hold repair put a 35 ps delay cell on each bus input ahead
+of the split to the feedthrough (shard run 15), and the feedthrough then
+missed its 150 ps by 19.6 ps. At the slow corner, top run P had the bus at
+shard 0 104 ps and at shard 3 440 ps after the hub's register, inside the
+160 ps and 610 ps of the plan, so the maximum delays stand.
+
+The shard's budgets are listed in the following table. Every other minimum
+delay is 0. The clocks, the resets and the scan ports are treated as at the
+top.
 
 ===================================================  =======  =======  ============
 Ports                                                Input    Output   Clock

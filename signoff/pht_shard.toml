@@ -43,7 +43,7 @@ vars = { sdc_mode = "mbist" }
 
 [[timing.port]]
 name = ["bus_in_*"]
-input_ns = [0.0, 0.61]
+input_ns = [0.03, 0.61]
 
 [[timing.port]]
 name = ["bus_out_*"]

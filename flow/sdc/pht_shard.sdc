@@ -143,8 +143,13 @@ set ring_reference [at_mean_arrival ring_clk]
 set bus_inputs  [get_ports {bus_in_req* bus_in_side* bus_in_ctrl*}]
 set bus_outputs [get_ports {bus_out_req* bus_out_side* bus_out_ctrl*}]
 
+# The bus reaches shard 0 no earlier than 30 ps after the reference (top run
+# P at the fast corner: 46 ps from the hub's issue register). With a minimum
+# of 0, hold repair put a delay cell on each bus input ahead of the split to
+# the feedthrough, which then missed setup (shard run 15: 35 ps on
+# bus_in_req[62], -19.6 ps to bus_out_req[62]).
 set_input_delay  {*}$core_reference -max 610 $bus_inputs
-set_input_delay  {*}$core_reference -min 0   $bus_inputs
+set_input_delay  {*}$core_reference -min 30  $bus_inputs
 set_output_delay {*}$core_reference -max 210 $bus_outputs
 set_output_delay {*}$core_reference -min 0   $bus_outputs
 
