@@ -134,16 +134,21 @@ uncertainty, 970 ps) is shared out as in the following table.
 ===============================================================================  ======
 Segment                                                                          Delay
 ===============================================================================  ======
-Hub issue register to the west edge of shard 0                                   160 ps
+Hub issue register to the west edge of shard 0                                   120 ps
 Feedthrough of one shard (``bus_in`` to ``bus_out``, ``rsp_in`` to ``rsp_out``)  150 ps
 Shard lane register to its west edge                                             220 ps
 West edge of shard 0 to the hub's lane queue, setup included                     300 ps
 ===============================================================================  ======
 
 The request bus reaches shard 3 after the hub segment and three
-feedthroughs, at 160 + 3 x 150 = 610 ps, which leaves shard 3 360 ps to its
-tap registers. The output delay of ``bus_out`` is 970 - 610 - 150 = 210 ps,
-which holds the feedthrough to 150 ps.
+feedthroughs, at 120 + 3 x 150 = 570 ps, which leaves shard 3 400 ps to its
+tap registers. The output delay of ``bus_out`` is 970 - 570 - 150 = 250 ps,
+which holds the feedthrough to 150 ps. The hub segment was first planned
+at 160 ps. Top run P measured 104 ps at the slow corner (the issue
+register's clock-to-output and one inverter), and 120 ps keeps 16 ps of
+that. The 40 ps returned to the shard closed the paths from the side
+group's kind bit into the frame stock, which missed setup by 15.3 ps at the
+tree stage of shard run 15 with 360 ps.
 
 Shard 3's lane reaches the east edge of shard 0 after its own 220 ps and the
 feedthroughs of shards 2 and 1, at 520 ps, and leaves shard 0 at 670 ps.
@@ -159,9 +164,7 @@ corner (register and inverter), and the later shards 62 ps apart. The
 minimum input delay of ``bus_in`` is 30 ps, which keeps 16 ps of that. With
 a minimum of 0, hold repair put a 35 ps delay cell on each bus input ahead
 of the split to the feedthrough (shard run 15), and the feedthrough then
-missed its 150 ps by 19.6 ps. At the slow corner, top run P had the bus at
-shard 0 104 ps and at shard 3 440 ps after the hub's register, inside the
-160 ps and 610 ps of the plan, so the maximum delays stand.
+missed its 150 ps by 19.6 ps.
 
 The shard's budgets are listed in the following table. Every other minimum
 delay is 0. The clocks, the resets and the scan ports are treated as at the
@@ -170,8 +173,8 @@ top.
 ===================================================  =======  =======  ============
 Ports                                                Input    Output   Clock
 ===================================================  =======  =======  ============
-``bus_in_req``, ``bus_in_side``, ``bus_in_ctrl``     610 ps   \-       ``clk``
-``bus_out_req``, ``bus_out_side``, ``bus_out_ctrl``  \-       210 ps   ``clk``
+``bus_in_req``, ``bus_in_side``, ``bus_in_ctrl``     570 ps   \-       ``clk``
+``bus_out_req``, ``bus_out_side``, ``bus_out_ctrl``  \-       250 ps   ``clk``
 ``rsp_out[99:0]`` (lane 0, own register)             \-       750 ps   ``clk``
 ``rsp_out[399:100]`` (lanes 1 to 3)                  \-       300 ps   ``clk``
 ``rsp_in[299:0]``                                    520 ps   \-       ``clk``

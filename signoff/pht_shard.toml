@@ -43,11 +43,11 @@ vars = { sdc_mode = "mbist" }
 
 [[timing.port]]
 name = ["bus_in_*"]
-input_ns = [0.03, 0.61]
+input_ns = [0.03, 0.57]
 
 [[timing.port]]
 name = ["bus_out_*"]
-output_ns = [0.0, 0.21]
+output_ns = [0.0, 0.25]
 
 # Lane 0 of rsp_out is the shard's own lane register
 [[timing.port]]

@@ -148,9 +148,9 @@ set bus_outputs [get_ports {bus_out_req* bus_out_side* bus_out_ctrl*}]
 # of 0, hold repair put a delay cell on each bus input ahead of the split to
 # the feedthrough, which then missed setup (shard run 15: 35 ps on
 # bus_in_req[62], -19.6 ps to bus_out_req[62]).
-set_input_delay  {*}$core_reference -max 610 $bus_inputs
+set_input_delay  {*}$core_reference -max 570 $bus_inputs
 set_input_delay  {*}$core_reference -min 30  $bus_inputs
-set_output_delay {*}$core_reference -max 210 $bus_outputs
+set_output_delay {*}$core_reference -max 250 $bus_outputs
 set_output_delay {*}$core_reference -min 0   $bus_outputs
 
 # ---------------------------------------------------------------------------
