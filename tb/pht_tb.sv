@@ -1724,6 +1724,51 @@ module pht_tb;
     idle(30);
   endtask
 
+  // One burst sent twice to a drained shard must be answered in the same
+  // cycles both times. It opens with an unpin of an absent page, whose latch
+  // entry is freed at the update stage while later requests hold theirs, so
+  // an entry counted free but never released reorders the write-backs.
+  task automatic repeated_burst(int shard);
+    logic [39:0] pages[$];
+    logic [39:0] absent;
+    logic [21:0] tags[2][$];
+    longint start[2];
+    longint offset[2];
+
+    for (int i = 0; i < 16; i++) begin
+      pages.push_back(fresh_page_with_home(shard, 30 + 9 * i, 20 + 7 * i));
+      void'(send(OP_INSERT, pages[i], 0));
+    end
+    drain(1000);
+    absent = fresh_page(shard);
+
+    for (int round = 0; round < 2; round++) begin
+      idle(20);
+      start[round] = cycle + 4;
+      tags[round].push_back(send(OP_UNPIN, absent, start[round]));
+      foreach (pages[i]) begin
+        tags[round].push_back(send(OP_UNPIN, pages[i], start[round] + 1 + i));
+      end
+      foreach (pages[i]) begin
+        tags[round].push_back(send(OP_LOOKUP, pages[i], start[round] + 1 + pages.size() + i));
+      end
+      drain(1000);
+    end
+
+    foreach (tags[0][i]) begin
+      offset[0] = tag_response_cycle[tags[0][i]] - start[0];
+      offset[1] = tag_response_cycle[tags[1][i]] - start[1];
+      check(offset[0] == offset[1], $sformatf("request %0d of a repeated burst to shard %0d answered %0d cycles after the start, the first time %0d",
+                                              i, shard, offset[1], offset[0]));
+    end
+
+    foreach (pages[i]) begin
+      void'(send(OP_UNPIN, pages[i], 0));
+      void'(send(OP_DELETE, pages[i], 0));
+    end
+    drain(1000);
+  endtask
+
   task automatic test_latency();
     logic [39:0] pages[$];
     logic [21:0] tag;
@@ -1731,6 +1776,9 @@ module pht_tb;
     int bucket1;
 
     set_quiet_ports();
+    begin_case("one burst twice to a drained shard");
+    repeated_burst(0);
+
     for (int shard = 0; shard < SHARD_COUNT; shard++) begin
       bucket0 = 16 + 40 * shard;
       bucket1 = 200 - 30 * shard;
