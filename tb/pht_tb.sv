@@ -2024,6 +2024,52 @@ module pht_tb;
     wait_answered(tag, 300);
   endtask
 
+  // Home pair 0 and 255 fills bank 0 bucket 0 word 0 first and bank 1
+  // bucket 255 word 3 last, the positions that a latch entry never written
+  // holds after a start of all zeros or all ones. Unpins of these two words
+  // go between back-to-back unpins of other words, which queue write-backs
+  // up to the forced limit. A lost update shows when every page is unpinned
+  // once more and must answer PIN_ZERO.
+  task automatic corner_word_burst(int shard);
+    logic [39:0] corner[$];
+    logic [39:0] others[$];
+    longint start;
+
+    for (int i = 0; i < PAIR_WORDS; i++) begin
+      corner.push_back(fresh_page_with_home(shard, 0, 255));
+      insert_serial(corner[i]);
+    end
+    check(model.pair_of(corner[0]) == 0 && model.pages[corner[0]].bank == 0 && model.pages[corner[0]].word == 0 &&
+          model.pair_of(corner[PAIR_WORDS - 1]) == 0 && model.pages[corner[PAIR_WORDS - 1]].bank == 1 &&
+          model.pages[corner[PAIR_WORDS - 1]].word == 3,
+          $sformatf("corner pages of shard %0d not in the first and last words", shard));
+    for (int i = 0; i < 24; i++) begin
+      others.push_back(fresh_page_with_home(shard, 40 + 3 * i, 90 + 5 * i));
+      void'(send(OP_INSERT, others[i], 0));
+    end
+    drain(1000);
+
+    start = cycle + 4;
+    foreach (others[i]) begin
+      void'(send(OP_UNPIN, others[i], start + 2 * i));
+      void'(send(OP_UNPIN, corner[(i % 2 == 0) ? 0 : PAIR_WORDS - 1], start + 2 * i + 1));
+    end
+    drain(1000);
+
+    foreach (others[i]) begin
+      void'(send(OP_UNPIN, others[i], 0));
+    end
+    foreach (corner[i]) begin
+      void'(send(OP_UNPIN, corner[i], 0));
+      void'(send(OP_UNPIN, corner[i], 0));
+      void'(send(OP_DELETE, corner[i], 0));
+    end
+    foreach (others[i]) begin
+      void'(send(OP_DELETE, others[i], 0));
+    end
+    drain(1000);
+  endtask
+
   // Bursts to one shard that read words with a write-back pending. An unpin
   // of a page never seen writes nothing, so these fill the gaps and keep the
   // shard reading in every cycle, which defers the write-backs. Ballast pages
@@ -2314,6 +2360,9 @@ module pht_tb;
     for (int burst_shard = 0; burst_shard < SHARD_COUNT; burst_shard++) begin
       write_back_burst(burst_shard);
     end
+
+    begin_case("first and last word positions in a write-back burst");
+    corner_word_burst(0);
 
     // Updates of a valid page read again while their write-backs wait
     begin_case("unpin, delete and insert over a pending write-back in every word");
