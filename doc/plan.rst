@@ -541,15 +541,18 @@ the same traffic over four shards         1,000       none
 ========================================  ==========  ===========================================
 
 The latch table does not bind in any of these cases. Behind the hub at most
-eight host operations are in flight in a shard, so its sixteen entries serve
-the operations in flight, the fill completions and recalls, and otherwise
-hold write-backs. With the forced write-back at fewer than four free
-entries, entries 13 to 15 were never used from the top's ports. From the
-threshold of two on, write-backs take entries 13 and 14 as well, and the
-run over sixteen words rose from 702 to 749 responses per 1,000 cycles.
-Entry 15 is used only by a fill completion or a recall arriving while one
-entry is free, and a pending write-back goes ahead of it, so the top's
-ports do not reach it.
+eight operations, host operations and side messages together, are in flight
+in a shard, because each holds a place of the shard's lane queue from its
+issue until its message leaves that queue (section 5.1). The sixteen entries
+therefore serve the operations in flight, the fill completions and recalls,
+and otherwise hold write-backs. With the forced write-back at fewer than
+four free entries, entries 13 to 15 were never used from the top's ports.
+From the threshold of two on, write-backs take entries 13 and 14 as well,
+and the run over sixteen words rose from 702 to 749 responses per 1,000
+cycles. Entry 15 is taken only by a fill completion or a recall while
+entries 0 to 14 are busy and none of them holds a write-back, since a
+pending write-back goes ahead of the side queue below two free entries. That
+needs fifteen operations in flight, so the top's ports never reach entry 15.
 
 11 Resets
 =========
