@@ -1724,6 +1724,51 @@ module pht_tb;
     idle(30);
   endtask
 
+  // One burst sent twice to a drained shard must be answered in the same
+  // cycles both times. It opens with an unpin of an absent page, whose latch
+  // entry is freed at the update stage while later requests hold theirs, so
+  // an entry counted free but never released reorders the write-backs.
+  task automatic repeated_burst(int shard);
+    logic [39:0] pages[$];
+    logic [39:0] absent;
+    logic [21:0] tags[2][$];
+    longint start[2];
+    longint offset[2];
+
+    for (int i = 0; i < 16; i++) begin
+      pages.push_back(fresh_page_with_home(shard, 30 + 9 * i, 20 + 7 * i));
+      void'(send(OP_INSERT, pages[i], 0));
+    end
+    drain(1000);
+    absent = fresh_page(shard);
+
+    for (int round = 0; round < 2; round++) begin
+      idle(20);
+      start[round] = cycle + 4;
+      tags[round].push_back(send(OP_UNPIN, absent, start[round]));
+      foreach (pages[i]) begin
+        tags[round].push_back(send(OP_UNPIN, pages[i], start[round] + 1 + i));
+      end
+      foreach (pages[i]) begin
+        tags[round].push_back(send(OP_LOOKUP, pages[i], start[round] + 1 + pages.size() + i));
+      end
+      drain(1000);
+    end
+
+    foreach (tags[0][i]) begin
+      offset[0] = tag_response_cycle[tags[0][i]] - start[0];
+      offset[1] = tag_response_cycle[tags[1][i]] - start[1];
+      check(offset[0] == offset[1], $sformatf("request %0d of a repeated burst to shard %0d answered %0d cycles after the start, the first time %0d",
+                                              i, shard, offset[1], offset[0]));
+    end
+
+    foreach (pages[i]) begin
+      void'(send(OP_UNPIN, pages[i], 0));
+      void'(send(OP_DELETE, pages[i], 0));
+    end
+    drain(1000);
+  endtask
+
   task automatic test_latency();
     logic [39:0] pages[$];
     logic [21:0] tag;
@@ -1731,6 +1776,9 @@ module pht_tb;
     int bucket1;
 
     set_quiet_ports();
+    begin_case("one burst twice to a drained shard");
+    repeated_burst(0);
+
     for (int shard = 0; shard < SHARD_COUNT; shard++) begin
       bucket0 = 16 + 40 * shard;
       bucket1 = 200 - 30 * shard;
@@ -1974,6 +2022,52 @@ module pht_tb;
     logic [21:0] tag;
     tag = send(OP_INSERT, page, 0);
     wait_answered(tag, 300);
+  endtask
+
+  // Home pair 0 and 255 fills bank 0 bucket 0 word 0 first and bank 1
+  // bucket 255 word 3 last, the positions that a latch entry never written
+  // holds after a start of all zeros or all ones. Unpins of these two words
+  // go between back-to-back unpins of other words, which queue write-backs
+  // up to the forced limit. A lost update shows when every page is unpinned
+  // once more and must answer PIN_ZERO.
+  task automatic corner_word_burst(int shard);
+    logic [39:0] corner[$];
+    logic [39:0] others[$];
+    longint start;
+
+    for (int i = 0; i < PAIR_WORDS; i++) begin
+      corner.push_back(fresh_page_with_home(shard, 0, 255));
+      insert_serial(corner[i]);
+    end
+    check(model.pair_of(corner[0]) == 0 && model.pages[corner[0]].bank == 0 && model.pages[corner[0]].word == 0 &&
+          model.pair_of(corner[PAIR_WORDS - 1]) == 0 && model.pages[corner[PAIR_WORDS - 1]].bank == 1 &&
+          model.pages[corner[PAIR_WORDS - 1]].word == 3,
+          $sformatf("corner pages of shard %0d not in the first and last words", shard));
+    for (int i = 0; i < 24; i++) begin
+      others.push_back(fresh_page_with_home(shard, 40 + 3 * i, 90 + 5 * i));
+      void'(send(OP_INSERT, others[i], 0));
+    end
+    drain(1000);
+
+    start = cycle + 4;
+    foreach (others[i]) begin
+      void'(send(OP_UNPIN, others[i], start + 2 * i));
+      void'(send(OP_UNPIN, corner[(i % 2 == 0) ? 0 : PAIR_WORDS - 1], start + 2 * i + 1));
+    end
+    drain(1000);
+
+    foreach (others[i]) begin
+      void'(send(OP_UNPIN, others[i], 0));
+    end
+    foreach (corner[i]) begin
+      void'(send(OP_UNPIN, corner[i], 0));
+      void'(send(OP_UNPIN, corner[i], 0));
+      void'(send(OP_DELETE, corner[i], 0));
+    end
+    foreach (others[i]) begin
+      void'(send(OP_DELETE, others[i], 0));
+    end
+    drain(1000);
   endtask
 
   // Bursts to one shard that read words with a write-back pending. An unpin
@@ -2266,6 +2360,9 @@ module pht_tb;
     for (int burst_shard = 0; burst_shard < SHARD_COUNT; burst_shard++) begin
       write_back_burst(burst_shard);
     end
+
+    begin_case("first and last word positions in a write-back burst");
+    corner_word_burst(0);
 
     // Updates of a valid page read again while their write-backs wait
     begin_case("unpin, delete and insert over a pending write-back in every word");
