@@ -135,9 +135,10 @@ uncertainty, 970 ps) is shared out as in the following table.
 Segment                                                                          Delay
 ===============================================================================  ======
 Hub issue register to the west edge of shard 0                                   120 ps
-Feedthrough of one shard (``bus_in`` to ``bus_out``, ``rsp_in`` to ``rsp_out``)  150 ps
+Feedthrough of one shard, request bus (``bus_in`` to ``bus_out``)                150 ps
+Feedthrough of one shard, lanes (``rsp_in`` to ``rsp_out``)                      180 ps
 Shard lane register to its west edge                                             220 ps
-West edge of shard 0 to the hub's lane queue, setup included                     300 ps
+West edge of shard 0 to the hub's lane queue, setup included                     210 ps
 ===============================================================================  ======
 
 The request bus reaches shard 3 after the hub segment and three
@@ -151,10 +152,19 @@ group's kind bit into the frame stock, which missed setup by 15.3 ps at the
 tree stage of shard run 15 with 360 ps.
 
 Shard 3's lane reaches the east edge of shard 0 after its own 220 ps and the
-feedthroughs of shards 2 and 1, at 520 ps, and leaves shard 0 at 670 ps.
-The hub then has the remaining 300 ps, which is the output delay of lanes
-1 to 3. A shard's own lane register is given the 750 ps that remain after
-its 220 ps, which covers the scan flop's clock-to-output (only QN, so an
+feedthroughs of shards 2 and 1, at 220 + 2 x 180 = 580 ps, and leaves shard
+0 at 760 ps. The hub then has the remaining 210 ps, which is the output
+delay of lanes 1 to 3. The lanes were first planned with 150 ps
+feedthroughs and 300 ps for the hub, an estimate for about 460 um of
+repeated M4 back to the hub. In top run P the hub's lane queue sits at
+shard 0's west edge (3.3 ps of wire, 31 ps of setup) and is clocked 119 ps
+ahead of the shards' registers, so its segment took 154 ps, and the
+feedthroughs took 96 to 117 ps. The 90 ps taken from the hub's estimate go
+to the three feedthroughs. With 150 ps, the passed lanes of shard run 15
+missed setup by up to 44.7 ps at global route.
+
+A shard's own lane register is given the 750 ps that remain after its
+220 ps, which covers the scan flop's clock-to-output (only QN, so an
 inverter follows) and the port buffer (placement run 05 measured 180 ps).
 
 The request bus also feeds the shard's tap registers, so its earliest
@@ -176,8 +186,8 @@ Ports                                                Input    Output   Clock
 ``bus_in_req``, ``bus_in_side``, ``bus_in_ctrl``     570 ps   \-       ``clk``
 ``bus_out_req``, ``bus_out_side``, ``bus_out_ctrl``  \-       250 ps   ``clk``
 ``rsp_out[99:0]`` (lane 0, own register)             \-       750 ps   ``clk``
-``rsp_out[399:100]`` (lanes 1 to 3)                  \-       300 ps   ``clk``
-``rsp_in[299:0]``                                    520 ps   \-       ``clk``
+``rsp_out[399:100]`` (lanes 1 to 3)                  \-       210 ps   ``clk``
+``rsp_in[299:0]``                                    580 ps   \-       ``clk``
 ``ring_in_*``, ``ring_out_*``                        2000 ps  2000 ps  ``ring_clk``
 ===================================================  =======  =======  ============
 

@@ -77,11 +77,11 @@ output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["rsp_in*"]
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = ["rsp_out*"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.21]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]

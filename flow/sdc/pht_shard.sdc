@@ -171,11 +171,11 @@ for {set bit 0} {$bit < 4 * $lane_width} {incr bit} {
 }
 set lane_inputs [get_ports rsp_in*]
 
-set_input_delay  {*}$core_reference -max 520 $lane_inputs
+set_input_delay  {*}$core_reference -max 580 $lane_inputs
 set_input_delay  {*}$core_reference -min 0   $lane_inputs
 set_output_delay {*}$core_reference -max 750 [get_ports $own_lane]
 set_output_delay {*}$core_reference -min 0   [get_ports $own_lane]
-set_output_delay {*}$core_reference -max 300 [get_ports $passed_lanes]
+set_output_delay {*}$core_reference -max 210 [get_ports $passed_lanes]
 set_output_delay {*}$core_reference -min 0   [get_ports $passed_lanes]
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. shard_15_rebuild.rst : pht_shard run 15, rebuild on the final RTL
+.. ===========================================================================
+
+======================================================================
+pht_shard run 15: rebuild on the RTL with overflow words
+======================================================================
+
+Run 15 is ``make -j3 signoff THREADS=8 SIGNOFF_JOBS=6`` from an empty build
+folder, on the RTL of commit ``628a680`` (overflow words, first-free
+placement, write-back below two free entries). The make was stopped four
+times on a stage that failed or missed its figure, the cause was fixed in a
+commit, and the make was started again, so each restart reran the stages
+whose inputs had changed. Timing is the flow's own report in its own mode,
+setup at the slow corner and hold at the fast one.
+
+1 Restarts
+==========
+
+The following table gives each attempt, how far it went and what it
+changed for the next one.
+
+=======  ========  ==========================  ==================================================
+Attempt  Commit    Stopped at                  Cause and fix
+=======  ========  ==========================  ==================================================
+1        d54e109   tree stage                  repair_design stopped with ORD-2018 on a buffer
+                                               that the chain order had removed; the trees and
+                                               the chain order now run in one session and the
+                                               repair in a second (``cts_repair.tcl``)
+2        6c156b3   global route, -30.3 ps      a wire limit of 50 um strung seven repeaters along
+                                               the passed lanes (``rsp_in[200]`` to
+                                               ``rsp_out[300]``); back to 80 um
+3        5892885   tree stage, -19.6 ps        hold repair put a 35 ps delay cell on each bus
+                                               input ahead of the split to the feedthrough; the
+                                               bus's minimum input delay is now 30 ps
+4        f2037e7   tree stage, -15.3 ps        the side group's kind bit into the frame stock;
+                                               the hub segment is now budgeted at 120 ps, from
+                                               top run P's 104 ps, and ``bus_in`` at 570 ps
+5        1d98ba6   see section 2
+=======  ========  ==========================  ==================================================
+
+A trial that instead held the feedthrough nets during hold repair left
+1,175 hold buffers and 32.2 ps of hold unrepaired on registers behind them,
+and was not used. Attempt 2 also showed the effect of the router's
+priority for the worst 10% of nets: its global route needed 11 extra rounds
+against 41 for the trial run 14.
+
+2 Results
+=========
+
+The stage figures of attempt 5 are given in the following table.
+
