@@ -36,7 +36,11 @@ Attempt  Commit    Stopped at                  Cause and fix
 4        f2037e7   tree stage, -15.3 ps        the side group's kind bit into the frame stock;
                                                the hub segment is now budgeted at 120 ps, from
                                                top run P's 104 ps, and ``bus_in`` at 570 ps
-5        1d98ba6   see section 2
+5        1d98ba6   global route, -44.7 ps      the final incremental route detoured five passed
+                                               lanes (``rsp_in[148]`` to ``rsp_out[248]``: 21.7
+                                               fF on one segment); the lanes' feedthrough is now
+                                               budgeted at 180 ps from top run P's measurements
+6        90c38fd   see section 2
 =======  ========  ==========================  ==================================================
 
 A trial that instead held the feedthrough nets during hold repair left
@@ -50,3 +54,29 @@ against 41 for the trial run 14.
 
 The stage figures of attempt 5 are given in the following table.
 
+3 Stages on the routed database, on trial run 14
+================================================
+
+While run 15 was being placed, the stages that follow detailed routing ran
+on the routed database of trial run 14 in a scratch folder, on four threads
+beside the run, with the scripts of commit ``95a31b2``. The figures of each
+stage are given in the following table.
+
+===================  ==============================================================
+Stage                Result
+===================  ==============================================================
+threshold voltage    28 swaps, none sized; tns -432.8 to -158.0 ps, WNS -55.6 ps
+clock sinks          7 buffers, 398 nets routed again, no violation, 38 minutes
+memory vias          4,914 vias replaced, 36 removed
+slew                 58 loads on 3 nets, 3 buffers, 337 nets routed again, one attempt
+===================  ==============================================================
+
+The first pass of the threshold-voltage repair sized six buffers up
+(BUFx6f to BUFx12f) although its sequence names only swaps, so the repair
+now skips sizing, buffering, pin swaps and its last pass, and a size change
+is reported and not applied. The first clock sink pass routed again every
+net within 10 um of a new buffer (2,531 nets) and had not finished after 50
+minutes, so the margin is now 2 um. Each detailed route of a stage on the
+routed database spends about 17 minutes in its first pass over the whole
+shard, however few nets changed. No pin without access point (DRT-1231)
+was met, so the retry was not exercised.
