@@ -85,6 +85,25 @@ scan inputs under 15 ps          3,971       1,307       \-             588
 hold buffers after repair        5,861       1,699       2,869          672
 ===============================  ==========  ==========  =============  =============
 
+The flow itself then ran the new order. Placement and the tree stage of the
+top (scripts of commit ``95a31b2``) ran again in a scratch folder from top
+run P's scan database and shard views, and the tree stage of shard run 15
+ran on the final RTL. Their figures are given in the following table.
+
+===============================  ==============  ==============  ==============
+Figure at the tree stage         Top run P       Top, scratch    Shard run 15
+===============================  ==============  ==============  ==============
+links between leaves, placed     5,612           5,582           3,150
+links between leaves, ordered    \-              1,694           1,086
+hold buffers inserted            6,177 (total)   2,827           1,096
+standard cells after the stage   39,873          37,331          \-
+setup, hold (ps)                 \-              +8.0, +12.4     -15.3, +11.0
+===============================  ==============  ==============  ==============
+
+The shard figures are those of its fourth attempt (run record of shard run
+15), whose tree stage read the request bus with the budgets before the
+last change.
+
 4 Hold margin
 =============
 
