@@ -52,7 +52,28 @@ against 41 for the trial run 14.
 2 Results
 =========
 
-The stage figures of attempt 5 are given in the following table.
+The stage figures of attempt 6 are given in the following table. Cells
+exclude the 2,652 taps, and utilization counts standard cells, taps and
+memories over the core of 18,917.8 um2.
+
+==========================  ============  ============  ============
+Figure                      Placement     Tree          Global
+                                                        route
+==========================  ============  ============  ============
+Setup WNS (ps)              -252.6        +8.9          +5.8
+Setup TNS (ps)              -22,501       0             0
+Hold WNS (ps)               +10.6         +12.1         +15.0
+Overflow                    \-            \-            0
+Standard cells              28,215        30,208        30,784
+SLVT share (%)              \-            \-            11.1
+Utilization (%)             \-            \-            52.7
+==========================  ============  ============  ============
+
+The tree stage inserted 1,065 hold buffers and ordered the chains from
+3,150 links between clock leaves to 1,086. Global routing needed 10 extra
+rounds (41 in trial run 14), and its three repair rounds added 100 hold
+buffers. Placement reads -252.6 ps because the nets of over 50 loads are
+split there by BUFx2 buffers that only the tree stage's repair sizes.
 
 3 Stages on the routed database, on trial run 14
 ================================================
