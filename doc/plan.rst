@@ -842,6 +842,26 @@ the outline before (707.994 x 177.0 um, 125,315 um2), on which the shard
 ran at 53.38 to 53.45%. Shard run 11 and top run L are the first on this
 outline.
 
+The overflow words and the first-free placement added content. Shard run
+15, on the RTL with both, holds 9,977.0 um2 of standard cells, taps and
+memories at global route, 52.7% of its core. The outline for 52% derived
+from that content in the same way is given in the following table.
+
+==============================================  ===============
+Item                                            Value
+==============================================  ===============
+shard content at global route, shard run 15     9,977.0 um2
+core area at 52%                                19,186.5 um2
+core height at 105.84 um width, 672 rows        181.44 um
+shard die, 1.08 um margin all round             108.00 x 183.60 um
+die area                                        19,829 um2
+==============================================  ===============
+
+That outline exceeds the goal of 19,540 um2 for the shard's die area, so
+the shard stays in the outline of 108.00 x 180.90 um (19,537 um2) and runs
+at 52.7%, which routed clean in shard run 15. The difference is listed as
+open in the project's pending items.
+
 The read path runs from a table memory's clock to the read-stage registers.
 Its budget at the slow corner is given in the following table.
 

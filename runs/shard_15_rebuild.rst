@@ -56,24 +56,34 @@ The stage figures of attempt 6 are given in the following table. Cells
 exclude the 2,652 taps, and utilization counts standard cells, taps and
 memories over the core of 18,917.8 um2.
 
-==========================  ============  ============  ============
-Figure                      Placement     Tree          Global
-                                                        route
-==========================  ============  ============  ============
-Setup WNS (ps)              -252.6        +8.9          +5.8
-Setup TNS (ps)              -22,501       0             0
-Hold WNS (ps)               +10.6         +12.1         +15.0
-Overflow                    \-            \-            0
-Standard cells              28,215        30,208        30,784
-SLVT share (%)              \-            \-            11.1
-Utilization (%)             \-            \-            52.7
-==========================  ============  ============  ============
+==========================  ============  ============  ============  ============  ============  ============
+Figure                      Placement     Tree          Global        Routed        Swapped       Final
+                                                        route         (extracted)                 (slew stage)
+==========================  ============  ============  ============  ============  ============  ============
+Setup WNS (ps)              -252.6        +8.9          +5.8          -9.1          +0.5          +0.5
+Setup TNS (ps)              -22,501       0             0             -26.4         0             0
+Hold WNS (ps)               +10.6         +12.1         +15.0         +6.9          +6.9          +6.9
+Overflow                    \-            \-            0             \-            \-            \-
+Router violations           \-            \-            \-            0             0             0
+Standard cells              28,215        30,208        30,784        \-            \-            \-
+SLVT share (%)              \-            \-            11.1          \-            \-            8.8
+Utilization (%)             \-            \-            52.7          \-            \-            \-
+==========================  ============  ============  ============  ============  ============  ============
 
 The tree stage inserted 1,065 hold buffers and ordered the chains from
 3,150 links between clock leaves to 1,086. Global routing needed 10 extra
 rounds (41 in trial run 14), and its three repair rounds added 100 hold
 buffers. Placement reads -252.6 ps because the nets of over 50 loads are
 split there by BUFx2 buffers that only the tree stage's repair sizes.
+
+Detailed routing took 48 minutes on eight threads (5.9 hours of CPU, 14.5
+GB at its peak) and ended with no violation. The threshold-voltage stage
+swapped 13 cells and held 1,035 port cells. No clock sink read over 50 ps
+of typical slew, so the clock sink stage inserted nothing. The slew stage
+found 21 loads on 3 nets over its 300 ps target (the limit is 320 ps),
+inserted 3 buffers, routed 387 nets near them again in one attempt, and
+left setup and hold where they were. The SLVT share of the final row counts
+the fillers among the cells and is not comparable with the others.
 
 3 Stages on the routed database, on trial run 14
 ================================================
