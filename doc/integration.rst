@@ -17,7 +17,7 @@ from the engine to its west to the engine to its east. Its ports,
 operations and registers are given in the Holbeach-PHT interface
 specification. The figures of these notes come from top run P, built on the
 views of shard run 13, and from the sign-off runs of both (Whole sign-off
-runs, sections 1.0 and 2.0), unless another run is named.
+runs, sections 1.0.1 and 2.0), unless another run is named.
 
 2 Outline and floorplan
 =======================

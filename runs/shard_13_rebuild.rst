@@ -82,7 +82,7 @@ passes over the whole shard.
 After the slew stage, the final stage reports setup +2.5 ps, hold +6.5 ps
 and no slew violation. ``signoff run signoff/pht_shard.toml -j 10
 --record`` on it ended in SIGNOFF PASS (27 checks), with setup +5.55 ps,
-hold +6.5 ps and electrical 19 of 19 (Whole sign-off runs, section 1.0). The stage looks at the slow corner, while the
+hold +6.5 ps and electrical 19 of 19 (Whole sign-off runs, section 1.0.1). The stage looks at the slow corner, while the
 command read the worst slews at the fast one (0.349 ns for 0.336 ns at
 the slow corner), so a load between about 300 and 310 ps at the slow
 corner could still be over 320 ps at the fast one; the final stage's own
