@@ -87,22 +87,22 @@ hold buffers after repair        5,861       1,699       2,869          672
 
 The flow itself then ran the new order. Placement and the tree stage of the
 top (scripts of commit ``95a31b2``) ran again in a scratch folder from top
-run P's scan database and shard views, and the tree stage of shard run 15
-ran on the final RTL. Their figures are given in the following table.
+run P's scan database and shard views, the tree stage of shard run 15 ran
+on the final RTL, and top run Q ran on shard run 15's views. Their figures
+are given in the following table.
 
-===============================  ==============  ==============  ==============
-Figure at the tree stage         Top run P       Top, scratch    Shard run 15
-===============================  ==============  ==============  ==============
-links between leaves, placed     5,612           5,582           3,150
-links between leaves, ordered    \-              1,694           1,086
-hold buffers inserted            6,177 (total)   2,827           1,096
-standard cells after the stage   39,873          37,331          \-
-setup, hold (ps)                 \-              +8.0, +12.4     -15.3, +11.0
-===============================  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============
+Figure at the tree stage         Top run P       Top, scratch    Top run Q       Shard run 15
+===============================  ==============  ==============  ==============  ==============
+links between leaves, placed     5,612           5,582           5,523           3,150
+links between leaves, ordered    \-              1,694           1,714           1,086
+hold buffers inserted            6,177 (total)   2,827           2,053           1,065
+standard cells after the stage   39,873          37,331          37,150          30,208
+setup, hold (ps)                 \-              +8.0, +12.4     +13.9, +12.4    +8.9, +12.1
+===============================  ==============  ==============  ==============  ==============
 
-The shard figures are those of its fourth attempt (run record of shard run
-15), whose tree stage read the request bus with the budgets before the
-last change.
+The shard figures are those of its sixth attempt (run record of shard run
+15). Top run Q had not been routed when this record was written.
 
 4 Hold margin
 =============
