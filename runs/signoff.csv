@@ -1,19 +1,19 @@
 name,figure,value
 pht_shard,bench_cycles,7775
 pht_shard,bench_ops_per_kcycle,1000
-pht_shard,cell_area_um2,4184.36
+pht_shard,cell_area_um2,4282.06
 pht_shard,core_area_um2,18917.8
 pht_shard,die_area_um2,19537.2
-pht_shard,excepted_endpoints,1206
+pht_shard,excepted_endpoints,1262
 pht_shard,exceptions,11
-pht_shard,hold_slack_ns,0.006517
+pht_shard,hold_slack_ns,0.006905
 pht_shard,max_delays_ns,11
 pht_shard,period_ns,1
-pht_shard,power_mw,30.9382
-pht_shard,setup_slack_ns,0.00555
-pht_shard,synth_cells,25361
-pht_shard,timed_endpoints,25581
-pht_shard,wire_length_um,328333
+pht_shard,power_mw,31.4493
+pht_shard,setup_slack_ns,0.000481
+pht_shard,synth_cells,26793
+pht_shard,timed_endpoints,27384
+pht_shard,wire_length_um,352194
 pht_top,bench_cycles,7775
 pht_top,bench_ops_per_kcycle,1000
 pht_top,cell_area_um2,5748.03
