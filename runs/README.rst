@@ -54,6 +54,12 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 14   clock tree          +4.4      0         +14.3     \-        \-          51.8    29,810  10.8   shard_14_trial.rst
 14   global route        -59.5     -0.20     +13.9     0         \-          52.7    30,659  \-     shard_14_trial.rst
 14   routed, extracted   -55.6     -0.43     +8.4      0 DRC     \-          \-      \-      \-     shard_14_trial.rst
+15   placement           -252.6    -22.50    +10.6     \-        \-          \-      28,215  \-     shard_15_rebuild.rst
+15   clock tree          +8.9      0         +12.1     \-        \-          \-      30,208  \-     shard_15_rebuild.rst
+15   global route        +5.8      0         +15.0     0         \-          52.7    30,784  11.1   shard_15_rebuild.rst
+15   routed, extracted   -9.1      -0.03     +6.9      0 DRC     \-          \-      \-      \-     shard_15_rebuild.rst
+15   swapped             +0.5      0         +6.9      0 DRC     \-          \-      \-      \-     shard_15_rebuild.rst
+15   slew stage (final)  +0.5      0         +6.9      0 DRC     \-          \-      \-      8.8    shard_15_rebuild.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -73,7 +79,10 @@ the routed database that buffers the far loads of a net that routing left
 over the slew limit. Run 14 is a trial on an intermediate RTL with overflow
 words and the flow of this round (chains ordered by clock leaf, nets of
 over 50 loads split), built in a separate checkout on six threads. It is no
-sign-off candidate, and it stopped at the threshold-voltage stage.
+sign-off candidate, and it stopped at the threshold-voltage stage. Run 15
+is the rebuild on the RTL with overflow words and first-free placement,
+with the shard's budgets on the request bus and the lanes taken from top
+run P's arrivals, and is the database of the shard's sign-off.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than
@@ -126,6 +135,10 @@ P    clock tree          +23.5     0         +11.8     \-        \-          67.
 P    global route        +15.6     0         +15.0     0         \-          67.0    40,193  10.1   pht_top_route.rst
 P    routed, extracted   +36.9     0         -10.7     0 DRC     \-          \-      40,193  \-     pht_top_route.rst
 P    slew stage (final)  +47.0     0         -10.8     0 DRC     \-          \-      40,194  \-     pht_top_route.rst
+Q    placement           -276.9    -7.23     -9.0      \-        \-          66.5    32,597  13.3   pht_top_route.rst
+Q    clock tree          +13.9     0         +12.4     \-        \-          66.9    37,150  12.1   pht_top_route.rst
+Q    global route        +11.2     0         +15.0     0         \-          66.9    37,611  12.0   pht_top_route.rst
+Q    slew stage (final)  +19.8     0         -2.9      0 DRC     \-          \-      37,614  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
@@ -148,7 +161,8 @@ the flow's own mode from a minimum input delay below sign-off's budget
 (-20 ps to run M, -35 ps from run N). Run P is the top on the views of
 shard run 13, rebuilt from an empty build folder, with the slew stage on
 its routed database (one buffer for 45 loads of a hub select net that
-routing had left at up to 351.7 ps against 320).
+routing had left at up to 351.7 ps against 320). Run Q is the top on the RTL
+of this checkout and the views of shard run 15.
 
 2 Placed shard
 ==============

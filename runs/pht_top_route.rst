@@ -297,3 +297,47 @@ in sign-off's shift mode the worst hold was
 (a probe session on build/pht_top/final.odb and final.spef before the slew
 stage, not committed).
 
+
+9 Run Q
+=======
+
+Run Q (``make -j3 signoff THREADS=8``) is the top on the RTL of this
+checkout and the views of shard run 15, with the scan chains ordered by
+clock leaf at the tree stage, nets of over 50 loads split at placement and
+the shared stages on the routed database. Its figures, in the flow's own
+mode, are given in the following table. Cells exclude the 11,203 taps.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Slew stage
+                                                    route       (final)
+==========================  ==========  ==========  ==========  ==========
+Setup WNS (ps)              -276.9      +13.9       +11.2       +19.8
+Setup TNS (ns)              -7.23       0           0           0
+Hold WNS (ps)               -9.0        +12.4       +15.0       -2.9
+Overflow                    \-          \-          0           0 markers
+Standard cells              32,597      37,150      37,611      37,614
+SLVT share (%)              13.3        12.1        12.0        \-
+Utilization (%)             66.5        66.9        66.9        \-
+==========================  ==========  ==========  ==========  ==========
+
+The placement figure comes from the split of high-fanout nets, which
+left chains of BUFx2 with 50 loads each on the hub's lane queue pointers
+(slews up to 270 ps). Timing repair at the tree stage removed them, and the
+tree stage ended at +13.9 ps with 2,053 hold buffers, against 7,353 cells
+added there in run P. Global routing added 392 hold buffers in two rounds
+and left no overflow.
+
+Detailed routing took 79 minutes (8.9 hours of CPU, 26.8 GB at its peak)
+with 7,480 violations after the first pass and none at the end. The clock
+sink stage found one register over 50 ps
+(``u_free_frames.u_memory.observe[5]``, 73.5 ps), gave it one buffer and
+routed 22 nets again in 49 minutes (42, 2 and 0 violations). The slew stage
+found 28 loads on two nets between 300.4 and 303.1 ps at SS and put one
+buffer on each. It routed 290 nets again on the first attempt in 47
+minutes, so the DRT-1231 retry was again not needed. The routed top has
+37,614 standard cells, 2,580 fewer than run P.
+
+As in run P, the final hold figure is that of a hub chain input
+(``scan_in[66]`` into ``u_waiters.u_list_a.memory_wdata[19]``) timed in
+the flow's own mode from a minimum input delay of -35 ps, below the
+sign-off budget of 0 ps.
