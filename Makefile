@@ -343,6 +343,23 @@ $(TOP_MODEL_VIEWS) &: $(TOP_MODEL_DIR)/abstract.hash
 	    $(OPENROAD) flow/handoff/top_abstract.tcl 2>&1 | tee $(TOP_MODEL_DIR)/abstract_$$corner.log; \
 	done
 
+# Boundary timing of the top's model against the whole top, setup at the
+# slow corner and hold at the fast one (integration notes)
+COMPARE_DIR := $(TOP_DIR)/compare_model
+
+.PHONY: compare-model
+compare-model: $(TOP_MODEL_VIEWS)
+	mkdir -p $(COMPARE_DIR)
+	for view in full model; do \
+	  for corner in slow fast; do \
+	    $(HANDOFF_ENV) COMPARE_VIEW=$$view COMPARE_DIR=$(COMPARE_DIR) CORNER=$$corner \
+	      VIEW_DIR=$(TOP_MODEL_DIR) TOP_DB=$(TOP_DIR)/final.odb TOP_SPEF=$(TOP_DIR)/final.spef TOP_SDC=$(TOP_SDC) \
+	      $(OPENROAD) flow/handoff/compare_model.tcl > $(COMPARE_DIR)/$${view}_$$corner.log 2>&1; \
+	  done; \
+	done
+	COMPARE_VIEW=table COMPARE_DIR=$(COMPARE_DIR) $(OPENROAD) flow/handoff/compare_model.tcl
+	cat $(COMPARE_DIR)/compare_model.rpt
+
 # Each mode's constraints with its branches taken and the reference
 # registers named, which other tools read without the sign-off package
 HANDOFF_MODES   := func shift mbist

@@ -268,25 +268,27 @@ Signal                       Functional use   Scan shift
 ``rst_n``, ``ring_rst_n``    section 6        held steady
 ===========================  ===============  ===============
 
-The 68 chains hold 21,706 scan flops (check-scan-chains on top run P with
-shard run 13) and are summarised in the following table, in which ``n``
+The 68 chains hold 22,958 scan flops (check-scan-chains on top run Q with
+shard run 15) and are summarised in the following table, in which ``n``
 is the shard. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
 holds the flops of one clock, and every chain is listed in the
 Holbeach-PHT interface specification, section 9.1. A chain of odd length
 delivers its stream inverted and one of even length as it was shifted in
 (check-scan-shift on the same netlists).
 
-===============================  =========  ============  =====  =============
-Chains                           Partition  Clock         Flops  At scan_out
-===============================  =========  ============  =====  =============
-12 n + 0 to 2, 4 to 6, 8 and 9   shard n    ``clk``       326    as shifted in
-12 n + 3, 7 and 11               shard n    ``clk``       327    inverted
-12 n + 10                        shard n    ``ring_clk``  65     inverted
-48 to 62 and 64 to 67            hub        ``clk``       369    inverted
-63                               hub        ``ring_clk``  79     inverted
-===============================  =========  ============  =====  =============
+=================================  =========  ============  =====  =============
+Chains                             Partition  Clock         Flops  At scan_out
+=================================  =========  ============  =====  =============
+12 n + 0 to 4, 6 to 8 and 10       shard n    ``clk``       353    inverted
+12 n + 5 and 11                    shard n    ``clk``       354    as shifted in
+12 n + 9                           shard n    ``ring_clk``  65     inverted
+48, 50, 52, 55, 57, 59, 62 and 65  hub        ``clk``       372    as shifted in
+49, 51, 53, 54, 56, 58, 60, 61,    hub        ``clk``       373    inverted
+64, 66 and 67
+63                                 hub        ``ring_clk``  79     inverted
+=================================  =========  ============  =====  =============
 
-The longest chain holds 369 flops, so a load takes 369 shift cycles, 3.69
+The longest chain holds 373 flops, so a load takes 373 shift cycles, 3.73
 us at 100 MHz. The chains of ``ring_clk`` shift only on ``ring_clk`` edges
 and those of ``clk`` only on ``clk`` edges (check-scan-shift), so the tester
 pulses both clocks in every shift cycle. The memories are not scanned.
@@ -379,34 +381,36 @@ with shard run 13), the power of the memories and so the block's power
 The top's timing model was read into OpenROAD with the kit, its LEF and the
 top's constraints in the functional mode, and its boundary timing was
 compared with that of the whole top (final database and extracted
-parasitics of top run P, the same constraints and corner) by
-flow/handoff/compare_model.tcl. The worst slack of each port group is given
-in the following table, setup at the slow corner and hold at the fast one.
-A positive difference means that the model is optimistic.
+parasitics of top run Q, the same constraints and corner) by
+``make compare-model`` (flow/handoff/compare_model.tcl). The worst slack of
+each port group is given in the following table, setup at the slow corner
+and hold at the fast one. A positive difference means that the model is
+optimistic, and the last column gives the largest difference at one port
+of the group.
 
-===============  =======  ==========  ==========  ==========
-Ports            Check    Whole top   Model       Difference
-===============  =======  ==========  ==========  ==========
-host inputs      setup    58.4 ps     79.4 ps     +21.0 ps
-host outputs     setup    362.0 ps    339.5 ps    -22.5 ps
-memory inputs    setup    47.0 ps     61.7 ps     +14.7 ps
-memory outputs   setup    294.3 ps    271.3 ps    -23.0 ps
-ring inputs      setup    2,290.9 ps  2,301.1 ps  +10.2 ps
-ring outputs     setup    2,768.7 ps  2,753.3 ps  -15.4 ps
-resets           setup    621.7 ps    930.3 ps    +308.6 ps
-host inputs      hold     13.5 ps     17.2 ps     +3.7 ps
-host outputs     hold     58.3 ps     67.5 ps     +9.2 ps
-memory inputs    hold     9.5 ps      13.9 ps     +4.4 ps
-memory outputs   hold     56.9 ps     66.5 ps     +9.6 ps
-ring inputs      hold     39.8 ps     41.4 ps     +1.6 ps
-ring outputs     hold     89.8 ps     96.4 ps     +6.6 ps
-===============  =======  ==========  ==========  ==========
+===============  =======  ==========  ==========  ==========  ==========
+Ports            Check    Whole top   Model       Difference  Largest
+===============  =======  ==========  ==========  ==========  ==========
+host inputs      setup    35.7 ps     51.2 ps     +15.5 ps    +19.9 ps
+host outputs     setup    336.5 ps    316.5 ps    -20.0 ps    -20.3 ps
+memory inputs    setup    36.1 ps     48.3 ps     +12.2 ps    +18.3 ps
+memory outputs   setup    297.5 ps    278.1 ps    -19.4 ps    -20.4 ps
+ring inputs      setup    2,281.8 ps  2,293.4 ps  +11.6 ps    +13.4 ps
+ring outputs     setup    2,728.9 ps  2,713.1 ps  -15.8 ps    -17.5 ps
+resets           setup    696.4 ps    1,059.8 ps  +363.4 ps   +363.4 ps
+host inputs      hold     14.7 ps     16.4 ps     +1.7 ps     +3.7 ps
+host outputs     hold     50.5 ps     61.6 ps     +11.1 ps    +12.9 ps
+memory inputs    hold     12.0 ps     14.5 ps     +2.5 ps     +3.4 ps
+memory outputs   hold     56.6 ps     68.2 ps     +11.6 ps    +14.8 ps
+ring inputs      hold     28.7 ps     30.8 ps     +2.1 ps     +3.0 ps
+ring outputs     hold     79.7 ps     86.6 ps     +6.9 ps     +6.9 ps
+===============  =======  ==========  ==========  ==========  ==========
 
 The model times each port from a stand-in register at the mean clock
 arrival (the clock files beside the Liberty give it), while the whole top
 times it from its own reference register, and this accounts for most of the
-15 to 23 ps left at setup. The chip should therefore keep 25 ps of margin
-on the model's setup figures and 10 ps on its hold figures. The raw resets'
+12 to 20 ps left at setup. The chip should therefore keep 25 ps of margin
+on the model's setup figures and 15 ps on its hold figures. The raw resets'
 arcs hold the internal clock latency, which their bound of one ``clk``
 cycle ignores, so the reset figures of the model must not be used.
 

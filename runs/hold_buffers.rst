@@ -13,24 +13,29 @@ Hold repair names its buffers ``hold*``. ``make report-hold``
 (scripts/reports/hold_buffers.tcl) follows each one back through buffers
 to the cell or port that drives its path and forward to the pins where the
 path ends, and counts it in the first class that fits. The counts of the
-routed databases of top run P and shard run 13 are given in the following
-table.
+routed databases of top run P and shard run 13, before the chains were
+ordered by clock leaf, and of top run Q and shard run 15, after it, are
+given in the following table.
 
-========================  ===========  =============
-Class                     Top run P    Shard run 13
-========================  ===========  =============
-chain to scan input       5,406        3,343
-between the levels        228          0
-memory inputs             53           20
-resets                    3            1
-test controls             8            2
-other ports               227          106
-other registers           252          31
-total                     6,177        3,503
-========================  ===========  =============
+========================  ===========  =============  ===========  =============
+Class                     Top run P    Shard run 13   Top run Q    Shard run 15
+========================  ===========  =============  ===========  =============
+chain to scan input       5,406        3,343          2,188        1,124
+between the levels        228          0              373          0
+memory inputs             53           20             225          0
+resets                    3            1              3            3
+test controls             8            2              6            0
+other ports               227          106            205          50
+other registers           252          31             412          8
+total                     6,177        3,503          3,412        1,185
+========================  ===========  =============  ===========  =============
 
 With four shards, 20,189 of the engine's 166,718 routed cells were hold
-buffers, and 18,778 of them sat on scan chain links.
+buffers in top run P with shard run 13, and 18,778 of them sat on scan
+chain links. In top run Q with shard run 15 the engine has 160,762 routed
+cells, of which 8,152 are hold buffers and 6,684 sit on chain links. The
+top's other classes grew from 771 to 1,224 buffers, mostly on memory
+inputs and on paths between hub registers.
 
 2 Modes and corners
 ===================
@@ -102,7 +107,7 @@ setup, hold (ps)                 \-              +8.0, +12.4     +13.9, +12.4   
 ===============================  ==============  ==============  ==============  ==============
 
 The shard figures are those of its sixth attempt (run record of shard run
-15). Top run Q had not been routed when this record was written.
+15). The routed counts of both runs are those of section 1.
 
 4 Hold margin
 =============
@@ -131,6 +136,6 @@ hub's miss table and fetch queue, whose nets routing lengthened.
 5 Not done
 ==========
 
-The counts after reordering come from the tree stage's database of the old
-runs, not from a rebuilt and routed design. The flow's 35 ps earlier
-minimum delay on the chain inputs was left as it is.
+The cause of the growth of the top's memory-input and register classes
+in top run Q was not traced. The flow's 35 ps earlier minimum delay on the
+chain inputs was left as it is.

@@ -229,7 +229,7 @@ check-scan-chains-fault: $(STATIC_NEEDS) tests/faults/scan_chains_crossed.tcl sc
 	  $(STATIC_OPENROAD) tests/faults/scan_chains_crossed.tcl > $(STATIC_FAULTS)/crossed_shard.log 2>&1
 	$(call static_fault,scan_chains_crossed,$(STATIC_FLAT_ENV) SHARD_NETLIST=$(STATIC_FAULTS)/crossed_shard.v \
 	  SHARD_CHAINS=$(STATIC_SHARD_CHAINS) TOP_CHAINS=$(STATIC_TOP_CHAINS), \
-	  $(STATIC_STA) scripts/static/scan_chains.tcl,'^FAIL  chain/10 .*clk.ring_clk' '^FAIL  chain/11 .*not as listed')
+	  $(STATIC_STA) scripts/static/scan_chains.tcl,'^FAIL  chain/[0-9]+ +3[0-9]{2} flops. u_shard0 clk.ring_clk' '^FAIL  chain/[0-9]+ +[0-9]{2} flops. u_shard0 clk.ring_clk')
 
 check-static-faults: check-flat-timing-fault check-macro-paths-fault check-utilization-fault check-channels-fault \
                      check-slvt-fault check-scan-chains-fault
