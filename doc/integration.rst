@@ -15,9 +15,12 @@ a hard block in ASAP7 that runs at 1.0 GHz on ``clk`` and 200 MHz on
 and the memory controller on its south edge, and carries the register ring
 from the engine to its west to the engine to its east. Its ports,
 operations and registers are given in the Holbeach-PHT interface
-specification. The figures of these notes come from top run P, built on the
-views of shard run 13, and from the sign-off runs of both (Whole sign-off
-runs, sections 1.0.1 and 2.0), unless another run is named.
+specification. The hand-off views come from top run Q, built on the views of
+shard run 15 from the RTL with overflow words (Whole sign-off runs,
+sections 1.0 and 2.0). The figures of sections 8.1 and 9 come from those
+runs. The other figures of these notes still come from top run P, built
+on the views of shard run 13 from the RTL before overflow words (sections
+1.0.1 and 2.0.1 there), and have not been taken again from top run Q.
 
 2 Outline and floorplan
 =======================
@@ -372,9 +375,9 @@ Pin order and budgets           pin order, port budgets       pin order, port bu
 The memories have typical timing models only, which the constraints derate
 by 10%, so every figure that rests on them is an estimate. They are the
 timing of every path that touches a memory at either level, which the sign-off
-of shard run 13 and of top run P both report as estimated, the memory read
-paths (61.7 ps worst slack against 40 ps, check-macro-paths on top run P
-with shard run 13), the power of the memories and so the block's power
+of shard run 15 and of top run Q both report as estimated, the memory read
+paths (62.2 ps worst slack against 40 ps, check-macro-paths on top run Q
+with shard run 15), the power of the memories and so the block's power
 (145.9 mW on the workload, sign-off of top run P) and the drop of section
 4.
 
@@ -420,27 +423,26 @@ cycle ignores, so the reset figures of the model must not be used.
 The items that stay open for integration are listed here, the hand-off
 first and then the open items of the project that bear on it.
 
-- build/handoff of top run P holds no LEF or Liberty of the top, no SDC
-  for each mode apart, and no pin orders or budgets, which ``make views``
-  does not write yet. The top's GDS, netlist and parasitics there were
-  written before top run P's slew stage and differ from the signed-off
-  database, so ``make views`` must run again before a hand-off. The
-  shard's files there equal those of shard run 13.
+- ``make signoff`` has not run in one piece from an empty build folder,
+  no release tag has been made, and the sections named in section 1 still
+  give top run P's figures.
+- The four-state gate-level run (check-xprop) fails on the netlists of top
+  run Q and shard run 15. ``host_req_ready``, ``host_rsp_valid`` and
+  ``mem_fetch_valid`` are unknown from cycle 322 on, because each shard's
+  overtake flag stays unknown through reset in gate-level simulation. The
+  RTL passes the same run. The flag's clear and the compare of unreset
+  address registers were merged by synthesis into one gate, so silicon is
+  not affected, but a chip-level four-state simulation of these netlists
+  will show the same unknowns until the RTL resets those registers.
 - The top's drc reads 278 of 1,387 windows a draw, and the windows that no
-  draw read are not judged. Top run P's run read the default draw only.
-- The slew stage on the routed top names one scan enable pin whose net it
-  routes anew, because detailed routing stopped on it with DRT-1231 in run
-  P. Another database may stop on another pin.
-- ``make signoff`` has not run in one piece from an empty build folder.
-- The Holbeach-PHT interface specification, section 3.7, gives four
-  overflow words in each shard, which the RTL frozen at ``eba7ae7`` and the
-  netlists of top run P and shard run 13 do not hold. In the netlists
-  handed off, a fill of 6,144 random page IDs leaves one or two pages with
-  FULL in 80 of 1,000 fills under the probe limit of three pairs.
-- Five mutants survive (top 9, 20 and 94, shard 28 and 91), and the
-  shard's mutant score by the top's bench alone is 83.3%, against 85% at a
-  release.
-- The top's own logic has 40,194 routed cells against the estimate of
+  draw read are not judged.
+- A table held at 6,144 entries under churn refuses about one insert in
+  1,200 with FULL (fill simulation, churn case), and the bench run that
+  measures throughput on a churned table fails in its reference model
+  (seeds 2 and 3), so that figure is not measured on these netlists.
+- The shard is built at 52.74% utilization in the outline of 19,537 um2,
+  over the 52.5% that the project's own check allows.
+- The top's own logic has 37,614 routed cells against the estimate of
   16,000.
 - The figures of section 9 that rest on the memories' typical-only models
   stay estimates until the memories have views of their own for each
