@@ -378,7 +378,7 @@ timing of every path that touches a memory at either level, which the sign-off
 of shard run 15 and of top run Q both report as estimated, the memory read
 paths (62.2 ps worst slack against 40 ps, check-macro-paths on top run Q
 with shard run 15), the power of the memories and so the block's power
-(145.9 mW on the workload, sign-off of top run P) and the drop of section
+(148.0 mW on the workload, sign-off of top run Q) and the drop of section
 4.
 
 The top's timing model was read into OpenROAD with the kit, its LEF and the

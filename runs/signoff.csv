@@ -16,16 +16,16 @@ pht_shard,timed_endpoints,27384
 pht_shard,wire_length_um,352194
 pht_top,bench_cycles,7775
 pht_top,bench_ops_per_kcycle,1000
-pht_top,cell_area_um2,5748.03
+pht_top,cell_area_um2,5666.14
 pht_top,core_area_um2,131789
 pht_top,die_area_um2,132291
 pht_top,excepted_endpoints,2768
 pht_top,exceptions,11
-pht_top,hold_slack_ns,0.008648
+pht_top,hold_slack_ns,0.006755
 pht_top,max_delays_ns,11
 pht_top,period_ns,1
-pht_top,power_mw,145.883
-pht_top,setup_slack_ns,0.047037
-pht_top,synth_cells,33509
-pht_top,timed_endpoints,45694
-pht_top,wire_length_um,267224
+pht_top,power_mw,148.019
+pht_top,setup_slack_ns,0.019849
+pht_top,synth_cells,33219
+pht_top,timed_endpoints,46114
+pht_top,wire_length_um,275984
