@@ -434,8 +434,9 @@ first and then the open items of the project that bear on it.
   address registers were merged by synthesis into one gate, so silicon is
   not affected, but a chip-level four-state simulation of these netlists
   will show the same unknowns until the RTL resets those registers.
-- The top's drc reads 278 of 1,387 windows a draw, and the windows that no
-  draw read are not judged.
+- The top's drc reads 278 of 1,387 windows a draw. Three draws on top run
+  Q's GDS passed (the default, ``--seed 2`` and ``--seed 3``), and the
+  windows that no draw read are not judged.
 - A table held at 6,144 entries under churn refuses about one insert in
   1,200 with FULL (fill simulation, churn case), and the bench run that
   measures throughput on a churned table fails in its reference model
