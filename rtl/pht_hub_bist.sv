@@ -35,10 +35,8 @@ module pht_hub_bist (
 
   logic       clear_status;
   logic       free_running;
-  logic       free_done;
   logic [0:0] free_fail;
   logic       waiter_running;
-  logic       waiter_done;
   logic [1:0] waiter_fail;
   logic       done;
 
@@ -60,7 +58,7 @@ module pht_hub_bist (
     .wdata        (free_wdata),
     .rdata        (free_rdata),
     .running      (free_running),
-    .done         (free_done),
+    .done         (),
     .fail         (free_fail)
   );
 
@@ -81,11 +79,13 @@ module pht_hub_bist (
     .wdata        (waiter_wdata),
     .rdata        ({waiter_rdata_b, waiter_rdata_a}),
     .running      (waiter_running),
-    .done         (waiter_done),
+    .done         (),
     .fail         (waiter_fail)
   );
 
-  assign test_done = free_done && waiter_done && !free_running && !waiter_running;
+  // The test ends when neither controller runs. Their done bits cannot
+  // end it, because a ring reset clears them while the test runs.
+  assign test_done = !free_running && !waiter_running;
 
   // Done stays set through a core reset
   always_ff @(posedge clk) begin

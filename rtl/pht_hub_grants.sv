@@ -10,6 +10,7 @@ module pht_hub_grants
 
   input  logic [3:0] stock_take,
   input  logic [3:0] starving,
+  input  logic [3:0] frame_ops_idle,
   input  logic       grant_take,
   input  logic       recall_take,
   input  logic       recall_ack_valid,
@@ -35,9 +36,12 @@ module pht_hub_grants
   // Frames handed to the shards and not yet back in the pool or in an
   // entry: the stocks, frames taken for a miss or an insert whose message
   // has not been handled, and the miss slots. Keeping this under
-  // MISS_SLOTS means a miss always finds a free slot.
+  // MISS_SLOTS means a miss always finds a free slot. The frames in idle
+  // stocks count too, so one is recalled for a starving shard that finds
+  // the count at MISS_SLOTS.
   logic [STOCK_W-1:0]     stock [SHARD_COUNT];
   logic [COMMITTED_W-1:0] committed;
+  logic [3:0]             claimed;
   logic                   recall_outstanding;
   logic                   target_valid;
   logic [1:0]             target;
@@ -51,10 +55,13 @@ module pht_hub_grants
   logic [3:0]             candidates;
   logic [1:0]             target_next;
   logic [3:0]             has_stock;
+  logic [3:0]             unserved;
   logic [3:0]             recall_preferred;
   logic [3:0]             recall_candidates;
+  logic [3:0]             recall_sources;
   logic [1:0]             recall_next;
   logic                   all_stocks_empty;
+  logic                   budget_full;
   logic [RETURNS_W-1:0]   returns_queued;
   logic [RETURNS_W-1:0]   returns_arriving;
   logic                   nothing_free;
@@ -99,21 +106,31 @@ module pht_hub_grants
     end
   end
 
-  // Recall source: a shard that is not starving, if there is one
+  // Recall source
+  // A recall serves a starving shard with no frame on its way, when no frame
+  // is free or the count is at MISS_SLOTS. A shard's starving flag reaches
+  // the hub several cycles after its grant, and falls while the replayed
+  // operation is still on its way to the stock. A shard seen starving with
+  // a frame in its stock is therefore claimed, and is no recall source
+  // until it takes a frame or has no lookup or insert left. Idle shards go
+  // first.
   always_comb begin
     for (int k = 0; k < SHARD_COUNT; k++) begin
       has_stock[k] = stock[k] != '0;
     end
   end
 
-  assign recall_preferred  = has_stock & ~starving;
-  assign recall_candidates = recall_preferred != '0 ? recall_preferred : has_stock;
+  assign unserved          = starving & ~has_stock;
+  assign recall_candidates = has_stock & ~starving & ~claimed;
+  assign recall_preferred  = recall_candidates & frame_ops_idle;
+  assign recall_sources    = recall_preferred != '0 ? recall_preferred : recall_candidates;
   assign all_stocks_empty  = has_stock == '0;
+  assign budget_full       = committed_next >= COMMITTED_W'(MISS_SLOTS);
 
   always_comb begin
     recall_next = '0;
     for (int k = SHARD_COUNT - 1; k >= 0; k--) begin
-      if (recall_candidates[k]) begin
+      if (recall_sources[k]) begin
         recall_next = 2'(k);
       end
     end
@@ -125,6 +142,7 @@ module pht_hub_grants
         stock[k] <= '0;
       end
       committed          <= '0;
+      claimed            <= '0;
       recall_outstanding <= 1'b0;
       recall_valid       <= 1'b0;
       target_valid       <= 1'b0;
@@ -136,6 +154,7 @@ module pht_hub_grants
         stock[k] <= stock_next[k];
       end
       committed    <= committed_next;
+      claimed      <= (starving & has_stock) | (claimed & ~stock_take & ~frame_ops_idle);
       target_valid <= eligible != '0 && committed_next < COMMITTED_W'(MISS_SLOTS);
       if (grant_take) begin
         rotation <= target + 2'd1;
@@ -146,7 +165,7 @@ module pht_hub_grants
         recall_outstanding <= 1'b0;
       end
       returns_queued <= returns_queued + returns_arriving - RETURNS_W'(frame_returned);
-      recall_valid   <= nothing_free && starving != '0 && !recall_outstanding && !recall_take && !all_stocks_empty;
+      recall_valid   <= (nothing_free || budget_full) && unserved != '0 && recall_sources != '0 && !recall_outstanding && !recall_take;
       pool_empty     <= nothing_free && all_stocks_empty && !recall_outstanding;
     end
     target       <= target_next;

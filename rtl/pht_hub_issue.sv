@@ -54,7 +54,8 @@ module pht_hub_issue
 
   output logic                  credits_full,
   output logic                  lanes_idle,
-  output logic                  side_reserving
+  output logic                  side_reserving,
+  output logic [3:0]            frame_ops_idle
 );
 
   localparam int WAITER_WORDS = 256;
@@ -201,6 +202,13 @@ module pht_hub_issue
       if (lane_space[k] != SPACE_W'(LANE_QUEUE_DEPTH)) begin
         lanes_idle = 1'b0;
       end
+    end
+  end
+
+  // Shards with no lookup or insert outstanding
+  always_comb begin
+    for (int k = 0; k < SHARD_COUNT; k++) begin
+      frame_ops_idle[k] = frame_ops[k] == '0;
     end
   end
 

@@ -24,6 +24,8 @@ module pht_hub_lane_queue
   localparam int POINTER_W = $clog2(LANE_QUEUE_DEPTH);
   localparam int COUNT_W   = $clog2(LANE_QUEUE_DEPTH + 1);
 
+  localparam logic [POINTER_W-1:0] LAST_PLACE = POINTER_W'(LANE_QUEUE_DEPTH - 1);
+
   lane_t                       incoming;
   logic                        recall_return;
   logic                        frame_freed;
@@ -82,10 +84,10 @@ module pht_hub_lane_queue
       count         <= '0;
     end else begin
       if (incoming.valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= write_pointer == LAST_PLACE ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= read_pointer == LAST_PLACE ? '0 : read_pointer + 1'b1;
       end
       count <= count + COUNT_W'(incoming.valid) - COUNT_W'(pop);
     end

@@ -55,7 +55,10 @@ module pht_ring_node
   );
 
   // Either reset clears both sides of the handshake, so both toggles restart
-  // from zero and a held command is never seen again as a new request.
+  // from zero and a held command is never seen again as a new request. The
+  // status words are cleared by the ring reset alone, so that reads during a
+  // core reset return the last copy and a copy never samples a word that a
+  // core reset is clearing.
   assign ring_clear = ring_rst | core_rst_ring;
   assign core_clear = core_rst | ring_rst_core;
 
@@ -150,14 +153,8 @@ module pht_ring_node
       pending_valid   <= 1'b0;
       pending_address <= '0;
       pending_data    <= '0;
-      copy_bist       <= '0;
-      copy_drops      <= '0;
-      copy_epoch      <= '0;
     end else if (idle) begin
-      request    <= !request;
-      copy_bist  <= held_bist;
-      copy_drops <= held_drops;
-      copy_epoch <= held_epoch;
+      request <= !request;
       if (pending_valid) begin
         command_valid   <= 1'b1;
         command_address <= pending_address;
@@ -174,6 +171,19 @@ module pht_ring_node
       pending_valid   <= 1'b1;
       pending_address <= incoming.address;
       pending_data    <= incoming.data;
+    end
+  end
+
+  // Status copies
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      copy_bist  <= '0;
+      copy_drops <= '0;
+      copy_epoch <= '0;
+    end else if (!core_rst_ring && idle) begin
+      copy_bist  <= held_bist;
+      copy_drops <= held_drops;
+      copy_epoch <= held_epoch;
     end
   end
 
@@ -202,19 +212,26 @@ module pht_ring_node
       cmd_valid   <= 1'b0;
       cmd_address <= '0;
       cmd_data    <= '0;
-      held_bist   <= '0;
-      held_drops  <= '0;
-      held_epoch  <= '0;
     end else begin
       cmd_valid <= new_request && command_valid;
       if (new_request) begin
         acknowledge <= request_seen;
         cmd_address <= command_address;
         cmd_data    <= command_data;
-        held_bist   <= status_bist;
-        held_drops  <= status_drops;
-        held_epoch  <= status_epoch;
       end
+    end
+  end
+
+  // Status words, taken with each new request
+  always_ff @(posedge clk) begin
+    if (ring_rst_core) begin
+      held_bist  <= '0;
+      held_drops <= '0;
+      held_epoch <= '0;
+    end else if (!core_rst && new_request) begin
+      held_bist  <= status_bist;
+      held_drops <= status_drops;
+      held_epoch <= status_epoch;
     end
   end
 

@@ -297,6 +297,10 @@ module pht_shard
 
   logic               read_speculative;
   logic               read_replay;
+  logic [ENTRY_W-1:0] read_entry;
+  logic [OPS_IN_FLIGHT-1:0] read_older;
+  logic               age_allocate;
+  logic [ENTRY_W-1:0] age_entry;
   logic               update_matchable;
   logic               update_empty;
   logic               update_free;
@@ -325,6 +329,11 @@ module pht_shard
   logic               result_keep;
   logic               result_dropped;
   logic               result_probe;
+  logic               result_defer;
+  logic               result_restart;
+  logic               result_kept_keep;
+  logic               result_kept_dropped;
+  position_t          result_kept_position;
   logic               result_previous;
   logic               result_from_entry;
   table_word_t        result_word;
@@ -350,6 +359,8 @@ module pht_shard
     .read_replay        (read_replay),
     .result_valid       (result_valid),
     .result_probe       (result_probe),
+    .result_defer       (result_defer),
+    .result_restart     (result_restart),
     .result_replay      (result_replay),
     .result_entry       (result_entry),
     .result_op          (result_op),
@@ -361,6 +372,9 @@ module pht_shard
     .result_keep        (result_keep),
     .result_dropped     (result_dropped),
     .result_position    (result_position),
+    .result_kept_keep     (result_kept_keep),
+    .result_kept_dropped  (result_kept_dropped),
+    .result_kept_position (result_kept_position),
     .wait_ready         (wait_ready),
     .wait_head          (wait_head),
     .wait_pop           (wait_pop),
@@ -376,6 +390,8 @@ module pht_shard
     .writeback_word     (writeback_word),
     .writeback_position (writeback_position),
     .writeback_issue    (writeback_issue),
+    .age_allocate       (age_allocate),
+    .age_entry          (age_entry),
     .memory_address0    (memory_address0),
     .memory_address1    (memory_address1),
     .memory_wdata       (memory_wdata),
@@ -396,6 +412,15 @@ module pht_shard
     .issue_position     (issue_position),
     .issue_keep         (issue_keep),
     .issue_dropped      (issue_dropped)
+  );
+
+  pht_shard_age u_age (
+    .clk            (clk),
+    .flush          (flush),
+    .allocate       (age_allocate),
+    .allocate_entry (age_entry),
+    .query_entry    (read_entry),
+    .older          (read_older)
   );
 
   pht_shard_read u_read (
@@ -447,6 +472,8 @@ module pht_shard
     .update_position         (update_position),
     .read_speculative        (read_speculative),
     .read_replay             (read_replay),
+    .read_entry              (read_entry),
+    .read_older              (read_older),
     .result_valid            (result_valid),
     .result_replay           (result_replay),
     .result_fill             (result_fill),
@@ -471,6 +498,11 @@ module pht_shard
     .result_keep             (result_keep),
     .result_dropped          (result_dropped),
     .result_probe            (result_probe),
+    .result_defer            (result_defer),
+    .result_restart          (result_restart),
+    .result_kept_keep        (result_kept_keep),
+    .result_kept_dropped     (result_kept_dropped),
+    .result_kept_position    (result_kept_position),
     .result_previous         (result_previous),
     .result_from_entry       (result_from_entry),
     .result_source_index     (result_source_index),

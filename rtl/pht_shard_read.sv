@@ -68,6 +68,10 @@ module pht_shard_read
   // Read stage state for the latch stage
   output logic               read_speculative,
   output logic               read_replay,
+  output logic [ENTRY_W-1:0] read_entry,
+
+  // Entries taken before the one in the read stage
+  input  logic [OPS_IN_FLIGHT-1:0] read_older,
 
   // Read stage result registers
   output logic               result_valid,
@@ -88,6 +92,11 @@ module pht_shard_read
   output logic               result_keep,
   output logic               result_dropped,
   output logic               result_probe,
+  output logic               result_defer,
+  output logic               result_restart,
+  output logic               result_kept_keep,
+  output logic               result_kept_dropped,
+  output position_t          result_kept_position,
   output logic               result_empty,
   output logic               result_word_valid,
   output logic               result_word_pending,
@@ -111,7 +120,6 @@ module pht_shard_read
   logic               read_replay_flag;
   logic               read_fill;
   logic               read_recall;
-  logic [ENTRY_W-1:0] read_entry;
   logic [1:0]         read_op;
   logic [21:0]        read_tag;
   logic [PASS_W-1:0]  read_pass;
@@ -341,6 +349,25 @@ module pht_shard_read
   assign far_match        = update_far || recent_found;
 
   // =========================================================================
+  // Same-page order
+  // =========================================================================
+
+  // An older operation on the page that is still between its passes is in
+  // the update stage with its probe bit set, or in the latch stage with its
+  // next pass. An operation that would end here makes its pass again
+  // instead, so that it takes effect after the older one and sees its
+  // result by the compares above.
+  logic issue_page_equal;
+  logic update_ahead;
+  logic issue_ahead;
+  logic order_wait;
+
+  assign issue_page_equal = issue_page == read_page;
+  assign update_ahead     = result_valid && result_probe && !result_fill && !result_recall && update_page_equal && read_older[result_entry];
+  assign issue_ahead      = issue_valid && !issue_fill && !issue_recall && issue_page_equal && read_older[issue_entry];
+  assign order_wait       = read_operation && (update_ahead || issue_ahead);
+
+  // =========================================================================
   // Kept free word
   // =========================================================================
 
@@ -361,6 +388,14 @@ module pht_shard_read
   assign kept_written      = update_write && update_position == incoming_position;
   assign keep_live         = incoming_keep && !kept_written;
   assign keep_dropped      = incoming_dropped || (incoming_keep && kept_written);
+
+  // A new entry whose kept word was taken searches again from its home
+  // pair, because a later pair's free word is not the first one any more
+  // and the kept pair can still hold another.
+  logic allocating;
+  logic restart;
+
+  assign allocating = read_operation && (read_op == OP_LOOKUP || read_op == OP_INSERT);
 
   // =========================================================================
   // Search result
@@ -386,6 +421,7 @@ module pht_shard_read
   assign last_pass      = read_pass == LAST_PASS;
   assign absent         = !any_match && (any_empty || last_pass);
   assign probe          = read_operation && !any_match && !any_empty && !last_pass;
+  assign restart        = allocating && keep_dropped && absent && !order_wait;
 
   // Free word: bucket with more free words, bank 0 on a tie, lowest word
   always_comb begin
@@ -497,7 +533,7 @@ module pht_shard_read
   position_t free_position;
   position_t target_position;
 
-  assign target       = read_fill || (read_operation && (any_match || (absent && (keep_live || free_found || overflow_free))));
+  assign target       = read_fill || (read_operation && !order_wait && !restart && (any_match || (absent && (keep_live || free_found || overflow_free))));
   assign target_empty = keep_live ? 1'b0 : free_found ? |(free_choice & word_empty) : 1'b1;
   assign settled      = read_fill || overflow_found || far_match;
   assign pick_table   = !settled && table_match;
@@ -542,7 +578,7 @@ module pht_shard_read
   // A speculative pass counts only when the pass ahead of it probes
   logic result_load;
 
-  assign result_load = read_valid && (!read_speculative_flag || (result_valid && result_probe));
+  assign result_load = read_valid && (!read_speculative_flag || (result_valid && result_probe && !result_defer && !result_restart));
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -565,12 +601,17 @@ module pht_shard_read
       result_frame            <= read_frame;
       result_bucket0          <= read_bucket0;
       result_bucket1          <= read_bucket1;
-      result_found            <= read_operation && any_match;
+      result_found            <= read_operation && any_match && !order_wait;
       result_target           <= target;
       result_position         <= target_position;
       result_keep             <= keep_live || (!keep_dropped && free_found);
       result_dropped          <= keep_dropped;
-      result_probe            <= probe;
+      result_probe            <= probe || order_wait || restart;
+      result_defer            <= order_wait && !probe;
+      result_restart          <= restart;
+      result_kept_keep        <= keep_live;
+      result_kept_dropped     <= keep_dropped;
+      result_kept_position    <= incoming_position;
       result_empty            <= target_empty;
       result_word_valid       <= target_valid;
       result_word_pending     <= target_pending;

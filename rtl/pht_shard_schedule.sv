@@ -24,6 +24,8 @@ module pht_shard_schedule
   input  logic               read_replay,
   input  logic               result_valid,
   input  logic               result_probe,
+  input  logic               result_defer,
+  input  logic               result_restart,
   input  logic               result_replay,
   input  logic [ENTRY_W-1:0] result_entry,
   input  logic [1:0]         result_op,
@@ -35,6 +37,9 @@ module pht_shard_schedule
   input  logic               result_keep,
   input  logic               result_dropped,
   input  position_t          result_position,
+  input  logic               result_kept_keep,
+  input  logic               result_kept_dropped,
+  input  position_t          result_kept_position,
 
   // Waiting operations
   input  logic               wait_ready,
@@ -54,6 +59,10 @@ module pht_shard_schedule
   input  table_word_t        writeback_word,
   input  position_t          writeback_position,
   output logic               writeback_issue,
+
+  // Allocation order
+  output logic               age_allocate,
+  output logic [ENTRY_W-1:0] age_entry,
 
   // Memory inputs
   output logic [7:0]         memory_address0,
@@ -138,6 +147,9 @@ module pht_shard_schedule
   logic [7:0]         writeback_read_address;
   logic [7:0]         next_write_over_read;
   logic               next_pass;
+  logic               repeat_pass;
+  logic [7:0]         repeat_address0;
+  logic [7:0]         repeat_address1;
   logic               replay_busy;
   logic               replay_busy_next;
   logic               writeback_forced;
@@ -153,8 +165,23 @@ module pht_shard_schedule
   logic               overtake_hazard;
   slot_t              slot;
 
-  // A speculative next pass already follows the probing operation
-  assign next_pass = result_valid && result_probe && !read_speculative;
+  // A speculative next pass already follows the probing operation, unless
+  // the operation reads its pair again or starts again at its home pair
+  assign repeat_pass = result_defer || result_restart;
+  assign next_pass   = result_valid && result_probe && (!read_speculative || repeat_pass);
+
+  always_comb begin
+    if (result_restart) begin
+      repeat_address0 = result_bucket0 - 8'(result_pass);
+      repeat_address1 = result_bucket1 - 8'(result_pass);
+    end else if (result_defer) begin
+      repeat_address0 = result_bucket0;
+      repeat_address1 = result_bucket1;
+    end else begin
+      repeat_address0 = result_bucket0 + 8'd1;
+      repeat_address1 = result_bucket1 + 8'd1;
+    end
+  end
 
   // One replay at a time, so that a single new frame wakes a single waiter.
   // The flag is registered from the stages that the replay will occupy.
@@ -183,7 +210,7 @@ module pht_shard_schedule
   // either bank. The check is made when the operation is issued, against
   // the one it leaves in front, and kept in a register.
   assign ahead_may_probe = speculate_ready_now(issue_valid, issue_fill, issue_recall, issue_pass);
-  assign near_next       = near_pair(result_bucket0 + 8'd1, result_bucket1 + 8'd1, memory_address0, memory_address1);
+  assign near_next       = near_pair(repeat_address0, repeat_address1, memory_address0, memory_address1);
   assign near_replay     = near_pair(replay_request.bucket0, replay_request.bucket1, memory_address0, memory_address1);
   assign near_queue      = near_pair(queue_head.bucket0, queue_head.bucket1, memory_address0, memory_address1);
 
@@ -234,6 +261,8 @@ module pht_shard_schedule
   assign allocate         = slot == SLOT_QUEUE || slot == SLOT_SIDE;
   assign allocate_request = queue_head;
   assign writeback_issue  = slot == SLOT_WRITEBACK;
+  assign age_allocate     = slot == SLOT_QUEUE || slot == SLOT_SIDE || slot == SLOT_REPLAY;
+  assign age_entry        = slot == SLOT_REPLAY ? wait_head : free_index;
 
   // =========================================================================
   // Next operation and memory inputs
@@ -280,12 +309,12 @@ module pht_shard_schedule
         next_op          = result_op;
         next_tag         = result_tag;
         next_page        = result_page;
-        next_pass_number = result_pass + 1'b1;
-        next_position    = result_position;
-        next_keep        = result_keep;
-        next_dropped     = result_dropped;
-        next_address0    = result_bucket0 + 8'd1;
-        next_address1    = result_bucket1 + 8'd1;
+        next_pass_number = result_restart ? '0 : result_defer ? result_pass : result_pass + 1'b1;
+        next_position    = result_defer ? result_kept_position : result_position;
+        next_keep        = result_restart ? 1'b0 : result_defer ? result_kept_keep : result_keep;
+        next_dropped     = result_restart ? 1'b0 : result_defer ? result_kept_dropped : result_dropped;
+        next_address0    = repeat_address0;
+        next_address1    = repeat_address1;
         load_address0    = 1'b1;
         load_address1    = 1'b1;
         next_ce          = '1;
@@ -377,13 +406,23 @@ module pht_shard_schedule
     end
   end
 
+  // The address registers are cleared with the pipeline, because the
+  // overtake check compares them before the first read.
   always_ff @(posedge clk) begin
-    if (load_address0) begin
-      memory_address0 <= next_address0;
+    if (flush) begin
+      memory_address0 <= '0;
+      memory_address1 <= '0;
+    end else begin
+      if (load_address0) begin
+        memory_address0 <= next_address0;
+      end
+      if (load_address1) begin
+        memory_address1 <= next_address1;
+      end
     end
-    if (load_address1) begin
-      memory_address1 <= next_address1;
-    end
+  end
+
+  always_ff @(posedge clk) begin
     if (load_wdata) begin
       memory_wdata <= next_wdata;
     end

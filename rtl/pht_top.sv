@@ -171,6 +171,7 @@ module pht_top
   logic                  release_return_b;
   logic                  lanes_idle;
   logic                  side_reserving;
+  logic [3:0]            frame_ops_idle;
 
   logic [BUS_REQ_W-1:0]  bus_req  [SHARD_COUNT + 1];
   logic [BUS_SIDE_W-1:0] bus_side [SHARD_COUNT + 1];
@@ -230,7 +231,8 @@ module pht_top
     .bus_ctrl            (bus_ctrl[0]),
     .credits_full        (credits_full),
     .lanes_idle          (lanes_idle),
-    .side_reserving      (side_reserving)
+    .side_reserving      (side_reserving),
+    .frame_ops_idle      (frame_ops_idle)
   );
 
   // =========================================================================
@@ -509,6 +511,7 @@ module pht_top
     .flush               (flush),
     .stock_take          (stock_take),
     .starving            (starving),
+    .frame_ops_idle      (frame_ops_idle),
     .grant_take          (grant_take),
     .recall_take         (recall_take),
     .recall_ack_valid    (recall_ack_valid),

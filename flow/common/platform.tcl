@@ -24,7 +24,7 @@ set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
 # The kit's libraries time some arcs from output pins, which the timer skips.
 suppress_message STA 1212
 
-# SS 0.63 V 100 C is the slow corner, FF 0.77 V 25 C the fast one.
+# SS 0.63 V 100 C is the slow corner, FF 0.77 V 0 C the fast one.
 array set corner_code {slow SS typical TT fast FF}
 proc corner_libs {corner} {
   global lib_dir vt_flavours corner_code
