@@ -63,7 +63,14 @@
       "+test=fill_table",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_fault +bist_fault=u_shard2.u_table_b1w3"
+      "+test=mbist_fault +bist_fault=u_shard2.u_table_b1w3",
+      "+test=page_order",
+      "+test=recall_loop",
+      "+test=ring_reset_bist",
+      "+test=miss_slots",
+      "+test=hot_page",
+      "+test=insert_race",
+      "+test=ring_copies"
     ]
   },
   "spec": "doc/plan.rst",

@@ -996,7 +996,10 @@ package pht_ref_model;
 
     // One search with the events seen by each pass: the region index of the
     // new entry, OUTCOME_FULL, or OUTCOME_NONE when the passes made do not
-    // fit the horizons given, or a pass sees the page itself
+    // fit the horizons given, or a pass sees the page itself. A search whose
+    // kept word is written before its last pass gives OUTCOME_NONE, because
+    // the operation then searches again from its home pair without a kept
+    // word. That search is one of those tried with later horizons.
     function int search_once(logic [39:0] page, longint horizon[PROBE_PAIRS], int last_pass);
       logic [39:0] seen_page;
       int state;
@@ -1034,7 +1037,7 @@ package pht_ref_model;
         end
       end
       if (kept >= 0 && kept_pass < last_pass && written_between(kept, horizon[kept_pass], horizon[last_pass])) begin
-        kept = rule_choice(last_pass, horizon[last_pass], last_pass);
+        return OUTCOME_NONE;
       end
       if (kept < 0) begin
         kept = overflow_choice(horizon[last_pass], last_pass);
@@ -1339,23 +1342,22 @@ package pht_ref_model;
       return $sformatf("FULL, but every search of the three pairs that the placement rule allows finds a free word (the last-pair rule gives %s)", where);
     endfunction
 
-    // First free word of a miss's pairs, or its first empty overflow word,
-    // in the first world, for a miss that no search allows
+    // First free word of a miss's pairs in search order, or its lowest empty
+    // overflow word, in the first world, for a miss that no search allows
     function int first_free_word(logic [39:0] page);
-      logic [39:0] seen_page;
-      int state;
+      int index;
       set_region(page);
       pending_pages.delete();
       pending_from.delete();
       void'(collect_world());
       void'(set_world(0));
-      for (int index = 0; index < OVERFLOW_BASE + OVERFLOW_COUNT; index++) begin
-        state = seen_state(index, events[region_shard], PROBE_PAIRS, seen_page);
-        if ((index < OVERFLOW_BASE && !is_live(state)) || state == WORD_EMPTY) begin
+      for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
+        index = rule_choice(pair, events[region_shard], PROBE_PAIRS);
+        if (index >= 0) begin
           return index;
         end
       end
-      return -1;
+      return overflow_choice(events[region_shard], PROBE_PAIRS);
     endfunction
 
     // New entry: placed among its allowed words, or FULL. Returns an error
@@ -1560,6 +1562,19 @@ package pht_ref_model;
         end
       end
       return count;
+    endfunction
+
+    // Bucket whose four words are empty, with no entry of the model over
+    // any of them
+    function bit bucket_empty(int shard, int bank, int bucket);
+      spot_t spot;
+      for (int word = 0; word < 4; word++) begin
+        spot = '{shard, 0, bank, bucket, word};
+        if (word_state[shard][bank][bucket][word] != WORD_EMPTY || word_entries.exists(word_key(spot))) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     function int overflow_in_use(int shard);

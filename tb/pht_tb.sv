@@ -173,6 +173,23 @@ module pht_tb;
     end
   endfunction
 
+  function automatic string status_name(logic [2:0] status);
+    case (status)
+      ST_OK:        return "OK";
+      ST_NOT_FOUND: return "NOT_FOUND";
+      ST_PIN_LIMIT: return "PIN_LIMIT";
+      ST_PIN_ZERO:  return "PIN_ZERO";
+      ST_PINNED:    return "PINNED";
+      ST_EXISTS:    return "EXISTS";
+      ST_FULL:      return "FULL";
+      default:      return "NO_FRAME";
+    endcase
+  endfunction
+
+  function automatic string cycles_text(longint count);
+    return (count == 1) ? "1 cycle" : $sformatf("%0d cycles", count);
+  endfunction
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -268,6 +285,8 @@ module pht_tb;
   int          tag_latency_exact[logic [21:0]];
   int          tag_latency_pairs[logic [21:0]];
   logic [39:0] tag_page[logic [21:0]];
+  logic [2:0]  tag_status_exact[logic [21:0]];
+  string       tag_role[logic [21:0]];
   longint      response_count;
   longint      last_response_cycle;
   longint      accept_count;
@@ -652,6 +671,11 @@ module pht_tb;
           void'(model.response(tag, op, status, frame, cycle));
         end
       end else begin
+        // A status the test itself expects is judged first, so that its
+        // failure names the request's role
+        if (tag_status_exact.exists(tag) && status != tag_status_exact[tag]) begin
+          fail($sformatf("%s answered %s, expected %s", tag_role[tag], status_name(status), status_name(tag_status_exact[tag])));
+        end
         message = model.response(tag, op, status, frame, cycle);
         if (message != "") begin
           fail(message);
@@ -929,6 +953,20 @@ module pht_tb;
   longint      ring_release_cycle;
   longint      ring_reset_count;
 
+  // Reads sent in every ring_clk cycle, from a list in turn
+  typedef struct {
+    logic [31:0] word;
+    logic [31:0] reply;
+    longint      due;
+    longint      clk_cycle;
+  } ring_read_t;
+
+  bit          ring_stream_on;
+  logic [31:0] ring_stream_words[$];
+  int          ring_stream_next;
+  ring_read_t  ring_stream_sent[$];
+  ring_read_t  ring_stream_replies[$];
+
   function automatic logic [31:0] ring_expected(logic [31:0] word);
     ring_word_t command;
     command = word;
@@ -958,6 +996,7 @@ module pht_tb;
   always @(posedge ring_clk) begin
     ring_word_t command;
     logic [31:0] expected;
+    ring_read_t read;
     bit in_grace;
 
     ring_cycle = ring_cycle + 1;
@@ -967,7 +1006,16 @@ module pht_tb;
     if (ring_reset_active && !in_grace && ring_out_valid) begin
       fail("ring_out_valid high while ring_rst_n is asserted");
     end
-    if (ring_out_valid && !ring_reset_active) begin
+    if (ring_out_valid && !ring_reset_active && ring_stream_sent.size() > 0 && ring_cycle == ring_stream_sent[0].due) begin
+      read = ring_stream_sent.pop_front();
+      expected = ring_expected(read.word);
+      if (ring_out_data[31:16] != expected[31:16]) begin
+        fail($sformatf("ring reply to 0x%08h is 0x%08h, expected 0x%04hxxxx", read.word, ring_out_data, expected[31:16]));
+      end
+      read.reply = ring_out_data;
+      read.clk_cycle = cycle;
+      ring_stream_replies.push_back(read);
+    end else if (ring_out_valid && !ring_reset_active) begin
       if (ring_in_flight && ring_cycle == ring_due) begin
         expected = ring_expected(ring_flight_word);
         command = ring_flight_word;
@@ -992,6 +1040,8 @@ module pht_tb;
       end
     end else if (ring_in_flight && ring_cycle >= ring_due) begin
       fail($sformatf("ring word 0x%08h did not leave ring_out %0d ring_clk cycles after it entered", ring_flight_word, RING_NODES));
+    end else if (ring_stream_sent.size() > 0 && ring_cycle >= ring_stream_sent[0].due) begin
+      fail($sformatf("ring word 0x%08h did not leave ring_out %0d ring_clk cycles after it entered", ring_stream_sent[0].word, RING_NODES));
     end
 
     ring_in_valid <= 1'b0;
@@ -1043,6 +1093,15 @@ module pht_tb;
     if (!ring_reset_active && !ring_probe_waiting && !ring_in_flight && ring_command_pending && !(ring_reset_request && ring_cycle + 1 >= ring_reset_at)) begin
       ring_present(ring_command_word);
       ring_command_pending = 1'b0;
+    end else if (ring_stream_on && !ring_reset_active && !ring_probe_waiting && !ring_in_flight && !ring_command_pending) begin
+      read.word = ring_stream_words[ring_stream_next % ring_stream_words.size()];
+      read.reply = '0;
+      read.due = ring_cycle + RING_NODES + 1;
+      read.clk_cycle = 0;
+      ring_in_valid <= 1'b1;
+      ring_in_data <= read.word;
+      ring_stream_sent.push_back(read);
+      ring_stream_next++;
     end
   end
 
@@ -1371,6 +1430,27 @@ module pht_tb;
     ring_read(node, address, data);
     if (data != expected) begin
       fail($sformatf("%s: node %0d register 0x%02h reads 0x%04h, expected 0x%04h", what, node, address, data, expected));
+    end
+  endtask
+
+  // Reads in every ring_clk cycle. No other ring access may run meanwhile.
+  task automatic ring_stream_start(logic [31:0] words[$]);
+    ring_stream_words = words;
+    ring_stream_next = 0;
+    ring_stream_replies.delete();
+    ring_stream_on = 1'b1;
+  endtask
+
+  task automatic ring_stream_stop();
+    int waited;
+    ring_stream_on = 1'b0;
+    waited = 0;
+    while (ring_stream_sent.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail("ring reads sent in every cycle still in flight 400 cycles after the last");
+      end
     end
   endtask
 
@@ -3061,6 +3141,23 @@ module pht_tb;
   // Test: pin limit
   // ==========================================================================
 
+  // Earlier cases leave random pages whose words depend on the RTL's
+  // timing, so the home pair is taken from the model at the time of use.
+  // Both buckets are stepped together from the pair given.
+  task automatic empty_home_pair(int shard, int bucket0, int bucket1, output int home0, output int home1);
+    for (int step = 0; step < 256; step++) begin
+      home0 = (bucket0 + step) % 256;
+      home1 = (bucket1 + step) % 256;
+      if (model.bucket_empty(shard, 0, home0) && model.bucket_empty(shard, 1, home1)) begin
+        if (step > 0) begin
+          $display("pin limit: home pair %0d/%0d of shard %0d is in use, %0d/%0d taken instead", bucket0, bucket1, shard, home0, home1);
+        end
+        return;
+      end
+    end
+    fail($sformatf("no home pair of shard %0d has both buckets empty", shard));
+  endtask
+
   task automatic test_pin_limit();
     logic [39:0] page;
     logic [21:0] tag;
@@ -3080,6 +3177,8 @@ module pht_tb;
     logic [39:0] overflow_held[OVERFLOW_WORDS];
     logic [39:0] pair_pages[SHARD_COUNT][PROBE_PAIRS];
     int full_before;
+    int home0;
+    int home1;
 
     set_quiet_ports();
 
@@ -3219,8 +3318,9 @@ module pht_tb;
     begin_case("PIN_LIMIT in every word of every shard");
     limit_pages.delete();
     for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      empty_home_pair(shard, 40 + 50 * shard, 170 - 20 * shard, home0, home1);
       for (int i = 0; i < PAIR_WORDS; i++) begin
-        page = fresh_page_with_home(shard, 40 + 50 * shard, 170 - 20 * shard);
+        page = fresh_page_with_home(shard, home0, home1);
         insert_serial(page);
         check(model.pair_of(page) == 0, "PIN_LIMIT setup insert left its home pair");
         word_seen[shard][model.pages[page].bank][model.pages[page].word] = 1'b1;
@@ -4259,6 +4359,604 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Test: page order
+  // ==========================================================================
+
+  localparam int ORDER_SHARD  = 2;
+  localparam int ORDER_ROUNDS = 4;
+
+  // Sixteen pages of one home pair, the first eight in it and the rest in
+  // the second pair, each at pin 2
+  task automatic order_setup(int bucket0, int bucket1, output logic [39:0] pages[$]);
+    pages.delete();
+    for (int i = 0; i < 2 * PAIR_WORDS; i++) begin
+      pages.push_back(fresh_page_with_home(ORDER_SHARD, bucket0, bucket1));
+      insert_serial(pages[i]);
+      check(model.pair_of(pages[i]) == i / PAIR_WORDS,
+            $sformatf("page %0d of home pair %0d/%0d placed in pair %0d, expected %0d", i, bucket0, bucket1, model.pair_of(pages[i]), i / PAIR_WORDS));
+    end
+    foreach (pages[i]) begin
+      void'(send(OP_LOOKUP, pages[i], 0));
+    end
+    drain(1000);
+  endtask
+
+  // Unpin, unpin, unpin and delete of each page in the order given, one
+  // request per cycle. From pin 2 the answers in acceptance order must be
+  // OK, OK, PIN_ZERO and OK.
+  task automatic order_burst(logic [39:0] order[$]);
+    logic [2:0]  expected[4] = '{ST_OK, ST_OK, ST_PIN_ZERO, ST_OK};
+    string       step_name[4] = '{"first unpin", "second unpin", "third unpin", "delete"};
+    logic [21:0] tags[$];
+    logic [21:0] tag;
+    longint      start;
+
+    start = cycle + 4;
+    foreach (order[i]) begin
+      for (int step = 0; step < 4; step++) begin
+        tag = send((step == 3) ? OP_DELETE : OP_UNPIN, order[i], start + 4 * i + step);
+        tag_status_exact[tag] = expected[step];
+        tag_role[tag] = $sformatf("%s of page 0x%010h (pair %0d, pin 2 before the burst)", step_name[step], order[i], model.pair_of(order[i]));
+        tags.push_back(tag);
+      end
+    end
+    drain(2000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == expected[i % 4],
+            $sformatf("%s answered %s, expected %s", tag_role[tags[i]], status_name(tag_response_status[tags[i]]), status_name(expected[i % 4])));
+    end
+    foreach (order[i]) begin
+      check(!model.is_mapped(order[i]), $sformatf("page 0x%010h still mapped after its delete", order[i]));
+    end
+  endtask
+
+  task automatic test_page_order();
+    logic [39:0] pages[$];
+    logic [39:0] order[$];
+
+    set_quiet_ports();
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      order_setup(30 + 40 * round, 200 - 35 * round, pages);
+      order.delete();
+      case (round)
+        0: begin
+          begin_case("unpins and deletes one per cycle, home-pair pages first");
+          order = pages;
+        end
+        1: begin
+          begin_case("unpins and deletes one per cycle, home-pair and second-pair pages in turn");
+          for (int i = 0; i < PAIR_WORDS; i++) begin
+            order.push_back(pages[i]);
+            order.push_back(pages[PAIR_WORDS + i]);
+          end
+        end
+        2: begin
+          begin_case("unpins and deletes one per cycle, second-pair and home-pair pages in turn");
+          for (int i = 0; i < PAIR_WORDS; i++) begin
+            order.push_back(pages[PAIR_WORDS + i]);
+            order.push_back(pages[i]);
+          end
+        end
+        default: begin
+          begin_case("unpins and deletes one per cycle, second-pair pages first");
+          for (int i = 2 * PAIR_WORDS - 1; i >= 0; i--) begin
+            order.push_back(pages[i]);
+          end
+        end
+      endcase
+      order_burst(order);
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: recall loop
+  // ==========================================================================
+
+  // The freed frame reaches the requesting shard through the free pool and
+  // a grant within some tens of cycles, and a miss then adds its fetch and
+  // the bench's 64-cycle fill, so 2,000 cycles is a wide bound.
+  localparam int RECALL_ROUNDS       = 300;
+  localparam int RECALL_ANSWER_LIMIT = 2000;
+
+  // Request counted from its acceptance
+  task automatic bounded_request(logic [1:0] op, logic [39:0] page, longint not_before, string what, output logic [21:0] tag);
+    int waited;
+    tag = send(op, page, not_before);
+    wait_queue_empty(RECALL_ANSWER_LIMIT);
+    waited = 0;
+    while (!tag_response_cycle.exists(tag)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > RECALL_ANSWER_LIMIT) begin
+        fail($sformatf("%s not answered within %0d cycles", what, RECALL_ANSWER_LIMIT));
+      end
+    end
+  endtask
+
+  task automatic test_recall_loop();
+    logic [39:0] page;
+    logic [39:0] victim;
+    logic [21:0] tag;
+    logic [21:0] delete_tag;
+    logic [15:0] data;
+    logic [1:0]  op;
+    logic [2:0]  status;
+    string       what;
+    longint      start;
+    longint      first_start;
+    int          gap;
+    int          shard;
+    int          served;
+    int          refused;
+    int          refills;
+
+    set_quiet_ports();
+
+    begin_case("6,144 inserts of distinct pages");
+    for (int i = 0; i < FRAME_COUNT; i++) begin
+      while (request_queue.size() > 64) begin
+        @(negedge clk);
+      end
+      void'(send(OP_INSERT, fill_page(i), 0));
+    end
+    drain(4000);
+    check(model.live_count == FRAME_COUNT, $sformatf("%0d of %0d inserts took a frame", model.live_count, FRAME_COUNT));
+
+    begin_case("a delete frees the only free frame, then a miss or an insert in any shard waits for it");
+    served = 0;
+    refused = 0;
+    for (int round = 0; round < RECALL_ROUNDS; round++) begin
+      do begin
+        victim = fill_page(rand_below(FRAME_COUNT));
+      end while (!model.is_valid(victim) || model.pin_of(victim) != 1 || model.is_busy(victim));
+      start = cycle + 4;
+      void'(send(OP_UNPIN, victim, start));
+      delete_tag = send(OP_DELETE, victim, start + 1);
+      tag_status_exact[delete_tag] = ST_OK;
+      tag_role[delete_tag] = $sformatf("round %0d: delete of page 0x%010h at pin 0", round, victim);
+
+      gap = rand_range(1, 40);
+      shard = rand_below(SHARD_COUNT);
+      op = OP_INSERT;
+      what = "insert";
+      if (chance(500)) begin
+        op = OP_LOOKUP;
+        what = "lookup-and-pin";
+      end
+      // Half the requests are on pages whose search covers all three pairs,
+      // because a replay that makes three passes is the one that a recall
+      // to its own shard can overtake.
+      page = fresh_page(shard);
+      if (chance(500)) begin
+        for (int attempt = 0; attempt < 400 && model.search_pair(page) != PROBE_PAIRS - 1; attempt++) begin
+          page = fresh_page(shard);
+        end
+      end
+      bounded_request(op, page, start + 1 + gap,
+                      $sformatf("round %0d: %s of new page 0x%010h in shard %0d, offered %s after the delete of the only free frame,",
+                                round, what, page, shard, cycles_text(gap)), tag);
+      wait_answered(delete_tag, RECALL_ANSWER_LIMIT);
+      status = tag_response_status[tag];
+      check(status == ST_OK || status == ST_NO_FRAME || status == ST_FULL,
+            $sformatf("round %0d: request on a new page answered %s", round, status_name(status)));
+      if (status == ST_OK) begin
+        served++;
+      end else begin
+        refused++;
+      end
+
+      // A refused request leaves the frame free, and an insert takes it
+      refills = 0;
+      while (model.live_count + model.unresolved_count < FRAME_COUNT) begin
+        check(refills < 8, $sformatf("round %0d: eight inserts did not take the one free frame", round));
+        page = fresh_page(rand_below(SHARD_COUNT));
+        bounded_request(OP_INSERT, page, 0, $sformatf("round %0d: insert of new page 0x%010h into the one free frame", round, page), tag);
+        refills++;
+      end
+    end
+    drain(RECALL_ANSWER_LIMIT);
+    $display("recall loop: %0d rounds, %0d requests served from the one free frame, %0d refused", RECALL_ROUNDS, served, refused);
+
+    begin_case("hub BIST start after the rounds");
+    run_bist(1'b0, first_start);
+    ring_read(NODE_HUB, REG_BIST_STATUS, data);
+    check(data == 16'h4000, $sformatf("hub BIST_STATUS 0x%04h after the run, expected 0x4000", data));
+  endtask
+
+  // ==========================================================================
+  // Test: ring reset during BIST
+  // ==========================================================================
+
+  // After the waiter memories' test (2,560 cycles), long before the end of
+  // the free-frame memory's (20,480 cycles)
+  localparam int RING_RESET_IN_TEST = 6000;
+
+  task automatic test_ring_reset_bist();
+    logic [15:0] status;
+    logic [31:0] probe;
+    longint      first_start;
+    longint      hold_seen;
+    longint      limit;
+    bit          accepted;
+
+    set_quiet_ports();
+    probe = ring_command(NODE_HUB, 1'b0, REG_NODE_ID, '0);
+    operation_round("before BIST");
+
+    begin_case("ring_rst_n alone during the hub's BIST test");
+    fill_pause = 1'b1;
+    ring_write(NODE_HUB, REG_BIST_CTRL, 16'h0001, accepted);
+    first_start = ring_command_clk_cycle;
+    check(accepted, "BIST start at the hub was dropped");
+    model.release_parked();
+    bist_drain_cycle = cycle;
+    bist_state = BIST_DRAIN;
+    status = '0;
+    while (!status[13]) begin
+      ring_read(NODE_HUB, REG_BIST_STATUS, status);
+      if (cycle - first_start > 8000) begin
+        fail("test hold did not read 1 within 8,000 cycles of the BIST start");
+      end
+    end
+    hold_seen = cycle;
+    idle(RING_RESET_IN_TEST);
+    check_register(NODE_HUB, REG_BIST_STATUS, 16'hA000, "hub BIST_STATUS before the ring reset");
+    apply_ring_reset(0, 1'b1, probe);
+    wait_ring_reset_done();
+    check_ring_probe("ring_rst_n during the hub's BIST test");
+
+    // On an idle engine the hub's test starts a few cycles after
+    // host_req_ready falls and lasts 20,480 cycles, and the core reset
+    // sequence then raises host_req_ready within 300 cycles, so 20,880
+    // cycles after the fall is a safe bound.
+    limit = HUB_BIST_CYCLES + READY_AFTER_RESET + 100;
+    while (bist_state != BIST_IDLE) begin
+      @(negedge clk);
+      if (cycle - bist_hold_cycle > limit) begin
+        ring_read(NODE_HUB, REG_BIST_STATUS, status);
+        fail($sformatf("host_req_ready still low %0d cycles after it fell for BIST, with a ring reset %0d cycles after test hold was read, and hub BIST_STATUS reads 0x%04h",
+                       cycle - bist_hold_cycle, RING_RESET_IN_TEST, status));
+      end
+    end
+    $display("ring reset bist: host_req_ready rose %0d cycles after it fell for BIST, %0d cycles after test hold was read",
+             cycle - bist_hold_cycle, cycle - hold_seen);
+    fill_pause = 1'b0;
+    ring_read(NODE_HUB, REG_BIST_STATUS, status);
+    check(!status[15] && !status[13], $sformatf("hub BIST_STATUS 0x%04h after the run: still running or in test hold", status));
+    check_epoch("EPOCH after a BIST run cut by a ring reset");
+    operation_round("after a BIST run cut by a ring reset");
+  endtask
+
+  // ==========================================================================
+  // Test: miss slots
+  // ==========================================================================
+
+  // The misses are offered one per cycle, and each shows its fetch some
+  // tens of cycles after it is taken, so 2,000 cycles later every slot that
+  // can be used is in use.
+  localparam int SLOT_MISSES = 40;
+  localparam int SLOT_WAIT   = 2000;
+
+  // Misses to one shard, or to random shards for a shard below 0
+  task automatic slots_case(int shard, string what);
+    logic [21:0] tags[$];
+    longint      start;
+    longint      fetches_before;
+
+    fill_hold = 1'b1;
+    fetches_before = fetch_count;
+    start = cycle + 4;
+    for (int i = 0; i < SLOT_MISSES; i++) begin
+      tags.push_back(send(OP_LOOKUP, fresh_page((shard < 0) ? rand_below(SHARD_COUNT) : shard), start + i));
+    end
+    idle(SLOT_WAIT);
+    $display("miss slots: %0d misses %s, %0d fetches outstanding after %0d cycles with every fill withheld",
+             SLOT_MISSES, what, model.fetches_open, SLOT_WAIT);
+    check(model.fetches_open == MISS_SLOTS && fetch_count - fetches_before == MISS_SLOTS,
+          $sformatf("%0d fetches outstanding %0d cycles after %0d misses %s with every fill withheld, expected %0d",
+                    fetch_count - fetches_before, SLOT_WAIT, SLOT_MISSES, what, MISS_SLOTS));
+
+    fill_hold = 1'b0;
+    release_held_fills(3);
+    drain(4000);
+    foreach (tags[i]) begin
+      check(tag_response_status[tags[i]] == ST_OK, $sformatf("miss %0d of %0d %s answered %s", i, SLOT_MISSES, what, status_name(tag_response_status[tags[i]])));
+    end
+    check(fetch_count - fetches_before == SLOT_MISSES, $sformatf("%0d fetches for %0d misses %s", fetch_count - fetches_before, SLOT_MISSES, what));
+  endtask
+
+  task automatic test_miss_slots();
+    set_quiet_ports();
+    begin_case("40 misses to one shard, one per cycle, with every fill withheld");
+    slots_case(1, "to shard 1");
+    begin_case("40 misses to random shards, one per cycle, with every fill withheld");
+    slots_case(-1, "to random shards");
+  endtask
+
+  // ==========================================================================
+  // Test: hot page
+  // ==========================================================================
+
+  localparam int HOT_REQUESTS = 500;
+  localparam int HOT_RUN      = 16;
+
+  // Requests offered one per cycle must be taken in as many consecutive
+  // cycles, and each is answered within the 12-cycle hit bound, the fixed
+  // start-up of the pipeline (9 cycles in the home pair alone).
+  task automatic hot_run(logic [1:0] ops[$], logic [39:0] pages[$], string what);
+    logic [21:0] tags[$];
+    longint      start;
+    longint      first_accept;
+    longint      last_accept;
+    longint      stalls;
+    longint      last_response;
+
+    idle(20);
+    start = cycle + 4;
+    foreach (ops[i]) begin
+      tags.push_back(send(ops[i], pages[i], start + i));
+      tag_latency_limit[tags[i]] = HIT_LATENCY_LIMIT;
+    end
+    wait_for_accepts(ops.size(), start, first_accept, last_accept, stalls);
+    drain(1000);
+    last_response = 0;
+    foreach (tags[i]) begin
+      if (tag_response_cycle[tags[i]] > last_response) begin
+        last_response = tag_response_cycle[tags[i]];
+      end
+    end
+    $display("hot page: %s, %0d requests taken in %0d cycles with host_req_ready low in %0d of them, the last answered %0d cycles after the first was taken",
+             what, ops.size(), last_accept - first_accept + 1, stalls, last_response - first_accept);
+    check(stalls == 0 && last_accept - first_accept + 1 == ops.size(),
+          $sformatf("%s: %0d requests offered one per cycle taken in %0d cycles, host_req_ready low in %0d of them, expected %0d cycles",
+                    what, ops.size(), last_accept - first_accept + 1, stalls, ops.size()));
+  endtask
+
+  task automatic test_hot_page();
+    logic [39:0] page;
+    logic [39:0] pair_pages[$];
+    logic [1:0]  ops[$];
+    logic [39:0] pages[$];
+
+    set_quiet_ports();
+
+    begin_case("500 lookup-and-pins of one page, one per cycle");
+    page = fresh_page(2);
+    insert_serial(page);
+    for (int i = 0; i < HOT_REQUESTS; i++) begin
+      ops.push_back(OP_LOOKUP);
+      pages.push_back(page);
+    end
+    hot_run(ops, pages, "lookup-and-pin of one page");
+    check(model.pin_of(page) == HOT_REQUESTS + 1, $sformatf("pin count %0d after %0d lookup-and-pins", model.pin_of(page), HOT_REQUESTS));
+
+    begin_case("lookup-and-pins of the eight pages of one pair in turn, one per cycle");
+    for (int i = 0; i < PAIR_WORDS; i++) begin
+      pair_pages.push_back(fresh_page_with_home(1, 77, 161));
+      insert_serial(pair_pages[i]);
+    end
+    ops.delete();
+    pages.delete();
+    for (int i = 0; i < HOT_REQUESTS - HOT_REQUESTS % PAIR_WORDS; i++) begin
+      ops.push_back(OP_LOOKUP);
+      pages.push_back(pair_pages[i % PAIR_WORDS]);
+    end
+    hot_run(ops, pages, "lookup-and-pin of eight pages of one pair");
+
+    begin_case("runs of 16 lookup-and-pins and 16 unpins of one page, one per cycle");
+    page = fresh_page(3);
+    insert_serial(page);
+    ops.delete();
+    pages.delete();
+    for (int i = 0; i < 32 * HOT_RUN; i++) begin
+      ops.push_back(((i / HOT_RUN) % 2 == 0) ? OP_LOOKUP : OP_UNPIN);
+      pages.push_back(page);
+    end
+    hot_run(ops, pages, "runs of lookup-and-pin and unpin of one page");
+    check(model.pin_of(page) == 1, $sformatf("pin count %0d after equal runs of lookup-and-pin and unpin", model.pin_of(page)));
+  endtask
+
+  // ==========================================================================
+  // Test: insert race
+  // ==========================================================================
+
+  function automatic string pair_of_latency_text(int latency);
+    case (latency)
+      HIT_LATENCY_HOME:     return "home pair or an overflow word";
+      HIT_LATENCY_HOME + 1: return "pair 1";
+      HIT_LATENCY_HOME + 2: return "pair 2";
+      default:              return "no pair";
+    endcase
+  endfunction
+
+  task automatic race_free(logic [39:0] page);
+    repeat (model.pin_of(page)) begin
+      void'(send(OP_UNPIN, page, 0));
+    end
+    void'(send(OP_DELETE, page, 0));
+    drain(500);
+    check(!model.is_mapped(page), $sformatf("page 0x%010h still mapped after its delete", page));
+  endtask
+
+  // Pages of one home pair placed one at a time: pairs 0 and 1 full, then
+  // pair 2 and the overflow words full or pair 2 half full. One entry of
+  // pair 0 and one of pair 1 are then deleted.
+  task automatic race_setup(int shard, int bucket0, int bucket1, bit overflow_full);
+    logic [39:0] pages[$];
+    int          count;
+    int          expected_pair;
+
+    count = overflow_full ? PROBE_PAIRS * PAIR_WORDS + OVERFLOW_WORDS : 2 * PAIR_WORDS + PAIR_WORDS / 2;
+    for (int i = 0; i < count; i++) begin
+      pages.push_back(fresh_page_with_home(shard, bucket0, bucket1));
+      insert_serial(pages[i]);
+      expected_pair = (i < PROBE_PAIRS * PAIR_WORDS) ? i / PAIR_WORDS : OVERFLOW_PAIR;
+      check(model.pair_of(pages[i]) == expected_pair,
+            $sformatf("insert %0d of home pair %0d/%0d of shard %0d placed in pair %0d, expected %0d", i, bucket0, bucket1, shard, model.pair_of(pages[i]), expected_pair));
+    end
+    race_free(pages[0]);
+    race_free(pages[PAIR_WORDS]);
+  endtask
+
+  // Lookup with no other traffic
+  task automatic lone_hit(logic [39:0] page, output int latency);
+    logic [21:0] tag;
+    idle(30);
+    tag = send(OP_LOOKUP, page, 0);
+    tag_latency_pairs[tag] = model.pair_choices(page);
+    tag_page[tag] = page;
+    wait_answered(tag, 200);
+    latency = int'(tag_response_cycle[tag] - tag_accept_cycle[tag] - 1);
+  endtask
+
+  // Inserts A and B of new pages of the home pair, a given number of
+  // cycles apart. A takes the deleted word of pair 0, and B, which passed
+  // it too, must take the deleted word of pair 1.
+  task automatic race_trial(int shard, int bucket0, int bucket1, int spacing, string setup);
+    logic [39:0] first_page;
+    logic [39:0] second_page;
+    logic [21:0] first;
+    logic [21:0] second;
+    longint      start;
+    int          latency;
+
+    first_page = fresh_page_with_home(shard, bucket0, bucket1);
+    second_page = fresh_page_with_home(shard, bucket0, bucket1);
+    start = cycle + 4;
+    first = send(OP_INSERT, first_page, start);
+    second = send(OP_INSERT, second_page, start + spacing);
+    tag_status_exact[first] = ST_OK;
+    tag_role[first] = $sformatf("insert A into home pair %0d/%0d of shard %0d (%s)", bucket0, bucket1, shard, setup);
+    tag_status_exact[second] = ST_OK;
+    tag_role[second] = $sformatf("insert B, %s after insert A into home pair %0d/%0d of shard %0d (%s), with a deleted word left in pair 1",
+                                 cycles_text(spacing), bucket0, bucket1, shard, setup);
+    drain(500);
+
+    lone_hit(first_page, latency);
+    check(latency == HIT_LATENCY_HOME, $sformatf("insert A, %s ahead of insert B (%s), hit after %0d cycles (%s), expected %0d (the deleted word of its home pair)",
+                                                 cycles_text(spacing), setup, latency, pair_of_latency_text(latency), HIT_LATENCY_HOME));
+    lone_hit(second_page, latency);
+    check(latency == HIT_LATENCY_HOME + 1, $sformatf("insert B, %s after insert A (%s), hit after %0d cycles (%s), expected %0d (pair 1, the first pair it searched that still had a free word)",
+                                                     cycles_text(spacing), setup, latency, pair_of_latency_text(latency), HIT_LATENCY_HOME + 1));
+    $display("insert race: %s, inserts %s apart, A in the home pair and B in pair 1", setup, cycles_text(spacing));
+    race_free(first_page);
+    race_free(second_page);
+  endtask
+
+  task automatic test_insert_race();
+    set_quiet_ports();
+
+    begin_case("two inserts 1 and 2 cycles apart, deleted words in pairs 0 and 1, pair 2 and the overflow words full");
+    race_setup(1, 60, 120, 1'b1);
+    race_trial(1, 60, 120, 1, "pair 2 and the overflow words full");
+    race_trial(1, 60, 120, 2, "pair 2 and the overflow words full");
+
+    begin_case("two inserts 1 and 2 cycles apart, deleted words in pairs 0 and 1, empty words in pair 2");
+    race_setup(3, 140, 30, 1'b0);
+    race_trial(3, 140, 30, 1, "empty words in pair 2");
+    race_trial(3, 140, 30, 2, "empty words in pair 2");
+  endtask
+
+  // ==========================================================================
+  // Test: ring copies
+  // ==========================================================================
+
+  localparam int COPY_DROPS = 7;
+
+  // The reads run from 100 cycles before rst_n falls to 200 cycles after
+  // host_req_ready rises, five times the 8 ring_clk cycles (40 cycles) by
+  // which a copy can lag, so the new values are read well before the end.
+  task automatic reads_through_core_reset(logic [31:0] words[$], string what);
+    longint ready_cycle;
+    ring_stream_start(words);
+    idle(100);
+    apply_core_reset(1'b0, cycle + 1);
+    wait_core_ready();
+    ready_cycle = cycle;
+    idle(200);
+    ring_stream_stop();
+    check(ring_stream_replies.size() > 0 && ring_stream_replies[0].clk_cycle < core_drive_cycle
+          && ring_stream_replies[ring_stream_replies.size() - 1].clk_cycle > ready_cycle,
+          $sformatf("%s: the ring reads did not run from before rst_n fell to after host_req_ready rose", what));
+  endtask
+
+  task automatic test_ring_copies();
+    logic [31:0] words[$];
+    logic [15:0] data;
+    logic [15:0] drops;
+    logic [15:0] epoch_before;
+    logic [15:0] epoch_after;
+    logic [15:0] last_epoch;
+    longint      first_start;
+    longint      offset;
+    longint      first_new_epoch;
+    int          reads[2];
+    int          node;
+
+    set_quiet_ports();
+
+    begin_case("FILL_DROPS and EPOCH read in every ring_clk cycle through rst_n alone");
+    clear_fill_drops();
+    for (int i = 0; i < COPY_DROPS; i++) begin
+      schedule_fill(13'(i), model.epoch + 3'd1, cycle + 2 + 4 * i, 1'b1);
+    end
+    idle(4 * COPY_DROPS);
+    check_fill_drops("FILL_DROPS after fills of a wrong epoch");
+    check(model.fill_drops == COPY_DROPS, $sformatf("%0d fills dropped, expected %0d", model.fill_drops, COPY_DROPS));
+    check_epoch("EPOCH before rst_n");
+    drops = 16'(model.fill_drops);
+    epoch_before = 16'(model.epoch);
+    words.push_back(ring_command(NODE_HUB, 1'b0, REG_FILL_DROPS, '0));
+    words.push_back(ring_command(NODE_HUB, 1'b0, REG_EPOCH, '0));
+    reads_through_core_reset(words, "FILL_DROPS and EPOCH");
+    epoch_after = 16'(model.epoch);
+
+    reads = '{0, 0};
+    last_epoch = '0;
+    first_new_epoch = -1;
+    foreach (ring_stream_replies[i]) begin
+      data = ring_stream_replies[i].reply[15:0];
+      offset = ring_stream_replies[i].clk_cycle - core_drive_cycle;
+      if (ring_stream_replies[i].word[23:16] == REG_FILL_DROPS) begin
+        reads[0]++;
+        check(data == drops, $sformatf("FILL_DROPS read 0x%04h in the reply %0d cycles after rst_n fell, expected 0x%04h (the last copy)", data, offset, drops));
+      end else begin
+        reads[1]++;
+        check(data == epoch_before || data == epoch_after,
+              $sformatf("EPOCH read 0x%04h in the reply %0d cycles after rst_n fell, expected 0x%04h (the last copy) or 0x%04h", data, offset, epoch_before, epoch_after));
+        if (data == epoch_after && first_new_epoch < 0) begin
+          first_new_epoch = ring_stream_replies[i].clk_cycle - core_release_cycle;
+        end
+        last_epoch = data;
+      end
+    end
+    $display("ring copies: %0d reads of FILL_DROPS and %0d of EPOCH through rst_n, EPOCH read %0d from %0d cycles after the release",
+             reads[0], reads[1], epoch_after, first_new_epoch);
+    check(last_epoch == epoch_after, $sformatf("EPOCH still read 0x%04h 200 cycles after host_req_ready rose, expected 0x%04h", last_epoch, epoch_after));
+
+    begin_case("BIST_STATUS of every node read in every ring_clk cycle through rst_n alone after a BIST run");
+    run_bist(1'b1, first_start);
+    for (node = 0; node < RING_NODES; node++) begin
+      check_register(node, REG_BIST_STATUS, 16'h4000, "BIST_STATUS after the BIST run");
+    end
+    words.delete();
+    for (node = 0; node < RING_NODES; node++) begin
+      words.push_back(ring_command(node, 1'b0, REG_BIST_STATUS, '0));
+    end
+    reads_through_core_reset(words, "BIST_STATUS");
+    foreach (ring_stream_replies[i]) begin
+      node = int'(ring_stream_replies[i].word[31:26]);
+      data = ring_stream_replies[i].reply[15:0];
+      offset = ring_stream_replies[i].clk_cycle - core_drive_cycle;
+      check(data == 16'h4000, $sformatf("node %0d BIST_STATUS read 0x%04h in the reply %0d cycles after rst_n fell, expected 0x4000 (done)", node, data, offset));
+    end
+    $display("ring copies: %0d reads of BIST_STATUS over the five nodes through rst_n, every one 0x4000", ring_stream_replies.size());
+    for (node = 0; node < RING_NODES; node++) begin
+      check_register(node, REG_BIST_STATUS, 16'h4000, "BIST_STATUS after rst_n alone");
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4287,13 +4985,20 @@ module pht_tb;
     end
 
     case (test_name)
-      "resets":      watchdog_cycles = 120000;
-      "fill_race":   watchdog_cycles = 150000;
-      "pin_limit":   watchdog_cycles = 100000;
-      "churn":       watchdog_cycles = 800000;
-      "mbist":       watchdog_cycles = 60000;
-      "mbist_fault": watchdog_cycles = 60000;
-      default:       watchdog_cycles = 60000;
+      "resets":          watchdog_cycles = 120000;
+      "fill_race":       watchdog_cycles = 150000;
+      "pin_limit":       watchdog_cycles = 100000;
+      "churn":           watchdog_cycles = 800000;
+      "mbist":           watchdog_cycles = 60000;
+      "mbist_fault":     watchdog_cycles = 60000;
+      "page_order":      watchdog_cycles = 30000;
+      "recall_loop":     watchdog_cycles = 200000;
+      "ring_reset_bist": watchdog_cycles = 60000;
+      "miss_slots":      watchdog_cycles = 30000;
+      "hot_page":        watchdog_cycles = 30000;
+      "insert_race":     watchdog_cycles = 30000;
+      "ring_copies":     watchdog_cycles = 60000;
+      default:           watchdog_cycles = 60000;
     endcase
 
     // Every variable is set here, since gate-level runs start them random
@@ -4345,6 +5050,8 @@ module pht_tb;
     ring_early_pending = 1'b0;
     ring_reset_done = 1'b0;
     ring_release_cycle = 0;
+    ring_stream_on = 1'b0;
+    ring_stream_next = 0;
     weight_miss = 0;
     weight_insert = 0;
     weight_lookup = 0;
@@ -4408,21 +5115,28 @@ module pht_tb;
     begin_case("both resets from the start");
     start_engine();
     case (test_name)
-      "workload":    test_workload();
-      "latency":     test_latency();
-      "random":      test_random();
-      "collide":     test_collide();
-      "fill_race":   test_fill_race();
-      "cold_start":  test_cold_start();
-      "pin_limit":   test_pin_limit();
-      "fill_table":  test_fill_table();
-      "conflict":    test_conflict();
-      "churn":       test_churn();
-      "fill_random": test_fill_random();
-      "resets":      test_resets();
-      "mbist":       test_mbist();
-      "mbist_fault": test_mbist();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "latency":         test_latency();
+      "random":          test_random();
+      "collide":         test_collide();
+      "fill_race":       test_fill_race();
+      "cold_start":      test_cold_start();
+      "pin_limit":       test_pin_limit();
+      "fill_table":      test_fill_table();
+      "conflict":        test_conflict();
+      "churn":           test_churn();
+      "fill_random":     test_fill_random();
+      "resets":          test_resets();
+      "mbist":           test_mbist();
+      "mbist_fault":     test_mbist();
+      "page_order":      test_page_order();
+      "recall_loop":     test_recall_loop();
+      "ring_reset_bist": test_ring_reset_bist();
+      "miss_slots":      test_miss_slots();
+      "hot_page":        test_hot_page();
+      "insert_race":     test_insert_race();
+      "ring_copies":     test_ring_copies();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     begin_case("every request answered at the end");
     drain(4000);
