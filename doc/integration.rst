@@ -201,8 +201,9 @@ Reset           Minimum length                             Clears
 ==============  =========================================  ==================================
 
 Both clocks must run during either reset. At power-up both resets are
-asserted together, since only then does the epoch start at 1 and FILL_DROPS
-clear. The interface specification sets no order for their release.
+asserted together, both low at once for at least the minimum length of each,
+since only then does the epoch start at 1 and FILL_DROPS clear. The interface
+specification sets no order for their release.
 ``host_req_ready`` rises within 300 ``clk`` cycles of the release of
 ``rst_n``, 270 cycles in the gate-level run of top run P with shard run 13
 (check-gate-mbist). The ring takes words from the first ``ring_clk`` cycle

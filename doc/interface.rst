@@ -55,8 +55,10 @@ Port                   Dir    Width  Function
 
 A transfer takes place on a rising edge of ``clk`` at which both valid and
 ready are high. A valid output stays high with its data unchanged until it is
-taken. ``host_req_ready``, ``host_rsp_valid``, ``host_rsp_data``,
-``mem_fetch_valid`` and ``mem_fetch_data`` come straight from registers.
+taken. The host may withdraw or change a request until it is taken, because
+the word is read only at the transfer. ``host_req_ready``, ``host_rsp_valid``,
+``host_rsp_data``, ``mem_fetch_valid`` and ``mem_fetch_data`` come straight
+from registers.
 
 3 Operations
 ============
@@ -81,7 +83,8 @@ Every accepted request gets exactly one response, except that requests
 parked or in flight when a core reset or a BIST run begins are discarded
 (sections 7 and 8).
 Responses to different requests may return in any order, so the host matches
-them by tag.
+them by tag. Tags need not be unique. The engine returns them and does not
+interpret them.
 
 =========  ===========  ====================================================
 Bits       Field        Meaning
@@ -150,23 +153,32 @@ delete            valid with pin > 0, or      unchanged; PINNED with the frame
 delete            none                        unchanged; NOT_FOUND
 ================  ==========================  ==========================================================
 
-A miss or an insert that finds no free frame at that moment, while frames are
-still expected (returned by deletes, freed miss slots or frames held by other
-shards), waits inside the engine and takes effect later, when a frame is
-available. It gets NO_FRAME when the engine holds no free frame. The hub's
-report of that state lags a delete by a few cycles, so a request close behind
-the delete that frees the last frame can still get NO_FRAME.
+A miss or an insert that has neither a free word nor a free frame gets FULL.
+One that has a free word but finds no frame in its shard's stock (section 4)
+waits inside the engine and takes effect later, when a frame reaches the
+shard. Whether it waits depends on the stocks, which the ports do not show,
+so its order against later requests on its page is free (section 3.6). It
+gets NO_FRAME instead when no frame is free anywhere in the engine, the
+stocks included.
+
+The hub's report that no frame is free lags a delete. A request accepted up
+to 4 cycles after the delete that frees the last frame can therefore still
+get NO_FRAME. The spacing is 5 cycles when the delete finds its entry in the
+second pair and 6 cycles in the third. A delete held up behind other
+operations in its shard lengthens it, but a request accepted after the
+delete's response has appeared on ``host_rsp`` does not get NO_FRAME while
+that frame is free.
 
 3.6 Requests that meet
 ----------------------
 
 Requests on one page are hashed to one shard and take effect in the order in
-which they were accepted at ``host_req``. The one exception is a miss or an
-insert that waits for a frame (section 3.5): it takes effect when it is
-replayed, and later requests on the same page can take effect before it.
-Its outcome is then the one that the table gives for the entry as it is at
-replay, so a waiting lookup-and-pin that finds an entry made meanwhile parks
-on it or hits it, and a waiting insert gets EXISTS.
+which they were accepted at ``host_req``. The exception is a lookup-and-pin or
+an insert that finds no entry. It can wait for a frame (section 3.5), so its
+order against later requests on its page is free, and later requests on the
+page can take effect before it. Its outcome is the one that the table gives
+for the entry as it is when it takes effect, so a lookup-and-pin that finds
+an entry made meanwhile parks on it or hits it, and an insert gets EXISTS.
 
 The following cases are defined.
 
@@ -183,6 +195,9 @@ The following cases are defined.
   spacing.
 - A fill completion and an update of the same entry in any order: the entry
   ends valid, and its pin count includes every OK lookup-and-pin.
+- A request after a fill: the entry is valid before the first response that
+  its fill releases appears on ``host_rsp``, so every request accepted from
+  then on finds it valid rather than pending.
 - Runs of lookup-and-pin and unpin of one valid page, one request per cycle:
   the engine accepts one request in every cycle.
 - A frame belongs to at most one entry. It returns to the free pool only by a
@@ -197,8 +212,11 @@ next two pairs (probe limit of three pairs). Every shard also has four
 overflow words, which every pass compares. A new entry goes into the first
 pair searched that has a free (empty or deleted) word, into the bucket with
 more free words, and into the lowest empty overflow word if no pair searched
-has one. FULL is returned only when neither has a free word. The table holds
-up to 8,192 entries in buckets and 16 in overflow words.
+has one. A free word that another new entry takes first sends the search
+back to the home pair, and a word that a delete frees in a pair that the
+search has already passed is not seen by it. FULL is returned only when no
+pair searched and no overflow word has a free word. The table holds up to
+8,192 entries in buckets and 16 in overflow words.
 
 A fill of 6,144 distinct page IDs from an empty table places every page when
 the IDs are uniformly random or consecutive. The design specification gives
@@ -235,14 +253,14 @@ one that hits in the third pair 11 cycles after it. The bound is 12 cycles.
 3.8 Throughput
 --------------
 
-With requests spread over the shards and ``host_rsp_ready`` high, the engine
-takes one request and returns one response in every cycle. One shard
-completes one operation per cycle when successive operations update the same
-entries, and one operation in two cycles when every operation writes a
-different word. At most seven lookup-and-pins and inserts are outstanding in
-one shard, so a run of lookup-and-pin alone to one shard takes about 935
-requests per 1,000 cycles, and a run that mixes them with unpins takes one
-request per cycle.
+With requests spread over the shards (uniformly random page IDs, or pages
+spread evenly over the shards) and ``host_rsp_ready`` high, the engine takes
+one request and returns one response in every cycle. One shard completes one
+operation per cycle when successive operations update the same entries, and
+one operation in two cycles when every operation writes a different word.
+At most seven lookup-and-pins and inserts are outstanding in one shard, so a
+run of lookup-and-pin alone to one shard takes about 935 requests per 1,000
+cycles, and a run that mixes them with unpins takes one request per cycle.
 
 3.9 Flow control
 ----------------
@@ -254,12 +272,33 @@ during a core reset and its table clear, and during BIST. A response that is
 not taken stays on ``host_rsp_data``, and the engine goes on accepting
 requests until its reserved places are used up.
 
+At least 418 lookup-and-pins can be parked at once before a further one is
+held back for want of waiter words. The two waiter memories hold 256 words
+each. A lookup-and-pin in flight reserves a word in each, and at most 30
+others are in flight when one is issued. The lists of the 32 miss slots can
+leave one memory up to 32 words fuller than the other, which gives
+2 x (256 - 31) - 32 = 418.
+
 4 Frames
 ========
 
-Frames 0 to 6,143 are free after a core reset. Frames never used since the
-reset are handed out before returned ones. Each shard holds a small stock of
-frames, so the order seen at the ports is not strictly increasing.
+Frames 0 to 6,143 are free after a core reset. The hub grants them to the
+shards in one order: frames never used since the reset in increasing order,
+then returned frames in the order in which the responses of their deletes
+appeared on ``host_rsp``. A frame that the hub takes back from one stock for
+a shard that has none joins the returned frames.
+
+Each shard holds a stock of up to four granted frames (``STOCK_DEPTH``) and
+uses them in grant order. The hub grants a frame only while the frames in
+the stocks and those taken for misses and inserts that have not completed
+number fewer than 32. A miss completes when its parked requests have been
+released, and an insert when its response is sent. A frame is first seen at
+the ports in a fetch word or in the response to an insert, and at that point
+at most 31 frames granted before it have not been seen yet.
+
+A frame can stay in the stock of a shard that gets no miss or insert for any
+length of time. A returned frame can therefore be seen while never-used
+frames are still held in other shards' stocks.
 
 5 Fetch and fill
 ================
@@ -280,10 +319,12 @@ entry valid and releases the parked requests, one response per cycle, each OK
 with the frame. At most 32 misses are outstanding. A further miss waits
 inside the engine until a fill frees a miss slot. A fill whose epoch is not
 the current one, or whose frame has no outstanding fetch that has been taken
-on ``mem_fetch``, is dropped and counted in register FILL_DROPS.
+on ``mem_fetch``, is dropped and counted in register FILL_DROPS. A fill in
+the same cycle as the transfer of its fetch completes it.
 
-The epoch is 1 after both resets have been asserted together, and advances by
-one, modulo 8, at the end of every core reset and of every BIST run.
+The epoch is 1 after both resets have been asserted together (section 8), and
+advances by one, modulo 8, at every release of ``rst_n`` and at the end of
+every BIST run.
 
 6 Register ring
 ===============
@@ -317,17 +358,20 @@ so a word leaves ``ring_out`` 5 ``ring_clk`` cycles after it entered.
   below.
 
 A read returns the node's copy of the register. The copy is taken from the
-core domain continuously and is at most 8 ``ring_clk`` cycles old. A write
-is accepted only while the node has no other write waiting or crossing, and
-its reply carries data 1 if it was accepted and 0 if it was dropped. An
-accepted write takes effect in the core domain within 5 ``ring_clk`` cycles,
-and takes effect at most once if either reset meets it on the way.
+core domain continuously and is at most 8 ``ring_clk`` cycles old, except
+during a core reset (section 8). A write is accepted only while the node has
+no other write waiting or crossing, and its reply carries data 1 if it was
+accepted and 0 if it was dropped. A write that arrives 5 ``ring_clk`` cycles
+or more after the node's last accepted write is accepted. An accepted write
+takes effect in the core domain within 5 ``ring_clk`` cycles, and takes
+effect at most once if either reset meets it on the way.
 
 6.3 Register map
 ----------------
 
 Each node has the registers in the following table. Addresses not listed
-read 0 and ignore writes.
+read 0. A write to an unlisted address is accepted like any other write and
+has no effect.
 
 =======  ============  ======  ===================================================
 Addr     Name          Access  Contents
@@ -377,7 +421,8 @@ is accepted and has no effect.
 Node   Address  Name         Access  Reset   Contents
 =====  =======  ===========  ======  ======  ===============================================
 hub    0x00     NODE_ID      R       0x0001  node type
-hub    0x01     BIST_CTRL    W       0x0000  bit 0 written 1 starts BIST of the engine
+hub    0x01     BIST_CTRL    W       0x0000  bit 0 written 1 starts BIST of the engine,
+                                             reads 0
 hub    0x02     BIST_STATUS  R       0x0000  [15] running, [14] done, [13] test hold,
                                              [2:0] fail bits of section 7.1
 hub    0x03     FILL_DROPS   R/W     0x0000  dropped fills, saturating at 0xFFFF, cleared
@@ -385,7 +430,7 @@ hub    0x03     FILL_DROPS   R/W     0x0000  dropped fills, saturating at 0xFFFF
 hub    0x04     EPOCH        R       0x0001  epoch in [2:0]
 shard  0x00     NODE_ID      R       0x0002  node type
 shard  0x01     BIST_CTRL    W       0x0000  bit 0 written 1 in test hold starts the
-                                             shard's BIST
+                                             shard's BIST, reads 0
 shard  0x02     BIST_STATUS  R       0x0000  [15] running, [14] done, [13] test hold,
                                              [7:0] fail bits of section 7.1
 shard  0x03     FILL_DROPS   R       0x0000  always 0
@@ -400,18 +445,34 @@ erases the table and frees every frame, as a core reset does, so the host must
 treat it like one.
 
 1. Write BIST_CTRL at the hub. ``host_req_ready`` falls, and the hub waits
-   until every request in the shards has been answered or parked. It then
-   sets test hold and starts its own test (20,480 cycles).
+   until every request in the shards has been answered or parked and every
+   response has been taken on ``host_rsp``. It then sets test hold and starts
+   its own test (20,480 cycles).
 2. While test hold reads 1, write BIST_CTRL at each shard. A shard that is not
    in test hold drops the start (its reply data is 1, but running stays 0).
-   Each shard tests its eight memories in parallel in 2,560 cycles.
+   Each shard tests its eight memories in parallel in 2,560 cycles. A second
+   start while the shard's test runs starts that test again.
 3. When the hub's test ends, it runs the core reset sequence (section 8) and
-   raises ``host_req_ready``. Done and fail bits stay readable until the next
-   BIST start or a ring reset.
+   raises ``host_req_ready``. One copy of the hub's BIST_STATUS can read
+   running 0 and done 0 before done is set, so the end of a run is found by
+   polling done.
 
 The shard starts must be written within 17,000 cycles of the hub's, so that
 every shard finishes before the hub ends its test. Every memory finishes
 within 30,000 cycles of the first start.
+
+A hub start clears the hub's done and fail bits only. Those of a shard are
+cleared by its own start or a ring reset, and otherwise stay readable. A hub
+start written during a run is ignored, up to and including the first cycle of
+the core reset sequence that ends the run, although its reply data is 1. One
+written later in that sequence, or during the table clear after a core reset,
+starts a run once the table clear is over.
+
+A fill that arrives three or more cycles before the hub sets test hold
+completes its miss, and the requests parked on it are answered before the
+test starts. A later fill has no effect, and those requests are discarded
+with the run. A fetch that has not been taken when the run's core reset
+sequence starts is discarded.
 
 7.1 Memories under test
 -----------------------
@@ -476,14 +537,28 @@ Reset           Minimum length                   Effect
                 ``clk`` cycles                   bits; lookups and fills go on
 ==============  ===============================  ==================================================
 
-Both clocks must run during either reset. While ``rst_n`` or the table clear
-after it is active, ``host_req_ready``, ``host_rsp_valid`` and
-``mem_fetch_valid`` are low and ``mem_fill_valid`` is ignored.
+Both resets are asserted together when both are low at once for at least the
+minimum length of each. Both clocks must run during either reset.
+``ring_clk`` may stop outside the resets, and ring words and register reads
+then wait for it.
+
+Within four ``clk`` cycles of the assertion of ``rst_n``, ``host_req_ready``,
+``host_rsp_valid`` and ``mem_fetch_valid`` fall. From then until the table
+clear after the release is over they stay low and ``mem_fill_valid`` is
+ignored, and a request taken in those first cycles is discarded.
 ``host_req_ready`` rises within 300 cycles of the release of ``rst_n``.
-While ``ring_rst_n`` is active, ``ring_out_valid`` is low and ring words are
-ignored. The ring reset ends at the second ``ring_clk`` edge after the
-release of ``ring_rst_n``, when its synchroniser releases, and a ring word in
-the first ``ring_clk`` cycle after that is handled normally.
+
+During a core reset, and for up to three ``ring_clk`` cycles after the release
+of ``rst_n``, the ring nodes go on passing words, answer reads from the copy
+that they took before the reset and drop writes. A core reset ends a BIST run
+in progress. Once the reset is over, the hub's running and done read 0, and
+the run must be started again.
+
+``ring_out_valid`` falls within four ``ring_clk`` cycles of the assertion of
+``ring_rst_n``, and from then until the ring reset ends it stays low and ring
+words are ignored. The ring reset ends at the second ``ring_clk`` edge after
+the release of ``ring_rst_n``, when its synchroniser releases, and a ring word
+in the first ``ring_clk`` cycle after that is handled normally.
 
 9 Scan
 ======

@@ -164,13 +164,13 @@ search passed: in the first pair searched that had a free word, in the bucket
 with more free words, bank 0 on a tie, at its lowest free word. The
 operation keeps that position in its stage registers from the pass that
 found it, because it never leaves them between passes. If an update writes
-that position before the operation's last pass, the position is dropped, and
-the entry is placed by the same rule in the last pair searched. If no pair
-searched had a free word, or the position was dropped and the last pair has
-none, the entry takes the lowest empty overflow word as the last pass saw
-them, and only without one is the result FULL. A delete that removes an entry from an
-overflow word leaves the word empty, not deleted, because no search stops at
-an overflow word.
+that position before the entry is placed, the operation searches again from
+its home pair without a kept position, because the first free word may now
+lie in a later pair or elsewhere in the same one. If no pair searched had a
+free word, the entry takes the lowest empty overflow word as the last pass
+saw them, and only without one is the result FULL. A delete that removes an
+entry from an overflow word leaves the word empty, not deleted, because no
+search stops at an overflow word.
 
 Under a long run of inserts and deletes the empty words are used up, so a
 miss or an insert searches all three pairs before it knows that the page is
@@ -180,9 +180,11 @@ capacity. Section 8 gives the fill simulation of such a table and section 10
 its throughput.
 
 An operation on another page can take effect between two passes of an
-operation. Near a full pair, the word that each of two inserts takes, and
-which of them gets FULL, therefore depends on their spacing. Operations on
-one page keep their order (section 4.3), except an operation that waits for a
+operation. Racing inserts therefore get the first free words that their
+searches find, whatever their spacing, since a word taken first by one sends
+the other back to its home pair. A word that a delete frees in a pair that
+the search has already passed is not seen by that search. Operations on one
+page keep their order (section 4.3), except an operation that waits for a
 frame.
 
 4.3 Pipeline
@@ -216,12 +218,20 @@ one more word whose next update cancels its write-back.
 
 A next pass is taken as soon as its probe bit is registered, and a
 write-back cycle never displaces it, so the reads of one operation are at
-most three cycles apart (section 9). An operation on a page therefore
-reads while the operation before it on that page is in the update stage or
-has just written its latch entry, and sees that operation's result by its
-page (section 4.5), even when the result is written to a pair that it has
-already read. A replayed operation starts again at its home pair, and drops
-any position it had kept.
+most three cycles apart (section 9). Other operations are taken between two
+passes, so a later operation on a page can read between the passes of an
+earlier one. The shard keeps the order in which its latch entries were
+taken, and a replay counts as taken anew. An operation that would end in
+the read stage while an older operation on its page is in the update stage
+with its probe bit set, or in the latch stage with its next pass, ends
+nothing and makes the same pass again three cycles later, with its kept
+position unchanged. It then reads one or two cycles behind the older
+operation's next read, so it ends only after that operation has ended and
+sees its result by its page (section 4.5), even when the result is written
+to a pair that it has already read. A later operation that would only probe
+goes on to its next pair, so a run on one page in its second pair keeps its
+rate. A replayed operation starts again at its home pair, and drops any
+position it had kept.
 
 4.4 Latch table
 ---------------
@@ -257,10 +267,13 @@ multiplexer before the compare. No test cell lies on this path.
 The read stage also compares its page with the page of the operation in the
 update stage and with that of the latch entry written at the last edge,
 wherever they write. A match counts as a hit at the written word, and the
-update stage's forwarding then brings its pin and frame. An entry placed at a position kept from an earlier pass can land in a
-pair that a later operation on the same page has already read, and without
-this compare the later operation missed it (the pipeline model's
-counterexample in section 17).
+update stage's forwarding then brings its pin and frame. An entry placed at
+a position kept from an earlier pass can land in a pair that a later
+operation on the same page has already read, and without this compare the
+later operation missed it (the pipeline model's counterexample in section
+17). The page is also compared with those of the operations in the update
+and latch stages for the order of section 4.3. These compares start from
+registers and reach the result only through its enables.
 
 The read stage also compares the four overflow words. Each is the result of
 the operation in the update stage if that operation writes it, and otherwise
@@ -491,7 +504,9 @@ A further pair repeats the latch and read stages. When the latch stage is
 idle it reads the next pair speculatively in the cycle after the first read,
 so a hit without contention takes 10 cycles in the second pair and 11 in the
 third. Under contention a next pass waits for the registered probe bit and
-costs three cycles. The bound of the Holbeach-PHT requirements, section 5,
+costs three cycles. An operation that meets an older one on its page
+between that one's passes, or whose kept word is taken, makes further passes
+of three cycles each (section 4.3). The bound of the Holbeach-PHT requirements, section 5,
 is 12 cycles without contention. The request bus (edge 2 to 3) and the lanes
 (edge 7 to 8) cross up to four shards in one cycle and are the longest wires
 of the design.
@@ -1109,6 +1124,11 @@ sections 4 and 5 now state.
   written, and takes a match as a hit at that word (section 4.5).
 
 The models leave out the following, which is left to the testbench:
+
+- the order of the latch entries, by which an operation makes its pass
+  again behind an older operation on its page, and the new search after a
+  kept word is taken (sections 4.3 and 4.2), because the pipeline model
+  places an entry whose kept word was taken in the last pair searched
 
 - a NO_FRAME answer, because every delete in this table that frees a word
   also returns a frame (the hold-back is still checked, as a wait)
