@@ -209,7 +209,8 @@ specification sets no order for their release.
 (check-gate-mbist). The ring takes words from the first ``ring_clk`` cycle
 after the second edge that follows the release of ``ring_rst_n``. Either
 reset can later be asserted alone, but a ring reset clears the BIST result,
-so it must not fall between a BIST run and the reading of its status.
+so it must not fall between the start of a BIST run and the reading of its
+status.
 
 Inside the block the raw resets reach only the first stages of their
 synchronisers, within 1000 ps of the port. In scan shift ``test_mode``
@@ -427,6 +428,16 @@ first and then the open items of the project that bear on it.
 - ``make signoff`` has not run in one piece from an empty build folder,
   no release tag has been made, and the sections named in section 1 still
   give top run P's figures.
+- The views of top run Q and shard run 15 are built from the RTL of commit
+  ``628a680``, and no views have been built from the RTL of commit
+  ``60dca3b`` yet. In those netlists a ring reset during the hub's BIST test
+  can hold the engine in test hold until a core reset, status reads during a
+  core reset return 0 instead of the last copy, a run of lookup-and-pin
+  alone to one shard takes about 935 requests per 1,000 cycles, and misses
+  can wait for frames held in idle stocks while fewer than 32 misses are
+  outstanding. Requests on one page can also take effect out of acceptance
+  order when write-back cycles interleave their passes, and racing inserts
+  can get FULL while a free word remains.
 - The four-state gate-level run (check-xprop) fails on the netlists of top
   run Q and shard run 15. ``host_req_ready``, ``host_rsp_valid`` and
   ``mem_fetch_valid`` are unknown from cycle 322 on, because each shard's
@@ -434,7 +445,8 @@ first and then the open items of the project that bear on it.
   RTL passes the same run. The flag's clear and the compare of unreset
   address registers were merged by synthesis into one gate, so silicon is
   not affected, but a chip-level four-state simulation of these netlists
-  will show the same unknowns until the RTL resets those registers.
+  will show the same unknowns. The RTL of commit ``60dca3b`` clears those
+  registers with the pipeline.
 - The top's drc reads 278 of 1,387 windows a draw. Three draws on top run
   Q's GDS passed (the default, ``--seed 2`` and ``--seed 3``), and the
   windows that no draw read are not judged.

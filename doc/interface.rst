@@ -256,49 +256,52 @@ one that hits in the third pair 11 cycles after it. The bound is 12 cycles.
 With requests spread over the shards (uniformly random page IDs, or pages
 spread evenly over the shards) and ``host_rsp_ready`` high, the engine takes
 one request and returns one response in every cycle. One shard completes one
-operation per cycle when successive operations update the same entries, and
-one operation in two cycles when every operation writes a different word.
-At most seven lookup-and-pins and inserts are outstanding in one shard, so a
-run of lookup-and-pin alone to one shard takes about 935 requests per 1,000
-cycles, and a run that mixes them with unpins takes one request per cycle.
+operation per cycle when successive operations update the same entries,
+whether they are lookup-and-pins alone or mixed with unpins, and one
+operation in two cycles when every operation writes a different word.
 
 3.9 Flow control
 ----------------
 
-``host_req_ready`` falls when the shard that the next request hashes to has
-no free input-queue place, when its response lane has no reserved place left,
-when a lookup-and-pin cannot reserve a waiter word in each waiter memory,
-during a core reset and its table clear, and during BIST. A response that is
-not taken stays on ``host_rsp_data``, and the engine goes on accepting
-requests until its reserved places are used up.
+``host_req_ready`` falls when the shard that the next request hashes to has no
+free input-queue place, when its response lane has no reserved place left,
+when the request is a lookup-and-pin or an insert and eight of them in that
+shard are neither answered nor parked, when a lookup-and-pin cannot reserve a
+waiter word in each waiter memory, during a core reset and its table clear,
+and during BIST. A response that is not taken stays on ``host_rsp_data``, and
+the engine goes on accepting requests until its reserved places are used up.
 
-At least 418 lookup-and-pins can be parked at once before a further one is
+At least 410 lookup-and-pins can be parked at once before a further one is
 held back for want of waiter words. The two waiter memories hold 256 words
-each. A lookup-and-pin in flight reserves a word in each, and at most 30
-others are in flight when one is issued. The lists of the 32 miss slots can
-leave one memory up to 32 words fuller than the other, which gives
-2 x (256 - 31) - 32 = 418.
+each. A lookup-and-pin in flight reserves a word in each until it is answered
+or parked. When a further one is checked, at most 35 others hold such a
+reservation, up to eight in each shard that are neither answered nor parked
+and three whose messages the hub is still handling. The lists of the 32 miss
+slots can leave one memory up to 32 words fuller than the other, which gives
+2 x (256 - 35) - 32 = 410.
 
 4 Frames
 ========
 
 Frames 0 to 6,143 are free after a core reset. The hub grants them to the
 shards in one order: frames never used since the reset in increasing order,
-then returned frames in the order in which the responses of their deletes
-appeared on ``host_rsp``. A frame that the hub takes back from one stock for
-a shard that has none joins the returned frames.
+then returned frames in the order in which they came back. A frame comes back
+when the response of its delete appears on ``host_rsp``, or when the hub
+takes it back from a stock.
 
 Each shard holds a stock of up to four granted frames (``STOCK_DEPTH``) and
 uses them in grant order. The hub grants a frame only while the frames in
 the stocks and those taken for misses and inserts that have not completed
 number fewer than 32. A miss completes when its parked requests have been
 released, and an insert when its response is sent. A frame is first seen at
-the ports in a fetch word or in the response to an insert, and at that point
-at most 31 frames granted before it have not been seen yet.
+the ports in a fetch word or in the response to an insert.
 
 A frame can stay in the stock of a shard that gets no miss or insert for any
 length of time. A returned frame can therefore be seen while never-used
-frames are still held in other shards' stocks.
+frames are still held in other shards' stocks. The hub takes a frame back
+from the stock of a shard that is not waiting for one only when another shard
+waits for a frame with none in its stock, and either no frame is free outside
+the stocks or the count above has reached 32.
 
 5 Fetch and fill
 ================
@@ -462,7 +465,10 @@ every shard finishes before the hub ends its test. Every memory finishes
 within 30,000 cycles of the first start.
 
 A hub start clears the hub's done and fail bits only. Those of a shard are
-cleared by its own start or a ring reset, and otherwise stay readable. A hub
+cleared by its own start or a ring reset, and otherwise stay readable. A ring
+reset during a run clears every node's done and fail bits but does not stop
+the run. The hub and every shard still testing set done at their end, and
+the fail bits then show only the faults found after the ring reset. A hub
 start written during a run is ignored, up to and including the first cycle of
 the core reset sequence that ends the run, although its reply data is 1. One
 written later in that sequence, or during the table clear after a core reset,

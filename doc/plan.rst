@@ -34,7 +34,7 @@ Parameter                Value    Meaning
 ``INPUT_QUEUE_DEPTH``    8        host operations queued in a shard
 ``SIDE_QUEUE_DEPTH``     4        fill completions and recalls queued in a shard
 ``STOCK_DEPTH``          4        free frames held by a shard
-``LANE_QUEUE_DEPTH``     8        messages queued at the hub for each lane
+``LANE_QUEUE_DEPTH``     9        messages queued at the hub for each lane
 ``MISS_SLOTS``           32       outstanding misses
 ``FRAME_COUNT``          6144     frames
 ``SHARD_SCAN_CHAINS``    12       scan chains of a shard
@@ -88,7 +88,7 @@ The control group ``bus_ctrl`` (3 bits) is read by every shard.
 =========  ===========  ====================================================
 Bit        Field        Meaning
 =========  ===========  ====================================================
-2          pool_empty   the engine has no free frame outside the stocks
+2          pool_empty   no frame is free in the engine, the stocks included
 1          test_hold    the hub holds the engine idle for BIST
 0          clear        one-cycle pulse: run the core reset sequence
 =========  ===========  ====================================================
@@ -286,16 +286,20 @@ the memory compare at the match select.
 ----------------
 
 If the previous operation in the update stage wrote the same word position,
-its new word replaces the one registered by the read stage. The update
-stage then applies the outcome table of the interface specification, section
-3.5. A miss or an insert that needs a frame takes the head of the stock. If
-the stock is empty, the operation becomes a waiting entry, unless
-``pool_empty`` is set, when it gets NO_FRAME. For two cycles after one of its
-own deletes has returned a frame, the shard treats ``pool_empty`` as clear and
-lets the operation wait, because the hub counts that frame in ``pool_empty``
-only from the third cycle (section 5.4). A fill completion checks that the
-word at its position is pending with its frame, sets it valid and sends
-FILL_ACK. A recall takes a frame from the stock and sends RECALL_ACK.
+its new word replaces the one registered by the read stage. The update stage
+then applies the outcome table of the interface specification, section 3.5. A
+miss or an insert that needs a frame takes the head of the stock. If the stock
+is empty, the operation becomes a waiting entry, unless ``pool_empty`` is set,
+when it gets NO_FRAME. For the two cycles after one of its own deletes has
+written its RSP into the lane register, the shard treats ``pool_empty`` as
+clear and lets the operation wait. Counted from that edge, the hub's
+``pool_empty`` register counts the returned frame from the third cycle
+(section 5.4), and the copy in each shard's tap, behind the issue register,
+only from the fifth. An operation of that shard in the update stage in the
+third or fourth cycle, or of another shard in the first four, therefore still
+gets NO_FRAME (interface specification, section 3.5). A fill completion checks
+that the word at its position is pending with its frame, sets it valid and
+sends FILL_ACK. A recall takes a frame from the stock and sends RECALL_ACK.
 
 The lane register takes the message of the operation in the update stage. A
 miss sends MISS (the hub parks the requester); a lookup-and-pin of a pending
@@ -321,19 +325,23 @@ latch table and overflow words, writes zero to all eight memories at addresses 0
 5.1 Host path
 -------------
 
-The request passes the input register (edge 0), the hash register (edge 1)
-and the issue register, which drives the request bus (edge 2). The hashes are
-fixed XOR folds of the page ID. The issue register takes a hashed request
-when the target shard has an input-queue credit and a lane-queue
-reservation, and, for a lookup-and-pin, one free waiter word can be reserved
-in each waiter memory. At most seven lookups and inserts are outstanding in
-one shard, so that its lane queue always keeps a place for the FILL_ACK or
-RECALL_ACK of a side message. Without that limit, operations that wait for a
-frame held every place of the lane, no fill completion could issue, no miss
-slot was freed and the engine stopped (bench run test=cold_start, seed 2). A
-side message that waits for a lane place also holds off host operations to
-that shard. The issue decision counts the lane pop of the same cycle, which
-puts ``host_rsp_ready`` on a short path into the ``host_req_ready`` register.
+The request passes the input register (edge 0), the hash register (edge 1) and
+the issue register, which drives the request bus (edge 2). The hashes are
+fixed XOR folds of the page ID. The issue register takes a hashed request when
+the target shard has an input-queue credit and a lane-queue reservation, and,
+for a lookup-and-pin, one free waiter word can be reserved in each waiter
+memory. At most eight lookups and inserts are outstanding in one shard
+(``LANE_QUEUE_DEPTH`` - 1), so that its lane queue always keeps a place for
+the FILL_ACK or RECALL_ACK of a side message. Without that spare place,
+operations that wait for a frame can hold every place of the lane, no fill
+completion can issue, no miss slot is freed and the engine stops (bench run
+test=cold_start, seed 2). A side message that waits for a lane place also
+holds off host operations to that shard. The count is checked when the issue
+decision is registered (edge 1 of section 9), and a lookup-and-pin leaves the
+lane queue at edge 9, so its round trip is eight cycles and eight outstanding
+allow one request per cycle to one shard. The issue decision counts the lane
+pop of the same cycle, which puts ``host_rsp_ready`` on a short path into the
+``host_req_ready`` register.
 
 5.2 Merge
 ---------
@@ -370,14 +378,33 @@ freed when both lists are empty.
 5.4 Free frames and grants
 --------------------------
 
-New frames come from a counter (0 to 6,143); returned frames are kept three
-to a word in the free-frame memory. The hub keeps each shard's stock topped
-up while the miss slots in use plus the frames in all stocks stay under 32.
-When the counter and the memory are empty and a shard reports ``starving``,
-the hub recalls a frame from a shard whose stock is not empty.
-``pool_empty`` is set when no frame is free anywhere, the stocks included. A
-frame returned by a delete counts as free from the edge at which its RSP
-enters the lane queue, and ``pool_empty`` is registered from that count.
+New frames come from a counter (0 to 6,143), and returned frames are kept
+three to a word in the free-frame memory. The hub counts the frames that it
+has handed out and that are neither free nor in an entry: the frames in the
+stocks, a frame taken for an insert until its response is sent, and a frame
+taken for a miss until its slot is freed. It grants a frame only while that
+count is under ``MISS_SLOTS`` (32), so a miss always finds a free slot. A
+starving shard gets the grant first, and otherwise the shards whose stock has
+room take turns.
+
+A recall takes a frame back from one stock for a starving shard that has no
+frame counted in its stock. It is sent only when no frame is free outside the
+stocks or the count is at 32, since no grant can serve that shard then, and
+one recall is outstanding at a time. The source must have a frame in its stock
+and must be neither starving nor claimed. Shards with no lookup or insert
+outstanding go first, and the lowest-numbered source is taken. A shard that
+the hub sees starving while it counts a frame in its stock is claimed until it
+takes a frame from its stock or has no lookup or insert outstanding. The claim
+is needed because ``starving`` reaches the hub several cycles late and falls
+while the replayed operation is still on its way to the stock, so a recall
+could otherwise take the frame that the replay is about to use. The recalled
+frame joins the returned frames, and the count drops when its RECALL_ACK is
+handled.
+
+``pool_empty`` is set when no frame is free outside the stocks, every stock is
+empty and no recall is outstanding. A frame returned by a delete counts as
+free from the edge at which its RSP enters the lane queue, and ``pool_empty``
+is registered from that count.
 
 6 Ring nodes
 ============
@@ -533,41 +560,43 @@ more than two entries stay free. The latch stage then takes no write-back
 cycle until the run ends. Operations that write different words need one
 write cycle each, so a shard completes one in two cycles. With requests
 spread over the four shards, each shard receives a quarter of the traffic
-and uses half of its capacity. The input queues (8) and lane queues (8)
+and uses half of its capacity. The input queues (8) and lane queues (9)
 absorb the imbalance of the hash. The workload run of the testbench measures
 the engine's figure (``bench_ops_per_kcycle``, at least 1,000).
 
 Under bucket conflicts, the limit that binds depends on how many words the
 traffic updates. The bench run ``test=conflict`` sends lookup-and-pin and
-unpin at one request per cycle to pages of one shard, checks every response
-against the reference model, and counts the hub's issue holds, the latch
-entries in use and the write-back cycles. Its results with the threshold of
-two (section 4.3) are given in the following table.
+unpin at one request per cycle to pages of one shard, in turn or in runs,
+checks every response against the reference model, and counts the hub's
+issue holds, the latch entries in use and the write-back cycles. Its results
+on the RTL of commit ``60dca3b``, with the bench of commit ``a0a5759``, are
+given in the following table.
 
-========================================  ==========  ===========================================
-Traffic                                   Per 1,000   Limit that binds
-                                          cycles
-========================================  ==========  ===========================================
-one entry, one bucket or one pair         1,000       none
-two pairs of one shard (16 words)         749         write-back cycles of the shard's memories
-lookup-and-pin runs to one shard          934, 941    seven outstanding lookups and inserts a
-                                                      shard (section 5.1)
-the same traffic over four shards         1,000       none
-========================================  ==========  ===========================================
+==========================================  ==========  =========================================
+Traffic                                     Per 1,000   Limit that binds
+                                            cycles
+==========================================  ==========  =========================================
+one entry, one bucket or one pair in turn   1,000       none
+runs of lookup-and-pin and of unpin, one    1,000       none
+entry (256 each) or one pair (8 each)
+two pairs of one shard (16 words)           749         write-back cycles of the shard's memories
+one bucket, one pair or two pairs, each     1,000       none
+spread over the four shards
+==========================================  ==========  =========================================
 
 The latch table does not bind in any of these cases. Behind the hub at most
-eight operations, host operations and side messages together, are in flight
+nine operations, host operations and side messages together, are in flight
 in a shard, because each holds a place of the shard's lane queue from its
 issue until its message leaves that queue (section 5.1). The sixteen entries
 therefore serve the operations in flight, the fill completions and recalls,
-and otherwise hold write-backs. With the forced write-back at fewer than
-four free entries, entries 13 to 15 were never used from the top's ports.
-From the threshold of two on, write-backs take entries 13 and 14 as well,
-and the run over sixteen words rose from 702 to 749 responses per 1,000
-cycles. Entry 15 is taken only by a fill completion or a recall while
-entries 0 to 14 are busy and none of them holds a write-back, since a
-pending write-back goes ahead of the side queue below two free entries. That
-needs fifteen operations in flight, so the top's ports never reach entry 15.
+and otherwise hold write-backs. Below two free entries a pending write-back
+goes ahead of the side queue, so entry 15 is taken only by a fill completion
+or a recall while entries 0 to 14 are busy and none of them holds a
+write-back. That needs fifteen operations in flight, more than the nine lane
+places allow, so the top's ports never reach entry 15. Write-backs can hold
+entries 13 and 14, since a host operation still finds two free entries while
+entries 0 to 13 are busy, but the entries in use in the run over sixteen
+words have not been counted with nine lane places.
 
 11 Resets
 =========
@@ -585,13 +614,16 @@ Reset           Effect when asserted alone
                 low and ignores ``mem_fill_valid``. After the release the core
                 reset sequence clears the tables, the shards return their
                 credits and the epoch advances. Ring nodes: both toggles and
-                both synchronisers are cleared, a write that was crossing is
-                dropped, and the ring side goes on passing words and answering
-                reads from its last copy.
+                both synchronisers are cleared and a write that was crossing
+                is dropped. The held status words and the read copies keep
+                their values and are not refreshed during the reset, so the
+                ring side goes on passing words and answers reads from its
+                last copy.
 ``ring_rst_n``  Ring domain: every node's ring register and read copy are
                 cleared. Through the synchronised copy, both toggles and
-                synchronisers are cleared, and the BIST done and fail bits are
-                cleared. Lookups, fills, grants and a BIST run in progress go on.
+                synchronisers, the held status words and the BIST done and
+                fail bits are cleared. Lookups, fills, grants and a BIST run
+                in progress go on (section 12).
 ==============  ==================================================================
 
 The minimum lengths of the interface specification, section 8, are derived
@@ -639,6 +671,13 @@ reset sequence. Every memory thus finishes within 20,480 cycles of the hub's
 test start. The 30,000-cycle bound of the Holbeach-PHT requirements (exit
 criteria) holds as long as the drain before test hold takes less than 9,500
 cycles, which the memory controller's fill latency decides.
+
+The hub's test ends when neither of its controllers runs. Their done bits
+cannot end it, because a ring reset clears them while the test runs. A ring
+reset during a run therefore clears only the result. The tests, the core
+reset sequence and the epoch step go on as without it, the hub's done bit and
+that of every shard still testing are set at their end, and the fail bits
+then hold only the faults found after the ring reset.
 
 13 Clocking
 ===========
@@ -941,7 +980,7 @@ Unit                               Register bits (RTL)          Flops  Synthesis
 =================================  ===========================  =====  =========  ==========
 host input                         65 + 84 + 1 = 150            150    608        150
 issue                              4 x 15 + 18 + 4 + 119 = 201  201    1,427      201
-lane queues, four                  4 x (8 x 94 + 15) = 3,068    3,068  9,636      3,100
+lane queues, four                  4 x (9 x 95 + 17) = 3,488    3,068  9,636      3,100
 merge                              167                          165    1,023      165
 miss table                         32 x 48 + 162 = 1,698        1,698  10,240     1,730
 waiter lists                       2 x 335 + 310 = 980          983    5,744      978
@@ -958,20 +997,22 @@ unattributed                                                                    
 total                                                           7,102  33,458     30,518
 =================================  ===========================  =====  =========  ==========
 
-The placed column includes the clock gates (8 in the input queue, 48 in the
-latch table, 8 in each lane queue and 32 in the miss table). The tap and the
-shard module itself are almost all synthesis buffers (235 of 252 and 311 of
-321), most of them on the feed-through of the request bus and the response
-lanes. In a BIST controller the write data and the expected data are one bit
-repeated across the word, and some status inputs of a ring node are
-constant. Synthesis therefore keeps far fewer flops there than the RTL
-declares. It adds two to four unnamed flops to each of the three shard
-queues that are written as arrays. The kept modules come to 2,295 cells
-(9.0%) more than the flat synthesis of the shard and to 51 cells fewer than
-that of the top. About 1,360 of the difference in the shard lies in the
-eight memory wrappers. Flattened, they share the BIST multiplexers and the
-observation logic on their common write data and addresses, and about 250 of
-their 1,616 cells and 28 of their 64 observation flops remain.
+The lane-queue row gives the register bits of the RTL with nine places, while
+its flops and cells are those of top run P, built with eight places of 94
+bits. The placed column includes the clock gates (8 in the input queue, 48 in
+the latch table, 32 in the miss table and one for each lane-queue place, 8 per
+queue in top run P and 9 in the RTL). The tap and the shard module itself are
+almost all synthesis buffers (235 of 252 and 311 of 321), most of them on the
+feed-through of the request bus and the response lanes. In a BIST controller
+the write data and the expected data are one bit repeated across the word, and
+some status inputs of a ring node are constant. Synthesis therefore keeps far
+fewer flops there than the RTL declares. It adds two to four unnamed flops to
+each of the three shard queues that are written as arrays. The kept modules
+come to 2,295 cells (9.0%) more than the flat synthesis of the shard and to 51
+cells fewer than that of the top. About 1,360 of the difference in the shard
+lies in the eight memory wrappers. Flattened, they share the BIST multiplexers
+and the observation logic on their common write data and addresses, and about
+250 of their 1,616 cells and 28 of their 64 observation flops remain.
 
 The synthesised shard is 6% over its estimate, and half of it is the latch
 table. Its 16 entries hold 118 bits each, but its logic is six times its
@@ -984,17 +1025,17 @@ the memories, each behind a 64-bit write-over-read multiplexer. No other
 unit of the shard is large, and its growth after synthesis comes from the
 flow (section 16.3).
 
-The own logic of the top is twice its estimate in synthesis already, and
-three units hold 77% of it. Each of the four lane queues keeps eight places
-of the 94 bits of a lane word that the hub reads (kind to position), with a
-94-bit read multiplexer, and the four hold 3,068 flops. The miss table keeps
-48 bits in each of its 32 slots (frame, position, shard, state and two list
-heads, but no page, which the fetch queue holds) and registers a whole
-control message. Each slot compares its frame with that message and with
-every fill, and 32-to-1 selections serve the fill completion, the release
-and the lists of the matched slot. The waiter lists keep a 256-bit occupancy
-map for each waiter memory, with a free-word search over it, and an 8-deep
-queue of 35-bit released waiters. The three units alone come to 25,620
+The own logic of the top is twice its estimate in synthesis already, and three
+units hold 77% of it. Each of the four lane queues stores in every place the
+bits of a lane word that the hub reads (kind to position) and reads them out
+through a multiplexer of that width. The four held 3,068 flops in top run P.
+The miss table keeps 48 bits in each of its 32 slots (frame, position, shard,
+state and two list heads, but no page, which the fetch queue holds) and
+registers a whole control message. Each slot compares its frame with that
+message and with every fill, and 32-to-1 selections serve the fill completion,
+the release and the lists of the matched slot. The waiter lists keep a 256-bit
+occupancy map for each waiter memory, with a free-word search over it, and an
+8-deep queue of 35-bit released waiters. The three units alone come to 25,620
 cells, 1.6 times the estimate for the whole top.
 
 16.3 Cells added by the flow
@@ -1163,7 +1204,8 @@ The RTL is frozen at commit ``eba7ae7``, the RTL of the first full pass to
 GDS at both levels. Its bench reached 100% line coverage at both levels and
 99.8% (top) and 99.6% (shard) branch coverage, with no exclusion. The one
 branch left at each level is a FILL_ACK with status 1, which the top's ports
-cannot reach. The last two changes before the freeze came from the runs:
+cannot reach. The last two changes before the freeze and every change after
+it are given with their reasons in the following table.
 
 =========================  ==========================================================
 Change                     Reason
@@ -1183,10 +1225,35 @@ release on an overflow     review: fifteen updates of a page in an overflow word
 write                      stopped the shard (design review, row C4)
 write-back below two       latch entries 13 to 15 unused behind the hub (bench run
 free entries               test=conflict, design review, row K2)
+latch entry order, the     pipelined unpins and deletes of second-pair pages took
+same pass again behind an  effect out of acceptance order (bench run
+older operation on a page  test=page_order)
+new search from the home   racing inserts got FULL or a later pair while a passed
+pair after a taken kept    free word remained (bench run test=insert_race)
+word
+memory address registers   the overtake check compared unreset registers, which
+cleared with the pipeline  stayed unknown in the four-state gate run (check-xprop
+                           on top run Q and shard run 15)
+recalls only for a         a request that waited for the only free frame was not
+starving shard with an     answered (bench run test=recall_loop), and frames in
+empty stock, from          idle stocks held back misses (bench run
+unclaimed stocks, idle     test=miss_slots)
+ones first, also at 32
+frames handed out
+nine lane places, eight    runs of lookup-and-pin to one shard took 934 and 941
+lookups and inserts a      requests per 1,000 cycles (bench runs test=conflict and
+shard                      test=hot_page)
+hub BIST end when neither  a ring reset during the hub's test stopped the engine
+controller runs            (bench run test=ring_reset_bist)
+status words and copies    status reads during a core reset returned 0 instead of
+cleared by the ring reset  the last copy (bench run test=ring_copies)
+alone
 =========================  ==========================================================
 
-The changes after the freeze were made on the RTL of commit ``628a680``,
-which neither level has been built from yet.
+The rows from the overflow words to the write-back below two free entries
+are in the RTL of commit ``628a680``, from which shard run 15 and top run Q
+were built. The rows after them are in the RTL of commit ``60dca3b``, which
+neither level has been built from yet.
 
 A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is added to this table with it.
