@@ -200,8 +200,8 @@ yet" needs the rebuilt databases.
 |      | shard's mutants by the top's bench stood at  |          | completion or recall (plan 4.3, 10).         | 30, commit d65884e)          |
 |      | 25 of 30.                                    |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
-| K3   | A run of lookup-and-pin to one shard reached | medium   | No change. The limit and its figure are      | bench run test=conflict      |
-|      | 934 to 941 responses per 1,000 cycles, bound |          | stated (plan 10, interface 3.8).             |                              |
+| K3   | A run of lookup-and-pin to one shard reached | medium   | The limit stood until row P5 raised it.      | bench run test=conflict      |
+|      | 934 to 941 responses per 1,000 cycles, bound |          |                                              |                              |
 |      | by the hub's limit of seven outstanding      |          |                                              |                              |
 |      | lookups and inserts.                         |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
@@ -222,4 +222,52 @@ yet" needs the rebuilt databases.
 | K7   | The design specification gave hit latencies  | low      | One set, 9, 10 and 11 cycles (plan 8, 9,     | bench run test=latency       |
 |      | of 8, 10 and 12 cycles in one section and 9, |          | interface 3.7).                              |                              |
 |      | 10 and 11 in another.                        |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+
+3 Findings at the ports
+=======================
+
+Rows P1 to P7 of the following table are faults that legal input showed at
+the ports of ``pht_top`` on the RTL of commit ``bd03edf``. Each bench run
+named fails on that RTL and passes on the RTL of commit ``60dca3b``.
+
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| Row  | Finding                                      | Severity | Fix                                          | Test or run                  |
++======+==============================================+==========+==============================================+==============================+
+| P1   | A later request on a page took effect before | serious  | The latch entries keep their allocation      | bench run test=page_order    |
+|      | an earlier one when write-back cycles let it |          | order. An operation that would end while an  |                              |
+|      | read between the earlier one's passes and it |          | older one on its page is between passes      |                              |
+|      | matched the update stage's result by page.   |          | makes the same pass again (plan 4.3, 4.5).   |                              |
+|      | Pipelined unpins and a delete got PIN_ZERO   |          |                                              |                              |
+|      | or NOT_FOUND out of order.                   |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P2   | With one free frame, a recall went to the    | serious  | A recall serves only a starving shard with   | bench run test=recall_loop   |
+|      | starving shard that had just been granted    |          | no frame in its stock, from a shard that is  |                              |
+|      | it, and a waiting request was never          |          | not starving or claimed (plan 5.4).          |                              |
+|      | answered. A BIST start then never reached    |          |                                              |                              |
+|      | test hold.                                   |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P3   | A ring reset during the hub's BIST test      | serious  | The hub's test ends when neither controller  | bench run                    |
+|      | cleared the done bit of the controller that  |          | runs (plan 12).                              | test=ring_reset_bist         |
+|      | had finished, and the test never ended.      |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P4   | Frames in idle shards' stocks took up to 12  | medium   | A recall also serves a starving shard when   | bench run test=miss_slots    |
+|      | of the 32 counts of the miss-slot budget, so |          | the count is at 32, idle stocks first (plan  |                              |
+|      | 40 misses to one shard had 20 fetches        |          | 5.4).                                        |                              |
+|      | outstanding.                                 |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P5   | Lookup-and-pins of one page stalled one      | medium   | Nine lane places and eight outstanding       | bench run test=hot_page,     |
+|      | cycle in eight on the limit of seven         |          | lookups and inserts a shard (plan 5.1, 10).  | test=conflict                |
+|      | outstanding lookups and inserts against a    |          |                                              |                              |
+|      | round trip of eight cycles.                  |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P6   | Of two racing inserts that kept the same     | medium   | A new entry whose kept word is taken         | bench run test=insert_race   |
+|      | deleted word, the later fell back to the     |          | searches again from its home pair (plan      |                              |
+|      | last pair and got FULL or a later pair while |          | 4.2).                                        |                              |
+|      | a passed free word remained.                 |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P7   | A core reset cleared the ring nodes' status  | medium   | The status words and copies are cleared by   | bench run test=ring_copies   |
+|      | words and copies, so reads returned 0, and a |          | the ring reset alone (plan 11).              |                              |
+|      | copy could sample a word that the reset was  |          |                                              |                              |
+|      | clearing.                                    |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
