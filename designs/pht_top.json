@@ -58,19 +58,12 @@
       "+test=random +seed=2",
       "+test=collide",
       "+test=fill_race",
-      "+test=cold_start",
+      "+test=cold_start,fill_table",
       "+test=pin_limit",
-      "+test=fill_table",
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fault +bist_fault=u_shard2.u_table_b1w3",
-      "+test=page_order",
-      "+test=recall_loop",
-      "+test=ring_reset_bist",
-      "+test=miss_slots",
-      "+test=hot_page",
-      "+test=insert_race",
-      "+test=ring_copies"
+      "+test=page_order,insert_race,hot_page,miss_slots,recall_loop,ring_reset_bist,ring_copies"
     ]
   },
   "spec": "doc/plan.rst",

@@ -106,7 +106,9 @@ module pht_tb;
   string           placement_rule;
   int              seed;
   real             period_ns;
-  bit              configured = 1'b0;
+  bit              clocks_on = 1'b0;
+  bit              clk_stopped;
+  bit              ring_clk_stopped;
   longint unsigned rng_state;
   longint unsigned page_rng_state;
   longint          watchdog_cycles;
@@ -194,12 +196,21 @@ module pht_tb;
   // Clocks
   // ==========================================================================
 
+  // Each clock stops low when clocks_on falls and starts again with the
+  // phase it has at time 0, so that every test of a run sees the same edges
+  // as when it runs alone.
   initial begin
     clk = 1'b0;
-    wait (configured);
     forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
+      wait (clocks_on);
+      clk_stopped = 1'b0;
+      while (clocks_on) begin
+        #(period_ns / 2.0);
+        clk = 1'b1;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
+      clk_stopped = 1'b1;
     end
   end
 
@@ -207,11 +218,17 @@ module pht_tb;
   // sweeps through every position during a run.
   initial begin
     ring_clk = 1'b0;
-    wait (configured);
-    #(RING_PHASE_NS);
     forever begin
-      #(RING_HALF_PERIOD_NS);
-      ring_clk = ~ring_clk;
+      wait (clocks_on);
+      ring_clk_stopped = 1'b0;
+      #(RING_PHASE_NS);
+      while (clocks_on) begin
+        #(RING_HALF_PERIOD_NS);
+        ring_clk = 1'b1;
+        #(RING_HALF_PERIOD_NS);
+        ring_clk = 1'b0;
+      end
+      ring_clk_stopped = 1'b1;
     end
   end
 
@@ -4957,28 +4974,11 @@ module pht_tb;
   endtask
 
   // ==========================================================================
-  // Main
+  // Start of every test
   // ==========================================================================
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.0;
-    end
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("bist_fault=%s", bist_fault)) begin
-      bist_fault = "";
-    end
-    // +placement=last: new entries in the last pair searched, the rule of
-    // the RTL before the first-free placement
-    if (!$value$plusargs("placement=%s", placement_rule)) begin
-      placement_rule = "first";
-    end
+  function automatic void set_test(string name);
+    test_name = name;
     rng_state = 64'h5EED_0000_0000 + longint'(seed) * 64'h100 + longint'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) begin
       rng_state = rng_state * 31 + longint'(test_name.getc(i));
@@ -5000,8 +5000,11 @@ module pht_tb;
       "ring_copies":     watchdog_cycles = 60000;
       default:           watchdog_cycles = 60000;
     endcase
+  endfunction
 
-    // Every variable is set here, since gate-level runs start them random
+  // Bench state and inputs as at time 0, with both resets asserted. Every
+  // variable is set here, since gate-level runs start them random.
+  function automatic void reset_bench();
     model = new();
     model.trace = trace;
     model.last_pair_rule = placement_rule == "last";
@@ -5073,6 +5076,39 @@ module pht_tb;
     rsp_stall_left = 0;
     fetch_stall_left = 0;
 
+    // Lists and maps left by an earlier test
+    request_queue.delete();
+    fill_queue.delete();
+    held_fills.delete();
+    page_issued.delete();
+    fill_pages.delete();
+    fill_page_seen.delete();
+    tag_accept_cycle.delete();
+    tag_response_cycle.delete();
+    tag_response_status.delete();
+    tag_response_frame.delete();
+    tag_latency_limit.delete();
+    tag_latency_exact.delete();
+    tag_latency_pairs.delete();
+    tag_page.delete();
+    tag_status_exact.delete();
+    tag_role.delete();
+    ring_stream_words.delete();
+    ring_stream_sent.delete();
+    ring_stream_replies.delete();
+    burst_ops.delete();
+    burst_pages.delete();
+    conflict_ops.delete();
+    conflict_pages.delete();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      pool[shard].delete();
+      ballast[shard].delete();
+      conflict_bucket[shard].delete();
+      conflict_pair[shard][0].delete();
+      conflict_pair[shard][1].delete();
+    end
+    probe_clear();
+
     // Inputs, with both resets applied from the start
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -5108,12 +5144,14 @@ module pht_tb;
     ring_reset_count = 1;
     ring_command_pending = 1'b0;
     ring_in_flight = 1'b0;
+  endfunction
 
-    $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns, 2.0 * RING_HALF_PERIOD_NS);
-    configured = 1'b1;
+  task automatic stop_clocks();
+    clocks_on = 1'b0;
+    wait (clk_stopped && ring_clk_stopped);
+  endtask
 
-    begin_case("both resets from the start");
-    start_engine();
+  task automatic run_test();
     case (test_name)
       "workload":        test_workload();
       "latency":         test_latency();
@@ -5138,14 +5176,67 @@ module pht_tb;
       "ring_copies":     test_ring_copies();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
-    begin_case("every request answered at the end");
-    drain(4000);
-    check(request_queue.size() == 0, "requests left in the queue");
+  endtask
 
-    $display("%s: %0d requests, %0d responses, %0d fetches, %0d cycles", test_name, accept_count, response_count, fetch_count, cycle);
-    $display("%s: placement rule %s, %0d new-entry searches judged, %0d answered otherwise than the last-pair rule would, %0d entries placed undecided, %0d misses placed by free word alone, %0d searches past the model's limits, %0d groups of undecided entries cut to one choice",
-             test_name, placement_rule, model.placements, model.rule_differences, model.undecided_placements, model.loose_placements, model.unsure_searches, model.guesses);
-    $display("FIGURE cycles %0d", cycle);
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    string test_list;
+    string tests[$];
+    int    name_start;
+
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("bist_fault=%s", bist_fault)) begin
+      bist_fault = "";
+    end
+    // +placement=last: new entries in the last pair searched, the rule of
+    // the RTL before the first-free placement
+    if (!$value$plusargs("placement=%s", placement_rule)) begin
+      placement_rule = "first";
+    end
+
+    // +test=A,B,C runs A, B and C in turn
+    name_start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        tests.push_back(test_list.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
+    // Each test starts from both resets at their minimum lengths, as at time 0
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        stop_clocks();
+      end
+      set_test(tests[index]);
+      reset_bench();
+      $display("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, period_ns, 2.0 * RING_HALF_PERIOD_NS);
+      clocks_on = 1'b1;
+
+      begin_case("both resets from the start");
+      start_engine();
+      run_test();
+      begin_case("every request answered at the end");
+      drain(4000);
+      check(request_queue.size() == 0, "requests left in the queue");
+
+      $display("%s: %0d requests, %0d responses, %0d fetches, %0d cycles", test_name, accept_count, response_count, fetch_count, cycle);
+      $display("%s: placement rule %s, %0d new-entry searches judged, %0d answered otherwise than the last-pair rule would, %0d entries placed undecided, %0d misses placed by free word alone, %0d searches past the model's limits, %0d groups of undecided entries cut to one choice",
+               test_name, placement_rule, model.placements, model.rule_differences, model.undecided_placements, model.loose_placements, model.unsure_searches, model.guesses);
+      $display("FIGURE cycles %0d", cycle);
+    end
     $display("BENCH PASS");
     finished = 1'b1;
     $finish;
