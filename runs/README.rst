@@ -60,6 +60,12 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 15   routed, extracted   -9.1      -0.03     +6.9      0 DRC     \-          \-      \-      \-     shard_15_rebuild.rst
 15   swapped             +0.5      0         +6.9      0 DRC     \-          \-      \-      \-     shard_15_rebuild.rst
 15   slew stage (final)  +0.5      0         +6.9      0 DRC     \-          \-      \-      8.8    shard_15_rebuild.rst
+16   placement           -297.6    -15.71    +15.0     \-        \-          51.9    29,659  8.3    shard_16_rebuild.rst
+16   clock tree          +8.6      0         +14.1     \-        \-          53.3    31,686  8.6    shard_16_rebuild.rst
+16   global route        +5.9      0         +12.6     0         \-          54.1    32,508  11.1   shard_16_rebuild.rst
+16   routed, extracted   -8.9      -0.05     +9.6      0 DRC     \-          \-      \-      \-     shard_16_rebuild.rst
+16   swapped             +5.2      0         +9.6      0 DRC     \-          \-      \-      \-     shard_16_rebuild.rst
+16   slew stage (final)  +5.4      0         +9.6      0 DRC     \-          \-      32,511  \-     shard_16_rebuild.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -82,7 +88,10 @@ over 50 loads split), built in a separate checkout on six threads. It is no
 sign-off candidate, and it stopped at the threshold-voltage stage. Run 15
 is the rebuild on the RTL with overflow words and first-free placement,
 with the shard's budgets on the request bus and the lanes taken from top
-run P's arrivals, and is the database of the shard's sign-off.
+run P's arrivals, and is the database of the shard's sign-off on the RTL
+of commit ``628a680``. Run 16 is the rebuild on the RTL of commit
+``60dca3b`` (same-page order, the new search after a taken kept word),
+whose clock sink stage now leaves sinks under 58 ps alone.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than

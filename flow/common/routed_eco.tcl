@@ -7,11 +7,14 @@
 # ---------------------------------------------------------------------------
 
 # Sign-off judges clock slew at the typical corner against 60 ps, and data
-# slew against Liberty's 320 ps at every corner. The stages aim 10 and 20 ps
-# inside. With a margin of 10 um round each new buffer, seven clock sink
-# buffers on the trial shard run 14 database took 2,531 nets to route again,
-# which had not finished in 50 minutes on four threads.
-set clock_sink_slew    50
+# slew against Liberty's 320 ps at every corner. The clock sink stage aims
+# 2 ps inside and the slew stage 20 ps. A sink buffer adds about 50 ps of
+# clock latency, which costs hold on the scan links into the register and
+# setup on its paths out, so sinks that already pass are left alone. With a
+# margin of 10 um round each new buffer, seven clock sink buffers on the
+# trial shard run 14 database took 2,531 nets to route again, which had not
+# finished in 50 minutes on four threads.
+set clock_sink_slew    58
 set clock_sink_buffer  BUFx4_ASAP7_75t_L
 set load_slew_target   300
 set load_buffer        BUFx4_ASAP7_75t_L
