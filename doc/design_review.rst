@@ -228,8 +228,10 @@ yet" needs the rebuilt databases.
 =======================
 
 Rows P1 to P7 of the following table are faults that legal input showed at
-the ports of ``pht_top`` on the RTL of commit ``bd03edf``. Each bench run
-named fails on that RTL and passes on the RTL of commit ``60dca3b``.
+the ports of ``pht_top`` on the RTL of commit ``bd03edf``, and row P8 a fault
+of the first mend of P1, in the RTL of commit ``60dca3b``. Each bench run
+named fails on the RTL that showed the fault and passes on the RTL of this
+checkout.
 
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | Row  | Finding                                      | Severity | Fix                                          | Test or run                  |
@@ -237,8 +239,8 @@ named fails on that RTL and passes on the RTL of commit ``60dca3b``.
 | P1   | A later request on a page took effect before | serious  | The latch entries keep their allocation      | bench run test=page_order    |
 |      | an earlier one when write-back cycles let it |          | order. An operation that would end while an  |                              |
 |      | read between the earlier one's passes and it |          | older one on its page is between passes      |                              |
-|      | matched the update stage's result by page.   |          | makes the same pass again (plan 4.3, 4.5).   |                              |
-|      | Pipelined unpins and a delete got PIN_ZERO   |          |                                              |                              |
+|      | matched the update stage's result by page.   |          | searches again from its home pair (plan 4.3, |                              |
+|      | Pipelined unpins and a delete got PIN_ZERO   |          | 4.5).                                        |                              |
 |      | or NOT_FOUND out of order.                   |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | P2   | With one free frame, a recall went to the    | serious  | A recall serves only a starving shard with   | bench run test=recall_loop   |
@@ -270,4 +272,11 @@ named fails on that RTL and passes on the RTL of commit ``60dca3b``.
 |      | words and copies, so reads returned 0, and a |          | the ring reset alone (plan 11).              |                              |
 |      | copy could sample a word that the reset was  |          |                                              |                              |
 |      | clearing.                                    |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P8   | A request deferred behind another one in the | serious  | A deferred operation searches again from its | bench run test=page_chains   |
+|      | cycle in which an insert placed its page, in |          | home pair, so it reads every pair after the  |                              |
+|      | a pair that the request had already passed,  |          | insert (plan 4.3).                           |                              |
+|      | dropped its hit by page and made the same    |          |                                              |                              |
+|      | pass again, and got NOT_FOUND after the      |          |                                              |                              |
+|      | insert's OK.                                 |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+

@@ -224,13 +224,13 @@ earlier one. The shard keeps the order in which its latch entries were
 taken, and a replay counts as taken anew. An operation that would end in
 the read stage while an older operation on its page is in the update stage
 with its probe bit set, or in the latch stage with its next pass, ends
-nothing and makes the same pass again three cycles later, with its kept
-position unchanged. It then reads one or two cycles behind the older
-operation's next read, so it ends only after that operation has ended and
-sees its result by its page (section 4.5), even when the result is written
-to a pair that it has already read. A later operation that would only probe
-goes on to its next pair, so a run on one page in its second pair keeps its
-rate. A replayed operation starts again at its home pair, and drops any
+nothing and searches again from its home pair three cycles later, without a
+kept position, as after a taken kept word (section 4.2). A hit by page that
+it found in that read is dropped with it, because the word that gave it can
+lie in a pair already passed, and the operation that wrote it has left the
+update stage by the time the pass could be made again. The new search reads
+every pair after that. A later operation that would only probe goes on to
+its next pair, so a run on one page in its second pair keeps its rate. A replayed operation starts again at its home pair, and drops any
 position it had kept.
 
 4.4 Latch table
@@ -532,8 +532,9 @@ idle it reads the next pair speculatively in the cycle after the first read,
 so a hit without contention takes 10 cycles in the second pair and 11 in the
 third. Under contention a next pass waits for the registered probe bit and
 costs three cycles. An operation that meets an older one on its page
-between that one's passes, or whose kept word is taken, makes further passes
-of three cycles each (section 4.3). The bound of the Holbeach-PHT requirements, section 5,
+between that one's passes, or whose kept word is taken, searches again from
+its home pair, one to three passes of three cycles each (section 4.3). The
+bound of the Holbeach-PHT requirements, section 5,
 is 12 cycles without contention. The request bus (edge 2 to 3) and the lanes
 (edge 7 to 8) cross up to four shards in one cycle and are the longest wires
 of the design.
@@ -1228,6 +1229,10 @@ free entries               test=conflict, design review, row K2)
 latch entry order, the     pipelined unpins and deletes of second-pair pages took
 same pass again behind an  effect out of acceptance order (bench run
 older operation on a page  test=page_order)
+a new search from the      a request deferred behind another one in the cycle in
+home pair instead of the   which an insert placed its page, in a pair already
+same pass                  passed, lost its hit by page and got NOT_FOUND after
+                           the insert's OK (bench run test=page_chains)
 new search from the home   racing inserts got FULL or a later pair while a passed
 pair after a taken kept    free word remained (bench run test=insert_race)
 word
@@ -1252,8 +1257,10 @@ alone
 
 The rows from the overflow words to the write-back below two free entries
 are in the RTL of commit ``628a680``, from which shard run 15 and top run Q
-were built. The rows after them are in the RTL of commit ``60dca3b``, which
-neither level has been built from yet.
+were built. The rows from the latch entry order to the status words are in
+the RTL of commit ``60dca3b``, from which shard run 16 was built. The last
+row is in the RTL of this checkout, which neither level has been built from
+yet.
 
 A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is added to this table with it.

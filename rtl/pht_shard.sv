@@ -329,11 +329,7 @@ module pht_shard
   logic               result_keep;
   logic               result_dropped;
   logic               result_probe;
-  logic               result_defer;
   logic               result_restart;
-  logic               result_kept_keep;
-  logic               result_kept_dropped;
-  position_t          result_kept_position;
   logic               result_previous;
   logic               result_from_entry;
   table_word_t        result_word;
@@ -359,7 +355,6 @@ module pht_shard
     .read_replay        (read_replay),
     .result_valid       (result_valid),
     .result_probe       (result_probe),
-    .result_defer       (result_defer),
     .result_restart     (result_restart),
     .result_replay      (result_replay),
     .result_entry       (result_entry),
@@ -372,9 +367,6 @@ module pht_shard
     .result_keep        (result_keep),
     .result_dropped     (result_dropped),
     .result_position    (result_position),
-    .result_kept_keep     (result_kept_keep),
-    .result_kept_dropped  (result_kept_dropped),
-    .result_kept_position (result_kept_position),
     .wait_ready         (wait_ready),
     .wait_head          (wait_head),
     .wait_pop           (wait_pop),
@@ -498,11 +490,7 @@ module pht_shard
     .result_keep             (result_keep),
     .result_dropped          (result_dropped),
     .result_probe            (result_probe),
-    .result_defer            (result_defer),
     .result_restart          (result_restart),
-    .result_kept_keep        (result_kept_keep),
-    .result_kept_dropped     (result_kept_dropped),
-    .result_kept_position    (result_kept_position),
     .result_previous         (result_previous),
     .result_from_entry       (result_from_entry),
     .result_source_index     (result_source_index),

@@ -92,11 +92,7 @@ module pht_shard_read
   output logic               result_keep,
   output logic               result_dropped,
   output logic               result_probe,
-  output logic               result_defer,
   output logic               result_restart,
-  output logic               result_kept_keep,
-  output logic               result_kept_dropped,
-  output position_t          result_kept_position,
   output logic               result_empty,
   output logic               result_word_valid,
   output logic               result_word_pending,
@@ -354,9 +350,11 @@ module pht_shard_read
 
   // An older operation on the page that is still between its passes is in
   // the update stage with its probe bit set, or in the latch stage with its
-  // next pass. An operation that would end here makes its pass again
-  // instead, so that it takes effect after the older one and sees its
-  // result by the compares above.
+  // next pass. An operation that would end here searches again from its
+  // home pair instead, so that it takes effect after the older one. A hit
+  // by the compares above is dropped with it, because the word that gave it
+  // may lie in a pair already passed, so the new search reads every pair
+  // again.
   logic issue_page_equal;
   logic update_ahead;
   logic issue_ahead;
@@ -390,8 +388,8 @@ module pht_shard_read
   assign keep_dropped      = incoming_dropped || (incoming_keep && kept_written);
 
   // A new entry whose kept word was taken searches again from its home
-  // pair, because a later pair's free word is not the first one any more
-  // and the kept pair can still hold another.
+  // pair too, because a later pair's free word is not the first one any
+  // more and the kept pair can still hold another.
   logic allocating;
   logic restart;
 
@@ -421,7 +419,7 @@ module pht_shard_read
   assign last_pass      = read_pass == LAST_PASS;
   assign absent         = !any_match && (any_empty || last_pass);
   assign probe          = read_operation && !any_match && !any_empty && !last_pass;
-  assign restart        = allocating && keep_dropped && absent && !order_wait;
+  assign restart        = read_operation && !probe && (order_wait || (allocating && keep_dropped && absent));
 
   // Free word: bucket with more free words, bank 0 on a tie, lowest word
   always_comb begin
@@ -533,7 +531,7 @@ module pht_shard_read
   position_t free_position;
   position_t target_position;
 
-  assign target       = read_fill || (read_operation && !order_wait && !restart && (any_match || (absent && (keep_live || free_found || overflow_free))));
+  assign target       = read_fill || (read_operation && !restart && (any_match || (absent && (keep_live || free_found || overflow_free))));
   assign target_empty = keep_live ? 1'b0 : free_found ? |(free_choice & word_empty) : 1'b1;
   assign settled      = read_fill || overflow_found || far_match;
   assign pick_table   = !settled && table_match;
@@ -578,7 +576,7 @@ module pht_shard_read
   // A speculative pass counts only when the pass ahead of it probes
   logic result_load;
 
-  assign result_load = read_valid && (!read_speculative_flag || (result_valid && result_probe && !result_defer && !result_restart));
+  assign result_load = read_valid && (!read_speculative_flag || (result_valid && result_probe && !result_restart));
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -601,17 +599,13 @@ module pht_shard_read
       result_frame            <= read_frame;
       result_bucket0          <= read_bucket0;
       result_bucket1          <= read_bucket1;
-      result_found            <= read_operation && any_match && !order_wait;
+      result_found            <= read_operation && any_match && !restart;
       result_target           <= target;
       result_position         <= target_position;
       result_keep             <= keep_live || (!keep_dropped && free_found);
       result_dropped          <= keep_dropped;
-      result_probe            <= probe || order_wait || restart;
-      result_defer            <= order_wait && !probe;
+      result_probe            <= probe || restart;
       result_restart          <= restart;
-      result_kept_keep        <= keep_live;
-      result_kept_dropped     <= keep_dropped;
-      result_kept_position    <= incoming_position;
       result_empty            <= target_empty;
       result_word_valid       <= target_valid;
       result_word_pending     <= target_pending;

@@ -24,7 +24,6 @@ module pht_shard_schedule
   input  logic               read_replay,
   input  logic               result_valid,
   input  logic               result_probe,
-  input  logic               result_defer,
   input  logic               result_restart,
   input  logic               result_replay,
   input  logic [ENTRY_W-1:0] result_entry,
@@ -37,9 +36,6 @@ module pht_shard_schedule
   input  logic               result_keep,
   input  logic               result_dropped,
   input  position_t          result_position,
-  input  logic               result_kept_keep,
-  input  logic               result_kept_dropped,
-  input  position_t          result_kept_position,
 
   // Waiting operations
   input  logic               wait_ready,
@@ -147,7 +143,6 @@ module pht_shard_schedule
   logic [7:0]         writeback_read_address;
   logic [7:0]         next_write_over_read;
   logic               next_pass;
-  logic               repeat_pass;
   logic [7:0]         repeat_address0;
   logic [7:0]         repeat_address1;
   logic               replay_busy;
@@ -166,17 +161,13 @@ module pht_shard_schedule
   slot_t              slot;
 
   // A speculative next pass already follows the probing operation, unless
-  // the operation reads its pair again or starts again at its home pair
-  assign repeat_pass = result_defer || result_restart;
-  assign next_pass   = result_valid && result_probe && (!read_speculative || repeat_pass);
+  // the operation starts again at its home pair
+  assign next_pass = result_valid && result_probe && (!read_speculative || result_restart);
 
   always_comb begin
     if (result_restart) begin
       repeat_address0 = result_bucket0 - 8'(result_pass);
       repeat_address1 = result_bucket1 - 8'(result_pass);
-    end else if (result_defer) begin
-      repeat_address0 = result_bucket0;
-      repeat_address1 = result_bucket1;
     end else begin
       repeat_address0 = result_bucket0 + 8'd1;
       repeat_address1 = result_bucket1 + 8'd1;
@@ -309,10 +300,10 @@ module pht_shard_schedule
         next_op          = result_op;
         next_tag         = result_tag;
         next_page        = result_page;
-        next_pass_number = result_restart ? '0 : result_defer ? result_pass : result_pass + 1'b1;
-        next_position    = result_defer ? result_kept_position : result_position;
-        next_keep        = result_restart ? 1'b0 : result_defer ? result_kept_keep : result_keep;
-        next_dropped     = result_restart ? 1'b0 : result_defer ? result_kept_dropped : result_dropped;
+        next_pass_number = result_restart ? '0 : result_pass + 1'b1;
+        next_position    = result_position;
+        next_keep        = result_keep && !result_restart;
+        next_dropped     = result_dropped && !result_restart;
         next_address0    = repeat_address0;
         next_address1    = repeat_address1;
         load_address0    = 1'b1;
