@@ -4466,6 +4466,436 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Test: page chains
+  // ==========================================================================
+
+  localparam int CHAIN_SITES        = 2;
+  localparam int CHAIN_ROUNDS       = 30;
+  localparam int CHAIN_DEPTH_MAX    = 13;
+  localparam int CHAIN_ANSWER_LIMIT = 800;
+
+  typedef struct {
+    logic [1:0]  op;
+    logic [39:0] page;
+    int          offset;
+    bit          exact;
+    logic [2:0]  status;
+    string       role;
+  } chain_step_t;
+
+  chain_step_t chain_steps[$];
+  int          chain_offset;
+  int          chain_touched[$];
+  int          ballast_next[SHARD_COUNT];
+  int          ballast_pin[SHARD_COUNT][BALLAST_PAGES];
+
+  // Home pairs of the test, by site number
+  localparam int SITE_COUNT = SHARD_COUNT * CHAIN_SITES;
+
+  logic [39:0] site_pages[SITE_COUNT][$];
+  int          site_bucket0[SITE_COUNT];
+  int          site_bucket1[SITE_COUNT];
+
+  // The chain's page as its requests leave it in acceptance order
+  bit          chain_mapped;
+  bit          chain_missed;
+  int          chain_pin;
+  int          chain_behind;
+  int          chain_followers;
+
+  function automatic int chain_gap();
+    int draw;
+    draw = rand_below(100);
+    if (draw < 40) begin
+      return 0;
+    end
+    if (draw < 65) begin
+      return 1;
+    end
+    return (draw < 85) ? 2 : 3;
+  endfunction
+
+  function automatic string op_text(logic [1:0] op);
+    case (op)
+      OP_LOOKUP: return "lookup-and-pin";
+      OP_UNPIN:  return "unpin";
+      OP_INSERT: return "insert";
+      default:   return "delete";
+    endcase
+  endfunction
+
+  function automatic void chain_push(logic [1:0] op, logic [39:0] page, bit exact, logic [2:0] status, string role);
+    chain_step_t step;
+    step.op = op;
+    step.page = page;
+    step.offset = chain_offset;
+    step.exact = exact;
+    step.status = status;
+    step.role = role;
+    chain_steps.push_back(step);
+    chain_offset++;
+  endfunction
+
+  // Pin or unpin of a ballast page, which leaves a write-back pending. A
+  // page already touched in the burst is taken again at times, so that its
+  // update cancels the older write-back and frees a latch entry in the
+  // middle of the table.
+  function automatic void chain_ballast(int shard, bit again);
+    int index;
+    if (again && chain_touched.size() > 0) begin
+      index = chain_touched[rand_below(chain_touched.size())];
+    end else begin
+      index = ballast_next[shard];
+      ballast_next[shard] = (index + 1) % BALLAST_PAGES;
+      chain_touched.push_back(index);
+    end
+    if (ballast_pin[shard][index] > 0) begin
+      chain_push(OP_UNPIN, ballast[shard][index], 1'b0, ST_OK, "");
+      ballast_pin[shard][index]--;
+    end else begin
+      chain_push(OP_LOOKUP, ballast[shard][index], 1'b0, ST_OK, "");
+      ballast_pin[shard][index]++;
+    end
+  endfunction
+
+  // Host cycles between two requests of the chain. Most carry a request to
+  // the same shard: an unpin of a page never seen, which writes nothing and
+  // frees its latch entry at the update stage, or a ballast write.
+  function automatic void chain_spacing(int shard, int gap);
+    int draw;
+    for (int i = 0; i < gap; i++) begin
+      draw = rand_below(100);
+      if (draw < 30) begin
+        chain_push(OP_UNPIN, fresh_page(shard), 1'b1, ST_NOT_FOUND, "unpin of a page never seen");
+      end else if (draw < 60) begin
+        chain_ballast(shard, chance(400));
+      end else if (draw < 75) begin
+        chain_ballast((shard + 1 + rand_below(SHARD_COUNT - 1)) % SHARD_COUNT, 1'b0);
+      end else begin
+        chain_offset++;
+      end
+    end
+  endfunction
+
+  // Ballast writes back to back ahead of the chain, so that its requests
+  // take latch entries up to the last ones
+  function automatic void chain_start(int shard, int depth);
+    chain_steps.delete();
+    chain_touched.delete();
+    chain_offset = 0;
+    chain_behind = -1;
+    for (int i = 0; i < depth; i++) begin
+      chain_ballast(shard, 1'b0);
+    end
+  endfunction
+
+  task automatic chain_send();
+    logic [21:0] tag;
+    longint      start;
+    start = cycle + 4;
+    foreach (chain_steps[i]) begin
+      tag = send(chain_steps[i].op, chain_steps[i].page, start + chain_steps[i].offset);
+      if (chain_steps[i].exact) begin
+        tag_status_exact[tag] = chain_steps[i].status;
+        tag_role[tag] = chain_steps[i].role;
+      end
+    end
+    drain(CHAIN_ANSWER_LIMIT);
+  endtask
+
+  // Next request on the chain's page, with its status in acceptance order.
+  // The chain waits for the answer once chain_followers requests follow an
+  // insert or a miss of the page. Two followers let the second be deferred
+  // behind the first in the cycle in which the new entry is placed, in a
+  // pair that it has already read, which a lost hit by page shows.
+  task automatic chain_request(int shard, logic [1:0] op, logic [39:0] page, string what, bit spaced);
+    logic [2:0] status;
+    bit         allocation;
+    if (spaced) begin
+      chain_spacing(shard, chain_gap());
+    end
+    status = ST_OK;
+    allocation = 1'b0;
+    case (op)
+      OP_LOOKUP: begin
+        allocation = !chain_mapped;
+        chain_missed = chain_missed || allocation;
+        chain_mapped = 1'b1;
+        chain_pin++;
+      end
+      OP_UNPIN: begin
+        if (!chain_mapped) begin
+          status = ST_NOT_FOUND;
+        end else if (chain_pin == 0) begin
+          status = ST_PIN_ZERO;
+        end else begin
+          chain_pin--;
+        end
+      end
+      OP_INSERT: begin
+        if (chain_mapped) begin
+          status = ST_EXISTS;
+        end else begin
+          allocation = 1'b1;
+          chain_mapped = 1'b1;
+          chain_pin = 1;
+        end
+      end
+      default: begin
+        if (!chain_mapped) begin
+          status = ST_NOT_FOUND;
+        end else if (chain_pin > 0) begin
+          status = ST_PINNED;
+        end else begin
+          chain_mapped = 1'b0;
+        end
+      end
+    endcase
+    chain_push(op, page, 1'b1, status, $sformatf("%s, step %0d of a chain on page 0x%010h in shard %0d", what, chain_steps.size(), page, shard));
+
+    if (allocation) begin
+      chain_behind = 0;
+    end else if (chain_behind >= 0) begin
+      chain_behind++;
+    end
+    // Rest of the chain after the answer
+    if (chain_behind >= chain_followers) begin
+      chain_send();
+      chain_missed = 1'b0;
+      chain_start(shard, rand_below(CHAIN_DEPTH_MAX + 1));
+    end
+  endtask
+
+  // Only lookups go behind a miss until its fetch; no lookup of an absent
+  // page, which would be another miss
+  function automatic logic [1:0] chain_next_op();
+    int draw;
+    draw = rand_below(100);
+    if (chain_missed) begin
+      return OP_LOOKUP;
+    end
+    if (!chain_mapped) begin
+      return (draw < 60) ? OP_INSERT : (draw < 80) ? OP_UNPIN : OP_DELETE;
+    end
+    if (draw < 30 && chain_pin < 4) begin
+      return OP_LOOKUP;
+    end
+    return (draw < 70) ? OP_UNPIN : OP_DELETE;
+  endfunction
+
+  // Pairs below the last pair full, the last pair half full, and deleted
+  // words left in the home pair and, with three pairs, in pair 1
+  task automatic chain_site_setup(int site, int shard, int bucket0, int bucket1, int last_pair);
+    logic [39:0] page;
+    int          count;
+    site_bucket0[site] = bucket0;
+    site_bucket1[site] = bucket1;
+    site_pages[site].delete();
+    count = last_pair * PAIR_WORDS + PAIR_WORDS / 2;
+    for (int i = 0; i < count; i++) begin
+      page = fresh_page_with_home(shard, bucket0, bucket1);
+      insert_serial(page);
+      check(model.pair_of(page) == i / PAIR_WORDS,
+            $sformatf("page %0d of home pair %0d/%0d of shard %0d placed in pair %0d, expected %0d", i, bucket0, bucket1, shard, model.pair_of(page), i / PAIR_WORDS));
+      site_pages[site].push_back(page);
+    end
+    race_free(site_pages[site][1]);
+    race_free(site_pages[site][6]);
+    if (last_pair == 2) begin
+      race_free(site_pages[site][PAIR_WORDS + 3]);
+    end
+  endtask
+
+  // Mapped page of a site, one beyond the home pair when asked
+  function automatic bit chain_pick(int site, bit far, output logic [39:0] page);
+    logic [39:0] choices[$];
+    foreach (site_pages[site][i]) begin
+      page = site_pages[site][i];
+      if (model.is_valid(page) && !model.is_busy(page) && (!far || model.pair_of(page) > 0)) begin
+        choices.push_back(page);
+      end
+    end
+    page = '0;
+    if (choices.size() == 0) begin
+      return 1'b0;
+    end
+    page = choices[rand_below(choices.size())];
+    return 1'b1;
+  endfunction
+
+  // One chain at a site: a page of the site, or a new page behind a racing
+  // insert of another page of its home pair
+  task automatic chain_round(int site, int shard);
+    logic [39:0] page;
+    logic [39:0] racer;
+    logic [39:0] added[$];
+    logic [1:0]  op;
+    int          kind;
+    int          length;
+
+    chain_start(shard, rand_below(CHAIN_DEPTH_MAX + 1));
+    chain_missed = 1'b0;
+    kind = rand_below(100);
+    if (kind < 25 && !chain_pick(site, chance(700), page)) begin
+      kind = 100;
+    end
+
+    // Page of the site
+    if (kind < 25) begin
+      chain_mapped = 1'b1;
+      chain_pin = model.pin_of(page);
+      op = chain_next_op();
+      chain_request(shard, op, page, op_text(op), 1'b0);
+    end else begin
+      // Miss or insert of a new page
+      page = fresh_page_with_home(shard, site_bucket0[site], site_bucket1[site]);
+      added.push_back(page);
+      if (kind >= 40 || chance(700)) begin
+        racer = fresh_page_with_home(shard, site_bucket0[site], site_bucket1[site]);
+        added.push_back(racer);
+        chain_push(OP_INSERT, racer, 1'b1, ST_OK, $sformatf("racing insert of page 0x%010h in shard %0d", racer, shard));
+      end
+      chain_mapped = 1'b0;
+      chain_pin = 0;
+      op = (kind < 40) ? OP_LOOKUP : OP_INSERT;
+      chain_request(shard, op, page, $sformatf("%s of a new page", op_text(op)), added.size() > 1);
+    end
+
+    length = rand_range(2, 5);
+    for (int i = 0; i < length; i++) begin
+      if (kind >= 40 && i == 1 && chance(300)) begin
+        racer = fresh_page_with_home(shard, site_bucket0[site], site_bucket1[site]);
+        added.push_back(racer);
+        chain_spacing(shard, chain_gap());
+        chain_push(OP_INSERT, racer, 1'b1, ST_OK, $sformatf("second racing insert of page 0x%010h in shard %0d", racer, shard));
+      end
+      op = chain_next_op();
+      chain_request(shard, op, page, op_text(op), 1'b1);
+    end
+    chain_send();
+
+    // New pages leave again, so that the site keeps its deleted words
+    chain_remove(added);
+  endtask
+
+  task automatic chain_remove(logic [39:0] pages[$]);
+    foreach (pages[i]) begin
+      if (model.is_mapped(pages[i])) begin
+        repeat (model.pin_of(pages[i])) begin
+          void'(send(OP_UNPIN, pages[i], 0));
+        end
+        void'(send(OP_DELETE, pages[i], 0));
+      end
+    end
+    drain(CHAIN_ANSWER_LIMIT);
+  endtask
+
+  // Racing inserts of two new pages of a home pair back to back, and an
+  // unpin or a delete of the second page one or two cycles behind it. The
+  // first insert takes the deleted word that both keep, so the second one
+  // searches again from its home pair while the request behind it reaches
+  // its last pass. The requests take latch entries from depth up.
+  task automatic race_in_entries(int site, int shard, int depth, int apart);
+    logic [39:0] pages[$];
+    logic [1:0]  op;
+    idle(OPS_IN_FLIGHT);
+    pages.push_back(fresh_page_with_home(shard, site_bucket0[site], site_bucket1[site]));
+    pages.push_back(fresh_page_with_home(shard, site_bucket0[site], site_bucket1[site]));
+    chain_start(shard, depth);
+    chain_push(OP_INSERT, pages[1], 1'b1, ST_OK, $sformatf("racing insert of page 0x%010h in shard %0d, depth %0d", pages[1], shard, depth));
+    chain_mapped = 1'b0;
+    chain_missed = 1'b0;
+    chain_pin = 0;
+    chain_request(shard, OP_INSERT, pages[0], $sformatf("insert behind a racing insert, depth %0d", depth), 1'b0);
+    if (apart == 2) begin
+      chain_push(OP_UNPIN, fresh_page(shard), 1'b1, ST_NOT_FOUND, "unpin of a page never seen");
+    end
+    op = chance(500) ? OP_UNPIN : OP_DELETE;
+    chain_request(shard, op, pages[0], $sformatf("%s %s behind the insert, depth %0d", op_text(op), cycles_text(apart), depth), 1'b0);
+    chain_send();
+    chain_remove(pages);
+  endtask
+
+  // Two requests on a page beyond the home pair, the younger one in a lower
+  // latch entry than the older. Ballast writes hold the entries below
+  // depth, and an unpin of a page never seen takes entry depth and frees it
+  // at its update stage, just before the younger request is taken. The
+  // requests lie one or two cycles apart.
+  task automatic entry_order_pair(int site, int shard, int depth, int apart);
+    logic [39:0] page;
+    logic [1:0]  op;
+    if (!chain_pick(site, 1'b1, page)) begin
+      return;
+    end
+    idle(OPS_IN_FLIGHT);
+    chain_start(shard, depth);
+    chain_push(OP_UNPIN, fresh_page(shard), 1'b1, ST_NOT_FOUND, "unpin of a page never seen");
+    for (int i = 0; i < 3 - apart; i++) begin
+      chain_ballast(shard, 1'b0);
+    end
+    chain_mapped = 1'b1;
+    chain_missed = 1'b0;
+    chain_pin = model.pin_of(page);
+    op = chain_next_op();
+    chain_request(shard, op, page, $sformatf("older %s, depth %0d", op_text(op), depth), 1'b0);
+    if (apart == 2) begin
+      chain_ballast(shard, 1'b0);
+    end
+    op = chain_next_op();
+    chain_request(shard, op, page, $sformatf("younger %s, %s behind, depth %0d", op_text(op), cycles_text(apart), depth), 1'b0);
+    chain_send();
+  endtask
+
+  task automatic test_page_chains();
+    // Requests that follow a new entry before its answer
+    if (!$value$plusargs("chain_followers=%d", chain_followers)) begin
+      chain_followers = 2;
+    end
+    set_quiet_ports();
+
+    begin_case("ballast pages and home pairs with deleted words in every shard");
+    make_ballast();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int index = 0; index < BALLAST_PAGES; index++) begin
+        ballast_pin[shard][index] = 1;
+      end
+      ballast_next[shard] = 0;
+      for (int number = 0; number < CHAIN_SITES; number++) begin
+        chain_site_setup(shard * CHAIN_SITES + number, shard, 16 + 48 * number + 11 * shard, 170 + 40 * number + 7 * shard, 2 - number);
+      end
+    end
+
+    begin_case("racing inserts and a request one or two cycles behind, in every latch entry of every shard");
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int depth = 0; depth <= CHAIN_DEPTH_MAX; depth++) begin
+        for (int apart = 1; apart <= 2; apart++) begin
+          for (int number = 0; number < CHAIN_SITES; number++) begin
+            race_in_entries(shard * CHAIN_SITES + number, shard, depth, apart);
+          end
+        end
+      end
+    end
+
+    begin_case("two requests on one page, the younger in a lower latch entry, in every shard");
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      for (int depth = 0; depth <= CHAIN_DEPTH_MAX; depth++) begin
+        for (int apart = 1; apart <= 2; apart++) begin
+          entry_order_pair(shard * CHAIN_SITES + depth % CHAIN_SITES, shard, depth, apart);
+        end
+      end
+    end
+
+    begin_case($sformatf("chains of requests on one page in every shard, spacings of 0 to 3 cycles, %0d behind a new entry", chain_followers));
+    for (int round = 0; round < CHAIN_ROUNDS; round++) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        for (int number = 0; number < CHAIN_SITES; number++) begin
+          chain_round(shard * CHAIN_SITES + number, shard);
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Test: recall loop
   // ==========================================================================
 
@@ -4992,6 +5422,7 @@ module pht_tb;
       "mbist":           watchdog_cycles = 60000;
       "mbist_fault":     watchdog_cycles = 60000;
       "page_order":      watchdog_cycles = 30000;
+      "page_chains":     watchdog_cycles = 100000;
       "recall_loop":     watchdog_cycles = 200000;
       "ring_reset_bist": watchdog_cycles = 60000;
       "miss_slots":      watchdog_cycles = 30000;
@@ -5168,6 +5599,7 @@ module pht_tb;
       "mbist":           test_mbist();
       "mbist_fault":     test_mbist();
       "page_order":      test_page_order();
+      "page_chains":     test_page_chains();
       "recall_loop":     test_recall_loop();
       "ring_reset_bist": test_ring_reset_bist();
       "miss_slots":      test_miss_slots();
