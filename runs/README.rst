@@ -148,6 +148,10 @@ Q    placement           -276.9    -7.23     -9.0      \-        \-          66.
 Q    clock tree          +13.9     0         +12.4     \-        \-          66.9    37,150  12.1   pht_top_route.rst
 Q    global route        +11.2     0         +15.0     0         \-          66.9    37,611  12.0   pht_top_route.rst
 Q    slew stage (final)  +19.8     0         -2.9      0 DRC     \-          \-      37,614  \-     pht_top_route.rst
+R    placement           -202.1    -2.16     -12.8     \-        \-          66.7    33,598  12.8   pht_top_route.rst
+R    clock tree          +8.2      0         +12.6     \-        \-          67.1    38,130  11.7   pht_top_route.rst
+R    global route        +11.8     0         +15.0     0         \-          67.1    38,509  11.6   pht_top_route.rst
+R    slew stage (final)  -3.8      -0.004    -14.5     0 DRC     \-          \-      38,509  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test

@@ -341,3 +341,41 @@ As in run P, the final hold figure is that of a hub chain input
 (``scan_in[66]`` into ``u_waiters.u_list_a.memory_wdata[19]``) timed in
 the flow's own mode from a minimum input delay of -35 ps, below the
 sign-off budget of 0 ps.
+
+10 Run R
+========
+
+Run R (``make final-top THREADS=8``) is a trial of the top on the RTL of
+commit ``60dca3b`` (nine lane places, the new recall rule, the hub's BIST
+end) and the views of shard run 16, built from an empty build folder. It
+is no sign-off candidate, because the shard RTL changed again before the
+top was judged (design review, row P8). Its figures, in the flow's own
+mode, are given in the following table. Cells exclude the taps.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Final
+                                                    route
+==========================  ==========  ==========  ==========  ==========
+Setup WNS (ps)              -202.1      +8.2        +11.8       -3.8
+Setup TNS (ns)              -2.16       0           0           -0.004
+Hold WNS (ps)               -12.8       +12.6       +15.0       -14.5
+Overflow                    \-          \-          0           0 markers
+Standard cells              33,598      38,130      38,509      38,509
+SLVT share (%)              12.8        11.7        11.6        \-
+Utilization (%)             66.7        67.1        67.1        \-
+==========================  ==========  ==========  ==========  ==========
+
+Synthesis gave 34,300 cells, 1,081 more than run Q. The tree stage inserted 1,379 hold buffers and
+ordered the chains from 5,969 links between clock leaves to 1,720, and
+global routing added 308 hold buffers. Detailed routing took 44 minutes
+(5.2 hours of CPU, 27.2 GB at its peak) and ended with no violation. No
+clock sink read over 58 ps and no load over the slew stage's target, so
+neither stage inserted a buffer.
+
+The final setup figure is a path of the new recall and waiter logic, from
+``u_miss_table.state[0][31]`` through a split net of 50 loads to
+``u_waiters.u_list_a.pointer[4]``, with 85.6 ps less clock latency at the
+capture register than at the launch. The final hold figure is again a hub
+chain input (``scan_in[54]`` into ``u_waiters.u_list_b.memory_wdata[6]``)
+timed from the flow's minimum input delay of -35 ps, below the sign-off
+budget of 0 ps. No sign-off run and no own check was made on run R.
