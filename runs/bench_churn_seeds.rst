@@ -19,9 +19,14 @@ was traced came when a group of undecided entries was cut to its first row
 past the limit of 4,096 rows. The runs were made on commit
 ``8b7e421`` of branch tb-churn, whose reworked reference model keeps up to
 4,096 rows of undecided placements where this checkout's keeps 256, with
-the bench of ``make bench-own`` and the RTL unchanged. The branch is not
+the bench of ``make bench-own`` and the RTL unchanged. The branch was not
 merged, because the sign-off runs of shard run 15 and top run Q were made
-with the model of this checkout.
+with the model of the main line, and it is not part of this repository.
+The model of this checkout places entries by the rule of the design
+specification, section 4.2. On churn seed 1 it cut no group of undecided
+entries and every model check passed, and the run failed only on its
+throughput figure (999 of 1,000). Seeds 2 and 3 did not end within 40
+minutes.
 
 2 Check of the RTL
 ==================
