@@ -11,7 +11,7 @@ package pht_pkg;
   localparam int INPUT_QUEUE_DEPTH = 8;
   localparam int SIDE_QUEUE_DEPTH  = 4;
   localparam int STOCK_DEPTH       = 4;
-  localparam int LANE_QUEUE_DEPTH  = 9;
+  localparam int LANE_QUEUE_DEPTH  = OPS_IN_FLIGHT + 1;
   localparam int MISS_SLOTS        = 32;
   localparam int FRAME_COUNT       = 6144;
   localparam int SHARD_COUNT       = 4;
