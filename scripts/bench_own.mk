@@ -19,7 +19,8 @@ BENCH_OWN_PLUSARGS ?=
 # ---------------------------------------------------------------------------
 
 BENCH_OWN_TOP_RUNS   := conflict churn_seed_1 churn_seed_2 churn_seed_3 \
-                        fill_random_seed_317 fill_random_seed_759 fill_random_seed_178
+                        fill_random_seed_317 fill_random_seed_759 fill_random_seed_178 \
+                        churn_rate_seed_1 churn_rate_seed_2 churn_rate_seed_3 churn_rate_seed_4
 BENCH_OWN_SHARD_RUNS := shard_overflow
 
 bench_own_args.conflict             := +test=conflict
@@ -29,6 +30,10 @@ bench_own_args.churn_seed_3         := +test=churn +seed=3
 bench_own_args.fill_random_seed_317 := +test=fill_random +seed=317
 bench_own_args.fill_random_seed_759 := +test=fill_random +seed=759
 bench_own_args.fill_random_seed_178 := +test=fill_random +seed=178
+bench_own_args.churn_rate_seed_1    := +test=churn_rate +seed=1
+bench_own_args.churn_rate_seed_2    := +test=churn_rate +seed=2
+bench_own_args.churn_rate_seed_3    := +test=churn_rate +seed=3
+bench_own_args.churn_rate_seed_4    := +test=churn_rate +seed=4
 bench_own_args.shard_overflow       := +test=overflow
 
 BENCH_OWN_RUNS     := $(BENCH_OWN_TOP_RUNS) $(BENCH_OWN_SHARD_RUNS)

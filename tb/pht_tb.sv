@@ -253,7 +253,9 @@ module pht_tb;
   typedef enum int {
     PROFILE_WORKLOAD,
     PROFILE_RANDOM,
-    PROFILE_CHURN
+    PROFILE_CHURN,
+    PROFILE_BUILD,
+    PROFILE_RATE
   } profile_e;
 
   request_t    request_queue[$];
@@ -469,6 +471,13 @@ module pht_tb;
     logic [39:0] candidate;
     op = OP_LOOKUP;
     page = '0;
+
+    if (traffic_profile == PROFILE_BUILD) begin
+      return build_request(op, page);
+    end
+    if (traffic_profile == PROFILE_RATE) begin
+      return rate_request(op, page);
+    end
 
     if (traffic_profile == PROFILE_WORKLOAD) begin
       // Round robin over the shards; misses and inserts use new pages
@@ -808,6 +817,10 @@ module pht_tb;
         void'(request_queue.pop_front());
       end else if (traffic_profile == PROFILE_WORKLOAD || traffic_profile == PROFILE_CHURN) begin
         next_shard = (next_shard + 1) % SHARD_COUNT;
+      end else if (traffic_profile == PROFILE_BUILD) begin
+        build_taken(present_tag, present_op, present_page);
+      end else if (traffic_profile == PROFILE_RATE) begin
+        rate_taken(present_op, present_page);
       end
       present_valid = 1'b0;
     end
@@ -3784,6 +3797,391 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Test: churn rate
+  // ==========================================================================
+
+  localparam int RATE_FILL_ENTRIES = 1250;
+  localparam int RATE_EMPTY_LEFT   = 16;
+  localparam int RATE_WINDOW       = 10000;
+  localparam int RATE_FILL_MIN     = 20;
+  localparam int RATE_FILL_MAX     = 200;
+  localparam int RATE_BUILD_LIMIT  = 150000;
+  localparam int RATE_PAGE_TRIES   = 100000;
+
+  // Steps of one shard while the table is built
+  typedef enum int {
+    BUILD_FILL,
+    BUILD_UNPIN,
+    BUILD_DELETE,
+    BUILD_INSERT,
+    BUILD_DONE
+  } build_step_e;
+
+  build_step_e build_step[SHARD_COUNT];
+  bit          build_open[SHARD_COUNT];
+  logic [21:0] build_tag[SHARD_COUNT];
+  int          build_inserts[SHARD_COUNT];
+  int          build_rounds[SHARD_COUNT];
+  int          build_empty[SHARD_COUNT];
+  logic [39:0] build_victim[SHARD_COUNT];
+  bit          build_offered_empty;
+  logic [39:0] rate_pages[SHARD_COUNT][$];
+  logic [39:0] rate_pins[$];
+  int          rate_offered_pin;
+
+  // Word with no entry over it in the model
+  function automatic bit word_empty(int shard, int bank, int bucket, int word);
+    spot_t spot;
+    spot = '{shard, 0, bank, bucket, word};
+    return model.word_state[shard][bank][bucket][word] == WORD_EMPTY && !model.word_entries.exists(model.word_key(spot));
+  endfunction
+
+  function automatic bit bucket_has_empty(int shard, int bank, int bucket);
+    for (int word = 0; word < 4; word++) begin
+      if (word_empty(shard, bank, bucket, word)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit empty_in_reach(logic [39:0] page);
+    int shard;
+    shard = int'(hash_shard(page));
+    for (int pair = 0; pair < PROBE_PAIRS; pair++) begin
+      if (bucket_has_empty(shard, 0, (int'(hash_bucket0(page)) + pair) % 256)
+          || bucket_has_empty(shard, 1, (int'(hash_bucket1(page)) + pair) % 256)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // New page of a shard whose entry goes into a bucket that still has an
+  // empty word. Only exact placements are asked for here, so the model's
+  // first free word is the word that the insert will take.
+  function automatic logic [39:0] churn_page(int shard);
+    logic [39:0] page;
+    spot_t       spot;
+    int          index;
+    for (int attempt = 0; attempt < RATE_PAGE_TRIES; attempt++) begin
+      page = shard_page(shard);
+      if (page_issued.exists(page) || model.is_mapped(page) || model.is_busy(page) || !empty_in_reach(page)) begin
+        continue;
+      end
+      index = model.first_free_word(page);
+      if (index < 0 || index >= OVERFLOW_BASE) begin
+        continue;
+      end
+      spot = model.region[index];
+      if (bucket_has_empty(shard, spot.bank, spot.bucket)) begin
+        build_offered_empty = word_empty(shard, spot.bank, spot.bucket, spot.word);
+        page_issued[page] = 1'b1;
+        return page;
+      end
+    end
+    fail($sformatf("no page of shard %0d found in %0d tries whose entry lands in a bucket with an empty word", shard, RATE_PAGE_TRIES));
+    return page;
+  endfunction
+
+  // Next request of the first shard in turn that has none in flight
+  function automatic bit build_request(output logic [1:0] op, output logic [39:0] page);
+    int shard;
+    op = OP_INSERT;
+    page = '0;
+    for (int turn = 0; turn < SHARD_COUNT; turn++) begin
+      shard = (next_shard + turn) % SHARD_COUNT;
+      if (build_open[shard] && !tag_response_cycle.exists(build_tag[shard])) begin
+        continue;
+      end
+      if (build_step[shard] == BUILD_FILL && build_inserts[shard] == RATE_FILL_ENTRIES) begin
+        build_empty[shard] = model.empty_words(shard);
+        build_step[shard] = BUILD_UNPIN;
+      end
+      if (build_step[shard] == BUILD_UNPIN && build_empty[shard] <= RATE_EMPTY_LEFT) begin
+        build_step[shard] = BUILD_DONE;
+      end
+      case (build_step[shard])
+        BUILD_FILL: begin
+          page = fresh_page(shard);
+          return 1'b1;
+        end
+        BUILD_UNPIN: begin
+          op = OP_UNPIN;
+          if (pick_live(shard, 1'b0, page)) begin
+            return 1'b1;
+          end
+        end
+        BUILD_DELETE: begin
+          op = OP_DELETE;
+          page = build_victim[shard];
+          return 1'b1;
+        end
+        BUILD_INSERT: begin
+          page = churn_page(shard);
+          return 1'b1;
+        end
+        default: ;
+      endcase
+    end
+    return 1'b0;
+  endfunction
+
+  // Request of the build taken at host_req
+  function automatic void build_taken(logic [21:0] tag, logic [1:0] op, logic [39:0] page);
+    int shard;
+    shard = int'(hash_shard(page));
+    build_open[shard] = 1'b1;
+    build_tag[shard] = tag;
+    tag_status_exact[tag] = ST_OK;
+    tag_role[tag] = $sformatf("%s of page 0x%010h in shard %0d while the table is built", op_text(op), page, shard);
+    next_shard = (shard + 1) % SHARD_COUNT;
+    case (build_step[shard])
+      BUILD_FILL: begin
+        build_inserts[shard]++;
+      end
+      BUILD_UNPIN: begin
+        build_victim[shard] = page;
+        build_step[shard] = BUILD_DELETE;
+      end
+      BUILD_DELETE: begin
+        build_step[shard] = BUILD_INSERT;
+      end
+      BUILD_INSERT: begin
+        build_rounds[shard]++;
+        if (build_offered_empty) begin
+          build_empty[shard]--;
+        end
+        build_step[shard] = BUILD_UNPIN;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit build_finished();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      if (build_step[shard] != BUILD_DONE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Random entry of the built table, dropped from the list once deleted
+  function automatic bit rate_entry(int shard, output logic [39:0] page);
+    int index;
+    int last;
+    page = '0;
+    while (rate_pages[shard].size() > 0) begin
+      index = rand_below(rate_pages[shard].size());
+      page = rate_pages[shard][index];
+      if (model.is_mapped(page)) begin
+        return !model.is_busy(page) && model.pin_of(page) < int'(PIN_MAX);
+      end
+      last = rate_pages[shard].size() - 1;
+      rate_pages[shard][index] = rate_pages[shard][last];
+      void'(rate_pages[shard].pop_back());
+    end
+    return 1'b0;
+  endfunction
+
+  // Pin held by the bench, one list item for each lookup-and-pin or insert
+  // taken. An item whose pin the engine did not grant (FULL, or an entry
+  // deleted since) is dropped when it is drawn.
+  function automatic bit rate_pin(output logic [39:0] page);
+    int index;
+    int last;
+    page = '0;
+    for (int attempt = 0; attempt < 8 && rate_pins.size() > 0; attempt++) begin
+      index = rand_below(rate_pins.size());
+      page = rate_pins[index];
+      if (model.is_busy(page)) begin
+        continue;
+      end
+      if (model.pin_of(page) > 0) begin
+        rate_offered_pin = index;
+        return 1'b1;
+      end
+      last = rate_pins.size() - 1;
+      rate_pins[index] = rate_pins[last];
+      void'(rate_pins.pop_back());
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void rate_taken(logic [1:0] op, logic [39:0] page);
+    int last;
+    if (op == OP_LOOKUP || op == OP_INSERT) begin
+      rate_pins.push_back(page);
+    end else if (op == OP_UNPIN && rate_offered_pin >= 0) begin
+      last = rate_pins.size() - 1;
+      rate_pins[rate_offered_pin] = rate_pins[last];
+      void'(rate_pins.pop_back());
+    end
+  endfunction
+
+  // Workload mix over uniformly random shards. Lookups go to entries of the
+  // built table, unpins to pins that the bench holds and deletes to entries
+  // at pin 0, so every one of them is answered OK. Until the first pins are
+  // taken an unpin becomes a lookup.
+  function automatic bit rate_request(output logic [1:0] op, output logic [39:0] page);
+    int shard;
+    int draw;
+    shard = rand_below(SHARD_COUNT);
+    rate_offered_pin = -1;
+    draw = rand_below(weight_lookup + weight_unpin + weight_miss + weight_insert + weight_delete);
+    if (draw < weight_lookup + weight_unpin) begin
+      op = OP_UNPIN;
+      if (draw >= weight_lookup && rate_pin(page)) begin
+        return 1'b1;
+      end
+      op = OP_LOOKUP;
+      if (rate_entry(shard, page)) begin
+        return 1'b1;
+      end
+    end else if (draw < weight_lookup + weight_unpin + weight_miss) begin
+      op = OP_LOOKUP;
+      page = fresh_page(shard);
+      return 1'b1;
+    end else if (draw >= weight_lookup + weight_unpin + weight_miss + weight_insert) begin
+      op = OP_DELETE;
+      if (pick_live(shard, 1'b1, page)) begin
+        return 1'b1;
+      end
+    end
+    op = OP_INSERT;
+    page = fresh_page(shard);
+    return 1'b1;
+  endfunction
+
+  task automatic test_churn_rate();
+    longint start_cycle;
+    longint build_cycles;
+    longint start_responses;
+    longint offered;
+    longint taken;
+    longint ready_low;
+    longint streaks;
+    longint longest;
+    longint streak;
+    longint window_responses;
+    logic [21:0] tag;
+    int     most;
+    string  rounds_text;
+
+    set_quiet_ports();
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      build_step[shard] = BUILD_FILL;
+      build_open[shard] = 1'b0;
+      build_tag[shard] = '0;
+      build_inserts[shard] = 0;
+      build_rounds[shard] = 0;
+      build_empty[shard] = 0;
+      build_victim[shard] = '0;
+      rate_pages[shard].delete();
+    end
+    build_offered_empty = 1'b0;
+
+    // Fill, then unpin, delete and insert until the empty words are used up
+    begin_case("fill and churn with one request in flight per shard");
+    traffic_profile = PROFILE_BUILD;
+    offer_permille = 1000;
+    start_cycle = cycle;
+    traffic_on = 1'b1;
+    while (!build_finished()) begin
+      idle(1);
+      if (cycle - start_cycle > RATE_BUILD_LIMIT) begin
+        fail($sformatf("table not built after %0d cycles, empty words by shard %s", RATE_BUILD_LIMIT, empty_word_text()));
+      end
+    end
+    build_cycles = cycle - start_cycle;
+    drain(1000);
+    rounds_text = $sformatf("%0d", build_rounds[0]);
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      if (shard > 0) begin
+        rounds_text = {rounds_text, $sformatf(" / %0d", build_rounds[shard])};
+      end
+      check(model.empty_words(shard) == build_empty[shard],
+            $sformatf("shard %0d has %0d empty words in the model, %0d counted by the bench", shard, model.empty_words(shard), build_empty[shard]));
+    end
+    check(model.undecided_placements == 0, $sformatf("%0d entries placed undecided with one request in flight per shard", model.undecided_placements));
+    $display("churn rate: table built in %0d cycles, %0d entries, %s rounds of unpin, delete and insert by shard, empty words by shard %s, entries by pair %s",
+             build_cycles, model.live_count, rounds_text, empty_word_text(), pair_text());
+
+    // Every pin count back to 0
+    begin_case("unpin of every entry");
+    most = 0;
+    for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+      rate_pages[shard] = model.live_pages[shard];
+      if (rate_pages[shard].size() > most) begin
+        most = rate_pages[shard].size();
+      end
+    end
+    for (int i = 0; i < most; i++) begin
+      for (int shard = 0; shard < SHARD_COUNT; shard++) begin
+        if (i < rate_pages[shard].size()) begin
+          tag = send(OP_UNPIN, rate_pages[shard][i], 0);
+          tag_status_exact[tag] = ST_OK;
+          tag_role[tag] = $sformatf("unpin of page 0x%010h of the built table", rate_pages[shard][i]);
+        end
+      end
+    end
+    drain(most * SHARD_COUNT + 1000);
+
+    // One request offered in every cycle, counted after the warm-up
+    begin_case("random traffic at one request per cycle on the churned table");
+    set_workload_traffic();
+    traffic_profile = PROFILE_RATE;
+    rate_pins.delete();
+    rate_offered_pin = -1;
+    fill_delay_min = RATE_FILL_MIN;
+    fill_delay_max = RATE_FILL_MAX;
+    traffic_on = 1'b1;
+    idle(WORKLOAD_WARM_UP);
+    probe_clear();
+    start_responses = response_count;
+    offered = 0;
+    taken = 0;
+    ready_low = 0;
+    streaks = 0;
+    longest = 0;
+    streak = 0;
+    for (int i = 0; i < RATE_WINDOW; i++) begin
+      offered += longint'(host_req_valid);
+      taken += longint'(host_req_valid && host_req_ready);
+      if (host_req_ready) begin
+        streak = 0;
+      end else begin
+        ready_low++;
+        streak++;
+        if (streak == 1) begin
+          streaks++;
+        end
+        if (streak > longest) begin
+          longest = streak;
+        end
+      end
+      idle(1);
+    end
+    window_responses = response_count - start_responses;
+    for (int shard = 0; shard < (PROBES_BUILT ? SHARD_COUNT : 1); shard++) begin
+      probe_report("churn rate window", shard);
+    end
+    traffic_on = 1'b0;
+    drain(5000);
+
+    $display("churn rate: %0d requests taken and %0d responses in %0d cycles, a request offered in %0d of them, host_req_ready low in %0d cycles in %0d streaks of up to %s, entries by pair %s",
+             taken, window_responses, RATE_WINDOW, offered, ready_low, streaks, cycles_text(longest), pair_text());
+    $display("FIGURE churn_rate_requests %0d", taken);
+    $display("FIGURE churn_rate_ready_low %0d", ready_low);
+    $display("FIGURE churn_rate_stall_streaks %0d", streaks);
+    $display("FIGURE churn_rate_longest_stall %0d", longest);
+    check(offered == RATE_WINDOW, $sformatf("a request offered in only %0d of %0d cycles", offered, RATE_WINDOW));
+    check(taken == RATE_WINDOW, $sformatf("%0d requests taken in %0d cycles with one offered in every cycle (interface specification, section 3.8), host_req_ready low in %0d cycles in %0d streaks of up to %s",
+                                          taken, RATE_WINDOW, ready_low, streaks, cycles_text(longest)));
+  endtask
+
+  // ==========================================================================
   // Test: conflict
   // ==========================================================================
 
@@ -5419,6 +5817,7 @@ module pht_tb;
       "fill_race":       watchdog_cycles = 150000;
       "pin_limit":       watchdog_cycles = 100000;
       "churn":           watchdog_cycles = 800000;
+      "churn_rate":      watchdog_cycles = 200000;
       "mbist":           watchdog_cycles = 60000;
       "mbist_fault":     watchdog_cycles = 60000;
       "page_order":      watchdog_cycles = 30000;
@@ -5537,6 +5936,7 @@ module pht_tb;
       conflict_bucket[shard].delete();
       conflict_pair[shard][0].delete();
       conflict_pair[shard][1].delete();
+      rate_pages[shard].delete();
     end
     probe_clear();
 
@@ -5594,6 +5994,7 @@ module pht_tb;
       "fill_table":      test_fill_table();
       "conflict":        test_conflict();
       "churn":           test_churn();
+      "churn_rate":      test_churn_rate();
       "fill_random":     test_fill_random();
       "resets":          test_resets();
       "mbist":           test_mbist();
