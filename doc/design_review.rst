@@ -228,8 +228,9 @@ yet" needs the rebuilt databases.
 =======================
 
 Rows P1 to P7 of the following table are faults that legal input showed at
-the ports of ``pht_top`` on the RTL of commit ``bd03edf``, and row P8 a fault
-of the first mend of P1, in the RTL of commit ``60dca3b``. Each bench run
+the ports of ``pht_top`` on the RTL of commit ``bd03edf``, row P8 a fault
+of the first mend of P1, in the RTL of commit ``60dca3b``, and row P9 a
+shortfall shown on the RTL of commit ``f8bfefb``. Each bench run
 named fails on the RTL that showed the fault and passes on the RTL of this
 checkout.
 
@@ -258,8 +259,8 @@ checkout.
 |      | 40 misses to one shard had 20 fetches        |          | 5.4).                                        |                              |
 |      | outstanding.                                 |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
-| P5   | Lookup-and-pins of one page stalled one      | medium   | Nine lane places and eight outstanding       | bench run test=hot_page,     |
-|      | cycle in eight on the limit of seven         |          | lookups and inserts a shard (plan 5.1, 10).  | test=conflict                |
+| P5   | Lookup-and-pins of one page stalled one      | medium   | Outstanding lookups and inserts are one      | bench run test=hot_page,     |
+|      | cycle in eight on the limit of seven         |          | below lane places, 16 since P9 (plan 5.1).   | test=conflict                |
 |      | outstanding lookups and inserts against a    |          |                                              |                              |
 |      | round trip of eight cycles.                  |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
@@ -279,4 +280,10 @@ checkout.
 |      | dropped its hit by page and made the same    |          |                                              |                              |
 |      | pass again, and got NOT_FOUND after the      |          |                                              |                              |
 |      | insert's OK.                                 |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P9   | Random traffic on a churned table took fewer | medium   | A lane queue of ``OPS_IN_FLIGHT`` + 1        | bench run test=churn_rate    |
+|      | than one request per cycle. Operations that  |          | places, so a shard holds as many host        |                              |
+|      | ended out of step held the nine lane places  |          | operations as it has latch entries, and      |                              |
+|      | of a shard, and the hub held off the host    |          | sixteen lookups and inserts (plan 5.1, 10).  |                              |
+|      | while the shard's input queue had room.      |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+

@@ -34,7 +34,7 @@ Parameter                Value    Meaning
 ``INPUT_QUEUE_DEPTH``    8        host operations queued in a shard
 ``SIDE_QUEUE_DEPTH``     4        fill completions and recalls queued in a shard
 ``STOCK_DEPTH``          4        free frames held by a shard
-``LANE_QUEUE_DEPTH``     9        messages queued at the hub for each lane
+``LANE_QUEUE_DEPTH``     17       messages queued at the hub for each lane
 ``MISS_SLOTS``           32       outstanding misses
 ``FRAME_COUNT``          6144     frames
 ``SHARD_SCAN_CHAINS``    12       scan chains of a shard
@@ -330,18 +330,19 @@ the issue register, which drives the request bus (edge 2). The hashes are
 fixed XOR folds of the page ID. The issue register takes a hashed request when
 the target shard has an input-queue credit and a lane-queue reservation, and,
 for a lookup-and-pin, one free waiter word can be reserved in each waiter
-memory. At most eight lookups and inserts are outstanding in one shard
-(``LANE_QUEUE_DEPTH`` - 1), so that its lane queue always keeps a place for
-the FILL_ACK or RECALL_ACK of a side message. Without that spare place,
-operations that wait for a frame can hold every place of the lane, no fill
-completion can issue, no miss slot is freed and the engine stops (bench run
-test=cold_start, seed 2). A side message that waits for a lane place also
-holds off host operations to that shard. The count is checked when the issue
-decision is registered (edge 1 of section 9), and a lookup-and-pin leaves the
-lane queue at edge 9, so its round trip is eight cycles and eight outstanding
-allow one request per cycle to one shard. The issue decision counts the lane
-pop of the same cycle, which puts ``host_rsp_ready`` on a short path into the
-``host_req_ready`` register.
+memory. Every host operation keeps a place of its shard's lane queue from
+its issue until its message leaves that queue, and the queue has
+``OPS_IN_FLIGHT`` + 1 places, so a shard can hold as many host operations
+as it has latch entries. At most sixteen lookups and inserts are
+outstanding in one shard (``LANE_QUEUE_DEPTH`` - 1), so that its lane queue
+always keeps a place for the FILL_ACK or RECALL_ACK of a side message.
+Without that spare place, operations that wait for a frame can hold every
+place of the lane, no fill completion can issue, no miss slot is freed and
+the engine stops (bench run test=cold_start, seed 2). A side message that
+waits for a lane place also holds off host operations to that shard. A
+lookup-and-pin leaves the lane queue eight cycles after its issue decision
+(edges 1 and 9 of section 9), well inside that limit. The issue decision counts the lane pop of the same cycle, which puts
+``host_rsp_ready`` on a short path into the ``host_req_ready`` register.
 
 5.2 Merge
 ---------
@@ -561,17 +562,27 @@ more than two entries stay free. The latch stage then takes no write-back
 cycle until the run ends. Operations that write different words need one
 write cycle each, so a shard completes one in two cycles. With requests
 spread over the four shards, each shard receives a quarter of the traffic
-and uses half of its capacity. The input queues (8) and lane queues (9)
+and uses half of its capacity. The input queues (8) and lane queues (17)
 absorb the imbalance of the hash. The workload run of the testbench measures
 the engine's figure (``bench_ops_per_kcycle``, at least 1,000).
+
+On a churned table every miss and insert searches all three pairs, while
+lookups, unpins and deletes end in the pair of their entry. Operations then
+finish out of step and wait in the lane queue for the merge, so a burst of
+requests to one shard holds more lane places than on a fresh table. Each
+shard can hold sixteen host operations, as many as it has latch entries,
+and the bench run test=churn_rate measures this case. It churns the table
+until at most 16 bucket words of each shard are empty and then offers random
+traffic with one request in every cycle. The run passes only when all 10,000
+requests of its window are taken in 10,000 cycles.
 
 Under bucket conflicts, the limit that binds depends on how many words the
 traffic updates. The bench run ``test=conflict`` sends lookup-and-pin and
 unpin at one request per cycle to pages of one shard, in turn or in runs,
 checks every response against the reference model, and counts the hub's
-issue holds, the latch entries in use and the write-back cycles. Its results
-on the RTL of commit ``60dca3b``, with the bench of commit ``a0a5759``, are
-given in the following table.
+issue holds, the latch entries in use and the write-back cycles when the
+bench is built with ``PHT_BENCH_PROBES`` defined. Its results on the RTL of
+commit ``cecaa37`` are given in the following table.
 
 ==========================================  ==========  =========================================
 Traffic                                     Per 1,000   Limit that binds
@@ -585,19 +596,16 @@ one bucket, one pair or two pairs, each     1,000       none
 spread over the four shards
 ==========================================  ==========  =========================================
 
-The latch table does not bind in any of these cases. Behind the hub at most
-nine operations, host operations and side messages together, are in flight
-in a shard, because each holds a place of the shard's lane queue from its
-issue until its message leaves that queue (section 5.1). The sixteen entries
-therefore serve the operations in flight, the fill completions and recalls,
-and otherwise hold write-backs. Below two free entries a pending write-back
-goes ahead of the side queue, so entry 15 is taken only by a fill completion
-or a recall while entries 0 to 14 are busy and none of them holds a
-write-back. That needs fifteen operations in flight, more than the nine lane
-places allow, so the top's ports never reach entry 15. Write-backs can hold
-entries 13 and 14, since a host operation still finds two free entries while
-entries 0 to 13 are busy, but the entries in use in the run over sixteen
-words have not been counted with nine lane places.
+Behind the hub at most seventeen operations, host operations and side
+messages together, are in flight in a shard, because each holds a place of
+the shard's lane queue from its issue until its message leaves that queue
+(section 5.1). A host operation is latched only while two entries are free,
+and a fill completion or a recall while one is. Below two free entries a
+pending write-back goes ahead of the side queue. Host operations therefore
+hold at most fifteen entries, and the last one is left to a side message.
+In the run over two pairs the latch table held at most 15 entries, 13 of
+them with a pending write-back, and every hold of the hub was for an
+input-queue credit while the input queue waited for a free entry.
 
 11 Resets
 =========
@@ -1253,14 +1261,18 @@ controller runs            (bench run test=ring_reset_bist)
 status words and copies    status reads during a core reset returned 0 instead of
 cleared by the ring reset  the last copy (bench run test=ring_copies)
 alone
+``OPS_IN_FLIGHT`` + 1      random traffic on a churned table took 9,989 to 9,999
+lane places, sixteen       requests in 10,000 cycles with nine lane places (bench
+lookups and inserts a      run test=churn_rate, seeds 1 to 4)
+shard
 =========================  ==========================================================
 
 The rows from the overflow words to the write-back below two free entries
 are in the RTL of commit ``628a680``, from which shard run 15 and top run Q
 were built. The rows from the latch entry order to the status words are in
-the RTL of commit ``60dca3b``, from which shard run 16 was built. The last
-row is in the RTL of this checkout, which neither level has been built from
-yet.
+the RTL of commit ``60dca3b``, from which shard run 16 was built, except the
+new search from the home pair instead of the same pass, which commit
+``995cc68`` made. The RTL of commit ``cecaa37`` holds every row.
 
 A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is added to this table with it.
