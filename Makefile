@@ -191,7 +191,17 @@ $(SHARD_DIR)/8_slew.odb: $(SHARD_DIR)/slew.hash
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/slew_eco.tcl 2>&1 | tee $(SHARD_DIR)/8_slew.log
 	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/slew_eco_apply.tcl 2>&1 | tee -a $(SHARD_DIR)/8_slew.log
 
-$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_slew.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl flow/common/eco.tcl \
+# Repeater chains of feedthroughs that miss setup, rebuilt and routed again
+$(SHARD_DIR)/feed.hash: $(SHARD_DIR)/8_slew.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/feed_eco.tcl \
+                        flow/pht_shard/feed_eco_apply.tcl flow/common/eco.tcl flow/common/routed_eco.tcl flow/pht_shard/settings_route.tcl \
+                        flow/pht_shard/settings_final.tcl $(COMMON_TCL) FORCE
+	$(call input_hash)
+
+$(SHARD_DIR)/8_feed.odb: $(SHARD_DIR)/feed.hash
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/feed_eco.tcl 2>&1 | tee $(SHARD_DIR)/8_feed.log
+	$(SHARD_ENV) $(OPENROAD) flow/pht_shard/feed_eco_apply.tcl 2>&1 | tee -a $(SHARD_DIR)/8_feed.log
+
+$(SHARD_DIR)/final.hash: $(SHARD_DIR)/8_feed.odb $(SHARD_SDC) $(SHARD_SCAN_SDC) flow/pht_shard/final.tcl flow/common/eco.tcl \
                          flow/pht_shard/settings_route.tcl flow/pht_shard/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                          $(COMMON_TCL) FORCE
 	$(call input_hash)
@@ -223,7 +233,7 @@ $(SHARD_DIR)/floorplan_check_fault.txt: $(SHARD_DIR)/5_place.odb scripts/check_f
 	grep -c "^FAIL" $@.log
 	mv $@.log $@
 
-.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard eco-shard clock-eco-shard vias-shard slew-shard final-shard check-shard early-shard
+.PHONY: synth-shard floorplan-shard pdn-shard scan-shard place-shard cts-shard groute-shard droute-shard eco-shard clock-eco-shard vias-shard slew-shard feed-shard final-shard check-shard early-shard
 synth-shard: $(SHARD_DIR)/synth.v
 floorplan-shard: $(SHARD_DIR)/2_floorplan.odb
 pdn-shard: $(SHARD_DIR)/3_pdn.odb
@@ -236,6 +246,7 @@ eco-shard: $(SHARD_DIR)/8_eco.odb
 clock-eco-shard: $(SHARD_DIR)/8_clock.odb
 vias-shard: $(SHARD_DIR)/8_vias.odb
 slew-shard: $(SHARD_DIR)/8_slew.odb
+feed-shard: $(SHARD_DIR)/8_feed.odb
 final-shard: $(SHARD_DIR)/final.gds
 check-shard: $(SHARD_DIR)/floorplan_check.txt $(SHARD_DIR)/floorplan_check_fault.txt
 
