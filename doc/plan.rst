@@ -989,7 +989,7 @@ Unit                               Register bits (RTL)          Flops  Synthesis
 =================================  ===========================  =====  =========  ==========
 host input                         65 + 84 + 1 = 150            150    608        150
 issue                              4 x 15 + 18 + 4 + 119 = 201  201    1,427      201
-lane queues, four                  4 x (9 x 95 + 17) = 3,488    3,068  9,636      3,100
+lane queues, four                  4 x (17 x 95 + 20) = 6,540   3,068  9,636      3,100
 merge                              167                          165    1,023      165
 miss table                         32 x 48 + 162 = 1,698        1,698  10,240     1,730
 waiter lists                       2 x 335 + 310 = 980          983    5,744      978
@@ -1006,11 +1006,11 @@ unattributed                                                                    
 total                                                           7,102  33,458     30,518
 =================================  ===========================  =====  =========  ==========
 
-The lane-queue row gives the register bits of the RTL with nine places, while
-its flops and cells are those of top run P, built with eight places of 94
-bits. The placed column includes the clock gates (8 in the input queue, 48 in
+The lane-queue row gives the register bits of the RTL with seventeen places,
+while its flops and cells are those of top run P, built with eight places of
+94 bits. The placed column includes the clock gates (8 in the input queue, 48 in
 the latch table, 32 in the miss table and one for each lane-queue place, 8 per
-queue in top run P and 9 in the RTL). The tap and the shard module itself are
+queue in top run P and 17 in the RTL). The tap and the shard module itself are
 almost all synthesis buffers (235 of 252 and 311 of 321), most of them on the
 feed-through of the request bus and the response lanes. In a BIST controller
 the write data and the expected data are one bit repeated across the word, and

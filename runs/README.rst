@@ -66,6 +66,12 @@ Run  Stage reached       WNS (ps)  TNS (ns)  Hold      Overflow  Cell area   Uti
 16   routed, extracted   -8.9      -0.05     +9.6      0 DRC     \-          \-      \-      \-     shard_16_rebuild.rst
 16   swapped             +5.2      0         +9.6      0 DRC     \-          \-      \-      \-     shard_16_rebuild.rst
 16   slew stage (final)  +5.4      0         +9.6      0 DRC     \-          \-      32,511  \-     shard_16_rebuild.rst
+18   placement           -175.1    -18.92    +11.5     \-        \-          52.0    30,153  8.9    shard_18_rebuild.rst
+18   clock tree          +10.0     0         +11.6     \-        \-          53.3    32,152  10.4   shard_18_rebuild.rst
+18   global route        -14.5     -0.05     +14.7     0         \-          54.5    33,158  13.5   shard_18_rebuild.rst
+18   routed, extracted   -15.6     -0.06     +12.2     0 DRC     \-          \-      \-      \-     shard_18_rebuild.rst
+18   swapped             -15.6     -0.04     +12.2     0 DRC     \-          \-      \-      \-     shard_18_rebuild.rst
+18   feed stage (final)  +1.1      0         +12.1     0 DRC     \-          \-      33,148  \-     shard_18_rebuild.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 From run 07 on, the runs go past placement (``make final-shard``) with
@@ -91,7 +97,11 @@ with the shard's budgets on the request bus and the lanes taken from top
 run P's arrivals, and is the database of the shard's sign-off on the RTL
 of commit ``628a680``. Run 16 is the rebuild on the RTL of commit
 ``60dca3b`` (same-page order, the new search after a taken kept word),
-whose clock sink stage now leaves sinks under 58 ps alone.
+whose clock sink stage now leaves sinks under 58 ps alone. Run 17, on the
+RTL of commit ``995cc68``, was dropped in global routing when the package
+changed. Run 18 is the rebuild on the RTL of commit ``cecaa37`` (every mend
+of the design review's rows P1 to P9), with a stage on the routed database
+that rebuilds the repeater chains of feedthroughs that miss setup.
 
 Run 04 followed RTL edits that left the synthesised cell count at 25,197 and
 a change of the pin script that moved no pin. Its WNS is 16 ps worse than

@@ -1,19 +1,19 @@
 name,figure,value
 pht_shard,bench_cycles,7775
 pht_shard,bench_ops_per_kcycle,1000
-pht_shard,cell_area_um2,4545.17
+pht_shard,cell_area_um2,4608.21
 pht_shard,core_area_um2,18917.8
 pht_shard,die_area_um2,19537.2
 pht_shard,excepted_endpoints,1774
 pht_shard,exceptions,11
-pht_shard,hold_slack_ns,0.008571
+pht_shard,hold_slack_ns,0.006505
 pht_shard,max_delays_ns,11
 pht_shard,period_ns,1
-pht_shard,power_mw,32.3324
-pht_shard,setup_slack_ns,0.006678
-pht_shard,synth_cells,28137
-pht_shard,timed_endpoints,28914
-pht_shard,wire_length_um,359208
+pht_shard,power_mw,32.5431
+pht_shard,setup_slack_ns,0.001127
+pht_shard,synth_cells,28271
+pht_shard,timed_endpoints,28830
+pht_shard,wire_length_um,372234
 pht_top,bench_cycles,7775
 pht_top,bench_ops_per_kcycle,1000
 pht_top,cell_area_um2,5666.14
