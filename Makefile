@@ -83,9 +83,28 @@ $(SHARD_SDC) $(SHARD_SCAN_SDC):
 # Synthesis
 # ---------------------------------------------------------------------------
 
+# The netlist depends on the shard's elaborated design, not on the text of
+# its sources. The package also holds sizes that only the hub uses, and
+# synthesis does not repeat its netlist from run to run, so a stamp of the
+# source text would rebuild the whole shard for a change at the top. The
+# dump leaves out source locations.
+SHARD_ELABORATE := read_liberty -lib $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                     $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib; \
+                   read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top pht_shard \
+                     $(SHARD_SOURCES); \
+                   hierarchy -top pht_shard; \
+                   attrmap -remove src; \
+                   attrmap -modattr -remove src
+
+$(SHARD_DIR)/elaborated.il: $(SHARD_SOURCES) flow/pht_shard/sources.mk FORCE
+	@mkdir -p $(@D)
+	@yosys -q -p "$(SHARD_ELABORATE); write_rtlil $@.new" > $(@D)/elaborate.log 2>&1 \
+	  || { cat $(@D)/elaborate.log >&2; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "elaborated design of pht_shard changed"; fi
+
 # The netlist does not depend on the constraints, whose exceptions change
 # more often than the RTL.
-$(SHARD_DIR)/synth.hash: $(SHARD_SOURCES) flow/pht_shard/config.mk flow/pht_shard/sources.mk FORCE
+$(SHARD_DIR)/synth.hash: $(SHARD_DIR)/elaborated.il flow/pht_shard/config.mk flow/pht_shard/sources.mk FORCE
 	$(call input_hash,$(DONT_USE) $(FLOW_HOME))
 
 $(SHARD_DIR)/synth.v: $(SHARD_DIR)/synth.hash

@@ -16,7 +16,7 @@ package pht_pkg;
   localparam int FRAME_COUNT       = 6144;
   localparam int SHARD_COUNT       = 4;
   localparam int SHARD_SCAN_CHAINS = 12;
-  localparam int HUB_SCAN_CHAINS   = 20;
+  localparam int HUB_SCAN_CHAINS   = 24;
   localparam int TOP_SCAN_CHAINS   = SHARD_COUNT * SHARD_SCAN_CHAINS + HUB_SCAN_CHAINS;
 
   // Operation codes
