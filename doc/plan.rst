@@ -38,7 +38,7 @@ Parameter                Value    Meaning
 ``MISS_SLOTS``           32       outstanding misses
 ``FRAME_COUNT``          6144     frames
 ``SHARD_SCAN_CHAINS``    12       scan chains of a shard
-``HUB_SCAN_CHAINS``      20       scan chains of the hub
+``HUB_SCAN_CHAINS``      24       scan chains of the hub
 =======================  =======  ==================================================
 
 3 Words between hub and shards
@@ -1265,6 +1265,9 @@ alone
 lane places, sixteen       requests in 10,000 cycles with nine lane places (bench
 lookups and inserts a      run test=churn_rate, seeds 1 to 4)
 shard
+24 hub scan chains         the hub's flops with seventeen lane places need 23
+                           chains of at most 480 flops, and the top's placement
+                           stage stopped with 20
 =========================  ==========================================================
 
 The rows from the overflow words to the write-back below two free entries
@@ -1272,7 +1275,8 @@ are in the RTL of commit ``628a680``, from which shard run 15 and top run Q
 were built. The rows from the latch entry order to the status words are in
 the RTL of commit ``60dca3b``, from which shard run 16 was built, except the
 new search from the home pair instead of the same pass, which commit
-``995cc68`` made. The RTL of commit ``cecaa37`` holds every row.
+``995cc68`` made. The RTL of commit ``e99f277`` holds every row, and the
+shard's elaborated design is the same as at commit ``cecaa37``.
 
 A later change to rtl/ needs a reason from a report, a review or a failing
 test, and is added to this table with it.
