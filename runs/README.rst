@@ -162,6 +162,10 @@ R    placement           -202.1    -2.16     -12.8     \-        \-          66.
 R    clock tree          +8.2      0         +12.6     \-        \-          67.1    38,130  11.7   pht_top_route.rst
 R    global route        +11.8     0         +15.0     0         \-          67.1    38,509  11.6   pht_top_route.rst
 R    slew stage (final)  -3.8      -0.004    -14.5     0 DRC     \-          \-      38,509  \-     pht_top_route.rst
+S    placement           -138.8    -2.95     -14.8     \-        \-          68.0    44,481  12.5   pht_top_route.rst
+S    clock tree          +10.5     0         +11.9     \-        \-          68.6    51,851  11.2   pht_top_route.rst
+S    global route        +12.2     0         +15.0     0         \-          68.7    52,282  11.1   pht_top_route.rst
+S    slew stage (final)  -15.6     -0.067    -20.6     0 DRC     \-          \-      52,282  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test
@@ -185,7 +189,11 @@ the flow's own mode from a minimum input delay below sign-off's budget
 shard run 13, rebuilt from an empty build folder, with the slew stage on
 its routed database (one buffer for 45 loads of a hub select net that
 routing had left at up to 351.7 ps against 320). Run Q is the top on the RTL
-of this checkout and the views of shard run 15.
+of commit ``628a680`` and the views of shard run 15. Run R is a trial on the
+RTL of commit ``60dca3b`` and the views of shard run 16. Run S is the top on
+the RTL of commit ``e99f277`` and the views of shard run 18. Its final hold
+figure is a real miss on the request bus into shard 0, which the own flat
+timing check also finds, and not a flow-mode chain input.
 
 2 Placed shard
 ==============

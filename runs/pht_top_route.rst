@@ -379,3 +379,96 @@ capture register than at the launch. The final hold figure is again a hub
 chain input (``scan_in[54]`` into ``u_waiters.u_list_b.memory_wdata[6]``)
 timed from the flow's minimum input delay of -35 ps, below the sign-off
 budget of 0 ps. No sign-off run and no own check was made on run R.
+
+11 Run S
+========
+
+Run S (``make final-top THREADS=8``) is the top on the RTL of commit
+``e99f277`` (seventeen lane places, 24 hub scan chains) and the views of
+shard run 18. Its first attempt stopped in placement with "23 hub chains of
+at most 480 flops are needed, 20 exist", since the seventeen lane places add
+about 3,000 flops to the hub, and the package's hub chain count was raised to
+24. Its figures, in the flow's own mode, are given in the following table.
+Cells exclude the taps.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Final
+                                                    route
+==========================  ==========  ==========  ==========  ==========
+Setup WNS (ps)              -138.8      +10.5       +12.2       -15.6
+Setup TNS (ns)              -2.95       0           0           -0.067
+Hold WNS (ps)               -14.8       +11.9       +15.0       -20.6
+Overflow                    \-          \-          0           0 markers
+Standard cells              44,481      51,851      52,282      52,282
+SLVT share (%)              12.5        11.2        11.1        \-
+Utilization (%)             68.0        68.6        68.7        \-
+==========================  ==========  ==========  ==========  ==========
+
+Synthesis gave 45,259 cells, 10,959 more than run R, almost all of them in
+the four lane queues. The tree stage ordered the chains from 8,777 links
+between clock leaves to 3,246 and inserted 5,187 hold buffers, and global
+routing added 343. Detailed routing took 43 minutes (5.2 hours of CPU,
+30.2 GB at its peak) and ended with no violation. No clock sink read over
+58 ps and no load over the slew stage's target.
+
+The final report misses setup on seven paths from a lane queue's read
+pointer to the control message register of the merge. The pointer selects
+among the 17 places of the queue, and its net reaches 67 loads through six
+buffers, the last a BUFx5 that takes 149.2 ps.
+
+::
+
+  g_lane[1].u_lane_queue.read_pointer[0]/QN  SDFHx1_L     102.9  689.6
+  _45163_/Y                                  INVx8_L       25.6  715.3
+  fanout4975/Y                               BUFx2_L       55.8  771.1
+  wire4977/Y                                 BUFx16f_R     54.4  825.4
+  load_slew4976/Y                            BUFx16f_R     65.4  890.8
+  place3974/Y                                BUFx6f_L      40.5  931.3
+  place3973/Y (67 loads)                     BUFx5_SL     149.2 1080.5
+  ...
+  u_merge.control_message[10]/D                                1516.0  slack -15.6
+
+The final hold figure is on the request bus into shard 0
+(``u_issue.request_fields[22]`` to ``u_shard0/bus_in_req[22]``), timed
+at the slow corner against the shard view's hold time of 203.7 ps. The
+clock reaches the issue register at 517.7 ps and the shard's clock pin at
+403.5 ps, and the view puts the shard's registers about 239 ps behind that
+pin, so the issue register launches about 125 ps ahead of the capturing
+registers. The tree stage's balance had put the hub's registers at 629.9 ps
+and the shards' at 637.3 ps on average (build/pht_top/6_cts_trunk.rpt), so
+the issue registers sit far ahead of the hub's mean.
+
+The own flat timing check (``make check-static``, flow's netlists and
+parasitics of both levels joined) confirms both misses on the whole
+engine, as given in the following table.
+
+==============  ===============================  ===============================
+Mode, corner    Setup                            Hold
+==============  ===============================  ===============================
+func, slow      -15.6 ps, 7 endpoints            -19.3 ps, 68 endpoints
+func, fast      +232.1 ps                        -16.3 ps, 173 endpoints
+mbist, slow     -15.6 ps, 7 endpoints            -19.3 ps, 68 endpoints
+mbist, fast     +232.1 ps                        -16.3 ps, 173 endpoints
+shift, slow     +819.2 ps                        +18.1 ps
+shift, fast     +910.4 ps                        -1.6 ps, 1 endpoint
+==============  ===============================  ===============================
+
+The hold misses run from ``u_issue.request_fields`` into the input queue
+of shard 0 (worst ``u_shard0/u_input_queue.g_slot[7].stored[22]``), and in
+the shift mode from ``u_issue.bus_ctrl[2]`` into ``u_shard0/u_tap.pool_empty``.
+
+11.1 Stages for the misses
+--------------------------
+
+Two stages for the routed top are written and were tried on a copy of run
+S's database, outside the flow. flow/pht_top/eco.tcl makes
+threshold-voltage swaps only, like the shard's stage. It swapped 23 cells on
+the paths from the read pointers and read +11.2 ps of setup in its own
+session, with hold unchanged. flow/pht_top/hold_eco.tcl and
+hold_eco_apply.tcl put slow buffers at each shard pin within 5 ps of hold
+at either corner, enough for the corner that lacks most. The first found 78
+such pins (53 of the request bus, 22 scan inputs, 2 of the control group and
+1 of the side group). The trial of the second was stopped in its detailed
+routing, with 92 buffers placed, when the machine ran out of memory beside
+the top's sign-off run, so no figure after it exists. Neither stage is part
+of the top's flow yet.
