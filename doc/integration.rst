@@ -17,10 +17,12 @@ from the engine to its west to the engine to its east. Its ports,
 operations and registers are given in the Holbeach-PHT interface
 specification. The hand-off views come from top run Q, built on the views of
 shard run 15 from the RTL with overflow words (Whole sign-off runs,
-sections 1.0 and 2.0). The figures of sections 8.1 and 9 come from those
-runs. The other figures of these notes still come from top run P, built
-on the views of shard run 13 from the RTL before overflow words (sections
-1.0.1 and 2.0.1 there), and have not been taken again from top run Q.
+sections 1.0.2 and 2.0). The figures of section 9 come from those runs,
+and the chains of section 8.1 from top run S and shard run 18, built from
+the RTL of commit ``e99f277``, whose top is not closed (section 10). The
+other figures of these notes still come from top run P, built on the views
+of shard run 13 from the RTL before overflow words, and have not been taken
+again.
 
 2 Outline and floorplan
 =======================
@@ -273,8 +275,8 @@ Signal                       Functional use   Scan shift
 ``rst_n``, ``ring_rst_n``    section 6        held steady
 ===========================  ===============  ===============
 
-The 68 chains hold 22,958 scan flops (check-scan-chains on top run Q with
-shard run 15) and are summarised in the following table, in which ``n``
+The 72 chains hold 27,373 scan flops (check-scan-chains on top run S with
+shard run 18) and are summarised in the following table, in which ``n``
 is the shard. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
 holds the flops of one clock, and every chain is listed in the
 Holbeach-PHT interface specification, section 9.1. A chain of odd length
@@ -284,16 +286,16 @@ delivers its stream inverted and one of even length as it was shifted in
 =================================  =========  ============  =====  =============
 Chains                             Partition  Clock         Flops  At scan_out
 =================================  =========  ============  =====  =============
-12 n + 0 to 4, 6 to 8 and 10       shard n    ``clk``       353    inverted
-12 n + 5 and 11                    shard n    ``clk``       354    as shifted in
-12 n + 9                           shard n    ``ring_clk``  65     inverted
-48, 50, 52, 55, 57, 59, 62 and 65  hub        ``clk``       372    as shifted in
-49, 51, 53, 54, 56, 58, 60, 61,    hub        ``clk``       373    inverted
-64, 66 and 67
-63                                 hub        ``ring_clk``  79     inverted
+12 n + 0 to 9                      shard n    ``clk``       375    inverted
+12 n + 11                          shard n    ``clk``       376    as shifted in
+12 n + 10                          shard n    ``ring_clk``  65     inverted
+48, 53, 59 and 65                  hub        ``clk``       457    inverted
+49 to 52, 54 to 58, 60 to 64, 66   hub        ``clk``       458    as shifted in
+and 68 to 71
+67                                 hub        ``ring_clk``  79     inverted
 =================================  =========  ============  =====  =============
 
-The longest chain holds 373 flops, so a load takes 373 shift cycles, 3.73
+The longest chain holds 458 flops, so a load takes 458 shift cycles, 4.58
 us at 100 MHz. The chains of ``ring_clk`` shift only on ``ring_clk`` edges
 and those of ``clk`` only on ``clk`` edges (check-scan-shift), so the tester
 pulses both clocks in every shift cycle. The memories are not scanned.
@@ -429,15 +431,17 @@ first and then the open items of the project that bear on it.
   no release tag has been made, and the sections named in section 1 still
   give top run P's figures.
 - The views of top run Q and shard run 15 are built from the RTL of commit
-  ``628a680``, and no views have been built from the RTL of commit
-  ``60dca3b`` yet. In those netlists a ring reset during the hub's BIST test
+  ``628a680``. Shard run 18 and top run S are built from the RTL of commit
+  ``e99f277``, but top run S misses setup and hold, so no views have been
+  built from them. In the netlists of top run Q a ring reset during the hub's BIST test
   can hold the engine in test hold until a core reset, status reads during a
   core reset return 0 instead of the last copy, a run of lookup-and-pin
   alone to one shard takes about 935 requests per 1,000 cycles, and misses
   can wait for frames held in idle stocks while fewer than 32 misses are
   outstanding. Requests on one page can also take effect out of acceptance
   order when write-back cycles interleave their passes, and racing inserts
-  can get FULL while a free word remains.
+  can get FULL while a free word remains. Random traffic on a churned table
+  takes fewer than one request per cycle.
 - The four-state gate-level run (check-xprop) fails on the netlists of top
   run Q and shard run 15. ``host_req_ready``, ``host_rsp_valid`` and
   ``mem_fetch_valid`` are unknown from cycle 322 on, because each shard's

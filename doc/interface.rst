@@ -580,81 +580,85 @@ multiplexers to the functional side. In functional use ``scan_en``,
 9.1 Chains
 ----------
 
-The scan chains of top run Q, built on the views of shard run 15, are
+The scan chains of top run S, built on the views of shard run 18, are
 listed in the following table with the flop counts of those runs' routed
-netlists, which a new run of either level can change. Chain ``c`` of
-shard ``n`` is chain 12 x ``n`` + ``c`` of the engine, and every flop of a
-chain is clocked by the clock given.
+netlists (check-scan-chains), which a new run of either level can change.
+Chain ``c`` of shard ``n`` is chain 12 x ``n`` + ``c`` of the engine, and
+every flop of a chain is clocked by the clock given.
 
 =====  ===============  ================  =====  ============  =========
 Chain  Scan input       Scan output       Flops  Clock         Partition
 =====  ===============  ================  =====  ============  =========
-0      ``scan_in[0]``   ``scan_out[0]``   353    ``clk``       shard 0
-1      ``scan_in[1]``   ``scan_out[1]``   353    ``clk``       shard 0
-2      ``scan_in[2]``   ``scan_out[2]``   353    ``clk``       shard 0
-3      ``scan_in[3]``   ``scan_out[3]``   353    ``clk``       shard 0
-4      ``scan_in[4]``   ``scan_out[4]``   353    ``clk``       shard 0
-5      ``scan_in[5]``   ``scan_out[5]``   354    ``clk``       shard 0
-6      ``scan_in[6]``   ``scan_out[6]``   353    ``clk``       shard 0
-7      ``scan_in[7]``   ``scan_out[7]``   353    ``clk``       shard 0
-8      ``scan_in[8]``   ``scan_out[8]``   353    ``clk``       shard 0
-9      ``scan_in[9]``   ``scan_out[9]``   65     ``ring_clk``  shard 0
-10     ``scan_in[10]``  ``scan_out[10]``  353    ``clk``       shard 0
-11     ``scan_in[11]``  ``scan_out[11]``  354    ``clk``       shard 0
-12     ``scan_in[12]``  ``scan_out[12]``  353    ``clk``       shard 1
-13     ``scan_in[13]``  ``scan_out[13]``  353    ``clk``       shard 1
-14     ``scan_in[14]``  ``scan_out[14]``  353    ``clk``       shard 1
-15     ``scan_in[15]``  ``scan_out[15]``  353    ``clk``       shard 1
-16     ``scan_in[16]``  ``scan_out[16]``  353    ``clk``       shard 1
-17     ``scan_in[17]``  ``scan_out[17]``  354    ``clk``       shard 1
-18     ``scan_in[18]``  ``scan_out[18]``  353    ``clk``       shard 1
-19     ``scan_in[19]``  ``scan_out[19]``  353    ``clk``       shard 1
-20     ``scan_in[20]``  ``scan_out[20]``  353    ``clk``       shard 1
-21     ``scan_in[21]``  ``scan_out[21]``  65     ``ring_clk``  shard 1
-22     ``scan_in[22]``  ``scan_out[22]``  353    ``clk``       shard 1
-23     ``scan_in[23]``  ``scan_out[23]``  354    ``clk``       shard 1
-24     ``scan_in[24]``  ``scan_out[24]``  353    ``clk``       shard 2
-25     ``scan_in[25]``  ``scan_out[25]``  353    ``clk``       shard 2
-26     ``scan_in[26]``  ``scan_out[26]``  353    ``clk``       shard 2
-27     ``scan_in[27]``  ``scan_out[27]``  353    ``clk``       shard 2
-28     ``scan_in[28]``  ``scan_out[28]``  353    ``clk``       shard 2
-29     ``scan_in[29]``  ``scan_out[29]``  354    ``clk``       shard 2
-30     ``scan_in[30]``  ``scan_out[30]``  353    ``clk``       shard 2
-31     ``scan_in[31]``  ``scan_out[31]``  353    ``clk``       shard 2
-32     ``scan_in[32]``  ``scan_out[32]``  353    ``clk``       shard 2
-33     ``scan_in[33]``  ``scan_out[33]``  65     ``ring_clk``  shard 2
-34     ``scan_in[34]``  ``scan_out[34]``  353    ``clk``       shard 2
-35     ``scan_in[35]``  ``scan_out[35]``  354    ``clk``       shard 2
-36     ``scan_in[36]``  ``scan_out[36]``  353    ``clk``       shard 3
-37     ``scan_in[37]``  ``scan_out[37]``  353    ``clk``       shard 3
-38     ``scan_in[38]``  ``scan_out[38]``  353    ``clk``       shard 3
-39     ``scan_in[39]``  ``scan_out[39]``  353    ``clk``       shard 3
-40     ``scan_in[40]``  ``scan_out[40]``  353    ``clk``       shard 3
-41     ``scan_in[41]``  ``scan_out[41]``  354    ``clk``       shard 3
-42     ``scan_in[42]``  ``scan_out[42]``  353    ``clk``       shard 3
-43     ``scan_in[43]``  ``scan_out[43]``  353    ``clk``       shard 3
-44     ``scan_in[44]``  ``scan_out[44]``  353    ``clk``       shard 3
-45     ``scan_in[45]``  ``scan_out[45]``  65     ``ring_clk``  shard 3
-46     ``scan_in[46]``  ``scan_out[46]``  353    ``clk``       shard 3
-47     ``scan_in[47]``  ``scan_out[47]``  354    ``clk``       shard 3
-48     ``scan_in[48]``  ``scan_out[48]``  372    ``clk``       hub
-49     ``scan_in[49]``  ``scan_out[49]``  373    ``clk``       hub
-50     ``scan_in[50]``  ``scan_out[50]``  372    ``clk``       hub
-51     ``scan_in[51]``  ``scan_out[51]``  373    ``clk``       hub
-52     ``scan_in[52]``  ``scan_out[52]``  372    ``clk``       hub
-53     ``scan_in[53]``  ``scan_out[53]``  373    ``clk``       hub
-54     ``scan_in[54]``  ``scan_out[54]``  373    ``clk``       hub
-55     ``scan_in[55]``  ``scan_out[55]``  372    ``clk``       hub
-56     ``scan_in[56]``  ``scan_out[56]``  373    ``clk``       hub
-57     ``scan_in[57]``  ``scan_out[57]``  372    ``clk``       hub
-58     ``scan_in[58]``  ``scan_out[58]``  373    ``clk``       hub
-59     ``scan_in[59]``  ``scan_out[59]``  372    ``clk``       hub
-60     ``scan_in[60]``  ``scan_out[60]``  373    ``clk``       hub
-61     ``scan_in[61]``  ``scan_out[61]``  373    ``clk``       hub
-62     ``scan_in[62]``  ``scan_out[62]``  372    ``clk``       hub
-63     ``scan_in[63]``  ``scan_out[63]``  79     ``ring_clk``  hub
-64     ``scan_in[64]``  ``scan_out[64]``  373    ``clk``       hub
-65     ``scan_in[65]``  ``scan_out[65]``  372    ``clk``       hub
-66     ``scan_in[66]``  ``scan_out[66]``  373    ``clk``       hub
-67     ``scan_in[67]``  ``scan_out[67]``  373    ``clk``       hub
+0      ``scan_in[0]``   ``scan_out[0]``   375    ``clk``       shard 0
+1      ``scan_in[1]``   ``scan_out[1]``   375    ``clk``       shard 0
+2      ``scan_in[2]``   ``scan_out[2]``   375    ``clk``       shard 0
+3      ``scan_in[3]``   ``scan_out[3]``   375    ``clk``       shard 0
+4      ``scan_in[4]``   ``scan_out[4]``   375    ``clk``       shard 0
+5      ``scan_in[5]``   ``scan_out[5]``   375    ``clk``       shard 0
+6      ``scan_in[6]``   ``scan_out[6]``   375    ``clk``       shard 0
+7      ``scan_in[7]``   ``scan_out[7]``   375    ``clk``       shard 0
+8      ``scan_in[8]``   ``scan_out[8]``   375    ``clk``       shard 0
+9      ``scan_in[9]``   ``scan_out[9]``   375    ``clk``       shard 0
+10     ``scan_in[10]``  ``scan_out[10]``  65     ``ring_clk``  shard 0
+11     ``scan_in[11]``  ``scan_out[11]``  376    ``clk``       shard 0
+12     ``scan_in[12]``  ``scan_out[12]``  375    ``clk``       shard 1
+13     ``scan_in[13]``  ``scan_out[13]``  375    ``clk``       shard 1
+14     ``scan_in[14]``  ``scan_out[14]``  375    ``clk``       shard 1
+15     ``scan_in[15]``  ``scan_out[15]``  375    ``clk``       shard 1
+16     ``scan_in[16]``  ``scan_out[16]``  375    ``clk``       shard 1
+17     ``scan_in[17]``  ``scan_out[17]``  375    ``clk``       shard 1
+18     ``scan_in[18]``  ``scan_out[18]``  375    ``clk``       shard 1
+19     ``scan_in[19]``  ``scan_out[19]``  375    ``clk``       shard 1
+20     ``scan_in[20]``  ``scan_out[20]``  375    ``clk``       shard 1
+21     ``scan_in[21]``  ``scan_out[21]``  375    ``clk``       shard 1
+22     ``scan_in[22]``  ``scan_out[22]``  65     ``ring_clk``  shard 1
+23     ``scan_in[23]``  ``scan_out[23]``  376    ``clk``       shard 1
+24     ``scan_in[24]``  ``scan_out[24]``  375    ``clk``       shard 2
+25     ``scan_in[25]``  ``scan_out[25]``  375    ``clk``       shard 2
+26     ``scan_in[26]``  ``scan_out[26]``  375    ``clk``       shard 2
+27     ``scan_in[27]``  ``scan_out[27]``  375    ``clk``       shard 2
+28     ``scan_in[28]``  ``scan_out[28]``  375    ``clk``       shard 2
+29     ``scan_in[29]``  ``scan_out[29]``  375    ``clk``       shard 2
+30     ``scan_in[30]``  ``scan_out[30]``  375    ``clk``       shard 2
+31     ``scan_in[31]``  ``scan_out[31]``  375    ``clk``       shard 2
+32     ``scan_in[32]``  ``scan_out[32]``  375    ``clk``       shard 2
+33     ``scan_in[33]``  ``scan_out[33]``  375    ``clk``       shard 2
+34     ``scan_in[34]``  ``scan_out[34]``  65     ``ring_clk``  shard 2
+35     ``scan_in[35]``  ``scan_out[35]``  376    ``clk``       shard 2
+36     ``scan_in[36]``  ``scan_out[36]``  375    ``clk``       shard 3
+37     ``scan_in[37]``  ``scan_out[37]``  375    ``clk``       shard 3
+38     ``scan_in[38]``  ``scan_out[38]``  375    ``clk``       shard 3
+39     ``scan_in[39]``  ``scan_out[39]``  375    ``clk``       shard 3
+40     ``scan_in[40]``  ``scan_out[40]``  375    ``clk``       shard 3
+41     ``scan_in[41]``  ``scan_out[41]``  375    ``clk``       shard 3
+42     ``scan_in[42]``  ``scan_out[42]``  375    ``clk``       shard 3
+43     ``scan_in[43]``  ``scan_out[43]``  375    ``clk``       shard 3
+44     ``scan_in[44]``  ``scan_out[44]``  375    ``clk``       shard 3
+45     ``scan_in[45]``  ``scan_out[45]``  375    ``clk``       shard 3
+46     ``scan_in[46]``  ``scan_out[46]``  65     ``ring_clk``  shard 3
+47     ``scan_in[47]``  ``scan_out[47]``  376    ``clk``       shard 3
+48     ``scan_in[48]``  ``scan_out[48]``  457    ``clk``       hub
+49     ``scan_in[49]``  ``scan_out[49]``  458    ``clk``       hub
+50     ``scan_in[50]``  ``scan_out[50]``  458    ``clk``       hub
+51     ``scan_in[51]``  ``scan_out[51]``  458    ``clk``       hub
+52     ``scan_in[52]``  ``scan_out[52]``  458    ``clk``       hub
+53     ``scan_in[53]``  ``scan_out[53]``  457    ``clk``       hub
+54     ``scan_in[54]``  ``scan_out[54]``  458    ``clk``       hub
+55     ``scan_in[55]``  ``scan_out[55]``  458    ``clk``       hub
+56     ``scan_in[56]``  ``scan_out[56]``  458    ``clk``       hub
+57     ``scan_in[57]``  ``scan_out[57]``  458    ``clk``       hub
+58     ``scan_in[58]``  ``scan_out[58]``  458    ``clk``       hub
+59     ``scan_in[59]``  ``scan_out[59]``  457    ``clk``       hub
+60     ``scan_in[60]``  ``scan_out[60]``  458    ``clk``       hub
+61     ``scan_in[61]``  ``scan_out[61]``  458    ``clk``       hub
+62     ``scan_in[62]``  ``scan_out[62]``  458    ``clk``       hub
+63     ``scan_in[63]``  ``scan_out[63]``  458    ``clk``       hub
+64     ``scan_in[64]``  ``scan_out[64]``  458    ``clk``       hub
+65     ``scan_in[65]``  ``scan_out[65]``  457    ``clk``       hub
+66     ``scan_in[66]``  ``scan_out[66]``  458    ``clk``       hub
+67     ``scan_in[67]``  ``scan_out[67]``  79     ``ring_clk``  hub
+68     ``scan_in[68]``  ``scan_out[68]``  458    ``clk``       hub
+69     ``scan_in[69]``  ``scan_out[69]``  458    ``clk``       hub
+70     ``scan_in[70]``  ``scan_out[70]``  458    ``clk``       hub
+71     ``scan_in[71]``  ``scan_out[71]``  458    ``clk``       hub
 =====  ===============  ================  =====  ============  =========

@@ -185,7 +185,7 @@ def main():
     binary = simlib.verilator_build(report, "gate_mbist_tb",
                                     [simlib.SIM_DIR / "gate_mbist_tb.sv", simlib.SIM_DIR / "march_monitor.sv",
                                      args.top_netlist, args.shard_netlist, *simlib.macro_models(), models],
-                                    work, args.threads, args.build_timeout)
+                                    work, args.threads, args.build_timeout, {"CHAINS": simlib.chain_count()})
 
     log = simlib.run(report, "clean BIST run",
                      [binary, f"+limit={args.limit}", "+verilator+rand+reset+2", "+verilator+seed+1"], work / "clean.log", args.run_timeout)

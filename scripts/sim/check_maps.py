@@ -225,18 +225,19 @@ def read_trace(report, path):
 # Simulation
 # ===========================================================================
 
-def reuse_or_build(report, top, sources, work, threads, timeout):
+def reuse_or_build(report, top, sources, work, threads, timeout, parameters):
     """Builds the testbench unless the binary is newer than every source and
-    was built from the same list of sources."""
+    was built from the same list of sources and parameters."""
     binary = pathlib.Path(work) / "obj" / f"V{top}"
     stamp = pathlib.Path(work) / "sources.txt"
-    listing = "\n".join(str(pathlib.Path(source).resolve()) for source in sources) + "\n"
+    listing = "\n".join([*(str(pathlib.Path(source).resolve()) for source in sources),
+                         *(f"{name}={value}" for name, value in parameters.items())]) + "\n"
     if (binary.is_file() and stamp.is_file() and stamp.read_text() == listing
             and all(binary.stat().st_mtime > pathlib.Path(source).stat().st_mtime for source in sources)):
         report.note(f"{binary} is newer than its sources and was reused")
         return binary
     stamp.unlink(missing_ok=True)
-    binary = simlib.verilator_build(report, top, sources, work, threads, timeout)
+    binary = simlib.verilator_build(report, top, sources, work, threads, timeout, parameters)
     stamp.write_text(listing)
     return binary
 
@@ -469,7 +470,7 @@ def main():
     binary = reuse_or_build(report, "gate_mbist_tb",
                             [simlib.SIM_DIR / "gate_mbist_tb.sv", simlib.SIM_DIR / "march_monitor.sv",
                              *netlists, *simlib.macro_models(), models],
-                            work, args.threads, args.build_timeout)
+                            work, args.threads, args.build_timeout, {"CHAINS": simlib.chain_count()})
     common = [f"+limit={args.limit}", "+verilator+rand+reset+2"]
     jobs = [("clean", [binary, "+registers", *common, "+verilator+seed+1"], logs / "clean.log")]
     for index, instance in enumerate(sorted(listed_macros)):

@@ -160,7 +160,7 @@ def main():
     binary = simlib.verilator_build(report, "scan_shift_tb",
                                     [simlib.SIM_DIR / "scan_shift_tb.sv", args.top_netlist, args.shard_netlist,
                                      *simlib.macro_models(), models],
-                                    work, args.threads, args.build_timeout)
+                                    work, args.threads, args.build_timeout, {"CHAINS": chain_count})
 
     runs = {}
     for index, clocks in enumerate(("both", "clk", "ring_clk")):

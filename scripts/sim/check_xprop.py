@@ -58,7 +58,7 @@ def main():
     sources = [simlib.SIM_DIR / "xprop_tb.sv", args.top_netlist, args.shard_netlist,
                *simlib.macro_models(), models]
     simlib.run(report, "Icarus compile",
-               ["iverilog", "-g2012", "-s", "xprop_tb", "-o", binary, *sources],
+               ["iverilog", "-g2012", "-s", "xprop_tb", f"-Pxprop_tb.CHAINS={simlib.chain_count()}", "-o", binary, *sources],
                work / "compile.log", args.build_timeout)
     log = simlib.run(report, "four-state run", ["vvp", "-n", binary], work / "run.log", args.run_timeout)
 

@@ -4,9 +4,16 @@
 
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int CHAINS = 0
+);
 
-  localparam int CHAINS = 68;
+  // The check passes the engine's chain count from the package
+  initial begin
+    if (CHAINS < 1) begin
+      $fatal(1, "CHAINS is not set");
+    end
+  end
 
   logic              clk;
   logic              ring_clk;

@@ -119,17 +119,24 @@ def cell_models(report, netlists, out, timeout=120):
     run(report, "cell models", command + list(netlists), pathlib.Path(out).with_suffix(".log"), timeout)
 
 
-def verilator_build(report, top, sources, work, threads, timeout):
+def verilator_build(report, top, sources, work, threads, timeout, parameters=None):
     work = pathlib.Path(work)
     objects = work / "obj"
+    settings = [f"-G{name}={value}" for name, value in (parameters or {}).items()]
     command = ["verilator", "--binary", "--timing", "--top-module", top, "-j", threads,
-               "--x-assign", "unique", "--x-initial", "unique", "--Mdir", objects,
+               "--x-assign", "unique", "--x-initial", "unique", "--Mdir", objects, *settings,
                *VERILATOR_WARNINGS, *[pathlib.Path(source).resolve() for source in sources]]
     run(report, f"Verilator build of {top}", command, work / "build.log", timeout)
     binary = objects / f"V{top}"
     if not binary.is_file():
         report.stop(f"Verilator left no {binary}")
     return binary
+
+
+def chain_count():
+    """Scan chains of pht_top, as the package sizes them."""
+    return (package_value("SHARD_COUNT") * package_value("SHARD_SCAN_CHAINS")
+            + package_value("HUB_SCAN_CHAINS"))
 
 
 def package_value(name):

@@ -4,9 +4,17 @@
 
 `timescale 1ns/1ps
 
-module xprop_tb;
+module xprop_tb #(
+  parameter int CHAINS = 0
+);
 
-  localparam int CHAINS         = 68;
+  // The check passes the engine's chain count from the package
+  initial begin
+    if (CHAINS < 1) begin
+      $fatal(1, "CHAINS is not set");
+    end
+  end
+
   localparam int RESET_CYCLES   = 40;
   localparam int READY_CYCLES   = 300;
   localparam int TRAFFIC_CYCLES = 200;
