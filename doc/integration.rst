@@ -450,7 +450,8 @@ first and then the open items of the project that bear on it.
   address registers were merged by synthesis into one gate, so silicon is
   not affected, but a chip-level four-state simulation of these netlists
   will show the same unknowns. The RTL of commit ``60dca3b`` clears those
-  registers with the pipeline.
+  registers with the pipeline, and the check passes on the netlists of top
+  run S and shard run 18.
 - The top's drc reads 278 of 1,387 windows a draw. Three draws on top run
   Q's GDS passed (the default, ``--seed 2`` and ``--seed 3``), and the
   windows that no draw read are not judged.

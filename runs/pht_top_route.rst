@@ -468,7 +468,8 @@ session, with hold unchanged. flow/pht_top/hold_eco.tcl and
 hold_eco_apply.tcl put slow buffers at each shard pin within 5 ps of hold
 at either corner, enough for the corner that lacks most. The first found 78
 such pins (53 of the request bus, 22 scan inputs, 2 of the control group and
-1 of the side group). The trial of the second was stopped in its detailed
-routing, with 92 buffers placed, when the machine ran out of memory beside
-the top's sign-off run, so no figure after it exists. Neither stage is part
-of the top's flow yet.
+1 of the side group). Two trials of the second were stopped in their
+detailed routing, with 92 and then 124 buffers placed (40 pins with one, 30
+with two and 8 with three), when the machine ran out of memory beside the
+top's sign-off run. The routing session held 25 GB at that point. No figure
+after the stage exists, and neither stage is part of the top's flow yet.
