@@ -13,7 +13,7 @@ source $flow_dir/pht_top/views.tcl
 set build_dir $::env(BUILD_DIR)
 
 read_top_corner_libs {slow fast}
-read_db $build_dir/8_slew.odb
+read_db $build_dir/8_hold.odb
 
 # ---------------------------------------------------------------------------
 # Fill

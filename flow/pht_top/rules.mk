@@ -152,7 +152,28 @@ $(TOP_DIR)/8_slew.odb: $(TOP_DIR)/slew.hash
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/slew_eco.tcl 2>&1 | tee $(TOP_DIR)/8_slew.log
 	$(TOP_ENV) $(OPENROAD) flow/pht_top/slew_eco_apply.tcl 2>&1 | tee -a $(TOP_DIR)/8_slew.log
 
-$(TOP_DIR)/final.hash: $(TOP_DIR)/8_slew.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
+# Threshold-voltage swaps on the routed and extracted database
+$(TOP_DIR)/eco.hash: $(TOP_DIR)/8_slew.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/eco.tcl \
+                     flow/common/eco.tcl flow/common/eco_apply.tcl flow/pht_top/settings_route.tcl flow/pht_top/settings_final.tcl \
+                     flow/common/clock.tcl flow/common/reports.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/8_eco.odb: $(TOP_DIR)/eco.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/eco.tcl 2>&1 | tee $(TOP_DIR)/8_eco.log
+	ECO_INPUT_DB=$(TOP_DIR)/8_slew.odb ECO_SWAPS=$(TOP_DIR)/8_eco_swaps.txt ECO_OUTPUT_DB=$@ \
+	  $(OPENROAD) flow/common/eco_apply.tcl 2>&1 | tee -a $(TOP_DIR)/8_eco.log
+
+# Buffers at the shard pins that miss hold, routed again
+$(TOP_DIR)/hold.hash: $(TOP_DIR)/8_eco.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/hold_eco.tcl \
+                      flow/pht_top/hold_eco_apply.tcl flow/common/eco.tcl flow/common/routed_eco.tcl flow/pht_top/settings_route.tcl \
+                      flow/pht_top/settings_final.tcl $(TOP_TCL) FORCE
+	$(call input_hash)
+
+$(TOP_DIR)/8_hold.odb: $(TOP_DIR)/hold.hash
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/hold_eco.tcl 2>&1 | tee $(TOP_DIR)/8_hold.log
+	$(TOP_ENV) $(OPENROAD) flow/pht_top/hold_eco_apply.tcl 2>&1 | tee -a $(TOP_DIR)/8_hold.log
+
+$(TOP_DIR)/final.hash: $(TOP_DIR)/8_hold.odb $(TOP_STAGE_VIEWS) $(TOP_SDC) $(TOP_SCAN_SDC) flow/pht_top/final.tcl \
                        flow/pht_top/settings_route.tcl flow/pht_top/settings_final.tcl flow/common/clock.tcl flow/common/reports.tcl \
                        $(TOP_TCL) FORCE
 	$(call input_hash)
@@ -192,7 +213,7 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb flow/pht_top/picture.py
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top clock-eco-top slew-top final-top picture-top
+.PHONY: abstract-top synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top droute-top clock-eco-top slew-top eco-top hold-top final-top picture-top
 abstract-top: $(TOP_VIEWS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -204,5 +225,7 @@ groute-top: $(TOP_DIR)/7_groute.odb
 droute-top: $(TOP_DIR)/8_droute.odb
 clock-eco-top: $(TOP_DIR)/8_clock.odb
 slew-top: $(TOP_DIR)/8_slew.odb
+eco-top: $(TOP_DIR)/8_eco.odb
+hold-top: $(TOP_DIR)/8_hold.odb
 final-top: $(TOP_DIR)/final.gds
 picture-top: $(TOP_DIR)/5_place.png $(TOP_DIR)/final.png
