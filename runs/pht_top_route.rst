@@ -472,4 +472,5 @@ such pins (53 of the request bus, 22 scan inputs, 2 of the control group and
 detailed routing, with 92 and then 124 buffers placed (40 pins with one, 30
 with two and 8 with three), when the machine ran out of memory beside the
 top's sign-off run. The routing session held 25 GB at that point. No figure
-after the stage exists, and neither stage is part of the top's flow yet.
+after the stage exists. Both stages were then put in the top's flow
+before the final stage (commit ``48157c4``), and neither has run in it.
