@@ -17,7 +17,7 @@ from the engine to its west to the engine to its east. Its ports,
 operations and registers are given in the Holbeach-PHT interface
 specification. The hand-off views come from top run Q, built on the views of
 shard run 15 from the RTL with overflow words (Whole sign-off runs,
-sections 1.0.2 and 2.0). The figures of section 9 come from those runs,
+sections 1.0.2 and 2.0.1). The figures of section 9 come from those runs,
 and the chains of section 8.1 from top run S and shard run 18, built from
 the RTL of commit ``e99f277``, whose top is not closed (section 10). The
 other figures of these notes still come from top run P, built on the views
