@@ -165,7 +165,8 @@ R    slew stage (final)  -3.8      -0.004    -14.5     0 DRC     \-          \- 
 S    placement           -138.8    -2.95     -14.8     \-        \-          68.0    44,481  12.5   pht_top_route.rst
 S    clock tree          +10.5     0         +11.9     \-        \-          68.6    51,851  11.2   pht_top_route.rst
 S    global route        +12.2     0         +15.0     0         \-          68.7    52,282  11.1   pht_top_route.rst
-S    slew stage (final)  -15.6     -0.067    -20.6     0 DRC     \-          \-      52,282  \-     pht_top_route.rst
+S    slew stage          -15.6     -0.067    -20.6     0 DRC     \-          \-      52,282  \-     pht_top_route.rst
+S    hold stage (final)  +11.2     0         -8.7      0 DRC     \-          \-      52,406  \-     pht_top_route.rst
 ===  ==================  ========  ========  ========  ========  ==========  ======  ======  =====  ============================
 
 Run I's figures are the flow's own mode, in which the raw resets and the test

@@ -472,5 +472,33 @@ such pins (53 of the request bus, 22 scan inputs, 2 of the control group and
 detailed routing, with 92 and then 124 buffers placed (40 pins with one, 30
 with two and 8 with three), when the machine ran out of memory beside the
 top's sign-off run. The routing session held 25 GB at that point. No figure
-after the stage exists. Both stages were then put in the top's flow
-before the final stage (commit ``48157c4``), and neither has run in it.
+after those trials exists. Both stages were then put in the top's flow
+before the final stage (commit ``48157c4``). After the top's sign-off run
+had ended, ``make hold-top THREADS=6`` ran the threshold-voltage stage (23
+swaps, the same as in the trial) and ``make final-top THREADS=8`` the hold
+stage, the final stage and the GDS on run S's database. The hold stage put
+124 buffers at 78 shard pins (40 with one, 30 with two and 8 with three),
+routed 836 nets again in one attempt with no violation, and the final
+report then read the following.
+
+==========================  ==================  ==================
+Figure                      Run S, final        After the stages
+==========================  ==================  ==================
+Setup WNS (ps)              -15.6               +11.2
+Setup TNS (ns)              -0.067              0
+Hold WNS (ps)               -20.6               -8.7
+Hold TNS (ns)               -0.441              -0.014
+Standard cells              52,282              52,406
+==========================  ==================  ==================
+
+The hold figure after the stages is again a hub chain input
+(``scan_in[56]`` into ``u_waiters.u_list_b.memory_wdata[8]``), timed in the
+flow's own mode from a minimum input delay of -35 ps, below the sign-off
+budget of 0 ps. ``make check-flat-timing`` on the new netlist and
+parasitics then passed in the functional, shift and MBIST modes at the slow
+corner and in the functional and shift modes at the fast one, with setup
++1.1 ps at the slow corner (a path inside the shard) and hold +19.4 ps at
+the slow corner and +3.5 ps at the fast one. Its MBIST run at the fast
+corner had not ended when this was written. No sign-off run was made on
+this database, and the own checks other than flat timing were not run on
+it again.
