@@ -106,13 +106,18 @@ module pht_hub_issue
   assign side_reserving = fill_take || recall_take;
 
   // A lookup-and-pin or an insert can wait in its shard for a frame, and
-  // keeps its lane place while it waits. Freeing a miss slot, and so a
-  // frame, needs a fill completion and its FILL_ACK on the lane of the
-  // slot's shard. At most LANE_QUEUE_DEPTH - 1 of these operations are
-  // therefore outstanding per shard, so that one place always comes back,
-  // and a side message that waits for a place holds off host operations to
-  // that shard until it has one. Otherwise the engine can deadlock.
-  localparam int FRAME_OPS_MAX = LANE_QUEUE_DEPTH - 1;
+  // keeps its latch entry and its lane place while it waits. Freeing a miss
+  // slot, and so a frame, needs a fill completion, which takes a lane place
+  // and a latch entry of the slot's shard. A host operation leaves the
+  // shard's input queue only while two latch entries are free. At most
+  // OPS_IN_FLIGHT - 2 of these operations are therefore outstanding per
+  // shard: two entries then always come free of waiting operations, so the
+  // input queue keeps moving and the other host operations end and give
+  // their lane places back, whatever they are. A side message that waits
+  // for a place holds off host operations to that shard until it has one,
+  // and then finds the entry that host operations leave free. Otherwise
+  // the engine can deadlock.
+  localparam int FRAME_OPS_MAX = OPS_IN_FLIGHT - 2;
 
   logic [SHARD_COUNT-1:0] fill_blocked;
   logic [SHARD_COUNT-1:0] recall_blocked;
