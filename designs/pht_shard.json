@@ -64,7 +64,7 @@
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fault +bist_fault=u_shard2.u_table_b1w3",
-      "+test=page_order,insert_race,hot_page,miss_slots,recall_loop,ring_reset_bist,ring_copies,page_chains"
+      "+test=page_order,insert_race,hot_page,miss_slots,frame_wait,recall_loop,ring_reset_bist,ring_copies,page_chains"
     ]
   },
   "spec": "doc/plan.rst",

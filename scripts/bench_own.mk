@@ -20,7 +20,8 @@ BENCH_OWN_PLUSARGS ?=
 
 BENCH_OWN_TOP_RUNS   := conflict churn_seed_1 churn_seed_2 churn_seed_3 \
                         fill_random_seed_317 fill_random_seed_759 fill_random_seed_178 \
-                        churn_rate_seed_1 churn_rate_seed_2 churn_rate_seed_3 churn_rate_seed_4
+                        churn_rate_seed_1 churn_rate_seed_2 churn_rate_seed_3 churn_rate_seed_4 \
+                        frame_wait frame_flood_seed_1 frame_flood_seed_2 frame_flood_seed_3
 BENCH_OWN_SHARD_RUNS := shard_overflow
 
 bench_own_args.conflict             := +test=conflict
@@ -34,6 +35,10 @@ bench_own_args.churn_rate_seed_1    := +test=churn_rate +seed=1
 bench_own_args.churn_rate_seed_2    := +test=churn_rate +seed=2
 bench_own_args.churn_rate_seed_3    := +test=churn_rate +seed=3
 bench_own_args.churn_rate_seed_4    := +test=churn_rate +seed=4
+bench_own_args.frame_wait           := +test=frame_wait
+bench_own_args.frame_flood_seed_1   := +test=frame_flood +seed=1
+bench_own_args.frame_flood_seed_2   := +test=frame_flood +seed=2
+bench_own_args.frame_flood_seed_3   := +test=frame_flood +seed=3
 bench_own_args.shard_overflow       := +test=overflow
 
 BENCH_OWN_RUNS     := $(BENCH_OWN_TOP_RUNS) $(BENCH_OWN_SHARD_RUNS)

@@ -5519,6 +5519,241 @@ module pht_tb;
   endtask
 
   // ==========================================================================
+  // Test: frame wait
+  // ==========================================================================
+
+  localparam int FRAME_WAIT_SHARD    = 2;
+  localparam int FRAME_WAIT_LATE     = 16;
+  localparam int FRAME_WAIT_SETTLE   = 50;
+  localparam int FRAME_WAIT_GAP      = 100;
+  localparam int FRAME_WAIT_FILL_MIN = 20;
+  localparam int FRAME_WAIT_FILL_MAX = 200;
+
+  // After the last withheld fill the late misses still need a frame grant,
+  // a fetch and a fill at most 200 cycles later, a few hundred cycles in
+  // all. 2,000 cycles is a wide bound that still ends the test before the
+  // bench's progress check (PROGRESS_LIMIT) would.
+  localparam int FRAME_WAIT_LIMIT    = 2000;
+
+  function automatic bit frame_listed(logic [12:0] frames[$], logic [12:0] frame);
+    foreach (frames[i]) begin
+      if (frames[i] == frame) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit early_fill_queued(logic [12:0] frames[$]);
+    foreach (fill_queue[i]) begin
+      if (frame_listed(frames, fill_queue[i].frame)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_frame_wait();
+    logic [21:0] tags[$];
+    logic [21:0] unpin_tag;
+    logic [12:0] early_frames[$];
+    logic [39:0] page;
+    logic [15:0] drops;
+    longint      fetches_before;
+    longint      start;
+    longint      late_start;
+    longint      fill_start;
+    longint      last_fill;
+    longint      last_response;
+    int          waited;
+    int          answered;
+    int          early_answered;
+    int          late_answered;
+    int          total;
+    string       unpin_text;
+
+    set_quiet_ports();
+    fill_hold = 1'b1;
+    fetches_before = fetch_count;
+    total = MISS_SLOTS + FRAME_WAIT_LATE + 1;
+
+    // Early misses
+    begin_case($sformatf("%0d misses to shard %0d, one per cycle, with every fill withheld", MISS_SLOTS, FRAME_WAIT_SHARD));
+    start = cycle + 4;
+    for (int i = 0; i < MISS_SLOTS; i++) begin
+      page = fresh_page(FRAME_WAIT_SHARD);
+      tags.push_back(send(OP_LOOKUP, page, start + i));
+      tag_status_exact[tags[i]] = ST_OK;
+      tag_role[tags[i]] = $sformatf("early miss %0d on page 0x%010h", i, page);
+    end
+    waited = 0;
+    while (held_fills.size() < MISS_SLOTS) begin
+      idle(1);
+      waited++;
+      if (waited > SLOT_WAIT) begin
+        fail($sformatf("%0d of %0d fetches taken %0d cycles after the first miss", held_fills.size(), MISS_SLOTS, SLOT_WAIT));
+      end
+    end
+
+    // Late misses, which find no frame, and the unpin behind them
+    begin_case($sformatf("%0d further misses and an unpin of an absent page in shard %0d with every miss slot in use",
+                         FRAME_WAIT_LATE, FRAME_WAIT_SHARD));
+    late_start = cycle + FRAME_WAIT_SETTLE;
+    for (int i = 0; i < FRAME_WAIT_LATE; i++) begin
+      page = fresh_page(FRAME_WAIT_SHARD);
+      tags.push_back(send(OP_LOOKUP, page, late_start + i));
+      tag_status_exact[tags[MISS_SLOTS + i]] = ST_OK;
+      tag_role[tags[MISS_SLOTS + i]] = $sformatf("late miss %0d on page 0x%010h", i, page);
+    end
+    page = fresh_page(FRAME_WAIT_SHARD);
+    unpin_tag = send(OP_UNPIN, page, late_start + FRAME_WAIT_LATE);
+    tags.push_back(unpin_tag);
+    tag_status_exact[unpin_tag] = ST_NOT_FOUND;
+    tag_role[unpin_tag] = $sformatf("unpin of absent page 0x%010h", page);
+
+    fill_start = late_start + FRAME_WAIT_LATE + 1 + FRAME_WAIT_GAP;
+    while (cycle < fill_start) begin
+      idle(1);
+    end
+    check(fetch_count - fetches_before == MISS_SLOTS && held_fills.size() == MISS_SLOTS,
+          $sformatf("%0d fetches seen and %0d taken with %0d misses in one shard and every fill withheld, expected %0d",
+                    fetch_count - fetches_before, held_fills.size(), total - 1, MISS_SLOTS));
+
+    // Withheld fills released
+    begin_case("the withheld fills, then a fill 20 to 200 cycles after every later fetch");
+    fill_delay_min = FRAME_WAIT_FILL_MIN;
+    fill_delay_max = FRAME_WAIT_FILL_MAX;
+    fill_hold = 1'b0;
+    foreach (held_fills[i]) begin
+      early_frames.push_back(held_fills[i].frame);
+      held_fills[i].due = cycle + rand_range(FRAME_WAIT_FILL_MIN, FRAME_WAIT_FILL_MAX);
+      fill_queue.push_back(held_fills[i]);
+    end
+    held_fills.delete();
+    waited = 0;
+    while (early_fill_queued(early_frames)) begin
+      idle(1);
+      waited++;
+      if (waited > 4 * FRAME_WAIT_FILL_MAX) begin
+        fail($sformatf("withheld fills still queued %0d cycles after their release", waited));
+      end
+    end
+    last_fill = cycle + 1;
+
+    // Answers or time-out
+    answered = 0;
+    while (answered < total && cycle - last_fill <= FRAME_WAIT_LIMIT) begin
+      idle(1);
+      answered = 0;
+      foreach (tags[i]) begin
+        answered += int'(tag_response_cycle.exists(tags[i]));
+      end
+    end
+    early_answered = 0;
+    late_answered = 0;
+    last_response = 0;
+    foreach (tags[i]) begin
+      if (tag_response_cycle.exists(tags[i])) begin
+        if (i < MISS_SLOTS) begin
+          early_answered++;
+        end else if (i < MISS_SLOTS + FRAME_WAIT_LATE) begin
+          late_answered++;
+        end
+        if (tag_response_cycle[tags[i]] > last_response) begin
+          last_response = tag_response_cycle[tags[i]];
+        end
+      end
+    end
+    unpin_text = tag_response_cycle.exists(unpin_tag) ? "answered" : "not answered";
+    $display("frame wait: %0d of %0d requests answered (%0d early misses, %0d late misses, unpin %s), last fill at cycle %0d, last response at cycle %0d, %0d fetches",
+             answered, total, early_answered, late_answered, unpin_text, last_fill, last_response, fetch_count - fetches_before);
+    $display("FIGURE frame_wait_answered %0d", answered);
+    $display("FIGURE frame_wait_last_response %0d", last_response);
+    if (answered < total) begin
+      ring_read(NODE_HUB, REG_FILL_DROPS, drops);
+      fail($sformatf("%0d of %0d requests answered %0d cycles after the last of %0d fills (FILL_DROPS reads %0d), %0d of the early misses, %0d of the late ones, unpin %s",
+                     answered, total, FRAME_WAIT_LIMIT, MISS_SLOTS, drops, early_answered, late_answered, unpin_text));
+    end
+    check(fetch_count - fetches_before == MISS_SLOTS + FRAME_WAIT_LATE,
+          $sformatf("%0d fetches for %0d misses", fetch_count - fetches_before, MISS_SLOTS + FRAME_WAIT_LATE));
+    check_fill_drops("FILL_DROPS after the fills");
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Test: frame flood
+  // ==========================================================================
+
+  localparam int FLOOD_WINDOW   = 3000;
+  localparam int FLOOD_FILL_MIN = 300;
+  localparam int FLOOD_FILL_MAX = 900;
+
+  // Every fill comes at most 900 cycles after its fetch and releases at
+  // least its own miss, so 2,000 cycles without a response while requests
+  // wait can only be a hang.
+  localparam int FLOOD_SILENCE  = 2000;
+
+  longint flood_responses;
+  int     flood_silent;
+  int     flood_longest;
+
+  // One cycle, and the count of cycles without a response while requests wait
+  task automatic flood_step();
+    logic [21:0] first_tag;
+    int          waiting;
+    idle(1);
+    waiting = model.unanswered_required(first_tag);
+    if (response_count != flood_responses) begin
+      flood_responses = response_count;
+      flood_silent = 0;
+    end else if (waiting > 0 || host_req_valid) begin
+      flood_silent++;
+      if (flood_silent > flood_longest) begin
+        flood_longest = flood_silent;
+      end
+    end
+    if (flood_silent > FLOOD_SILENCE) begin
+      $display("FIGURE frame_flood_responses %0d", response_count);
+      $display("FIGURE frame_flood_last_response %0d", last_response_cycle);
+      fail($sformatf("no response for %0d cycles with %0d requests waiting and host_req_ready %0b, %0d requests taken and %0d answered, %0d fetches outstanding, last response at cycle %0d",
+                     FLOOD_SILENCE, waiting, host_req_ready, accept_count, response_count, model.fetches_open, last_response_cycle));
+    end
+  endtask
+
+  task automatic test_frame_flood();
+    logic [21:0] first_tag;
+
+    set_quiet_ports();
+    set_workload_traffic();
+    weight_miss = 300;
+    weight_insert = 100;
+    weight_delete = 100;
+    weight_unpin = 300;
+    weight_lookup = 200;
+    fill_delay_min = FLOOD_FILL_MIN;
+    fill_delay_max = FLOOD_FILL_MAX;
+    flood_responses = response_count;
+    flood_silent = 0;
+    flood_longest = 0;
+
+    begin_case("requests in every cycle, many of them misses, with fills 300 to 900 cycles after their fetches");
+    traffic_on = 1'b1;
+    repeat (FLOOD_WINDOW) begin
+      flood_step();
+    end
+    traffic_on = 1'b0;
+
+    begin_case("every request answered after the traffic");
+    while (request_queue.size() > 0 || model.unanswered_required(first_tag) > 0) begin
+      flood_step();
+    end
+    $display("frame flood: %0d requests, %0d responses, %0d fetches, peak %0d fetches outstanding, %0d stall cycles, longest wait for a response %0d cycles",
+             accept_count, response_count, fetch_count, model.fetches_open_peak, stall_count, flood_longest);
+    $display("FIGURE frame_flood_responses %0d", response_count);
+    $display("FIGURE frame_flood_longest_silence %0d", flood_longest);
+  endtask
+
+  // ==========================================================================
   // Test: hot page
   // ==========================================================================
 
@@ -5825,6 +6060,8 @@ module pht_tb;
       "recall_loop":     watchdog_cycles = 200000;
       "ring_reset_bist": watchdog_cycles = 60000;
       "miss_slots":      watchdog_cycles = 30000;
+      "frame_wait":      watchdog_cycles = 30000;
+      "frame_flood":     watchdog_cycles = 60000;
       "hot_page":        watchdog_cycles = 30000;
       "insert_race":     watchdog_cycles = 30000;
       "ring_copies":     watchdog_cycles = 60000;
@@ -6004,6 +6241,8 @@ module pht_tb;
       "recall_loop":     test_recall_loop();
       "ring_reset_bist": test_ring_reset_bist();
       "miss_slots":      test_miss_slots();
+      "frame_wait":      test_frame_wait();
+      "frame_flood":     test_frame_flood();
       "hot_page":        test_hot_page();
       "insert_race":     test_insert_race();
       "ring_copies":     test_ring_copies();
