@@ -283,7 +283,15 @@ checkout.
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | P9   | Random traffic on a churned table took fewer | medium   | A lane queue of ``OPS_IN_FLIGHT`` + 1        | bench run test=churn_rate    |
 |      | than one request per cycle. Operations that  |          | places, so a shard holds as many host        |                              |
-|      | ended out of step held the nine lane places  |          | operations as it has latch entries, and      |                              |
-|      | of a shard, and the hub held off the host    |          | sixteen lookups and inserts (plan 5.1, 10).  |                              |
+|      | ended out of step held the nine lane places  |          | operations as it has latch entries (plan     |                              |
+|      | of a shard, and the hub held off the host    |          | 5.1, 10).                                    |                              |
 |      | while the shard's input queue had room.      |          |                                              |                              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| P10  | With seventeen lane places and sixteen       | serious  | At most ``OPS_IN_FLIGHT`` - 2 lookups and    | bench run test=frame_wait    |
+|      | lookups and inserts a shard, fifteen lookups |          | inserts a shard, so waiting operations       |                              |
+|      | that waited for frames held fifteen latch    |          | always leave two latch entries to the other  |                              |
+|      | entries, and a lookup and an unpin behind    |          | host operations, and a fill completion or a  |                              |
+|      | them in the input queue held the last two    |          | recall gets its lane place and its entry     |                              |
+|      | lane places. The shard's fill completion     |          | (plan 5.1, 10).                              |                              |
+|      | could not issue and the engine stopped.      |          |                                              |                              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------+

@@ -256,10 +256,10 @@ one that hits in the third pair 11 cycles after it. The bound is 12 cycles.
 With requests spread over the shards (uniformly random page IDs, or pages
 spread evenly over the shards) and ``host_rsp_ready`` high, the engine takes
 one request and returns one response in every cycle, on a churned table as
-on a fresh one, since each shard can hold sixteen host operations in
-flight. One shard completes one
-operation per cycle when successive operations update the same entries,
-whether they are lookup-and-pins alone or mixed with unpins, and one
+on a fresh one, while frames are free. Once every frame is in an entry,
+misses and inserts wait for the frames of deletes (section 3.5). One shard
+completes one operation per cycle when successive operations update the same
+entries, whether they are lookup-and-pins alone or mixed with unpins, and one
 operation in two cycles when every operation writes a different word.
 
 3.9 Flow control
@@ -267,20 +267,20 @@ operation in two cycles when every operation writes a different word.
 
 ``host_req_ready`` falls when the shard that the next request hashes to has no
 free input-queue place, when its response lane has no reserved place left,
-when the request is a lookup-and-pin or an insert and sixteen of them in
-that shard are neither answered nor parked, when a lookup-and-pin cannot reserve a
-waiter word in each waiter memory, during a core reset and its table clear,
-and during BIST. A response that is not taken stays on ``host_rsp_data``, and
+when the request is a lookup-and-pin or an insert and fourteen of them in
+that shard are neither answered nor parked, when a lookup-and-pin cannot
+reserve a waiter word in each waiter memory, during a core reset and its table
+clear, and during BIST. A response that is not taken stays on ``host_rsp_data``, and
 the engine goes on accepting requests until its reserved places are used up.
 
-At least 346 lookup-and-pins can be parked at once before a further one is
+At least 362 lookup-and-pins can be parked at once before a further one is
 held back for want of waiter words. The two waiter memories hold 256 words
 each. A lookup-and-pin in flight reserves a word in each until it is answered
-or parked. When a further one is checked, at most 67 others hold such a
-reservation, up to sixteen in each shard that are neither answered nor
+or parked. When a further one is checked, at most 59 others hold such a
+reservation, up to fourteen in each shard that are neither answered nor
 parked and three whose messages the hub is still handling. The lists of the
 32 miss slots can leave one memory up to 32 words fuller than the other,
-which gives 2 x (256 - 67) - 32 = 346.
+which gives 2 x (256 - 59) - 32 = 362.
 
 4 Frames
 ========

@@ -333,13 +333,18 @@ for a lookup-and-pin, one free waiter word can be reserved in each waiter
 memory. Every host operation keeps a place of its shard's lane queue from
 its issue until its message leaves that queue, and the queue has
 ``OPS_IN_FLIGHT`` + 1 places, so a shard can hold as many host operations
-as it has latch entries. At most sixteen lookups and inserts are
-outstanding in one shard (``LANE_QUEUE_DEPTH`` - 1), so that its lane queue
-always keeps a place for the FILL_ACK or RECALL_ACK of a side message.
-Without that spare place, operations that wait for a frame can hold every
-place of the lane, no fill completion can issue, no miss slot is freed and
-the engine stops (bench run test=cold_start, seed 2). A side message that
-waits for a lane place also holds off host operations to that shard. A
+as it has latch entries. At most fourteen lookups and inserts are
+outstanding in one shard (``OPS_IN_FLIGHT`` - 2). Each of them can wait in
+the shard for a frame and keep its latch entry and its lane place, and a
+host operation is latched only while two entries are free (section 10).
+Waiting operations therefore always leave two entries to the other host
+operations, which end without a frame and give their lane places back, so
+the shard's input queue keeps moving. A fill completion or a recall that
+waits for a lane place holds off host operations to that shard until it has
+one, and then finds the entry that host operations leave free. With more
+lookups and inserts outstanding, waiting operations and the host operations
+queued behind them can hold every lane place, no fill completion can issue,
+no miss slot is freed and the engine stops (bench run test=frame_wait). A
 lookup-and-pin leaves the lane queue eight cycles after its issue decision
 (edges 1 and 9 of section 9), well inside that limit. The issue decision counts the lane pop of the same cycle, which puts
 ``host_rsp_ready`` on a short path into the ``host_req_ready`` register.
@@ -571,7 +576,8 @@ lookups, unpins and deletes end in the pair of their entry. Operations then
 finish out of step and wait in the lane queue for the merge, so a burst of
 requests to one shard holds more lane places than on a fresh table. Each
 shard can hold sixteen host operations, as many as it has latch entries,
-and the bench run test=churn_rate measures this case. It churns the table
+fourteen of them lookups and inserts, and the bench run test=churn_rate
+measures this case. It churns the table
 until at most 16 bucket words of each shard are empty and then offers random
 traffic with one request in every cycle. The run passes only when all 10,000
 requests of its window are taken in 10,000 cycles.
@@ -603,6 +609,7 @@ the shard's lane queue from its issue until its message leaves that queue
 and a fill completion or a recall while one is. Below two free entries a
 pending write-back goes ahead of the side queue. Host operations therefore
 hold at most fifteen entries, and the last one is left to a side message.
+Operations that wait for a frame hold at most fourteen (section 5.1).
 In the run over two pairs the latch table held at most 15 entries, 13 of
 them with a pending write-back, and every hold of the hub was for an
 input-queue credit while the input queue waited for a free entry.
@@ -1262,12 +1269,15 @@ status words and copies    status reads during a core reset returned 0 instead o
 cleared by the ring reset  the last copy (bench run test=ring_copies)
 alone
 ``OPS_IN_FLIGHT`` + 1      random traffic on a churned table took 9,989 to 9,999
-lane places, sixteen       requests in 10,000 cycles with nine lane places (bench
-lookups and inserts a      run test=churn_rate, seeds 1 to 4)
-shard
+lane places                requests in 10,000 cycles with nine lane places (bench
+                           run test=churn_rate, seeds 1 to 4)
 24 hub scan chains         the hub's flops with seventeen lane places need 23
                            chains of at most 480 flops, and the top's placement
                            stage stopped with 20
+fourteen lookups and       sixteen lookups that waited for frames in one shard,
+inserts a shard            with the operations queued behind them, held every
+                           lane place of the shard and stopped the engine (bench
+                           run test=frame_wait)
 =========================  ==========================================================
 
 The rows from the overflow words to the write-back below two free entries
@@ -1275,7 +1285,7 @@ are in the RTL of commit ``628a680``, from which shard run 15 and top run Q
 were built. The rows from the latch entry order to the status words are in
 the RTL of commit ``60dca3b``, from which shard run 16 was built, except the
 new search from the home pair instead of the same pass, which commit
-``995cc68`` made. The RTL of commit ``e99f277`` holds every row, and the
+``995cc68`` made. The RTL of commit ``387a615`` holds every row, and the
 shard's elaborated design is the same as at commit ``cecaa37``.
 
 A later change to rtl/ needs a reason from a report, a review or a failing
