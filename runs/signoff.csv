@@ -1,5 +1,7 @@
 name,figure,value
 pht_shard,bench_cycles,7775
+pht_shard,bench_frame_wait_answered,49
+pht_shard,bench_frame_wait_last_response,1216
 pht_shard,bench_ops_per_kcycle,1000
 pht_shard,cell_area_um2,4608.21
 pht_shard,core_area_um2,18917.8
