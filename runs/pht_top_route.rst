@@ -500,3 +500,63 @@ at the slow corner (a path inside the shard) and hold +19.4 ps at the slow
 corner and +3.5 ps at the fast one. No sign-off run was made on
 this database, and the own checks other than flat timing were not run on
 it again.
+
+12 Run T
+========
+
+Run T (``make final-top THREADS=8``, 1 hour 50 minutes) is the top on the
+RTL of commit ``387a615``, which limits each shard to fourteen outstanding
+lookups and inserts, and on the views of shard run 18. It is the first run
+in which the stages of section 11.1 are part of the flow from the start.
+Its figures, in the flow's own mode, are given in the following table.
+Cells exclude the taps.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Placement   Tree        Global      Final
+                                                    route
+==========================  ==========  ==========  ==========  ==========
+Setup WNS (ps)              -290.1      +6.1        +12.9       +11.7
+Setup TNS (ns)              -7.26       0           0           0
+Hold WNS (ps)               -14.2       +11.7       +15.0       -3.4
+Overflow                    \-          \-          0           0 markers
+Standard cells              44,286      51,446      51,820      \-
+SLVT share (%)              9.6         8.7         8.8         \-
+Utilization (%)             68.0        68.6        68.6        \-
+==========================  ==========  ==========  ==========  ==========
+
+Synthesis gave 45,177 cells, 82 fewer than run S. The tree stage ordered
+the chains from 8,833 links between clock leaves to 3,260 and inserted
+2,124 hold buffers, and global routing added 286. Detailed routing took 39
+minutes (4.3 hours of CPU, 29.9 GB at its peak) and ended with no
+violation.
+
+The routed database met setup by 0.1 ps, again on a path from a lane
+queue's read pointer to the merge's control message, and the stages on it
+did the following.
+
+======================  ===================================================
+Stage                   Result
+======================  ===================================================
+clock sinks             no buffer needed
+slew                    no load over the target
+threshold voltage       1 cell swapped, setup +0.1 ps to +11.7 ps
+hold at the shard pins  14 buffers at 14 pins (scan inputs and request bus
+                        of shard 0), 345 nets routed again with no violation
+======================  ===================================================
+
+The final report's worst setup path is the read-pointer path above, whose
+first inverter drives 72 loads through three buffers.
+
+::
+
+  g_lane[3].u_lane_queue.read_pointer[0]/QN  SDFHx1_L      97.4  693.0
+  _44842_/Y (72 loads)                       INVx8_L       35.8  728.7
+  place4149/Y                                BUFx2_L      150.8  879.5
+  place4148/Y                                BUFx5_L       59.7  939.3
+  fanout5072/Y (50 loads)                    BUFx2_L       80.2 1019.5
+  ...
+  u_merge.control_message[17]/D                                 1481.5  slack +11.7
+
+The final hold figure of -3.4 ps is a hub chain input (``scan_in[71]``
+into ``u_waiters.u_list_a.memory_wdata[2]``), timed in the flow's own mode
+from a minimum input delay of -35 ps, below the sign-off budget of 0 ps.
