@@ -138,7 +138,8 @@ sim_maps = FLOW_HOME=$(FLOW_HOME) $(SIM_PYTHON) scripts/sim/check_maps.py --inte
 # Each pattern is single-quoted and holds no comma.
 MAPS_FAULT_LINES := '^FAIL  ring: hop 2 is shard 2 ' '^FAIL  registers: hub EPOCH ' \
                     '^FAIL  BIST map: a fault in u_shard3/u_table_b0w1[.]' \
-                    '^FAIL  scan map: chain 5 ' '^FAIL  scan map: chain 63 '
+                    '^FAIL  scan map: chain 5 ' \
+                    '^FAIL  scan map: chain [0-9]+ .* on clk in hub. the netlist has [0-9]+ flops to scan_out.[0-9]+. on ring_clk '
 
 sim_maps_fault = mkdir -p $(SIM_DIR)/faults; \
 	$(SIM_PYTHON) tests/faults/maps_wrong_tables.py $(MAPS_INTERFACE) $(SIM_DIR)/faults/interface_wrong_maps.rst || exit 1; \

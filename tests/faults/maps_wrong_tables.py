@@ -43,12 +43,12 @@ def main():
     # BIST map: shard 3's bank 0 word 1 on the bit of word 2
     text = edit(text, r"^``u_shard3/u_table_b0w1\.u_macro`` .* 1$", lambda row: row[:-1] + "2", "BIST map")
 
-    # Scan map: chain 5 a flop short, chain 63 on the core clock
+    # Scan map: chain 5 a flop short, the hub's ring_clk chain on the core clock
     text = edit(text, r"^5 +``scan_in\[5\]`` +``scan_out\[5\]`` +\d+ ",
                 lambda row: re.sub(r"(``scan_out\[5\]`` +)(\d+)",
                                    lambda count: count.group(1) + str(int(count.group(2)) - 1), row),
                 "scan map")
-    text = edit(text, r"^63 +``scan_in\[63\]`` .*``ring_clk``",
+    text = edit(text, r"^(\d+) +``scan_in\[\1\]`` .*``ring_clk`` +hub",
                 lambda row: row.replace("``ring_clk``", "``clk``     "), "scan map")
 
     out = pathlib.Path(args.out)

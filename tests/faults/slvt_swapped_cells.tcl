@@ -1,5 +1,5 @@
 # ===========================================================================
-# slvt_swapped_cells.tcl : shard with a third of its cells in SLVT
+# slvt_swapped_cells.tcl : shard with two fifths of its cells in SLVT
 # ===========================================================================
 
 read_db $::env(GOOD_ODB)
@@ -19,8 +19,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Swap LVT and RVT cells to their SLVT twins until 35% are SLVT
-set wanted [expr {int(0.35 * [llength $cells])}]
+# Swap LVT and RVT cells to their SLVT twins until 40% are SLVT. With
+# the top at 8.8%, 35% in each shard left the engine just under its limit.
+set wanted [expr {int(0.40 * [llength $cells])}]
 foreach inst $cells {
   if {$slvt >= $wanted} {
     break
