@@ -15,19 +15,16 @@ a hard block in ASAP7 that runs at 1.0 GHz on ``clk`` and 200 MHz on
 and the memory controller on its south edge, and carries the register ring
 from the engine to its west to the engine to its east. Its ports,
 operations and registers are given in the Holbeach-PHT interface
-specification. The hand-off views come from top run Q, built on the views of
-shard run 15 from the RTL with overflow words (Whole sign-off runs,
-sections 1.0.2 and 2.0.1). The figures of section 9 come from those runs,
-and the chains of section 8.1 from top run S and shard run 18, built from
-the RTL of commit ``e99f277``, whose top is not closed (section 10). The
-other figures of these notes still come from top run P, built on the views
-of shard run 13 from the RTL before overflow words, and have not been taken
-again.
+specification. The hand-off views come from top run T, built from the RTL
+of commit ``387a615`` on the views of shard run 18 (Whole sign-off runs,
+sections 1.0 and 2.0), and so do the layout, timing and test figures of
+these notes. Shard run 18 was built from the RTL of commit ``e99f277``,
+whose shard elaborates to the same design as that of ``387a615``.
 
 2 Outline and floorplan
 =======================
 
-The die is 727.434 x 181.86 um (132,291 um2, sign-off of top run P). This
+The die is 727.434 x 181.86 um (132,291 um2, sign-off of top run T). This
 is the 4:1 strip of 727.44 x 181.86 um derived from the shard's content in
 the Holbeach-PHT design specification, section 16.1, snapped down to whole
 sites. From west to east the strip holds the hub and the four shards in
@@ -35,7 +32,7 @@ ring order (Holbeach-PHT design specification, section 14). The block is
 placed in orientation N, as it was signed off, so that the host ports face
 north and the ring enters on the west.
 
-The regions of top run P's routed database are given in the following
+The regions of top run T's routed database are given in the following
 table. Every shard is 108.00 x 180.90 um, stands in orientation N and spans
 y = 0.48 um to 181.38 um.
 
@@ -56,13 +53,13 @@ shard 3     608.256 to 716.256      as shard 0
 east strip  716.256 to 727.434      ``ring_out`` pins and their buffers
 ==========  ======================  ==================================================
 
-Signal routing stays on M7 and below (sign-off routing check, top run P),
+Signal routing stays on M7 and below (sign-off routing check, top run T),
 and M8 and M9 carry the supply mesh of section 4.
 
 3 Pins and abutment
 ===================
 
-The pins of top run P's routed database lie on the edges given in the
+The pins of top run T's routed database lie on the edges given in the
 following table. Positions are measured from the south-west corner.
 
 =====  =====  ====================  ==================================================
@@ -72,18 +69,18 @@ north  M5     x 164.41 to 241.40    ``host_req_*``, ``host_rsp_*`` (108 pins)
 north  M5     x 242.08 to 605.34    ``scan_in[47:0]``, the shards' chains
 south  M5     x 164.46 to 240.73    ``mem_fetch_*``, ``mem_fill_*`` (75 pins)
 south  M5     x 242.08 to 605.34    ``scan_out[47:0]``, the shards' chains
-west   M4     y 2.12 to 179.72      ``scan_in[67:48]``, ``scan_out[67:48]``, the hub's
+west   M4     y 2.03 to 179.82      ``scan_in[71:48]``, ``scan_out[71:48]``, the hub's
                                     chains
-west   M4     y 47.68 to 59.05      ``scan_en``, ``test_mode``, ``rst_n``, ``clk``,
+west   M4     y 51.66 to 61.98      ``scan_en``, ``test_mode``, ``rst_n``, ``clk``,
                                     ``ring_clk``, ``ring_rst_n``
-west   M4     y 61.36 to 134.17     ``ring_in_valid``, ``ring_in_data`` (33 pins)
-east   M4     y 127.79 to 132.40    ``ring_out_valid``, ``ring_out_data`` (33 pins)
+west   M4     y 64.04 to 130.19     ``ring_in_valid``, ``ring_in_data`` (33 pins)
+east   M4     y 128.22 to 132.83    ``ring_out_valid``, ``ring_out_data`` (33 pins)
 top    M9     straps of section 4   ``VDD``, ``VSS``
 =====  =====  ====================  ==================================================
 
-The west pins run from south to north in the order ``scan_en`` (47.68 um),
-``test_mode``, ``rst_n``, ``clk`` (54.49 um), ``ring_clk`` (56.80 um) and
-``ring_rst_n`` (59.05 um).
+The west pins run from south to north in the order ``scan_en`` (51.66 um),
+``test_mode``, ``rst_n``, ``clk`` (57.85 um), ``ring_clk`` (59.92 um) and
+``ring_rst_n`` (61.98 um).
 
 The host link controller abuts the north edge. The host ports lie over the
 hub's host input, and ``host_req_ready``, ``host_rsp_valid`` and
@@ -95,7 +92,7 @@ spread over the shards on those same edges, so the chip's scan routing
 must reach them through or beside the two controllers.
 
 The neighbouring engines of the ring abut the west and east edges.
-``ring_in`` spans 72.8 um of the west edge while ``ring_out`` is bunched in
+``ring_in`` spans 66.1 um of the west edge while ``ring_out`` is bunched in
 4.6 um of the east edge, so two engines placed side by side do not meet
 pin to pin, and the chip routes the 33 ring nets between them. That wire
 counts against the 2000 ps ring budgets of both engines (section 7).
@@ -134,17 +131,17 @@ given in the following table.
 ==============================  ==========  ===================================  =======================
 Part                            Limit       Measured                             Run
 ==============================  ==========  ===================================  =======================
-inside a shard                  1.0%        0.20% (1.39 mV)                      sign-off of shard run 13
-top, bumps to the shards' pins  1.5%        1.30% (VDD 9.07 mV at shard 2,       sign-off of top run P
-                                            VSS 9.04 mV at shard 0)
-engine, both levels added       2.5%        1.50%                                both
+inside a shard                  1.0%        0.23% (VDD 1.62 mV)                  sign-off of shard run 18
+top, bumps to the shards' pins  1.5%        1.36% (VDD 9.54 mV at shard 2,       sign-off of top run T
+                                            VSS 9.49 mV at shard 0)
+engine, both levels added       2.5%        1.59%                                both
 ==============================  ==========  ===================================  =======================
 
 The top's analysis holds every bump at the supply voltage, and the split
 gives the whole 2.5% to the engine, so no share of the limit is set aside
 for the chip's package, bumps and grid above M9. The two levels use at most
-1.50% between them, counted as if their worst points coincided, which
-leaves 1.0% of each rail (7.0 mV) that the chip can claim for the drop
+1.59% between them, counted as if their worst points coincided, which
+leaves 0.91% of each rail (6.4 mV) that the chip can claim for the drop
 ahead of the bumps. The drop of both levels rests on the memories' power
 figures, 2 mW for each 256-word memory and 4 mW for the free-frame memory,
 and is an estimate (section 9).
@@ -154,20 +151,21 @@ and is an estimate (section 9).
 
 The insertion of each clock from its port to the mean arrival at the top's
 own registers, and the spread of the registers at the ports around it, are
-given in the following table (sign-off of top run P, every mode).
+given in the following table (sign-off of top run T, every mode).
 
 ============  ===========  ==============  ==============  ==============  ===============
 Clock         Period       Insertion, SS   Insertion, TT   Insertion, FF   Port skew, SS
 ============  ===========  ==============  ==============  ==============  ===============
-``clk``       1.0 ns       545.0 ps        408.9 ps        330.8 ps        21.5 ps
-``ring_clk``  5.0 ns       456.0 ps        342.5 ps        280.7 ps        6.4 ps
+``clk``       1.0 ns       548.5 ps        411.8 ps        333.4 ps        18.9 ps
+``ring_clk``  5.0 ns       471.5 ps        353.4 ps        288.7 ps        2.3 ps
 ============  ===========  ==============  ==============  ==============  ===============
 
 Inside the block the ``clk`` trunk runs from the west edge to the shards'
 clock pins, which delay buffers bring to one arrival, and the hub's tree is
-delayed to the shards' pin arrival plus the shard's own insertion (245.6
-ps from its pin at the slow corner, shard run 13). The tree's skew is
-52.1 ps and its slew 32.1 ps at TT, against 60 ps.
+delayed to the shards' pin arrival plus the shard's own insertion (259.0
+ps from its pin at the slow corner, sign-off of shard run 18). The tree's
+largest skew over the corners is 46.3 ps, and its slew is 42.4 ps at TT,
+against 60 ps (sign-off of top run T).
 
 The port budgets count from the mean arrival at the block's own registers
 ("Constraints and budgets", section 2). The chip's tree must therefore
@@ -207,7 +205,7 @@ asserted together, both low at once for at least the minimum length of each,
 since only then does the epoch start at 1 and FILL_DROPS clear. The interface
 specification sets no order for their release.
 ``host_req_ready`` rises within 300 ``clk`` cycles of the release of
-``rst_n``, 270 cycles in the gate-level run of top run P with shard run 13
+``rst_n``, 270 cycles in the gate-level run of top run T with shard run 18
 (check-gate-mbist). The ring takes words from the first ``ring_clk`` cycle
 after the second edge that follows the release of ``ring_rst_n``. Either
 reset can later be asserted alone, but a ring reset clears the BIST result,
@@ -250,10 +248,13 @@ clock ("Constraints and budgets", section 2). The raw resets are bounded by
 one ``clk`` cycle from the port instead of a budget ("Constraints and
 budgets", section 4).
 
-The sign-off of top run P meets every budget. Its worst setup path in the
-func and mbist modes starts at a port, ``mem_fetch_ready``, with +47.0 ps
-at SS, the worst output keeps +294.3 ps of setup (``mem_fetch_data``, SS)
-and the worst output hold is +54.2 ps (``scan_out[34]``, FF).
+The sign-off of top run T meets every budget. In the func and mbist modes
+its worst setup path from a port starts at ``mem_fetch_ready``, with a
+slack of +33.8 ps at SS. The worst output keeps +223.8 ps of setup
+(``scan_out[0]``, SS), and the worst functional output keeps +321.2 ps
+(``mem_fetch_valid``, SS). The worst input hold is +10.6 ps
+(``host_req_data[22]``, FF) and the worst output hold is +44.5 ps
+(``mem_fetch_data[40]``, FF).
 
 8 Test
 ======
@@ -275,7 +276,7 @@ Signal                       Functional use   Scan shift
 ``rst_n``, ``ring_rst_n``    section 6        held steady
 ===========================  ===============  ===============
 
-The 72 chains hold 27,373 scan flops (check-scan-chains on top run S with
+The 72 chains hold 27,373 scan flops (check-scan-chains on top run T with
 shard run 18) and are summarised in the following table, in which ``n``
 is the shard. Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and
 holds the flops of one clock, and every chain is listed in the
@@ -309,7 +310,7 @@ specification, section 7).
 BIST runs March C- on all 35 memories and is started and read over the
 ring. A run erases the table and frees every frame, so the host treats it
 as a core reset. The steps, with the ring words for them and the cycles
-from the hub's start in the gate-level run of top run P with shard run 13
+from the hub's start in the gate-level run of top run T with shard run 18
 (check-gate-mbist, idle engine), are given in the following table.
 
 ====  ====================================  ===========================  ============================
@@ -351,8 +352,8 @@ after writes, a gate-level BIST run with a stuck bit in each memory in turn
 must set exactly the table's fail bit at the table's node, and every chain
 is traced from its scan input for its scan output, flops, clock and
 partition. ``make check-maps-fault`` runs it on a copy of the tables with a
-wrong row in each, on which it must fail. On top run P with shard run 13
-the check passed (146 checks) and its fault run failed with 23 FAIL lines,
+wrong row in each, on which it must fail. On top run T with shard run 18
+the check passed (150 checks) and its fault run failed with 23 FAIL lines,
 among them one for each wrong row.
 
 9 Hand-off views
@@ -379,16 +380,16 @@ Pin order and budgets           pin order, port budgets       pin order, port bu
 The memories have typical timing models only, which the constraints derate
 by 10%, so every figure that rests on them is an estimate. They are the
 timing of every path that touches a memory at either level, which the sign-off
-of shard run 15 and of top run Q both report as estimated, the memory read
-paths (62.2 ps worst slack against 40 ps, check-macro-paths on top run Q
-with shard run 15), the power of the memories and so the block's power
-(148.0 mW on the workload, sign-off of top run Q) and the drop of section
+of shard run 18 and of top run T both report as estimated, the memory read
+paths (54.7 ps worst slack against 40 ps, check-macro-paths on top run T
+with shard run 18), the power of the memories and so the block's power
+(153.5 mW on the workload, sign-off of top run T) and the drop of section
 4.
 
 The top's timing model was read into OpenROAD with the kit, its LEF and the
 top's constraints in the functional mode, and its boundary timing was
 compared with that of the whole top (final database and extracted
-parasitics of top run Q, the same constraints and corner) by
+parasitics of top run T, the same constraints and corner) by
 ``make compare-model`` (flow/handoff/compare_model.tcl). The worst slack of
 each port group is given in the following table, setup at the slow corner
 and hold at the fast one. A positive difference means that the model is
@@ -398,25 +399,25 @@ of the group.
 ===============  =======  ==========  ==========  ==========  ==========
 Ports            Check    Whole top   Model       Difference  Largest
 ===============  =======  ==========  ==========  ==========  ==========
-host inputs      setup    35.7 ps     51.2 ps     +15.5 ps    +19.9 ps
-host outputs     setup    336.5 ps    316.5 ps    -20.0 ps    -20.3 ps
-memory inputs    setup    36.1 ps     48.3 ps     +12.2 ps    +18.3 ps
-memory outputs   setup    297.5 ps    278.1 ps    -19.4 ps    -20.4 ps
-ring inputs      setup    2,281.8 ps  2,293.4 ps  +11.6 ps    +13.4 ps
-ring outputs     setup    2,728.9 ps  2,713.1 ps  -15.8 ps    -17.5 ps
-resets           setup    696.4 ps    1,059.8 ps  +363.4 ps   +363.4 ps
-host inputs      hold     14.7 ps     16.4 ps     +1.7 ps     +3.7 ps
-host outputs     hold     50.5 ps     61.6 ps     +11.1 ps    +12.9 ps
-memory inputs    hold     12.0 ps     14.5 ps     +2.5 ps     +3.4 ps
-memory outputs   hold     56.6 ps     68.2 ps     +11.6 ps    +14.8 ps
-ring inputs      hold     28.7 ps     30.8 ps     +2.1 ps     +3.0 ps
-ring outputs     hold     79.7 ps     86.6 ps     +6.9 ps     +6.9 ps
+host inputs      setup    43.9 ps     59.9 ps     +16.0 ps    +19.6 ps
+host outputs     setup    359.4 ps    337.0 ps    -22.4 ps    -22.8 ps
+memory inputs    setup    33.8 ps     48.8 ps     +15.0 ps    +21.5 ps
+memory outputs   setup    321.2 ps    298.4 ps    -22.8 ps    -22.8 ps
+ring inputs      setup    2,341.5 ps  2,356.8 ps  +15.3 ps    +18.8 ps
+ring outputs     setup    2,714.5 ps  2,699.8 ps  -14.7 ps    -16.9 ps
+resets           setup    621.1 ps    953.8 ps    +332.7 ps   +350.8 ps
+host inputs      hold     10.6 ps     13.9 ps     +3.3 ps     +4.1 ps
+host outputs     hold     62.5 ps     72.2 ps     +9.7 ps     +11.9 ps
+memory inputs    hold     15.3 ps     18.2 ps     +2.9 ps     +4.6 ps
+memory outputs   hold     44.5 ps     54.7 ps     +10.2 ps    +14.2 ps
+ring inputs      hold     12.9 ps     13.9 ps     +1.0 ps     +4.7 ps
+ring outputs     hold     112.3 ps    119.0 ps    +6.7 ps     +6.8 ps
 ===============  =======  ==========  ==========  ==========  ==========
 
 The model times each port from a stand-in register at the mean clock
 arrival (the clock files beside the Liberty give it), while the whole top
 times it from its own reference register, and this accounts for most of the
-12 to 20 ps left at setup. The chip should therefore keep 25 ps of margin
+15 to 23 ps left at setup. The chip should therefore keep 25 ps of margin
 on the model's setup figures and 15 ps on its hold figures. The raw resets'
 arcs hold the internal clock latency, which their bound of one ``clk``
 cycle ignores, so the reset figures of the model must not be used.
@@ -427,42 +428,32 @@ cycle ignores, so the reset figures of the model must not be used.
 The items that stay open for integration are listed here, the hand-off
 first and then the open items of the project that bear on it.
 
-- ``make signoff`` has not run in one piece from an empty build folder,
-  no release tag has been made, and the sections named in section 1 still
-  give top run P's figures.
-- The views of top run Q and shard run 15 are built from the RTL of commit
-  ``628a680``. Shard run 18 and top run S are built from the RTL of commit
-  ``e99f277``, but top run S misses setup and hold, so no views have been
-  built from them. In the netlists of top run Q a ring reset during the hub's BIST test
-  can hold the engine in test hold until a core reset, status reads during a
-  core reset return 0 instead of the last copy, a run of lookup-and-pin
-  alone to one shard takes about 935 requests per 1,000 cycles, and misses
-  can wait for frames held in idle stocks while fewer than 32 misses are
-  outstanding. Requests on one page can also take effect out of acceptance
-  order when write-back cycles interleave their passes, and racing inserts
-  can get FULL while a free word remains. Random traffic on a churned table
-  takes fewer than one request per cycle.
-- The four-state gate-level run (check-xprop) fails on the netlists of top
-  run Q and shard run 15. ``host_req_ready``, ``host_rsp_valid`` and
-  ``mem_fetch_valid`` are unknown from cycle 322 on, because each shard's
-  overtake flag stays unknown through reset in gate-level simulation. The
-  RTL passes the same run. The flag's clear and the compare of unreset
-  address registers were merged by synthesis into one gate, so silicon is
-  not affected, but a chip-level four-state simulation of these netlists
-  will show the same unknowns. The RTL of commit ``60dca3b`` clears those
-  registers with the pipeline, and the check passes on the netlists of top
-  run S and shard run 18.
-- The top's drc reads 278 of 1,387 windows a draw. Three draws on top run
-  Q's GDS passed (the default, ``--seed 2`` and ``--seed 3``), and the
-  windows that no draw read are not judged.
+- ``make signoff`` has not run in one piece from an empty build folder, and
+  no release tag has been made. Top run T and shard run 18 were built with
+  ``make final-top`` and ``make final-shard``, and the sign-off run of each
+  level and the own checks were started on those build folders.
+- The timing margins are thin. The sign-off of top run T keeps +11.7 ps of
+  setup (SS) on a path from a lane queue's read pointer, whose first
+  inverter drives 72 loads, to the merge's control message, and +3.4 ps of
+  hold (FF) on the request bus into shard 0. check-flat-timing on top run T
+  with shard run 18, which times the shards flat, passes in every mode at
+  both corners, with a setup slack of +1.1 ps on a path inside the shards
+  and a hold slack of +3.9 ps, both at the slow corner.
+- The top's drc reads 278 of 1,387 windows a draw. Only the default draw
+  was run on top run T's GDS, and it passed. The windows that it did not
+  read are not judged.
 - A table held at 6,144 entries under churn refuses about one insert in
-  1,200 with FULL (fill simulation, churn case), and the bench run that
-  measures throughput on a churned table fails in its reference model
-  (seeds 2 and 3), so that figure is not measured on these netlists.
-- The shard is built at 52.74% utilization in the outline of 19,537 um2,
-  over the 52.5% that the project's own check allows.
-- The top's own logic has 37,614 routed cells against the estimate of
-  16,000.
+  1,200 with FULL (fill simulation, churn case). The bench run test=churn,
+  which measures the workload on a churned table, fails on its window rule
+  with seed 1 (35 requests outstanding 5,001 cycles after its window,
+  against 28 at its start) while every model check of the churn passes,
+  and its seeds 2 and 3 were stopped without a verdict. Throughput on a
+  churned table is measured by test=churn_rate instead, which takes 10,000
+  requests in 10,000 cycles with seeds 1 to 4.
+- The shard is built at 54.46% utilization in the outline of 19,537 um2,
+  over the 52.5% that check-utilization allows (shard run 18).
+- The top's own logic has 51,834 routed cells (top run T) against the
+  estimate of 16,000.
 - The figures of section 9 that rest on the memories' typical-only models
   stay estimates until the memories have views of their own for each
   corner.
