@@ -428,10 +428,11 @@ cycle ignores, so the reset figures of the model must not be used.
 The items that stay open for integration are listed here, the hand-off
 first and then the open items of the project that bear on it.
 
-- ``make signoff`` has not run in one piece from an empty build folder, and
-  no release tag has been made. Top run T and shard run 18 were built with
-  ``make final-top`` and ``make final-shard``, and the sign-off run of each
-  level and the own checks were started on those build folders.
+- No release tag has been made. Top run T and shard run 18 were built with
+  ``make final-top`` and ``make final-shard``, and ``make signoff`` then ran
+  in one piece on those build folders. It gave SIGNOFF PASS at both levels
+  and failed on the own check of the shard's utilization (below). It has not
+  run from an empty build folder.
 - The timing margins are thin. The sign-off of top run T keeps +11.7 ps of
   setup (SS) on a path from a lane queue's read pointer, whose first
   inverter drives 72 loads, to the merge's control message, and +3.4 ps of
